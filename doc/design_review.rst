@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it by hand. A second reading added five more
+cases (R1 to R5). Each row gives the failing case, its severity, the fix now in
+the specification, and the test or run that covers it. A row stays open until
+that test or run exists and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR1
+     - One anchor served as read origin and delay measure. It moves by 256 bytes (VC-11: 128) at every string start, so a skewed group read stale data for most of each string.
+     - serious
+     - Read origin written once when a member joins, fixed while it stays; string-start records only measure delay; offset and count modulo ``8R``.
+     - Bench run ``dr1`` (groups of 2 and 63 members, 0 to 12 frames of skew, three string boundaries); assertion that a member's read address steps by 1 modulo the region.
+     - open
+   * - DR2
+     - Credits sent during reset or the initialization walk were lost, and credits outstanding at a core reset were stranded, so the credit loop deadlocked.
+     - serious
+     - ``dm_ready`` low from reset until the walk ends; the demapper resends its pool on each rise; the engine's counts restart at 0.
+     - Bench runs ``reset`` and ``dr2``; credit-conservation assertion per group.
+     - open
+   * - DR3
+     - In scan mode the reset synchronizers, which are scan flops, reset every flop during shift.
+     - serious
+     - A ``scan_mode`` mux after each synchronizer selects the port's reset; separate ``func`` and ``shift`` reset crossings.
+     - Scan shift simulation through all nine chains with a 0011 pattern.
+     - open
+   * - DR4
+     - Grant to port took 7 cycles plus 2 for the credit, 9 against the 8 the demapper's pool is sized for.
+     - serious
+     - Address add folded into R1; grant to port 6 cycles, credit to byte 8, a burst of ``k`` credits ``2k + 6``.
+     - Assertion that every grant reaches ``dm_data`` within 8 cycles; bench directed latency cases; workload prints 8,568.
+     - open
+   * - DR5
+     - The write-state record needed 130 to 153 bits against 128.
+     - moderate
+     - The second copy of the string is dropped; the record is 128 bits exactly (specification, Write stage).
+     - Elaboration-time width check in each state-memory wrapper; bench full-load case with SQ and MST changes seen at ``lr_``.
+     - open
+   * - DR6
+     - One leaf buffer for a bank clock pin and its 64 capture flops broke the fanout limit, and a clock gate on the capture flops added a stage that the bank pin lacks.
+     - moderate
+     - No clock gate on the capture registers; the bank pin and eight leaf buffers of eight hang from one buffer.
+     - Sign-off electrical on the bank clock nets; bank-read path report at 11.183 ns with pin and capture arrivals.
+     - open
+   * - DR7
+     - An APB reset alone cleared the line type and group enables that the core uses.
+     - moderate
+     - The working configuration lives in the core domain, loaded through the mailbox, cleared only by ``core_rst_n``.
+     - Bench run with an APB reset alone at random points at full load, configuration read in the first APB cycle after it.
+     - open
+   * - DR8
+     - A 3.0 ns neighbor offset on every port and corner made fast-corner output hold impossible to meet within ``lr_`` setup.
+     - moderate
+     - Tree balanced to the neighbors (mean about 2.7 ns slow); the remaining offset only on ``pp_`` and ``dm_``, scaled per corner.
+     - Sign-off output hold and setup on ``pp_``, ``dm_``, ``lr_``; script printing the mean clock arrival at the port registers per corner.
+     - open
+   * - DR9
+     - The ECO revision had no limits at 11.183 ns.
+     - moderate
+     - A separate ECO configuration and limits file with ``core_clk`` at 11.183 ns and 0.336 ns.
+     - ``signoff validate`` on both configurations; ``--only sdc`` on the first ECO round.
+     - open
+   * - DR10
+     - Counting bytes by output time could print 8,537 over a short window.
+     - moderate
+     - The bench counts the bytes delivered from each input frame, over whole frames, once all have left.
+     - Workload with regular and randomly gapped credits over 1, 2 and 3 frames prints 8,568.
+     - open
+   * - DR11
+     - The credit inputs had no locked budget.
+     - moderate
+     - A locked ``dm_credit*`` entry at 45%.
+     - Sign-off ``sdc`` lists ``dm_credit`` and ``dm_credit_group``.
+     - open
+   * - R1
+     - The LCAS report gave the member but not its received SQ, so the transmit side could set the MST bit of the wrong SQ.
+     - serious
+     - ``lr_sq`` carries the received SQ to which ``lr_status`` applies; a report goes out whenever a member's SQ changes.
+     - Bench case: member 200 with SQ 0, member 5 with SQ 1, member 5 fails; ``lr_sq`` is 1.
+     - open
+   * - R2
+     - A member added to a running group took its origin from a string other than the group's, 256 bytes (VC-11: 128) away after an odd number of strings.
+     - serious
+     - The group keeps an anchor (MFI and offset); a joining member's origin is its string-start pointer less the offset of that same string.
+     - Bench case: LCAS add at an odd string count after alignment, VC-12 and VC-11, every byte checked.
+     - open
+   * - R3
+     - A one-bit string tag accepted members two strings (32 ms) apart.
+     - moderate
+     - The controller normalizes each string's start time by its full MFI over a 4,096-frame range before comparing.
+     - Bench case: two members 33 ms apart give excess delay, not alignment.
+     - open
+   * - R4
+     - An APB reset during a mailbox write could let the core sample cleared address and data and overwrite another member's configuration.
+     - moderate
+     - Mailbox address, data and command registers have no reset; only the request clears, and a new command waits for the old acknowledge to fall.
+     - Bench case: APB reset in each cycle of a mailbox write; every other member's configuration unchanged.
+     - open
+   * - R5
+     - Frame-resolution stamps could pick a reference member that is not the latest, and read 512 bytes early near the delay limit.
+     - moderate
+     - The stamp holds the member's byte index within the frame (halved); its error of one byte is inside the read margin.
+     - Bench case: two members starting a string in one frame 30 bytes apart, near the delay limit, no byte error.
+     - open

@@ -1,0 +1,438 @@
+Deskew engine specification
+===========================
+
+The deskew engine sits in the receive path of an Ethernet-over-SDH access chip
+that terminates one STM-4 line. It takes the byte stream of up to 252 VC-12 or
+336 VC-11 members from the TU pointer processor, removes the differential delay
+between the members of each virtually concatenated group (VCG), and hands each
+group's payload, in sequence order, to the GFP demapper against its credits. It
+also runs the sink side of LCAS and reports member status, with the received
+MST and RS-Ack, to the transmit-side VCAT block.
+
+The block is flat, in IHP SG13G2, with one core clock (85.54 MHz in the first
+revision, 89.42 MHz in the second) and an APB3 slave on its own 50 MHz clock.
+What you see at the ports and registers is specified in the interface
+specification. This page covers the function, the memories and their fields,
+the pipelines, and the main sizes and margins.
+
+Line types and members
+----------------------
+
+The whole block runs one line type, chosen in the core configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - VC-12
+     - VC-11
+   * - Members (``pp_member``)
+     - 0 to 251
+     - 0 to 335
+   * - Bytes of a member in a 125 us frame
+     - 35
+     - 26
+   * - Payload bytes in a 500 us multiframe (140 or 104 bytes less V5, J2, N2, K4)
+     - 136
+     - 100
+   * - Payload bytes in a 16 ms string (32 multiframes)
+     - 4,352
+     - 3,200
+   * - Region of a member in its bank, ``R``
+     - 512 bytes (64 words)
+     - 384 bytes (48 words)
+   * - Pointer modulus, ``C = 8R``
+     - 4,096
+     - 3,072
+   * - String step ``S = 4,352 mod C`` or ``3,200 mod C``
+     - 256
+     - 128
+   * - Payload bytes of a string ahead of its first K4 (three quarters)
+     - 102
+     - 75
+
+Member ``m`` is stored in bank ``m mod 8``, region ``m div 8``. The word
+address of region byte ``a`` is ``(m div 8) * R/8 + a div 8``. A VC-12 bank
+holds 32 regions, a VC-11 bank 42.
+
+Bytes of a member whose number is not below the member count of the line type
+are dropped and counted (``CORE_STATUS.bad_member``).
+
+Overhead extraction
+-------------------
+
+A byte with ``pp_ovh`` set is overhead (V5, J2, N2 or K4) and is not written to
+the buffer. A byte with ``pp_k4`` set (always with ``pp_ovh``) is K4. Bit 1 of
+K4 is ``pp_data[7]`` and bit 2 is ``pp_data[6]``.
+
+Multiframe alignment uses the bit-1 sequence. A member out of alignment keeps
+its last 11 bit-1 values and its last 11 bit-2 values. When the bit-1 values
+equal ``0111 1111 110`` (oldest first), the member is aligned, the K4 just
+received is string position 11, and the kept bit-2 values are positions 1 to 11
+of the string (MFI and SQ). The CRC restarts from them, so the first string
+after alignment is already complete. An aligned
+member counts positions 1 to 32 at each K4 and compares bit 1 at positions 1 to
+11 with the same pattern. One mismatch declares loss of multiframe alignment
+(LOM), and the member hunts again from that K4.
+
+Bit 2 at positions 1 to 32 forms the member's string. Its fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Positions
+     - Field
+     - Use
+   * - 1 to 5
+     - MFI
+     - String count, modulo 32
+   * - 6 to 11
+     - SQ
+     - Sequence number
+   * - 12 to 15
+     - CTRL
+     - FIXED 0000, ADD 0001, NORM 0010, EOS 0011, IDLE 0101, DNU 1111
+   * - 16
+     - GID
+     - Not used
+   * - 17 to 20
+     - Reserved
+     - Not checked
+   * - 21 to 23
+     - CRC-3
+     - Check bits
+   * - 24 to 31
+     - MST
+     - Member status of the members ``8 * (MFI mod 8)`` to ``+7``, first bit first
+   * - 32
+     - RS-Ack
+     - Re-sequence acknowledge from the far end
+
+The CRC-3 uses the generator ``x^3 + x + 1`` with a zero start value. It runs
+over all 32 bits in order, positions 21 to 23 included, and the string is good
+when the remainder is zero. A string is complete at its K4 of position 32 while
+the member stays aligned. A complete string with a non-zero remainder is a CRC
+error; its fields are not used.
+
+A string's start is the member's first payload byte after its K4 of position
+1. At that byte the extractor records, for the member, the string-start pointer
+(the write pointer) and the string-start stamp: the frame count modulo 8 and the
+member's byte index within the current 125 us frame, halved. The frame count
+advances at each ``pp_fs``; the byte index counts the member's bytes (overhead
+included) since the last ``pp_fs``.
+
+Write stage
+-----------
+
+Every byte of a valid member goes through a read-modify-write of that member's
+write state, which takes three cycles and forwards the record when the same
+member comes back within them. A payload byte joins the member's gather word.
+At its eighth byte the full 64-bit word is queued for the member's bank at
+region word ``(wp div 8)``, and the gather restarts. The write pointer ``wp``
+counts payload bytes modulo ``R`` and is the region byte address of the next
+byte.
+
+Each group has a bytes-written count, a pointer modulo ``C`` held as a lap
+(0 to 7) and a position modulo ``R``. On each payload byte of a group's
+reference member, the write stage sets the position to
+``(wp - origin) mod R`` of that member after the byte, and steps the lap up when
+the position wraps past ``R - 1`` (or down when it moves back across zero,
+which happens only at a change of reference). The count is always the number of
+the reference member's bytes written since its origin, modulo ``C``.
+
+Write state fields (four 512x32 memories, one record a member, 128 bits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - gather
+     - 56
+     - Up to seven payload bytes of the current word
+   * - wp
+     - 9
+     - Write pointer, region byte address of the next payload byte
+   * - frame_pos, frame_tag
+     - 6 + 1
+     - Byte index within the current frame, and bit 0 of the frame count at the member's last byte
+   * - ss_ptr
+     - 9
+     - Write pointer at the last string start
+   * - ss_stamp
+     - 3 + 5
+     - Frame count modulo 8 and halved byte index at the last string start
+   * - aligned, position
+     - 1 + 5
+     - Multiframe alignment and string position of the last K4 (0 for position 1)
+   * - string
+     - 24
+     - MFI, SQ, CTRL, MST and RS-Ack as received; while hunting, the MFI and SQ bits hold the bit-2 history and the CTRL and MST bits the bit-1 history
+   * - crc
+     - 3
+     - Running CRC-3 remainder
+   * - group
+     - 6
+     - Provisioned group of the member
+   * - Total
+     - 128
+     -
+
+The record is packed so that each field lies within one memory where it fits.
+The wrapper checks the packed width against 128 bits at elaboration.
+
+Controller
+----------
+
+The controller is one time-shared unit. It visits the members in turn, from 0
+to the last member of the line type, and then starts again. A visit of a
+provisioned member takes at most 16 cycles unless it edits a sequence list
+(below), and a visit of any other member number at most 4, so a full visit of
+336 members takes under 5,400 cycles, half a frame. The engine does not count
+cycles in a frame: it needs only that a frame (from one ``pp_fs`` to the next)
+lasts at least 16 cycles for each provisioned member, 4 for each other member
+number, and 512 more, for example 1,712 cycles for 16 VC-12 members. On each visit it reads the
+member's write state and read state in one cycle each, on cycles that the write
+stage and the scheduler leave free on those ports.
+
+New string
+   A string is new when it is complete and its start stamp differs from the
+   stamp that the controller last took for the member. A complete string stays
+   intact until the member's next K4, 500 us later, and every member is visited
+   within half a frame, so no string is missed. A good new string updates the
+   member's received SQ, CTRL, MST and RS-Ack. A CRC error counts in the
+   member's error count and marks the member's string bad.
+
+Member status
+   A member is OK when it is aligned, its last string was good, and its delay
+   is within the limit. Otherwise it is FAIL.
+
+String time
+   From the stamp the controller forms the string's start frame ``F``: the
+   frame count between 122 and 129 frames before the visit that agrees with the
+   stamp modulo 8 (a string completes 124 frames after its start and is taken
+   within a frame). It then normalizes by the MFI and keeps
+   ``NT = ((F - 128 * MFI) mod 4096, halved byte index)``, 12 + 5 bits. Two
+   ``NT`` compare as 17-bit numbers modulo 2^17, so two members of one group
+   compare correctly whatever strings their newest records belong to, for any
+   delay under 256 ms. A difference converts to byte times as
+   ``frames * 35 + 2 * halves`` (26 for VC-11).
+
+Group epoch
+   Each group keeps, for the MFI of its current epoch, the latest and earliest
+   ``NT`` and the members that gave them, and how many aligned members have
+   reported. The epoch closes when every aligned, provisioned member of the
+   group has reported that MFI, or 16 frames after the first report. Then:
+
+   - the member with the latest ``NT`` becomes the reference member, and the
+     group's differential delay is latest minus earliest;
+   - a member whose ``NT`` lies more than the delay limit after the earliest,
+     or that did not report, is in excess delay and becomes FAIL;
+   - the payload list for the next string is decided (Sequence lists).
+
+Delay limit
+   494 byte times for VC-12 and 366 for VC-11, both 14.1 frames (1.76 ms). The
+   derivation is under Sizes and margins.
+
+Sequence lists
+--------------
+
+The payload list of a group for string ``M + 1`` holds the members that are OK
+at the close of epoch ``M`` and whose CTRL in string ``M`` is NORM or EOS (in a
+group provisioned without LCAS: every provisioned member, and the group stops
+if any of them is FAIL). The list is ordered by SQ, then by member number where
+two members give the same SQ; a repeated SQ, a gap, or an EOS that is not the
+highest SQ sets the group's sequence alarm.
+
+The read state of each member holds two next-member fields with a last flag
+each, A and B. A group bit selects which field is active; the other one is
+pending. After each switch the controller copies the active list into the
+pending fields, and at each epoch close it removes the members that leave,
+inserts those that join, each at its SQ place, and marks the pending list ready
+for the group's next string boundary. An edit walks the pending list, one read
+a cycle, so it can take up to 64 cycles.
+
+A member that joins gets its read origin written once:
+``origin = ss_ptr - o(M) mod R``, where ``o(M)`` is the read offset at which
+string ``M`` starts. A group keeps one anchor, an MFI ``M0`` and its offset
+``o(M0)``, so that ``o(M) = o(M0) + ((M - M0) mod 32) * S mod C``. When a group
+first aligns at string ``M0``, the anchor is ``o(M0) = 0``, and each member's
+origin is its own string-start pointer. The origin then stays fixed while the
+member stays in the group, so every member of the group reads the same payload
+position at the same offset.
+
+A string's payload starts 102 (VC-12) or 75 (VC-11) payload bytes before its
+string-start pointer, so the group's boundary for string ``M + 1`` is
+``b(M + 1) = o(M + 1) - 102`` (or ``- 75``), modulo ``C``.
+
+Reading
+-------
+
+A group reads when it is active, holds a credit, and its fill, the
+bytes-written count less the read offset modulo ``C``, is at least 16. The
+scheduler walks the active list: it reads the current member at region byte
+``(origin + offset) mod R``, and the member's next field gives the next member.
+After the member with the last flag the read offset steps by one. When the
+offset reaches the next boundary, the group switches to the pending list if it
+is ready. If it is not ready the group waits at the boundary.
+
+When a group first becomes active, its read offset is set to the boundary of
+the string after the one it aligned on, and its first byte is the first payload
+byte of that string.
+
+A group whose fill reaches 33 or more has fallen behind its buffer (overrun
+alarm). It stops, clears its lists and aligns again from the next string. The
+same happens when its reference member is FAIL at an epoch close and no other
+member gives a valid list, and when the group is disabled.
+
+Each output byte takes one credit of its group. The demapper holds eight
+credits a group. A credit received at the port makes its group eligible in the
+next cycle, and a grant reaches ``dm_data`` six cycles later, so a credit for a
+group with data comes back as a byte eight cycles after the demapper sent it.
+A group can be picked at most every second cycle, so a burst of ``k`` credits
+for one group takes ``2k + 6`` cycles.
+
+Read pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - R0
+     - The scheduler picks a group, round robin among those eligible, takes a credit, reserves the member's bank for R2, and sends the read-state address
+   * - R1
+     - Read state arrives (6.6 ns at the slow corner); the word address is formed and registered; the next member goes back to the group state
+   * - R2
+     - The address crosses the band to the bank port and is sampled by the bank
+   * - R3
+     - Bank data arrives 9.0 to 9.1 ns after the clock and is captured beside the bank's pins
+   * - R4
+     - The byte is selected at the bank and the eight byte lanes cross to the read mux
+   * - R5
+     - The output register drives ``dm_valid``, ``dm_data`` and ``dm_group``
+
+Bank ports and conflicts
+------------------------
+
+A bank port serves the reserved read first and otherwise writes the oldest
+queued word. The scheduler grants no read to a bank whose write queue holds a
+word, and a word is queued in the same cycle as the byte that completes it
+updates the bytes-written count. A read therefore never finds its word still in
+the queue, and the queue, four words deep, never fills (an assertion checks
+this). Reads and writes together need at most 90.1% of the bank cycles at full
+load.
+
+Read state fields (two 512x32 memories, one record a member):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - next_a, last_a
+     - 9 + 1
+     - Next member and last flag of list A
+   * - next_b, last_b
+     - 9 + 1
+     - Next member and last flag of list B
+   * - origin
+     - 9
+     - Read origin, region byte address of read offset 0
+   * - group
+     - 6
+     - Provisioned group, copied here for the controller
+   * - enable
+     - 1
+     - Member provisioned
+   * - sq, ctrl
+     - 6 + 4
+     - Received SQ and CTRL of the last good string
+   * - status, joined, string_bad
+     - 3
+     - Member status (1 for FAIL), member in its group's lists, last string failed CRC
+   * - last_stamp
+     - 8
+     - Start stamp of the last string taken
+   * - reported
+     - 1
+     - Member has reported in its group's current epoch
+   * - Spare
+     - 6
+     -
+   * - Total
+     - 64
+     -
+
+The scheduler reads the record on port A in R0. The controller reads and writes
+on port B, and never writes a member's record in the cycle in which port A reads
+it, because the two-port memories have no conflict handling. A configuration
+write uses the bit masks so that it changes only its own fields.
+
+LCAS
+----
+
+Each group is provisioned with or without LCAS. The sink side of LCAS works as
+follows.
+
+- The member status (OK or FAIL) goes to the far end through the transmit-side
+  block, as ``lr_status`` with the member's received SQ on ``lr_sq``, so that
+  the far end sets the MST bit of that SQ.
+- The payload list changes only at string boundaries, as above. A member that
+  is FAIL leaves the list at the next boundary even while the far end still
+  sends NORM or EOS; its payload is errored in the meantime anyway.
+- The group's RS-Ack value toggles at each boundary where the list (members and
+  their order) changes, and goes out on ``lr_rs_ack``.
+- The MST bits and RS-Ack received in each good string go out unchanged, with
+  the string's MFI modulo 8 on ``lr_rx_mst_base``, for the transmit side's own
+  LCAS source.
+
+A member report goes out after each visit that took a new string, good or
+not, and after each visit that changed the member's status or SQ.
+
+Sizes and margins
+-----------------
+
+Buffer depth
+   A region holds 512 VC-12 bytes, 15.06 frames of 34 payload bytes (1.88 ms),
+   or 384 VC-11 bytes, 15.36 frames of 25 (1.92 ms).
+
+Read margin
+   A group reads an offset only when its fill is at least 16 bytes, two words.
+   The word that holds an offset in any member is then complete and queued,
+   including the up to 8 bytes of the gather word, one byte of arrival order
+   within a frame, and the halved stamp's error of one byte.
+
+Reader lag
+   The reader may lag the reference member by up to 32 bytes before the
+   overrun alarm (the 16 of the read margin and 16 of backlog).
+
+Usable delay
+   The earliest member must not overwrite a byte before it is read, so the
+   delay in payload bytes must stay below ``R`` less the lag: 480 bytes for
+   VC-12 (14.1 frames, 1.76 ms) and 352 for VC-11 (14.1 frames, 1.76 ms). In
+   byte times, which count the member's overhead bytes too, that is
+   ``480 * 35 / 34 = 494`` and ``352 * 26 / 25 = 366``.
+
+Throughput
+   At 85.54 MHz a frame has 10,692 cycles. A full VC-12 load brings 8,820 bytes
+   (82.5% of the cycles) and sends 8,568 payload bytes (80.1%). Bank writes
+   are 1,071 a frame (10.0%). At 89.42 MHz the frame has 11,177 cycles.
+
+Controller time
+   336 visits of at most 16 cycles take 5,376 cycles, half a frame at
+   85.54 MHz. The write stage uses the write-state ports on 82.5% of the cycles
+   at full load, which leaves about 1,870 cycles a frame, enough for the
+   controller's one read of each of 252 members.
+
+Initialization
+--------------
+
+After ``core_rst_n`` is released, an initialization walk writes zero to all 512
+records of every state memory, one record a cycle, and clears the group state.
+``dm_ready`` stays low from reset assertion until the walk ends, and the core
+accepts no byte, credit or mailbox request until then. The configuration is
+then empty: no member or group is provisioned, and the line type is VC-12.
