@@ -145,6 +145,9 @@ LCAS report port (east)
    * - ``lr_status``
      - out
      - 0 OK, 1 FAIL
+   * - ``lr_in_group``
+     - out
+     - The member's received CTRL is ADD, NORM, EOS or DNU (always 1 in a group without LCAS)
    * - ``lr_rs_ack``
      - out
      - The group's sink RS-Ack value
@@ -159,8 +162,10 @@ LCAS report port (east)
      - RS-Ack bit of the member's last good string
 
 A report goes out for a provisioned member after each visit of the controller
-that took a new string of the member, and after each visit that changed its
-status or SQ. Reports leave at most one a cycle, in the order of the visits.
+that took a new string of the member, good or bad, after each visit that
+changed its status or SQ, and after an epoch close that found it in excess
+delay. The transmit side forms MST bit ``n`` as OK while at least one member
+reported in its group with SQ ``n`` is OK. Reports leave at most one a cycle, in the order of the visits.
 
 APB port (south)
 ----------------

@@ -202,11 +202,22 @@ New string
    intact until the member's next K4, 500 us later, and every member is visited
    within half a frame, so no string is missed. A good new string updates the
    member's received SQ, CTRL, MST and RS-Ack. A CRC error counts in the
-   member's error count and marks the member's string bad.
+   member's error count and marks the member's string bad. A bad string still
+   counts as the member's report for the group's epoch, timed by its stamp,
+   and the member is FAIL for that string and left out of the next string's
+   payload list, because its CTRL is unknown and may have removed it.
 
 Member status
    A member is OK when it is aligned, its last string was good, and its delay
-   is within the limit. Otherwise it is FAIL.
+   is within the limit. Otherwise it is FAIL. The visit that finds a loss of
+   alignment or a bad string reports the member FAIL at once, with the SQ of
+   its last good string, even when no new string was taken.
+
+In group
+   A member is in its group when its received CTRL is ADD, NORM, EOS or DNU
+   (in a group without LCAS: whenever it is provisioned). Only members in their
+   group set a group's earliest and latest times, and the report says whether
+   the member is in its group (``lr_in_group``).
 
 String time
    From the stamp the controller forms the string's start frame ``F``: the
@@ -223,13 +234,21 @@ Group epoch
    Each group keeps, for the MFI of its current epoch, the latest and earliest
    ``NT`` and the members that gave them, and how many aligned members have
    reported. The epoch closes when every aligned, provisioned member of the
-   group has reported that MFI, or 16 frames after the first report. Then:
+   group has reported that MFI, at the previous reference member's next visit
+   after its own report (half a frame later), or 16 frames after the first
+   report, whichever comes first. A member that has not reported by then is
+   FAIL for that string. At the close:
 
-   - the member with the latest ``NT`` becomes the reference member, and the
-     group's differential delay is latest minus earliest;
-   - a member whose ``NT`` lies more than the delay limit after the earliest,
-     or that did not report, is in excess delay and becomes FAIL;
+   - the latest member within the delay limit becomes the reference member
+     (the lower member number wins a tie), and the group's differential delay
+     is latest minus earliest;
+   - a member whose ``NT`` lies more than the delay limit after the earliest
+     is in excess delay and becomes FAIL, and is reported again after the
+     close;
    - the payload list for the next string is decided (Sequence lists).
+
+   The epoch close for string ``M + 1`` waits for the switch at the boundary
+   of string ``M + 1`` and for the copy that follows it.
 
 Delay limit
    494 byte times for VC-12 and 366 for VC-11, both 14.1 frames (1.76 ms). The
@@ -242,23 +261,39 @@ The payload list of a group for string ``M + 1`` holds the members that are OK
 at the close of epoch ``M`` and whose CTRL in string ``M`` is NORM or EOS (in a
 group provisioned without LCAS: every provisioned member, and the group stops
 if any of them is FAIL). The list is ordered by SQ, then by member number where
-two members give the same SQ; a repeated SQ, a gap, or an EOS that is not the
-highest SQ sets the group's sequence alarm.
+two members give the same SQ. The list differs from the far end's only by
+members whose string ``M`` was bad.
+
+The sequence alarm looks at the members whose string in the epoch is good and
+whose CTRL is NORM, EOS or DNU. A repeated SQ, more than one EOS, or a NORM
+member above the EOS sets it. A gap in the SQs sets it only when every member's
+string in the epoch is good. A DNU member keeps its SQ and may sit above the
+EOS member, which marks the highest SQ that carries payload.
 
 The read state of each member holds two next-member fields with a last flag
 each, A and B. A group bit selects which field is active; the other one is
-pending. After each switch the controller copies the active list into the
-pending fields, and at each epoch close it removes the members that leave,
-inserts those that join, each at its SQ place, and marks the pending list ready
-for the group's next string boundary. An edit walks the pending list, one read
-a cycle, so it can take up to 64 cycles.
+pending. The group state holds the head of list A and of list B; the next
+field of the member with the last flag is not used, and after that member the
+walk returns to the head. After each switch the controller copies the active
+list into the pending fields, head included. At each epoch close, only after
+the copy has ended, it removes the members that leave and inserts those that
+join, each at its SQ place, and marks the pending list ready with the last
+write of the edit, never earlier. Every epoch close marks the list ready, with
+or without a change, so every boundary switches. An edit walks the pending
+list, one read a cycle, so it can take up to 64 cycles. A member that leaves
+keeps its origin until the switch that takes it out of the active list, and a
+joining member's origin is written in the same record write as its pending
+next field.
 
 A member that joins gets its read origin written once:
 ``origin = ss_ptr - o(M) mod R``, where ``o(M)`` is the read offset at which
-string ``M`` starts. A group keeps one anchor, an MFI ``M0`` and its offset
-``o(M0)``, so that ``o(M) = o(M0) + ((M - M0) mod 32) * S mod C``. When a group
-first aligns at string ``M0``, the anchor is ``o(M0) = 0``, and each member's
-origin is its own string-start pointer. The origin then stays fixed while the
+string ``M`` starts. A group keeps that offset for its current epoch and adds
+``S`` modulo ``C`` at each epoch close, so it is never more than one string
+old. (An anchor kept at the alignment string and extended by
+``((M - M0) mod 32) * S`` is wrong for VC-11, since 32 strings move the offset
+by 4,096, which is 1,024 modulo 3,072.) When a group first aligns at string
+``M0``, ``o(M0) = 0``, and each member's origin is its own string-start
+pointer. The origin then stays fixed while the
 member stays in the group, so every member of the group reads the same payload
 position at the same offset.
 
@@ -384,8 +419,16 @@ follows.
 - The payload list changes only at string boundaries, as above. A member that
   is FAIL leaves the list at the next boundary even while the far end still
   sends NORM or EOS; its payload is errored in the meantime anyway.
-- The group's RS-Ack value toggles at each boundary where the list (members and
-  their order) changes, and goes out on ``lr_rs_ack``.
+- The group's RS-Ack value toggles at the boundary after an epoch in which a
+  member's good string changes its SQ, or moves its CTRL between NORM, EOS or
+  DNU and IDLE or ADD, against the member's previous string, which must also
+  be good. Changes among NORM, EOS and DNU do not toggle it, and neither does
+  the sink's own removal or return of a FAIL member. The value goes out on
+  ``lr_rs_ack``; the reports of string ``M`` carry the value from before the
+  boundary of string ``M + 1``.
+- The transmit side keeps each member's last report and sets MST bit ``n`` to
+  OK only while at least one member reported in its group with SQ ``n`` is OK.
+  It takes the MST bits and RS-Ack of one outgoing string at one time.
 - The MST bits and RS-Ack received in each good string go out unchanged, with
   the string's MFI modulo 8 on ``lr_rx_mst_base``, for the transmit side's own
   LCAS source.

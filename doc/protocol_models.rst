@@ -1,0 +1,483 @@
+Protocol models
+===============
+
+The LCAS message exchange and the switch of a group's sequence list are the
+protocol of the deskew engine, so both were model-checked in Murphi before the
+controller and scheduler RTL. Each model is written at the smallest size at
+which requests collide. The LCAS model covers the messages between a far-end
+LCAS source and this engine's sink. The list switch model covers the pipeline
+that reads the sequence lists and writes them later, cycle by cycle. A Python
+reference model computes, at string level, what the testbench expects at the
+ports for a stimulus case.
+
+Running the models
+------------------
+
+You run both Murphi models with ``make model``. The target is defined in
+``model/model.mk`` and is not part of CI. It needs the Debian package
+``rumur`` (version 2025.02.02 was used). Every verifier is generated into
+``build/model/``, compiled with ``-O2 -mcx16`` and run with a limit of
+300 seconds. The two models must finish with no error. The target then builds
+17 variants of them, each with one rejected rule or one seeded fault turned on,
+and requires each variant to fail with its own message. This shows that every
+check can fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Threads
+     - States
+     - Rules fired
+     - Time
+   * - ``lcas_exchange``
+     - 4
+     - 13,315,799
+     - 37,362,681
+     - 117 s
+   * - ``list_switch``
+     - 4
+     - 18,608
+     - 33,023
+     - under 1 s
+   * - 17 variants
+     - 1 or 4
+     - 19 to 6,068,699
+     -
+     - 4 min in all
+
+A complete ``make model`` took 6.5 minutes on 4 threads. The variants are
+independent, so ``make -j2 model`` shortens it. Set ``MODEL_THREADS`` to change
+the thread count.
+
+The reference model runs as ``python3 model/ref_model.py CASE [--bytes N]
+[--rules written]`` and prints its result as JSON. Its self-test runs with
+``python3 -m unittest discover -s model -p 'test_*.py'`` (13 tests in under
+one second).
+
+LCAS exchange model
+-------------------
+
+``model/lcas_exchange.m`` holds one LCAS group of three members with SQ 0 to 2.
+It starts from a running group with members 0 (NORM) and 1 (EOS) and member 2
+IDLE. The IDLE member can carry any SQ, including one in use. Time advances
+one 16 ms string at a time, and each string has four steps:
+
+#. The far end sends one control string for every member. The control in
+   string M governs the payload of string M + 1.
+#. The sink takes each member's string, in any order. Path faults and repairs
+   can fall between any two takes, and a fault makes the member's string bad.
+#. The epoch closes. The sink decides the payload list for string M + 1 and
+   the RS-Ack value from the boundary of string M + 1 on.
+#. The transmit side samples the MST bits and RS-Ack together for its next
+   outgoing string. The sample can be taken at any point of the string. The far
+   end sees it at the start of the next string, or one string later.
+
+The far end follows these rules, which are the model's reading of G.7042:
+
+- It makes one planned change at a time: add an IDLE member (ADD with the next
+  free SQ, then EOS once its MST bit reads OK) or remove any member (IDLE, with
+  the members above it renumbered down by one).
+- It marks a NORM or EOS member DNU when its MST bit reads FAIL. The member
+  keeps its SQ. It returns the member to NORM when the bit reads OK again. EOS
+  stays on the highest SQ that carries payload, so a DNU member can sit above
+  it.
+- After each change of a member's SQ, or of its CTRL between the sequence
+  (NORM, EOS, DNU) and the rest (IDLE, ADD), it waits for an RS-Ack toggle.
+  It ignores MST while it waits, and gives up after 4 strings.
+
+Faults are limited to two and planned changes to two. A fault either recovers
+later or is permanent. Once the budget is spent the environment is static, so
+the liveness properties below can only hold through the protocol itself.
+
+.. list-table:: Checks of the LCAS model
+   :header-rows: 1
+
+   * - Check
+     - Kind
+   * - The sink's payload list for every string equals the far end's, except
+       that members whose string in that epoch was bad are left out. That is
+       the only difference allowed, so the errored-payload window is exactly
+       the strings that the sink could not read.
+     - data, order
+   * - After every epoch close, the MST bit of each in-group member's SQ at the
+       transmit side shows that member's status.
+     - ownership of SQ
+   * - No sequence alarm is raised while the far end keeps the rules.
+     - data
+   * - A CTRL change between two good strings of a member is one of: IDLE to
+       ADD; ADD to IDLE, NORM or EOS; NORM or EOS to DNU or IDLE; NORM to EOS
+       and back; DNU to NORM, EOS or IDLE.
+     - unexpected message
+   * - The far end never receives an RS-Ack toggle while no change is pending.
+       It never takes a toggle as the acknowledgement of a change that the sink
+       had not seen.
+     - unexpected message
+   * - The far end's wait for RS-Ack times out only when a member had a bad
+       string within the last 4 strings.
+     - deadlock
+   * - The far end marks a member DNU only when that member had a bad string
+       within the last 4 strings.
+     - unexpected message
+   * - From every state: no healthy member stays in ADD, no permanently failed
+       member keeps carrying payload, and no repaired member stays in DNU.
+     - liveness
+
+The model passes with the rules proposed under Findings. Four covers show that
+the collisions are reached, namely a change pending while a path is down, a member
+held in DNU, an add in flight, and a failed member left out of the sink's list.
+
+What the model leaves out: byte timing, start stamps and NT, the delay limit
+(a member beyond it is a path fault here), more than one group, group start and
+overrun, groups without LCAS, MST bits of SQ 8 and above, and the mailbox.
+
+List switch model
+-----------------
+
+``model/list_switch.m`` models one group's read-state records, group state
+registers, scheduler stages R0 and R1, and the controller's list edits. Every
+rule firing is one ``core_clk`` cycle. It has four member records with SQ 2,
+0, 3 and 1 (so SQ order differs from member order), a list of one to three
+members, one change per string and two read offsets per string. Its tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Fields
+   * - Read-state record, one a member
+     - ``next`` and ``last`` of lists A and B, origin written
+   * - Group state
+     - active list, head of A and of B, current member, offset, ready, waiting
+       at the boundary, switched
+   * - R1 stage
+     - valid, next member and last flag read in R0
+   * - Controller
+     - state, member being edited, walk candidate, previous member, latched
+       next and last
+
+In each cycle the scheduler may pick the group if it is neither in R1 nor
+waiting. In R0 it reads the current member's record on port A. In R1 the next
+member goes back to the group state. After the member with the last flag the
+offset steps and the walk returns to the head. At the string boundary the group
+switches to the pending list if it is ready, and waits otherwise. The
+controller makes one port B access a cycle. After a switch it copies the new
+active list into the pending fields, one read and one write a member. At the
+epoch close (any cycle after the copy) it inserts or removes one member by
+walking the pending list one read a cycle. It then marks the list ready. It
+holds a write for a cycle when port A reads the same record in that cycle.
+These are the only stall and the only wait in the model.
+
+.. list-table:: Checks of the list switch model
+   :header-rows: 1
+
+   * - Check
+     - Kind
+   * - Every offset reads each member of the active list exactly once, in SQ
+       order.
+     - order
+   * - A member is never read before its origin is written, and its origin is
+       never written while it is in the active list.
+     - data
+   * - At each switch the pending list in the records, walked from its head,
+       equals the list decided at the epoch close.
+     - ownership
+   * - Port B never writes the record that port A reads in the same cycle.
+     - conflict
+   * - The reader always leaves a boundary, and the copy and the edit always
+       finish. No state is a deadlock.
+     - liveness, deadlock
+
+The model passes. Covers show that the reader waits at a boundary, that a
+member is inserted ahead of the head and at the tail, that the head and the
+tail are removed, and that lists of one and of three members are read.
+
+What the model leaves out: other groups on port A (their records differ, so
+they cannot conflict), R2 to R5 and the banks, credits and fill (the reader's
+pace is free), the write stage, mailbox accesses on port B, group start and
+stop, lists longer than three, and origin values (only whether one is written).
+
+Findings
+--------
+
+Each finding below is a fault of the specification as first written. A model
+or the reference model shows the fault on a concrete case, and a proposed fix
+follows it. The models and the reference model implement the fixes. You can
+reproduce each rule as first written with its variant (``make model``) or with
+``--rules written``.
+
+RS-Ack toggled by the sink's own removal
+   The specification toggles RS-Ack at each boundary where the payload list
+   changes. It also drops a FAIL member at the next boundary. So a path fault
+   toggles RS-Ack although the far end asked for nothing (variant
+   ``SPEC_RSACK``). A far end that ignores stray toggles is misled anyway
+   (``SPEC_RSACK_QUIET``). Member 1 fails in string 1, and the sink drops it and
+   toggles. In string 2 the far end removes member 0 and starts to wait. The
+   toggle from string 1 then arrives, and the far end takes it as the
+   acknowledgement of the removal, which the sink has not seen yet. The proposed
+   rule is that RS-Ack toggles at the boundary after an epoch in which a member's good
+   string changes its SQ, or moves its CTRL between NORM, EOS or DNU and IDLE
+   or ADD, against its previous string, which must also be good. Changes among
+   NORM, EOS and DNU do not toggle it. Neither does the sink's own removal or
+   return of a FAIL member.
+
+A change seen across a bad string
+   If the comparison is made with the last good string instead of the previous
+   string (``ACK_ACROSS_GAP``), a late toggle appears. The far end removes
+   member 0, and member 1 is renumbered from SQ 1 to 0 in the same string, but
+   member 1's string is bad. The sink toggles for member 0. One string later
+   member 1's good string shows SQ 0, and the sink toggles again, although no
+   change is pending. The far end then times out only where the sink could not
+   see the change, which the model checks.
+
+Sequence alarm on every DNU or FAIL member
+   The alarm as written (``SPEC_ALARM``) is evaluated over the payload list, so
+   member 0 (SQ 0) failing leaves list [1] with SQ 1 and raises a gap alarm.
+   The proposed rule looks at members whose string in the epoch is good
+   and whose CTRL is NORM, EOS or DNU. A repeated SQ, more than one EOS, or a
+   NORM member above the EOS sets it. A gap sets it only when every member's
+   string in the epoch is good.
+
+MST of an SQ taken over by another member
+   A report carries the member's received SQ and status, and every provisioned
+   member reports. If the transmit side keeps one MST bit a SQ and the last
+   report wins (``SPEC_MST``), member 2, IDLE with SQ 0, fails, and its FAIL
+   report sets MST bit 0 while member 0 (SQ 0) is fine. The far end then marks
+   member 0 DNU (``SPEC_MST_FAR``). Ignoring reports of members that are not in
+   the group is not enough (``MST_PER_SQ``). The far end removes member 0 and
+   renumbers member 1 to SQ 0 in a string in which member 1 fails. Member 1's
+   FAIL report goes out with its last good SQ (1), and MST bit 0 keeps member
+   0's old OK. The proposed fix is that each report carries a bit ``lr_in_group`` (the
+   received CTRL is ADD, NORM, EOS or DNU). The transmit side keeps each
+   member's last report, and sets MST bit n to OK only while at least one
+   member reported in the group with SQ n is OK. ``DNU_NOT_IN_GROUP`` shows
+   that a DNU member must count as in the group: otherwise a repaired member
+   flaps between DNU and EOS every string. This adds a port to the LCAS report
+   interface and needs the transmit-side block to agree.
+
+Read anchor of VC-11 groups
+   The specification computes ``o(M) = o(M0) + ((M - M0) mod 32) * S mod C``.
+   For VC-12, 32 strings move the offset by 32 * 256 = 8,192, which is 0 modulo
+   4,096. For VC-11 they move it by 32 * 128 = 4,096, which is 1,024 modulo
+   3,072. A member that joins a VC-11 group 32 or more strings (512 ms) after
+   the group aligned therefore gets an origin 256 bytes off (1,024 modulo 384).
+   For example, a member joining 35 strings after alignment needs
+   ``o(35) = 1,408``, but the formula gives 384. The reference model shows this
+   (``LateJoinAnchor`` in the self-test). The proposed fix is that the group keeps the
+   offset of its next string boundary and adds ``S`` modulo ``C`` at each epoch
+   close, so the anchor is never more than one string old.
+
+Epoch close later than the reader
+   This finding comes from the timing that the models leave out. A string is
+   complete one frame (34 payload bytes) before the next string's payload
+   starts. The reader reaches that boundary once the reference member has
+   written 16 more bytes, about 1.5 frames after the reference member's string
+   completes. After that, about 17 more bytes (half a frame) reach the overrun
+   limit of 33. A string with a CRC error gives no MFI, so the member does not
+   report, and the epoch waits up to 16 frames. The group then overruns and
+   realigns on a single bit error. The proposed rule is that a new string with a CRC error
+   counts as the member's report for the epoch (its stamp gives its time). The
+   epoch closes at the latest at the previous reference member's next visit
+   after its report, half a frame later. Members that have not reported by then
+   are FAIL for that string. This leaves about half a frame of margin.
+
+Members that set the earliest and latest time
+   The specification takes the earliest and latest ``NT`` over every aligned,
+   provisioned member, and makes the latest the reference. An IDLE member with
+   a different path can then pace the reader (in the first reference case,
+   IDLE member 10 is the reference), or, if it is early, put every member in
+   use into excess delay. A member beyond the limit can also become the
+   reference (member 1 in the 33 ms case). The reference model makes the
+   reference the latest member within the limit. The specification should also
+   decide whether earliest and latest are taken only over members that carry
+   payload or are joining (CTRL ADD, NORM or EOS, or every member without
+   LCAS). The reference model still uses every aligned member.
+
+Decisions for the specification
+-------------------------------
+
+Each of these sentences is a decision made while writing the models. The
+specification should carry each of them.
+
+#. A string with a CRC error makes the member FAIL and leaves it out of the
+   payload list for the next string, because its CTRL is unknown and may have
+   removed it (``KEEP_CTRL_ON_BAD`` shows the alternative putting a removed
+   member's bytes into the payload).
+#. The payload list for string M + 1 differs from the far end's only by members
+   whose string M was bad.
+#. RS-Ack toggles as in the first finding.
+#. The sequence alarm is evaluated as in the third finding.
+#. Each report carries ``lr_in_group``, and the transmit side forms MST bit n as
+   in the fourth finding.
+#. The transmit side takes the MST bits and the RS-Ack of one outgoing string
+   at one time. RS-Ack sampled later than the MST bits would show the far end
+   MST of the old numbering after the acknowledgement.
+#. A member that loses alignment or has a bad string is reported FAIL with the
+   SQ of its last good string, at the visit that finds it, even with no new
+   string (``NO_FAIL_REPORT``).
+#. A DNU member keeps its SQ, and EOS marks the highest SQ that carries payload.
+   A DNU member may sit above it.
+#. The group state holds the head of list A and of list B. The next field of
+   the member with the last flag is not used, and after that member the walk
+   returns to the head.
+#. The copy after a switch includes the head (``NO_HEAD_COPY``). An edit starts
+   only after the copy ends. The ready flag is set with the last write of the
+   edit and never earlier (``READY_AT_CLOSE``), so the switch comes at least
+   one cycle after the last write.
+#. Every epoch close marks the pending list ready, with or without a change,
+   so every boundary switches (``NO_READY_UNCHANGED``).
+#. The controller holds a port B write for one cycle when port A reads the
+   same record in that cycle (``NO_STALL``). Port B reads never wait. The
+   compare uses the R0 address of the same cycle. If that path from the
+   round-robin pick is too slow, the controller can instead write a member's
+   record only in a cycle in which the member's group is in R1.
+#. A member that leaves keeps its origin until the switch that takes it out of
+   the active list. A joining member's origin is written in the same record
+   write as its pending next field.
+#. The epoch close for string M + 1 waits for the switch at the boundary of
+   string M + 1 and for the copy that follows it.
+#. The reference member is the latest member within the delay limit, and the
+   lower member number wins a tie.
+#. The reports of string M carry the RS-Ack value from before the boundary of
+   string M + 1. A member found in excess delay at an epoch close is reported
+   again after the close.
+
+Tests from the counterexamples
+------------------------------
+
+Each counterexample should become a directed testbench case or an RTL
+assertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Trace
+     - Test
+   * - ``SPEC_RSACK``
+     - Steady group, member 1 fails for one string
+     - ``lr_rs_ack`` does not toggle, and the member is out of the payload for
+       one string only
+   * - ``SPEC_RSACK_QUIET``
+     - Member 1 fails in string 1, member 0 is removed in string 2
+     - RS-Ack toggles once, at the boundary after the string in which member 0
+       went IDLE
+   * - ``ACK_ACROSS_GAP``
+     - Member 0 removed while renumbered member 1 has a bad string
+     - RS-Ack toggles once, not again at member 1's next good string
+   * - ``SPEC_ALARM``
+     - Member with SQ 0 fails
+     - No sequence alarm in ``GROUP_STATUS``
+   * - ``SPEC_MST``, ``SPEC_MST_FAR``
+     - IDLE member with the SQ of a member in use fails
+     - Its report has ``lr_in_group`` 0, and the member in use still reports OK
+   * - ``MST_PER_SQ``
+     - Member 0 removed while renumbered member 1 fails
+     - Member 1's report is FAIL with SQ 1 and ``lr_in_group`` 1. The
+       testbench's transmit-side model shows MST bit 0 as FAIL
+   * - ``KEEP_CTRL_ON_BAD``
+     - Member 0 removed in a string that has a CRC error at member 0
+     - Member 0's bytes are not in the next string's payload
+   * - ``FAR_SKIPS_ADD``
+     - Far end goes from IDLE to NORM directly
+     - The member joins at the next boundary with no alarm (the sink's lists do
+       not depend on ADD)
+   * - ``SINK_NO_ACK``
+     - Member 0 removed, the sink never toggles
+     - RS-Ack toggles at the boundary after the removal
+   * - ``NO_FAIL_REPORT``
+     - Member loses alignment for good
+     - A FAIL report goes out at the visit that finds the LOM
+   * - ``ADD_NOT_IN_GROUP``, ``DNU_NOT_IN_GROUP``
+     - Member in ADD, member in DNU with a working path
+     - Their reports have ``lr_in_group`` 1 and status OK
+   * - ``NO_STALL``
+     - Copy writes the head in the cycle in which R0 reads it
+     - RTL assertion: no port B write to the address that port A reads in
+       the same cycle. Directed case: edits of a group read every second cycle
+   * - ``READY_AT_CLOSE``
+     - Insert while the reader waits at the boundary
+     - RTL assertion that the walk after a switch equals the decided list
+   * - ``NO_HEAD_COPY``
+     - Member with the lowest SQ joins after a switch
+     - Directed case with an insert ahead of the head
+   * - ``NO_READY_UNCHANGED``
+     - Epoch close with no change
+     - The group reads across the boundary without a stall
+   * - Reference model
+     - VC-11 member joining 35 strings after alignment
+     - Every byte of the joining member is checked, as in the reference case
+       below
+
+Reference model
+---------------
+
+``model/ref_model.py`` computes from a case, string by string, what the
+specification gives. For each group it gives the payload list from each string
+boundary on, with each member's origin, the boundary offset, the reference
+member, the differential delay, excess-delay members, the sequence alarm and
+the RS-Ack value. For each member and string it gives the last report: SQ,
+status, RS-Ack, received MST and base, received RS-Ack, ``lr_in_group`` and the
+CRC error count. Output byte n of a group's string comes from member
+``list[n mod L]``, column ``n div L``, where L is the list length. With
+``--bytes N`` the model lists the first N bytes of every group string. It
+checks for every member and string that the address read at columns 0, 1 and
+the last equals the address the member's bytes were written to.
+
+A case is a JSON file in ``tests/cases/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Meaning
+   * - ``line_type``
+     - ``VC-12`` or ``VC-11``
+   * - ``strings``
+     - Number of strings to run. String M has MFI M mod 32
+   * - ``rules``
+     - ``proposed`` (default) or ``written`` for RS-Ack, the sequence alarm
+       and the anchor as first written
+   * - ``groups``
+     - List of ``group`` and ``lcas``
+   * - ``members``
+     - List of ``member``, ``group``, ``sq``, ``ctrl``, ``delay`` (byte times
+       from a common start), ``write_start`` (write pointer at the first payload
+       byte of string 0), ``mst``, ``rs_ack``, ``aligned_from``, ``crc_errors``
+       and ``lom`` (lists of strings)
+
+A per-string value is a constant, a list with one value a string, or a map from
+a string to the value that holds from that string on.
+
+.. list-table:: Reference cases
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Expected (worked by hand in the self-test)
+   * - ``lcas_join_odd_string_vc12``
+     - Members 8 and 9 align on string 0. Member 10 goes ADD in string 2 and
+       EOS in string 3
+     - List [8, 9, 10] from string 4. Origin of member 10 is 402 and the
+       boundary offset is 922. An origin of ``ss_ptr`` alone would read
+       256 bytes off. RS-Ack toggles at the boundary of string 4
+   * - ``lcas_join_odd_string_vc11``
+     - The same with members 40 to 42, plus a CRC error at member 40 in string
+       5 and a LOM at member 41 in string 6
+     - Origin 375, boundary 437. Lists [41, 42] from string 6, [40, 42] from 7
+       and all three from 8. Member 40 returns with the same origin. No
+       sequence alarm (two under the rules as first written)
+   * - ``delay_33ms_vc12``
+     - Member 1 arrives 264 frames (9,240 byte times) after member 0
+     - Member 1 is in excess delay and FAIL at every string. Differential delay
+       9,240, shown as 2,047. Modulo one string it would look like 280
+
+The self-test also checks that a wrong stimulus fails a known answer. With one
+more byte of write pointer for member 10, the origin check reports ``origin
+403, expected 402``. It also checks that malformed cases are refused, and that
+the model's own address check catches the anchor as first written.
+
+What the reference model leaves out: byte timing, fill, overrun, credits and
+bank conflicts, the multiframe hunt (``aligned_from`` is given), slips, the
+16-frame epoch timeout, the order of reports within a string (only the last
+report of each member in each string is given), and group disable.

@@ -1,0 +1,371 @@
+#!/usr/bin/env python3
+"""Reference model of the deskew engine's groups, at string level."""
+
+import argparse
+import json
+import sys
+
+LINE_TYPES = {
+    "VC-12": {"frame_bytes": 35, "payload": 4352, "region": 512, "ahead": 102, "limit": 494},
+    "VC-11": {"frame_bytes": 26, "payload": 3200, "region": 384, "ahead": 75, "limit": 366},
+}
+CONTROLS = ("FIXED", "ADD", "NORM", "EOS", "IDLE", "DNU")
+FRAMES_PER_STRING = 128
+DELAY_FIELD_MAX = 2047
+NT_MODULUS = 1 << 17
+
+
+class CaseError(ValueError):
+    pass
+
+
+def per_string(value, strings, name):
+    # expand a scalar, a list, or a {"from string": value} map to one value a string
+    if isinstance(value, list):
+        if len(value) != strings:
+            raise CaseError(f"{name}: {len(value)} values for {strings} strings")
+        return list(value)
+    if isinstance(value, dict):
+        result = [None] * strings
+        for start in sorted(value, key=int):
+            for string in range(int(start), strings):
+                result[string] = value[start]
+        if result[0] is None:
+            raise CaseError(f"{name}: no value for string 0")
+        return result
+    return [value] * strings
+
+
+class Line:
+    def __init__(self, name):
+        if name not in LINE_TYPES:
+            raise CaseError(f"unknown line type {name}")
+        self.name = name
+        figures = LINE_TYPES[name]
+        self.frame_bytes = figures["frame_bytes"]
+        self.payload = figures["payload"]
+        self.region = figures["region"]
+        self.ahead = figures["ahead"]
+        self.limit = figures["limit"]
+        self.modulus = 8 * self.region
+        self.step = self.payload % self.modulus
+        self.string_time = FRAMES_PER_STRING * self.frame_bytes
+        self.members = 252 if name == "VC-12" else 336
+
+    def offset(self, strings_since_anchor):
+        return strings_since_anchor * self.payload % self.modulus
+
+    def written_offset(self, strings_since_anchor):
+        # anchor rule as first written, with the string count taken modulo 32
+        return (strings_since_anchor % 32) * self.step % self.modulus
+
+    def boundary(self, offset):
+        return (offset - self.ahead) % self.modulus
+
+
+class Member:
+    def __init__(self, entry, strings, line):
+        self.number = int(entry["member"])
+        self.group = int(entry["group"])
+        if not 0 <= self.number < line.members:
+            raise CaseError(f"member {self.number} outside the {line.name} range")
+        name = f"member {self.number}"
+        self.delay = per_string(entry.get("delay", 0), strings, name + " delay")
+        self.sq = per_string(entry.get("sq", 0), strings, name + " sq")
+        self.ctrl = per_string(entry.get("ctrl", "NORM"), strings, name + " ctrl")
+        self.mst = per_string(entry.get("mst", 255), strings, name + " mst")
+        self.rs_ack = per_string(entry.get("rs_ack", 0), strings, name + " rs_ack")
+        self.write_start = int(entry.get("write_start", 0)) % line.region
+        self.aligned_from = int(entry.get("aligned_from", 0))
+        self.crc_errors = set(entry.get("crc_errors", []))
+        self.lom = set(entry.get("lom", []))
+        for control in self.ctrl:
+            if control not in CONTROLS:
+                raise CaseError(f"{name}: unknown CTRL {control}")
+        for sq in self.sq:
+            if not 0 <= sq < 64:
+                raise CaseError(f"{name}: SQ {sq} out of range")
+        for delay in self.delay:
+            if delay < 0:
+                raise CaseError(f"{name}: negative delay")
+
+        # state kept by the controller
+        self.status_ok = False
+        self.rx = None
+        self.last_good_string = None
+        self.previous_good = False
+        self.crc_count = 0
+
+
+def start_time(member, string, line):
+    # first payload byte after the K4 of position 1, in byte times
+    return member.delay[string] + 1 + string * line.string_time
+
+
+def normalized_time(member, string, line):
+    # NT from the start stamp: frames since the MFI-normalized origin, and the halved byte index
+    time = start_time(member, string, line)
+    frame = time // line.frame_bytes
+    halves = (time % line.frame_bytes) // 2
+    mfi = string % 32
+    return ((frame - FRAMES_PER_STRING * mfi) % 4096) * 32 + halves
+
+
+def nt_difference(later, earlier, line):
+    # compare two NT as 17-bit numbers and convert to byte times
+    difference = (later - earlier) % NT_MODULUS
+    if difference >= NT_MODULUS // 2:
+        difference -= NT_MODULUS
+    frames, halves = divmod(difference, 32)
+    return frames * line.frame_bytes + 2 * halves
+
+
+def sequence_key(ctrl, sq):
+    return sq if ctrl in ("NORM", "EOS", "DNU") else None
+
+
+def sequence_alarm(members, proposed, next_list):
+    if not proposed:
+        # as first written: the payload list must run 0, 1, 2 ... with EOS last
+        for position, member in enumerate(next_list):
+            ctrl, sq = member.rx["ctrl"], member.rx["sq"]
+            if sq != position or (ctrl == "EOS" and position != len(next_list) - 1):
+                return True
+        return False
+
+    seen = set()
+    eos = []
+    all_good = True
+    for member in members:
+        if not member.previous_good:
+            all_good = False
+            continue
+        ctrl, sq = member.rx["ctrl"], member.rx["sq"]
+        if sequence_key(ctrl, sq) is None:
+            continue
+        if sq in seen:
+            return True
+        seen.add(sq)
+        if ctrl == "EOS":
+            eos.append(sq)
+    if len(eos) > 1:
+        return True
+    if eos:
+        for member in members:
+            if member.previous_good and member.rx["ctrl"] == "NORM" and member.rx["sq"] > eos[0]:
+                return True
+    if all_good and seen != set(range(len(seen))):
+        return True
+    return False
+
+
+def simulate(case):
+    strings = int(case["strings"])
+    if strings < 1:
+        raise CaseError("strings must be at least 1")
+    line = Line(case["line_type"])
+    rules = case.get("rules", "proposed")
+    if rules not in ("proposed", "written"):
+        raise CaseError(f"unknown rules {rules}")
+    proposed = rules == "proposed"
+
+    groups = {}
+    for entry in case["groups"]:
+        number = int(entry["group"])
+        if number in groups:
+            raise CaseError(f"group {number} given twice")
+        groups[number] = {"lcas": bool(entry.get("lcas", True))}
+    members = {}
+    for entry in case["members"]:
+        member = Member(entry, strings, line)
+        if member.number in members:
+            raise CaseError(f"member {member.number} given twice")
+        if member.group not in groups:
+            raise CaseError(f"member {member.number} in unknown group {member.group}")
+        members[member.number] = member
+
+    result = {"line_type": line.name, "rules": rules, "strings": strings, "groups": {}, "reports": []}
+
+    for number, group in sorted(groups.items()):
+        group_members = sorted((m for m in members.values() if m.group == number), key=lambda m: m.number)
+        state = {"active": False, "anchor": None, "list": [], "origin": {}, "rs_ack": 0}
+        epochs = []
+        payload = []
+        anchor_errors = []
+        result["groups"][str(number)] = {
+            "lcas": group["lcas"], "epochs": epochs, "payload": payload, "anchor_errors": anchor_errors,
+        }
+
+        for string in range(strings):
+            times = {}
+            changed_key = False
+
+            # take each member's string M
+            status_before = {m.number: m.status_ok for m in group_members}
+            sq_before = {m.number: m.rx["sq"] if m.rx else None for m in group_members}
+            took = set()
+            for member in group_members:
+                aligned = string >= member.aligned_from and string not in member.lom
+                if not aligned:
+                    member.status_ok = False
+                    member.previous_good = False
+                    continue
+                times[member.number] = normalized_time(member, string, line)
+                took.add(member.number)
+                good = string not in member.crc_errors
+                if good:
+                    new = {"ctrl": member.ctrl[string], "sq": member.sq[string],
+                           "mst": member.mst[string], "rs_ack": member.rs_ack[string], "mfi": string % 32}
+                    if member.previous_good:
+                        if sequence_key(member.rx["ctrl"], member.rx["sq"]) != sequence_key(new["ctrl"], new["sq"]):
+                            changed_key = True
+                    member.rx = new
+                    member.last_good_string = string
+                else:
+                    member.crc_count = min(member.crc_count + 1, 255)
+                member.previous_good = good
+                member.status_ok = good
+
+            # epoch close: earliest, latest, excess delay and reference
+            excess = []
+            reference = None
+            spread = None
+            if times:
+                # the earliest member is the one that no other member precedes
+                earliest = min(times, key=lambda n: (-min(nt_difference(times[o], times[n], line)
+                                                         for o in times), n))
+                earliest_nt = times[earliest]
+                offsets = {n: nt_difference(t, earliest_nt, line) for n, t in times.items()}
+                spread = max(offsets.values())
+                excess = sorted(n for n, value in offsets.items() if value > line.limit)
+                within = [n for n in times if n not in excess]
+                reference = max(within, key=lambda n: (offsets[n], -n))
+                for n in excess:
+                    members[n].status_ok = False
+
+            # payload list for string M + 1
+            ok_members = [m for m in group_members if m.status_ok]
+            if group["lcas"]:
+                carrying = [m for m in ok_members if m.rx["ctrl"] in ("NORM", "EOS")]
+            elif len(ok_members) == len(group_members):
+                carrying = list(group_members)
+            else:
+                carrying = []
+            carrying.sort(key=lambda m: (m.rx["sq"], m.number))
+            next_list = [m.number for m in carrying]
+            alarm = group["lcas"] and sequence_alarm(group_members, proposed, carrying)
+
+            # alignment, joins and origins
+            previous_list = state["list"]
+            if next_list:
+                if not state["active"]:
+                    state["active"] = True
+                    state["anchor"] = string
+                    state["origin"] = {}
+                since = string - state["anchor"]
+                offset = line.offset(since)
+                for n in next_list:
+                    if n not in state["origin"]:
+                        member = members[n]
+                        ss_ptr = (member.write_start + string * line.payload + line.ahead) % line.region
+                        origin = (ss_ptr - offset) % line.region
+                        state["origin"][n] = origin
+                        written = (ss_ptr - line.written_offset(since)) % line.region
+                        if written != origin:
+                            anchor_errors.append({"member": n, "string": string, "origin": origin,
+                                                  "written_rule_origin": written,
+                                                  "error_bytes": (written - origin) % line.region})
+                state["origin"] = {n: o for n, o in state["origin"].items() if n in next_list}
+            else:
+                state["active"] = False
+                state["anchor"] = None
+                state["origin"] = {}
+            state["list"] = next_list
+
+            # reports of string M carry the RS-Ack value from before this boundary
+            for member in group_members:
+                n = member.number
+                if member.rx is None:
+                    continue
+                if n not in took and member.status_ok == status_before[n] and member.rx["sq"] == sq_before[n]:
+                    continue
+                result["reports"].append({
+                    "string": string, "group": number, "member": n, "sq": member.rx["sq"],
+                    "status": "OK" if member.status_ok else "FAIL", "rs_ack": state["rs_ack"],
+                    "rx_mst": member.rx["mst"], "rx_mst_base": member.rx["mfi"] % 8,
+                    "rx_rs_ack": member.rx["rs_ack"],
+                    "in_group": member.rx["ctrl"] in ("ADD", "NORM", "EOS", "DNU"),
+                    "crc_errors": member.crc_count,
+                })
+
+            # RS-Ack toggles at the boundary of string M + 1
+            toggle = (next_list != previous_list) if not proposed else changed_key
+            if toggle and group["lcas"]:
+                state["rs_ack"] ^= 1
+
+            boundary = None
+            if next_list:
+                boundary = line.boundary(line.offset(string + 1 - state["anchor"]))
+            epochs.append({
+                "string": string, "mfi": string % 32, "next_list": next_list, "active_from_next": bool(next_list),
+                "reference": reference, "differential_delay": spread,
+                "differential_delay_field": None if spread is None else min(spread, DELAY_FIELD_MAX),
+                "excess_delay": excess, "sequence_alarm": alarm, "rs_ack_from_next": state["rs_ack"],
+                "boundary_offset": boundary,
+            })
+            if next_list != previous_list or (next_list and not payload):
+                payload.append({"from_string": string + 1, "boundary_offset": boundary, "members": next_list,
+                                "origins": {str(n): state["origin"][n] for n in next_list}})
+
+            # read and write addresses of every byte position agree
+            if next_list and string + 1 < strings:
+                for n in next_list:
+                    for column in (0, 1, line.payload - 1):
+                        read = (state["origin"][n] + boundary + column) % line.region
+                        wrote = (members[n].write_start + (string + 1) * line.payload + column) % line.region
+                        if read != wrote:
+                            raise AssertionError(f"member {n} string {string + 1} column {column}: "
+                                                 f"reads {read}, data at {wrote}")
+    return result
+
+
+def payload_bytes(result, group, string, count):
+    """Member and column of the first count output bytes of a group's string."""
+    entry = None
+    for change in result["groups"][str(group)]["payload"]:
+        if change["from_string"] <= string:
+            entry = change
+    if entry is None or not entry["members"]:
+        return []
+    members = entry["members"]
+    return [(members[n % len(members)], n // len(members)) for n in range(count)]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Expected group behaviour for one stimulus case.")
+    parser.add_argument("case", help="JSON case file")
+    parser.add_argument("--bytes", type=int, default=0, help="list the first N output bytes of each group string")
+    parser.add_argument("--rules", choices=("proposed", "written"), help="override the case's rules")
+    arguments = parser.parse_args()
+
+    with open(arguments.case) as handle:
+        case = json.load(handle)
+    if arguments.rules:
+        case["rules"] = arguments.rules
+    print(f"ref_model: {arguments.case}, {case['line_type']}, {case['strings']} strings", file=sys.stderr)
+    result = simulate(case)
+    if arguments.bytes:
+        for group in result["groups"]:
+            result["groups"][group]["bytes"] = {
+                str(string): payload_bytes(result, int(group), string, arguments.bytes)
+                for string in range(result["strings"])
+            }
+    json.dump(result, sys.stdout, indent=1)
+    print()
+    for group, entry in result["groups"].items():
+        print(f"ref_model: group {group}: {len(entry['payload'])} list changes, "
+              f"{len(entry['anchor_errors'])} anchor errors", file=sys.stderr)
+
+
+if __name__ == "__main__":
+    main()
