@@ -37,7 +37,11 @@ Clocks and resets
      - Scan chain inputs, chains 0 to 7 in the core domain and 8 in the APB domain
    * - ``scan_out[8:0]``
      - out
-     - Scan chain outputs; 0 in functional mode before scan insertion
+     - Scan chain outputs, driven by the last flop of each chain; in functional mode they carry that flop's value and are not used
+
+In functional mode the scan ports are budgeted at 40% of the core period in
+and out. In scan shift every port is budgeted at 25% of the 40 ns period in and
+out.
 
 Each reset must be held low for at least 8 cycles of the slower clock in use
 (160 ns in functional mode, 320 ns in scan shift). That covers the two-stage

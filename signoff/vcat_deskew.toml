@@ -2,9 +2,9 @@ include = "signoff/vcat_deskew.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/vcat_deskew.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "build/vcat_deskew/synth.v"
+def = "build/vcat_deskew/final.def"
+gds = "build/vcat_deskew/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
@@ -26,3 +26,21 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and chained by location after global placement"
+
+# Scan ports in functional mode, on the clock of their chain
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+load_ff = 10

@@ -1,0 +1,337 @@
+Floorplan
+=========
+
+The deskew engine is one flat block of about 41,600 cells and 14 memories.
+The eight deskew banks stand in two rows along the bottom and top edges of
+the core, with their pin edges facing a central band that holds all the
+logic and the six state memories. Every wire between units runs in that
+band, because the banks block Metal1 to Metal4 and carry their own supply
+straps on Metal5. This page derives the outline, the channels, the pins and
+the power grid, and tells you how to build and check the layout through
+placement.
+
+.. code-block:: text
+
+   north  scan_*  (gap B5/B6)
+   +----------------------------------------------------------------+
+   | B4 (R0)        B5 (R0)     :     B6 (R0)         B7 (R0)      |
+   |........ capture rows along the bank pin edges ..................|
+   | WS0   WS1 (R0)                                      RS0 (R0)   |
+   | pp_*  write stage      group state, controller      dm_*, lr_* |
+   | WS2   WS3 (MX)         APB, scheduler, read mux     RS1 (MX)   |
+   |........ capture rows along the bank pin edges ..................|
+   | B0 (MX)        B1 (MX)     :     B2 (MX)         B3 (MX)      |
+   +----------------------------------------------------------------+
+   south  apb_*, core_clk, core_rst_n  (gap B1/B2)
+
+Outline
+-------
+
+The outline is sized for 52% utilization, counted as cell and memory area
+over core area, at a ratio of 1.6:1. The cell area is the one that the
+finished block will have, which is the placed area plus what the clock
+tree, hold repair and the repairs after the tree add. The outline was
+derived from the run below, which took the RTL of that time through every
+stage up to placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells after synthesis (41,616 cells, 11,530 registers)
+     - 851,761 um2
+   * - After the scan swap (14.5 um2 more for each register)
+     - 1,019,119 um2
+   * - Placed, with port buffers and repairs
+     - 1,144,064 um2
+   * - Allowed for the tree and later repairs
+     - 10%
+   * - Cells of the finished block
+     - 1,258,470 um2
+   * - Memories (8 x 784.48 x 626.70 and 6 x 685.49 x 219.77)
+     - 4,836,970 um2
+   * - Core area at 52%
+     - 11.72 mm2
+
+A core of 11.72 mm2 at 1.6:1 is 2,706.6 um tall and 4,330.5 um wide.
+Rounded to whole rows (3.78 um) and sites (0.48 um), it is 716 rows by
+9,022 sites, 4,330.56 x 2,706.48 um. The die adds 9.60 um at the sides and
+7.56 um at the top and bottom for the pins' wires.
+
+The floorplan stage prints the synthesized area and utilization each time
+it runs, and the floorplan check projects the finished utilization from the
+placed area. The RTL has changed since, and the latest run (see Building
+the layout) projects 50.8%. When a change moves the projection more than 3
+points from 52%, or when the RTL is frozen, derive the outline again in the
+same way and change ``flow/settings/floorplan.tcl``.
+
+Memories and channels
+---------------------
+
+The banks are numbered by the bank port that instantiates them. B0 to B3
+stand flush with the bottom edge in MX, so that their pins face up, and B4
+to B7 flush with the top edge in R0, pins down. B0 and B4 stand at the west
+edge and B3 and B7 at the east edge, and the three gaps in each row are
+equal. No memory is turned by 90 degrees, because their Metal2 pins are
+made for vertical access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Space
+     - Size
+     - Use
+   * - Band between the bank rows
+     - 2,706.48 - 2 x 626.70 = 1,453.08 um
+     - All logic and the state memories
+   * - Capture rows beside each bank row
+     - 150 um
+     - Each bank port's 64 capture registers, byte select and write queue
+   * - Logic channel between the state memories
+     - 1,453.08 - 2 x 150 - 2 x 219.77 - 2 x 10 = 693.5 um
+     - Write stage at the west, read stage at the east
+   * - Gap between two banks of a row
+     - (4,330.56 - 4 x 784.48) / 3 = 397.5 um
+     - Closed to cells; B1/B2 and B5/B6 carry the pins' wires
+   * - Halo of every memory
+     - 10 um
+     - Room for the pins' vias; no rows and no cells
+
+The four write-state memories stand at the west edge and the two read-state
+memories at the east edge, each pair facing across the logic channel: R0
+above with pins down, MX below with pins up. Their backs face the capture
+rows of the banks.
+
+A hard placement blockage covers every halo and every gap between banks,
+and the rows under each memory and its halo are cut. The gaps stay closed
+because a cell there is far from everything else, and global routes
+crowd at the gaps' mouths. The pins' wires cross them on Metal2 to Metal5,
+and the port buffers stand at the mouths.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Stretch
+   * - West
+     - ``pp_*``
+     - The logic channel, y 1,014.0 to 1,707.6 um, on Metal3
+   * - East
+     - ``dm_*``, then ``lr_*`` above them
+     - The logic channel, on Metal3
+   * - South
+     - ``apb_*``, then ``core_clk`` and ``core_rst_n``
+     - The B1/B2 gap less its halos, x 1,986.3 to 2,363.6 um, on Metal4
+   * - North
+     - ``scan_*``
+     - The B5/B6 gap less its halos, on Metal4
+
+Each group shares its edge's stretch in proportion to its pin count, in the
+order of the table, with its pins in the order of their names and at least
+four tracks apart.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width
+     - Pitch
+   * - Metal1
+     - Rails along the rows
+     - 0.44 um
+     - 3.78 um
+   * - Metal5
+     - Level straps across the core
+     - 2.0 um
+     - 120.96 um
+   * - Metal5
+     - Level straps over every memory
+     - 2.0 um
+     - 40.0 um
+   * - TopMetal1
+     - Upright straps across the core, the block's supply pins
+     - 4.0 um
+     - 80.64 um
+
+The TopMetal1 straps join the rails through via stacks wherever they cross
+them, and join both sets of Metal5 straps. Their pitch of 168 sites leaves
+a rail at most 40.32 um from a via stack of its net, 12.4 ohm of Metal1 at
+0.135 ohm a square. Each strap's via stacks close about nine tracks of
+Metal2 and of Metal4 under it, so the two straps of each pitch take about
+11% of the upright tracks in the band. The chip joins the straps from
+TopMetal2, which the block leaves free.
+
+A Metal5 strap across the core must lie between two rails, because over a
+rail of the other net it blocks that rail's via stacks, and the grid then
+fails. The straps therefore stand at a pitch of 32 rows, offset by eight
+and a half rows.
+
+Each memory has its own grid of Metal5 straps, which cross its upright
+Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and meet the
+TopMetal1 straps above. ``VDD!`` covers only the periphery, the 38.8 um
+(banks) or 47.0 um (state memories) along the pin edge, and ``VDDARRAY!``
+covers the array. Straps at an offset of 10 um and a pitch of 40 um, VDD
+first, put a VDD strap over both regions of every memory in R0 and in MX.
+``VDDARRAY!`` is on VDD.
+
+A bank that is accessed every cycle draws about 11 mA (156 uW/MHz at
+85.54 MHz and 1.2 V, from its datasheet). Shared by its 16 VDD straps on
+Metal5, which are fed every 80.64 um, that is under 1 mV of drop. This is
+an estimate. The static drop is measured by the sign-off run on the routed
+block.
+
+Scan
+----
+
+Every flop becomes the scan flop of the same drive after the power grid is
+built, with its scan enable on ``scan_en``. After the first global
+placement the flops are stitched by place into nine chains: chains 0 to 7
+in the ``core_clk`` domain on ``scan_in[0]`` to ``scan_in[7]``, and chain 8
+in the ``apb_clk`` domain on ``scan_in[8]``. The core flops are shared out
+in eight stretches from west to east with equal flop counts, and each chain
+walks down the west half of its stretch and back up the east half, so that
+both of its ends lie near the scan pins. A flop whose output feeds only the
+data input of one other flop of its domain, as a synchronizer stage does,
+is always followed by that flop in its chain, so no chain feeds anything
+else from a synchronizer's first stage. The last flop of each chain drives
+``scan_out`` through a buffer.
+
+The placement stage gives ``scan_en`` a buffer tree, although the mode
+constraints hold it constant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Flops
+     - Target
+   * - 0 to 7
+     - ``core_clk``
+     - 1,189 or 1,190
+     - under 1,000
+   * - 8
+     - ``apb_clk``
+     - 135
+     - under 1,000
+
+The core chains miss the target of under 1,000 flops. The RTL has 9,514
+core registers, and eight chains hold at most 7,992. The floorplan check
+fails on it until the register count or the chain count changes.
+
+Building the layout
+-------------------
+
+Each stage reads the database of the stage before it and writes its own
+under ``build/vcat_deskew/``, so that a change to a stage's script or
+settings rebuilds from that stage on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Settings
+     - Result
+   * - ``make synth``
+     - ``tools/synth.tcl``
+     - ``synthesis.tcl``
+     - ``synth.v``
+   * - ``make floorplan``
+     - ``flow/floorplan.tcl``
+     - ``floorplan.tcl``
+     - ``1_floorplan.odb``
+   * - ``make power-grid``
+     - ``flow/power_grid.tcl``
+     - ``power_grid.tcl``
+     - ``2_power_grid.odb``
+   * - ``make scan-swap``
+     - ``flow/scan_swap.tcl``
+     - ``scan.tcl``
+     - ``3_scan_swap.odb``
+   * - ``make global-place``
+     - ``flow/global_place.tcl``
+     - ``place.tcl``
+     - ``4_global_place.odb``
+   * - ``make scan-stitch``
+     - ``flow/scan_stitch.tcl``
+     - ``scan.tcl``
+     - ``5_scan_stitch.odb``
+   * - ``make place``
+     - ``flow/place.tcl``, ``flow/report_timing.tcl``
+     - ``place.tcl``
+     - ``6_place.odb``, ``.def``, ``.v`` and the timing reports
+
+The settings of all stages stand in ``flow/settings/``, and
+``common.tcl`` there names the libraries and layers. ``make place``
+reports timing at the slow corner, with 5% derates, ideal clocks and wires
+estimated from the placement, once at 11.690 ns and once at 11.183 ns, in
+``reports/place_timing_PERIOD.txt``. Set ``FLOW_BUILD`` to build in
+another folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latest run
+     - 11.690 ns
+     - 11.183 ns
+   * - Cells after synthesis
+     - 40,436, 765,004 um2
+     -
+   * - Registers
+     - 9,649
+     -
+   * - Placed cells
+     - 1,013,048 um2
+     -
+   * - Utilization, placed and projected
+     - 49.9% and 50.8%
+     -
+   * - Setup WNS
+     - +0.700 ns
+     - +0.208 ns
+   * - Setup TNS
+     - 0
+     - 0
+   * - Hold WNS, before the tree
+     - -0.699 ns
+     - -0.699 ns
+
+The setup paths that bind end at the scheduler's blocked registers. The
+hold misses are the data and address pins of the memories, which ask for
+about 1 ns of hold at the slow corner. Hold is repaired after the clock
+tree is built.
+
+Floorplan check
+---------------
+
+``make check-floorplan`` holds the placed database and the flow's settings
+to the targets above, and fails if any of these do not hold:
+
+- the signal and supply layers of the settings against the locked limits,
+  no pin above Metal5, and supply wires on Metal1, Metal5 and TopMetal1
+  alone;
+- the outline ratio within 0.1 of 1.6, and the projected utilization
+  within 3 points of 52%;
+- the memories' count, rows, edges, orientation and facing pairs;
+- a hard blockage over every halo and every gap between banks, and no cell
+  in either;
+- every pin on its edge and within its stretch;
+- nine chains from ``scan_in`` to ``scan_out``, each in one domain, under
+  1,000 flops and not inverting, every scan flop in exactly one, and every
+  plain pair of flops kept together.
+
+It prints the first ten problems of each item and writes all of them to
+``reports/check_floorplan.txt``. ``make check-floorplan-bad`` runs it on
+the placed database spoiled by ``tests/cases/floorplan_spoiled.tcl`` (a
+bank turned to R90, ``pp_valid`` moved to the east edge, a register moved
+into a halo and one chain cut) and passes only if the check finds all four.
