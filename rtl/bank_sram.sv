@@ -1,0 +1,37 @@
+// Deskew bank macro wrapper
+module bank_sram (
+  input  logic clk,
+  input  logic scan_mode,
+  input  logic read,
+  input  logic write,
+  input  logic [10:0] addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic enable;
+
+  // Hold the macro idle in scan mode
+  assign enable = (read | write) & ~scan_mode;
+
+  RM_IHPSG13_1P_2048x64_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(enable),
+    .A_WEN(write),
+    .A_REN(read),
+    .A_ADDR(addr),
+    .A_DIN(wdata),
+    .A_DLY(1'b1),
+    .A_DOUT(rdata),
+    .A_BM({64{1'b1}}),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(11'd0),
+    .A_BIST_DIN(64'd0),
+    .A_BIST_BM(64'd0)
+  );
+
+endmodule

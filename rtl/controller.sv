@@ -1,0 +1,1432 @@
+// Controller
+module controller
+  import vcat_pkg::*;
+#(
+  parameter int NUM_GROUPS = 32
+) (
+  input  logic clk,
+  input  logic rst_n,
+
+  // Configuration and walk
+  output logic vc11,
+  output logic core_ready,
+  output logic init_active,
+  output logic [8:0] init_addr,
+  input  logic [11:0] frame_count,
+
+  // Write-state reads on port A
+  output logic write_state_read,
+  output logic [8:0] write_state_addr,
+  input  logic write_state_grant,
+  output logic mb_write_state_read,
+  input  logic mb_write_state_read_grant,
+  output logic mb_write_state_write,
+  output logic [8:0] mb_write_state_addr,
+  output logic [5:0] mb_write_state_group,
+  input  logic mb_write_state_write_grant,
+  input  write_record_t write_state_data,
+
+  // Read-state port B
+  output logic read_state_read,
+  output logic [1:0] read_state_write,
+  output logic [8:0] read_state_addr,
+  output read_record_t read_state_wdata,
+  output read_record_t read_state_mask,
+  input  read_record_t read_state_rdata,
+  output logic read_state_write_next,
+  output logic [8:0] read_state_write_next_addr,
+
+  // Group state
+  input  group_record_t [NUM_GROUPS-1:0] records,
+  input  logic [NUM_GROUPS-1:0] config_enable,
+  input  logic [NUM_GROUPS-1:0] config_lcas,
+  input  logic [NUM_GROUPS-1:0] select_b,
+  input  logic [NUM_GROUPS-1:0] ready,
+  input  logic [NUM_GROUPS-1:0] rs_ack,
+  input  logic [NUM_GROUPS-1:0] overrun_request,
+  output logic group_write,
+  output logic [5:0] group_index,
+  output group_record_t group_record,
+  output logic group_activate,
+  output logic [11:0] group_offset,
+  output logic group_restart,
+  output logic group_ready,
+  output logic group_changed,
+  output logic group_reference,
+  output logic config_write,
+  output logic [5:0] config_group,
+  output logic config_enable_in,
+  output logic config_lcas_in,
+
+  // Member reports
+  output logic report_valid,
+  output report_t report,
+  output logic alarm_event,
+
+  // Status events
+  input  logic bad_member,
+  input  logic credit_overflow,
+
+  // Mailbox from the APB side
+  input  logic mb_request,
+  input  logic mb_command_write,
+  input  logic [3:0] mb_space,
+  input  logic [11:0] mb_index,
+  input  logic [31:0] mb_wdata,
+  output logic mb_acknowledge,
+  output logic [31:0] mb_rdata,
+  output logic mb_error
+);
+
+  localparam int GROUP_BITS = $clog2(NUM_GROUPS);
+
+  typedef enum logic [5:0] {
+    INIT,
+    VISIT_START,
+    VISIT_FETCH,
+    VISIT_GROUP,
+    VISIT_DECIDE,
+    EPOCH_FIRST,
+    EPOCH_SECOND,
+    EPOCH_THIRD,
+    EPOCH_DONE,
+    VISIT_OPEN,
+    VISIT_MEASURE,
+    VISIT_LEAD,
+    VISIT_JUDGE,
+    INSERT_START,
+    INSERT_WAIT,
+    INSERT_COMPARE,
+    INSERT_FIX,
+    VISIT_WRITE,
+    STORE_FIRST,
+    STORE_SECOND,
+    STORE_THIRD,
+    VISIT_NEXT,
+    SERVICE_LOAD,
+    SERVICE_DECIDE,
+    CLOSE_START,
+    CLOSE_FIGURES,
+    CLOSE_DELAY,
+    CLOSE_FINISH,
+    SERVICE_WRITE
+  } phase_t;
+
+  typedef enum logic [2:0] {
+    MB_IDLE,
+    MB_DECODE,
+    MB_STATE,
+    MB_FINISH,
+    MB_ACK
+  } mb_phase_t;
+
+  phase_t phase;
+  logic [8:0] member;
+  logic [8:0] member_last;
+  logic [5:0] service_group;
+
+  // Port B of the read state
+  logic intent;
+  logic issue;
+  logic capture;
+  logic issue_write;
+  logic [1:0] issue_memories;
+  logic [8:0] issue_addr;
+  read_record_t issue_data;
+  read_record_t issue_mask;
+  read_record_t node;
+
+  // Members that are provisioned
+  logic [MEMBERS_VC11-1:0] member_enable;
+  logic prefetch_enabled;
+
+  // Write-state fields fetched ahead of the visits
+  logic write_capture;
+  logic [8:0] capture_member;
+  visit_fields_t visit;
+  logic [8:0] prefetch_member;
+  logic [3:0] prefetch_count;
+  logic [3:0] stored_count;
+  logic [2:0] prefetch_head;
+  logic [2:0] prefetch_tail;
+  logic prefetch_skip;
+  logic prefetch_pop;
+  visit_fields_t [PREFETCH_DEPTH-1:0] prefetch_queue;
+
+  // Visit registers
+  group_record_t record;
+  epoch_record_t epoch;
+  logic [63:0] sq_map;
+  logic group_enable;
+  logic group_lcas;
+  logic group_select_b;
+  logic group_pending_ready;
+  logic group_rs_ack;
+  logic group_overrun;
+  logic group_valid;
+  logic record_dirty;
+  logic epoch_dirty;
+  logic epoch_for_close;
+  read_record_t member_record;
+  read_record_t member_mask;
+  logic member_dirty;
+  logic report_pending;
+  logic string_new;
+  logic string_good;
+  logic bad_report;
+  logic late_report;
+  logic counted_report;
+  logic in_group_time;
+  string_time_t string_time;
+  string_time_t report_time;
+  string_time_t earliest_next;
+  logic [10:0] lead_bytes;
+  logic qualifies;
+  logic [8:0] origin_new;
+  logic [8:0] previous;
+  logic at_head;
+  logic current_is_last;
+  logic alarm_pending;
+  logic command_restart;
+  logic command_ready;
+  logic command_activate;
+  logic command_changed;
+  logic command_reference;
+  logic [10:0] close_delay;
+  logic close_fault;
+  logic close_stale;
+  logic [11:0] distance_frames;
+  logic signed [6:0] distance_halves;
+
+  // Sweep bookkeeping
+  logic [NUM_GROUPS-1:0] close_request;
+  logic [NUM_GROUPS-1:0] missing;
+  logic [NUM_GROUPS-1:0] missing_final;
+  logic [NUM_GROUPS-1:0] open_at_start;
+  logic [NUM_GROUPS-1:0] epoch_open;
+  logic [NUM_GROUPS-1:0][6:0] sweep_count;
+  logic [NUM_GROUPS-1:0][6:0] expected_count;
+  logic member_counts;
+  logic member_missing;
+  logic [GROUP_BITS-1:0] close_first;
+  logic close_any;
+  logic [GROUP_BITS-1:0] group_safe;
+  logic [GROUP_BITS-1:0] mb_group_safe;
+
+  // Core status
+  logic status_bad_member;
+  logic status_credit_overflow;
+
+  // Mailbox
+  mb_phase_t mb_phase;
+  logic mb_read_state_request;
+  logic mb_read_state_grant;
+  logic mb_read_capture;
+  read_record_t mb_read_record;
+  logic mb_write_capture;
+  logic mb_member_aligned;
+  logic [5:0] mb_member_group;
+  logic [8:0] mb_member;
+  logic [5:0] mb_group;
+  logic mb_group_ok;
+  logic mb_member_ok;
+
+  // Fields of the member's string and its group
+  logic [4:0] mfi;
+  logic [5:0] sq;
+  logic [3:0] ctrl;
+  logic [8:0] ss_ptr;
+  logic [7:0] ss_stamp;
+  logic joined;
+  logic running;
+  logic in_group_now;
+  logic late_string;
+  logic [4:0] late_distance;
+  logic [4:0] string_index;
+  logic [8:0] step_offset;
+  logic [9:0] anchor_sum;
+  logic [8:0] anchor_next;
+  logic [9:0] origin_sum;
+  logic [11:0] time_base;
+  logic [2:0] time_back;
+  logic [11:0] start_frame;
+  string_time_t epoch_time;
+  string_time_t open_time;
+  logic pending_head_valid;
+  logic [8:0] pending_head;
+  logic pending_head_last;
+  logic [14:0] new_key;
+  logic [14:0] node_key;
+  logic node_last;
+  logic [8:0] node_next;
+  logic [1:0] generation_next;
+  logic [10:0] delay_limit;
+  logic sequence_fault;
+  logic [4:0] epoch_age;
+  logic [11:0] reference_age;
+  logic becomes_latest;
+  logic [8:0] epoch_address;
+  logic [8:0] sq_map_address;
+
+  assign member = visit.member;
+  assign member_last = vc11 ? 9'(MEMBERS_VC11 - 1) : 9'(MEMBERS_VC12 - 1);
+  assign delay_limit = vc11 ? 11'(DELAY_LIMIT_VC11) : 11'(DELAY_LIMIT_VC12);
+  assign group_safe = (32'(group_index) < NUM_GROUPS) ? group_index[GROUP_BITS-1:0] : '0;
+  assign epoch_address = 9'(EPOCH_BASE) + {2'd0, group_index, 1'b0};
+  assign sq_map_address = 9'(SQ_MAP_BASE) + {3'd0, group_index};
+
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : open_flags
+    assign epoch_open[g] = records[g].epoch_open;
+  end
+
+  // Fields of the member's assembled string
+  assign mfi = visit.bits[23:19];
+  assign sq = visit.bits[18:13];
+  assign ctrl = visit.bits[12:9];
+  assign ss_ptr = visit.ss_ptr;
+  assign ss_stamp = visit.ss_stamp;
+  assign joined = (member_record.word0.join_tag == record.generation) && (record.generation != 2'd0);
+  assign running = group_valid & group_enable & (record.state != GROUP_IDLE);
+
+  // A member counts in its group's timing by its CTRL, the last good one for a bad string
+  assign in_group_now = !group_lcas || in_group_ctrl(string_good ? ctrl : member_record.word1.ctrl);
+
+  // Place the string start frame 122 to 129 frames before the visit
+  assign time_base = frame_count - 12'd122;
+  assign time_back = time_base[2:0] - ss_stamp[7:5];
+  assign start_frame = time_base - {9'd0, time_back};
+  assign epoch_time = {start_frame - {record.epoch_mfi, 7'd0}, ss_stamp[4:0]};
+  assign open_time = string_good ? string_time : epoch_time;
+
+  // Move the anchor to this string's MFI at each epoch, modulo the region; epochs come at least every 32 strings
+  assign string_index = mfi - epoch.anchor_mfi;
+  always_comb begin
+    if (vc11) begin
+      step_offset = (string_index % 5'd3 == 5'd0) ? 9'd0 : ((string_index % 5'd3 == 5'd1) ? 9'd128 : 9'd256);
+    end else begin
+      step_offset = string_index[0] ? 9'd256 : 9'd0;
+    end
+  end
+  assign anchor_sum = {1'b0, epoch.anchor_position} + {1'b0, step_offset};
+  always_comb begin
+    if (vc11 && (anchor_sum >= 10'(REGION_VC11))) begin
+      anchor_next = 9'(anchor_sum - 10'(REGION_VC11));
+    end else begin
+      anchor_next = anchor_sum[8:0];
+    end
+  end
+
+  // Origin of a joining member: its string-start pointer less the offset of this string
+  assign origin_sum = {1'b0, ss_ptr} - {1'b0, epoch.anchor_position};
+
+  // Pending list of the visited group; last_a and last_b name the next member as the last
+  assign pending_head_valid = group_select_b ? record.head_a_valid : record.head_b_valid;
+  assign pending_head = group_select_b ? record.head_a : record.head_b;
+  assign pending_head_last = group_select_b ? record.head_a_last : record.head_b_last;
+  assign node_last = group_select_b ? node.word0.last_a : node.word0.last_b;
+  assign node_next = group_select_b ? node.word0.next_a : node.word0.next_b;
+  assign new_key = {member_record.word1.sq, member};
+  assign node_key = {node.word1.sq, issue_addr};
+  assign generation_next = (record.generation == 2'd3) ? 2'd1 : record.generation + 2'd1;
+
+  // A string at or before the MFI of the closed epoch comes from a member far past the delay limit
+  assign late_distance = record.closed_mfi - mfi;
+  assign late_string = record.closed_valid && !(record.epoch_open && (mfi == record.epoch_mfi)) && (late_distance < 5'd16);
+
+  // The latest member within the limit is the next reference, the lower number on a tie
+  assign becomes_latest = !epoch.latest_valid || later_than(report_time, epoch.latest)
+                        || ((report_time == epoch.latest) && (member < epoch.latest_member));
+
+  // Close figures of the group
+  assign sequence_fault = group_lcas && (epoch.good_count != 7'd0)
+                        && (epoch.repeat_sq || epoch.eos_twice
+                            || (epoch.eos_seen && epoch.norm_seen && (epoch.max_norm_sq > epoch.eos_sq))
+                            || (!epoch.bad_seen && ({1'b0, epoch.max_sq} + 7'd1 != epoch.good_count)));
+  assign epoch_age = frame_count[4:0] - record.epoch_frame;
+
+  // Frames since the reference started its string; the first alignment must close within six frames of its end
+  assign reference_age = frame_count - (epoch.latest.frame + {record.epoch_mfi, 7'd0});
+
+  // Count the members that owe a report in each sweep, leaving out late ones
+  assign member_counts = visit.provisioned & group_valid & group_enable & visit.aligned & ~member_record.word1.late;
+  assign member_missing = member_counts & ~member_record.word1.string_bad & record.epoch_open
+                        & (member_record.word1.report_tag != record.epoch_mfi);
+
+  always_comb begin
+    missing_final = missing;
+    missing_final[group_safe] = missing[group_safe] | member_missing;
+  end
+
+  // Pick the first group that asks for a close
+  always_comb begin
+    close_any = 1'b0;
+    close_first = '0;
+    for (int g = NUM_GROUPS - 1; g >= 0; g--) begin
+      if (close_request[g]) begin
+        close_any = 1'b1;
+        close_first = GROUP_BITS'(g);
+      end
+    end
+  end
+
+  // Report the member as its record is written
+  assign report_valid = (phase == VISIT_WRITE) & ~issue & ~intent & report_pending;
+  assign report.group = group_index;
+  assign report.member = member;
+  assign report.sq = member_record.word1.sq;
+  assign report.status = member_record.word1.status;
+  assign report.in_group = !group_lcas || in_group_ctrl(member_record.word1.ctrl);
+  assign report.rs_ack = group_rs_ack;
+  assign report.rx_mst = (string_new && string_good) ? visit.bits[8:1] : 8'd0;
+  assign report.rx_mst_base = (string_new && string_good) ? mfi[2:0] : 3'd0;
+  assign report.rx_rs_ack = string_new & string_good & visit.bits[0];
+
+  // Announce the controller's writes a cycle ahead for the scheduler; no group reads during the walk
+  assign read_state_write_next = intent;
+  assign read_state_write_next_addr = issue_addr;
+
+  // Port B: the walk, then the controller, then a mailbox read
+  assign mb_read_state_grant = mb_read_state_request & ~issue & ~init_active;
+
+  always_comb begin
+    read_state_read = 1'b0;
+    read_state_write = 2'b00;
+    read_state_addr = issue_addr;
+    read_state_wdata = issue_data;
+    read_state_mask = issue_mask;
+    if (init_active) begin
+      read_state_write = 2'b11;
+      read_state_addr = init_addr;
+      read_state_wdata = '0;
+      read_state_mask = '1;
+    end else if (issue) begin
+      read_state_read = ~issue_write;
+      read_state_write = issue_write ? issue_memories : 2'b00;
+    end else if (mb_read_state_grant) begin
+      read_state_read = 1'b1;
+      read_state_addr = mb_member;
+    end
+  end
+
+  // Fetch write-state records ahead of the visits, in member order; unprovisioned members need no read
+  assign prefetch_enabled = (prefetch_member < 9'(MEMBERS_VC11)) && member_enable[prefetch_member];
+  assign write_state_read = core_ready & (prefetch_count < 4'(PREFETCH_DEPTH)) & prefetch_enabled;
+  assign write_state_addr = prefetch_member;
+  assign prefetch_skip = core_ready & (prefetch_count < 4'(PREFETCH_DEPTH)) & ~prefetch_enabled & ~write_capture;
+  assign prefetch_pop = (phase == VISIT_START) & (stored_count != 4'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefetch_member <= '0;
+      prefetch_count <= '0;
+      stored_count <= '0;
+      prefetch_head <= '0;
+      prefetch_tail <= '0;
+      write_capture <= 1'b0;
+      capture_member <= '0;
+    end else begin
+      write_capture <= write_state_read & write_state_grant;
+      capture_member <= prefetch_member;
+      if ((write_state_read && write_state_grant) || prefetch_skip) begin
+        prefetch_member <= (prefetch_member >= member_last) ? 9'd0 : prefetch_member + 9'd1;
+      end
+      if (write_capture || prefetch_skip) begin
+        prefetch_tail <= prefetch_tail + 3'd1;
+      end
+      if (prefetch_pop) begin
+        prefetch_head <= prefetch_head + 3'd1;
+      end
+      prefetch_count <= prefetch_count + {3'd0, (write_state_read & write_state_grant) | prefetch_skip} - {3'd0, prefetch_pop};
+      stored_count <= stored_count + {3'd0, write_capture | prefetch_skip} - {3'd0, prefetch_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_capture) begin
+      prefetch_queue[prefetch_tail] <= {capture_member, 1'b1, write_state_data.word1.aligned, write_state_data.word2.position,
+                                        write_state_data.word2.crc, write_state_data.word2.bits, write_state_data.word3.ss_stamp,
+                                        write_state_data.word3.ss_ptr, write_state_data.word3.group};
+    end else if (prefetch_skip) begin
+      prefetch_queue[prefetch_tail] <= '0;
+      prefetch_queue[prefetch_tail].member <= prefetch_member;
+    end
+  end
+
+  // Capture read data one cycle after each access
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture <= 1'b0;
+      mb_read_capture <= 1'b0;
+      mb_write_capture <= 1'b0;
+    end else begin
+      capture <= issue & ~issue_write;
+      mb_read_capture <= mb_read_state_grant;
+      mb_write_capture <= mb_write_state_read & mb_write_state_read_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      node <= read_state_rdata;
+    end
+    if (mb_read_capture) begin
+      mb_read_record <= read_state_rdata;
+    end
+    if (mb_write_capture) begin
+      mb_member_aligned <= write_state_data.word1.aligned;
+      mb_member_group <= write_state_data.word3.group;
+    end
+  end
+
+  // Visits and group service
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= INIT;
+      init_active <= 1'b1;
+      init_addr <= '0;
+      core_ready <= 1'b0;
+      service_group <= '0;
+      group_index <= '0;
+      intent <= 1'b0;
+      issue <= 1'b0;
+      issue_write <= 1'b0;
+      issue_memories <= 2'b00;
+      issue_addr <= '0;
+      issue_data <= '0;
+      issue_mask <= '0;
+      visit <= '0;
+      record <= '0;
+      epoch <= '0;
+      sq_map <= '0;
+      group_enable <= 1'b0;
+      group_lcas <= 1'b0;
+      group_select_b <= 1'b0;
+      group_pending_ready <= 1'b0;
+      group_rs_ack <= 1'b0;
+      group_overrun <= 1'b0;
+      group_valid <= 1'b0;
+      record_dirty <= 1'b0;
+      epoch_dirty <= 1'b0;
+      epoch_for_close <= 1'b0;
+      member_record <= '0;
+      member_mask <= '0;
+      member_dirty <= 1'b0;
+      report_pending <= 1'b0;
+      string_new <= 1'b0;
+      string_good <= 1'b0;
+      bad_report <= 1'b0;
+      late_report <= 1'b0;
+      counted_report <= 1'b0;
+      in_group_time <= 1'b0;
+      string_time <= '0;
+      report_time <= '0;
+      earliest_next <= '0;
+      lead_bytes <= '0;
+      qualifies <= 1'b0;
+      origin_new <= '0;
+      previous <= '0;
+      at_head <= 1'b0;
+      current_is_last <= 1'b0;
+      alarm_pending <= 1'b0;
+      command_restart <= 1'b0;
+      command_ready <= 1'b0;
+      command_activate <= 1'b0;
+      command_changed <= 1'b0;
+      command_reference <= 1'b0;
+      close_delay <= '0;
+      close_fault <= 1'b0;
+      close_stale <= 1'b0;
+      distance_frames <= '0;
+      distance_halves <= '0;
+      close_request <= '0;
+      missing <= '0;
+      open_at_start <= '0;
+      sweep_count <= '0;
+      expected_count <= '0;
+      group_write <= 1'b0;
+      group_record <= '0;
+      group_activate <= 1'b0;
+      group_offset <= '0;
+      group_restart <= 1'b0;
+      group_ready <= 1'b0;
+      group_changed <= 1'b0;
+      group_reference <= 1'b0;
+      alarm_event <= 1'b0;
+    end else begin
+      // Issue each write one cycle after announcing it
+      issue <= intent;
+      intent <= 1'b0;
+      group_write <= 1'b0;
+      group_activate <= 1'b0;
+      group_restart <= 1'b0;
+      group_ready <= 1'b0;
+      group_reference <= 1'b0;
+      alarm_event <= 1'b0;
+
+      case (phase)
+        // Clear every record of the state memories
+        INIT: begin
+          init_addr <= init_addr + 9'd1;
+          if (init_addr == 9'd511) begin
+            init_active <= 1'b0;
+            core_ready <= 1'b1;
+            phase <= VISIT_START;
+          end
+        end
+
+        // Take the member's prefetched write state; skip a member that is not provisioned
+        VISIT_START: begin
+          if (prefetch_pop) begin
+            visit <= prefetch_queue[prefetch_head];
+            if (prefetch_queue[prefetch_head].provisioned) begin
+              issue <= 1'b1;
+              issue_write <= 1'b0;
+              issue_addr <= prefetch_queue[prefetch_head].member;
+              phase <= VISIT_FETCH;
+            end else begin
+              phase <= VISIT_NEXT;
+            end
+          end
+        end
+
+        VISIT_FETCH: begin
+          if (!issue && !capture) begin
+            member_record <= node;
+            group_index <= visit.group;
+            phase <= VISIT_GROUP;
+          end
+        end
+
+        // Load the group entry and judge the string
+        VISIT_GROUP: begin
+          record <= records[group_safe];
+          group_enable <= config_enable[group_safe];
+          group_lcas <= config_lcas[group_safe];
+          group_select_b <= select_b[group_safe];
+          group_pending_ready <= ready[group_safe];
+          group_rs_ack <= rs_ack[group_safe];
+          group_valid <= (32'(group_index) < NUM_GROUPS);
+          string_new <= visit.aligned && (visit.position == 5'd31) && (ss_ptr[8:4] != member_record.word1.last_ptr);
+          string_good <= (visit.crc == 3'd0);
+          string_time <= {start_frame - {mfi, 7'd0}, ss_stamp[4:0]};
+          member_mask <= '0;
+          member_dirty <= 1'b0;
+          record_dirty <= 1'b0;
+          epoch_dirty <= 1'b0;
+          report_pending <= 1'b0;
+          bad_report <= 1'b0;
+          late_report <= 1'b0;
+          phase <= VISIT_DECIDE;
+        end
+
+        VISIT_DECIDE: begin
+          // Clear a join tag of an earlier alignment
+          if (!joined && (member_record.word0.join_tag != 2'd0)) begin
+            member_record.word0.join_tag <= 2'd0;
+            member_mask.word0.join_tag <= '1;
+            member_dirty <= 1'b1;
+          end
+
+          // A group without LCAS stops when any of its members fails
+          if (running && record.epoch_open && !group_lcas && !string_new
+              && (!visit.aligned || member_record.word1.string_bad
+                  || (member_record.word1.status && (member_record.word1.report_tag == record.epoch_mfi)))) begin
+            record.fail_seen <= 1'b1;
+            record_dirty <= 1'b1;
+          end
+
+          phase <= VISIT_WRITE;
+          if (!group_valid) begin
+            phase <= VISIT_WRITE;
+          end else if (string_new && !running) begin
+            // Take the string of a member whose group does not run
+            member_record.word1.last_ptr <= ss_ptr[8:4];
+            member_record.word1.previous_good <= string_good;
+            if (string_good) begin
+              member_record.word1.sq <= sq;
+              member_record.word1.ctrl <= ctrl;
+              member_record.word1.string_bad <= 1'b0;
+              member_record.word1.status <= 1'b0;
+              alarm_pending <= member_record.word1.status;
+            end else begin
+              member_record.word1.error_count <= (member_record.word1.error_count == 8'hFF) ? 8'hFF : member_record.word1.error_count + 8'd1;
+              member_record.word1.string_bad <= 1'b1;
+              member_record.word1.status <= 1'b1;
+              alarm_pending <= ~member_record.word1.status;
+            end
+            member_mask.word1 <= '1;
+            member_dirty <= 1'b1;
+            report_pending <= 1'b1;
+          end else if (string_new && string_good && late_string) begin
+            // Measure a late member against its closed epoch and fail it
+            report_time <= string_time;
+            in_group_time <= 1'b0;
+            late_report <= 1'b1;
+            epoch_for_close <= 1'b0;
+            phase <= EPOCH_FIRST;
+          end else if (string_new && group_pending_ready && string_good) begin
+            // Wait until the pending list has been switched in
+            phase <= VISIT_WRITE;
+          end else if (string_new && string_good && record.epoch_open && (mfi != record.epoch_mfi)) begin
+            // Close the open epoch first and take this string later
+            close_request[group_safe] <= 1'b1;
+          end else if (string_new && (string_good || (record.epoch_open && !group_pending_ready))) begin
+            // Load the group's epoch figures, then take the string; a bad string reports to the open epoch
+            report_time <= open_time;
+            in_group_time <= in_group_now;
+            bad_report <= ~string_good;
+            epoch_for_close <= 1'b0;
+            phase <= EPOCH_FIRST;
+          end else if (string_new) begin
+            // Count a bad string that has no epoch to report to
+            member_record.word1.previous_good <= 1'b0;
+            member_record.word1.error_count <= (member_record.word1.error_count == 8'hFF) ? 8'hFF : member_record.word1.error_count + 8'd1;
+            member_record.word1.string_bad <= 1'b1;
+            member_record.word1.status <= 1'b1;
+            member_record.word1.last_ptr <= ss_ptr[8:4];
+            member_mask.word1 <= '1;
+            member_dirty <= 1'b1;
+            report_pending <= 1'b1;
+            alarm_pending <= ~member_record.word1.status;
+          end else begin
+            // Close at the previous reference member's next visit after its report
+            if (running && record.epoch_open && record.reference_reported && record.ref_valid && (record.ref_member == member)) begin
+              close_request[group_safe] <= 1'b1;
+            end
+            // Fail a member that lost its alignment
+            if (!visit.aligned && (!member_record.word1.status || member_record.word1.previous_good)) begin
+              member_record.word1.status <= 1'b1;
+              member_record.word1.previous_good <= 1'b0;
+              member_mask.word1.status <= 1'b1;
+              member_mask.word1.previous_good <= 1'b1;
+              member_dirty <= 1'b1;
+              report_pending <= ~member_record.word1.status;
+              alarm_pending <= ~member_record.word1.status;
+            end
+          end
+        end
+
+        // Read the epoch record and the SQ map in three accesses
+        EPOCH_FIRST: begin
+          if (!issue && !intent && !capture) begin
+            issue <= 1'b1;
+            issue_write <= 1'b0;
+            issue_addr <= epoch_address;
+            phase <= EPOCH_SECOND;
+          end
+        end
+
+        EPOCH_SECOND: begin
+          if (!issue && !capture) begin
+            epoch[63:0] <= node;
+            issue <= 1'b1;
+            issue_write <= 1'b0;
+            issue_addr <= epoch_address + 9'd1;
+            phase <= EPOCH_THIRD;
+          end
+        end
+
+        EPOCH_THIRD: begin
+          if (!issue && !capture) begin
+            epoch[$bits(epoch_record_t)-1:64] <= node[$bits(epoch_record_t)-65:0];
+            issue <= 1'b1;
+            issue_write <= 1'b0;
+            issue_addr <= sq_map_address;
+            phase <= EPOCH_DONE;
+          end
+        end
+
+        EPOCH_DONE: begin
+          if (!issue && !capture) begin
+            sq_map <= node;
+            phase <= epoch_for_close ? CLOSE_START : VISIT_OPEN;
+          end
+        end
+
+        // Open the epoch at its first good report, and take the string's time
+        VISIT_OPEN: begin
+          if (late_report) begin
+            earliest_next <= epoch.earliest_valid ? epoch.earliest : report_time;
+          end else begin
+            if (!record.epoch_open) begin
+              record.epoch_open <= 1'b1;
+              record.epoch_mfi <= mfi;
+              record.epoch_frame <= frame_count[4:0];
+              record.fail_seen <= 1'b0;
+              record.reference_reported <= 1'b0;
+              epoch.latest_valid <= 1'b0;
+              epoch.report_count <= '0;
+              epoch.good_count <= '0;
+              epoch.max_sq <= '0;
+              epoch.repeat_sq <= 1'b0;
+              epoch.eos_seen <= 1'b0;
+              epoch.eos_twice <= 1'b0;
+              epoch.norm_seen <= 1'b0;
+              epoch.max_norm_sq <= '0;
+              epoch.bad_seen <= 1'b0;
+              epoch.change_seen <= 1'b0;
+              sq_map <= '0;
+              if (group_select_b) begin
+                record.head_a_valid <= 1'b0;
+              end else begin
+                record.head_b_valid <= 1'b0;
+              end
+              epoch.anchor_mfi <= mfi;
+              if (record.state == GROUP_ALIGNING) begin
+                // A new alignment takes new origins, so every earlier join is dropped
+                epoch.anchor_position <= '0;
+                record.generation <= generation_next;
+              end else begin
+                epoch.anchor_position <= anchor_next;
+              end
+            end
+            // Only members in their group set the earliest time
+            if (in_group_time && (!record.epoch_open || !epoch.earliest_valid || later_than(epoch.earliest, report_time))) begin
+              epoch.earliest <= report_time;
+              epoch.earliest_valid <= 1'b1;
+              earliest_next <= report_time;
+            end else if (record.epoch_open && epoch.earliest_valid) begin
+              earliest_next <= epoch.earliest;
+            end else begin
+              earliest_next <= report_time;
+            end
+            if (!record.epoch_open) begin
+              epoch.earliest_valid <= in_group_time;
+            end
+            epoch_dirty <= 1'b1;
+          end
+          record_dirty <= 1'b1;
+          phase <= VISIT_MEASURE;
+        end
+
+        // Measure the member against the earliest member of the epoch
+        VISIT_MEASURE: begin
+          distance_frames <= report_time.frame - earliest_next.frame;
+          distance_halves <= signed'({2'b00, report_time.half}) - signed'({2'b00, earliest_next.half});
+          origin_new <= origin_sum[9] ? 9'(origin_sum + (vc11 ? 10'(REGION_VC11) : 10'(REGION_VC12))) : origin_sum[8:0];
+          phase <= VISIT_LEAD;
+        end
+
+        VISIT_LEAD: begin
+          lead_bytes <= delay_bytes(distance_frames, distance_halves, vc11);
+          phase <= VISIT_JUDGE;
+        end
+
+        // Judge the member, update its record and the epoch's sequence figures
+        VISIT_JUDGE: begin
+          counted_report <= ~member_record.word1.late & ~late_report;
+          member_record.word1.late <= late_report;
+          member_record.word1.previous_good <= string_good;
+          member_record.word1.last_ptr <= ss_ptr[8:4];
+          member_record.word1.report_tag <= string_good ? mfi : record.epoch_mfi;
+          member_record.word1.status <= bad_report || late_report || (lead_bytes > delay_limit);
+          member_mask.word1 <= '1;
+          member_dirty <= 1'b1;
+          report_pending <= 1'b1;
+          if (member_record.word1.status != (bad_report || late_report || (lead_bytes > delay_limit))) begin
+            alarm_pending <= 1'b1;
+          end
+
+          if (string_good) begin
+            member_record.word1.sq <= sq;
+            member_record.word1.ctrl <= ctrl;
+            member_record.word1.string_bad <= 1'b0;
+          end else begin
+            member_record.word1.error_count <= (member_record.word1.error_count == 8'hFF) ? 8'hFF : member_record.word1.error_count + 8'd1;
+            member_record.word1.string_bad <= 1'b1;
+          end
+
+          // Join with an origin at the member's first good string of this alignment
+          if (!joined && string_good && !late_report) begin
+            member_record.word0.origin <= origin_new;
+            member_record.word0.join_tag <= record.generation;
+            member_mask.word0.origin <= '1;
+            member_mask.word0.join_tag <= '1;
+          end
+
+          if (late_report) begin
+            record.late_seen <= 1'b1;
+            record.excess_alarm <= 1'b1;
+            alarm_pending <= alarm_pending | ~record.excess_alarm;
+            if (lead_bytes > record.delay) begin
+              record.delay <= lead_bytes;
+            end
+          end else begin
+            if (!group_lcas && (bad_report || (lead_bytes > delay_limit))) begin
+              record.fail_seen <= 1'b1;
+            end
+            if (record.ref_valid && (record.ref_member == member)) begin
+              record.reference_reported <= 1'b1;
+            end
+
+            // Note a change of SQ or of sequence membership between two good strings, for RS-Ack
+            if (string_good && member_record.word1.previous_good
+                && ((sq != member_record.word1.sq) || (in_sequence(ctrl) != in_sequence(member_record.word1.ctrl)))) begin
+              epoch.change_seen <= 1'b1;
+            end
+
+            // Gather the figures of the sequence alarm over good strings in the sequence
+            if (!string_good) begin
+              epoch.bad_seen <= 1'b1;
+            end else if (group_lcas && in_sequence(ctrl)) begin
+              epoch.good_count <= epoch.good_count + 7'd1;
+              if (sq_map[sq]) begin
+                epoch.repeat_sq <= 1'b1;
+              end
+              sq_map[sq] <= 1'b1;
+              if ((epoch.good_count == 7'd0) || (sq > epoch.max_sq)) begin
+                epoch.max_sq <= sq;
+              end
+              if (ctrl == CTRL_EOS) begin
+                epoch.eos_seen <= 1'b1;
+                epoch.eos_twice <= epoch.eos_seen;
+                epoch.eos_sq <= sq;
+              end
+              if (ctrl == CTRL_NORM) begin
+                epoch.norm_seen <= 1'b1;
+                if (!epoch.norm_seen || (sq > epoch.max_norm_sq)) begin
+                  epoch.max_norm_sq <= sq;
+                end
+              end
+            end
+          end
+
+          qualifies <= string_good && !late_report && (lead_bytes <= delay_limit)
+                       && (!group_lcas || (ctrl == CTRL_NORM) || (ctrl == CTRL_EOS));
+          phase <= INSERT_START;
+        end
+
+        // Insert a qualifying member into the pending list at its SQ place
+        INSERT_START: begin
+          // Close the epoch as soon as every member counted in the last sweep has reported
+          if (counted_report) begin
+            epoch.report_count <= epoch.report_count + 7'd1;
+            if ((expected_count[group_safe] != 7'd0) && (epoch.report_count + 7'd1 >= expected_count[group_safe])) begin
+              close_request[group_safe] <= 1'b1;
+            end
+          end
+
+          // Track the latest member in its group and within the limit as the next reference
+          if (in_group_time && joined && (lead_bytes <= delay_limit) && becomes_latest) begin
+            epoch.latest <= report_time;
+            epoch.latest_member <= member;
+            epoch.latest_origin <= member_record.word0.origin;
+            epoch.latest_valid <= 1'b1;
+          end
+
+          if (!qualifies) begin
+            phase <= VISIT_WRITE;
+          end else if (!pending_head_valid) begin
+            if (group_select_b) begin
+              record.head_a <= member;
+              record.head_a_valid <= 1'b1;
+              record.head_a_last <= 1'b1;
+            end else begin
+              record.head_b <= member;
+              record.head_b_valid <= 1'b1;
+              record.head_b_last <= 1'b1;
+            end
+            phase <= VISIT_WRITE;
+          end else begin
+            issue <= 1'b1;
+            issue_write <= 1'b0;
+            issue_addr <= pending_head;
+            at_head <= 1'b1;
+            current_is_last <= pending_head_last;
+            phase <= INSERT_WAIT;
+          end
+        end
+
+        INSERT_WAIT: begin
+          if (!issue && !capture) begin
+            phase <= INSERT_COMPARE;
+          end
+        end
+
+        INSERT_COMPARE: begin
+          if (new_key < node_key) begin
+            // Place the member ahead of the node, which follows it as it followed its predecessor
+            if (group_select_b) begin
+              member_record.word0.next_a <= issue_addr;
+              member_record.word0.last_a <= current_is_last;
+              member_mask.word0.next_a <= '1;
+              member_mask.word0.last_a <= 1'b1;
+            end else begin
+              member_record.word0.next_b <= issue_addr;
+              member_record.word0.last_b <= current_is_last;
+              member_mask.word0.next_b <= '1;
+              member_mask.word0.last_b <= 1'b1;
+            end
+            if (at_head) begin
+              if (group_select_b) begin
+                record.head_a <= member;
+                record.head_a_last <= 1'b0;
+              end else begin
+                record.head_b <= member;
+                record.head_b_last <= 1'b0;
+              end
+            end else begin
+              intent <= 1'b1;
+              issue_write <= 1'b1;
+              issue_memories <= 2'b01;
+              issue_addr <= previous;
+              issue_data <= '0;
+              issue_mask <= '0;
+              if (group_select_b) begin
+                issue_data.word0.next_a <= member;
+                issue_mask.word0.next_a <= '1;
+                issue_mask.word0.last_a <= 1'b1;
+              end else begin
+                issue_data.word0.next_b <= member;
+                issue_mask.word0.next_b <= '1;
+                issue_mask.word0.last_b <= 1'b1;
+              end
+            end
+            phase <= VISIT_WRITE;
+          end else if (current_is_last) begin
+            // Append the member after the last node, which its predecessor no longer names as last
+            intent <= 1'b1;
+            issue_write <= 1'b1;
+            issue_memories <= 2'b01;
+            issue_data <= '0;
+            issue_mask <= '0;
+            if (group_select_b) begin
+              issue_data.word0.next_a <= member;
+              issue_data.word0.last_a <= 1'b1;
+              issue_mask.word0.next_a <= '1;
+              issue_mask.word0.last_a <= 1'b1;
+            end else begin
+              issue_data.word0.next_b <= member;
+              issue_data.word0.last_b <= 1'b1;
+              issue_mask.word0.next_b <= '1;
+              issue_mask.word0.last_b <= 1'b1;
+            end
+            if (at_head) begin
+              if (group_select_b) begin
+                record.head_a_last <= 1'b0;
+              end else begin
+                record.head_b_last <= 1'b0;
+              end
+              phase <= VISIT_WRITE;
+            end else begin
+              phase <= INSERT_FIX;
+            end
+          end else begin
+            // Step to the next node
+            previous <= issue_addr;
+            at_head <= 1'b0;
+            current_is_last <= node_last;
+            issue <= 1'b1;
+            issue_write <= 1'b0;
+            issue_addr <= node_next;
+            phase <= INSERT_WAIT;
+          end
+        end
+
+        // Clear the old last mark in the predecessor of the old last node
+        INSERT_FIX: begin
+          if (!issue && !intent) begin
+            intent <= 1'b1;
+            issue_write <= 1'b1;
+            issue_memories <= 2'b01;
+            issue_addr <= previous;
+            issue_data <= '0;
+            issue_mask <= '0;
+            if (group_select_b) begin
+              issue_mask.word0.last_a <= 1'b1;
+            end else begin
+              issue_mask.word0.last_b <= 1'b1;
+            end
+            phase <= VISIT_WRITE;
+          end
+        end
+
+        // Write the member's record and the group entry, and report
+        VISIT_WRITE: begin
+          if (!issue && !intent) begin
+            if (member_dirty) begin
+              intent <= 1'b1;
+              issue_write <= 1'b1;
+              issue_memories <= 2'b11;
+              issue_addr <= member;
+              issue_data <= member_record;
+              issue_mask <= member_mask;
+            end
+            group_write <= group_valid & record_dirty;
+            group_record <= record;
+            alarm_event <= alarm_pending;
+            alarm_pending <= 1'b0;
+            phase <= epoch_dirty ? STORE_FIRST : VISIT_NEXT;
+          end
+        end
+
+        // Store the epoch record and the SQ map in three accesses
+        STORE_FIRST: begin
+          if (!issue && !intent) begin
+            intent <= 1'b1;
+            issue_write <= 1'b1;
+            issue_memories <= 2'b11;
+            issue_addr <= epoch_address;
+            issue_data <= read_record_t'(epoch[63:0]);
+            issue_mask <= '1;
+            phase <= STORE_SECOND;
+          end
+        end
+
+        STORE_SECOND: begin
+          if (!issue && !intent) begin
+            intent <= 1'b1;
+            issue_write <= 1'b1;
+            issue_memories <= 2'b11;
+            issue_addr <= epoch_address + 9'd1;
+            issue_data <= read_record_t'(64'(epoch[$bits(epoch_record_t)-1:64]));
+            issue_mask <= '1;
+            phase <= STORE_THIRD;
+          end
+        end
+
+        STORE_THIRD: begin
+          if (!issue && !intent) begin
+            intent <= 1'b1;
+            issue_write <= 1'b1;
+            issue_memories <= 2'b11;
+            issue_addr <= sq_map_address;
+            issue_data <= read_record_t'(sq_map);
+            issue_mask <= '1;
+            phase <= VISIT_NEXT;
+          end
+        end
+
+        // Book the member for the sweep and pick the group to service
+        VISIT_NEXT: begin
+          if (member >= member_last) begin
+            close_request <= close_request | (open_at_start & epoch_open & ~missing_final);
+            open_at_start <= epoch_open;
+            missing <= '0;
+            expected_count <= sweep_count;
+            expected_count[group_safe] <= sweep_count[group_safe] + {6'd0, member_counts};
+            sweep_count <= '0;
+          end else begin
+            missing <= missing_final;
+            if (member_counts) begin
+              sweep_count[group_safe] <= sweep_count[group_safe] + 7'd1;
+            end
+          end
+          if (close_any) begin
+            group_index <= 6'(close_first);
+          end else begin
+            group_index <= service_group;
+            service_group <= (32'(service_group) >= NUM_GROUPS - 1) ? 6'd0 : service_group + 6'd1;
+          end
+          phase <= SERVICE_LOAD;
+        end
+
+        // Service one group after each visit
+        SERVICE_LOAD: begin
+          record <= records[group_safe];
+          group_enable <= config_enable[group_safe];
+          group_lcas <= config_lcas[group_safe];
+          group_select_b <= select_b[group_safe];
+          group_pending_ready <= ready[group_safe];
+          group_overrun <= overrun_request[group_safe];
+          phase <= SERVICE_DECIDE;
+        end
+
+        SERVICE_DECIDE: begin
+          if ((!group_enable && (record.state != GROUP_IDLE))
+              || ((record.state == GROUP_ACTIVE) && group_overrun)) begin
+            // Stop the group and clear its lists
+            record.state <= group_enable ? GROUP_ALIGNING : GROUP_IDLE;
+            record.generation <= generation_next;
+            record.ref_valid <= 1'b0;
+            record.head_a_valid <= 1'b0;
+            record.head_b_valid <= 1'b0;
+            record.epoch_open <= 1'b0;
+            record.closed_valid <= group_enable & record.closed_valid;
+            record.overrun_alarm <= group_overrun;
+            command_restart <= 1'b1;
+            command_reference <= 1'b1;
+            close_request[group_safe] <= 1'b0;
+            alarm_pending <= 1'b1;
+            phase <= SERVICE_WRITE;
+          end else if (group_enable && (record.state == GROUP_IDLE)) begin
+            // Start aligning an enabled group
+            record <= '0;
+            record.state <= GROUP_ALIGNING;
+            record.generation <= generation_next;
+            close_request[group_safe] <= 1'b0;
+            phase <= SERVICE_WRITE;
+          end else if (record.epoch_open && (close_request[group_safe] || epoch_age >= 5'd16)) begin
+            // A group without LCAS whose epoch ran out has a member that did not report
+            if (!close_request[group_safe] && !group_lcas) begin
+              record.fail_seen <= 1'b1;
+            end
+            close_request[group_safe] <= 1'b0;
+            epoch_for_close <= 1'b1;
+            phase <= EPOCH_FIRST;
+          end else begin
+            close_request[group_safe] <= 1'b0;
+            phase <= VISIT_START;
+          end
+        end
+
+        // Close the epoch, or stop the group when no list can follow
+        CLOSE_START: begin
+          record.epoch_open <= 1'b0;
+          record.closed_valid <= 1'b1;
+          record.closed_mfi <= record.epoch_mfi;
+          record.reference_reported <= 1'b0;
+          if (!pending_head_valid || !epoch.latest_valid || (!group_lcas && record.fail_seen)) begin
+            if (record.state == GROUP_ACTIVE) begin
+              record.state <= GROUP_ALIGNING;
+              record.generation <= generation_next;
+              record.ref_valid <= 1'b0;
+              record.head_a_valid <= 1'b0;
+              record.head_b_valid <= 1'b0;
+              command_restart <= 1'b1;
+              command_reference <= 1'b1;
+              alarm_pending <= 1'b1;
+            end
+            phase <= SERVICE_WRITE;
+          end else begin
+            phase <= CLOSE_FIGURES;
+          end
+        end
+
+        // Register the close figures ahead of their use
+        CLOSE_FIGURES: begin
+          distance_frames <= epoch.latest.frame - epoch.earliest.frame;
+          distance_halves <= signed'({2'b00, epoch.latest.half}) - signed'({2'b00, epoch.earliest.half});
+          close_fault <= sequence_fault;
+          close_stale <= (reference_age > 12'd130);
+          phase <= CLOSE_DELAY;
+        end
+
+        CLOSE_DELAY: begin
+          close_delay <= epoch.earliest_valid ? delay_bytes(distance_frames, distance_halves, vc11) : 11'd0;
+          phase <= CLOSE_FINISH;
+        end
+
+        CLOSE_FINISH: begin
+          if ((record.state == GROUP_ALIGNING) && close_stale) begin
+            // Align again from the next string, because the reader would start behind the written data
+            record.head_a_valid <= 1'b0;
+            record.head_b_valid <= 1'b0;
+          end else begin
+            record.late_seen <= 1'b0;
+            record.ref_valid <= 1'b1;
+            record.ref_member <= epoch.latest_member;
+            record.ref_origin <= epoch.latest_origin;
+            command_reference <= !record.ref_valid || (record.ref_member != epoch.latest_member);
+            record.delay <= (record.late_seen && (record.delay > close_delay)) ? record.delay : close_delay;
+            record.sequence_alarm <= close_fault;
+            record.excess_alarm <= (close_delay > delay_limit) | record.late_seen;
+            if ((close_fault != record.sequence_alarm) || (((close_delay > delay_limit) | record.late_seen) != record.excess_alarm)) begin
+              alarm_pending <= 1'b1;
+            end
+            if (record.state == GROUP_ALIGNING) begin
+              record.state <= GROUP_ACTIVE;
+              record.overrun_alarm <= 1'b0;
+              command_activate <= 1'b1;
+            end
+            command_ready <= 1'b1;
+            command_changed <= epoch.change_seen;
+          end
+          phase <= SERVICE_WRITE;
+        end
+
+        SERVICE_WRITE: begin
+          group_write <= 1'b1;
+          group_record <= record;
+          group_restart <= command_restart;
+          group_ready <= command_ready;
+          group_activate <= command_activate;
+          group_changed <= command_changed;
+          group_reference <= command_reference;
+          group_offset <= vc11 ? 12'(STEP_VC11 - LEAD_VC11) : 12'(STEP_VC12 - LEAD_VC12);
+          command_restart <= 1'b0;
+          command_ready <= 1'b0;
+          command_activate <= 1'b0;
+          command_changed <= 1'b0;
+          command_reference <= 1'b0;
+          alarm_event <= alarm_pending;
+          alarm_pending <= 1'b0;
+          phase <= VISIT_START;
+        end
+
+        default: begin
+          phase <= VISIT_START;
+        end
+      endcase
+    end
+  end
+
+  // Configuration of the core
+  assign mb_group = mb_index[5:0];
+  assign mb_member = mb_index[8:0];
+  assign mb_group_ok = (mb_index < 12'(NUM_GROUPS));
+  assign mb_member_ok = vc11 ? (mb_index < 12'(MEMBERS_VC11)) : (mb_index < 12'(MEMBERS_VC12));
+  assign mb_group_safe = mb_group_ok ? mb_index[GROUP_BITS-1:0] : '0;
+  assign mb_write_state_addr = mb_member;
+  assign mb_write_state_group = mb_wdata[6:1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vc11 <= 1'b0;
+      member_enable <= '0;
+      status_bad_member <= 1'b0;
+      status_credit_overflow <= 1'b0;
+      mb_phase <= MB_IDLE;
+      mb_acknowledge <= 1'b0;
+      mb_rdata <= '0;
+      mb_error <= 1'b0;
+      mb_read_state_request <= 1'b0;
+      mb_write_state_read <= 1'b0;
+      mb_write_state_write <= 1'b0;
+      config_write <= 1'b0;
+      config_group <= '0;
+      config_enable_in <= 1'b0;
+      config_lcas_in <= 1'b0;
+    end else begin
+      config_write <= 1'b0;
+
+      // Keep the sticky status bits
+      if (bad_member) begin
+        status_bad_member <= 1'b1;
+      end
+      if (credit_overflow) begin
+        status_credit_overflow <= 1'b1;
+      end
+
+      if (mb_read_state_grant) begin
+        mb_read_state_request <= 1'b0;
+      end
+      if (mb_write_state_read && mb_write_state_read_grant) begin
+        mb_write_state_read <= 1'b0;
+      end
+      if (mb_write_state_write && mb_write_state_write_grant) begin
+        mb_write_state_write <= 1'b0;
+      end
+
+      case (mb_phase)
+        MB_IDLE: begin
+          if (mb_request && !mb_acknowledge && core_ready) begin
+            mb_phase <= MB_DECODE;
+          end
+        end
+
+        // Run register commands at once, start memory commands
+        MB_DECODE: begin
+          mb_error <= 1'b0;
+          mb_rdata <= '0;
+          mb_phase <= MB_ACK;
+          case (mb_space)
+            4'd0: begin
+              if (mb_index == 12'd0) begin
+                if (mb_command_write) begin
+                  vc11 <= mb_wdata[0];
+                end else begin
+                  mb_rdata <= {31'd0, vc11};
+                end
+              end else if (mb_index == 12'd1) begin
+                if (mb_command_write) begin
+                  if (mb_wdata[0]) begin
+                    status_bad_member <= 1'b0;
+                  end
+                  if (mb_wdata[1]) begin
+                    status_credit_overflow <= 1'b0;
+                  end
+                end else begin
+                  mb_rdata <= {30'd0, status_credit_overflow, status_bad_member};
+                end
+              end else begin
+                mb_error <= 1'b1;
+              end
+            end
+            4'd1: begin
+              if (!mb_group_ok) begin
+                mb_error <= 1'b1;
+              end else if (mb_command_write) begin
+                config_write <= 1'b1;
+                config_group <= mb_group;
+                config_enable_in <= mb_wdata[0];
+                config_lcas_in <= mb_wdata[1];
+              end else begin
+                mb_rdata <= {30'd0, config_lcas[mb_group_safe], config_enable[mb_group_safe]};
+              end
+            end
+            4'd2: begin
+              if (!mb_group_ok || mb_command_write) begin
+                mb_error <= 1'b1;
+              end else begin
+                mb_rdata <= {5'd0, records[mb_group_safe].delay, 1'b0,
+                             records[mb_group_safe].ref_valid ? records[mb_group_safe].ref_member : 9'd0,
+                             rs_ack[mb_group_safe], records[mb_group_safe].excess_alarm,
+                             records[mb_group_safe].overrun_alarm, records[mb_group_safe].sequence_alarm,
+                             records[mb_group_safe].state};
+              end
+            end
+            4'd3: begin
+              if (!mb_member_ok) begin
+                mb_error <= 1'b1;
+              end else if (mb_command_write) begin
+                member_enable[mb_member] <= mb_wdata[0];
+                mb_write_state_write <= 1'b1;
+                mb_phase <= MB_STATE;
+              end else begin
+                mb_write_state_read <= 1'b1;
+                mb_phase <= MB_STATE;
+              end
+            end
+            4'd4: begin
+              if (!mb_member_ok || mb_command_write) begin
+                mb_error <= 1'b1;
+              end else begin
+                mb_read_state_request <= 1'b1;
+                mb_write_state_read <= 1'b1;
+                mb_phase <= MB_STATE;
+              end
+            end
+            default: begin
+              mb_error <= 1'b1;
+            end
+          endcase
+        end
+
+        // Wait for the memory accesses and their data
+        MB_STATE: begin
+          if (!mb_read_state_request && !mb_write_state_read && !mb_write_state_write && !mb_read_capture && !mb_write_capture) begin
+            mb_phase <= MB_FINISH;
+          end
+        end
+
+        MB_FINISH: begin
+          if (!mb_command_write) begin
+            if (mb_space == 4'd3) begin
+              mb_rdata <= {25'd0, mb_member_group, member_enable[mb_member]};
+            end else begin
+              mb_rdata <= {11'd0, mb_read_record.word1.error_count, mb_read_record.word1.ctrl,
+                           mb_read_record.word1.sq, (mb_read_record.word0.join_tag != 2'd0),
+                           mb_read_record.word1.status, mb_member_aligned};
+            end
+          end
+          mb_phase <= MB_ACK;
+        end
+
+        // Four-phase handshake with the APB side
+        MB_ACK: begin
+          mb_acknowledge <= 1'b1;
+          if (mb_acknowledge && !mb_request) begin
+            mb_acknowledge <= 1'b0;
+            mb_phase <= MB_IDLE;
+          end
+        end
+
+        default: begin
+          mb_phase <= MB_IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
