@@ -121,9 +121,11 @@ then the next column. The order between groups is free (round robin). A
 credit and a grant for the same group in one cycle both take effect: the count
 changes by the credit less the grant.
 
-Latency: a credit received for a group with data comes back as a byte eight
-cycles after the demapper drove it; a burst of ``k`` credits for one group
-takes ``2k + 6`` cycles.
+Latency, counted in clock edges from the edge at which the demapper launches
+``dm_credit``: for a group with data, the demapper captures the byte at edge 8,
+so ``dm_valid`` is high in the cycle after edge 7. A burst of ``k`` credits for
+one group in consecutive cycles ends with its last byte captured at edge
+``2k + 6``.
 
 LCAS report port (east)
 -----------------------
@@ -165,10 +167,11 @@ LCAS report port (east)
      - out
      - RS-Ack bit of the member's last good string
 
-A report goes out for a provisioned member after each visit of the controller
+A report that does not follow a good new string carries 0 in ``lr_rx_mst``,
+``lr_rx_mst_base`` and ``lr_rx_rs_ack``, and ``lr_in_group`` follows the
+member's last good CTRL. A report goes out for a provisioned member after each visit of the controller
 that took a new string of the member, good or bad, after each visit that
-changed its status or SQ, and after an epoch close that found it in excess
-delay. The transmit side forms MST bit ``n`` as OK while at least one member
+changed its status or SQ. The transmit side forms MST bit ``n`` as OK while at least one member
 reported in its group with SQ ``n`` is OK. Reports leave at most one a cycle, in the order of the visits.
 
 APB port (south)
@@ -254,7 +257,9 @@ Mailbox
 The core's configuration and status live in the core domain. You reach them
 through the mailbox: set ``MB_ADDR`` (and ``MB_WDATA``), write ``MB_CMD``, and
 wait until ``STATUS.mb_busy`` is 0 (or ``IRQ_STATUS.mb_done``). A command takes
-under 40 APB cycles. Writing ``MB_ADDR``, ``MB_WDATA`` or ``MB_CMD`` while
+under 40 APB cycles while bytes arrive at no more than the line rate; a member
+read waits for a free cycle of the write-state port, so a burst of ``n``
+back-to-back bytes delays it by up to ``n`` cycles. Writing ``MB_ADDR``, ``MB_WDATA`` or ``MB_CMD`` while
 ``mb_busy`` is 1 is refused with ``apb_slverr`` and changes nothing. A command
 issued while the core is in reset or initializing completes at once with
 ``mb_error`` set and no effect.

@@ -69,8 +69,9 @@ Multiframe alignment uses the bit-1 sequence. A member out of alignment keeps
 its last 11 bit-1 values and its last 11 bit-2 values. When the bit-1 values
 equal ``0111 1111 110`` (oldest first), the member is aligned, the K4 just
 received is string position 11, and the kept bit-2 values are positions 1 to 11
-of the string (MFI and SQ). The CRC restarts from them, so the first string
-after alignment is already complete. An aligned
+of the string (MFI and SQ). The CRC restarts from them, and each K4 with bit 1
+at 0 records a string start at the next payload byte while hunting, so the
+first string after alignment is already complete and has its start record. An aligned
 member counts positions 1 to 32 at each K4 and compares bit 1 at positions 1 to
 11 with the same pattern. One mismatch declares loss of multiframe alignment
 (LOM), and the member hunts again from that K4.
@@ -179,8 +180,8 @@ Write state fields (four 512x32 memories, one record a member, 128 bits):
      - 128
      -
 
-The record is packed so that each field lies within one memory where it fits.
-The wrapper checks the packed width against 128 bits at elaboration.
+The microarchitecture description (section Memory packing) gives the packing
+of each 32-bit word. Each wrapper checks its packed width at elaboration.
 
 Controller
 ----------
@@ -197,8 +198,10 @@ member's write state and read state in one cycle each, on cycles that the write
 stage and the scheduler leave free on those ports.
 
 New string
-   A string is new when it is complete and its start stamp differs from the
-   stamp that the controller last took for the member. A complete string stays
+   A string is new when it is complete and bits 8 to 4 of its string-start
+   pointer differ from those that the controller last took for the member.
+   (The stamp cannot serve: strings are 128 frames apart, which is 0 modulo 8,
+   so a member without wander has the same stamp in every string.) A complete string stays
    intact until the member's next K4, 500 us later, and every member is visited
    within half a frame, so no string is missed. A good new string updates the
    member's received SQ, CTRL, MST and RS-Ack. A CRC error counts in the
@@ -243,8 +246,11 @@ Group epoch
      (the lower member number wins a tie), and the group's differential delay
      is latest minus earliest;
    - a member whose ``NT`` lies more than the delay limit after the earliest
-     is in excess delay and becomes FAIL, and is reported again after the
-     close;
+     member so far, when it reports, is in excess delay and becomes FAIL, and
+     its report says so (a member earlier by more than the limit completes
+     its string 14 frames sooner, so it has reported by then); a string that
+     comes after its epoch closed fails its member as late, and a late member
+     leaves the count of expected reports until it reports in time again;
    - the payload list for the next string is decided (Sequence lists).
 
    The epoch close for string ``M + 1`` waits for the switch at the boundary
@@ -272,15 +278,15 @@ EOS member, which marks the highest SQ that carries payload.
 
 The read state of each member holds two next-member fields with a last flag
 each, A and B. A group bit selects which field is active; the other one is
-pending. The group state holds the head of list A and of list B; the next
-field of the member with the last flag is not used, and after that member the
-walk returns to the head. After each switch the controller copies the active
-list into the pending fields, head included. At each epoch close, only after
-the copy has ended, it removes the members that leave and inserts those that
-join, each at its SQ place, and marks the pending list ready with the last
-write of the edit, never earlier. Every epoch close marks the list ready, with
-or without a change, so every boundary switches. An edit walks the pending
-list, one read a cycle, so it can take up to 64 cycles. A member that leaves
+pending. The group state holds the head of list A and of list B, and after
+the last member of a column the walk returns to the head. The pending list is
+built afresh in each epoch: each member that reports with a good string and
+qualifies is inserted at its SQ place, walking the pending list one read a
+cycle (up to 64 cycles). The close marks the pending list ready, never
+earlier, and every epoch close marks it ready, with or without a change, so
+every boundary switches. The microarchitecture description (section
+Decisions) gives how the last marks are kept so that the scheduler knows in R0
+whether a member ends its column. A member that leaves
 keeps its origin until the switch that takes it out of the active list, and a
 joining member's origin is written in the same record write as its pending
 next field.
@@ -293,19 +299,25 @@ old. (An anchor kept at the alignment string and extended by
 ``((M - M0) mod 32) * S`` is wrong for VC-11, since 32 strings move the offset
 by 4,096, which is 1,024 modulo 3,072.) When a group first aligns at string
 ``M0``, ``o(M0) = 0``, and each member's origin is its own string-start
-pointer. The origin then stays fixed while the
+pointer. The group needs an epoch at least every 32 strings to keep its anchor;
+a group that goes longer aligns again. The origin then stays fixed while the
 member stays in the group, so every member of the group reads the same payload
 position at the same offset.
 
 A string's payload starts 102 (VC-12) or 75 (VC-11) payload bytes before its
 string-start pointer, so the group's boundary for string ``M + 1`` is
-``b(M + 1) = o(M + 1) - 102`` (or ``- 75``), modulo ``C``.
+``b(M + 1) = o(M + 1) - 102`` (or ``- 75``), modulo ``C``. The offset runs
+modulo 4,096 (3,072) while a string holds 4,352 (3,200) columns, so the reader
+finds the boundary by counting columns since its last switch, not by comparing
+offsets.
 
 Reading
 -------
 
 A group reads when it is active, holds a credit, and its fill, the
-bytes-written count less the read offset modulo ``C``, is at least 16. The
+bytes-written count less the read offset, taken as a signed number within half
+a region, is at least 16. (At activation the reader may start ahead of the
+reference member, which an unsigned fill would read as an overrun.) The
 scheduler walks the active list: it reads the current member at region byte
 ``(origin + offset) mod R``, and the member's next field gives the next member.
 After the member with the last flag the read offset steps by one. When the
@@ -360,47 +372,12 @@ the queue, and the queue, four words deep, never fills (an assertion checks
 this). Reads and writes together need at most 90.1% of the bank cycles at full
 load.
 
-Read state fields (two 512x32 memories, one record a member):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Field
-     - Bits
-     - Meaning
-   * - next_a, last_a
-     - 9 + 1
-     - Next member and last flag of list A
-   * - next_b, last_b
-     - 9 + 1
-     - Next member and last flag of list B
-   * - origin
-     - 9
-     - Read origin, region byte address of read offset 0
-   * - group
-     - 6
-     - Provisioned group, copied here for the controller
-   * - enable
-     - 1
-     - Member provisioned
-   * - sq, ctrl
-     - 6 + 4
-     - Received SQ and CTRL of the last good string
-   * - status, joined, string_bad
-     - 3
-     - Member status (1 for FAIL), member in its group's lists, last string failed CRC
-   * - last_stamp
-     - 8
-     - Start stamp of the last string taken
-   * - reported
-     - 1
-     - Member has reported in its group's current epoch
-   * - Spare
-     - 6
-     -
-   * - Total
-     - 64
-     -
+Read state (two 512x32 memories) holds, for each member, the next-member
+fields and last marks of lists A and B, the read origin, the received SQ and
+CTRL of the last good string, the member status, the CRC error count, and tags
+for the last string taken, the join and the epoch report. Addresses 336 and up
+hold each group's epoch figures. The microarchitecture description (section
+Memory packing) gives the fields of each word and their sum.
 
 The scheduler reads the record on port A in R0. The controller reads and writes
 on port B, and never writes a member's record in the cycle in which port A reads
