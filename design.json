@@ -53,7 +53,14 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=full_vc11",
+   "+test=skew_vc12",
+   "+test=skew_vc11",
+   "+test=lcas",
+   "+test=errors",
+   "+test=resets",
+   "+test=credits"
   ]
  },
  "spec": "doc/specification.rst",

@@ -75,7 +75,8 @@ Pointer processor port (west)
      - in
      - With ``pp_valid`` and ``pp_ovh``: the byte is K4
 
-One byte can arrive in every cycle. The engine takes every byte from the first
+One byte can arrive in every cycle, and all of a frame's bytes may come back to
+back with the frame's idle cycles at its end. The engine takes every byte from the first
 cycle after its initialization walk ends (``dm_ready`` high) and ignores the port
 while the core is in reset or initializing; bytes sent then are lost. A member
 may send bytes in consecutive cycles.
@@ -167,9 +168,11 @@ LCAS report port (east)
      - out
      - RS-Ack bit of the member's last good string
 
-A report that does not follow a good new string carries 0 in ``lr_rx_mst``,
-``lr_rx_mst_base`` and ``lr_rx_rs_ack``, and ``lr_in_group`` follows the
-member's last good CTRL. A report goes out for a provisioned member after each visit of the controller
+``lr_rx_mst``, ``lr_rx_mst_base`` and ``lr_rx_rs_ack`` are valid only in a
+report with ``lr_status`` 0; a report with ``lr_status`` 1 may carry 0 in them,
+and the transmit side must not take them from it. ``lr_in_group`` follows the
+member's last good CTRL. Each group's sink RS-Ack value is 0 after reset and
+while the group is disabled. A report goes out for a provisioned member after each visit of the controller
 that took a new string of the member, good or bad, after each visit that
 changed its status or SQ. The transmit side forms MST bit ``n`` as OK while at least one member
 reported in its group with SQ ``n`` is OK. Reports leave at most one a cycle, in the order of the visits.
@@ -197,7 +200,7 @@ APB port (south)
      - Read data
    * - ``apb_ready``
      - out
-     - Transfer done; every transfer takes exactly two cycles (no wait states)
+     - Transfer done; a transfer takes two cycles (no wait states), except that ``apb_ready`` stays low while the APB logic is still in reset, so that a transfer in the first cycles after ``apb_rst_n`` rises waits until the reset synchronizer has released it
    * - ``apb_slverr``
      - out
      - Error response
@@ -310,7 +313,10 @@ Reset behaviour
    counts and lists. ``dm_ready`` falls at once. The APB side stays up: reads of
    its own registers work, ``STATUS.core_ready`` reads 0 within four APB
    cycles, ``IRQ_STATUS.core_reset`` is set, and a mailbox command in flight
-   ends with ``mb_error``.
+   ends with ``mb_error``. A command that the core had already carried out
+   before the reset may end without ``mb_error``; which of the two happens is
+   free once the reset comes more than three core cycles after the command
+   was written.
 
 ``apb_rst_n`` alone
    The APB registers go to their reset values (``IRQ_ENABLE`` 0, ``mb_busy`` 0).

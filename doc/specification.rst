@@ -9,6 +9,12 @@ group's payload, in sequence order, to the GFP demapper against its credits. It
 also runs the sink side of LCAS and reports member status, with the received
 MST and RS-Ack, to the transmit-side VCAT block.
 
+The number of groups is the parameter ``NUM_GROUPS``, accepted from 24 to 48
+with unchanged throughput. It is set to 24: the first synthesis at the
+planned 32 groups gave 40,793 logic cells (buffers, ties and memories aside),
+each group costs about 650, and 24 comes nearest the planned 31,000 (35,567
+cells). The full VC-12 load then spreads 252 members over 24 groups.
+
 The block is flat, in IHP SG13G2, with one core clock (85.54 MHz in the first
 revision, 89.42 MHz in the second) and an APB3 slave on its own 50 MHz clock.
 What you see at the ports and registers is specified in the interface

@@ -2,7 +2,7 @@
 module vcat_deskew
   import vcat_pkg::*;
 #(
-  parameter int NUM_GROUPS = 32
+  parameter int NUM_GROUPS = 24
 ) (
   input  logic core_clk,
   input  logic core_rst_n,
