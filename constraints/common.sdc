@@ -49,7 +49,7 @@ set_output_delay {*}$core_edge -max [expr {0.45 * $core_period}] $dm_outputs
 set_output_delay {*}$core_edge -min [expr {-$neighbor_offset}] $dm_outputs
 
 # core_clk: LCAS report (east)
-set lr_outputs [get_ports {lr_valid lr_group[*] lr_member[*] lr_sq[*] lr_status lr_rs_ack lr_rx_mst[*] lr_rx_mst_base[*] lr_rx_rs_ack}]
+set lr_outputs [get_ports {lr_valid lr_group[*] lr_member[*] lr_sq[*] lr_status lr_in_group lr_rs_ack lr_rx_mst[*] lr_rx_mst_base[*] lr_rx_rs_ack}]
 set_output_delay {*}$core_edge -max [expr {0.55 * $core_period}] $lr_outputs
 set_output_delay {*}$core_edge -min 0.0 $lr_outputs
 
