@@ -54,13 +54,9 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=full_vc11",
-   "+test=skew_vc12",
-   "+test=skew_vc11",
-   "+test=lcas",
-   "+test=errors",
-   "+test=resets",
-   "+test=credits"
+   "+test=vc11",
+   "+test=vc12",
+   "+test=resets"
   ]
  },
  "spec": "doc/specification.rst",
