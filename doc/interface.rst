@@ -293,11 +293,11 @@ issued while the core is in reset or initializing completes at once with
    * - 3
      - member
      - RW
-     - ``MEMBER_CONFIG``: bit 0 enable, bits 6:1 group. Change it only while the member's group (old and new) is disabled
+     - ``MEMBER_CONFIG``: bit 0 enable, bits 6:1 group. Change it only while the member's group (old and new) is disabled, and set the group's LCAS bit before you provision its members, since their first reports follow it
    * - 4
      - member
      - RO
-     - ``MEMBER_STATUS``: bit 0 aligned, bit 1 FAIL, bit 2 joined, bits 8:3 SQ, bits 12:9 CTRL, bits 20:13 CRC error count (saturating)
+     - ``MEMBER_STATUS``: bit 0 aligned, bit 1 FAIL, bit 2 joined (the member has had a read origin written since its group last aligned; it stays 1 after the member leaves the list), bits 8:3 SQ, bits 12:9 CTRL, bits 20:13 CRC error count (saturating)
 
 A mailbox access and the controller meet on the read-state port; the
 controller's access in that cycle goes first and the mailbox waits a cycle. A
