@@ -11,14 +11,26 @@ set_thread_count $threads
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
     source $::env(PNR_HOOKS)
 }
-proc hook {name} {
+proc hook {name args} {
     if {[info procs ::hook_$name] ne ""} {
-        ::hook_$name
+        ::hook_$name {*}$args
     }
 }
 
+# One corner a session, slow unless CORNER names the fast one, because
+# the constraints count port budgets from the mean clock arrival at a
+# single corner
+set corner slow
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+    set corner $::env(CORNER)
+}
+if {$corner ni {slow fast}} {
+    error "flow: CORNER is '$corner', want slow or fast"
+}
+set ::env(SIGNOFF_ROLE) $corner
+
 proc read_libraries {} {
-    foreach lib $::slow_libs {
+    foreach lib [set ::${::corner}_libs] {
         read_liberty $lib
     }
 }
@@ -44,6 +56,35 @@ proc load_stage {name} {
     read_libraries
     read_db $::build_dir/$name.odb
     read_timing
+}
+
+# Wire values: estimated from the placement or the global routes, or
+# extracted once the design is routed. Placement estimates take clock wires
+# as the tree stage's layer where a stage sets one.
+proc wire_values {wires} {
+    switch $wires {
+        placement {
+            if {[info exists ::clock_wire_layer]} {
+                set_wire_rc -clock -layer $::clock_wire_layer
+            }
+            estimate_parasitics -placement
+        }
+        global_routing { estimate_parasitics -global_routing }
+        extracted { extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules }
+        default { error "flow: wires '$wires', want placement, global_routing or extracted" }
+    }
+}
+
+# Load a stage behind the clock tree. The constraints measure the tree's
+# mean arrival as they are read, so the wires come first.
+proc load_tree_stage {name wires} {
+    read_libraries
+    read_db $::build_dir/$name.odb
+    source $::platform_dir/setRC.tcl
+    wire_values $wires
+    set ::clock_tree_built 1
+    read_timing
+    wire_values $wires
 }
 
 proc save_stage {name} {

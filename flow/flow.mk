@@ -1,4 +1,4 @@
-# Synthesis and layout through placement
+# Synthesis and layout
 
 include tools/tools.mk
 
@@ -18,6 +18,7 @@ PLACE_PERIODS := 11.690 11.183
 run_logged = mkdir -p $(FLOW_BUILD)/logs && bash -o pipefail -c '$(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(2).log'
 
 .PHONY: synth floorplan power-grid scan-swap global-place scan-stitch place place-timing check-floorplan check-floorplan-bad
+.PHONY: cts global-route route final clock-report clock-report-bad
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -73,3 +74,92 @@ check-floorplan-bad: $(FLOW_BUILD)/6_place.odb
 	        echo "check-floorplan-bad: missed '$$fault'"; exit 1; \
 	    fi; \
 	done
+
+# Clock tree, routing and the finished layout
+#
+# The tree and global route stages run at the slow corner and then repair
+# hold at the fast one, each corner in a session of its own; every stage
+# reports timing at both
+
+# Timing and clock reports of a stage: $(1) stage, $(2) wires
+stage_reports = $(foreach corner,slow fast,\
+	$(call run_logged,CORNER=$(corner) REPORT_STAGE=$(1) REPORT_WIRES=$(2) $(PNR) flow/stage_timing.tcl,$(1)_timing_$(corner)) && ) true
+clock_report = $(call run_logged,CORNER=$(2) CLOCK_STAGE=$(1) CLOCK_WIRES=$(3) $(PNR) flow/report_clock.tcl,$(1)_clock_$(2))
+
+# The finished layout's clock report runs in OpenROAD on the DEF, since
+# the layout tool can't scale its extraction to the sign-off corners
+final_clock_report = $(call run_logged,CORNER=$(1) CLOCK_STAGE=final CLOCK_WIRES=extracted PNR_HOOKS= openroad -exit -no_splash -threads $(THREADS) flow/report_clock.tcl,final_clock_$(1))
+
+CTS_SCRIPTS := flow/cts.tcl flow/clock.tcl flow/netlist.tcl flow/settings/cts.tcl $(FLOW_COMMON) $(PNR_HOOKS)
+HOLD_SCRIPTS := flow/fast_hold.tcl flow/settings/cts.tcl
+
+# The clock reports of the tree and the global routes read estimated
+# wires and only inform; that of the finished layout stops the build
+cts: $(FLOW_BUILD)/7_cts.odb
+	$(call stage_reports,7_cts,placement)
+	-$(call clock_report,7_cts,slow,placement)
+
+global-route: $(FLOW_BUILD)/8_global_route.odb
+	$(call stage_reports,8_global_route,global_routing)
+	-$(call clock_report,8_global_route,slow,global_routing)
+
+route: $(FLOW_BUILD)/9_route.odb
+	$(call stage_reports,9_route,extracted)
+
+final: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
+	$(call run_logged,ANTENNA_DEF=$(FLOW_BUILD)/final.def ANTENNA_REPORT=$(FLOW_BUILD)/reports/final_antennas.txt openroad -exit -no_splash flow/check_antennas.tcl,final_antennas)
+	$(call stage_reports,final,extracted)
+	$(call run_logged,CORNER=slow CORE_PERIOD=11.183 REPORT_STAGE=final REPORT_WIRES=extracted $(PNR) flow/stage_timing.tcl,final_timing_slow_11.183)
+	$(call final_clock_report,slow)
+	$(call final_clock_report,fast)
+
+$(FLOW_BUILD)/7_1_cts.odb: $(FLOW_BUILD)/6_place.odb $(CTS_SCRIPTS)
+	$(call run_logged,CORNER=slow $(PNR) flow/cts.tcl,7_1_cts)
+
+$(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/7_1_cts.odb $(HOLD_SCRIPTS)
+	$(call run_logged,CORNER=fast HOLD_FROM=7_1_cts HOLD_TO=7_cts HOLD_WIRES=placement $(PNR) flow/fast_hold.tcl,7_2_cts_fast_hold)
+
+$(FLOW_BUILD)/8_1_global_route.odb: $(FLOW_BUILD)/7_cts.odb flow/global_route.tcl flow/settings/global_route.tcl flow/clock.tcl $(PNR_HOOKS)
+	$(call run_logged,CORNER=slow $(PNR) flow/global_route.tcl,8_1_global_route)
+
+$(FLOW_BUILD)/8_global_route.odb: $(FLOW_BUILD)/8_1_global_route.odb $(HOLD_SCRIPTS)
+	$(call run_logged,CORNER=fast HOLD_FROM=8_1_global_route HOLD_TO=8_global_route HOLD_WIRES=global_routing $(PNR) flow/fast_hold.tcl,8_2_global_route_fast_hold)
+
+$(FLOW_BUILD)/9_route.odb: $(FLOW_BUILD)/8_global_route.odb flow/route.tcl flow/settings/route.tcl
+	$(call run_logged,CORNER=slow $(PNR) flow/route.tcl,9_route)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/9_route.odb flow/final.tcl flow/settings/route.tcl
+	$(call run_logged,CORNER=slow $(PNR) flow/final.tcl,10_final)
+
+# The final stage writes its DEF and netlist with the database, so the
+# views made from the DEF follow the database
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
+	@test -f $@
+
+# GDS streamed from the DEF with the kit's cell and memory layouts
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/stream_gds.py flow/gds_inputs.tcl
+	$(call run_logged,klayout -zz $$(tclsh flow/gds_inputs.tcl) -rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ -r flow/stream_gds.py,10_gds)
+
+# Picture of the layout, drawn without a display
+PICTURE_WIDTH ?= 640
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb flow/picture.tcl
+	$(call run_logged,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -exit -no_splash flow/picture.tcl,10_picture)
+
+# Clock report of a stage before routing: CLOCK_STAGE, CLOCK_WIRES
+# (placement or global_routing), CLOCK_CORNER
+CLOCK_STAGE ?= 8_global_route
+CLOCK_WIRES ?= global_routing
+CLOCK_CORNER ?= slow
+clock-report:
+	$(call clock_report,$(CLOCK_STAGE),$(CLOCK_CORNER),$(CLOCK_WIRES))
+
+# The clock report must fail on the finished layout held to a skew bound
+# far under the tree's own
+clock-report-bad: $(FLOW_BUILD)/final.odb
+	@if CORNER=slow CLOCK_STAGE=final CLOCK_WIRES=extracted CLOCK_SKEW_LIMIT=0.05 PNR_HOOKS= \
+	    openroad -exit -no_splash -threads $(THREADS) flow/report_clock.tcl > $(FLOW_BUILD)/logs/clock_report_bad.log 2>&1; then \
+	    echo "clock-report-bad: the report passed a skew bound of 0.05 ns"; exit 1; \
+	fi
+	@grep 'FAIL skew' $(FLOW_BUILD)/logs/clock_report_bad.log && echo "clock-report-bad: the report failed as it must"
+
+include tools/eqcheck.mk

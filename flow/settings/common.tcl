@@ -33,6 +33,23 @@ set slow_libs [list \
     [kit_view lib ${bank_master}_slow_1p08V_125C.lib sg13g2_sram] \
     [kit_view lib ${state_master}_slow_1p08V_125C.lib sg13g2_sram]]
 
+# Fast corner, for hold; the kit gives the memories at -55 C only
+set fast_libs [list \
+    [kit_view lib sg13g2_stdcell_fast_1p32V_m40C.lib sg13g2_stdcell] \
+    [kit_view lib ${bank_master}_fast_1p32V_m55C.lib sg13g2_sram] \
+    [kit_view lib ${state_master}_fast_1p32V_m55C.lib sg13g2_sram]]
+
+# Sign-off times the slow corner with maximum RC and the fast one with
+# minimum, about 11% from nominal; the clock report scales its extraction
+# alike
+set corner_rc_scale {slow 1.11 fast 0.89}
+
+# Cell layouts for the GDS
+set cell_gds [list \
+    [kit_view gds sg13g2_stdcell.gds sg13g2_stdcell] \
+    [kit_view gds $bank_master.gds sg13g2_sram] \
+    [kit_view gds $state_master.gds sg13g2_sram]]
+
 # Rows and layers
 set site CoreSite
 set site_width 0.48

@@ -1,0 +1,26 @@
+# Global route
+
+# Share of each layer's tracks kept back from the global router. Metal2 and
+# Metal3 carry the cells' pin access, and crowding them slows the detailed
+# router most; the upper layers keep little back.
+set layer_adjustments {
+    Metal2 0.65
+    Metal3 0.50
+    Metal4 0.15
+    Metal5 0.15
+}
+
+# The routed tree read 0.06 to 0.07 ns earlier at sign-off's slow corner
+# than on the global routes, so the padding aims this much above the mean
+set extraction_clock_shift 0.07
+
+# Layers of the nets into memory pins whose gates hang above Metal2
+set upper_gate_layers Metal3-Metal5
+
+# Antenna repair
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 10
+
+# Repair on the global routes, with the same margins as after the tree
+set route_setup_margin 0.8
+set route_hold_margin 0.1
