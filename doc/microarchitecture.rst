@@ -34,7 +34,7 @@ Units
    * - Group state
      - ``group_state``
      - ``u_group_state``
-     - ``NUM_GROUPS`` entries with four clock gates each
+     - ``NUM_GROUPS`` entries with one clock gate each, and the count step common to all entries
    * - Controller
      - ``controller``
      - ``u_controller``
@@ -91,7 +91,7 @@ a synchronized level that qualifies it is stable.
      - Crossing
    * - Mailbox request
      - APB
-     - ``sync_2ff`` in the core; the address, data and command type are held by the APB side while the request is high
+     - ``sync_2ff`` in the core; the address, data and command type are held by the APB side while the request is high, and the core copies them when it takes the command
    * - Mailbox acknowledge
      - core
      - ``sync_2ff`` in the APB domain; read data and error are held by the core while it is high
@@ -103,10 +103,19 @@ a synchronized level that qualifies it is stable.
      - A toggle per alarm event, ``sync_2ff`` and an edge detector
 
 The mailbox is a four-phase handshake. ``STATUS.mb_busy`` is the request or
-the synchronized acknowledge, so after an APB reset alone a new command waits
-until the core has dropped the acknowledge of the old one. ``apb_ready`` is a
-register that is 1 out of reset, ``apb_rdata`` and ``apb_slverr`` are loaded in
-the setup phase, and writes act in the access phase.
+the synchronized acknowledge. An APB reset alone drops the request, and the APB
+registers may then change, so the core works from its own copy of the command.
+When the request falls before the core has acknowledged, the core finishes the
+command and returns to idle without an acknowledge. It sees the fall within
+three core cycles, well inside the 160 ns minimum reset, so an old acknowledge
+has always fallen before a new request can rise.
+
+``apb_ready`` is a register that is 0 in reset and 1 from the first edge after
+it. ``apb_rdata`` and ``apb_slverr`` are loaded in the setup phase, and writes
+act in the access phase. An access phase that is already under way while
+``apb_ready`` is still 0 (a transfer started in the cycles after ``apb_rst_n``
+rose) is decoded as a setup phase, so it completes one cycle later with correct
+data.
 
 Write pipeline
 --------------
@@ -123,7 +132,7 @@ Write pipeline
    * - W3
      - ``ovh_extract`` and the gather update form the new record, which is written on port B in the same cycle. A full word is pushed to its bank queue, and a payload byte of the group's reference member registers the group's count position.
    * - W4
-     - The count position reaches the group entry, one cycle after the word was queued.
+     - The count position reaches the group state, one cycle after the word was queued. The count step takes the entry's count in this cycle, writes the stepped count back in the next, and judges its fill in the one after.
 
 A member may come back in every cycle, so W2 forwards the newest record:
 
@@ -138,6 +147,8 @@ A member may come back in every cycle, so W2 forwards the newest record:
      - The W1 read is skipped, because a two-port macro must never read and write one address in one cycle. W3's new record is kept in a bypass register and taken at W2.
    * - A mailbox group write meets a byte of the member in W2
      - The new group replaces the forwarded group field. The byte in W3 keeps the old group.
+   * - A mailbox group write while bytes arrive back to back
+     - The write goes with W3's own write of the member, which then includes the group field; otherwise it waits for a cycle with no byte in W1 or W3.
 
 Read pipeline
 -------------
@@ -177,19 +188,22 @@ The address add sits in R2 rather than R1, because the read state arrives
 6.6 ns into R1 and R2 has the slack; the latency is the same.
 
 A group is eligible in R0 when it is active, its credit count is not 0, its
-``has_data`` flag is set, it is not at its boundary, it is not in R1, its
-current member's bank queue is empty, and its current member is not written on
-read-state port B in this cycle. The round robin takes the lowest eligible
-group above the last winner, else the lowest eligible group, each found as the
-lowest set bit of each block of eight in the lowest block that has one. The
-one-hot result selects the entry's fields with AND-OR trees.
+``has_data`` flag is set, it is not at its boundary, it did not switch lists in
+the cycle before, it is not in R1, its current member's bank queue is empty,
+and its current member is not written on read-state port B in this cycle.
+The round robin takes the lowest eligible group above the last winner, else
+the lowest eligible group, each found as the lowest set bit of each block of
+eight in the lowest block that has one. The one-hot result selects the entry's
+fields with AND-OR trees.
 
 Group state
 -----------
 
-Each entry has four clock gates: the controller record, the configuration, the
-credit count and the walk. A field has one writer, or the priority in the
-table.
+Each entry has one clock gate. Its enable is the OR of the entry's writes by the
+count, R1, the controller and the mailbox, all of which come from registers on
+the free clock. The credit count stays on the free clock with a plain enable,
+because the grant that moves it is the late R0 result. A field has one writer,
+or the priority in the table.
 
 .. list-table::
    :header-rows: 1
@@ -197,49 +211,71 @@ table.
    * - Field
      - Bits
      - Written by
-   * - Controller record (``group_record_t``): state, generation, reference member and origin, list heads with their last marks, epoch open, MFI and start frame, MFI of the last closed epoch, late, reference-reported and fail marks, alarms, delay
-     - 79
+   * - Controller record (``group_record_t``): state, generation, reference member and origin, list heads with their last marks, epoch open, MFI and start frame, MFI of the last closed epoch, excess, fail, unaligned and stop marks, alarms, delay
+     - 80
      - Controller, as a whole word
    * - ``enable``, ``lcas``
      - 2
      - Mailbox
-   * - Credit count
+   * - Credit count (free clock)
      - 4
      - Credit register (+1) and R0 grant (-1), both in one cycle
-   * - Count position, count valid
-     - 9 + 1
-     - Write stage; a reference change by the controller clears count valid
+   * - Count (lap and position), count valid, absolute and later marks, catching up
+     - 12 + 4
+     - Count step; a reference change by the controller clears count valid and sets the marks
    * - Offset (lap and position)
      - 3 + 9
      - R1, else controller activation
    * - Column count
      - 13
-     - R1, else controller activation, else list switch
+     - Switch, else R1
    * - Current member and its last mark
      - 9 + 1
-     - R1, else list switch
+     - Switch, else R1
    * - Select B, ready, changed, RS-Ack
      - 4
-     - Controller restart, else controller ready, else list switch
+     - Controller restart, else switch, else controller ready
    * - ``has_data``, ``at_boundary``
      - 2
-     - R1, else activation, else the entry's own compare
+     - R1 or switch, else activation or reference change, else count step
    * - Overrun request
      - 1
-     - Controller restart clears, the entry's own compare sets
+     - Controller restart clears, the count step sets
 
-The switch to the pending list is the entry's own act: when the group is
-active, at its boundary and its pending list is ready, and neither R1 nor the
-controller writes the entry in that cycle, the entry toggles select B, loads
-the current member and its last mark from the new list's head, clears ready
-and toggles RS-Ack if the list changed. The controller edits the pending list
-only while ready is 0, and the switch happens only while it is 1, so their
-writes never meet.
+The switch to the pending list is folded into the write that makes it possible:
+the R1 update of the read that reaches the boundary while the list is ready,
+the controller's write that makes the list ready while the reader waits at the
+boundary, or the activation. It loads the current member and its last mark
+from the new list's head, toggles select B, clears ready, zeroes the column
+count and toggles RS-Ack if the list changed. The controller edits the pending
+list only while ready is 0, and the switch consumes ready, so their writes
+never meet. The scheduler judges a port conflict on the member that is current
+when it picks, so a group is held for the one cycle after its switch.
 
-Fill is the count position less the offset position, taken modulo ``R`` as a
-signed number in half a region either way. ``has_data`` is a fill of 16 or
-more and an overrun is a fill of 33 or more. A negative fill means the reader
-is ahead of the reference and simply waits.
+The count is the reference member's bytes since its origin, modulo ``C``, held
+as lap and position. The write stage sends the reference's position after each
+of its payload bytes. A common step takes the one entry that the byte belongs
+to, steps its count by one and judges its fill, so the entries hold no adders
+of their own. After a reference change the first byte of the new reference
+resynchronizes the count:
+
+- at activation the count takes the position, with lap 1 when the controller
+  marks the close as late and the position lies in the lower half of the region;
+- a jump back (the new reference has written less) is taken, so the reader
+  waits for it;
+- a jump ahead is ignored, so the reader keeps the pace of the later member and
+  the tail of the current string, which still holds the old reference's bytes,
+  is never read early.
+
+Jumps within 16 bytes go to the nearer side; a longer jump follows the
+controller's hint, which tells whether the new reference is later than the pace.
+
+Fill is the count less the offset, as a signed number in half of ``C``.
+``has_data`` is a fill of 16 or more and an overrun is a fill of 33 or more. A
+negative fill means the reader is ahead of the reference and simply waits.
+From activation until its fill first falls below 33, the reader catches up:
+only a fill that, with the group's differential delay, comes within a word of
+the region size counts as an overrun.
 
 Memory packing
 --------------
@@ -279,7 +315,7 @@ Read state, one record a member (addresses 0 to 335), 64 bits:
      - Fields (high to low)
      - Bits
    * - ``u_read_state_0``
-     - join_tag 2, spare 1, origin 9, last_b 1, next_b 9, last_a 1, next_a 9
+     - join_tag 2, taken 1, origin 9, last_b 1, next_b 9, last_a 1, next_a 9
      - 32
    * - ``u_read_state_1``
      - previous_good 1, late 1, error_count 8, report_tag 5, last_ptr 5, string_bad 1, status 1, ctrl 4, sq 6
@@ -291,16 +327,17 @@ entry keeps each list's head and whether the head is also its last member.
 ``join_tag`` is the group's generation when the member took its origin; the
 member is joined while it equals the group's generation, which steps 1, 2, 3
 at each new alignment, and every visit clears a stale tag. ``last_ptr`` is bits
-8 to 4 of the string-start pointer of the last string taken, ``report_tag`` the
-MFI of the member's last report in an epoch, ``late`` tells that the
-member's last string came after its epoch had closed, and ``previous_good``
-that its last string was good and it has stayed aligned since. Whether a
-member is provisioned is kept in a register a member in the controller, so
-that a visit can pass over an unprovisioned member without reading its
-records.
+8 to 4 of the string-start pointer of the last string taken, and ``taken``
+tells that ``last_ptr`` holds a string taken since the member last aligned.
+``report_tag`` is the MFI of the member's last report in an epoch, ``late``
+tells that the member's last string lay past the delay limit, and
+``previous_good`` that its last string was good and it has stayed aligned
+since. Whether a member is provisioned is kept in a register a member in the
+controller, so that a visit can pass over an unprovisioned member without
+reading its records.
 
 Read state, epoch record of group ``g`` at addresses ``384 + 2g`` and
-``385 + 2g`` (106 of 128 bits), and its SQ map at address ``336 + g``:
+``385 + 2g`` (123 of 128 bits), and its SQ map at address ``336 + g``:
 
 .. list-table::
    :header-rows: 1
@@ -309,16 +346,18 @@ Read state, epoch record of group ``g`` at addresses ``384 + 2g`` and
      - Fields (high to low)
      - Bits
    * - ``384 + 2g`` and ``385 + 2g``, both memories
-     - anchor_mfi 5, anchor_position 9, earliest_valid 1, earliest 17, latest 17, latest_valid 1, latest_member 9, latest_origin 9, report_count 7, good_count 7, max_sq 6, repeat_sq 1, eos_seen 1, eos_twice 1, eos_sq 6, norm_seen 1, max_norm_sq 6, bad_seen 1, change_seen 1; the low 64 bits at the first address
-     - 106
+     - anchor_mfi 5, anchor_position 9, earliest_valid 1, earliest 17, latest 17, latest_valid 1, latest_member 9, latest_origin 9, report_count 7, good_count 7, max_sq 6, repeat_sq 1, eos_seen 1, eos_twice 1, eos_sq 6, norm_seen 1, max_norm_sq 6, bad_seen 1, change_seen 1, pace 17; the low 64 bits at the first address
+     - 123
    * - ``336 + g``, both memories
      - one bit for each SQ that a good string in the sequence gave in the epoch
      - 64
 
 Only the controller uses these, and only when it takes a string or closes an
 epoch, so they live in the read state's unused addresses rather than in the
-group entries. Addresses from ``336 + NUM_GROUPS`` to 383, and from
-``384 + 2 * NUM_GROUPS`` up, are not used.
+group entries. ``pace`` is the ``NT`` of the latest member whose count the
+group's reader has followed since activation; it survives the resets of the
+other fields at each opening. Addresses from ``336 + NUM_GROUPS`` to 383, and
+from ``384 + 2 * NUM_GROUPS`` up, are not used.
 
 Memory ports
 ------------
@@ -331,7 +370,7 @@ Memory ports
    * - Write state A (read)
      - W1 byte, mailbox read, controller prefetch. A read is not granted in a cycle in which port B writes the same member.
    * - Write state B (write)
-     - Initialization walk, W3, mailbox group write. The mailbox write goes only in a cycle with no byte in W1 or W3, and the prefetch on port A waits for it. W3 never writes the group field.
+     - Initialization walk, W3, mailbox group write. The mailbox write goes with W3's write of the same member, or else in a cycle with no byte in W1 or W3, and the prefetch on port A waits for it. W3 writes the group field only for the mailbox.
    * - Read state A (read)
      - R0 only; ``u_read_state_1`` port A is idle
    * - Read state B (read and write)
@@ -340,77 +379,107 @@ Memory ports
      - Reserved R2 read, else the oldest queued word
 
 The scheduler grants no read to a bank whose queue holds a word, and the count
-that lets a group read reaches the entry a cycle after the word is queued, so a
-read never finds its word in the queue. With the two reads already reserved
+that lets a group read reaches the entry three cycles after the word is queued,
+so a read never finds its word in the queue. With the two reads already reserved
 when a word arrives, a queue holds at most three words of its four.
 
 Controller
 ----------
 
-The controller visits member numbers 0 to 251 (VC-12) or 335 (VC-11) in turn
-and services one group after each visit. Because bytes take port A of the
-write state in most cycles, the fields that a visit needs (66 bits) are fetched
-ahead into an eight-entry queue in idle port A cycles; an unprovisioned member
-gets an entry with no read. A visit of an unprovisioned member takes 4 cycles
-with its group service. A visit of a provisioned member reads its read-state
-record, loads its group's entry and judges the string, in about 10 cycles with
-its group service. When it takes a string it also reads and writes the
-group's epoch record and SQ map, and may walk the pending list. A string is new
-when the member is aligned, its last K4 was position 32, and bits 8 to 4 of its
-string-start pointer differ from ``last_ptr``. A new string of a member of a
-running group is handled as follows.
+The controller visits the provisioned members in member order and services one
+group after each visit. Because bytes take port A of the write state in most
+cycles, the fields that a visit needs (66 bits) are fetched ahead into an
+eight-entry queue in idle port A cycles. The fetch passes an unprovisioned
+member number in one cycle and gives it no entry, and it marks the first
+record after it wraps, which ends the sweep. While the queue is empty the
+controller services groups. This keeps a full sweep within a frame even when a
+frame's bytes come back to back and port A is free only in the idle tail.
+
+A visit reads the member's read-state record, loads its group's entry and
+judges the string, in about 9 cycles with its group service. When it takes a
+string it also reads and writes the group's epoch record and SQ map, and may
+walk the pending list. A string is new when the member is aligned, its last K4
+was position 32, and either no string has been taken since it aligned or bits
+8 to 4 of its string-start pointer differ from ``last_ptr``. A visit that finds
+the member not aligned clears ``taken``. A new string of a member of a running
+group is handled as follows.
 
 #. A good string whose MFI is that of the last closed epoch, or older, is
-   late. The member is measured against that epoch's earliest member, marked
-   FAIL and late, and raises the group's excess-delay alarm and delay figure.
+   late. The member is measured against the earliest member of the epoch
+   record, is FAIL if it is in its group (so a late IDLE member stays OK),
+   and in excess delay if it also lies past the limit.
 #. While the group's pending list is ready and not yet switched in, a good
    string waits for a later visit.
 #. A good string of another MFI than the open epoch's marks the epoch for
    closing and waits for a later visit.
-#. A good string opens the epoch or joins it, and a bad string joins the open
-   epoch with the epoch's MFI and its own stamp. Opening moves the anchor to
-   this MFI (at a new alignment it also steps the generation, so that every
-   member takes a new origin) and clears the pending list and the SQ map.
-   A member in its group sets the earliest time if it is earlier.
+#. A good string opens the epoch or joins it. A bad string joins the open
+   epoch with the epoch's MFI and its own stamp, or, with no epoch open, opens
+   the one after the last closed epoch. Opening moves the anchor to this MFI
+   (at a new alignment it also steps the generation, so that every member
+   takes a new origin) and clears the pending list and the SQ map. A member in
+   its group sets the earliest time if it is earlier.
 #. The member fails for a bad string or when its ``NT`` lies more than the
-   delay limit after the earliest. A good string of a member that is not joined
-   gives its origin: string-start pointer less the anchor position, modulo
-   ``R``.
+   delay limit after the earliest; a member in its group past the limit raises
+   the excess-delay alarm. A good string of a member within the limit that is
+   not joined gives its origin: string-start pointer less the anchor position,
+   modulo ``R``.
 #. A member in its group, joined and within the limit may become the latest,
    which is the next reference (the lower member number wins a tie). A good
    member within the limit whose CTRL is NORM or EOS (any CTRL in a group
    without LCAS) is inserted into the pending list at its SQ place, with one
    read every three cycles along the list.
-#. A good string in the sequence (NORM, EOS or DNU) updates the sequence-alarm
-   figures; a good string that follows a good string and changes the SQ, or
-   moves between the sequence and the rest, marks the epoch as changed.
+#. A good string in the sequence (NORM, EOS or DNU, or any string in a group
+   without LCAS) updates the sequence-alarm figures; a good string that follows
+   a good string and changes the SQ, or moves between the sequence and the
+   rest, marks the epoch as changed.
 
-A bad string with no open epoch only counts in the error count and fails the
-member. A visit that finds a loss of alignment fails and reports the member.
+A bad string with no epoch to report to (while the pending list waits for its
+switch, or before the group's first close) only counts in the error count and
+fails the member. A visit that finds a loss of alignment fails and reports the
+member, and marks the open epoch as one in which a member has no string.
 
-An epoch closes as soon as it holds as many reports from members that were not
-late as the last sweep counted aligned, provisioned members that were not late
-(a bad string counts as a report). It also closes at the previous reference
-member's next visit after its report, at the end of a full sweep during which
-it was open and no such member still owed a report, 16 frames after it opened,
-or when a good string of the next MFI arrives. The close sets the reference,
-the delay figure and the alarms, activates the group at its first close, and
-marks the pending list ready, with RS-Ack to toggle at the switch if the epoch
-was marked as changed. An empty pending list or no member within the limit
-stops the group instead. A group without LCAS also stops when one of its
-members is not aligned, has a bad string or failed in the epoch, or when its
-epoch ran out of time. A first alignment whose reference started its string
-more than 130 frames before the close is not activated, because the reader
-would start behind the written data; the group aligns again on the next string.
+A sweep counts the members that owe a report: aligned, provisioned, not past
+the limit, and not IDLE in their last good string (a member with no good string
+yet counts). An epoch closes as soon as it holds as many reports from counted
+members as the last sweep counted (a bad string counts as a report); a report
+counts only if its member counted both before and after it, so that a member
+that turns IDLE or joins during the epoch cannot close it early. The epoch
+also closes at the end of a full sweep during which it was open and no counted
+member still owed a report, 16 frames after it opened, or when a good string
+of the next MFI arrives.
 
-The sequence alarm of a group with LCAS is set at the close when a good string
-in the sequence repeated an SQ, two gave EOS, a NORM member lies above the EOS
-member, or, when no string of the epoch was bad, the highest SQ is not the
-number of such strings less one.
+The close sets the reference, the delay figure and the alarms, activates the
+group at its first close, and marks the pending list ready, with RS-Ack to
+toggle at the switch if the epoch was marked as changed. The delay figure is
+the latest member within the limit less the earliest. An empty pending list or
+no member within the limit, or in a group without LCAS a member that failed,
+missed its report or was late, instead marks the group to stop: the reader
+finishes the string with its list, and the next service after the reader has
+reached the boundary stops the group, without the overrun alarm. A first
+alignment whose earliest member started its string more than 139 frames before
+the close is not activated, because that member is about to write over the
+first byte of the next string; the group aligns again on the next string. Any
+later first close activates the group, and the reader then catches up.
+
+At every close that changes the reference the controller tells the entry
+whether the new reference is later than the pace, and moves the pace to the
+new reference when it is. At activation it tells instead whether the
+reference's count has passed the region size (a reference 135 frames or more
+into its string at VC-12, 138 at VC-11), which gives the lap of the first
+count.
+
+The sequence alarm is set at the close when a good string in the sequence
+repeated an SQ, two gave EOS, a NORM member lies above the EOS member, or, when
+no string of the epoch was bad and no member went without a string, the
+highest SQ is not the number of such strings less one.
 
 Group service handles a group that asks for a close first, and otherwise the
-next group in turn. It restarts a group that was disabled or overran, starts
-aligning a group that was enabled, and closes epochs.
+next group in turn. It restarts a group that was disabled, overran or is marked
+to stop and waits at its boundary, starts aligning a group that was enabled,
+and closes epochs.
+
+The mailbox half copies the command (space, index, the low seven bits of the
+data and the command type) as it takes the request, and works from the copy.
 
 Hazards
 -------
@@ -425,21 +494,29 @@ Hazards
    * - Byte of a member in flight during a config write
      - W3 writes with a mask that leaves the group field alone; a forwarded record takes the new group.
    * - Read of a word still in a bank queue
-     - No read is granted to a bank with a queued word, and the count follows the word by a cycle.
+     - No read is granted to a bank with a queued word, and the count follows the word by three cycles.
    * - Group picked again before R1 has updated it
      - A group in R1 is not eligible.
    * - Offset compared with a boundary in the wrong lap
      - A 13-bit column count since the last switch finds the boundary after exactly 4,352 (VC-12) or 3,200 (VC-11) columns, because a string is longer than the offset's modulus.
    * - Count left over from an old reference
-     - A reference change clears the entry's count valid bit; the group neither reads nor overruns until the new reference writes a byte.
+     - A reference change clears the entry's count valid bit; the group neither reads nor overruns until the new reference writes a byte, which resynchronizes the count. The write stage drops the count of the byte that is in W3 in the cycle of the change, which still follows the old reference.
+   * - Bytes of one reference in consecutive cycles
+     - The count step takes the count that it is writing back in the same cycle.
+   * - Fill judged against an offset that a read moves
+     - The judgement takes the offset with the new count; if R1 moves the offset in that cycle, the judgement is left to the next byte, and R1 sets ``has_data`` itself.
    * - Controller and switch on one list
-     - The controller writes the pending list only while ready is 0; the switch acts only while ready is 1.
+     - The controller writes the pending list only while ready is 0; the switch consumes ready.
+   * - Switch to a head that port B writes in the next cycle
+     - The scheduler blocks a group on the member that was current when it judged the conflict, so a group is not eligible in the cycle after its switch.
    * - Mailbox and controller on read-state port B
      - The controller goes first; its accesses never take two cycles in a row, so the mailbox read waits at most one cycle.
    * - Stale join after three new alignments
      - Every visit clears a join tag that differs from the group's generation.
    * - A member far past the delay limit holding every epoch open
-     - Its first late string marks it late; late members are neither expected nor missed when an epoch closes.
+     - A report past the limit marks the member late; late members are neither counted nor missed when an epoch closes, until a report within the limit.
+   * - Mailbox command cut short by an APB reset alone
+     - The core works from its copy of the command and ends without an acknowledge when the request fell first, so a new command never meets an old acknowledge.
 
 Assertions
 ----------
@@ -473,15 +550,21 @@ Decisions
 
 These fill gaps in the specification or depart from it.
 
-#. The string is new when bits 8 to 4 of its start pointer differ from the last
-   taken, not when its stamp differs: strings are 128 frames apart, which is 0
-   modulo 8, so a member without wander has the same stamp in every string.
+#. The string is new when no string has been taken since the member aligned,
+   or when bits 8 to 4 of its start pointer differ from the last taken, not when
+   its stamp differs: strings are 128 frames apart, which is 0 modulo 8, so a
+   member without wander has the same stamp in every string. Strings two apart
+   have the same start pointer (4,352 is 256 modulo 512), so the ``taken`` mark
+   is cleared at a loss of alignment; otherwise the first string after a new
+   alignment could be taken for the last one.
 #. The read boundary is found by a column count, not by comparing the offset
    with ``b(M + 1)``: the offset runs modulo 4,096 (3,072) and a string holds
    4,352 (3,200) columns, so the offset passes ``b(M + 2)`` once 256 (128)
    columns after ``b(M + 1)``.
-#. Fill is signed. At activation the reader starts up to a frame ahead of the
-   reference, and an unsigned fill modulo ``C`` would read as an overrun.
+#. The count is held as lap and position, like the offset, and the fill is
+   signed within half of ``C``. The reader may start ahead of the reference at
+   activation, and after a change to a later reference it lags by up to the
+   delay limit, neither of which a fill within half a region can tell apart.
 #. The group's anchor moves to the MFI of every epoch that opens, by
    ``(M - M_anchor) * S`` modulo ``R``; it needs an epoch at least every 32
    strings.
@@ -498,28 +581,73 @@ These fill gaps in the specification or depart from it.
    in R0 whether the member it reads ends the column.
 #. The read-state record holds no group and no enable (the group is in the
    write state, the enable in a register a member), holds the CRC error count
-   (8 bits), a 5-bit ``last_ptr`` for the 8-bit ``last_stamp``, a 2-bit join
-   tag and a 5-bit report tag for ``joined`` and ``reported``, a late mark and
-   ``previous_good``. The epoch figures live in read-state addresses 336 and
-   up.
+   (8 bits), a 5-bit ``last_ptr`` with a ``taken`` mark for the 8-bit
+   ``last_stamp``, a 2-bit join tag and a 5-bit report tag for ``joined`` and
+   ``reported``, a late mark and ``previous_good``. The epoch figures live in
+   read-state addresses 336 and up.
 #. A member is judged against the earliest member so far, when it reports. An
    earlier member by more than the limit completes its string 14 frames
    sooner, so it has reported by then. A member is not reported again at the
-   close. A string that comes after its epoch closed fails its member as late.
-#. A member whose string was late stays out of the count of expected reports
-   until it reports in time again, so one member past the limit does not hold
-   every epoch open until its time runs out.
+   close. A string that comes after its epoch closed fails its member as late
+   only if the member is in its group: an IDLE member's timing carries no
+   payload.
+#. The epoch does not close at the previous reference member's next visit. A
+   member in its group that is later than the reference by more than a sweep
+   (one that returns after a loss of alignment, or an added member) would then
+   be late in every epoch and never rejoin. Instead a member past the limit
+   leaves the count of expected reports until it reports within the limit, and
+   IDLE members are not counted, so the count closes each epoch at the report
+   of the last member that can carry payload.
+#. A bad string with no open epoch opens the epoch after the last closed one,
+   with that epoch's MFI and its own stamp, so that it counts as the member's
+   report and excuses a gap in the SQs. Before the group's first close, or while
+   the pending list waits for its switch, it only counts as an error.
+#. The delay figure is the latest member within the limit less the earliest. A
+   member past the limit shows in the excess-delay alarm and its own status.
+#. A group without LCAS takes part in the sequence alarm: every good string of
+   it counts as in the sequence, so a repeated SQ or a gap sets the alarm. A
+   gap sets it only when every member has a good string in the epoch, and a
+   member that is not aligned has none.
+#. When no list can follow (an empty pending list, no member within the limit,
+   or a failed member in a group without LCAS), the reader finishes the string
+   with its list and the group stops at the boundary, so the payload list
+   changes only at a string boundary.
+#. A first alignment is activated unless its earliest member started its string
+   more than 139 frames before the close. The reader then starts at the
+   boundary of the next string and may be behind the reference by up to the
+   delay limit, for example when a member one frame past the limit held the
+   first epoch open; it catches up, and until its fill first falls below 33 only
+   a fill that brings the earliest member within a word of the region size
+   counts as an overrun.
+#. When the reference changes to an earlier member, the count keeps the pace
+   of the later member it followed, rather than jumping ahead. The old
+   reference's bytes of the current string are still read, and the group keeps
+   its lag of at most the delay limit behind its earliest member, which the
+   buffer holds.
+#. A member within the limit joins; a member past it gets no origin, so
+   ``MEMBER_STATUS.joined`` stays 0 for it.
+#. RS-Ack follows every change of SQ between two good strings, also of a member
+   in ADD or IDLE, as the specification's rule reads.
 #. A report that does not follow a good new string carries 0 in
    ``lr_rx_mst``, ``lr_rx_mst_base`` and ``lr_rx_rs_ack``, because the record
    keeps no copy of the last good string. ``lr_in_group`` follows the member's
    last good CTRL.
 #. ``MEMBER_STATUS.joined`` reads the join tag.
 #. The write-state update takes W1 to W3 and writes at W3; the count reaches
-   the group entry one cycle after the word is queued.
+   the group entry two cycles after the word is queued, and its fill is judged
+   in the cycle after that.
 #. A mailbox read of ``MEMBER_CONFIG`` or ``MEMBER_STATUS`` needs one idle
    cycle of write-state port A. Bytes come no faster than the line, so one
    comes within a few cycles; a burst of ``n`` back-to-back bytes delays the
-   command by up to ``n`` cycles.
+   command by up to ``n`` cycles. A ``MEMBER_CONFIG`` write goes with the
+   member's own next byte, or in the first cycle with no byte.
+#. Each group-state entry has one clock gate for the plan's gating, because
+   the simulator schedules every gated clock apart. The switch is folded into
+   the writes that enable it, so that the gate's enable comes from free-clock
+   registers only, and the credit count stays on the free clock. The cost is a
+   hold mux on every bit that used to sit behind a gate of its own. Against
+   four gates an entry, it takes about a quarter off the simulation time of a
+   core cycle.
 
 Timing and size
 ---------------
@@ -539,23 +667,26 @@ unbuffered is the second. These are pre-layout estimates.
      - Estimated slack (ns)
      - Unbuffered worst slack (ns)
    * - 24
-     - 37,564
-     - 9,092
-     - 0.47
-     - 1.16
+     - 43,991
+     - 9,604
+     - 0.43
+     - 0.89
    * - 32
-     - 43,652
-     - 10,316
-     - 0.33
-     - 0.30
+     - 51,257
+     - 10,916
+     - 0.20
+     - 0.74
    * - 48
-     - 55,354
-     - 12,770
-     - 0.55
-     - 0.61
+     - 66,819
+     - 13,540
+     - 0.79
+     - 0.65
 
-At 11.690 ns with 32 groups the figures were 43,745 cells and slacks of 1.79
-and 1.32 ns. The cell counts include the 162 clock gates and the fourteen
-macros. The tightest paths are R1 (read-state data at 6.6 ns, a 2:1 mux and
-the fan-out to every group entry and blocked flag), R0 (eligibility through
-the round robin to the entry select), and the line type's fan-out.
+The cell counts include the 58 clock gates at 24 groups (one for each group
+entry, one for each write-queue entry and two in the APB registers) and the
+fourteen macros. One gate for each group entry costs about 4,300 cells of hold
+muxes at 24 groups: the same RTL with the controller record behind a gate of
+its own gave 39,582 cells. The tightest paths are R1 (read-state data at 6.6 ns
+to the blocked flags and the entries), the controller's list insert (the
+compared address to the write mask) and the count step, which is split over
+three cycles (take, step and write back, judge) to stay within the period.

@@ -38,6 +38,8 @@ module apb_regs (
   logic acknowledge_sync;
   logic busy;
   logic setup;
+  logic held;
+  logic decode;
   logic access_write;
   logic [9:0] word;
   logic known;
@@ -82,6 +84,10 @@ module apb_regs (
 
   // Decode in the setup phase, act in the access phase
   assign setup = apb_sel & ~apb_enable;
+
+  // Decode an access that waited for the end of reset as a setup phase
+  assign held = apb_sel & apb_enable & ~apb_ready;
+  assign decode = setup | held;
   assign word = apb_addr[11:2];
   assign known = (word <= 10'd7);
   assign refused = apb_write & busy & ((word == 10'd4) || (word == 10'd5) || (word == 10'd6));
@@ -107,7 +113,7 @@ module apb_regs (
       write_allowed <= 1'b0;
     end else begin
       apb_ready <= 1'b1;
-      if (setup) begin
+      if (decode) begin
         apb_rdata <= apb_write ? 32'd0 : read_value;
         apb_slverr <= ~known | refused;
         write_allowed <= apb_write & known & ~refused;

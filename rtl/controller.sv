@@ -44,6 +44,7 @@ module controller
   input  logic [NUM_GROUPS-1:0] ready,
   input  logic [NUM_GROUPS-1:0] rs_ack,
   input  logic [NUM_GROUPS-1:0] overrun_request,
+  input  logic [NUM_GROUPS-1:0] at_boundary,
   output logic group_write,
   output logic [5:0] group_index,
   output group_record_t group_record,
@@ -53,6 +54,7 @@ module controller
   output logic group_ready,
   output logic group_changed,
   output logic group_reference,
+  output logic group_reference_later,
   output logic config_write,
   output logic [5:0] config_group,
   output logic config_enable_in,
@@ -103,6 +105,7 @@ module controller
     STORE_SECOND,
     STORE_THIRD,
     VISIT_NEXT,
+    SERVICE_PICK,
     SERVICE_LOAD,
     SERVICE_DECIDE,
     CLOSE_START,
@@ -150,6 +153,9 @@ module controller
   logic [2:0] prefetch_head;
   logic [2:0] prefetch_tail;
   logic prefetch_skip;
+  logic prefetch_grant;
+  logic prefetch_wrapped;
+  logic capture_start;
   logic prefetch_pop;
   visit_fields_t [PREFETCH_DEPTH-1:0] prefetch_queue;
 
@@ -163,9 +169,11 @@ module controller
   logic group_pending_ready;
   logic group_rs_ack;
   logic group_overrun;
+  logic group_at_boundary;
   logic group_valid;
   logic record_dirty;
   logic epoch_dirty;
+  logic in_service;
   logic epoch_for_close;
   read_record_t member_record;
   read_record_t member_mask;
@@ -192,9 +200,11 @@ module controller
   logic command_activate;
   logic command_changed;
   logic command_reference;
+  logic command_later;
   logic [10:0] close_delay;
   logic close_fault;
   logic close_stale;
+  logic close_late;
   logic [11:0] distance_frames;
   logic signed [6:0] distance_halves;
 
@@ -208,6 +218,7 @@ module controller
   logic [NUM_GROUPS-1:0][6:0] expected_count;
   logic member_counts;
   logic member_missing;
+  logic counted_now;
   logic [GROUP_BITS-1:0] close_first;
   logic close_any;
   logic [GROUP_BITS-1:0] group_safe;
@@ -230,6 +241,11 @@ module controller
   logic [5:0] mb_group;
   logic mb_group_ok;
   logic mb_member_ok;
+  logic mb_dropped;
+  logic command_write;
+  logic [3:0] command_space;
+  logic [11:0] command_index;
+  logic [6:0] command_data;
 
   // Fields of the member's string and its group
   logic [4:0] mfi;
@@ -252,6 +268,7 @@ module controller
   logic [11:0] start_frame;
   string_time_t epoch_time;
   string_time_t open_time;
+  logic [4:0] open_mfi;
   logic pending_head_valid;
   logic [8:0] pending_head;
   logic pending_head_last;
@@ -264,9 +281,12 @@ module controller
   logic sequence_fault;
   logic [4:0] epoch_age;
   logic [11:0] reference_age;
+  logic [11:0] earliest_age;
   logic becomes_latest;
   logic [8:0] epoch_address;
   logic [8:0] sq_map_address;
+  logic excess;
+  logic in_time;
 
   assign member = visit.member;
   assign member_last = vc11 ? 9'(MEMBERS_VC11 - 1) : 9'(MEMBERS_VC12 - 1);
@@ -295,11 +315,13 @@ module controller
   assign time_base = frame_count - 12'd122;
   assign time_back = time_base[2:0] - ss_stamp[7:5];
   assign start_frame = time_base - {9'd0, time_back};
-  assign epoch_time = {start_frame - {record.epoch_mfi, 7'd0}, ss_stamp[4:0]};
+  // Give a bad string the open epoch, or the one after the last closed epoch
+  assign open_mfi = string_good ? mfi : (record.epoch_open ? record.epoch_mfi : record.closed_mfi + 5'd1);
+  assign epoch_time = {start_frame - {open_mfi, 7'd0}, ss_stamp[4:0]};
   assign open_time = string_good ? string_time : epoch_time;
 
   // Move the anchor to this string's MFI at each epoch, modulo the region; epochs come at least every 32 strings
-  assign string_index = mfi - epoch.anchor_mfi;
+  assign string_index = open_mfi - epoch.anchor_mfi;
   always_comb begin
     if (vc11) begin
       step_offset = (string_index % 5'd3 == 5'd0) ? 9'd0 : ((string_index % 5'd3 == 5'd1) ? 9'd128 : 9'd256);
@@ -337,20 +359,26 @@ module controller
   assign becomes_latest = !epoch.latest_valid || later_than(report_time, epoch.latest)
                         || ((report_time == epoch.latest) && (member < epoch.latest_member));
 
+  // Flag excess delay and a string after its epoch closed
+  assign excess = in_group_time & (lead_bytes > delay_limit);
+  assign in_time = ~late_report;
+
   // Close figures of the group
-  assign sequence_fault = group_lcas && (epoch.good_count != 7'd0)
+  assign sequence_fault = (epoch.good_count != 7'd0)
                         && (epoch.repeat_sq || epoch.eos_twice
                             || (epoch.eos_seen && epoch.norm_seen && (epoch.max_norm_sq > epoch.eos_sq))
-                            || (!epoch.bad_seen && ({1'b0, epoch.max_sq} + 7'd1 != epoch.good_count)));
+                            || (!epoch.bad_seen && !record.unaligned_seen && ({1'b0, epoch.max_sq} + 7'd1 != epoch.good_count)));
   assign epoch_age = frame_count[4:0] - record.epoch_frame;
 
-  // Frames since the reference started its string; the first alignment must close within six frames of its end
+  // Measure the age of the reference's and the earliest member's strings. The earliest member writes over the first
+  // byte of the next string 15 frames after its string ends, and the reader must start before that.
   assign reference_age = frame_count - (epoch.latest.frame + {record.epoch_mfi, 7'd0});
+  assign earliest_age = frame_count - (epoch.earliest.frame + {record.epoch_mfi, 7'd0});
 
-  // Count the members that owe a report in each sweep, leaving out late ones
-  assign member_counts = visit.provisioned & group_valid & group_enable & visit.aligned & ~member_record.word1.late;
-  assign member_missing = member_counts & ~member_record.word1.string_bad & record.epoch_open
-                        & (member_record.word1.report_tag != record.epoch_mfi);
+  // Count the members that owe a report: aligned, within the limit and not IDLE (a member with no good string counts)
+  assign counted_now = ~member_record.word1.late & (!group_lcas || (member_record.word1.ctrl != CTRL_IDLE));
+  assign member_counts = group_valid & group_enable & visit.aligned & counted_now;
+  assign member_missing = member_counts & record.epoch_open & (member_record.word1.report_tag != record.epoch_mfi);
 
   always_comb begin
     missing_final = missing;
@@ -408,12 +436,14 @@ module controller
     end
   end
 
-  // Fetch write-state records ahead of the visits, in member order; unprovisioned members need no read
+  // Fetch the write state of provisioned members ahead of the visits. Other member numbers pass one a cycle and take
+  // no entry, so that a burst of bytes, which holds port A, stops few visits.
   assign prefetch_enabled = (prefetch_member < 9'(MEMBERS_VC11)) && member_enable[prefetch_member];
   assign write_state_read = core_ready & (prefetch_count < 4'(PREFETCH_DEPTH)) & prefetch_enabled;
   assign write_state_addr = prefetch_member;
-  assign prefetch_skip = core_ready & (prefetch_count < 4'(PREFETCH_DEPTH)) & ~prefetch_enabled & ~write_capture;
-  assign prefetch_pop = (phase == VISIT_START) & (stored_count != 4'd0);
+  assign prefetch_grant = write_state_read & write_state_grant;
+  assign prefetch_skip = core_ready & ~prefetch_enabled;
+  assign prefetch_pop = (phase == VISIT_START) & (stored_count != 4'd0) & ~intent & ~issue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -422,33 +452,41 @@ module controller
       stored_count <= '0;
       prefetch_head <= '0;
       prefetch_tail <= '0;
+      prefetch_wrapped <= 1'b0;
       write_capture <= 1'b0;
       capture_member <= '0;
+      capture_start <= 1'b0;
     end else begin
-      write_capture <= write_state_read & write_state_grant;
+      write_capture <= prefetch_grant;
       capture_member <= prefetch_member;
-      if ((write_state_read && write_state_grant) || prefetch_skip) begin
+      capture_start <= prefetch_wrapped;
+      if (prefetch_grant || prefetch_skip) begin
         prefetch_member <= (prefetch_member >= member_last) ? 9'd0 : prefetch_member + 9'd1;
       end
-      if (write_capture || prefetch_skip) begin
+
+      // Mark the first record fetched after the pointer wraps
+      if (prefetch_grant) begin
+        prefetch_wrapped <= (prefetch_member >= member_last);
+      end else if (prefetch_skip && (prefetch_member >= member_last)) begin
+        prefetch_wrapped <= 1'b1;
+      end
+
+      if (write_capture) begin
         prefetch_tail <= prefetch_tail + 3'd1;
       end
       if (prefetch_pop) begin
         prefetch_head <= prefetch_head + 3'd1;
       end
-      prefetch_count <= prefetch_count + {3'd0, (write_state_read & write_state_grant) | prefetch_skip} - {3'd0, prefetch_pop};
-      stored_count <= stored_count + {3'd0, write_capture | prefetch_skip} - {3'd0, prefetch_pop};
+      prefetch_count <= prefetch_count + {3'd0, prefetch_grant} - {3'd0, prefetch_pop};
+      stored_count <= stored_count + {3'd0, write_capture} - {3'd0, prefetch_pop};
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_capture) begin
-      prefetch_queue[prefetch_tail] <= {capture_member, 1'b1, write_state_data.word1.aligned, write_state_data.word2.position,
+      prefetch_queue[prefetch_tail] <= {capture_member, capture_start, write_state_data.word1.aligned, write_state_data.word2.position,
                                         write_state_data.word2.crc, write_state_data.word2.bits, write_state_data.word3.ss_stamp,
                                         write_state_data.word3.ss_ptr, write_state_data.word3.group};
-    end else if (prefetch_skip) begin
-      prefetch_queue[prefetch_tail] <= '0;
-      prefetch_queue[prefetch_tail].member <= prefetch_member;
     end
   end
 
@@ -504,9 +542,11 @@ module controller
       group_pending_ready <= 1'b0;
       group_rs_ack <= 1'b0;
       group_overrun <= 1'b0;
+      group_at_boundary <= 1'b0;
       group_valid <= 1'b0;
       record_dirty <= 1'b0;
       epoch_dirty <= 1'b0;
+      in_service <= 1'b0;
       epoch_for_close <= 1'b0;
       member_record <= '0;
       member_mask <= '0;
@@ -533,9 +573,11 @@ module controller
       command_activate <= 1'b0;
       command_changed <= 1'b0;
       command_reference <= 1'b0;
+      command_later <= 1'b0;
       close_delay <= '0;
       close_fault <= 1'b0;
       close_stale <= 1'b0;
+      close_late <= 1'b0;
       distance_frames <= '0;
       distance_halves <= '0;
       close_request <= '0;
@@ -551,6 +593,7 @@ module controller
       group_ready <= 1'b0;
       group_changed <= 1'b0;
       group_reference <= 1'b0;
+      group_reference_later <= 1'b0;
       alarm_event <= 1'b0;
     end else begin
       // Issue each write one cycle after announcing it
@@ -574,24 +617,31 @@ module controller
           end
         end
 
-        // Take the member's prefetched write state; skip a member that is not provisioned
+        // Take the next prefetched record, or service a group while none is fetched
         VISIT_START: begin
           if (prefetch_pop) begin
             visit <= prefetch_queue[prefetch_head];
-            if (prefetch_queue[prefetch_head].provisioned) begin
-              issue <= 1'b1;
-              issue_write <= 1'b0;
-              issue_addr <= prefetch_queue[prefetch_head].member;
-              phase <= VISIT_FETCH;
-            end else begin
-              phase <= VISIT_NEXT;
+            if (prefetch_queue[prefetch_head].sweep_start) begin
+              close_request <= close_request | (open_at_start & epoch_open & ~missing);
+              open_at_start <= epoch_open;
+              missing <= '0;
+              expected_count <= sweep_count;
+              sweep_count <= '0;
             end
+            issue <= 1'b1;
+            issue_write <= 1'b0;
+            issue_addr <= prefetch_queue[prefetch_head].member;
+            in_service <= 1'b0;
+            phase <= VISIT_FETCH;
+          end else if (!intent && !issue) begin
+            phase <= SERVICE_PICK;
           end
         end
 
+        // Take the read state as it arrives
         VISIT_FETCH: begin
-          if (!issue && !capture) begin
-            member_record <= node;
+          if (capture) begin
+            member_record <= read_state_rdata;
             group_index <= visit.group;
             phase <= VISIT_GROUP;
           end
@@ -606,7 +656,8 @@ module controller
           group_pending_ready <= ready[group_safe];
           group_rs_ack <= rs_ack[group_safe];
           group_valid <= (32'(group_index) < NUM_GROUPS);
-          string_new <= visit.aligned && (visit.position == 5'd31) && (ss_ptr[8:4] != member_record.word1.last_ptr);
+          string_new <= visit.aligned && (visit.position == 5'd31)
+                        && (!member_record.word0.taken || (ss_ptr[8:4] != member_record.word1.last_ptr));
           string_good <= (visit.crc == 3'd0);
           string_time <= {start_frame - {mfi, 7'd0}, ss_stamp[4:0]};
           member_mask <= '0;
@@ -627,10 +678,15 @@ module controller
             member_dirty <= 1'b1;
           end
 
-          // A group without LCAS stops when any of its members fails
+          // Note a member without a string, which excuses a gap in the SQs
+          if (running && record.epoch_open && !visit.aligned) begin
+            record.unaligned_seen <= 1'b1;
+            record_dirty <= 1'b1;
+          end
+
+          // A group without LCAS stops when any of its members fails in the open epoch
           if (running && record.epoch_open && !group_lcas && !string_new
-              && (!visit.aligned || member_record.word1.string_bad
-                  || (member_record.word1.status && (member_record.word1.report_tag == record.epoch_mfi)))) begin
+              && (!visit.aligned || (member_record.word1.status && (member_record.word1.report_tag == record.epoch_mfi)))) begin
             record.fail_seen <= 1'b1;
             record_dirty <= 1'b1;
           end
@@ -641,6 +697,8 @@ module controller
           end else if (string_new && !running) begin
             // Take the string of a member whose group does not run
             member_record.word1.last_ptr <= ss_ptr[8:4];
+            member_record.word0.taken <= 1'b1;
+            member_mask.word0.taken <= 1'b1;
             member_record.word1.previous_good <= string_good;
             if (string_good) begin
               member_record.word1.sq <= sq;
@@ -658,9 +716,9 @@ module controller
             member_dirty <= 1'b1;
             report_pending <= 1'b1;
           end else if (string_new && string_good && late_string) begin
-            // Measure a late member against its closed epoch and fail it
+            // Measure a late member against its closed epoch
             report_time <= string_time;
-            in_group_time <= 1'b0;
+            in_group_time <= in_group_now;
             late_report <= 1'b1;
             epoch_for_close <= 1'b0;
             phase <= EPOCH_FIRST;
@@ -670,8 +728,8 @@ module controller
           end else if (string_new && string_good && record.epoch_open && (mfi != record.epoch_mfi)) begin
             // Close the open epoch first and take this string later
             close_request[group_safe] <= 1'b1;
-          end else if (string_new && (string_good || (record.epoch_open && !group_pending_ready))) begin
-            // Load the group's epoch figures, then take the string; a bad string reports to the open epoch
+          end else if (string_new && !group_pending_ready && (string_good || record.epoch_open || record.closed_valid)) begin
+            // Load the group's epoch figures, then take the string
             report_time <= open_time;
             in_group_time <= in_group_now;
             bad_report <= ~string_good;
@@ -684,14 +742,18 @@ module controller
             member_record.word1.string_bad <= 1'b1;
             member_record.word1.status <= 1'b1;
             member_record.word1.last_ptr <= ss_ptr[8:4];
+            member_record.word0.taken <= 1'b1;
+            member_mask.word0.taken <= 1'b1;
             member_mask.word1 <= '1;
             member_dirty <= 1'b1;
             report_pending <= 1'b1;
             alarm_pending <= ~member_record.word1.status;
           end else begin
-            // Close at the previous reference member's next visit after its report
-            if (running && record.epoch_open && record.reference_reported && record.ref_valid && (record.ref_member == member)) begin
-              close_request[group_safe] <= 1'b1;
+            // Forget the last string of a member that lost its alignment
+            if (!visit.aligned && member_record.word0.taken) begin
+              member_record.word0.taken <= 1'b0;
+              member_mask.word0.taken <= 1'b1;
+              member_dirty <= 1'b1;
             end
             // Fail a member that lost its alignment
             if (!visit.aligned && (!member_record.word1.status || member_record.word1.previous_good)) begin
@@ -717,8 +779,8 @@ module controller
         end
 
         EPOCH_SECOND: begin
-          if (!issue && !capture) begin
-            epoch[63:0] <= node;
+          if (capture) begin
+            epoch[63:0] <= read_state_rdata;
             issue <= 1'b1;
             issue_write <= 1'b0;
             issue_addr <= epoch_address + 9'd1;
@@ -727,8 +789,8 @@ module controller
         end
 
         EPOCH_THIRD: begin
-          if (!issue && !capture) begin
-            epoch[$bits(epoch_record_t)-1:64] <= node[$bits(epoch_record_t)-65:0];
+          if (capture) begin
+            epoch[$bits(epoch_record_t)-1:64] <= read_state_rdata[$bits(epoch_record_t)-65:0];
             issue <= 1'b1;
             issue_write <= 1'b0;
             issue_addr <= sq_map_address;
@@ -737,8 +799,8 @@ module controller
         end
 
         EPOCH_DONE: begin
-          if (!issue && !capture) begin
-            sq_map <= node;
+          if (capture) begin
+            sq_map <= read_state_rdata;
             phase <= epoch_for_close ? CLOSE_START : VISIT_OPEN;
           end
         end
@@ -750,10 +812,10 @@ module controller
           end else begin
             if (!record.epoch_open) begin
               record.epoch_open <= 1'b1;
-              record.epoch_mfi <= mfi;
+              record.epoch_mfi <= open_mfi;
               record.epoch_frame <= frame_count[4:0];
               record.fail_seen <= 1'b0;
-              record.reference_reported <= 1'b0;
+              record.unaligned_seen <= 1'b0;
               epoch.latest_valid <= 1'b0;
               epoch.report_count <= '0;
               epoch.good_count <= '0;
@@ -771,7 +833,7 @@ module controller
               end else begin
                 record.head_b_valid <= 1'b0;
               end
-              epoch.anchor_mfi <= mfi;
+              epoch.anchor_mfi <= open_mfi;
               if (record.state == GROUP_ALIGNING) begin
                 // A new alignment takes new origins, so every earlier join is dropped
                 epoch.anchor_position <= '0;
@@ -814,18 +876,21 @@ module controller
 
         // Judge the member, update its record and the epoch's sequence figures
         VISIT_JUDGE: begin
-          counted_report <= ~member_record.word1.late & ~late_report;
-          member_record.word1.late <= late_report;
+          counted_report <= in_time & counted_now & (lead_bytes <= delay_limit)
+                            & (!group_lcas || ((string_good ? ctrl : member_record.word1.ctrl) != CTRL_IDLE));
+          member_record.word1.late <= (lead_bytes > delay_limit);
           member_record.word1.previous_good <= string_good;
           member_record.word1.last_ptr <= ss_ptr[8:4];
+          member_record.word0.taken <= 1'b1;
+          member_mask.word0.taken <= 1'b1;
           member_record.word1.report_tag <= string_good ? mfi : record.epoch_mfi;
-          member_record.word1.status <= bad_report || late_report || (lead_bytes > delay_limit);
+          member_record.word1.status <= bad_report || (late_report && in_group_time) || (lead_bytes > delay_limit);
           member_mask.word1 <= '1;
           member_dirty <= 1'b1;
           report_pending <= 1'b1;
-          if (member_record.word1.status != (bad_report || late_report || (lead_bytes > delay_limit))) begin
-            alarm_pending <= 1'b1;
-          end
+          alarm_pending <= alarm_pending
+                         | (member_record.word1.status != (bad_report || (late_report && in_group_time) || (lead_bytes > delay_limit)))
+                         | (excess & ~record.excess_alarm);
 
           if (string_good) begin
             member_record.word1.sq <= sq;
@@ -837,28 +902,23 @@ module controller
           end
 
           // Join with an origin at the member's first good string of this alignment
-          if (!joined && string_good && !late_report) begin
+          if (!joined && string_good && in_time && (lead_bytes <= delay_limit)) begin
             member_record.word0.origin <= origin_new;
             member_record.word0.join_tag <= record.generation;
             member_mask.word0.origin <= '1;
             member_mask.word0.join_tag <= '1;
           end
 
-          if (late_report) begin
+          // Raise the excess-delay alarm
+          if (excess) begin
             record.late_seen <= 1'b1;
             record.excess_alarm <= 1'b1;
-            alarm_pending <= alarm_pending | ~record.excess_alarm;
-            if (lead_bytes > record.delay) begin
-              record.delay <= lead_bytes;
-            end
-          end else begin
-            if (!group_lcas && (bad_report || (lead_bytes > delay_limit))) begin
-              record.fail_seen <= 1'b1;
-            end
-            if (record.ref_valid && (record.ref_member == member)) begin
-              record.reference_reported <= 1'b1;
-            end
+          end
+          if (!group_lcas && (bad_report || late_report || (lead_bytes > delay_limit))) begin
+            record.fail_seen <= 1'b1;
+          end
 
+          if (in_time) begin
             // Note a change of SQ or of sequence membership between two good strings, for RS-Ack
             if (string_good && member_record.word1.previous_good
                 && ((sq != member_record.word1.sq) || (in_sequence(ctrl) != in_sequence(member_record.word1.ctrl)))) begin
@@ -868,7 +928,7 @@ module controller
             // Gather the figures of the sequence alarm over good strings in the sequence
             if (!string_good) begin
               epoch.bad_seen <= 1'b1;
-            end else if (group_lcas && in_sequence(ctrl)) begin
+            end else if (!group_lcas || in_sequence(ctrl)) begin
               epoch.good_count <= epoch.good_count + 7'd1;
               if (sq_map[sq]) begin
                 epoch.repeat_sq <= 1'b1;
@@ -907,7 +967,7 @@ module controller
           end
 
           // Track the latest member in its group and within the limit as the next reference
-          if (in_group_time && joined && (lead_bytes <= delay_limit) && becomes_latest) begin
+          if (in_time && in_group_time && joined && (lead_bytes <= delay_limit) && becomes_latest) begin
             epoch.latest <= report_time;
             epoch.latest_member <= member;
             epoch.latest_origin <= member_record.word0.origin;
@@ -1093,25 +1153,27 @@ module controller
             issue_addr <= sq_map_address;
             issue_data <= read_record_t'(sq_map);
             issue_mask <= '1;
-            phase <= VISIT_NEXT;
+            phase <= in_service ? VISIT_START : VISIT_NEXT;
           end
         end
 
         // Book the member for the sweep and pick the group to service
         VISIT_NEXT: begin
-          if (member >= member_last) begin
-            close_request <= close_request | (open_at_start & epoch_open & ~missing_final);
-            open_at_start <= epoch_open;
-            missing <= '0;
-            expected_count <= sweep_count;
-            expected_count[group_safe] <= sweep_count[group_safe] + {6'd0, member_counts};
-            sweep_count <= '0;
-          end else begin
-            missing <= missing_final;
-            if (member_counts) begin
-              sweep_count[group_safe] <= sweep_count[group_safe] + 7'd1;
-            end
+          missing <= missing_final;
+          if (member_counts) begin
+            sweep_count[group_safe] <= sweep_count[group_safe] + 7'd1;
           end
+          if (close_any) begin
+            group_index <= 6'(close_first);
+          end else begin
+            group_index <= service_group;
+            service_group <= (32'(service_group) >= NUM_GROUPS - 1) ? 6'd0 : service_group + 6'd1;
+          end
+          phase <= SERVICE_LOAD;
+        end
+
+        // Pick a group to service while no visit is ready
+        SERVICE_PICK: begin
           if (close_any) begin
             group_index <= 6'(close_first);
           end else begin
@@ -1129,21 +1191,25 @@ module controller
           group_select_b <= select_b[group_safe];
           group_pending_ready <= ready[group_safe];
           group_overrun <= overrun_request[group_safe];
+          group_at_boundary <= at_boundary[group_safe];
+          epoch_dirty <= 1'b0;
+          in_service <= 1'b1;
           phase <= SERVICE_DECIDE;
         end
 
         SERVICE_DECIDE: begin
           if ((!group_enable && (record.state != GROUP_IDLE))
-              || ((record.state == GROUP_ACTIVE) && group_overrun)) begin
+              || ((record.state == GROUP_ACTIVE) && (group_overrun || (record.stop_pending && group_at_boundary)))) begin
             // Stop the group and clear its lists
             record.state <= group_enable ? GROUP_ALIGNING : GROUP_IDLE;
+            record.stop_pending <= 1'b0;
             record.generation <= generation_next;
             record.ref_valid <= 1'b0;
             record.head_a_valid <= 1'b0;
             record.head_b_valid <= 1'b0;
             record.epoch_open <= 1'b0;
             record.closed_valid <= group_enable & record.closed_valid;
-            record.overrun_alarm <= group_overrun;
+            record.overrun_alarm <= group_overrun & ~(record.stop_pending & group_at_boundary);
             command_restart <= 1'b1;
             command_reference <= 1'b1;
             close_request[group_safe] <= 1'b0;
@@ -1175,17 +1241,11 @@ module controller
           record.epoch_open <= 1'b0;
           record.closed_valid <= 1'b1;
           record.closed_mfi <= record.epoch_mfi;
-          record.reference_reported <= 1'b0;
-          if (!pending_head_valid || !epoch.latest_valid || (!group_lcas && record.fail_seen)) begin
+          if (!pending_head_valid || !epoch.latest_valid
+              || (!group_lcas && (record.fail_seen || (epoch.report_count < expected_count[group_safe])))) begin
+            // Stop the group at the boundary, after the reader has finished this string with its list
             if (record.state == GROUP_ACTIVE) begin
-              record.state <= GROUP_ALIGNING;
-              record.generation <= generation_next;
-              record.ref_valid <= 1'b0;
-              record.head_a_valid <= 1'b0;
-              record.head_b_valid <= 1'b0;
-              command_restart <= 1'b1;
-              command_reference <= 1'b1;
-              alarm_pending <= 1'b1;
+              record.stop_pending <= 1'b1;
             end
             phase <= SERVICE_WRITE;
           end else begin
@@ -1198,7 +1258,8 @@ module controller
           distance_frames <= epoch.latest.frame - epoch.earliest.frame;
           distance_halves <= signed'({2'b00, epoch.latest.half}) - signed'({2'b00, epoch.earliest.half});
           close_fault <= sequence_fault;
-          close_stale <= (reference_age > 12'd130);
+          close_stale <= (earliest_age > 12'd139);
+          close_late <= (reference_age >= (vc11 ? 12'd138 : 12'd135));
           phase <= CLOSE_DELAY;
         end
 
@@ -1214,11 +1275,20 @@ module controller
             record.head_b_valid <= 1'b0;
           end else begin
             record.late_seen <= 1'b0;
+            record.stop_pending <= 1'b0;
             record.ref_valid <= 1'b1;
             record.ref_member <= epoch.latest_member;
             record.ref_origin <= epoch.latest_origin;
-            command_reference <= !record.ref_valid || (record.ref_member != epoch.latest_member);
-            record.delay <= (record.late_seen && (record.delay > close_delay)) ? record.delay : close_delay;
+            command_reference <= (record.state == GROUP_ALIGNING) || !record.ref_valid || (record.ref_member != epoch.latest_member);
+
+            // Tell the entry whether the new reference is later than the pace the reader follows, or at activation
+            // whether the reference's count has passed the region size
+            command_later <= (record.state == GROUP_ALIGNING) ? close_late : later_than(epoch.latest, epoch.pace);
+            if ((record.state == GROUP_ALIGNING) || later_than(epoch.latest, epoch.pace)) begin
+              epoch.pace <= epoch.latest;
+            end
+            epoch_dirty <= 1'b1;
+            record.delay <= close_delay;
             record.sequence_alarm <= close_fault;
             record.excess_alarm <= (close_delay > delay_limit) | record.late_seen;
             if ((close_fault != record.sequence_alarm) || (((close_delay > delay_limit) | record.late_seen) != record.excess_alarm)) begin
@@ -1243,15 +1313,17 @@ module controller
           group_activate <= command_activate;
           group_changed <= command_changed;
           group_reference <= command_reference;
+          group_reference_later <= command_later;
           group_offset <= vc11 ? 12'(STEP_VC11 - LEAD_VC11) : 12'(STEP_VC12 - LEAD_VC12);
           command_restart <= 1'b0;
           command_ready <= 1'b0;
           command_activate <= 1'b0;
           command_changed <= 1'b0;
           command_reference <= 1'b0;
+          command_later <= 1'b0;
           alarm_event <= alarm_pending;
           alarm_pending <= 1'b0;
-          phase <= VISIT_START;
+          phase <= epoch_dirty ? STORE_FIRST : VISIT_START;
         end
 
         default: begin
@@ -1261,14 +1333,24 @@ module controller
     end
   end
 
+  // Copy the command as it is taken, because an APB reset alone frees the APB side's registers before it ends
+  always_ff @(posedge clk) begin
+    if ((mb_phase == MB_IDLE) && mb_request && !mb_acknowledge && core_ready) begin
+      command_write <= mb_command_write;
+      command_space <= mb_space;
+      command_index <= mb_index;
+      command_data <= mb_wdata[6:0];
+    end
+  end
+
   // Configuration of the core
-  assign mb_group = mb_index[5:0];
-  assign mb_member = mb_index[8:0];
-  assign mb_group_ok = (mb_index < 12'(NUM_GROUPS));
-  assign mb_member_ok = vc11 ? (mb_index < 12'(MEMBERS_VC11)) : (mb_index < 12'(MEMBERS_VC12));
-  assign mb_group_safe = mb_group_ok ? mb_index[GROUP_BITS-1:0] : '0;
+  assign mb_group = command_index[5:0];
+  assign mb_member = command_index[8:0];
+  assign mb_group_ok = (command_index < 12'(NUM_GROUPS));
+  assign mb_member_ok = vc11 ? (command_index < 12'(MEMBERS_VC11)) : (command_index < 12'(MEMBERS_VC12));
+  assign mb_group_safe = mb_group_ok ? command_index[GROUP_BITS-1:0] : '0;
   assign mb_write_state_addr = mb_member;
-  assign mb_write_state_group = mb_wdata[6:1];
+  assign mb_write_state_group = command_data[6:1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1287,8 +1369,14 @@ module controller
       config_group <= '0;
       config_enable_in <= 1'b0;
       config_lcas_in <= 1'b0;
+      mb_dropped <= 1'b0;
     end else begin
       config_write <= 1'b0;
+
+      // Note a request that fell before the acknowledge
+      if ((mb_phase != MB_IDLE) && !mb_acknowledge && !mb_request) begin
+        mb_dropped <= 1'b1;
+      end
 
       // Keep the sticky status bits
       if (bad_member) begin
@@ -1311,6 +1399,7 @@ module controller
       case (mb_phase)
         MB_IDLE: begin
           if (mb_request && !mb_acknowledge && core_ready) begin
+            mb_dropped <= 1'b0;
             mb_phase <= MB_DECODE;
           end
         end
@@ -1320,20 +1409,20 @@ module controller
           mb_error <= 1'b0;
           mb_rdata <= '0;
           mb_phase <= MB_ACK;
-          case (mb_space)
+          case (command_space)
             4'd0: begin
-              if (mb_index == 12'd0) begin
-                if (mb_command_write) begin
-                  vc11 <= mb_wdata[0];
+              if (command_index == 12'd0) begin
+                if (command_write) begin
+                  vc11 <= command_data[0];
                 end else begin
                   mb_rdata <= {31'd0, vc11};
                 end
-              end else if (mb_index == 12'd1) begin
-                if (mb_command_write) begin
-                  if (mb_wdata[0]) begin
+              end else if (command_index == 12'd1) begin
+                if (command_write) begin
+                  if (command_data[0]) begin
                     status_bad_member <= 1'b0;
                   end
-                  if (mb_wdata[1]) begin
+                  if (command_data[1]) begin
                     status_credit_overflow <= 1'b0;
                   end
                 end else begin
@@ -1346,17 +1435,17 @@ module controller
             4'd1: begin
               if (!mb_group_ok) begin
                 mb_error <= 1'b1;
-              end else if (mb_command_write) begin
+              end else if (command_write) begin
                 config_write <= 1'b1;
                 config_group <= mb_group;
-                config_enable_in <= mb_wdata[0];
-                config_lcas_in <= mb_wdata[1];
+                config_enable_in <= command_data[0];
+                config_lcas_in <= command_data[1];
               end else begin
                 mb_rdata <= {30'd0, config_lcas[mb_group_safe], config_enable[mb_group_safe]};
               end
             end
             4'd2: begin
-              if (!mb_group_ok || mb_command_write) begin
+              if (!mb_group_ok || command_write) begin
                 mb_error <= 1'b1;
               end else begin
                 mb_rdata <= {5'd0, records[mb_group_safe].delay, 1'b0,
@@ -1369,8 +1458,8 @@ module controller
             4'd3: begin
               if (!mb_member_ok) begin
                 mb_error <= 1'b1;
-              end else if (mb_command_write) begin
-                member_enable[mb_member] <= mb_wdata[0];
+              end else if (command_write) begin
+                member_enable[mb_member] <= command_data[0];
                 mb_write_state_write <= 1'b1;
                 mb_phase <= MB_STATE;
               end else begin
@@ -1379,7 +1468,7 @@ module controller
               end
             end
             4'd4: begin
-              if (!mb_member_ok || mb_command_write) begin
+              if (!mb_member_ok || command_write) begin
                 mb_error <= 1'b1;
               end else begin
                 mb_read_state_request <= 1'b1;
@@ -1401,8 +1490,8 @@ module controller
         end
 
         MB_FINISH: begin
-          if (!mb_command_write) begin
-            if (mb_space == 4'd3) begin
+          if (!command_write) begin
+            if (command_space == 4'd3) begin
               mb_rdata <= {25'd0, mb_member_group, member_enable[mb_member]};
             end else begin
               mb_rdata <= {11'd0, mb_read_record.word1.error_count, mb_read_record.word1.ctrl,
@@ -1413,10 +1502,14 @@ module controller
           mb_phase <= MB_ACK;
         end
 
-        // Four-phase handshake with the APB side
+        // Four-phase handshake with the APB side. A command whose request fell first ends without an acknowledge,
+        // because the APB side has forgotten it.
         MB_ACK: begin
-          mb_acknowledge <= 1'b1;
-          if (mb_acknowledge && !mb_request) begin
+          if (!mb_acknowledge && (mb_dropped || !mb_request)) begin
+            mb_phase <= MB_IDLE;
+          end else if (!mb_acknowledge) begin
+            mb_acknowledge <= 1'b1;
+          end else if (!mb_request) begin
             mb_acknowledge <= 1'b0;
             mb_phase <= MB_IDLE;
           end

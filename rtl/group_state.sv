@@ -40,6 +40,7 @@ module group_state
   input  logic set_ready,
   input  logic set_changed,
   input  logic reference_change,
+  input  logic reference_later,
 
   // Configuration writes
   input  logic config_write,
@@ -52,7 +53,7 @@ module group_state
   output logic [NUM_GROUPS-1:0] config_lcas,
   output group_record_t [NUM_GROUPS-1:0] records,
   output logic [NUM_GROUPS-1:0][3:0] credit,
-  output logic [NUM_GROUPS-1:0][8:0] count_pos,
+  output logic [NUM_GROUPS-1:0][11:0] count,
   output logic [NUM_GROUPS-1:0][11:0] offset,
   output logic [NUM_GROUPS-1:0][12:0] column,
   output logic [NUM_GROUPS-1:0][8:0] current,
@@ -62,6 +63,7 @@ module group_state
   output logic [NUM_GROUPS-1:0] rs_ack,
   output logic [NUM_GROUPS-1:0] has_data,
   output logic [NUM_GROUPS-1:0] at_boundary,
+  output logic [NUM_GROUPS-1:0] switched,
   output logic [NUM_GROUPS-1:0] overrun_request
 );
 
@@ -77,39 +79,133 @@ module group_state
   end
 
   logic [NUM_GROUPS-1:0] full_hit;
+  logic [NUM_GROUPS-1:0] switch_now;
   logic credit_at_full;
   logic [5:0] credit_at_full_group;
-  logic [12:0] string_columns;
 
-  assign string_columns = line_vc11 ? 13'(STRING_VC11) : 13'(STRING_VC12);
+  // Decode the entry that each source writes in this cycle
+  logic [NUM_GROUPS-1:0] credit_onehot;
+  logic [NUM_GROUPS-1:0] r1_onehot;
+  logic [NUM_GROUPS-1:0] record_onehot;
+  logic [NUM_GROUPS-1:0] config_onehot;
+
+  assign credit_onehot = NUM_GROUPS'(credit_valid) << credit_group;
+  assign r1_onehot = NUM_GROUPS'(r1_valid) << r1_group;
+  assign record_onehot = NUM_GROUPS'(record_write) << record_group;
+  assign config_onehot = NUM_GROUPS'(config_write) << config_group;
+
+  // Step the count of the one group whose reference wrote a byte, in three cycles to fit the period: take the entry's
+  // count and marks, step it and write it back, then judge its fill. Bytes of one reference in consecutive cycles take
+  // the count that is being written back.
+  localparam int GROUP_BITS = $clog2(NUM_GROUPS);
+  logic [GROUP_BITS-1:0] count_index;
+  logic [NUM_GROUPS-1:0] count_ok;
+  logic [NUM_GROUPS-1:0] count_absolute;
+  logic [NUM_GROUPS-1:0] count_later;
+  logic [NUM_GROUPS-1:0] catching_up;
+  logic step_valid;
+  logic [5:0] step_group;
+  logic [8:0] step_position;
+  logic [11:0] step_count;
+  logic step_ok;
+  logic step_absolute;
+  logic step_later;
+  logic [NUM_GROUPS-1:0] step_onehot;
+  logic [11:0] count_new;
+  logic judge_valid;
+  logic [5:0] judge_group;
+  logic [11:0] judge_count;
+  logic [NUM_GROUPS-1:0] judge_onehot;
+  logic [GROUP_BITS-1:0] step_index;
+  logic [11:0] judge_offset;
+  logic [10:0] judge_delay;
+  logic judge_catching;
+  logic judge_stale;
+  logic judge_take;
+  logic ready_new;
+  logic overrun_new;
+  logic caught_up;
+
+  // Clamp the indices to the entries, for a defined read beyond them
+  assign count_index = (32'(count_group) < NUM_GROUPS) ? count_group[GROUP_BITS-1:0] : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+      judge_valid <= 1'b0;
+    end else begin
+      step_valid <= count_valid;
+      judge_valid <= step_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (count_valid) begin
+      step_group <= count_group;
+      step_position <= count_position;
+      step_count <= (step_valid && (step_group == count_group)) ? count_new : count[count_index];
+      step_ok <= count_ok[count_index];
+      step_absolute <= count_absolute[count_index];
+      step_later <= count_later[count_index];
+    end
+    // Take the offset with the new count. A read of the group in that cycle moves the offset, and the judgement is
+    // then left to the next byte.
+    if (step_valid) begin
+      judge_group <= step_group;
+      judge_count <= count_new;
+      judge_offset <= offset[step_index];
+      judge_delay <= records[step_index].delay;
+      judge_catching <= catching_up[step_index];
+      judge_stale <= r1_onehot[step_index];
+    end
+  end
+
+  always_comb begin
+    if (step_ok) begin
+      count_new = add_one(step_count, line_vc11);
+    end else if (step_absolute) begin
+      count_new = {2'b00, step_later & (step_position < (line_vc11 ? 9'd192 : 9'd256)), step_position};
+    end else begin
+      count_new = count_resync(step_count, step_position, step_later, line_vc11);
+    end
+  end
+
+  assign step_onehot = NUM_GROUPS'(step_valid) << step_group;
+  assign step_index = (32'(step_group) < NUM_GROUPS) ? step_group[GROUP_BITS-1:0] : '0;
+
+  // Judge the fill. A reader that started behind at activation catches up, and until its fill first falls below the
+  // lag limit only a fill that brings the earliest member within a word of the region size is an overrun.
+  assign judge_take = judge_valid & ~judge_stale;
+  assign judge_onehot = NUM_GROUPS'(judge_take) << judge_group;
+  assign ready_new = fill_reaches(judge_count, judge_offset, 11'd0, 10'd16, line_vc11);
+  assign caught_up = ~fill_reaches(judge_count, judge_offset, 11'd0, 10'd33, line_vc11);
+  assign overrun_new = judge_catching
+                     ? fill_reaches(judge_count, judge_offset, judge_delay, line_vc11 ? 10'd376 : 10'd504, line_vc11)
+                     : ~caught_up;
 
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : entry
-    logic count_hit;
+    logic step_hit;
+    logic judge_hit;
     logic credit_hit;
     logic grant_hit;
     logic r1_hit;
     logic record_hit;
     logic config_hit;
     logic active;
+    logic switch_read;
+    logic switch_ready;
     logic switch_list;
-    logic record_load;
-    logic record_clk;
-    logic config_load;
-    logic config_clk;
-    logic credit_load;
-    logic credit_clk;
+    group_record_t head_source;
+    logic [8:0] pending_head;
+    logic pending_last;
     logic walk_load;
-    logic walk_clk;
-    logic [8:0] count_next;
-    logic [12:0] column_next;
-    logic [12:0] column_hold;
-    logic ready_next;
-    logic overrun_next;
+    logic entry_load;
+    logic entry_clk;
     group_record_t record_q;
     logic enable_q;
     logic lcas_q;
     logic [3:0] credit_q;
-    logic [8:0] count_q;
+    logic [11:0] count_q;
     logic [11:0] offset_q;
     logic [12:0] column_q;
     logic [8:0] current_q;
@@ -120,109 +216,79 @@ module group_state
     logic has_data_q;
     logic at_boundary_q;
     logic overrun_q;
-    logic [3:0] credit_up;
-    logic [3:0] credit_down;
     logic changed;
-    logic count_ok;
+    logic ok_q;
+    logic catching_q;
+    logic absolute_q;
+    logic later_q;
     logic reference_moved;
 
-    assign count_hit = count_valid & (count_group == 6'(g));
-    assign credit_hit = credit_valid & (credit_group == 6'(g));
+    assign step_hit = step_onehot[g];
+    assign judge_hit = judge_onehot[g];
+    assign credit_hit = credit_onehot[g];
     assign grant_hit = grant[g];
-    assign r1_hit = r1_valid & (r1_group == 6'(g));
-    assign record_hit = record_write & (record_group == 6'(g));
-    assign config_hit = config_write & (config_group == 6'(g));
+    assign r1_hit = r1_onehot[g];
+    assign record_hit = record_onehot[g];
+    assign config_hit = config_onehot[g];
     assign active = (record_q.state == GROUP_ACTIVE);
-
-    // Switch to the pending list at the boundary once it is ready
-    assign switch_list = active & at_boundary_q & ready_q & ~r1_hit & ~record_hit;
-
-    // Trust the count only once the current reference has written a byte
     assign reference_moved = record_hit & reference_change;
-    assign count_next = count_hit ? count_position : count_q;
-    // Count read columns since the last switch, so the boundary is found in the right lap
-    always_comb begin
-      if (record_hit && activate) begin
-        column_hold = string_columns;
-      end else if (switch_list) begin
-        column_hold = 13'd0;
-      end else begin
-        column_hold = column_q;
-      end
-    end
-    assign column_next = r1_hit ? r1_column_next : column_hold;
-    assign ready_next = fill_ready(count_next, offset_q[8:0], line_vc11);
-    assign overrun_next = fill_overrun(count_next, offset_q[8:0], line_vc11);
-    assign credit_up = (credit_q == 4'hF) ? 4'hF : credit_q + 4'd1;
-    assign credit_down = credit_q - 4'd1;
+
+    // Switch to the pending list in the read that reaches the boundary, in the write that makes the list ready while
+    // the reader waits there, or at activation
+    assign switch_read = r1_hit & r1_at_boundary & active & ready_q;
+    assign switch_ready = record_hit & set_ready & active & at_boundary_q;
+    assign switch_list = ~(record_hit & restart) & (switch_read | switch_ready | (record_hit & activate));
+    assign switch_now[g] = switch_list;
+    assign head_source = record_hit ? record_in : record_q;
+    assign pending_head = select_b_q ? head_source.head_a : head_source.head_b;
+    assign pending_last = select_b_q ? head_source.head_a_last : head_source.head_b_last;
     assign full_hit[g] = credit_hit & (credit_q == 4'hF);
 
-    assign record_load = record_hit;
-    assign config_load = config_hit;
-    assign credit_load = credit_hit | grant_hit;
-    assign walk_load = count_hit | r1_hit | record_hit | switch_list;
+    // Gate the entry's clock with the OR of its writes, all from registers of the free clock. The credit count stays on
+    // the free clock, because the grant that moves it comes late.
+    assign walk_load = step_hit | judge_hit | r1_hit | record_hit;
+    assign entry_load = walk_load | config_hit;
 
-    clock_gate u_record_gate (
+    clock_gate u_entry_gate (
       .clk(clk),
-      .enable(record_load),
+      .enable(entry_load),
       .scan_en(scan_en),
-      .gated_clk(record_clk)
-    );
-
-    clock_gate u_config_gate (
-      .clk(clk),
-      .enable(config_load),
-      .scan_en(scan_en),
-      .gated_clk(config_clk)
-    );
-
-    clock_gate u_credit_gate (
-      .clk(clk),
-      .enable(credit_load),
-      .scan_en(scan_en),
-      .gated_clk(credit_clk)
-    );
-
-    clock_gate u_walk_gate (
-      .clk(clk),
-      .enable(walk_load),
-      .scan_en(scan_en),
-      .gated_clk(walk_clk)
+      .gated_clk(entry_clk)
     );
 
     // Controller record
-    always_ff @(posedge record_clk or negedge rst_n) begin
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         record_q <= '0;
-      end else begin
+      end else if (record_hit) begin
         record_q <= record_in;
       end
     end
 
     // Configuration
-    always_ff @(posedge config_clk or negedge rst_n) begin
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         enable_q <= 1'b0;
         lcas_q <= 1'b0;
-      end else begin
+      end else if (config_hit) begin
         enable_q <= config_enable_in;
         lcas_q <= config_lcas_in;
       end
     end
 
     // Credits, saturated at 15; a credit and a grant together leave the count
-    always_ff @(posedge credit_clk or negedge rst_n) begin
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         credit_q <= '0;
-      end else if (credit_hit && !grant_hit) begin
-        credit_q <= credit_up;
+      end else if (credit_hit && !grant_hit && (credit_q != 4'hF)) begin
+        credit_q <= credit_q + 4'd1;
       end else if (grant_hit && !credit_hit) begin
-        credit_q <= credit_down;
+        credit_q <= credit_q - 4'd1;
       end
     end
 
     // Count, walk and list switch, with the late R1 data nearest the registers
-    always_ff @(posedge walk_clk or negedge rst_n) begin
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         count_q <= '0;
         offset_q <= '0;
@@ -232,39 +298,63 @@ module group_state
         select_b_q <= 1'b0;
         ready_q <= 1'b0;
         changed <= 1'b0;
-        count_ok <= 1'b0;
+        ok_q <= 1'b0;
+        catching_q <= 1'b0;
+        absolute_q <= 1'b0;
+        later_q <= 1'b0;
         rs_ack_q <= 1'b0;
         has_data_q <= 1'b0;
         at_boundary_q <= 1'b0;
         overrun_q <= 1'b0;
-      end else begin
-        count_q <= count_next;
-        column_q <= column_next;
+      end else if (walk_load) begin
+        if (step_hit) begin
+          count_q <= count_new;
+        end
         if (reference_moved) begin
-          count_ok <= 1'b0;
-        end else if (count_hit) begin
-          count_ok <= 1'b1;
+          ok_q <= 1'b0;
+          absolute_q <= activate | restart;
+          later_q <= reference_later;
+        end else if (step_hit && !step_ok) begin
+          ok_q <= 1'b1;
+        end
+
+        if (record_hit && activate) begin
+          catching_q <= 1'b1;
+        end else if (judge_hit && ok_q && caught_up) begin
+          catching_q <= 1'b0;
+        end
+
+        // Count read columns since the last switch, so the boundary is found in the right lap
+        if (switch_list) begin
+          column_q <= 13'd0;
+        end else if (r1_hit) begin
+          column_q <= r1_column_next;
         end
 
         if (r1_hit) begin
           offset_q <= r1_offset_next;
-          has_data_q <= r1_has_data & count_ok & ~reference_moved;
-          at_boundary_q <= r1_at_boundary;
-        end else if (record_hit && activate) begin
-          offset_q <= activate_offset;
+          has_data_q <= r1_has_data & ok_q & ~reference_moved;
+        end else if ((record_hit && activate) || reference_moved) begin
+          if (record_hit && activate) begin
+            offset_q <= activate_offset;
+          end
           has_data_q <= 1'b0;
-          at_boundary_q <= 1'b1;
-        end else begin
-          has_data_q <= ready_next & (count_ok | count_hit) & ~reference_moved;
-          at_boundary_q <= (column_hold == string_columns);
+        end else if (judge_hit && ok_q) begin
+          has_data_q <= ready_new;
         end
 
-        if (r1_hit) begin
+        if (switch_list) begin
+          at_boundary_q <= 1'b0;
+        end else if (r1_hit) begin
+          at_boundary_q <= r1_at_boundary;
+        end
+
+        if (switch_list) begin
+          current_q <= pending_head;
+          current_last_q <= pending_last;
+        end else if (r1_hit) begin
           current_q <= r1_member_next;
           current_last_q <= r1_next_last;
-        end else if (switch_list) begin
-          current_q <= select_b_q ? record_q.head_a : record_q.head_b;
-          current_last_q <= select_b_q ? record_q.head_a_last : record_q.head_b_last;
         end
 
         if (record_hit && restart) begin
@@ -273,25 +363,25 @@ module group_state
           select_b_q <= ~select_b_q;
         end
 
-        if (record_hit && restart) begin
+        if ((record_hit && restart) || switch_list) begin
           ready_q <= 1'b0;
           changed <= 1'b0;
         end else if (record_hit && set_ready) begin
           ready_q <= 1'b1;
           changed <= set_changed;
-        end else if (switch_list) begin
-          ready_q <= 1'b0;
-          changed <= 1'b0;
         end
 
-        if (switch_list && changed) begin
+        // Hold RS-Ack at 0 while disabled, and toggle it at a switch after a change
+        if (record_hit && restart && !enable_q) begin
+          rs_ack_q <= 1'b0;
+        end else if (switch_list && (switch_read ? changed : set_changed)) begin
           rs_ack_q <= ~rs_ack_q;
         end
 
         // Flag an overrun once the fill reaches its limit
         if (record_hit && restart) begin
           overrun_q <= 1'b0;
-        end else if (active && overrun_next && (count_ok | count_hit) && !reference_moved && !(record_hit && activate)) begin
+        end else if (active && judge_hit && ok_q && overrun_new && !reference_moved && !(record_hit && activate)) begin
           overrun_q <= 1'b1;
         end
       end
@@ -301,7 +391,7 @@ module group_state
     assign config_enable[g] = enable_q;
     assign config_lcas[g] = lcas_q;
     assign credit[g] = credit_q;
-    assign count_pos[g] = count_q;
+    assign count[g] = count_q;
     assign offset[g] = offset_q;
     assign column[g] = column_q;
     assign current[g] = current_q;
@@ -312,6 +402,19 @@ module group_state
     assign has_data[g] = has_data_q;
     assign at_boundary[g] = at_boundary_q;
     assign overrun_request[g] = overrun_q;
+    assign count_ok[g] = ok_q;
+    assign count_absolute[g] = absolute_q;
+    assign count_later[g] = later_q;
+    assign catching_up[g] = catching_q;
+  end
+
+  // Hold a group for the cycle after its switch, because the scheduler judges port conflicts on the old current member
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      switched <= '0;
+    end else begin
+      switched <= switch_now;
+    end
   end
 
   // Flag an overflow a cycle late, from the grant then in R1, to keep it off the grant path

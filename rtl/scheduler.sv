@@ -11,7 +11,7 @@ module scheduler
   // Group entries
   input  group_record_t [NUM_GROUPS-1:0] records,
   input  logic [NUM_GROUPS-1:0][3:0] credit,
-  input  logic [NUM_GROUPS-1:0][8:0] count_pos,
+  input  logic [NUM_GROUPS-1:0][11:0] count,
   input  logic [NUM_GROUPS-1:0][11:0] offset,
   input  logic [NUM_GROUPS-1:0][12:0] column,
   input  logic [NUM_GROUPS-1:0][8:0] current,
@@ -19,6 +19,7 @@ module scheduler
   input  logic [NUM_GROUPS-1:0] select_b,
   input  logic [NUM_GROUPS-1:0] has_data,
   input  logic [NUM_GROUPS-1:0] at_boundary,
+  input  logic [NUM_GROUPS-1:0] switched,
 
   // Blocking conditions
   input  logic [7:0] bank_busy,
@@ -80,7 +81,7 @@ module scheduler
   logic [NUM_GROUPS-1:0] grant_onehot;
   logic [8:0] r0_member;
   logic [11:0] r0_offset;
-  logic [8:0] r0_count;
+  logic [11:0] r0_count;
   logic [12:0] r0_column;
   logic r0_select_b;
   logic r0_current_last;
@@ -119,7 +120,7 @@ module scheduler
 
   logic [8:0] r1_member;
   logic [11:0] r1_offset;
-  logic [8:0] r1_count;
+  logic [11:0] r1_count;
   logic [12:0] r1_column;
   logic [12:0] column_step;
   logic [12:0] string_columns;
@@ -133,12 +134,13 @@ module scheduler
   logic next_last;
   logic [8:0] next_member;
 
-  // A group reads when active, with a credit, data, a free bank and no read in R1
+  // A group reads when active, with a credit, data, a free bank, no read in R1 and no switch in the cycle before
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : request
     assign eligible[g] = (records[g].state == GROUP_ACTIVE)
                        & (credit[g] != 4'd0)
                        & has_data[g]
                        & ~at_boundary[g]
+                       & ~switched[g]
                        & ~r1_onehot[g]
                        & ~bank_busy[current[g][2:0]]
                        & ~blocked[g];
@@ -188,7 +190,7 @@ module scheduler
       winner = winner | (grant_onehot[g] ? 6'(g) : 6'd0);
       r0_member = r0_member | (grant_onehot[g] ? current[g] : 9'd0);
       r0_offset = r0_offset | (grant_onehot[g] ? offset[g] : 12'd0);
-      r0_count = r0_count | (grant_onehot[g] ? count_pos[g] : 9'd0);
+      r0_count = r0_count | (grant_onehot[g] ? count[g] : 12'd0);
       r0_column = r0_column | (grant_onehot[g] ? column[g] : 13'd0);
       r0_select_b = r0_select_b | (grant_onehot[g] & select_b[g]);
       r0_current_last = r0_current_last | (grant_onehot[g] & current_last[g]);
@@ -234,8 +236,8 @@ module scheduler
 
   // Step the offset after the last member of a column, known since R0; only the next member comes late
   assign offset_step = add_one(r1_offset, line_vc11);
-  assign ready_hold = fill_ready(r1_count, r1_offset[8:0], line_vc11);
-  assign ready_step = fill_ready(r1_count, offset_step[8:0], line_vc11);
+  assign ready_hold = fill_reaches(r1_count, r1_offset, 11'd0, 10'd16, line_vc11);
+  assign ready_step = fill_reaches(r1_count, offset_step, 11'd0, 10'd16, line_vc11);
 
   assign next_last = r1_select_b ? state_data.last_b : state_data.last_a;
   assign next_member = r1_select_b ? state_data.next_b : state_data.next_a;

@@ -118,7 +118,7 @@ module vcat_deskew
   logic [NUM_GROUPS-1:0] config_lcas;
   group_record_t [NUM_GROUPS-1:0] records;
   logic [NUM_GROUPS-1:0][3:0] credit;
-  logic [NUM_GROUPS-1:0][8:0] count_pos;
+  logic [NUM_GROUPS-1:0][11:0] count;
   logic [NUM_GROUPS-1:0][11:0] offset;
   logic [NUM_GROUPS-1:0][12:0] column;
   logic [NUM_GROUPS-1:0][8:0] current;
@@ -128,6 +128,7 @@ module vcat_deskew
   logic [NUM_GROUPS-1:0] rs_ack;
   logic [NUM_GROUPS-1:0] has_data;
   logic [NUM_GROUPS-1:0] at_boundary;
+  logic [NUM_GROUPS-1:0] switched;
   logic [NUM_GROUPS-1:0] overrun_request;
   logic [NUM_GROUPS-1:0] ref_valid;
   logic [NUM_GROUPS-1:0][8:0] ref_member;
@@ -141,6 +142,7 @@ module vcat_deskew
   logic group_ready;
   logic group_changed;
   logic group_reference;
+  logic group_reference_later;
   logic config_write;
   logic [5:0] config_group;
   logic config_enable_in;
@@ -262,6 +264,8 @@ module vcat_deskew
     .ref_valid(ref_valid),
     .ref_member(ref_member),
     .ref_origin(ref_origin),
+    .reference_write(group_write & group_reference),
+    .reference_group(group_index),
     .count_valid(count_valid),
     .count_group(count_group),
     .count_position(count_position),
@@ -417,6 +421,7 @@ module vcat_deskew
     .set_ready(group_ready),
     .set_changed(group_changed),
     .reference_change(group_reference),
+    .reference_later(group_reference_later),
     .config_write(config_write),
     .config_group(config_group),
     .config_enable_in(config_enable_in),
@@ -425,7 +430,7 @@ module vcat_deskew
     .config_lcas(config_lcas),
     .records(records),
     .credit(credit),
-    .count_pos(count_pos),
+    .count(count),
     .offset(offset),
     .column(column),
     .current(current),
@@ -435,6 +440,7 @@ module vcat_deskew
     .rs_ack(rs_ack),
     .has_data(has_data),
     .at_boundary(at_boundary),
+    .switched(switched),
     .overrun_request(overrun_request)
   );
 
@@ -473,6 +479,7 @@ module vcat_deskew
     .ready(ready),
     .rs_ack(rs_ack),
     .overrun_request(overrun_request),
+    .at_boundary(at_boundary),
     .group_write(group_write),
     .group_index(group_index),
     .group_record(group_record),
@@ -482,6 +489,7 @@ module vcat_deskew
     .group_ready(group_ready),
     .group_changed(group_changed),
     .group_reference(group_reference),
+    .group_reference_later(group_reference_later),
     .config_write(config_write),
     .config_group(config_group),
     .config_enable_in(config_enable_in),
@@ -509,7 +517,7 @@ module vcat_deskew
     .vc11(vc11),
     .records(records),
     .credit(credit),
-    .count_pos(count_pos),
+    .count(count),
     .offset(offset),
     .column(column),
     .current(current),
@@ -517,6 +525,7 @@ module vcat_deskew
     .select_b(select_b),
     .has_data(has_data),
     .at_boundary(at_boundary),
+    .switched(switched),
     .bank_busy(bank_busy),
     .state_write(read_state_write_next),
     .state_write_addr(read_state_write_next_addr),

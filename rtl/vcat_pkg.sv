@@ -25,6 +25,7 @@ package vcat_pkg;
   localparam logic [3:0] CTRL_ADD = 4'b0001;
   localparam logic [3:0] CTRL_NORM = 4'b0010;
   localparam logic [3:0] CTRL_EOS = 4'b0011;
+  localparam logic [3:0] CTRL_IDLE = 4'b0101;
   localparam logic [3:0] CTRL_DNU = 4'b1111;
 
   // Group states
@@ -64,10 +65,11 @@ package vcat_pkg;
     write_word0_t word0;
   } write_record_t;
 
-  // Read state, one memory word each; last_a and last_b tell that next_a and next_b is the last member of its column
+  // Read state, one memory word each; last_a and last_b tell that next_a and next_b is the last member of its column,
+  // and taken that last_ptr holds a string taken since the member last aligned
   typedef struct packed {
     logic [1:0] join_tag;
-    logic spare;
+    logic taken;
     logic [8:0] origin;
     logic last_b;
     logic [8:0] next_b;
@@ -92,10 +94,11 @@ package vcat_pkg;
     read_word0_t word0;
   } read_record_t;
 
-  // Write-state fields that a controller visit uses, fetched ahead of the visit
+  // Write-state fields that a controller visit uses, fetched ahead of the visit; sweep_start marks the first
+  // provisioned member of a sweep
   typedef struct packed {
     logic [8:0] member;
-    logic provisioned;
+    logic sweep_start;
     logic aligned;
     logic [4:0] position;
     logic [2:0] crc;
@@ -130,11 +133,12 @@ package vcat_pkg;
     logic closed_valid;
     logic [4:0] closed_mfi;
     logic late_seen;
-    logic reference_reported;
     logic fail_seen;
+    logic unaligned_seen;
     logic sequence_alarm;
     logic overrun_alarm;
     logic excess_alarm;
+    logic stop_pending;
     logic [10:0] delay;
   } group_record_t;
 
@@ -159,6 +163,7 @@ package vcat_pkg;
     logic [5:0] max_norm_sq;
     logic bad_seen;
     logic change_seen;
+    string_time_t pace;
   } epoch_record_t;
 
   // Read-state addresses of the epoch records (two a group) and of their SQ maps (one a group)
@@ -178,31 +183,28 @@ package vcat_pkg;
     logic rx_rs_ack;
   } report_t;
 
-  // Signed fill of count less offset, wrapped into half a region either way
-  function automatic logic signed [9:0] fill_diff(input logic [8:0] count_value, input logic [8:0] offset_value);
-    fill_diff = signed'({1'b0, count_value}) - signed'({1'b0, offset_value});
-  endfunction
-
-  // Tell whether the fill is enough to read
-  function automatic logic fill_ready(input logic [8:0] count_value, input logic [8:0] offset_value, input logic line_vc11);
-    logic signed [9:0] diff;
-    diff = fill_diff(count_value, offset_value);
-    if (line_vc11) begin
-      fill_ready = ((diff >= 10'sd16) && (diff < 10'sd192)) || ((diff >= -10'sd368) && (diff < -10'sd192));
-    end else begin
-      fill_ready = ((diff >= 10'sd16) && (diff < 10'sd256)) || ((diff >= -10'sd496) && (diff < -10'sd256));
-    end
-  endfunction
-
-  // Tell whether the reader has fallen behind its buffer
-  function automatic logic fill_overrun(input logic [8:0] count_value, input logic [8:0] offset_value, input logic line_vc11);
-    logic signed [9:0] diff;
-    diff = fill_diff(count_value, offset_value);
-    if (line_vc11) begin
-      fill_overrun = ((diff >= 10'sd33) && (diff < 10'sd192)) || ((diff >= -10'sd351) && (diff < -10'sd192));
-    end else begin
-      fill_overrun = ((diff >= 10'sd33) && (diff < 10'sd256)) || ((diff >= -10'sd479) && (diff < -10'sd256));
-    end
+  // Tell whether the fill (count less offset, both as lap and position) plus some bytes reaches a threshold. The laps
+  // differ by three at most, so the position difference is compared with the threshold less each whole lap, which
+  // keeps the adders short.
+  function automatic logic fill_reaches(input logic [11:0] count_value, input logic [11:0] offset_value,
+                                        input logic [10:0] extra, input logic [9:0] threshold, input logic line_vc11);
+    logic [2:0] lap_diff;
+    logic signed [13:0] margin;
+    logic signed [13:0] region;
+    lap_diff = count_value[11:9] - offset_value[11:9];
+    margin = signed'({5'd0, count_value[8:0]}) - signed'({5'd0, offset_value[8:0]})
+           + signed'({3'd0, extra}) - signed'({4'd0, threshold});
+    region = line_vc11 ? 14'sd384 : 14'sd512;
+    case (lap_diff)
+      3'd0: fill_reaches = (margin >= 14'sd0);
+      3'd1: fill_reaches = (margin >= -region);
+      3'd2: fill_reaches = (margin >= -(region + region));
+      3'd3: fill_reaches = (margin >= -(region + region + region));
+      3'd5: fill_reaches = (margin >= (region + region + region));
+      3'd6: fill_reaches = (margin >= (region + region));
+      3'd7: fill_reaches = (margin >= region);
+      default: fill_reaches = 1'b0;
+    endcase
   endfunction
 
   // Step a pointer held as lap and region position by one byte
@@ -216,6 +218,32 @@ package vcat_pkg;
       lap = lap + 3'd1;
     end
     add_one = {lap, position};
+  endfunction
+
+  // Take the first count of a new reference member. A jump back applies, because the new member lags, and a jump ahead
+  // is ignored, so that the reader keeps the slower pace. Jumps within 16 bytes go to the nearer side, longer ones
+  // follow the controller's hint.
+  function automatic logic [11:0] count_resync(input logic [11:0] count_value, input logic [8:0] position, input logic later,
+                                               input logic line_vc11);
+    logic signed [10:0] region;
+    logic signed [10:0] difference;
+    logic continues;
+    logic near_back;
+    logic far;
+    logic back;
+    region = line_vc11 ? 11'sd384 : 11'sd512;
+    difference = signed'({2'b00, position}) - signed'({2'b00, count_value[8:0]});
+    continues = (difference == 11'sd1) || (difference == 11'sd1 - region);
+    near_back = (difference >= region - 11'sd15) || ((difference >= -11'sd15) && (difference <= 11'sd0));
+    far = (difference >= 11'sd18) || ((difference < 11'sd0) && (difference >= 11'sd18 - region)) || (difference == 11'sd0);
+    back = !continues && (near_back || (far && later));
+    if (back && (difference > 11'sd0)) begin
+      count_resync = {count_value[11:9] - 3'd1, position};
+    end else if (back) begin
+      count_resync = {count_value[11:9], position};
+    end else begin
+      count_resync = add_one(count_value, line_vc11);
+    end
   endfunction
 
   // Tell whether a CTRL places the member in the sequence (NORM, EOS or DNU)

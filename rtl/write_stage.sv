@@ -22,6 +22,8 @@ module write_stage
   input  logic [NUM_GROUPS-1:0] ref_valid,
   input  logic [NUM_GROUPS-1:0][8:0] ref_member,
   input  logic [NUM_GROUPS-1:0][8:0] ref_origin,
+  input  logic reference_write,
+  input  logic [5:0] reference_group,
   output logic count_valid,
   output logic [5:0] count_group,
   output logic [8:0] count_position,
@@ -111,6 +113,7 @@ module write_stage
   logic [9:0] distance;
 
   logic group_write;
+  logic group_piggyback;
   localparam int GROUP_BITS = $clog2(NUM_GROUPS);
   logic [GROUP_BITS-1:0] group_safe;
 
@@ -144,9 +147,11 @@ module write_stage
   assign read_data = a_rdata;
 
   // Port B: the walk, then W3, then a mailbox group write that meets no read of its member
-  // Let a mailbox group write through only when no byte is in W1 or W3; the controller's prefetch waits for it
-  assign mb_write_grant = mb_write & ~init_active & ~w3_valid & ~in_valid & ~mb_read;
-  assign group_write = mb_write_grant;
+  // Let a mailbox group write through with W3's own write of the member, or else when no byte is in W1 or W3, so that a
+  // burst of bytes does not hold it. The controller's prefetch waits for it.
+  assign group_piggyback = mb_write & ~init_active & w3_valid & (w3_member == mb_addr);
+  assign group_write = mb_write & ~init_active & ~w3_valid & ~in_valid & ~mb_read;
+  assign mb_write_grant = group_write | group_piggyback;
 
   always_comb begin
     b_write = 4'b0000;
@@ -161,6 +166,7 @@ module write_stage
       b_mask = '1;
     end else if (w3_valid) begin
       b_write = 4'b1111;
+      b_mask.word3.group = {6{group_piggyback}};
     end else if (group_write) begin
       b_write = 4'b1000;
       b_addr = mb_addr;
@@ -205,7 +211,7 @@ module write_stage
     end else begin
       w2_record = a_rdata;
     end
-    if (group_write && (mb_addr == w2_member)) begin
+    if (mb_write_grant && (mb_addr == w2_member)) begin
       w2_record.word3.group = mb_group;
     end
   end
@@ -272,6 +278,9 @@ module write_stage
     if (!w3_ovh) begin
       w3_next.word3.wp = wp_next;
     end
+    if (group_piggyback) begin
+      w3_next.word3.group = mb_group;
+    end
   end
 
   // Queue the word at its eighth byte
@@ -291,7 +300,8 @@ module write_stage
     if (!rst_n) begin
       count_valid <= 1'b0;
     end else begin
-      count_valid <= w3_valid & ~w3_ovh & is_reference;
+      // Drop the count of a group whose reference changes in this cycle, because it still follows the old member
+      count_valid <= w3_valid & ~w3_ovh & is_reference & ~(reference_write & (reference_group == group));
     end
   end
 
