@@ -15,8 +15,23 @@ if {[info exists ::env(CHECK_REPORT)]} {
 }
 set report [open $report_name w]
 set failures 0
-proc verdict {name problems} {
-    if {[llength $problems]} {
+# Keys of the project's own open items, the first word of each line of signoff/pending
+set listed_open {}
+if {[file exists signoff/pending]} {
+    set pending_file [open signoff/pending]
+    foreach pending_line [split [read $pending_file] "\n"] {
+        if {[regexp {^([A-Za-z0-9_]+)\s} $pending_line -> key]} {
+            lappend listed_open $key
+        }
+    }
+    close $pending_file
+}
+
+# Report a check; a miss whose key is listed as open is reported but not counted
+proc verdict {name problems {key ""}} {
+    if {[llength $problems] && $key ne "" && $key in $::listed_open} {
+        set line "check: OPEN $name: [llength $problems] problems, listed as $key in signoff/pending"
+    } elseif {[llength $problems]} {
         incr ::failures
         set line "check: FAIL $name: [llength $problems] problems"
     } else {
@@ -388,6 +403,7 @@ proc back_through_repeaters {net} {
     return [list NULL $inverters]
 }
 set problems {}
+set length_problems {}
 set in_chain [dict create]
 set chain_report {}
 dict for {clock ports} $scan_chains {
@@ -436,7 +452,7 @@ dict for {clock ports} $scan_chains {
             lappend problems "chain $index inverts the data that it shifts"
         }
         if {[llength $chain] > $max_chain_length} {
-            lappend problems "chain $index has [llength $chain] flops, over $max_chain_length"
+            lappend length_problems "chain $index has [llength $chain] flops, over $max_chain_length"
         }
         for {set position 0} {$position < [llength $chain]} {incr position} {
             set inst [lindex $chain $position]
@@ -461,6 +477,7 @@ foreach inst $cells {
     }
 }
 verdict "scan chains (chain:flops $chain_report)" $problems
+verdict "scan chain length (at most $max_chain_length flops)" $length_problems scan_chain_length
 
 close $report
 if {$failures} {

@@ -44,3 +44,9 @@ input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# Byte address bits below the 32-bit word
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "the register map is word aligned, so the two lowest byte address bits are ignored (interface specification, APB port)"

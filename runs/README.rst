@@ -1,0 +1,57 @@
+Run records
+===========
+
+Each row is one run that decided something. Slack figures are at the slow
+corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty; hold
+is the worse of the slow and fast corners. Figures before the clock tree use
+ideal clocks and estimated wires; after routing they use extracted wires.
+The record of each run follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Period (ns)
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``sizing`` (:doc:`synthesis_sizing`)
+     - synthesis
+     - 11.690
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 765,004 (32 groups)
+   * - ``place_first`` (:doc:`place_first`)
+     - placement
+     - 11.690 / 11.183
+     - +0.700 / +0.208
+     - 0 / 0
+     - -0.699 (before the tree)
+     - 
+     - 
+     - 1,013,048
+   * - ``route_first`` (:doc:`route_first`)
+     - detailed route
+     - 11.690
+     - +1.450
+     - 0
+     - +0.084
+     - 0
+     - 0 router, 1 rule class in the kit's deck
+     - 1,187,000
+   * - ``route_base`` (:doc:`route_base`)
+     - final
+     - 11.690 (11.183)
+     - +1.453 sign-off (+0.828, +0.336 flow)
+     - 0
+     - +0.062
+     - 0
+     - 0 router; decks not run
+     - 1,102,119
