@@ -21,95 +21,95 @@ that test or run exists and passes.
      - One anchor served as read origin and delay measure. It moves by 256 bytes (VC-11: 128) at every string start, so a skewed group read stale data for most of each string.
      - serious
      - Read origin written once when a member joins, fixed while it stays; string-start records only measure delay; offset and count modulo ``8R``.
-     - Bench run ``dr1`` (groups of 2 and 63 members, 0 to 12 frames of skew, three string boundaries); assertion that a member's read address steps by 1 modulo the region.
-     - open
+     - Testbench run ``workload`` (groups of 2 at 0, 2, 5 and 12 frames and a 63-member group over 0 to 12 frames, VC-12), ``vc11`` (groups of 2, VC-11); assertion that a member's read address steps by 1 modulo the region.
+     - open: the skewed groups are read across no boundary in the workload run and across one or two in vc11 and vc12, not three
    * - DR2
      - Credits sent during reset or the initialization walk were lost, and credits outstanding at a core reset were stranded, so the credit loop deadlocked.
      - serious
      - ``dm_ready`` low from reset until the walk ends; the demapper resends its pool on each rise; the engine's counts restart at 0.
-     - Bench runs ``reset`` and ``dr2``; credit-conservation assertion per group.
-     - open
+     - Testbench run ``resets``: pool in the first cycles after a common reset, core-only resets in mid-traffic, a credit in the first cycle after each reset; credit-conservation assertion per group.
+     - closed (from the default start state)
    * - DR3
      - In scan mode the reset synchronizers, which are scan flops, reset every flop during shift.
      - serious
      - A ``scan_mode`` mux after each synchronizer selects the port's reset; separate ``func`` and ``shift`` reset crossings.
-     - Scan shift simulation through all nine chains with a 0011 pattern.
-     - open
+     - Scan shift simulation of the placed netlist, all nine chains, zeros then 0011; a netlist with one flop left out of a chain fails it.
+     - closed
    * - DR4
      - Grant to port took 7 cycles plus 2 for the credit, 9 against the 8 the demapper's pool is sized for.
      - serious
-     - Address add folded into R1; grant to port 6 cycles, credit to byte 8, a burst of ``k`` credits ``2k + 6``.
-     - Assertion that every grant reaches ``dm_data`` within 8 cycles; bench directed latency cases; workload prints 8,568.
-     - open
+     - Grant to port 6 cycles (the address add sits at the start of R2, since the read state arrives late in R1), credit to byte 8, a burst of ``k`` credits ``2k + 6``.
+     - Assertion that every grant reaches ``dm_data`` at R5; run ``resets`` checks one credit to an idle engine and bursts of 2 and 4 credits at edge 8 and ``2k + 6``; ``workload`` prints 8,568.
+     - closed (from the default start state)
    * - DR5
      - The write-state record needed 130 to 153 bits against 128.
      - moderate
      - The second copy of the string is dropped; the record is 128 bits exactly (specification, Write stage).
      - Elaboration-time width check in each state-memory wrapper; bench full-load case with SQ and MST changes seen at ``lr_``.
-     - open
+     - open: the elaboration checks were seen to fail on a wrong width, but the full-load case with an SQ change of every member was cut from the testbench
    * - DR6
      - One leaf buffer for a bank clock pin and its 64 capture flops broke the fanout limit, and a clock gate on the capture flops added a stage that the bank pin lacks.
      - moderate
      - No clock gate on the capture registers; the bank pin and eight leaf buffers of eight hang from one buffer.
-     - Sign-off electrical on the bank clock nets; bank-read path report at 11.183 ns with pin and capture arrivals.
-     - open
+     - Sign-off electrical (fanout 8 on every clock net) on the base layout; the flow's clock report gives each bank's pin arrival and its capture registers' (within 0.07 ns), and the 11.183 ns path report lists the bank-to-capture paths (run ``route_base``).
+     - closed
    * - DR7
      - An APB reset alone cleared the line type and group enables that the core uses.
      - moderate
      - The working configuration lives in the core domain, loaded through the mailbox, cleared only by ``core_rst_n``.
      - Bench run with an APB reset alone at random points at full load, configuration read in the first APB cycle after it.
-     - open
+     - open: done at VC-12 full load (three APB resets in ``workload``); the VC-11 full-load run was cut
    * - DR8
      - A 3.0 ns neighbor offset on every port and corner made fast-corner output hold impossible to meet within ``lr_`` setup.
      - moderate
      - Tree balanced to the neighbors (mean about 2.7 ns slow); the remaining offset only on ``pp_`` and ``dm_``, scaled per corner.
-     - Sign-off output hold and setup on ``pp_``, ``dm_``, ``lr_``; script printing the mean clock arrival at the port registers per corner.
-     - open
+     - Sign-off slack on ``pp_``, ``dm_`` and ``lr_`` ports; the flow's clock report prints the mean arrival at each port group's registers for each corner.
+     - open: sign-off setup and hold on every port pass at 11.690 ns (run ``route_base``); 11.183 ns waits for the ECO configuration
    * - DR9
      - The ECO revision had no limits at 11.183 ns.
      - moderate
      - A separate ECO configuration and limits file with ``core_clk`` at 11.183 ns and 0.336 ns.
      - ``signoff validate`` on both configurations; ``--only sdc`` on the first ECO round.
-     - open
+     - open: the ECO configuration is not written yet
    * - DR10
      - Counting bytes by output time could print 8,537 over a short window.
      - moderate
      - The bench counts the bytes delivered from each input frame, over whole frames, once all have left.
      - Workload with regular and randomly gapped credits over 1, 2 and 3 frames prints 8,568.
-     - open
+     - open: windows of 1 and 2 frames with regular and with gapped credits each print 8,568; the 3-frame window was cut
    * - DR11
      - The credit inputs had no locked budget.
      - moderate
      - A locked ``dm_credit*`` entry at 45%.
-     - Sign-off ``sdc`` lists ``dm_credit`` and ``dm_credit_group``.
-     - open
+     - Sign-off ``sdc`` on the base layout, with the locked ``dm_credit*`` entry (run ``route_base``).
+     - closed
    * - R1
      - The LCAS report gave the member but not its received SQ, so the transmit side could set the MST bit of the wrong SQ.
      - serious
      - ``lr_sq`` carries the received SQ to which ``lr_status`` applies; a report goes out whenever a member's SQ changes.
-     - Bench case: member 200 with SQ 0, member 5 with SQ 1, member 5 fails; ``lr_sq`` is 1.
-     - open
+     - Testbench run ``vc12``: member 201 with SQ 0 and member 5 with SQ 1, member 5 fails for one string; the transmit-side model finds it by ``lr_sq``.
+     - closed (from the default start state)
    * - R2
      - A member added to a running group took its origin from a string other than the group's, 256 bytes (VC-11: 128) away after an odd number of strings.
      - serious
      - The group keeps an anchor (MFI and offset); a joining member's origin is its string-start pointer less the offset of that same string.
-     - Bench case: LCAS add at an odd string count after alignment, VC-12 and VC-11, every byte checked.
-     - open
+     - Testbench runs ``vc12`` (added at an odd and an even string count) and ``vc11`` (added one string after alignment), every byte checked.
+     - closed (from the default start state)
    * - R3
      - A one-bit string tag accepted members two strings (32 ms) apart.
      - moderate
      - The controller normalizes each string's start time by its full MFI over a 4,096-frame range before comparing.
-     - Bench case: two members 33 ms apart give excess delay, not alignment.
-     - open
+     - Testbench run ``vc12``: a member 33 ms (264 frames) behind is in excess delay and FAIL.
+     - closed (from the default start state)
    * - R4
      - An APB reset during a mailbox write could let the core sample cleared address and data and overwrite another member's configuration.
      - moderate
      - Mailbox address, data and command registers have no reset; only the request clears, and a new command waits for the old acknowledge to fall.
-     - Bench case: APB reset in each cycle of a mailbox write; every other member's configuration unchanged.
-     - open
+     - Testbench run ``resets``: an APB reset in each APB cycle of a mailbox write, then every configuration read back.
+     - closed (from the default start state)
    * - R5
      - Frame-resolution stamps could pick a reference member that is not the latest, and read 512 bytes early near the delay limit.
      - moderate
      - The stamp holds the member's byte index within the frame (halved); its error of one byte is inside the read margin.
-     - Bench case: two members starting a string in one frame 30 bytes apart, near the delay limit, no byte error.
-     - open
+     - Testbench run ``vc12``: two members start a string in one frame 30 bytes apart, the later at the delay limit; no byte error.
+     - closed (from the default start state)
