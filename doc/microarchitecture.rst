@@ -200,8 +200,8 @@ Group state
 -----------
 
 Each entry has one clock gate. Its enable is the OR of the entry's writes by the
-count, R1, the controller and the mailbox, all of which come from registers on
-the free clock. The credit count stays on the free clock with a plain enable,
+count, R1, the controller and the mailbox and of the core reset, all of which
+come from registers on the free clock. The credit count stays on the free clock with a plain enable,
 because the grant that moves it is the late R0 result. A field has one writer,
 or the priority in the table.
 
@@ -648,6 +648,18 @@ These fill gaps in the specification or depart from it.
    hold mux on every bit that used to sit behind a gate of its own. Against
    four gates an entry, it takes about a quarter off the simulation time of a
    core cycle.
+#. The clock gates of the group-state entries and of the APB read result are
+   open while their domain's reset is asserted, so that the registers behind
+   them take their reset value at the first clock edge in reset. In silicon the
+   asynchronous reset alone clears them. A simulation with random start values
+   can see no fall of the synchronized reset, because the synchronizer's output
+   may start at 0, and the registers behind a closed gate would then keep their
+   start values through the reset and the walk (an enabled, active group with
+   no configuration). The reset reaches the gate enables as data and is timed
+   as such. The check of the state memories for a read and a write of one
+   address is disabled in reset, like the other checks. The checks that look
+   back five cycles rely on the minimum reset of eight cycles, so that their
+   history after a release lies in the reset.
 
 Timing and size
 ---------------

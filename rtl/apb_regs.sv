@@ -174,8 +174,8 @@ module apb_regs (
     end
   end
 
-  // Read result of the last command
-  assign result_enable = command_done & ~mb_command_write & ~core_error;
+  // Read result of the last command, with the gate open in reset as for the group entries
+  assign result_enable = (command_done & ~mb_command_write & ~core_error) | ~apb_rst_n;
   assign result_next = core_rdata;
 
   clock_gate u_result_gate (

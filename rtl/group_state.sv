@@ -247,7 +247,9 @@ module group_state
     // Gate the entry's clock with the OR of its writes, all from registers of the free clock. The credit count stays on
     // the free clock, because the grant that moves it comes late.
     assign walk_load = step_hit | judge_hit | r1_hit | record_hit;
-    assign entry_load = walk_load | config_hit;
+
+    // Open the gate in reset too, so the entry takes its reset value even when the reset never falls in simulation
+    assign entry_load = walk_load | config_hit | ~rst_n;
 
     clock_gate u_entry_gate (
       .clk(clk),

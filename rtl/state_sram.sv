@@ -3,6 +3,7 @@ module state_sram #(
   parameter int RECORD_WIDTH = 32
 ) (
   input  logic clk,
+  input  logic rst_n,
   input  logic scan_mode,
   input  logic a_read,
   input  logic [8:0] a_addr,
@@ -27,8 +28,8 @@ module state_sram #(
   assign a_enable = a_read & ~scan_mode;
   assign b_enable = (b_read | b_write) & ~scan_mode;
 
-  // Check no address is read on port A while port B writes it
-  assert property (@(posedge clk) !(a_read && b_write && (a_addr == b_addr)))
+  // Check no address is read on port A while port B writes it, from the reset on
+  assert property (@(posedge clk) disable iff (!rst_n) !(a_read && b_write && (a_addr == b_addr)))
     else $error("state_sram: read and write of address %0d in one cycle", a_addr);
 
   RM_IHPSG13_2P_512x32_c2_bm_bist u_macro (

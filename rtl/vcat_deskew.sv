@@ -298,6 +298,7 @@ module vcat_deskew
     .RECORD_WIDTH($bits(write_word0_t))
   ) u_write_state_0 (
     .clk(core_clk),
+    .rst_n(core_reset_n),
     .scan_mode(scan_mode),
     .a_read(write_state_a_read),
     .a_addr(write_state_a_addr),
@@ -314,6 +315,7 @@ module vcat_deskew
     .RECORD_WIDTH($bits(write_word1_t))
   ) u_write_state_1 (
     .clk(core_clk),
+    .rst_n(core_reset_n),
     .scan_mode(scan_mode),
     .a_read(write_state_a_read),
     .a_addr(write_state_a_addr),
@@ -330,6 +332,7 @@ module vcat_deskew
     .RECORD_WIDTH($bits(write_word2_t))
   ) u_write_state_2 (
     .clk(core_clk),
+    .rst_n(core_reset_n),
     .scan_mode(scan_mode),
     .a_read(write_state_a_read),
     .a_addr(write_state_a_addr),
@@ -346,6 +349,7 @@ module vcat_deskew
     .RECORD_WIDTH($bits(write_word3_t))
   ) u_write_state_3 (
     .clk(core_clk),
+    .rst_n(core_reset_n),
     .scan_mode(scan_mode),
     .a_read(write_state_a_read),
     .a_addr(write_state_a_addr),
@@ -362,6 +366,7 @@ module vcat_deskew
     .RECORD_WIDTH($bits(read_word0_t))
   ) u_read_state_0 (
     .clk(core_clk),
+    .rst_n(core_reset_n),
     .scan_mode(scan_mode),
     .a_read(state_read),
     .a_addr(state_read_addr),
@@ -378,6 +383,7 @@ module vcat_deskew
     .RECORD_WIDTH($bits(read_word1_t))
   ) u_read_state_1 (
     .clk(core_clk),
+    .rst_n(core_reset_n),
     .scan_mode(scan_mode),
     .a_read(1'b0),
     .a_addr(state_read_addr),
