@@ -34,6 +34,7 @@ module scan_shift_tb;
   logic [8:0] lr_member;
   logic [5:0] lr_sq;
   logic lr_status;
+  logic lr_in_group;
   logic lr_rs_ack;
   logic [7:0] lr_rx_mst;
   logic [2:0] lr_rx_mst_base;
