@@ -82,3 +82,9 @@ capture registers within 0.03 to 0.07 ns of the bank's clock pin.
 The floorplan check passed on the placed design except the chain length: the
 eight core chains hold 1,183 or 1,184 flops, over the bound of 999. This is
 listed as an open item.
+
+The flow was run again on commit dc46728, whose only changes open the group
+entries' clock gates during reset. The flow's own figures hardly moved:
+44,127 cells after synthesis, setup +0.826 ns at 11.690 ns and +0.335 ns at
+11.183 ns, hold +0.167 ns (slow) and +0.067 ns (fast), insertion 2.856 ns,
+skew 0.350 ns, mean 2.736 ns. The sign-off checks were not rerun on it.
