@@ -163,3 +163,74 @@ clock-report-bad: $(FLOW_BUILD)/final.odb
 	@grep 'FAIL skew' $(FLOW_BUILD)/logs/clock_report_bad.log && echo "clock-report-bad: the report failed as it must"
 
 include tools/eqcheck.mk
+
+# Hand-off views of the finished layout
+#
+# Each corner's timing view is written in a session of its own, with only
+# that corner loaded, because with both loaded the fast view takes the slow
+# clock-to-output. The views read the SPEF files that the final target's
+# clock reports extract from the DEF at each corner.
+
+VIEWS_DIR := $(FLOW_BUILD)/views
+VIEW_FILES := $(foreach name,.lef .sdc .gds .v _slow.lib _fast.lib _slow.spef _fast.spef,$(VIEWS_DIR)/$(DESIGN)$(name))
+VIEW_SCRIPTS := flow/views.tcl $(CONSTRAINTS) $(FLOW_COMMON) $(PNR_HOOKS)
+check_views = python3 flow/check_views.py $(1) --layout $(FLOW_BUILD) --design $(DESIGN)
+
+# Stop on a SPEF file that an earlier layout left
+fresh_spef = test $(FLOW_BUILD)/final_$(1).spef -nt $(FLOW_BUILD)/final.def || \
+	{ echo "views: final_$(1).spef is older than final.def, run make final first"; exit 1; }
+
+.PHONY: views views-bad
+
+views: $(VIEW_FILES)
+	$(call run_logged,$(call check_views,$(VIEWS_DIR)),check_views)
+
+$(VIEWS_DIR)/$(DESIGN)_slow.lib: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_slow.spef $(VIEW_SCRIPTS)
+	@$(call fresh_spef,slow)
+	$(call run_logged,CORNER=slow VIEW=timing $(PNR) flow/views.tcl,11_views_slow)
+
+$(VIEWS_DIR)/$(DESIGN)_fast.lib: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_fast.spef $(VIEW_SCRIPTS)
+	@$(call fresh_spef,fast)
+	$(call run_logged,CORNER=fast VIEW=timing $(PNR) flow/views.tcl,11_views_fast)
+
+# Abstract and constraints at the slow corner, where the port budgets are
+# closed
+$(VIEWS_DIR)/$(DESIGN).lef: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_slow.spef $(VIEW_SCRIPTS)
+	@$(call fresh_spef,slow)
+	$(call run_logged,CORNER=slow VIEW=abstract $(PNR) flow/views.tcl,11_views_abstract)
+
+$(VIEWS_DIR)/$(DESIGN).sdc: $(VIEWS_DIR)/$(DESIGN).lef
+	@test -f $@
+
+# Layout, netlist and parasitics as the final stage left them
+$(VIEWS_DIR)/$(DESIGN).gds: $(FLOW_BUILD)/final.gds
+	mkdir -p $(VIEWS_DIR) && cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).v: $(FLOW_BUILD)/final.v
+	mkdir -p $(VIEWS_DIR) && cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(FLOW_BUILD)/final_%.spef
+	mkdir -p $(VIEWS_DIR) && cp $< $@
+
+# The check must fail on views spoiled on purpose: a fast timing view that
+# is the slow one, and an abstract without the pin dm_valid
+VIEWS_BAD := $(FLOW_BUILD)/views_bad
+views-bad: $(VIEW_FILES)
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)/corner $(VIEWS_BAD)/pin
+	@for spoil in corner pin; do ln -s $(abspath $(VIEW_FILES)) $(VIEWS_BAD)/$$spoil/; done
+	@rm $(VIEWS_BAD)/corner/$(DESIGN)_fast.lib && cp $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_BAD)/corner/$(DESIGN)_fast.lib
+	@rm $(VIEWS_BAD)/pin/$(DESIGN).lef && \
+	    awk '$$1 == "PIN" && $$2 == "dm_valid" { skip = 1 } !skip; skip && $$1 == "END" && $$2 == "dm_valid" { skip = 0 }' \
+	    $(VIEWS_DIR)/$(DESIGN).lef > $(VIEWS_BAD)/pin/$(DESIGN).lef
+	@for spoil in "corner:FAIL fast clock-to-output" "pin:FAIL LEF has .* lacks dm_valid"; do \
+	    folder=$${spoil%%:*}; fault=$${spoil#*:}; \
+	    echo "views-bad: checking $(VIEWS_BAD)/$$folder"; \
+	    if $(call check_views,$(VIEWS_BAD)/$$folder) > $(VIEWS_BAD)/$$folder.log 2>&1; then \
+	        echo "views-bad: the check passed the spoiled views in $$folder"; exit 1; \
+	    fi; \
+	    if grep "$$fault" $(VIEWS_BAD)/$$folder.log; then \
+	        echo "views-bad: found '$$fault'"; \
+	    else \
+	        echo "views-bad: missed '$$fault'"; exit 1; \
+	    fi; \
+	done

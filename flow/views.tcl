@@ -1,0 +1,59 @@
+# Hand-off views of the finished layout
+
+source [file join [file dirname [info script]] common.tcl]
+set view $::env(VIEW)
+if {$view ni {timing abstract}} {
+    error "views: VIEW is '$view', want timing or abstract"
+}
+set views_dir $build_dir/views
+file mkdir $views_dir
+
+# Copy the constraints without their input drivers. write_timing_model
+# counts the clock port's driving cell into every arc, and that cell
+# names the slow library, so the timing views read this copy.
+if {$view eq "timing"} {
+    set sdc_dir $build_dir/views_sdc/$corner
+    file mkdir $sdc_dir
+    foreach sdc_file [glob [file dirname $func_sdc]/*.sdc] {
+        set handle [open $sdc_file]
+        set kept {}
+        foreach line [split [read $handle] \n] {
+            if {![regexp {^\s*set_driving_cell\M} $line]} {
+                lappend kept $line
+            } elseif {[string index $line end] eq "\\"} {
+                error "views: $sdc_file continues a set_driving_cell line"
+            } else {
+                puts "views: left out of [file tail $sdc_file]: [string trim $line]"
+            }
+        }
+        close $handle
+        set handle [open $sdc_dir/[file tail $sdc_file] w]
+        puts -nonewline $handle [join $kept \n]
+        close $handle
+    }
+    set func_sdc $sdc_dir/[file tail $func_sdc]
+}
+
+# Load the layout at one corner with its extracted wires. The constraints
+# measure the tree's mean arrival as they are read, so the wires come first.
+read_libraries
+read_db $build_dir/final.odb
+read_spef $build_dir/final_$corner.spef
+set ::clock_tree_built 1
+read_timing
+report_checks -path_delay min_max -to [get_ports dm_valid] -format end
+
+# Timing view of this corner alone
+if {$view eq "timing"} {
+    set liberty $views_dir/${design}_$corner.lib
+    write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
+    puts "views: wrote $liberty"
+} else {
+    # Abstract and the functional constraints
+    set lef $views_dir/$design.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    puts "views: wrote $lef"
+    set sdc $views_dir/$design.sdc
+    write_sdc -digits 4 $sdc
+    puts "views: wrote $sdc"
+}
