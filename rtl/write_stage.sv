@@ -267,8 +267,13 @@ module write_stage
   always_comb begin
     logic [55:0] gather;
     gather = {w3_record.word1.gather_high, w3_record.word0.gather_low};
-    if (!w3_ovh && (lane != 3'd7)) begin
-      gather[lane*8 +: 8] = w3_data;
+
+    // Place the byte through constant slices. A variable slice here reaches
+    // the mutation run as a select at a negative offset, which reads as zero.
+    for (int i = 0; i < 7; i++) begin
+      if (!w3_ovh && (lane == 3'(i))) begin
+        gather[i*8 +: 8] = w3_data;
+      end
     end
     w3_next.word0.gather_low = gather[31:0];
     w3_next.word1 = ovh_word1;
