@@ -189,6 +189,37 @@ Metal5, which are fed every 80.64 um, that is under 1 mV of drop. This is
 an estimate. The static drop is measured by the sign-off run on the routed
 block.
 
+Chip supply
+~~~~~~~~~~~
+
+The sign-off run feeds the static drop analysis only at the points where
+the chip's TopMetal2 straps cross the block's TopMetal1 straps, not over
+the whole length of the TopMetal1 pins. You must give the block TopMetal2
+straps at least as dense as the ones assumed here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Assumed
+   * - Direction
+     - Level, across the upright TopMetal1 straps
+   * - Pitch of the straps of one net
+     - 200 um
+   * - First VDD strap
+     - 100 um above the die's lower edge
+   * - VSS straps
+     - 100 um above each VDD strap
+   * - Via
+     - TopVia2 at every crossing of straps of one net
+
+With the 53 VDD and 54 VSS straps on TopMetal1, that gives 742 VDD and 702
+VSS feed points. ``scripts/power_sources.py`` writes them from the routed
+DEF into ``signoff/vcat_deskew.power.toml``, and ``make signoff`` fails if
+the committed file no longer matches the layout. Denser chip straps only
+lower the drop. The drop in the chip's own TopMetal2 straps and bumps is
+not part of the block's figure.
+
 Scan
 ----
 

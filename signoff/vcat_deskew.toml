@@ -1,4 +1,4 @@
-include = "signoff/vcat_deskew.limits.toml"
+include = ["signoff/vcat_deskew.limits.toml", "signoff/vcat_deskew.power.toml"]
 design = "design.json"
 
 [files]
