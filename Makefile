@@ -8,7 +8,7 @@ include flow/flow.mk
 include model/model.mk
 include tests/checks.mk
 
-.PHONY: bench mutants early test
+.PHONY: bench mutants early test signoff
 
 # Run the testbench through the sign-off command
 bench:
@@ -25,3 +25,7 @@ early: $(FLOW_BUILD)/6_place.def
 # Run everything that CI runs
 test:
 	bash scripts/run_tests.sh
+
+# Build to GDS and the views, then run the sign-off command and the own checks
+signoff:
+	bash scripts/run_signoff.sh

@@ -1,0 +1,68 @@
+# Step counting for the check scripts
+
+mkdir -p "$STEP_LOGS"
+
+passed=0
+failed=0
+failures=""
+
+# Run one named step and count its result
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "$STEP_PREFIX: start $name"
+    if "$@" > "$STEP_LOGS/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "$STEP_PREFIX: pass $name ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "$STEP_PREFIX: FAIL $name ($((SECONDS - started)) s), last lines of $STEP_LOGS/$name.log:"
+        tail -n 30 "$STEP_LOGS/$name.log"
+    fi
+}
+
+# Fail a sign-off run whose verdict is FAIL or ERROR, and show its summary
+signoff_step() {
+    local log=$1
+    shift
+    signoff run "$@" > "$log" 2>&1
+    local status=$?
+    grep -E '^(PASS|FAIL|OPEN|N/A|SKIP)|^SIGNOFF' "$log"
+    [ $status -eq 0 ] && ! grep -q '^SIGNOFF \(FAIL\|ERROR\)' "$log"
+}
+
+# Run a check whose miss may stand as a listed open item of signoff/pending
+listed_step() {
+    local key=$1
+    shift
+    local started=$SECONDS
+    echo "$STEP_PREFIX: start $key"
+    if "$@" > "$STEP_LOGS/$key.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "$STEP_PREFIX: pass $key ($((SECONDS - started)) s)"
+        if grep -q "^$key " signoff/pending; then
+            failed=$((failed + 1))
+            failures="$failures $key"
+            echo "$STEP_PREFIX: FAIL $key passes, so its row in signoff/pending must go"
+        fi
+    elif grep -q "^$key " signoff/pending; then
+        passed=$((passed + 1))
+        echo "$STEP_PREFIX: OPEN $key ($((SECONDS - started)) s), listed in signoff/pending:"
+        grep "^$key " signoff/pending
+        tail -n 5 "$STEP_LOGS/$key.log"
+    else
+        failed=$((failed + 1))
+        failures="$failures $key"
+        echo "$STEP_PREFIX: FAIL $key ($((SECONDS - started)) s), last lines of $STEP_LOGS/$key.log:"
+        tail -n 30 "$STEP_LOGS/$key.log"
+    fi
+}
+
+# Print the failed steps and the totals, and fail if any step failed
+finish() {
+    echo "$STEP_PREFIX: failed steps:${failures:- none}"
+    echo "$passed passed, $failed failed"
+    [ "$failed" -eq 0 ]
+}
