@@ -1492,7 +1492,7 @@ module controller
         MB_FINISH: begin
           if (!command_write) begin
             if (command_space == 4'd3) begin
-              mb_rdata <= {25'd0, mb_member_group, member_enable[mb_member]};
+              mb_rdata <= {25'd0, mb_member_group, (mb_member < 9'(MEMBERS_VC11)) && member_enable[mb_member]};
             end else begin
               mb_rdata <= {11'd0, mb_read_record.word1.error_count, mb_read_record.word1.ctrl,
                            mb_read_record.word1.sq, (mb_read_record.word0.join_tag != 2'd0),

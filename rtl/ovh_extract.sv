@@ -17,6 +17,9 @@ module ovh_extract
   // Bit-1 pattern of positions 1 to 11, position 1 in bit 10
   localparam logic [10:0] ALIGN_PATTERN = 11'b01111111110;
 
+  // The same pattern padded to 16 entries, so that an index past bit 10 reads 0
+  localparam logic [15:0] ALIGN_LOOKUP = {5'd0, ALIGN_PATTERN};
+
   // Halved index that marks a pending string start
   localparam logic [4:0] START_ARMED = 5'h1F;
 
@@ -71,7 +74,7 @@ module ovh_extract
   // Check bit 1 at string positions 1 to 11 while aligned
   assign position_next = word2_in.position + 5'd1;
   assign checked = (position_next <= 5'd10);
-  assign expected = ALIGN_PATTERN[4'd10 - position_next[3:0]];
+  assign expected = ALIGN_LOOKUP[4'd10 - position_next[3:0]];
 
   // Place bit 2 at its string position
   always_comb begin
