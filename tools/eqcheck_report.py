@@ -27,6 +27,8 @@ def main():
         print(f"eqcheck: reason {reason.get('code')}: {reason.get('detail')}")
     for assumption in report.get("assumes") or []:
         print(f"eqcheck: assumed: {assumption}")
+    if report.get("hints"):
+        print(f"eqcheck: hints: {report['hints']}")
 
     proved = report.get("verdict") == "EQUIVALENT" and report.get("exit_code") == 0
     return 0 if proved else 1
