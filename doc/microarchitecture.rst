@@ -545,6 +545,24 @@ generate loop is avoided, because Verilator 5.046 shares its sampled value
 between the loop's instances. A direct check of each member's successive read
 addresses needs a table a member, which belongs in the testbench.
 
+RTL coding
+----------
+
+Two rules keep every reader of the RTL at one meaning, since the simulator,
+synthesis, the equivalence reference and the mutation run each parse it
+themselves:
+
+- A write to a slice at a run-time position goes through a loop of constant
+  slices. The write stage's gather of the byte at its lane was once written
+  as ``gather[lane*8 +: 8]``, which the mutation run read as a select of the
+  data byte at a negative offset, so that every lane but the first received
+  zero.
+- A read of an array never passes its end. A read past the end gives x in
+  simulation and any value in a netlist, and the equivalence proof must then
+  show that the x cannot reach an output. The mailbox read of
+  ``member_enable`` is masked by the index range, and the K4 pattern is padded
+  to 16 entries.
+
 Decisions
 ---------
 
