@@ -197,7 +197,7 @@ APB port (south)
      - Write data
    * - ``apb_rdata[31:0]``
      - out
-     - Read data
+     - Read data in the access phase of a read, held for one cycle after it, and 0 in every other cycle
    * - ``apb_ready``
      - out
      - Transfer done; a transfer takes two cycles (no wait states), except that ``apb_ready`` stays low while the APB logic is still in reset, so that a transfer in the first cycles after ``apb_rst_n`` rises waits until the reset synchronizer has released it
