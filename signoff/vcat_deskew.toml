@@ -50,3 +50,35 @@ load_ff = 10
 what = "unread_input"
 names = ["apb_addr[0]", "apb_addr[1]"]
 reason = "the register map is word aligned, so the two lowest byte address bits are ignored (interface specification, APB port)"
+
+# Clock-domain crossings of functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["alarm_toggle", "u_apb_regs.mb_request", "u_controller.core_ready", "u_controller.mb_acknowledge"]
+reason = "the alarm toggle, the mailbox request and acknowledge and the core-ready level each enter a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "asynchronous assertion, release through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+reason = "asynchronous assertion, release through the APB reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.mb_command_write", "u_apb_regs.mb_addr", "u_apb_regs.mb_wdata"]
+to = ["u_controller.command_write", "u_controller.command_index", "u_controller.command_space", "u_controller.command_data"]
+reason = "the APB side holds the mailbox command from its request until the acknowledge, and the core copies it once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_controller.mb_rdata", "u_controller.mb_error"]
+to = ["u_apb_regs.mb_result", "u_apb_regs.mb_failed", "u_apb_regs.u_result_gate.u_cell.GATE"]
+reason = "the core holds the mailbox result and error from its acknowledge until the next request, and the APB side loads them once the synchronized acknowledge is seen"
