@@ -55,3 +55,12 @@ The record of each run follows the table.
      - 0
      - 0 router; decks not run
      - 1,102,119
+   * - ``mut2`` (:doc:`mutants_first`)
+     - RTL and testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
