@@ -25,7 +25,11 @@ step scan_shift make scan-shift scan-shift-bad
 listed_step equivalence make eqcheck
 step equivalence_fault make eqcheck-bad
 
-# Every sign-off check, in both modes and at both corners
-step signoff signoff_step build/signoff_steps/signoff_run.log signoff/vcat_deskew.toml -j $SIGNOFF_JOBS
+# Every sign-off check, in both modes and at both corners. With
+# SIGNOFF_RECORD=1 the run writes its main figures to runs/signoff.csv,
+# which must then be committed.
+record=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+step signoff signoff_step build/signoff_steps/signoff_run.log signoff/vcat_deskew.toml -j $SIGNOFF_JOBS "${record[@]}"
 
 finish
