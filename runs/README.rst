@@ -64,3 +64,12 @@ The record of each run follows the table.
      - 
      - 
      - 
+   * - ``signoff_first`` (:doc:`signoff_first`)
+     - whole sign-off
+     - 11.690 (11.183)
+     - +1.452 sign-off (+0.684, +0.192 flow)
+     - 0
+     - +0.086
+     - 0
+     - 0 router, 0 DRC, LVS clean
+     - 1,090,400
