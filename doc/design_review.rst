@@ -64,7 +64,7 @@ that test or run exists and passes.
      - moderate
      - Tree balanced to the neighbors (mean about 2.7 ns slow); the remaining offset only on ``pp_`` and ``dm_``, scaled per corner.
      - Sign-off slack on ``pp_``, ``dm_`` and ``lr_`` ports; the flow's clock report prints the mean arrival at each port group's registers for each corner.
-     - open: sign-off setup and hold on every port pass at 11.690 ns (run ``route_base``); 11.183 ns waits for the ECO configuration
+     - open: sign-off setup and hold on every port pass at 11.690 ns in both modes and at every corner (run ``signoff_first``); 11.183 ns waits for the ECO configuration
    * - DR9
      - The ECO revision had no limits at 11.183 ns.
      - moderate
