@@ -117,3 +117,20 @@ Not checked in this run: metal density (the deck's density rules were not
 run), the inside of the memories (black boxes in DRC and LVS), glitch
 power, and the ECO revision at 11.183 ns, whose configuration is not
 written.
+
+Second whole run
+----------------
+
+``make signoff SIGNOFF_RECORD=1`` on a clean clone of commit eee3b6c, with
+the crossings listed and the testbench of commit 978b258, rebuilt the same
+layout (identical DEF) and gave SIGNOFF OPEN: 28 checks passed, crossings
+7 of 7, DRC clean again, and only ``mutants`` open at 25 of 30, as listed.
+It wrote ``runs/signoff.csv`` (15 figures), which later whole runs compare.
+
+.. code-block:: text
+
+   PASS  crossings    7 of 7 items passed, 152 s
+   OPEN  mutants      1 of 2 items passed, 995 s
+   PASS  drc          3 of 3 items passed, 4994 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN vcat_deskew (not signed off): 28 passed; open: mutants
