@@ -27,44 +27,40 @@ placement.
 Outline
 -------
 
-The outline is sized for 52% utilization, counted as cell and memory area
-over core area, at a ratio of 1.6:1. The cell area is the one that the
-finished block will have, which is the placed area plus what the clock
-tree, hold repair and the repairs after the tree add. The outline was
-derived from the run below, which took the RTL of that time through every
-stage up to placement.
+The outline is sized for 52% utilization at a ratio of 1.6:1. Utilization
+is counted as the finished block's cells and memories over the core area,
+with no filler cells counted. The finished cell area is the one that the
+routed block of run ``signoff_first`` has, on the RTL that is frozen at
+commit 7f3a6d3.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Cells after synthesis (41,616 cells, 11,530 registers)
-     - 851,761 um2
-   * - After the scan swap (14.5 um2 more for each register)
-     - 1,019,119 um2
-   * - Placed, with port buffers and repairs
-     - 1,144,064 um2
-   * - Allowed for the tree and later repairs
-     - 10%
-   * - Cells of the finished block
-     - 1,258,470 um2
+   * - Cells after synthesis (43,832 cells, 9,604 registers)
+     - 781,328 um2
+   * - Placed, with scan, port buffers and repairs
+     - 1,022,228 um2
+   * - Routed, with the clock tree, hold buffers and antenna diodes
+     - 1,090,400 um2
    * - Memories (8 x 784.48 x 626.70 and 6 x 685.49 x 219.77)
      - 4,836,970 um2
    * - Core area at 52%
-     - 11.72 mm2
+     - 11.398 mm2
 
-A core of 11.72 mm2 at 1.6:1 is 2,706.6 um tall and 4,330.5 um wide.
-Rounded to whole rows (3.78 um) and sites (0.48 um), it is 716 rows by
-9,022 sites, 4,330.56 x 2,706.48 um. The die adds 9.60 um at the sides and
-7.56 um at the top and bottom for the pins' wires.
+A core of 11.398 mm2 at 1.6:1 is 2,669.1 um tall and 4,270.6 um wide.
+Rounded to whole rows (3.78 um) and sites (0.48 um), it is 706 rows by
+8,898 sites, 4,271.04 x 2,668.68 um, which gives 52.00%. The die adds
+9.60 um at the sides and 7.56 um at the top and bottom for the pins' wires,
+so it is 4,290.24 x 2,683.80 um (11,514,146 um2).
 
-The floorplan stage prints the synthesized area and utilization each time
-it runs, and the floorplan check projects the finished utilization from the
-placed area. The RTL has changed since, and the latest run (see Building
-the layout) projects 50.8%. When a change moves the projection more than 3
-points from 52%, or when the RTL is frozen, derive the outline again in the
-same way and change ``flow/settings/floorplan.tcl``.
+The cells grew by 6.7% from placement to the routed block in that run.
+``flow/settings/floorplan.tcl`` holds the outline, and the floorplan check
+uses that growth to project the finished utilization of a placed design.
+On the finished database it measures the utilization itself, and both must
+lie within 1 point of 52%. When a change moves them further, derive the
+outline again in the same way.
 
 Memories and channels
 ---------------------
@@ -83,16 +79,16 @@ made for vertical access.
      - Size
      - Use
    * - Band between the bank rows
-     - 2,706.48 - 2 x 626.70 = 1,453.08 um
+     - 2,668.68 - 2 x 626.70 = 1,415.28 um
      - All logic and the state memories
    * - Capture rows beside each bank row
      - 150 um
      - Each bank port's 64 capture registers, byte select and write queue
    * - Logic channel between the state memories
-     - 1,453.08 - 2 x 150 - 2 x 219.77 - 2 x 10 = 693.5 um
+     - 1,415.28 - 2 x 150 - 2 x 219.77 - 2 x 10 = 655.7 um
      - Write stage at the west, read stage at the east
    * - Gap between two banks of a row
-     - (4,330.56 - 4 x 784.48) / 3 = 397.5 um
+     - (4,271.04 - 4 x 784.48) / 3 = 377.7 um
      - Closed to cells; B1/B2 and B5/B6 carry the pins' wires
    * - Halo of every memory
      - 10 um
@@ -120,13 +116,13 @@ Pins
      - Stretch
    * - West
      - ``pp_*``
-     - The logic channel, y 1,014.0 to 1,707.6 um, on Metal3
+     - The logic channel, y 1,014.0 to 1,669.8 um, on Metal3
    * - East
      - ``dm_*``, then ``lr_*`` above them
      - The logic channel, on Metal3
    * - South
      - ``apb_*``, then ``core_clk`` and ``core_rst_n``
-     - The B1/B2 gap less its halos, x 1,986.3 to 2,363.6 um, on Metal4
+     - The B1/B2 gap less its halos, x 1,966.2 to 2,323.8 um, on Metal4
    * - North
      - ``scan_*``
      - The B5/B6 gap less its halos, on Metal4

@@ -1,8 +1,8 @@
 # Floorplan
 
-# Core outline, derived in the floorplan note: 9,022 sites by 716 rows
-set core_width 4330.56
-set core_height 2706.48
+# Core outline, derived in the floorplan note: 8,898 sites by 706 rows
+set core_width 4271.04
+set core_height 2668.68
 
 # Ring between core and die, for the pins' wires
 set die_margin_x 9.60
@@ -33,11 +33,12 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 set pin_spacing_tracks 4
 
-# Targets that the floorplan check holds the placed design to: the ratio and
-# utilization of the finished block, with the area that the clock tree and
-# the later repairs are expected to add to the placed cells
+# Targets that the floorplan check holds the layout to: the ratio and the
+# utilization of the finished block. On a placed design the check projects
+# the finished area with the growth from placement to the routed cells that
+# run signoff_first measured (1,022,228 to 1,090,400 um2).
 set outline_ratio 1.6
 set outline_ratio_tolerance 0.1
 set target_utilization 0.52
-set utilization_tolerance 0.03
-set growth_after_placement 0.10
+set utilization_tolerance 0.01
+set growth_after_placement 0.067
