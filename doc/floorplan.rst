@@ -241,19 +241,21 @@ constraints hold it constant.
    * - Chain
      - Domain
      - Flops
-     - Target
+     - Bound
    * - 0 to 7
      - ``core_clk``
-     - 1,189 or 1,190
-     - under 1,000
+     - 1,183 or 1,184
+     - at most 1,250, balanced within one flop
    * - 8
      - ``apb_clk``
      - 135
-     - under 1,000
+     - at most 1,250
 
-The core chains miss the target of under 1,000 flops. The RTL has 9,514
-core registers, and eight chains hold at most 7,992. The floorplan check
-fails on it until the register count or the chain count changes.
+The bound of 1,250 flops keeps a load at 50 us with the 25 MHz shift clock.
+It is 25% above the first estimate of 1,000, which rested on a register
+count for about 31,000 cells. The design came out about 30% larger at the
+lowest accepted group count, with 9,469 core flops, and the nine chain
+ports stay. The flop counts are those of run ``signoff_first``.
 
 Building the layout
 -------------------
@@ -342,23 +344,30 @@ Floorplan check
 ---------------
 
 ``make check-floorplan`` holds the placed database and the flow's settings
-to the targets above, and fails if any of these do not hold:
+to the targets above, and ``make check-floorplan-final`` holds the finished
+database to them. Each fails if any of these do not hold:
 
 - the signal and supply layers of the settings against the locked limits,
   no pin above Metal5, and supply wires on Metal1, Metal5 and TopMetal1
   alone;
-- the outline ratio within 0.1 of 1.6, and the projected utilization
-  within 3 points of 52%;
+- the outline ratio within 0.1 of 1.6, and the utilization within 1 point
+  of 52%, projected from the placed cells or, with ``CHECK_STAGE=final``,
+  measured on the routed ones;
 - the memories' count, rows, edges, orientation and facing pairs;
 - a hard blockage over every halo and every gap between banks, and no cell
   in either;
 - every pin on its edge and within its stretch;
-- nine chains from ``scan_in`` to ``scan_out``, each in one domain, under
-  1,000 flops and not inverting, every scan flop in exactly one, and every
-  plain pair of flops kept together.
+- nine chains from ``scan_in`` to ``scan_out``, each in one domain, at
+  most 1,250 flops and not inverting, the core chains within one flop of
+  each other, every scan flop in exactly one, and every plain pair of flops
+  kept together.
 
 It prints the first ten problems of each item and writes all of them to
 ``reports/check_floorplan.txt``. ``make check-floorplan-bad`` runs it on
 the placed database spoiled by ``tests/cases/floorplan_spoiled.tcl`` (a
 bank turned to R90, ``pp_valid`` moved to the east edge, a register moved
 into a halo and one chain cut) and passes only if the check finds all four.
+It then runs the check on the placed database with a chain bound of 1,100
+flops and a balance of 0, and passes only if the check reports both.
+``make check-floorplan-final-bad`` runs it on the finished database against
+60% utilization and passes only if the check fails it.

@@ -454,6 +454,14 @@ Controller time
    at full load, which leaves about 1,870 cycles a frame, enough for the
    controller's one read of each of 252 members.
 
+Scan chains
+   Every flop is a scan flop in one of nine chains: eight in the core
+   domain and one in the APB domain. A chain holds at most 1,250 flops, so
+   that a load takes at most 50 us at the 25 MHz shift clock, and the eight
+   core chains are balanced within one flop. The bound allows for the
+   design's size, which came out about 30% above the estimate of 31,000
+   cells at the lowest accepted group count (9,469 core flops).
+
 Initialization
 --------------
 

@@ -15,23 +15,10 @@ if {[info exists ::env(CHECK_REPORT)]} {
 }
 set report [open $report_name w]
 set failures 0
-# Keys of the project's own open items, the first word of each line of signoff/pending
-set listed_open {}
-if {[file exists signoff/pending]} {
-    set pending_file [open signoff/pending]
-    foreach pending_line [split [read $pending_file] "\n"] {
-        if {[regexp {^([A-Za-z0-9_]+)\s} $pending_line -> key]} {
-            lappend listed_open $key
-        }
-    }
-    close $pending_file
-}
 
-# Report a check; a miss whose key is listed as open is reported but not counted
-proc verdict {name problems {key ""}} {
-    if {[llength $problems] && $key ne "" && $key in $::listed_open} {
-        set line "check: OPEN $name: [llength $problems] problems, listed as $key in signoff/pending"
-    } elseif {[llength $problems]} {
+# Report a check
+proc verdict {name problems} {
+    if {[llength $problems]} {
         incr ::failures
         set line "check: FAIL $name: [llength $problems] problems"
     } else {
@@ -97,9 +84,15 @@ if {abs($ratio - $outline_ratio) > $outline_ratio_tolerance} {
 }
 verdict [format "outline %.1f x %.1f um, %.2f:1" $core_w $core_h $ratio] $problems
 
-# Utilization
+# Utilization: measured on a routed design, fill aside, and projected from
+# the placed cells before that
+set finished [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
+if {[info exists ::env(CHECK_UTILIZATION)]} {
+    set target_utilization $::env(CHECK_UTILIZATION)
+}
 set cell_area 0.0
 set macro_area 0.0
+set fill_area 0.0
 set cells {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -108,21 +101,30 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
-    } elseif {![$master isFiller]} {
+    } elseif {[$master isFiller]} {
+        set fill_area [expr {$fill_area + $area}]
+    } else {
         set cell_area [expr {$cell_area + $area}]
         lappend cells $inst
     }
 }
 set core_area [expr {$core_w * $core_h}]
-set placed [expr {($cell_area + $macro_area) / $core_area}]
-set projected [expr {($cell_area * (1.0 + $growth_after_placement) + $macro_area) / $core_area}]
-set problems {}
-if {abs($projected - $target_utilization) > $utilization_tolerance} {
-    lappend problems [format "projected %.1f%%, want %.0f%% within %.0f points" \
-        [expr {100 * $projected}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+set measured [expr {($cell_area + $macro_area) / $core_area}]
+if {$finished} {
+    set judged $measured
+    set label [format "utilization %.2f%% finished (cells %.0f um2, memories %.0f um2, fill %.0f um2 not counted)" \
+        [expr {100 * $measured}] $cell_area $macro_area $fill_area]
+} else {
+    set judged [expr {($cell_area * (1.0 + $growth_after_placement) + $macro_area) / $core_area}]
+    set label [format "utilization %.2f%% placed (cells %.0f um2, memories %.0f um2), %.2f%% projected finished" \
+        [expr {100 * $measured}] $cell_area $macro_area [expr {100 * $judged}]]
 }
-verdict [format "utilization %.1f%% placed (cells %.0f um2, memories %.0f um2), %.1f%% projected" \
-    [expr {100 * $placed}] $cell_area $macro_area [expr {100 * $projected}]] $problems
+set problems {}
+if {abs($judged - $target_utilization) > $utilization_tolerance + 1e-9} {
+    lappend problems [format "%.2f%%, want %.0f%% within %.0f point" \
+        [expr {100 * $judged}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+}
+verdict $label $problems
 
 # Memories: masters, orientation, rows and pairs
 set banks [numbered $bank_master $bank_pattern]
@@ -380,8 +382,8 @@ verdict "supplies: every supply pin on its net, wires on $supply_layers" $proble
 
 # Scan chains: port to port, one domain each, within the length, every scan
 # flop in exactly one, and each plain pair of flops kept together
-# The driver of a net behind buffers and inverters, and how many inverters
-# it passes
+# The driver of a net behind buffers, inverters and the hold repair's delay
+# cells, and how many inverters it passes
 proc back_through_repeaters {net} {
     set inverters 0
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -391,7 +393,7 @@ proc back_through_repeaters {net} {
         }
         set inst [$driver getInst]
         set master_name [[$inst getMaster] getName]
-        if {![is_repeater $master_name]} {
+        if {![is_repeater $master_name] && ![string match sg13g2_dlygate* $master_name]} {
             return [list $driver $inverters]
         }
         incr inverters [is_inverter $master_name]
@@ -406,6 +408,13 @@ set problems {}
 set length_problems {}
 set in_chain [dict create]
 set chain_report {}
+set chain_lengths [dict create]
+if {[info exists ::env(CHECK_MAX_CHAIN)]} {
+    set max_chain_length $::env(CHECK_MAX_CHAIN)
+}
+if {[info exists ::env(CHECK_CHAIN_BALANCE)]} {
+    set chain_balance $::env(CHECK_CHAIN_BALANCE)
+}
 dict for {clock ports} $scan_chains {
     foreach index $ports {
         set in_name [format {%s[%d]} $scan_in_port $index]
@@ -454,6 +463,7 @@ dict for {clock ports} $scan_chains {
         if {[llength $chain] > $max_chain_length} {
             lappend length_problems "chain $index has [llength $chain] flops, over $max_chain_length"
         }
+        dict lappend chain_lengths $clock [llength $chain]
         for {set position 0} {$position < [llength $chain]} {incr position} {
             set inst [lindex $chain $position]
             set next [lindex $chain [expr {$position + 1}]]
@@ -477,7 +487,15 @@ foreach inst $cells {
     }
 }
 verdict "scan chains (chain:flops $chain_report)" $problems
-verdict "scan chain length (at most $max_chain_length flops)" $length_problems scan_chain_length
+
+# Chains of one clock balanced within a flop
+dict for {clock lengths} $chain_lengths {
+    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+    if {[llength $lengths] > 1 && $spread > $chain_balance} {
+        lappend length_problems "chains of $clock differ by $spread flops ([join $lengths {, }]), more than $chain_balance"
+    }
+}
+verdict "scan chain length (at most $max_chain_length flops, balanced within $chain_balance)" $length_problems
 
 close $report
 if {$failures} {

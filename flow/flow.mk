@@ -18,6 +18,7 @@ PLACE_PERIODS := 11.690 11.183
 run_logged = mkdir -p $(FLOW_BUILD)/logs && bash -o pipefail -c '$(1) 2>&1 | tee $(FLOW_BUILD)/logs/$(2).log'
 
 .PHONY: synth floorplan power-grid scan-swap global-place scan-stitch place place-timing check-floorplan check-floorplan-bad
+.PHONY: check-floorplan-final check-floorplan-final-bad
 .PHONY: cts global-route route final clock-report clock-report-bad
 
 synth: $(FLOW_BUILD)/synth.v
@@ -74,6 +75,30 @@ check-floorplan-bad: $(FLOW_BUILD)/6_place.odb
 	        echo "check-floorplan-bad: missed '$$fault'"; exit 1; \
 	    fi; \
 	done
+	@$(call expect_floorplan_fault,$(FLOW_BUILD)/6_place.odb,placed,CHECK_MAX_CHAIN=1100 CHECK_CHAIN_BALANCE=0,over 1100;differ by 1 flops)
+
+# Run the check with a bound that the layout must miss, and fail unless it
+# reports each fault: $(1) database, $(2) name, $(3) bounds, $(4) faults
+expect_floorplan_fault = \
+	echo "check-floorplan-bad: $(1) against $(3)"; \
+	if CHECK_DB=$(1) CHECK_STAGE=$(2) CHECK_REPORT=$(FLOW_BUILD)/reports/check_floorplan_bound_$(2).txt $(3) \
+	    $(PNR) flow/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan_bound_$(2).log 2>&1; then \
+	    echo "check-floorplan-bad: the check passed $(1) against $(3)"; exit 1; \
+	fi; \
+	IFS=';'; for fault in $(4); do \
+	    if grep -q "$$fault" $(FLOW_BUILD)/reports/check_floorplan_bound_$(2).txt; then \
+	        echo "check-floorplan-bad: found '$$fault'"; \
+	    else \
+	        echo "check-floorplan-bad: missed '$$fault'"; exit 1; \
+	    fi; \
+	done
+
+# The finished layout: utilization measured on the routed cells
+check-floorplan-final: $(FLOW_BUILD)/final.odb
+	$(call run_logged,CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_STAGE=final CHECK_REPORT=$(FLOW_BUILD)/reports/check_floorplan_final.txt $(PNR) flow/check_floorplan.tcl,check_floorplan_final)
+
+check-floorplan-final-bad: $(FLOW_BUILD)/final.odb
+	@$(call expect_floorplan_fault,$(FLOW_BUILD)/final.odb,final,CHECK_UTILIZATION=0.60,want 60% within 1 point)
 
 # Clock tree, routing and the finished layout
 #

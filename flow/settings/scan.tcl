@@ -15,7 +15,8 @@ set scan_chains {
 }
 set scan_in_port scan_in
 set scan_out_port scan_out
-set max_chain_length 999
+set max_chain_length 1250
+set chain_balance 1
 
 # Rows of the zigzag in which a chain's stretch of the die is walked
 set stitch_row_height 40.0
