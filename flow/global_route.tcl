@@ -45,10 +45,11 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
-# Raise the core_clk tree to its planned mean, allowing for what extraction
-# takes off the global routes' figure
+# Raise the core_clk tree to its planned mean. The routed tree comes out
+# 0.01 to 0.05 ns later than on the global routes, so the padding aims at
+# the mean itself.
 puts [format "global route: core_clk mean register arrival %.3f ns" [register_mean core_clk]]
-pad_clock core_clk [expr {$mean_target + $extraction_clock_shift}] $mean_tolerance \
+pad_clock core_clk $mean_target $mean_tolerance \
     $padding_buffer $padding_limit global_routing
 
 # Count port budgets from the mean of the routed tree

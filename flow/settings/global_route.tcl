@@ -10,10 +10,6 @@ set layer_adjustments {
     Metal5 0.15
 }
 
-# The routed tree read 0.06 to 0.07 ns earlier at sign-off's slow corner
-# than on the global routes, so the padding aims this much above the mean
-set extraction_clock_shift 0.07
-
 # Layers of the nets into memory pins whose gates hang above Metal2
 set upper_gate_layers Metal3-Metal5
 
