@@ -9,7 +9,7 @@ EQCHECK_NETLIST := $(FLOW_BUILD)/6_place.v
 EQCHECK_STAGES := $(FLOW_BUILD)/stages
 RTL_MANIFEST := $(FLOW_BUILD)/rtl.sha256
 
-.PHONY: eqcheck eqcheck-bad
+.PHONY: equivalence equivalence-bad
 
 # Record the RTL just before synthesis reads it. The check writes its
 # reference only from files that still match, so both come from one RTL.
@@ -18,28 +18,28 @@ $(RTL_MANIFEST): design.json $(RTL_FILES)
 	@mkdir -p $(@D)
 	sha256sum design.json $(RTL_FILES) > $@
 
-eqcheck: $(EQCHECK_NETLIST) $(RTL_MANIFEST) $(EQCHECK_SOURCES)
+equivalence: $(EQCHECK_NETLIST) $(RTL_MANIFEST) $(EQCHECK_SOURCES)
 	@$(call run_logged,bash tools/eqcheck.sh $(EQCHECK_NETLIST) $(EQCHECK_STAGES) $(RTL_MANIFEST) $(FLOW_BUILD)/eqcheck,eqcheck)
 
 # The check must fail on a copy of the netlist with one gate flipped, and
 # name the memory pin that the gate drives
 EQCHECK_FAULT := tests/faults/flip_gate.py
 EQCHECK_BAD := $(FLOW_BUILD)/eqcheck_bad
-eqcheck-bad: $(EQCHECK_NETLIST) $(RTL_MANIFEST) $(EQCHECK_SOURCES) $(EQCHECK_FAULT)
+equivalence-bad: $(EQCHECK_NETLIST) $(RTL_MANIFEST) $(EQCHECK_SOURCES) $(EQCHECK_FAULT)
 	@mkdir -p $(EQCHECK_BAD)
-	@echo "eqcheck-bad: writing a copy of $(EQCHECK_NETLIST) with one gate flipped"
+	@echo "equivalence-bad: writing a copy of $(EQCHECK_NETLIST) with one gate flipped"
 	@python3 -B $(EQCHECK_FAULT) $(EQCHECK_NETLIST) $(EQCHECK_BAD)/6_place_flipped.v --point $(EQCHECK_BAD)/point.txt \
-	    || { echo "eqcheck-bad: FAIL, the faulty copy could not be written"; exit 1; }
+	    || { echo "equivalence-bad: FAIL, the faulty copy could not be written"; exit 1; }
 	@point=$$(cat $(EQCHECK_BAD)/point.txt); status=0; \
 	bash tools/eqcheck.sh $(EQCHECK_BAD)/6_place_flipped.v $(EQCHECK_STAGES) $(RTL_MANIFEST) $(EQCHECK_BAD)/check \
 	    > $(EQCHECK_BAD)/check.log 2>&1 || status=$$?; \
 	grep -E '^eqcheck: (verdict|differ|points|reason|PASS|FAIL)' $(EQCHECK_BAD)/check.log; \
 	if [ $$status -eq 0 ]; then \
-	    echo "eqcheck-bad: FAIL, the check passed the flipped netlist"; exit 1; \
+	    echo "equivalence-bad: FAIL, the check passed the flipped netlist"; exit 1; \
 	elif [ $$status -ne 1 ]; then \
-	    echo "eqcheck-bad: FAIL, the check gave no counterexample (exit $$status), see $(EQCHECK_BAD)/check.log"; exit 1; \
+	    echo "equivalence-bad: FAIL, the check gave no counterexample (exit $$status), see $(EQCHECK_BAD)/check.log"; exit 1; \
 	elif ! grep -qF "eqcheck: differs at $$point, " $(EQCHECK_BAD)/check.log; then \
-	    echo "eqcheck-bad: FAIL, the check found a difference but not at $$point"; exit 1; \
+	    echo "equivalence-bad: FAIL, the check found a difference but not at $$point"; exit 1; \
 	else \
-	    echo "eqcheck-bad: PASS, the check found the flipped gate's pin $$point"; \
+	    echo "equivalence-bad: PASS, the check found the flipped gate's pin $$point"; \
 	fi
