@@ -19,11 +19,11 @@ step power_sources bash -c 'python3 scripts/power_sources.py build/vcat_deskew/f
 
 # Checks that the sign-off command does not make
 step xcheck make xcheck xcheck-bad
-step floorplan make check-floorplan check-floorplan-bad
+step floorplan make check-floorplan check-floorplan-bad check-floorplan-final check-floorplan-final-bad
 step clock make clock-report-bad
 step scan_shift make scan-shift scan-shift-bad
-listed_step equivalence make eqcheck
-step equivalence_fault make eqcheck-bad
+listed_step equivalence make equivalence
+step equivalence_fault make equivalence-bad
 
 # Every sign-off check, in both modes and at both corners. With
 # SIGNOFF_RECORD=1 the run writes its main figures to runs/signoff.csv,

@@ -14,8 +14,8 @@ step bench signoff_step build/ci/bench_signoff.log signoff/vcat_deskew.toml -j 8
     --only lock,design,bench,mutants --out build/signoff/ci
 step place make place
 step floorplan make check-floorplan check-floorplan-bad
-listed_step equivalence make eqcheck
-step equivalence_fault make eqcheck-bad
+listed_step equivalence make equivalence
+step equivalence_fault make equivalence-bad
 step scan_shift make scan-shift scan-shift-bad
 step early signoff_step build/ci/early_signoff.log signoff/vcat_deskew.toml -j 8 \
     --early build/vcat_deskew/6_place.def --out build/signoff/early
