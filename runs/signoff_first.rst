@@ -113,10 +113,11 @@ of 2.625 (pointer processor inputs), 2.659 (demapper inputs), 2.704
 (demapper outputs) and 2.665 ns (LCAS reports). At the fast corner the
 arrivals lie between 1.010 and 1.217 ns, mean 1.143 ns.
 
-Not checked in this run: metal density (the deck's density rules were not
-run), the inside of the memories (black boxes in DRC and LVS), glitch
-power, and the ECO revision at 11.183 ns, whose configuration is not
-written.
+Not checked in this run: metal density, because the block carries no
+metal fill and density is checked on the chip after its fill; the inside of
+the memories, which DRC and LVS take as black boxes from the kit's
+abstracts; glitch power; and the ECO revision at 11.183 ns, whose
+configuration is not written.
 
 Second whole run
 ----------------
