@@ -209,7 +209,7 @@ straps at least as dense as the ones assumed here:
    * - Via
      - TopVia2 at every crossing of straps of one net
 
-With the 53 VDD and 54 VSS straps on TopMetal1, that gives 742 VDD and 702
+With the 53 VDD and 53 VSS straps on TopMetal1 of the 52% outline, that gives 689 VDD and 689
 VSS feed points. ``scripts/power_sources.py`` writes them from the routed
 DEF into ``signoff/vcat_deskew.power.toml``, and ``make signoff`` fails if
 the committed file no longer matches the layout. Denser chip straps only
