@@ -182,6 +182,7 @@ clock-report:
 # far under the tree's own
 clock-report-bad: $(FLOW_BUILD)/final.odb
 	@if CORNER=slow CLOCK_STAGE=final CLOCK_WIRES=extracted CLOCK_SKEW_LIMIT=0.05 PNR_HOOKS= \
+	    CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_report_bad.txt \
 	    openroad -exit -no_splash -threads $(THREADS) flow/report_clock.tcl > $(FLOW_BUILD)/logs/clock_report_bad.log 2>&1; then \
 	    echo "clock-report-bad: the report passed a skew bound of 0.05 ns"; exit 1; \
 	fi

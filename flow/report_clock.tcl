@@ -56,6 +56,9 @@ if {$wires eq "extracted"} {
 set block [ord::get_db_block]
 
 set report_name $report_dir/${stage}_clock_$corner.txt
+if {[info exists ::env(CLOCK_REPORT)]} {
+    set report_name $::env(CLOCK_REPORT)
+}
 set report [open $report_name w]
 proc say {line} {
     puts "clock: $line"
