@@ -85,13 +85,17 @@ expect_floorplan_fault = \
 	    $(PNR) flow/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan_bound_$(2).log 2>&1; then \
 	    echo "check-floorplan-bad: the check passed $(1) against $(3)"; exit 1; \
 	fi; \
-	IFS=';'; for fault in $(4); do \
-	    if grep -q "$$fault" $(FLOW_BUILD)/reports/check_floorplan_bound_$(2).txt; then \
-	        echo "check-floorplan-bad: found '$$fault'"; \
-	    else \
-	        echo "check-floorplan-bad: missed '$$fault'"; exit 1; \
-	    fi; \
-	done
+	echo '$(4)' | tr ';' '\n' | { \
+	    status=0; \
+	    while read -r fault; do \
+	        if grep -q "$$fault" $(FLOW_BUILD)/reports/check_floorplan_bound_$(2).txt; then \
+	            echo "check-floorplan-bad: found '$$fault'"; \
+	        else \
+	            echo "check-floorplan-bad: missed '$$fault'"; status=1; \
+	        fi; \
+	    done; \
+	    exit $$status; \
+	}
 
 # The finished layout: utilization measured on the routed cells
 check-floorplan-final: $(FLOW_BUILD)/final.odb
