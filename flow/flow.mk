@@ -169,10 +169,25 @@ $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/stream_gds.py flow/gds_inputs.tcl
 	$(call run_logged,klayout -zz $$(tclsh flow/gds_inputs.tcl) -rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ -r flow/stream_gds.py,10_gds)
 
-# Picture of the layout, drawn without a display
+# Picture of the layout with every memory labelled. It runs in the GUI on
+# an offscreen display, since labels can't be added without the GUI.
 PICTURE_WIDTH ?= 640
-$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb flow/picture.tcl
-	$(call run_logged,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -exit -no_splash flow/picture.tcl,10_picture)
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.def flow/picture.tcl flow/settings/common.tcl flow/settings/floorplan.tcl
+	$(call run_logged,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -gui -exit -no_splash -threads $(THREADS) flow/picture.tcl,10_picture)
+
+# The picture must stop on a memory that no pattern names: here the fourth
+# write-state memory, renamed in a copy of the DEF
+.PHONY: picture-bad
+picture-bad: $(FLOW_BUILD)/final.def
+	@mkdir -p $(FLOW_BUILD)/logs && sed 's/u_write_state_3\.u_macro/u_spare_3.u_macro/g' $< > $(FLOW_BUILD)/picture_bad.def
+	@if QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/picture_bad.def PICTURE_FILE=$(FLOW_BUILD)/picture_bad.png \
+	    PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -gui -exit -no_splash -threads $(THREADS) flow/picture.tcl \
+	    > $(FLOW_BUILD)/logs/picture_bad.log 2>&1; then \
+	    echo "picture-bad: the picture passed a memory without a label"; exit 1; \
+	fi
+	@grep 'memory u_spare_3.u_macro has 0 labels' $(FLOW_BUILD)/logs/picture_bad.log && \
+	    echo "picture-bad: the picture stopped as it must"
+	@rm -f $(FLOW_BUILD)/picture_bad.def
 
 # Clock report of a stage before routing: CLOCK_STAGE, CLOCK_WIRES
 # (placement or global_routing), CLOCK_CORNER
