@@ -17,3 +17,10 @@ proc hook_net_layers {nets layers} {
         set_net_routing -layers $layers $nets
     }
 }
+
+# Time a routed database as sign-off does. The database keeps the aim
+# at sign-off that its stages set, and that aim adds factors of the
+# layout tool's own on top of the constraints' derates.
+proc hook_plain_timing {} {
+    set_signoff_aim -off
+}
