@@ -56,7 +56,16 @@ if {$layout_hash ne $signoff_hash} {
     error "signoff_timing: $layout_def is not the DEF that $signoff_dir was run on"
 }
 
+# Note constraints that differ from those sign-off read
+# A changed file only informs, since a round may time a change of the
+# constraints before sign-off has read it.
+set sdc_hash [lindex [exec sha256sum $sdc] 0]
+if {![regexp "\"constraints/$mode\\.sdc\":\\s*\"$sdc_hash\"" $signoff_text]} {
+    puts "signoff_timing: note, $sdc is not the file that $signoff_dir read"
+}
+
 # Read the libraries and the layout
+puts "signoff_timing: reading the layout"
 read_libraries
 if {$read_from eq "odb"} {
     read_db $layout_file
@@ -81,6 +90,7 @@ proc read_parasitics {} {
         error "signoff_timing: $::spef failed to read: $message"
     }
 }
+puts "signoff_timing: reading the parasitics"
 read_parasitics
 
 # Check that every routed net with a load got its parasitics
@@ -127,6 +137,7 @@ if {[llength $missing]} {
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $signoff_corner
 set ::clock_tree_built 1
+puts "signoff_timing: reading the constraints"
 utl::teeStringBegin
 read_sdc $sdc
 set messages [utl::teeStringEnd]
@@ -149,6 +160,7 @@ set sta_gated_clock_checks_enabled 1
 read_parasitics
 
 # Write the report
+puts "signoff_timing: timing"
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
