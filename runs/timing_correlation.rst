@@ -93,7 +93,9 @@ that layout's sign-off output folder:
    make signoff-timing TIMING_LAYOUT=build/vcat_deskew TIMING_SIGNOFF=build/signoff/vcat_deskew
 
 ``TIMING_MODES``, ``TIMING_CORNERS`` and ``TIMING_THREADS`` (2) narrow or
-widen the run. With ``TIMING_READ=def`` (the default) OpenROAD reads the
+widen the run, and ``CORE_PERIOD=11.183`` times the ECO clock through the
+functional constraints. The script only notes a constraints file that
+differs from the one sign-off read. With ``TIMING_READ=def`` (the default) OpenROAD reads the
 DEF, in about 57 s a session and 0.93 GB. With ``TIMING_READ=odb`` the
 layout tool reads the routed database in about 3 s a session, and the
 hook ``plain_timing`` ends the aim first. The script stops when an input is
@@ -177,6 +179,13 @@ tool takes the early derate on the reference register's clock path. That
 is why the database reading misses the fast and shift setup figures, whose
 worst endpoints are the LCAS report outputs. Use the DEF reading for port
 paths and for any figure that is recorded.
+
+At the ECO clock of 11.183 ns the flow's final report read +0.192 ns setup
+at the slow corner. On sign-off's parasitics from the DEF the same layout
+reads +0.9597 ns setup and +0.3099 ns hold at the slow corner, and
++4.0735 ns and +0.0857 ns at the fast one (``CORE_PERIOD=11.183 make
+signoff-timing TIMING_MODES=func``). Sign-off itself has not timed the
+layout at that period.
 
 What was not checked
 --------------------
