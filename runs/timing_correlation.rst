@@ -96,7 +96,7 @@ that layout's sign-off output folder:
 widen the run, and ``CORE_PERIOD=11.183`` times the ECO clock through the
 functional constraints. The script only notes a constraints file that
 differs from the one sign-off read. With ``TIMING_READ=def`` (the default) OpenROAD reads the
-DEF, in about 57 s a session and 0.93 GB. With ``TIMING_READ=odb`` the
+DEF, in 44 to 57 s a session and 0.93 GB. With ``TIMING_READ=odb`` the
 layout tool reads the routed database in about 3 s a session, and the
 hook ``plain_timing`` ends the aim first. The script stops when an input is
 missing, when the sign-off folder was run on another DEF (its
