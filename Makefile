@@ -5,6 +5,7 @@ CONFIG := signoff/vcat_deskew.toml
 SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
+include flow/timing.mk
 include model/model.mk
 include tests/checks.mk
 
