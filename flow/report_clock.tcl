@@ -43,8 +43,8 @@ if {$wires eq "extracted"} {
     read_def $build_dir/$stage.def
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    set scale [dict get $corner_rc_scale $corner]
-    adjust_rc -res_factor $scale -cc_factor $scale -gndc_factor $scale
+    set scale [dict get $corner_cap_scale $corner]
+    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
     set spef $build_dir/${stage}_$corner.spef
     write_spef $spef
     read_spef $spef
@@ -75,7 +75,7 @@ proc judge {ok text} {
 }
 say "$stage at the $corner corner, $wires wires; arrivals midway between early and late, in ns"
 if {$wires eq "extracted"} {
-    say "wires extracted at nominal RC and scaled by $scale"
+    say "wires extracted at nominal resistance and capacitance times $scale"
 }
 
 # Sinks of core_clk

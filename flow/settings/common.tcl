@@ -39,10 +39,10 @@ set fast_libs [list \
     [kit_view lib ${bank_master}_fast_1p32V_m55C.lib sg13g2_sram] \
     [kit_view lib ${state_master}_fast_1p32V_m55C.lib sg13g2_sram]]
 
-# Sign-off times the slow corner with maximum RC and the fast one with
-# minimum, about 11% from nominal; the clock report scales its extraction
-# alike
-set corner_rc_scale {slow 1.11 fast 0.89}
+# Sign-off's maximum and minimum RC are the nominal extraction rules'
+# capacitance times 1.12 and 0.88, with nominal resistance. The finished
+# layout's reports and hand-off SPEF scale their extraction alike.
+set corner_cap_scale {slow 1.12 fast 0.88}
 
 # Cell layouts for the GDS
 set cell_gds [list \
