@@ -8,6 +8,7 @@ include flow/flow.mk
 include flow/timing.mk
 include model/model.mk
 include tests/checks.mk
+include eco/eco.mk
 
 .PHONY: bench mutants early test signoff
 

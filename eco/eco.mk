@@ -1,0 +1,72 @@
+# Timing ECO rounds on the routed base database
+
+# Layout folders of the frozen base and of the ECO revision
+ECO_BASE ?= build/$(DESIGN)
+ECO_BUILD ?= build/$(DESIGN)_eco
+ECO_CONFIG ?= signoff/$(DESIGN)_eco.toml
+ECO_ROUNDS ?= 1
+
+# Sign-off's parasitics of the base layout, which the first round reads;
+# each later round reads those that sign-off extracts from the round before
+ECO_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+ECO_SIGNOFF_JOBS ?= 4
+
+ECO_SCRIPTS := eco/round.tcl eco/settings.tcl eco/setup.tcl eco/hold.tcl eco/finish.tcl \
+	constraints/func_eco.sdc $(CONSTRAINTS) $(FLOW_COMMON) flow/netlist.tcl flow/clock.tcl \
+	flow/settings/cts.tcl flow/settings/route.tcl flow/settings/global_route.tcl $(PNR_HOOKS)
+ECO_ROUND_LIST := $(shell seq 1 $(ECO_ROUNDS))
+ECO_LAST := $(ECO_BUILD)/round_$(ECO_ROUNDS)
+
+eco_previous = $(shell echo $$(($(1) - 1)))
+eco_start = $(if $(filter 1,$(1)),$(ECO_BASE)/final.odb,$(ECO_BUILD)/round_$(call eco_previous,$(1))/final.odb)
+eco_parasitics = $(if $(filter 1,$(1)),$(ECO_PARASITICS),build/signoff/$(DESIGN)_eco_round_$(call eco_previous,$(1))/parasitics)
+
+# One stage of round $(1) at corner $(2): script $(3), start $(4), parasitics $(5)
+eco_stage = mkdir -p $(ECO_BUILD)/round_$(1)/logs && \
+	FLOW_BUILD=$(ECO_BUILD)/round_$(1) ECO_ROUND=$(1) ECO_FROM=$(4) ECO_PARASITICS=$(5) CORNER=$(2) \
+	bash -o pipefail -c '$(PNR) eco/$(3).tcl 2>&1 | tee $(ECO_BUILD)/round_$(1)/logs/eco_$(3).log'
+
+.PHONY: eco eco-rounds eco-eqcheck
+
+eco: $(foreach name,final.odb final.def final.v final.gds final.png,$(ECO_BUILD)/$(name))
+
+eco-rounds: $(foreach round,$(ECO_ROUND_LIST),$(ECO_BUILD)/round_$(round)/final.gds)
+
+# Keep every round's outputs, which make would take for passing files
+.SECONDARY: $(foreach round,$(ECO_ROUND_LIST),$(foreach name,odb def v gds png,$(ECO_BUILD)/round_$(round)/final.$(name)))
+
+# The ECO revision is the last round's layout
+$(ECO_BUILD)/final.%: $(ECO_LAST)/final.%
+	cp $< $@
+
+# Rounds: setup at the slow corner, hold at the fast one, then placement,
+# routing and fill of what changed
+.SECONDEXPANSION:
+$(ECO_BUILD)/round_%/final.odb: $$(call eco_start,$$*) $$(call eco_parasitics,$$*)/slow_1p08V_125C.spef $(ECO_SCRIPTS)
+	$(call eco_stage,$*,slow,setup,$(call eco_start,$*),$(call eco_parasitics,$*))
+	$(call eco_stage,$*,fast,hold,$(call eco_start,$*),$(call eco_parasitics,$*))
+	$(call eco_stage,$*,slow,finish,$(call eco_start,$*),$(call eco_parasitics,$*))
+
+$(ECO_BUILD)/round_%/final.def $(ECO_BUILD)/round_%/final.v: $(ECO_BUILD)/round_%/final.odb
+	@test -f $@
+
+# GDS and picture by the base flow's rules, on the round's folder
+$(ECO_BUILD)/round_%/final.gds $(ECO_BUILD)/round_%/final.png: $(ECO_BUILD)/round_%/final.odb flow/stream_gds.py flow/gds_inputs.tcl flow/picture.tcl
+	$(MAKE) --no-print-directory -o $< FLOW_BUILD=$(ECO_BUILD)/round_$* $(ECO_BUILD)/round_$*/final.gds $(ECO_BUILD)/round_$*/final.png
+
+$(ECO_PARASITICS)/%.spef:
+	@echo "eco: $@ is missing; the first round reads the parasitics of the base layout's sign-off run"; exit 1
+
+# Sign-off extracts the parasitics of a round for the next one
+build/signoff/$(DESIGN)_eco_round_%/parasitics/slow_1p08V_125C.spef: $(ECO_BUILD)/round_%/final.gds
+	signoff run $(ECO_CONFIG) -D eco=$(ECO_BUILD)/round_$* --only parasitics -j $(ECO_SIGNOFF_JOBS) \
+	    --out build/signoff/$(DESIGN)_eco_round_$*
+
+# Equivalence of every round's netlist with the frozen RTL
+eco-eqcheck: $(foreach round,$(ECO_ROUND_LIST),$(ECO_BUILD)/round_$(round)/final.v) $(ECO_BASE)/rtl.sha256 $(EQCHECK_SOURCES)
+	@for round in $(ECO_ROUND_LIST); do \
+	    folder=$(ECO_BUILD)/round_$$round; \
+	    echo "eco-eqcheck: round $$round"; \
+	    bash -o pipefail -c "bash tools/eqcheck.sh $$folder/final.v $(ECO_BASE)/stages $(ECO_BASE)/rtl.sha256 \
+	        $$folder/eqcheck 2>&1 | tee $$folder/logs/eqcheck.log" || exit 1; \
+	done

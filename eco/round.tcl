@@ -1,0 +1,109 @@
+# Steps shared by the ECO round stages
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
+source $flow_dir/settings/cts.tcl
+source $flow_dir/settings/route.tcl
+source $flow_dir/netlist.tcl
+source $flow_dir/clock.tcl
+source [file join [file dirname [file normalize [info script]]] settings.tcl]
+
+set func_sdc constraints/func_eco.sdc
+if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
+    set func_sdc $::env(ECO_SDC)
+}
+set round $::env(ECO_ROUND)
+set parasitics_dir $::env(ECO_PARASITICS)
+set label "eco round $round"
+
+# Load a database at this session's corner. Sign-off's parasitics stand on
+# every net that they cover, and placement estimates on the rest, which
+# only new nets lack. The constraints measure the tree's mean arrival as
+# they are read, so the parasitics come first.
+proc load_round {db} {
+    read_libraries
+    read_db $db
+    source $::platform_dir/setRC.tcl
+    estimate_parasitics -placement
+    set spef $::parasitics_dir/[dict get $::eco_spef_names $::corner].spef
+    if {![file exists $spef]} {
+        error "$::label: sign-off's parasitics $spef are missing"
+    }
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_timing
+}
+
+# Pins over a slew, capacitance or fanout limit, as {cells memories}.
+# Memory output pins come apart: the layout tool reads a bank's data
+# outputs against a limit near zero that sign-off does not apply, and no
+# round can change a memory.
+proc limit_misses {} {
+    set file $::report_dir/eco_limits_$::corner.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+    set handle [open $file]
+    set cells {}
+    set memories {}
+    foreach line [split [read $handle] \n] {
+        if {![regexp {^\s*(\S+)\s.*VIOLATED} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} continue
+        set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            lappend memories $name
+        } else {
+            lappend cells $name
+        }
+    }
+    close $handle
+    list [lsort -unique $cells] [lsort -unique $memories]
+}
+
+# Slack and limit figures, printed and kept in the round's report
+proc report_round {title} {
+    lassign [limit_misses] cells memories
+    set figures [list \
+        setup_wns [worst_slack -max] setup_tns [total_negative_slack -max] \
+        hold_wns [worst_slack -min] hold_tns [total_negative_slack -min] \
+        setup_ends [sta::endpoint_violation_count max] hold_ends [sta::endpoint_violation_count min] \
+        limit_cells [llength $cells] limit_memories [llength $memories]]
+    set line [format "%s, %s corner, %s: setup WNS %.3f TNS %.3f (%d ends), hold WNS %.3f TNS %.3f (%d ends), %d cell pins and %d memory pins over a slew, capacitance or fanout limit" \
+        $::label $::corner $title \
+        [dict get $figures setup_wns] [dict get $figures setup_tns] [dict get $figures setup_ends] \
+        [dict get $figures hold_wns] [dict get $figures hold_tns] [dict get $figures hold_ends] \
+        [dict get $figures limit_cells] [dict get $figures limit_memories]]
+    puts $line
+    set handle [open $::report_dir/eco_round.txt a]
+    puts $handle $line
+    close $handle
+    return $figures
+}
+
+# Master of every cell, by name
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
+
+# Write the cells added and resized since a snapshot, one a line, and
+# return their count
+proc write_changes {before file} {
+    set handle [open $file w]
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $before $name]} {
+            puts $handle "added $name $master"
+            incr count
+        } elseif {[dict get $before $name] ne $master} {
+            puts $handle "resized $name [dict get $before $name] $master"
+            incr count
+        }
+    }
+    close $handle
+    puts "$::label: $count cells added or resized, listed in $file"
+    return $count
+}
