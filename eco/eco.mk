@@ -16,6 +16,7 @@ ECO_SCRIPTS := eco/round.tcl eco/settings.tcl eco/setup.tcl eco/hold.tcl eco/fin
 	flow/settings/cts.tcl flow/settings/route.tcl flow/settings/global_route.tcl $(PNR_HOOKS)
 ECO_ROUND_LIST := $(shell seq 1 $(ECO_ROUNDS))
 ECO_LAST := $(ECO_BUILD)/round_$(ECO_ROUNDS)
+ECO_LIBERTY = $(shell echo 'source flow/settings/common.tcl; puts [lindex $$slow_libs 0]' | tclsh)
 
 eco_previous = $(shell echo $$(($(1) - 1)))
 eco_start = $(if $(filter 1,$(1)),$(ECO_BASE)/final.odb,$(ECO_BUILD)/round_$(call eco_previous,$(1))/final.odb)
@@ -26,7 +27,7 @@ eco_stage = mkdir -p $(ECO_BUILD)/round_$(1)/logs && \
 	FLOW_BUILD=$(ECO_BUILD)/round_$(1) ECO_ROUND=$(1) ECO_FROM=$(4) ECO_PARASITICS=$(5) CORNER=$(2) \
 	bash -o pipefail -c '$(PNR) eco/$(3).tcl 2>&1 | tee $(ECO_BUILD)/round_$(1)/logs/eco_$(3).log'
 
-.PHONY: eco eco-rounds eco-eqcheck
+.PHONY: eco eco-rounds eco-bounds eco-bounds-bad eco-eqcheck
 
 eco: $(foreach name,final.odb final.def final.v final.gds final.png,$(ECO_BUILD)/$(name))
 
@@ -61,6 +62,35 @@ $(ECO_PARASITICS)/%.spef:
 build/signoff/$(DESIGN)_eco_round_%/parasitics/slow_1p08V_125C.spef: $(ECO_BUILD)/round_%/final.gds
 	signoff run $(ECO_CONFIG) -D eco=$(ECO_BUILD)/round_$* --only parasitics -j $(ECO_SIGNOFF_JOBS) \
 	    --out build/signoff/$(DESIGN)_eco_round_$*
+
+# Bounds of every round against the frozen base
+eco_bounds = python3 -B scripts/eco_bounds.py --base $(ECO_BASE)/final.def --round $(1) \
+	--liberty $(ECO_LIBERTY) --report $(2)
+
+eco-bounds: $(foreach round,$(ECO_ROUND_LIST),$(ECO_BUILD)/round_$(round)/final.def) scripts/eco_bounds.py
+	@for round in $(ECO_ROUND_LIST); do \
+	    folder=$(ECO_BUILD)/round_$$round; \
+	    echo "eco-bounds: round $$round"; \
+	    $(call eco_bounds,$$folder/final.def,$$folder/reports/eco_bounds.txt) || exit 1; \
+	done
+
+# The bounds must fail on a copy of the base layout with 6% of its cells
+# moved by one site and a clock buffer swapped for an inverter
+ECO_BAD := $(ECO_BUILD)/bounds_bad
+eco-bounds-bad: $(ECO_BASE)/final.def scripts/eco_bounds.py eco/spoil_def.py
+	@mkdir -p $(ECO_BAD)
+	python3 -B eco/spoil_def.py $(ECO_BASE)/final.def $(ECO_BAD)/spoiled.def --liberty $(ECO_LIBERTY) \
+	    --moved-percent 6 --invert-clock-buffer
+	@if $(call eco_bounds,$(ECO_BAD)/spoiled.def,$(ECO_BAD)/bounds.txt) > $(ECO_BAD)/bounds.log 2>&1; then \
+	    cat $(ECO_BAD)/bounds.log; echo "eco-bounds-bad: the bounds passed a spoiled layout"; exit 1; \
+	fi
+	@for fault in "FAIL cells moved" "FAIL clock cell"; do \
+	    if grep "$$fault" $(ECO_BAD)/bounds.log; then \
+	        echo "eco-bounds-bad: found '$$fault'"; \
+	    else \
+	        cat $(ECO_BAD)/bounds.log; echo "eco-bounds-bad: missed '$$fault'"; exit 1; \
+	    fi; \
+	done
 
 # Equivalence of every round's netlist with the frozen RTL
 eco-eqcheck: $(foreach round,$(ECO_ROUND_LIST),$(ECO_BUILD)/round_$(round)/final.v) $(ECO_BASE)/rtl.sha256 $(EQCHECK_SOURCES)
