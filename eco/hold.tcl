@@ -13,7 +13,9 @@ set hold_wns [dict get $start hold_wns]
 if {$hold_wns >= 0.0} {
     puts [format "%s: hold holds at the fast corner (worst slack %.3f ns), so the stage changes nothing" $label $hold_wns]
 } else {
-    repair_timing -hold -hold_margin $eco_hold_margin -skip_placing_again
+    with_cells_locked {
+        repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+    }
 }
 report_round "after hold repair"
 

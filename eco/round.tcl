@@ -107,3 +107,18 @@ proc write_changes {before file} {
     puts "$::label: $count cells added or resized, listed in $file"
     return $count
 }
+
+# Run a repair with every placed cell locked, so that it may resize cells
+# and add new ones but moves none of those that stand
+proc with_cells_locked {script} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    uplevel 1 $script
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}

@@ -1,10 +1,12 @@
 # ECO rounds
 
-# Slack that a repair aims to keep in hand once a report shows a miss. The
-# layout tool read the base layout's slack within a few picoseconds of
-# sign-off's with sign-off's own parasitics, so the margins are small.
-set eco_setup_margin 0.05
-set eco_hold_margin 0.05
+# Slack that a repair aims to keep in hand once a report shows a miss.
+# Both are nil, so that only failing ends are repaired: a hold margin of
+# 0.05 ns took 5,334 buffers (3.7% of the cell area) for ends that already
+# met hold, and the layout tool read setup on the base layout 0.8 ns below
+# sign-off's figure with sign-off's own parasitics.
+set eco_setup_margin 0.0
+set eco_hold_margin 0.0
 
 # Failing paths examined for a clock that comes early at a memory or a
 # port register

@@ -7,6 +7,10 @@ if {$corner ne "slow"} {
 file delete $report_dir/eco_round.txt
 load_round $::env(ECO_FROM)
 set start [report_round "as sign-off extracted it"]
+
+# Take the fill out, which leaves the rows' gaps to new and larger cells;
+# the finish stage fills again
+remove_fillers
 set before [cell_masters]
 set block [ord::get_db_block]
 
@@ -113,7 +117,9 @@ if {$setup_wns >= 0.0 && $electrical == 0} {
 } else {
     # Buffer or resize the nets that break a limit
     if {$electrical > 0} {
-        repair_design -match_cell_footprint
+        with_cells_locked {
+            repair_design -match_cell_footprint
+        }
     }
 
     # Clock buffers ahead of memories and port registers, where the skew
@@ -137,9 +143,11 @@ if {$setup_wns >= 0.0 && $electrical == 0} {
     # Resize and buffer on the paths that still miss; no cell moves, no
     # buffer comes out and the clock tree is left alone
     if {[worst_slack -max] < 0.0} {
-        repair_timing -setup -setup_margin $eco_setup_margin -sequence {size buffer} \
-            -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_last_gasp \
-            -skip_cell_moves -skip_placing_again
+        with_cells_locked {
+            repair_timing -setup -setup_margin $eco_setup_margin -sequence {size buffer} \
+                -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_last_gasp \
+                -skip_cell_moves -skip_placing_again
+        }
     }
 }
 report_round "after setup repair"
