@@ -11,6 +11,12 @@ RTL_MANIFEST := $(FLOW_BUILD)/rtl.sha256
 
 .PHONY: equivalence equivalence-bad
 
+# Prove a netlist equal to the RTL that a layout folder's synthesis read:
+# $(1) netlist, $(2) layout folder, $(3) working folder, $(4) search (moved
+# or all)
+prove_equal = EQCHECK_SEARCH=$(4) bash tools/eqcheck.sh $(1) $(2)/stages $(2)/rtl.sha256 $(3)
+EQUIVALENCE_SOURCES := $(EQCHECK_SOURCES)
+
 # Record the RTL just before synthesis reads it. The check writes its
 # reference only from files that still match, so both come from one RTL.
 $(FLOW_BUILD)/synth.v: $(RTL_MANIFEST)

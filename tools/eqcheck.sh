@@ -73,7 +73,7 @@ cp -rL "$stages" "$folder/in/stages" || stop "cannot copy $stages"
 # Job
 quoted=$(printf "'%s', " "${libraries[@]}")
 sed -e "s|@TOP@|$top|g" -e "s|@LIBRARIES@|${quoted%, }|" \
-    -e "s|@THREADS@|$threads|" -e "s|@BUDGET@|$budget|" \
+    -e "s|@THREADS@|$threads|" -e "s|@BUDGET@|$budget|" -e "s|@SEARCH@|${EQCHECK_SEARCH:-moved}|" \
     "$tools_dir/eqcheck_job.yaml" > "$folder/job.yaml"
 
 # Proof
