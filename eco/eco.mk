@@ -27,7 +27,7 @@ eco_stage = mkdir -p $(ECO_BUILD)/round_$(1)/logs && \
 	FLOW_BUILD=$(ECO_BUILD)/round_$(1) ECO_ROUND=$(1) ECO_FROM=$(4) ECO_PARASITICS=$(5) CORNER=$(2) \
 	bash -o pipefail -c '$(PNR) eco/$(3).tcl 2>&1 | tee $(ECO_BUILD)/round_$(1)/logs/eco_$(3).log'
 
-.PHONY: eco eco-rounds eco-bounds eco-bounds-bad eco-eqcheck
+.PHONY: eco eco-rounds eco-bounds eco-bounds-bad eco-equivalence
 
 eco: $(foreach name,final.odb final.def final.v final.gds final.png,$(ECO_BUILD)/$(name))
 
@@ -93,10 +93,10 @@ eco-bounds-bad: $(ECO_BASE)/final.def scripts/eco_bounds.py eco/spoil_def.py
 	done
 
 # Equivalence of every round's netlist with the frozen RTL
-eco-eqcheck: $(foreach round,$(ECO_ROUND_LIST),$(ECO_BUILD)/round_$(round)/final.v) $(ECO_BASE)/rtl.sha256 $(EQCHECK_SOURCES)
+eco-equivalence: $(foreach round,$(ECO_ROUND_LIST),$(ECO_BUILD)/round_$(round)/final.v) $(ECO_BASE)/rtl.sha256 $(EQUIVALENCE_SOURCES)
 	@for round in $(ECO_ROUND_LIST); do \
 	    folder=$(ECO_BUILD)/round_$$round; \
-	    echo "eco-eqcheck: round $$round"; \
-	    bash -o pipefail -c "bash tools/eqcheck.sh $$folder/final.v $(ECO_BASE)/stages $(ECO_BASE)/rtl.sha256 \
-	        $$folder/eqcheck 2>&1 | tee $$folder/logs/eqcheck.log" || exit 1; \
+	    echo "eco-equivalence: round $$round"; \
+	    bash -o pipefail -c "$(call prove_equal,$$folder/final.v,$(ECO_BASE),$$folder/equivalence,all) 2>&1 | \
+	        tee $$folder/logs/equivalence.log" || exit 1; \
 	done

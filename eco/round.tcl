@@ -18,7 +18,9 @@ set label "eco round $round"
 # Load a database at this session's corner. Sign-off's parasitics stand on
 # every net that they cover, and placement estimates on the rest, which
 # only new nets lack. The constraints measure the tree's mean arrival as
-# they are read, so the parasitics come first.
+# they are read, so the parasitics come first. The stages' aim at sign-off
+# is turned off, since it reads setup about 0.77 ns worse than sign-off
+# on these parasitics (run timing_correlation).
 proc load_round {db} {
     read_libraries
     read_db $db
@@ -31,6 +33,7 @@ proc load_round {db} {
     read_spef $spef
     set ::clock_tree_built 1
     read_timing
+    hook plain_timing
 }
 
 # Pins over a slew, capacitance or fanout limit, as {cells memories}.
