@@ -9,8 +9,9 @@ include flow/timing.mk
 include model/model.mk
 include tests/checks.mk
 include eco/eco.mk
+include tests/regression.mk
 
-.PHONY: bench mutants early test signoff
+.PHONY: bench mutants early test signoff regression regression-bad
 
 # Run the testbench through the sign-off command
 bench:
