@@ -21,8 +21,8 @@ that test or run exists and passes.
      - One anchor served as read origin and delay measure. It moves by 256 bytes (VC-11: 128) at every string start, so a skewed group read stale data for most of each string.
      - serious
      - Read origin written once when a member joins, fixed while it stays; string-start records only measure delay; offset and count modulo ``8R``.
-     - Testbench run ``workload`` (groups of 2 at 0, 2, 5 and 12 frames and a 63-member group over 0 to 12 frames, VC-12), ``vc11`` (groups of 2, VC-11); assertion that a member's read address steps by 1 modulo the region.
-     - open: the skewed groups are read across no boundary in the workload run and across one or two in vc11 and vc12, not three
+     - Regression cases ``skew_vc12`` and ``skew_vc11``: groups of 2 at 0, 2, 5 and 12 frames and a 63-member group over 0 to 12 frames, read across the boundaries of strings 31, 32 and 33 with every byte checked (run ``regression_first``); testbench runs ``workload`` and ``vc11``; assertion that a member's read address steps by 1 modulo the region.
+     - closed (from the default start state)
    * - DR2
      - Credits sent during reset or the initialization walk were lost, and credits outstanding at a core reset were stranded, so the credit loop deadlocked.
      - serious
@@ -45,8 +45,8 @@ that test or run exists and passes.
      - The write-state record needed 130 to 153 bits against 128.
      - moderate
      - The second copy of the string is dropped; the record is 128 bits exactly (specification, Write stage).
-     - Elaboration-time width check in each state-memory wrapper; bench full-load case with SQ and MST changes seen at ``lr_``.
-     - open: the elaboration checks were seen to fail on a wrong width, but the full-load case with an SQ change of every member was cut from the testbench
+     - Elaboration-time width check in each state-memory wrapper; regression cases ``full_vc12`` and ``full_vc11``: every member of a full load takes a new SQ and MST in string 30, each seen in its report at ``lr_`` (run ``regression_first``).
+     - closed (from the default start state)
    * - DR6
      - One leaf buffer for a bank clock pin and its 64 capture flops broke the fanout limit, and a clock gate on the capture flops added a stage that the bank pin lacks.
      - moderate
@@ -57,8 +57,8 @@ that test or run exists and passes.
      - An APB reset alone cleared the line type and group enables that the core uses.
      - moderate
      - The working configuration lives in the core domain, loaded through the mailbox, cleared only by ``core_rst_n``.
-     - Bench run with an APB reset alone at random points at full load, configuration read in the first APB cycle after it.
-     - open: done at VC-12 full load (three APB resets in ``workload``); the VC-11 full-load run was cut
+     - Three APB resets alone at random points at full load, each followed by a configuration read in the first APB cycle after it: testbench run ``workload`` (VC-12) and regression case ``full_vc11`` (VC-11, run ``regression_first``).
+     - closed (from the default start state)
    * - DR8
      - A 3.0 ns neighbor offset on every port and corner made fast-corner output hold impossible to meet within ``lr_`` setup.
      - moderate
@@ -75,8 +75,8 @@ that test or run exists and passes.
      - Counting bytes by output time could print 8,537 over a short window.
      - moderate
      - The bench counts the bytes delivered from each input frame, over whole frames, once all have left.
-     - Workload with regular and randomly gapped credits over 1, 2 and 3 frames prints 8,568.
-     - open: windows of 1 and 2 frames with regular and with gapped credits each print 8,568; the 3-frame window was cut
+     - Regression case ``full_vc12``: windows of 1, 2 and 3 frames with regular and with gapped credits each deliver 8,568 bytes a frame, and 8,400 at VC-11 in ``full_vc11`` (run ``regression_first``); testbench run ``workload`` over 1 and 2 frames.
+     - closed (from the default start state)
    * - DR11
      - The credit inputs had no locked budget.
      - moderate
