@@ -5,6 +5,7 @@ mkdir -p "$STEP_LOGS"
 passed=0
 failed=0
 failures=""
+declare -A step_pid started_at
 
 # Run one named step and count its result
 step() {
@@ -65,4 +66,28 @@ finish() {
     echo "$STEP_PREFIX: failed steps:${failures:- none}"
     echo "$passed passed, $failed failed"
     [ "$failed" -eq 0 ]
+}
+
+# Start a named step in the background; wait_step counts it
+start_step() {
+    local name=$1
+    shift
+    echo "$STEP_PREFIX: start $name in the background"
+    started_at[$name]=$SECONDS
+    "$@" > "$STEP_LOGS/$name.log" 2>&1 &
+    step_pid[$name]=$!
+}
+
+# Wait for a step that start_step began, and count its result
+wait_step() {
+    local name=$1
+    if wait "${step_pid[$name]}"; then
+        passed=$((passed + 1))
+        echo "$STEP_PREFIX: pass $name ($((SECONDS - started_at[$name])) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "$STEP_PREFIX: FAIL $name ($((SECONDS - started_at[$name])) s), last lines of $STEP_LOGS/$name.log:"
+        tail -n 30 "$STEP_LOGS/$name.log"
+    fi
 }
