@@ -11,7 +11,7 @@ source scripts/steps.sh
 step reference_model python3 -m unittest discover -s model -p 'test_*.py' -v
 step xcheck make xcheck xcheck-bad
 step bench signoff_step build/ci/bench_signoff.log signoff/vcat_deskew.toml -j 8 \
-    --only lock,design,bench,mutants --out build/signoff/ci
+    --only lock,design,bench,coverage,mutants --out build/signoff/ci
 step place make place
 step floorplan make check-floorplan check-floorplan-bad
 listed_step equivalence make equivalence
