@@ -3,7 +3,7 @@
 include tools/sim.mk
 
 REGRESSION_BUILD := build/regression
-REGRESSION_CASES := full_vc12 full_vc11 skew_vc12 skew_vc11
+REGRESSION_CASES := full_vc12 full_vc11 skew_vc12 skew_vc11 late_join_vc12
 REGRESSION_TIMEOUT ?= 900
 REGRESSION_SEED ?= 1
 REGRESSION_PERIOD := 11.69
@@ -62,7 +62,8 @@ regression: $(addprefix regression-case-,$(REGRESSION_CASES))
 	    verdict=$$($(call case_verdict,$$c,$(REGRESSION_BUILD))); \
 	    echo "regression: $$verdict"; \
 	    grep -h '^FIGURE' $(REGRESSION_BUILD)/$$c.log | sed "s/^/regression: $$c /"; \
-	    case "$$verdict" in PASS*) ;; *) failed=$$((failed + 1));; esac; \
+	    case "$$verdict" in PASS*) ;; *) failed=$$((failed + 1)); \
+	        grep -h -m 12 '^ERROR' $(REGRESSION_BUILD)/$$c.log | sed "s/^/regression: $$c /";; esac; \
 	done; \
 	if [ $$failed -gt 0 ]; then echo "regression: FAIL, $$failed of $(words $(REGRESSION_CASES)) cases failed"; exit 1; fi; \
 	echo "regression: PASS, $(words $(REGRESSION_CASES)) cases"
