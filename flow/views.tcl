@@ -2,11 +2,30 @@
 
 source [file join [file dirname [info script]] common.tcl]
 set view $::env(VIEW)
-if {$view ni {timing abstract}} {
-    error "views: VIEW is '$view', want timing or abstract"
+if {$view ni {timing abstract constraints}} {
+    error "views: VIEW is '$view', want timing, abstract or constraints"
 }
 set views_dir $build_dir/views
 file mkdir $views_dir
+
+# Constraints of the view's mode. The ECO revision names its own
+# functional constraints, and the shift view names the shift mode's.
+if {[info exists ::env(VIEW_SDC)] && $::env(VIEW_SDC) ne ""} {
+    set func_sdc $::env(VIEW_SDC)
+}
+if {![file exists $func_sdc]} {
+    error "views: constraints $func_sdc are missing"
+}
+set mode func
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
+    set mode $::env(VIEW_MODE)
+}
+if {$mode ni {func shift}} {
+    error "views: VIEW_MODE is '$mode', want func or shift"
+}
+if {$view ne "constraints" && $mode ne "func"} {
+    error "views: the $view view is written in the func mode only"
+}
 
 # Copy the constraints without their input drivers. write_timing_model
 # counts the clock port's driving cell into every arc, and that cell
@@ -36,6 +55,7 @@ if {$view eq "timing"} {
 
 # Load the layout at one corner with its extracted wires. The constraints
 # measure the tree's mean arrival as they are read, so the wires come first.
+puts "views: $view view of $build_dir at the $corner corner, $mode mode from $func_sdc"
 read_libraries
 read_db $build_dir/final.odb
 read_spef $build_dir/final_$corner.spef
@@ -48,12 +68,13 @@ if {$view eq "timing"} {
     set liberty $views_dir/${design}_$corner.lib
     write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
     puts "views: wrote $liberty"
-} else {
-    # Abstract and the functional constraints
+} elseif {$view eq "abstract"} {
     set lef $views_dir/$design.lef
     write_abstract_lef -bloat_occupied_layers $lef
     puts "views: wrote $lef"
-    set sdc $views_dir/$design.sdc
+} else {
+    # Constraints of one mode
+    set sdc $views_dir/${design}_$mode.sdc
     write_sdc -digits 4 $sdc
     puts "views: wrote $sdc"
 }
