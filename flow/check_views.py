@@ -11,9 +11,14 @@ parser = argparse.ArgumentParser(description="Check the hand-off views of the fi
 parser.add_argument("views", help="folder of the views")
 parser.add_argument("--layout", required=True, help="folder of final.def, final.v, final.gds and the SPEF files")
 parser.add_argument("--design", default="vcat_deskew")
+parser.add_argument("--func-period", required=True, type=float,
+                    help="core_clk period in ns that the functional constraints must set")
 arguments = parser.parse_args()
 design = arguments.design
 corners = ("slow", "fast")
+
+# Level at which each mode holds the scan enable and scan mode ports
+modes = {"func": "0", "shift": "1"}
 
 # A fast clock-to-output above this share of the slow one is taken for the
 # slow corner's, which a session with both corners loaded writes
@@ -228,7 +233,7 @@ print(f"views: {source('final.def')} has a die of {die[0]} by {die[1]} um and su
       flush=True)
 
 # Files of the hand-off
-names = [f"{design}.lef", f"{design}.sdc", f"{design}.gds", f"{design}.v"]
+names = [f"{design}.lef", f"{design}.gds", f"{design}.v"] + [f"{design}_{mode}.sdc" for mode in modes]
 names += [f"{design}_{corner}.lib" for corner in corners] + [f"{design}_{corner}.spef" for corner in corners]
 for name in names:
     judge(os.path.isfile(view(name)) and os.path.getsize(view(name)) > 0, f"{name} exists")
@@ -319,16 +324,38 @@ if len(delays) == 2:
               f"fast clock-to-output at most {clock_to_output_share} of the slow one, "
               f"largest {shares[worst]:.2f} at {worst} ({delays['fast'][worst]:.3f} against {delays['slow'][worst]:.3f} ns)")
 
-# Clocks and ports of the functional constraints
-if os.path.isfile(view(f"{design}.sdc")):
-    with open(view(f"{design}.sdc")) as handle:
+# Clocks, mode and ports of each mode's constraints
+def clock_period(constraints, clock):
+    found = re.search(rf"create_clock\b[^\n]*-name \{{?{clock}\}}?\s[^\n]*-period (\S+)", constraints)
+    if not found:
+        found = re.search(rf"create_clock\b[^\n]*-period (\S+)[^\n]*-name \{{?{clock}\}}?\s", constraints)
+    return float(found.group(1)) if found else None
+
+
+def case_value(constraints, port):
+    found = re.search(rf"set_case_analysis (\S+) \[get_ports \{{?{re.escape(port)}\}}?\]", constraints)
+    return found.group(1) if found else None
+
+
+outputs = {port for port, direction in ports.items() if direction == "output" and port.startswith("dm_")}
+for mode, level in modes.items():
+    name = f"{design}_{mode}.sdc"
+    if not os.path.isfile(view(name)):
+        continue
+    with open(view(name)) as handle:
         constraints = handle.read()
-    for clock in ("core_clk", "apb_clk"):
-        judge(re.search(rf"create_clock\b.*-name {clock}\b", constraints) is not None, f"SDC creates {clock}")
+    periods = {clock: clock_period(constraints, clock) for clock in ("core_clk", "apb_clk")}
+    for clock, period in periods.items():
+        judge(period is not None, f"{name} creates {clock}" + (f" at {period:.3f} ns" if period else ""))
+    if mode == "func" and periods["core_clk"] is not None:
+        judge(abs(periods["core_clk"] - arguments.func_period) < 0.0005,
+              f"{name} sets core_clk to {periods['core_clk']:.3f} ns, want {arguments.func_period:.3f}")
+    for port in ("scan_en", "scan_mode"):
+        value = case_value(constraints, port)
+        judge(value == level, f"{name} holds {port} at {value}, want {level}")
     delayed = {braced or bare for braced, bare in
                re.findall(r"set_output_delay\b.*\[get_ports (?:\{([^}]+)\}|([^\s\]]+))\]", constraints)}
-    outputs = {port for port, direction in ports.items() if direction == "output" and port.startswith("dm_")}
-    judge(outputs <= delayed, f"SDC gives all {len(outputs)} dm_ outputs an output delay")
+    judge(outputs <= delayed, f"{name} gives all {len(outputs)} dm_ outputs an output delay")
 
 print(f"views: {passed} passed, {failed} failed", flush=True)
 sys.exit(1 if failed else 0)

@@ -214,63 +214,86 @@ include tools/eqcheck.mk
 # Each corner's timing view is written in a session of its own, with only
 # that corner loaded, because with both loaded the fast view takes the slow
 # clock-to-output. The views read the SPEF files that the final target's
-# clock reports extract from the DEF at each corner.
+# clock reports extract from the DEF at each corner. A revision gets its
+# views from its own layout folder by the rules of view_rules.
 
-VIEWS_DIR := $(FLOW_BUILD)/views
-VIEW_FILES := $(foreach name,.lef .sdc .gds .v _slow.lib _fast.lib _slow.spef _fast.spef,$(VIEWS_DIR)/$(DESIGN)$(name))
+VIEW_MODES := func shift
+VIEW_NAMES := .lef .gds .v _slow.lib _fast.lib _slow.spef _fast.spef $(foreach mode,$(VIEW_MODES),_$(mode).sdc)
 VIEW_SCRIPTS := flow/views.tcl $(CONSTRAINTS) $(FLOW_COMMON) $(PNR_HOOKS)
-check_views = python3 flow/check_views.py $(1) --layout $(FLOW_BUILD) --design $(DESIGN)
+view_files = $(foreach name,$(VIEW_NAMES),$(1)/views/$(DESIGN)$(name))
+
+# Check the views in $(1) against the layout in $(2), whose functional
+# constraints set core_clk to $(3) ns
+check_views = python3 flow/check_views.py $(1) --layout $(2) --design $(DESIGN) --func-period $(3)
+
+# Run a view step on the layout in $(1): command $(2), log $(3)
+run_view = mkdir -p $(1)/logs && FLOW_BUILD=$(1) bash -o pipefail -c '$(2) 2>&1 | tee $(1)/logs/$(3).log'
 
 # Stop on a SPEF file that an earlier layout left
-fresh_spef = test $(FLOW_BUILD)/final_$(1).spef -nt $(FLOW_BUILD)/final.def || \
-	{ echo "views: final_$(1).spef is older than final.def, run make final first"; exit 1; }
+fresh_spef = test $(1)/final_$(2).spef -nt $(1)/final.def || \
+	{ echo "views: $(1)/final_$(2).spef is older than final.def, run make final first"; exit 1; }
 
-.PHONY: views views-bad
-
-views: $(VIEW_FILES)
-	$(call run_logged,$(call check_views,$(VIEWS_DIR)),check_views)
-
-$(VIEWS_DIR)/$(DESIGN)_slow.lib: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_slow.spef $(VIEW_SCRIPTS)
-	@$(call fresh_spef,slow)
-	$(call run_logged,CORNER=slow VIEW=timing $(PNR) flow/views.tcl,11_views_slow)
-
-$(VIEWS_DIR)/$(DESIGN)_fast.lib: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_fast.spef $(VIEW_SCRIPTS)
-	@$(call fresh_spef,fast)
-	$(call run_logged,CORNER=fast VIEW=timing $(PNR) flow/views.tcl,11_views_fast)
+# Views of the layout in $(1) with the functional constraints $(2)
+define view_rules
+$(1)/views/$(DESIGN)_%.lib: $(1)/final.odb $(1)/final_%.spef $(2) $(VIEW_SCRIPTS)
+	@$$(call fresh_spef,$(1),$$*)
+	$$(call run_view,$(1),CORNER=$$* VIEW=timing VIEW_SDC=$(2) $$(PNR) flow/views.tcl,11_views_$$*)
 
 # Abstract and constraints at the slow corner, where the port budgets are
 # closed
-$(VIEWS_DIR)/$(DESIGN).lef: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_slow.spef $(VIEW_SCRIPTS)
-	@$(call fresh_spef,slow)
-	$(call run_logged,CORNER=slow VIEW=abstract $(PNR) flow/views.tcl,11_views_abstract)
+$(1)/views/$(DESIGN).lef: $(1)/final.odb $(1)/final_slow.spef $(VIEW_SCRIPTS)
+	@$$(call fresh_spef,$(1),slow)
+	$$(call run_view,$(1),CORNER=slow VIEW=abstract VIEW_SDC=$(2) $$(PNR) flow/views.tcl,11_views_abstract)
 
-$(VIEWS_DIR)/$(DESIGN).sdc: $(VIEWS_DIR)/$(DESIGN).lef
-	@test -f $@
+$(1)/views/$(DESIGN)_func.sdc: $(1)/final.odb $(1)/final_slow.spef $(2) $(VIEW_SCRIPTS)
+	@$$(call fresh_spef,$(1),slow)
+	$$(call run_view,$(1),CORNER=slow VIEW=constraints VIEW_MODE=func VIEW_SDC=$(2) $$(PNR) flow/views.tcl,11_views_func)
+
+$(1)/views/$(DESIGN)_shift.sdc: $(1)/final.odb $(1)/final_slow.spef $(VIEW_SCRIPTS)
+	@$$(call fresh_spef,$(1),slow)
+	$$(call run_view,$(1),CORNER=slow VIEW=constraints VIEW_MODE=shift VIEW_SDC=constraints/shift.sdc $$(PNR) flow/views.tcl,11_views_shift)
 
 # Layout, netlist and parasitics as the final stage left them
-$(VIEWS_DIR)/$(DESIGN).gds: $(FLOW_BUILD)/final.gds
-	mkdir -p $(VIEWS_DIR) && cp $< $@
+$(1)/views/$(DESIGN).gds: $(1)/final.gds
+	mkdir -p $(1)/views && cp $$< $$@
 
-$(VIEWS_DIR)/$(DESIGN).v: $(FLOW_BUILD)/final.v
-	mkdir -p $(VIEWS_DIR) && cp $< $@
+$(1)/views/$(DESIGN).v: $(1)/final.v
+	mkdir -p $(1)/views && cp $$< $$@
 
-$(VIEWS_DIR)/$(DESIGN)_%.spef: $(FLOW_BUILD)/final_%.spef
-	mkdir -p $(VIEWS_DIR) && cp $< $@
+$(1)/views/$(DESIGN)_%.spef: $(1)/final_%.spef
+	mkdir -p $(1)/views && cp $$< $$@
+endef
+
+.PHONY: views views-bad
+
+# The base revision's core_clk period, which its functional constraints set
+BASE_PERIOD := 11.690
+
+$(eval $(call view_rules,$(FLOW_BUILD),constraints/func.sdc))
+
+views: $(call view_files,$(FLOW_BUILD))
+	$(call run_logged,$(call check_views,$(FLOW_BUILD)/views,$(FLOW_BUILD),$(BASE_PERIOD)),check_views)
 
 # The check must fail on views spoiled on purpose: a fast timing view that
-# is the slow one, and an abstract without the pin dm_valid
+# is the slow one, an abstract without the pin dm_valid, and views without
+# the shift constraints
 VIEWS_BAD := $(FLOW_BUILD)/views_bad
-views-bad: $(VIEW_FILES)
-	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)/corner $(VIEWS_BAD)/pin
-	@for spoil in corner pin; do ln -s $(abspath $(VIEW_FILES)) $(VIEWS_BAD)/$$spoil/; done
-	@rm $(VIEWS_BAD)/corner/$(DESIGN)_fast.lib && cp $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_BAD)/corner/$(DESIGN)_fast.lib
+VIEW_SPOILS := corner pin mode
+views-bad: $(call view_files,$(FLOW_BUILD))
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(foreach spoil,$(VIEW_SPOILS),$(VIEWS_BAD)/$(spoil))
+	@for spoil in corner pin mode; do ln -s $(abspath $(call view_files,$(FLOW_BUILD))) $(VIEWS_BAD)/$$spoil/; done
+	@rm $(VIEWS_BAD)/corner/$(DESIGN)_fast.lib && cp $(FLOW_BUILD)/views/$(DESIGN)_slow.lib $(VIEWS_BAD)/corner/$(DESIGN)_fast.lib
 	@rm $(VIEWS_BAD)/pin/$(DESIGN).lef && \
 	    awk '$$1 == "PIN" && $$2 == "dm_valid" { skip = 1 } !skip; skip && $$1 == "END" && $$2 == "dm_valid" { skip = 0 }' \
-	    $(VIEWS_DIR)/$(DESIGN).lef > $(VIEWS_BAD)/pin/$(DESIGN).lef
-	@for spoil in "corner:FAIL fast clock-to-output" "pin:FAIL LEF has .* lacks dm_valid"; do \
-	    folder=$${spoil%%:*}; fault=$${spoil#*:}; \
-	    echo "views-bad: checking $(VIEWS_BAD)/$$folder"; \
-	    if $(call check_views,$(VIEWS_BAD)/$$folder) > $(VIEWS_BAD)/$$folder.log 2>&1; then \
+	    $(FLOW_BUILD)/views/$(DESIGN).lef > $(VIEWS_BAD)/pin/$(DESIGN).lef
+	@rm $(VIEWS_BAD)/mode/$(DESIGN)_shift.sdc
+	@for spoil in "corner:$(FLOW_BUILD):$(BASE_PERIOD):FAIL fast clock-to-output" \
+	    "pin:$(FLOW_BUILD):$(BASE_PERIOD):FAIL LEF has .* lacks dm_valid" \
+	    "mode:$(FLOW_BUILD):$(BASE_PERIOD):FAIL $(DESIGN)_shift.sdc exists"; do \
+	    folder=$${spoil%%:*}; rest=$${spoil#*:}; layout=$${rest%%:*}; rest=$${rest#*:}; \
+	    period=$${rest%%:*}; fault=$${rest#*:}; \
+	    echo "views-bad: checking $(VIEWS_BAD)/$$folder against $$layout at $$period ns"; \
+	    if $(call check_views,$(VIEWS_BAD)/$$folder,$$layout,$$period) > $(VIEWS_BAD)/$$folder.log 2>&1; then \
 	        echo "views-bad: the check passed the spoiled views in $$folder"; exit 1; \
 	    fi; \
 	    if grep "$$fault" $(VIEWS_BAD)/$$folder.log; then \
