@@ -100,3 +100,36 @@ eco-equivalence: $(foreach round,$(ECO_ROUND_LIST),$(ECO_BUILD)/round_$(round)/f
 	    bash -o pipefail -c "$(call prove_equal,$$folder/final.v,$(ECO_BASE),$$folder/equivalence,all) 2>&1 | \
 	        tee $$folder/logs/equivalence.log" || exit 1; \
 	done
+
+# Reports of the finished ECO revision
+#
+# The base flow's final clock report and stage timing run on the ECO
+# folder at both corners, and the clock report writes the SPEF files that
+# the views copy. The ECO constraints are the functional ones with
+# CORE_PERIOD set, so the scripts read them with that variable.
+ECO_PERIOD := $(shell sed -n 's/^set ::env(CORE_PERIOD) \([0-9.]*\)$$/\1/p' constraints/func_eco.sdc)
+ECO_SPEF := $(foreach corner,slow fast,$(ECO_BUILD)/final_$(corner).spef)
+ECO_FINAL_REPORTS := $(foreach corner,slow fast,\
+	$(ECO_BUILD)/reports/final_clock_$(corner).txt $(ECO_BUILD)/reports/final_timing_$(corner)_$(ECO_PERIOD).txt)
+ECO_REPORT_SCRIPTS := flow/report_clock.tcl flow/stage_timing.tcl flow/clock.tcl flow/netlist.tcl \
+	flow/settings/cts.tcl flow/settings/floorplan.tcl flow/settings/place.tcl constraints/func_eco.sdc \
+	$(CONSTRAINTS) $(FLOW_COMMON) $(PNR_HOOKS)
+
+.PHONY: eco-final-reports
+
+eco-final-reports: $(ECO_FINAL_REPORTS)
+
+# The base flow's make functions take the folder from FLOW_BUILD. It is
+# private here, so that the prerequisites keep their own folders.
+$(ECO_SPEF) $(ECO_FINAL_REPORTS): private FLOW_BUILD := $(ECO_BUILD)
+
+# Remove the SPEF of a failed clock report, so that no view reads it
+$(ECO_SPEF): $(ECO_BUILD)/final_%.spef: $(ECO_BUILD)/final.def $(ECO_REPORT_SCRIPTS)
+	@test -n "$(ECO_PERIOD)" || { echo "eco: no CORE_PERIOD in constraints/func_eco.sdc"; exit 1; }
+	export CORE_PERIOD=$(ECO_PERIOD) && $(call final_clock_report,$*) || { rm -f $@; exit 1; }
+
+$(ECO_BUILD)/reports/final_clock_%.txt: $(ECO_BUILD)/final_%.spef
+	@test -f $@
+
+$(ECO_BUILD)/reports/final_timing_%_$(ECO_PERIOD).txt: $(ECO_BUILD)/final.odb $(ECO_REPORT_SCRIPTS)
+	$(call run_logged,CORNER=$* CORE_PERIOD=$(ECO_PERIOD) REPORT_STAGE=final REPORT_WIRES=extracted $(PNR) flow/stage_timing.tcl,final_timing_$*_$(ECO_PERIOD))
