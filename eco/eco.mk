@@ -115,7 +115,7 @@ ECO_REPORT_SCRIPTS := flow/report_clock.tcl flow/stage_timing.tcl flow/clock.tcl
 	flow/settings/cts.tcl flow/settings/floorplan.tcl flow/settings/place.tcl constraints/func_eco.sdc \
 	$(CONSTRAINTS) $(FLOW_COMMON) $(PNR_HOOKS)
 
-.PHONY: eco-final-reports
+.PHONY: eco-final-reports eco-views
 
 eco-final-reports: $(ECO_FINAL_REPORTS)
 
@@ -133,3 +133,20 @@ $(ECO_BUILD)/reports/final_clock_%.txt: $(ECO_BUILD)/final_%.spef
 
 $(ECO_BUILD)/reports/final_timing_%_$(ECO_PERIOD).txt: $(ECO_BUILD)/final.odb $(ECO_REPORT_SCRIPTS)
 	$(call run_logged,CORNER=$* CORE_PERIOD=$(ECO_PERIOD) REPORT_STAGE=final REPORT_WIRES=extracted $(PNR) flow/stage_timing.tcl,final_timing_$*_$(ECO_PERIOD))
+
+# Hand-off views of the ECO revision, by the base revision's rules. The
+# check holds its functional constraints to the ECO period of 11.183 ns.
+ECO_VIEW_PERIOD := 11.183
+ECO_VIEW_FILES := $(call view_files,$(ECO_BUILD))
+
+$(eval $(call view_rules,$(ECO_BUILD),constraints/func_eco.sdc))
+
+# Make the views after the finished layout's reports
+$(ECO_VIEW_FILES): | $(ECO_FINAL_REPORTS)
+
+# Build and check both revisions' views with make views
+views: eco-views
+views-bad: $(ECO_VIEW_FILES)
+
+eco-views: $(ECO_VIEW_FILES) $(ECO_FINAL_REPORTS)
+	$(call run_view,$(ECO_BUILD),$(call check_views,$(ECO_BUILD)/views,$(ECO_BUILD),$(ECO_VIEW_PERIOD)),check_views)

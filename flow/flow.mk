@@ -214,8 +214,9 @@ include tools/eqcheck.mk
 # Each corner's timing view is written in a session of its own, with only
 # that corner loaded, because with both loaded the fast view takes the slow
 # clock-to-output. The views read the SPEF files that the final target's
-# clock reports extract from the DEF at each corner. A revision gets its
-# views from its own layout folder by the rules of view_rules.
+# clock reports extract from the DEF at each corner. Every revision gets
+# its views from its own layout folder by the rules of view_rules: the
+# base here, and the ECO revision in eco/eco.mk.
 
 VIEW_MODES := func shift
 VIEW_NAMES := .lef .gds .v _slow.lib _fast.lib _slow.spef _fast.spef $(foreach mode,$(VIEW_MODES),_$(mode).sdc)
@@ -271,25 +272,30 @@ BASE_PERIOD := 11.690
 
 $(eval $(call view_rules,$(FLOW_BUILD),constraints/func.sdc))
 
+# eco/eco.mk adds the ECO revision's views and their check to both targets
 views: $(call view_files,$(FLOW_BUILD))
 	$(call run_logged,$(call check_views,$(FLOW_BUILD)/views,$(FLOW_BUILD),$(BASE_PERIOD)),check_views)
 
 # The check must fail on views spoiled on purpose: a fast timing view that
-# is the slow one, an abstract without the pin dm_valid, and views without
-# the shift constraints
+# is the slow one, an abstract without the pin dm_valid, base views without
+# the shift constraints, and ECO views whose functional constraints are the
+# base revision's
 VIEWS_BAD := $(FLOW_BUILD)/views_bad
-VIEW_SPOILS := corner pin mode
+VIEW_SPOILS := corner pin mode period
 views-bad: $(call view_files,$(FLOW_BUILD))
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(foreach spoil,$(VIEW_SPOILS),$(VIEWS_BAD)/$(spoil))
 	@for spoil in corner pin mode; do ln -s $(abspath $(call view_files,$(FLOW_BUILD))) $(VIEWS_BAD)/$$spoil/; done
+	@ln -s $(abspath $(call view_files,$(ECO_BUILD))) $(VIEWS_BAD)/period/
 	@rm $(VIEWS_BAD)/corner/$(DESIGN)_fast.lib && cp $(FLOW_BUILD)/views/$(DESIGN)_slow.lib $(VIEWS_BAD)/corner/$(DESIGN)_fast.lib
 	@rm $(VIEWS_BAD)/pin/$(DESIGN).lef && \
 	    awk '$$1 == "PIN" && $$2 == "dm_valid" { skip = 1 } !skip; skip && $$1 == "END" && $$2 == "dm_valid" { skip = 0 }' \
 	    $(FLOW_BUILD)/views/$(DESIGN).lef > $(VIEWS_BAD)/pin/$(DESIGN).lef
 	@rm $(VIEWS_BAD)/mode/$(DESIGN)_shift.sdc
+	@rm $(VIEWS_BAD)/period/$(DESIGN)_func.sdc && cp $(FLOW_BUILD)/views/$(DESIGN)_func.sdc $(VIEWS_BAD)/period/
 	@for spoil in "corner:$(FLOW_BUILD):$(BASE_PERIOD):FAIL fast clock-to-output" \
 	    "pin:$(FLOW_BUILD):$(BASE_PERIOD):FAIL LEF has .* lacks dm_valid" \
-	    "mode:$(FLOW_BUILD):$(BASE_PERIOD):FAIL $(DESIGN)_shift.sdc exists"; do \
+	    "mode:$(FLOW_BUILD):$(BASE_PERIOD):FAIL $(DESIGN)_shift.sdc exists" \
+	    "period:$(ECO_BUILD):$(ECO_VIEW_PERIOD):FAIL $(DESIGN)_func.sdc sets core_clk to $(BASE_PERIOD) ns, want $(ECO_VIEW_PERIOD)"; do \
 	    folder=$${spoil%%:*}; rest=$${spoil#*:}; layout=$${rest%%:*}; rest=$${rest#*:}; \
 	    period=$${rest%%:*}; fault=$${rest#*:}; \
 	    echo "views-bad: checking $(VIEWS_BAD)/$$folder against $$layout at $$period ns"; \
