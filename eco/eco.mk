@@ -51,9 +51,14 @@ $(ECO_BUILD)/round_%/final.odb: $$(call eco_start,$$*) $$(call eco_parasitics,$$
 $(ECO_BUILD)/round_%/final.def $(ECO_BUILD)/round_%/final.v: $(ECO_BUILD)/round_%/final.odb
 	@test -f $@
 
-# GDS and picture by the base flow's rules, on the round's folder
-$(ECO_BUILD)/round_%/final.gds $(ECO_BUILD)/round_%/final.png: $(ECO_BUILD)/round_%/final.odb flow/stream_gds.py flow/gds_inputs.tcl flow/picture.tcl
-	$(MAKE) --no-print-directory -o $< FLOW_BUILD=$(ECO_BUILD)/round_$* $(ECO_BUILD)/round_$*/final.gds $(ECO_BUILD)/round_$*/final.png
+# GDS and picture by the base flow's commands, on the round's folder. A
+# sub-make with the round's folder would rebuild the whole base flow there,
+# since make still remakes the prerequisites of a file given with -o.
+$(ECO_BUILD)/round_%/final.gds: $(ECO_BUILD)/round_%/final.odb $(GDS_SCRIPTS)
+	$(call stream_gds,$(ECO_BUILD)/round_$*)
+
+$(ECO_BUILD)/round_%/final.png: $(ECO_BUILD)/round_%/final.def $(PICTURE_SCRIPTS)
+	$(call draw_picture,$(ECO_BUILD)/round_$*)
 
 $(ECO_PARASITICS)/%.spef:
 	@echo "eco: $@ is missing; the first round reads the parasitics of the base layout's sign-off run"; exit 1

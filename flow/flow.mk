@@ -165,15 +165,23 @@ $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/9_route.odb flow/final.tcl flow/settings/
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
 	@test -f $@
 
-# GDS streamed from the DEF with the kit's cell and memory layouts
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/stream_gds.py flow/gds_inputs.tcl
-	$(call run_logged,klayout -zz $$(tclsh flow/gds_inputs.tcl) -rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ -r flow/stream_gds.py,10_gds)
-
-# Picture of the layout with every memory labelled. It runs in the GUI on
-# an offscreen display, since labels can't be added without the GUI.
+# GDS streamed from the DEF with the kit's cell and memory layouts, and a
+# picture of the layout with every memory labelled: $(1) layout folder. The
+# picture runs in the GUI on an offscreen display, since labels can't be
+# added without the GUI.
 PICTURE_WIDTH ?= 640
-$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.def flow/picture.tcl flow/settings/common.tcl flow/settings/floorplan.tcl
-	$(call run_logged,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_FILE=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -gui -exit -no_splash -threads $(THREADS) flow/picture.tcl,10_picture)
+stream_gds = mkdir -p $(1)/logs && bash -o pipefail -c 'klayout -zz $$(tclsh flow/gds_inputs.tcl) -rd def_file=$(1)/final.def \
+	-rd gds_file=$(1)/final.gds -r flow/stream_gds.py 2>&1 | tee $(1)/logs/10_gds.log'
+draw_picture = mkdir -p $(1)/logs && bash -o pipefail -c 'QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1)/final.def PICTURE_FILE=$(1)/final.png \
+	PICTURE_WIDTH=$(PICTURE_WIDTH) openroad -gui -exit -no_splash -threads $(THREADS) flow/picture.tcl 2>&1 | tee $(1)/logs/10_picture.log'
+GDS_SCRIPTS := flow/stream_gds.py flow/gds_inputs.tcl
+PICTURE_SCRIPTS := flow/picture.tcl flow/settings/common.tcl flow/settings/floorplan.tcl
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(GDS_SCRIPTS)
+	$(call stream_gds,$(FLOW_BUILD))
+
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.def $(PICTURE_SCRIPTS)
+	$(call draw_picture,$(FLOW_BUILD))
 
 # The picture must stop on a memory that no pattern names: here the fourth
 # write-state memory, renamed in a copy of the DEF
