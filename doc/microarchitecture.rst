@@ -275,7 +275,9 @@ Fill is the count less the offset, as a signed number in half of ``C``.
 negative fill means the reader is ahead of the reference and simply waits.
 From activation until its fill first falls below 33, the reader catches up:
 only a fill that, with the group's differential delay, comes within a word of
-the region size counts as an overrun.
+the region size counts as an overrun. A reader that waits at its boundary for
+the pending list is judged the same way, and a fill of 33 or more in that wait
+starts a catch-up that lasts until the fill falls below 33 again.
 
 Memory packing
 --------------
@@ -615,7 +617,11 @@ These fill gaps in the specification or depart from it.
    be late in every epoch and never rejoin. Instead a member past the limit
    leaves the count of expected reports until it reports within the limit, and
    IDLE members are not counted, so the count closes each epoch at the report
-   of the last member that can carry payload.
+   of the last member that can carry payload. While such a member holds the
+   epoch open, the reader waits at its boundary and the old reference writes
+   on, so a member more than about a frame later than the reference would take
+   the fill past 33. That wait starts a catch-up rather than an overrun, and
+   the close then moves the count back to the new reference.
 #. A bad string with no open epoch opens the epoch after the last closed one,
    with that epoch's MFI and its own stamp, so that it counts as the member's
    report and excuses a gap in the SQs. Before the group's first close, or while

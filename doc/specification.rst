@@ -339,6 +339,14 @@ alarm). It stops, clears its lists and aligns again from the next string. The
 same happens when its reference member is FAIL at an epoch close and no other
 member gives a valid list, and when the group is disabled.
 
+Two readers lag without being behind their buffer: a group that has just become
+active, and a group that waits at its boundary for its pending list while the
+reference it follows writes on (as it does while a later member holds the epoch
+open). Such a group catches up. Until its fill next falls below 33, it overruns
+only when its fill plus the group's differential delay in byte times reaches
+``R - 8`` (504 for VC-12, 376 for VC-11), which is when its earliest member
+comes within a word of writing over a byte not yet read.
+
 Each output byte takes one credit of its group. The demapper holds eight
 credits a group. A credit received at the port makes its group eligible in the
 next cycle, and a grant reaches ``dm_data`` six cycles later, so a credit for a

@@ -155,7 +155,7 @@ module group_state
       judge_count <= count_new;
       judge_offset <= offset[step_index];
       judge_delay <= records[step_index].delay;
-      judge_catching <= catching_up[step_index];
+      judge_catching <= catching_up[step_index] | (at_boundary[step_index] & ~ready[step_index]);
       judge_stale <= r1_onehot[step_index];
     end
   end
@@ -173,8 +173,9 @@ module group_state
   assign step_onehot = NUM_GROUPS'(step_valid) << step_group;
   assign step_index = (32'(step_group) < NUM_GROUPS) ? step_group[GROUP_BITS-1:0] : '0;
 
-  // Judge the fill. A reader that started behind at activation catches up, and until its fill first falls below the
-  // lag limit only a fill that brings the earliest member within a word of the region size is an overrun.
+  // Judge the fill. A reader that started behind at activation, or that waited at its boundary for a list held open by
+  // a later member, catches up, and until its fill first falls below the lag limit only a fill that brings the earliest
+  // member within a word of the region size is an overrun.
   assign judge_take = judge_valid & ~judge_stale;
   assign judge_onehot = NUM_GROUPS'(judge_take) << judge_group;
   assign ready_new = fill_reaches(judge_count, judge_offset, 11'd0, 10'd16, line_vc11);
@@ -324,6 +325,8 @@ module group_state
           catching_q <= 1'b1;
         end else if (judge_hit && ok_q && caught_up) begin
           catching_q <= 1'b0;
+        end else if (judge_hit && ok_q && at_boundary_q && !ready_q) begin
+          catching_q <= 1'b1;
         end
 
         // Count read columns since the last switch, so the boundary is found in the right lap
