@@ -149,3 +149,23 @@ The case runs with seed 1 only, and the delay at which the join starts to
 fail was not searched. ``make regression`` now fails on the present engine
 because of this case, so a pass of the other four has to be read from its
 per-case lines.
+
+After the fix
+-------------
+
+The case failed because the group judged its fill as an overrun while its
+reader waited at the boundary of string 32 for the list that member 111
+held open: the epoch closes only once every counted member has reported,
+and the fill, which still followed member 113, passed 33 bytes about a
+frame into the wait. The group stopped, aligned again with member 111 alone
+and sent its byte first. Commit c7d15cf judges a reader that waits at its
+boundary for its pending list by the catch-up rule used after activation,
+and keeps it catching up after that switch until its fill first falls below
+the lag limit.
+
+On that commit ``make -j 4 regression`` passed all five cases, with the
+same payload figures as before (8,568 and 8,400 bytes a frame). With the
+join moved 1, 2, 4, 6, 8, 10, 11 and 12 frames behind the reference (local
+changes of the case, not committed), every run passed. The new branch that
+keeps the reader catching up after a switch that does not move the count
+back is reached by no committed case, so a fault in it would go unseen.
