@@ -101,3 +101,13 @@ The catches of mutants 17, 26 and 92 still depend on the exact timing of the
 ``resets`` and ``vc11`` runs, and that of mutant 22 on the order of the
 entry write and member 111's next byte in ``vc12``. Run times of the
 testbench before and after are in ``tb/README.rst``.
+
+After the boundary wait fix
+---------------------------
+
+Run ``mut3`` repeated the mutant check on commit c7d15cf, whose fix in the
+group state changes the RTL that the draw reads. It caught 27 of 30 over
+all modules (mutant 21 was proved equivalent in this run, and 22 was caught
+by ``vc12`` again) and 19 of 20 in control logic. The survivors are 24, 25
+and 27 over all modules and 90 in control logic, each for the reason given
+above. Coverage passed in the same run.
