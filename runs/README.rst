@@ -73,3 +73,48 @@ The record of each run follows the table.
      - 0
      - 0 router, 0 DRC, LVS clean
      - 1,090,400
+   * - ``outline52a`` (:doc:`outline_52`)
+     - final
+     - 11.690 (11.183)
+     - +0.783, +0.291 flow
+     - 0
+     - +0.016 (flow)
+     - 124 tracks over the adjusted capacity on 94 edges, all with free tracks
+     - 0 router
+     - 1,105,274
+   * - ``outline52b`` (:doc:`outline_52`)
+     - whole sign-off
+     - 11.690 (11.183)
+     - +1.448 sign-off (+0.780, +0.288 flow)
+     - 0
+     - +0.053
+     - 124 tracks on 92 edges, all with free tracks
+     - 0 router, 0 DRC, LVS clean
+     - 1,105,311
+   * - ``timing_correlation`` (:doc:`timing_correlation`)
+     - timing on sign-off's parasitics, layout of ``signoff_first``
+     - 11.690 (11.183)
+     - +1.452 (+0.960), equal to sign-off
+     - 0
+     - +0.086
+     - 
+     - 
+     - 
+   * - ``mutants_second``, ``mut3`` (:doc:`mutants_second`)
+     - RTL and testbench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``regression_first``, ``regression_join`` (:doc:`regression_first`, :doc:`regression_join`)
+     - RTL, long testbench cases
+     - 11.690
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
