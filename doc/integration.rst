@@ -2,26 +2,27 @@ Integration notes
 =================
 
 The deskew engine ``vcat_deskew`` is one flat hard block in IHP SG13G2. It
-holds about 64,000 placed cells (63,864 without filler in run
-``release_1_0``) and 14 SRAM macros: the eight 2048x64 deskew banks B0 to
-B7, four 512x32 two-port write-state memories WS0 to WS3 and two read-state
-memories RS0 and RS1. It takes the byte stream of the TU pointer processor
-at its west edge, serves the GFP demapper and the transmit-side VCAT block
+holds about 64,000 placed cells (63,864 besides filler in run
+``release_1_0``, flow) and 14 SRAM macros: the eight 2048x64 deskew banks
+B0 to B7, four 512x32 two-port write-state memories WS0 to WS3 and two
+read-state memories RS0 and RS1. It takes the byte stream of the TU
+pointer processor at its west edge, serves the GFP demapper and the transmit-side VCAT block
 at its east edge, and has an APB3 slave on its own clock at its south edge.
 Its core clock is shared with the pointer processor and the demapper.
 
-Two revisions are delivered: the base at 11.690 ns (85.54 MHz) and the ECO
-revision at 11.183 ns (89.42 MHz). They differ only as the section
-Revisions lists. Every measured figure on this page names the run that made
-it. Run ``release_1_0`` is the finished layout of the release run, and its
-figures come from the flow's own reports (flow).
+Two revisions are delivered, the base at 11.690 ns (85.54 MHz) and the ECO
+revision at 11.183 ns (89.42 MHz), which differ only as Revisions lists.
+Measured figures name their run. Run ``release_1_0`` is the finished layout
+of the release run, and its figures come from the flow's reports (flow).
 
 Outline
 -------
 
 The outline is derived in Floorplan, section Outline, for 52% utilization
-at 1.6:1, rounded to whole rows and sites. The die adds 9.60 um at the west
-and east and 7.56 um at the south and north for the pins' wires.
+at 1.6:1. The die adds 9.60 um at the west and east and 7.56 um at the
+south and north for the pins' wires. The banks stand in two rows flush with
+the core's south and north edges, pins facing a central band that holds the
+state memories and all logic. No memory is rotated by 90 degrees.
 
 .. list-table::
    :header-rows: 1
@@ -32,14 +33,8 @@ and east and 7.56 um at the south and north for the pins' wires.
      - 4,271.04 x 2,668.68 um (8,898 sites by 706 rows)
    * - Die
      - 4,290.24 x 2,683.80 um, 11,514,146 um2
-   * - Memory area
-     - 4,836,970 um2
    * - Cell area of the finished block
-     - 1,096,828 um2, 52% with the memories (run ``release_1_0``, flow)
-
-The banks stand in two rows flush with the core's south and north edges,
-pins facing a central band. The state memories and all logic sit in that
-band, as the sketch in Floorplan shows. No memory is rotated by 90 degrees.
+     - 1,096,828 um2, 52% with the memories' 4,836,970 um2 (run ``release_1_0``, flow)
 
 Pins
 ----
@@ -81,7 +76,7 @@ in die coordinates.
      - x 1,966.16 to 2,323.76
      - x 2,115.84 to 2,152.32
 
-Neighboring pins stand 1.68 um apart on Metal3 and 1.92 um on Metal4.
+Neighboring pins stand at least 1.68 um apart on Metal3 and 1.92 um on Metal4.
 
 The supply pins ``VDD`` and ``VSS`` are the block's upright TopMetal1
 straps, 4.0 um wide, one of each net every 80.64 um. The first ``VSS``
@@ -92,7 +87,7 @@ and upper edges, and the 14 ``VSS`` straps over the gaps between banks to
 within 6.93 um.
 
 The abstract covers the whole die with obstructions from Metal1 to
-TopMetal1, so you reach the signal pins from outside the die only.
+TopMetal1. You reach the signal pins from outside the die only.
 TopMetal2 belongs to the chip and is free over the whole block.
 
 Clocks
@@ -116,18 +111,15 @@ own.
    * - ``core_clk`` mean at the registers
      - 2.719
      - 1.178
-   * - ``core_clk`` earliest and latest clock pin, midpoint of early and late
-     - 2.516 and 2.825
-     - 1.044 and 1.247
+   * - ``core_clk`` earliest and latest clock pin, midpoint of early and late, and skew
+     - 2.516 and 2.825, skew 0.309
+     - 1.044 and 1.247, skew 0.203
    * - ``core_clk`` latest register, late edge with 5% OCV
      - 2.966
      - 1.310
    * - ``core_clk`` memory clock pins
      - 2.516 to 2.686
      - 1.073 to 1.168
-   * - ``core_clk`` skew, registers and memory clock pins
-     - 0.309
-     -
    * - Mean at the port registers: ``pp_`` inputs, ``dm_`` inputs, ``dm_`` outputs, ``lr_`` outputs
      - 2.669, 2.687, 2.709, 2.694
      - 1.144, 1.174, 1.175, 1.167
@@ -156,32 +148,25 @@ demapper at the same time.
 
    * - Ports
      - Budget outside the block
-     - At 11.690 ns
-     - At 11.183 ns
+     - At 11.690 ns (11.183 ns)
    * - ``pp_*`` inputs
      - 40% of the period, plus the neighbor offset
-     - 4.676 ns
-     - 4.473 ns
+     - 4.676 ns (4.473 ns)
    * - ``dm_credit``, ``dm_credit_group`` inputs
      - 45%, plus the neighbor offset
-     - 5.261 ns
-     - 5.032 ns
+     - 5.261 ns (5.032 ns)
    * - ``dm_*`` outputs
      - 45%, output hold of the neighbor offset
-     - 5.261 ns
-     - 5.032 ns
+     - 5.261 ns (5.032 ns)
    * - ``lr_*`` outputs
      - 55%, no offset
-     - 6.430 ns
-     - 6.151 ns
+     - 6.430 ns (6.151 ns)
    * - ``apb_*``
      - 10 ns in and out on ``apb_clk``
      - 10 ns
-     - 10 ns
    * - ``scan_in``, ``scan_out``
      - 40% of the period of the chain's clock
-     - 4.676 ns (chain 8: 8 ns)
-     - 4.473 ns (chain 8: 8 ns)
+     - 4.676 ns (4.473 ns), chain 8 8 ns
 
 The pointer processor and the demapper clock their port registers at
 3.0 ns of insertion at the slow corner, later than this block's mean. The
@@ -192,10 +177,9 @@ constraints take the offset as the block's mean there times
 corners no worse than this block's would with its earliest allowed mean of
 2.4 ns. At the fast corner of run ``release_1_0`` that is 0.29 ns.
 
-The offset is added only where it makes the block's paths harder. It
-lengthens the input delay of ``pp_*`` and ``dm_credit*``, so that the
-neighbor keeps its full 40% or 45% from its own register clock, and it sets
-an output hold requirement on ``dm_*``. The output setup of ``dm_*`` takes
+The offset lengthens the input delay of ``pp_*`` and ``dm_credit*``, so
+that the neighbor keeps its full 40% or 45% from its own register clock,
+and sets an output hold requirement on ``dm_*``, whose output setup takes
 no credit for it. For the neighbors this means:
 
 - Their insertion at their port registers must lie between this block's
@@ -206,49 +190,41 @@ no credit for it. For the neighbors this means:
   block's input registers.
 - The demapper must meet its input hold with no time from the block,
   counted from its register clock.
-- The ``lr_*`` outputs carry no offset. Their budget counts from this
-  block's mean, so a transmit-side clock later by some time gains it in
-  setup and loses it in hold. Time these nets flat in the chip with the
-  real arrival at the transmit-side block.
+- The ``lr_*`` outputs carry no offset, so a later transmit-side clock
+  gains setup time and loses hold time. Time these nets flat in the chip
+  with the real arrival at the transmit-side block.
 - ``apb_clk`` carries no offset either. The APB master's register clock is
   taken to arrive with this block's mean on ``apb_clk``.
 
 Power and the chip's straps
 ---------------------------
 
-Cells take Metal1 rails. Level Metal5 straps cross the core and every
-memory, and the upright TopMetal1 straps above them are the block's supply
-pins. ``VDDARRAY!`` of every memory is on ``VDD``.
-
-The static IR drop of the sign-off run is fed only where the chip's
-TopMetal2 straps cross the block's TopMetal1 straps. You must give the
-block TopMetal2 straps at least as dense as those assumed in Floorplan,
-section Chip supply, or the block's drop does not hold. With the 53
-TopMetal1 straps of each net in run ``release_1_0`` they give 689 ``VDD``
-and 689 ``VSS`` feed points. Denser straps only lower the drop. The drop in
+The grid is laid out in Floorplan, section Power grid, and ``VDDARRAY!`` of
+every memory is on ``VDD``. The static IR drop of the sign-off run is fed
+only where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
+You must give the block TopMetal2 straps at least as dense as those assumed
+in Floorplan, section Chip supply, or the block's drop does not hold. With
+the 53 TopMetal1 straps of each net in run ``release_1_0`` they give 689
+``VDD`` and 689 ``VSS`` feed points. Denser straps only lower the drop. The drop in
 your TopMetal2 straps, vias and bumps up to the feed points is not part of
-the block's figure and adds to it, so the specification's limit is shared
+the block's figure and adds to it, and the specification's limit is shared
 between the block and the chip.
 
 Resets
 ------
 
-Each clock domain has one reset, asserted low, with a synchronized release.
-Hold each reset for at least 160 ns in functional mode and 320 ns in scan
-shift, with both clocks running (Interface specification, section Clocks
-and resets). No order is required, and either reset may come alone. At
-power-up:
-
-#. Start both clocks and hold both resets, then release them in any order.
-#. Wait until ``STATUS.core_ready`` reads 1 before you write the
-   configuration through the mailbox. The core walks the 512 records of
-   the state memories after its release, and a mailbox command before the
-   walk ends fails with ``mb_error``.
-#. The demapper may send credits once ``dm_ready`` rises at the end of the
-   walk. Bytes from the pointer processor are taken from then on.
-
-An APB access in the first cycles after ``apb_rst_n`` rises waits, because
-``apb_ready`` stays low until the synchronizer has released the APB logic.
+Each clock domain has one reset, asserted low and released through a
+synchronizer. Hold each reset for at least 160 ns in functional mode and
+320 ns in scan shift, with both clocks running (Interface specification,
+section Clocks and resets). No order is required. At power-up, start both
+clocks and release the resets. Wait until ``STATUS.core_ready`` reads 1
+before you configure through the mailbox, because the core first walks the
+512 records of the state memories and a mailbox command before the walk
+ends fails with ``mb_error``. The demapper may send credits once
+``dm_ready`` rises at the end of the walk, and bytes from the pointer
+processor are taken from then on. ``apb_ready`` stays low in the first
+cycles after ``apb_rst_n`` rises, until the synchronizer has released the
+APB logic.
 
 Scan
 ----
@@ -284,9 +260,9 @@ its ``scan_out`` port through a buffer and does not invert.
 ``scan_mode`` hands each domain its port reset directly, past the
 synchronizer, and holds every memory disabled. A reset port that falls in
 scan mode therefore clears its whole domain at once. ``scan_en`` opens
-every clock gate during shift. In functional mode tie ``scan_en`` and
-``scan_mode`` to 0. The ``scan_in`` ports are then unused, and each
-``scan_out`` carries the value of its chain's last flop.
+every clock gate during shift. In functional mode the ``scan_in`` ports
+are unused, and each ``scan_out`` carries the value of its chain's last
+flop.
 
 Capture is not a mode of its own in the constraints. Its paths are those of
 ``func``, apart from the reset paths that ``scan_mode`` switches, which
@@ -295,20 +271,18 @@ check no hold between the two clocks, so pulse one domain's clock in a
 capture cycle, or mask the flops that receive a crossing (the first stages
 of the synchronizers and the mailbox registers).
 
-The memories get no test from the block. Their BIST inputs are tied off and
-scan mode holds them disabled. Test them from the chip with functional
-patterns.
+The memories get no test from the block, since their BIST inputs are tied
+off. Test them from the chip with functional patterns.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of both revisions from their finished
 layouts, the base's to ``build/vcat_deskew/views`` and the ECO revision's
-to ``build/vcat_deskew_eco/views``, under the same file names. It then
-checks each folder against its own layout: the files, the outline, the pins
-and their layers, the corners of the timing views, and the clocks, case
-values and ``dm_`` output delays of each mode's constraints.
-``make views-bad`` shows that the check fails on spoiled views.
+to ``build/vcat_deskew_eco/views``, under the same file names, and checks
+each folder against its layout (files, outline, pins and layers, the
+corners of the timing views, and each mode's clocks, case values and
+``dm_`` output delays).
 
 .. list-table::
    :header-rows: 1
@@ -336,19 +310,18 @@ values and ``dm_`` output delays of each mode's constraints.
      - The offset of the fast corner. The port delays refer to one register's clock pin inside the block that stands for the mean arrival (``-reference_pin``), with the neighbor offset fixed at the slow corner's (0.281 ns for the base in run ``release_1_0``)
 
 The timing views also carry the factors with which the layout tool aims at
-sign-off (Tools, section Hand-off views). For flat chip timing with the
-block's constraints, read ``constraints/func.sdc`` (``func_eco.sdc`` for
-the ECO revision) and ``constraints/shift.sdc`` instead of the written
-files. They measure the mean arrival and the offset afresh at each corner.
+sign-off (Tools, section Hand-off views). For flat chip timing, read
+``constraints/func.sdc`` (``func_eco.sdc`` for the ECO revision) and
+``constraints/shift.sdc`` instead of the written files, since they measure
+the mean arrival and the offset afresh at each corner.
 
 Figures that rest on the memory models
 --------------------------------------
 
-The kit's memory views are used as they come. Their Liberty files are
-characterized at the slow, typical and fast corners, but give each access's
-power as one number and no leakage. The kit's datasheet states that the pin
-locations and the power rails of its LEF are approximated. A figure that
-rests on those parts counts as an estimate.
+The kit's memory views are used as they come. Their Liberty files give
+each access's power as one number and no leakage, and the kit's datasheet
+states that the pin locations and power rails of its LEF are approximated.
+A figure that rests on those parts counts as an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -359,11 +332,8 @@ rests on those parts counts as an estimate.
    * - Setup and hold slack of the paths through the memories
      - Slow Liberty, and fast Liberty at -55 C against cells at -40 C
      - Measured on the kit's timing model, with the memories colder than the cells at the fast corner
-   * - Memory clock pin arrivals, wires to memory pins
-     - LEF pin locations
-     - Estimate
-   * - Power in the workload run, static IR drop, bank current (Floorplan, section Power grid)
-     - Liberty power per access without leakage, the LEF's supply pins, datasheet power at the typical corner
+   * - Memory clock pin arrivals and wires, power in the workload run, static IR drop, bank current (Floorplan, section Power grid)
+     - The LEF's pin locations and supply pins, Liberty power per access without leakage, datasheet power at the typical corner
      - Estimate
    * - DRC, LVS and the equivalence of netlist and RTL
      - Memories as black boxes, compared at their pins
@@ -373,14 +343,12 @@ Revisions
 ---------
 
 The ECO revision is made from the routed base database by scripted timing
-ECO rounds, each proved equivalent to the frozen RTL. Its views are built
-as the base's, from constraints that set ``core_clk`` to 11.183 ns and keep
-every other constraint of the base.
-
-In run ``release_1_0`` the first round adds and resizes no cell, because
-the base already meets 11.183 ns in every mode and corner. The ECO
-revision's layout, netlist and GDS are therefore the base's, and only its
-functional constraints and the timing views written from them differ.
+ECO rounds, each proved equivalent to the frozen RTL, and its constraints
+set ``core_clk`` to 11.183 ns and keep every other constraint of the base.
+In run ``release_1_0`` the first round adds or resizes no cell, because the
+base already meets 11.183 ns in every mode and corner. The ECO revision's
+layout is therefore the base's, and only its functional constraints and the
+timing views written from them differ.
 
 .. list-table::
    :header-rows: 1
@@ -394,15 +362,12 @@ functional constraints and the timing views written from them differ.
    * - Sign-off configuration and views
      - ``vcat_deskew``, ``build/vcat_deskew/views``
      - ``vcat_deskew_eco``, ``build/vcat_deskew_eco/views``
-   * - Outline, pins, memories and their places, power grid, scan chains
-     - As above
-     - Unchanged
-   * - Netlist, GDS, SPEF, LEF, clock tree
+   * - Layout, netlist, GDS, SPEF, LEF
      - Base layout
-     - Resized cells and added buffers where a round makes them, clock buffers resized at most (none in run ``release_1_0``)
+     - Base layout with the resized cells and added buffers of the rounds (none in run ``release_1_0``). Outline, pins, memories, grid, scan chains and clock tree topology are unchanged
 
 You integrate the two revisions in the same place with the same straps.
-Take the neighbor offset and the timing views from the ECO revision's own
+Take the neighbor offset and the timing views from the ECO revision's
 folder, because its insertion and mean arrival move when a round resizes
 clock buffers. The APB clock, the resets and their lengths, scan shift and
 the neighbors' 3.0 ns are the same in both.
