@@ -3,12 +3,13 @@ Integration notes
 
 The deskew engine ``vcat_deskew`` is one flat hard block in IHP SG13G2. It
 holds about 64,000 placed cells (63,864 besides filler in run
-``release_1_0``, flow) and 14 SRAM macros: the eight 2048x64 deskew banks
-B0 to B7, four 512x32 two-port write-state memories WS0 to WS3 and two
-read-state memories RS0 and RS1. It takes the byte stream of the TU
-pointer processor at its west edge, serves the GFP demapper and the transmit-side VCAT block
-at its east edge, and has an APB3 slave on its own clock at its south edge.
-Its core clock is shared with the pointer processor and the demapper.
+``release_1_0``, flow) and 14 SRAM macros: the eight 2048x64 deskew banks B0
+to B7, four 512x32 two-port write-state memories WS0 to WS3 and two
+read-state memories RS0 and RS1. It takes the byte stream of the TU pointer
+processor at its west edge, serves the GFP demapper and the transmit-side
+VCAT block at its east edge, and has an APB3 slave on its own clock at its
+south edge. Its core clock is shared with the pointer processor and the
+demapper.
 
 Two revisions are delivered, the base at 11.690 ns (85.54 MHz) and the ECO
 revision at 11.183 ns (89.42 MHz), which differ only as Revisions lists.
@@ -76,7 +77,8 @@ in die coordinates.
      - x 1,966.16 to 2,323.76
      - x 2,115.84 to 2,152.32
 
-Neighboring pins stand at least 1.68 um apart on Metal3 and 1.92 um on Metal4.
+Neighboring pins stand at least 1.68 um apart on Metal3 and 1.92 um on
+Metal4 in run ``release_1_0``.
 
 The supply pins ``VDD`` and ``VSS`` are the block's upright TopMetal1
 straps, 4.0 um wide, one of each net every 80.64 um. The first ``VSS``
@@ -205,10 +207,10 @@ only where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
 You must give the block TopMetal2 straps at least as dense as those assumed
 in Floorplan, section Chip supply, or the block's drop does not hold. With
 the 53 TopMetal1 straps of each net in run ``release_1_0`` they give 689
-``VDD`` and 689 ``VSS`` feed points. Denser straps only lower the drop. The drop in
-your TopMetal2 straps, vias and bumps up to the feed points is not part of
-the block's figure and adds to it, and the specification's limit is shared
-between the block and the chip.
+``VDD`` and 689 ``VSS`` feed points. Denser straps only lower the drop. The
+drop in your TopMetal2 straps, vias and bumps up to the feed points is not
+part of the block's figure and adds to it, and the specification's limit is
+shared between the block and the chip.
 
 Resets
 ------
