@@ -94,3 +94,7 @@ scheme = "qualified"
 from = ["u_controller.mb_rdata", "u_controller.mb_error"]
 to = ["u_apb_regs.mb_result", "u_apb_regs.mb_failed", "u_apb_regs.u_result_gate.u_cell.GATE"]
 reason = "the core holds the mailbox result and error from its acknowledge until the next request, and the APB side loads them once the synchronized acknowledge is seen"
+
+# Power and IR drop from the workload at the ECO clock
+[power]
+workload = "test=workload +period_ns=11.183"
