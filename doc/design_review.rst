@@ -64,13 +64,13 @@ that test or run exists and passes.
      - moderate
      - Tree balanced to the neighbors (mean about 2.7 ns slow); the remaining offset only on ``pp_`` and ``dm_``, scaled per corner.
      - Sign-off slack on ``pp_``, ``dm_`` and ``lr_`` ports; the flow's clock report prints the mean arrival at each port group's registers for each corner.
-     - open: sign-off setup and hold on every port pass at 11.690 ns in both modes and at every corner (run ``signoff_first``); 11.183 ns waits for the ECO configuration
+     - closed: sign-off setup and hold on every port pass at 11.690 ns and at 11.183 ns in both modes and at every corner, port skew 0.116 ns (run ``release_1_0``)
    * - DR9
      - The ECO revision had no limits at 11.183 ns.
      - moderate
      - A separate ECO configuration and limits file with ``core_clk`` at 11.183 ns and 0.336 ns.
-     - ``signoff validate`` on both configurations; ``--only sdc`` on the first ECO round.
-     - open: the ECO configuration is not written yet
+     - ``signoff validate`` on both configurations; the ECO configuration's ``sdc`` and ``slack`` checks on round 1 (run ``release_1_0``).
+     - closed
    * - DR10
      - Counting bytes by output time could print 8,537 over a short window.
      - moderate
