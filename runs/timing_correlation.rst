@@ -199,3 +199,34 @@ What was not checked
 - Timing repair with the aim ended. The stages still aim, so their repairs
   aim at a setup 0.77 ns worse and a slow hold up to 0.32 ns worse than
   sign-off reads.
+
+On the release layout
+---------------------
+
+``make signoff-timing`` read the layout and the sign-off parasitics of run
+``release_1_0`` (commit 8dcbbf1, 52% outline), one mode and corner a
+session, and gave sign-off's worst figures to the picosecond:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Script, setup / hold (ns)
+     - Sign-off, setup / hold (ns)
+   * - func, slow
+     - +1.4477 / +0.3033
+     - +1.4477 / +0.3033
+   * - func, fast
+     - +4.3127 / +0.0619
+     - +4.3127 / +0.0619
+   * - shift, slow
+     - +15.2032 / +0.3033
+     - +15.2032 / +0.3033
+   * - shift, fast
+     - +16.2032 / +0.0619
+     - +16.2032 / +0.0619
+
+ECO round 1, which reads the routed database in the layout tool with its
+aim turned off, read +0.956 ns setup at the slow corner and +0.062 ns hold
+at the fast one at 11.183 ns, where sign-off of the ECO configuration read
++0.956 and +0.062 ns.
