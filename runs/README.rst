@@ -5,7 +5,32 @@ Each row is one run that decided something. Slack figures are at the slow
 corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty; hold
 is the worse of the slow and fast corners. Figures before the clock tree use
 ideal clocks and estimated wires; after routing they use extracted wires.
-The record of each run follows the table.
+The record of each run follows the table. ECO rounds, each at 11.183 ns on
+the ECO configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Changed
+     - Setup WNS / TNS, func, slow / fast (ns)
+     - Hold, slow / fast (ns)
+     - Setup, shift, slow / fast (ns)
+     - Area, cells moved
+   * - Start (routed base, run ``release_1_0``)
+     - 
+     - +0.956 / 0, +4.100 / 0
+     - +0.303, +0.062
+     - +15.203, +16.203
+     - 1,096,828 um2
+   * - 1 (:doc:`eco_round1`)
+     - nothing
+     - +0.956 / 0, +4.100 / 0
+     - +0.303, +0.062
+     - +15.203, +16.203
+     - +0.000%, 0 of 63,864
+
+All runs:
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +143,21 @@ The record of each run follows the table.
      - 
      - 
      - 
+   * - ``eco_round1`` (:doc:`eco_round1`)
+     - ECO round 1, on the routed base
+     - 11.183
+     - +0.956 sign-off (+0.139 flow)
+     - 0
+     - +0.062
+     - 
+     - unchanged layout; +0.000% area, 0 cells moved
+     - 1,096,828
+   * - ``release_1_0`` (:doc:`release_1_0`)
+     - whole sign-off and release bars of both revisions
+     - 11.690 / 11.183
+     - +1.448 / +0.956 sign-off (+0.631 / +0.139 flow)
+     - 0
+     - +0.062
+     - 1 track on 1 edge, with free tracks
+     - 0 router, 0 DRC with the extra rules, LVS clean
+     - 1,096,828
