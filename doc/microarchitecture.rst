@@ -611,13 +611,14 @@ These fill gaps in the specification or depart from it.
    close. A string that comes after its epoch closed fails its member as late
    only if the member is in its group: an IDLE member's timing carries no
    payload.
-#. The epoch does not close at the previous reference member's next visit. A
-   member in its group that is later than the reference by more than a sweep
-   (one that returns after a loss of alignment, or an added member) would then
-   be late in every epoch and never rejoin. Instead a member past the limit
-   leaves the count of expected reports until it reports within the limit, and
-   IDLE members are not counted, so the count closes each epoch at the report
-   of the last member that can carry payload. While such a member holds the
+#. The epoch closes on the count of reports that the last sweep expects, not
+   at a fixed time after the reference member's report. A member in its group
+   that is later than the reference by more than a sweep (one that returns
+   after a loss of alignment, or an added member) would otherwise be late in
+   every epoch and never rejoin. A member past the limit leaves the count of
+   expected reports until it reports within the limit, and IDLE members are
+   not counted, so the count closes each epoch at the report of the last
+   member that can carry payload. While such a member holds the
    epoch open, the reader waits at its boundary and the old reference writes
    on, so a member more than about a frame later than the reference would take
    the fill past 33. That wait starts a catch-up rather than an overrun, and

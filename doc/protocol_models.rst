@@ -279,7 +279,10 @@ Epoch close later than the reader
    counts as the member's report for the epoch (its stamp gives its time). The
    epoch closes at the latest at the previous reference member's next visit
    after its report, half a frame later. Members that have not reported by then
-   are FAIL for that string. This leaves about half a frame of margin.
+   are FAIL for that string. This leaves about half a frame of margin. The
+   deskew engine specification (section Controller) now states the rule that
+   the RTL implements, in which the epoch closes once it holds as many
+   reports as the last sweep counted members that owe one.
 
 Members that set the earliest and latest time
    The specification takes the earliest and latest ``NT`` over every aligned,

@@ -241,12 +241,28 @@ String time
 
 Group epoch
    Each group keeps, for the MFI of its current epoch, the latest and earliest
-   ``NT`` and the members that gave them, and how many aligned members have
-   reported. The epoch closes when every aligned, provisioned member of the
-   group has reported that MFI, at the previous reference member's next visit
-   after its own report (half a frame later), or 16 frames after the first
-   report, whichever comes first. A member that has not reported by then is
-   FAIL for that string. At the close:
+   ``NT`` and the members that gave them, and how many reports it has counted.
+   A member owes a report when it is provisioned and aligned, its last report
+   lay within the delay limit, and, in a group with LCAS, its last good CTRL is
+   not IDLE. Each sweep (one round of visits over the members) counts the
+   members of each group that owe a report, and the epoch closes as soon as it
+   holds as many reports as the last sweep counted. A report counts only when
+   its member owed one both before and after it, so that a member that turns
+   IDLE, leaves IDLE or comes back within the limit during the epoch cannot
+   close it early. The epoch also closes at the end of a full sweep during
+   which it was open and no member still owed a report, 16 frames after the
+   first report, or when a good string of a later MFI arrives, whichever comes
+   first. A member that has not reported by then is FAIL for that string.
+
+   The epoch waits for the members that owe a report, rather than closing a
+   fixed time after the reference member's report, because a member in its
+   group that is later than the reference by more than a sweep (one that
+   returns after a loss of alignment, or an added member) would otherwise be
+   late in every epoch and never rejoin. A member past the delay limit owes no
+   report, so it cannot hold every epoch open, and the epoch closes at the
+   report of the last member that can carry payload. While a later member
+   holds the epoch open, the reader waits at its boundary (Reading). At the
+   close:
 
    - the latest member within the delay limit becomes the reference member
      (the lower member number wins a tie), and the group's differential delay
@@ -255,8 +271,7 @@ Group epoch
      member so far, when it reports, is in excess delay and becomes FAIL, and
      its report says so (a member earlier by more than the limit completes
      its string 14 frames sooner, so it has reported by then); a string that
-     comes after its epoch closed fails its member as late, and a late member
-     leaves the count of expected reports until it reports in time again;
+     comes after its epoch closed fails its member as late;
    - the payload list for the next string is decided (Sequence lists).
 
    The epoch close for string ``M + 1`` waits for the switch at the boundary
@@ -478,3 +493,41 @@ records of every state memory, one record a cycle, and clears the group state.
 ``dm_ready`` stays low from reset assertion until the walk ends, and the core
 accepts no byte, credit or mailbox request until then. The configuration is
 then empty: no member or group is provisioned, and the line type is VC-12.
+
+Verification notes
+------------------
+
+The testbench does not observe the epoch close itself. It checks the close
+rule given under Controller only through its effects, as the table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property of the close
+     - Checked
+     - How
+   * - No close before a member within the delay limit has reported
+     - Yes
+     - Such a member would show FAIL on ``lr_status`` or be missing from the
+       payload list. The cases have skews up to 12 frames, members exactly at
+       the limit, two members 30 bytes apart, and a member's first NORM string
+       after it joins from IDLE (VC-12).
+   * - No close later than needed, in a group whose list does not change
+     - Yes
+     - Boundary stall check, also in groups with a member past the limit
+   * - Which condition closed the epoch, and the count of reports
+     - No
+     -
+   * - A counted report's member owed one both before and after it
+     - No
+     -
+   * - Status of the string in which a member leaves IDLE
+     - No
+     -
+   * - Reader's wait at the boundary and the reference member while a member
+       joins from IDLE behind the reference
+     - No
+     -
+   * - 16-frame close and end-of-sweep close
+     - No
+     - Neither is observed on its own
