@@ -1,8 +1,10 @@
 # Layout tool hooks
 
-# Have timing, repairs and reports foretell sign-off's reading
+# Time by tables alone, as sign-off does. The layout tool's aim at
+# sign-off read setup 0.77 ns worse than sign-off on the base layout, so
+# that every repair spent area for slack that sign-off already gave.
 proc hook_after_read_timing {} {
-    set_signoff_aim
+    set_signoff_aim -off
 }
 
 # Bound the tree builder's skew and slew; unbounded, it spends skew on
