@@ -121,3 +121,39 @@ proc microns {dbu} {
 proc dbu {microns} {
     return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
+
+# Write the setup (max) or hold (min) slack of every endpoint under a
+# bound, one a line, for comparing a stage's reading with sign-off's
+proc write_endpoint_slacks {file bound {delay max}} {
+    set handle [open $file w]
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+            -slack_max $bound -sort_by_slack] {
+        puts $handle [format "%s %.4f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    close $handle
+    puts "flow: wrote $file"
+}
+
+# Group of the worst setup path through a pin: memory reads, memory
+# inputs, ports and the register paths of each clock
+proc path_group {pin} {
+    set path [lindex [find_timing_paths -through $pin -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    if {![llength $path]} {
+        return unconstrained
+    }
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    if {[get_property $start is_port]} {
+        return inputs
+    }
+    if {[get_property $end is_port]} {
+        return outputs
+    }
+    foreach {end_pin group} [list $start "memory reads" $end "memory inputs"] {
+        set inst [[ord::get_db_block] findInst [get_full_name [$end_pin instance]]]
+        if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+            return $group
+        }
+    }
+    return "[get_name [get_property $path endpoint_clock]] registers"
+}

@@ -151,8 +151,11 @@ $(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/7_1_cts.odb $(HOLD_SCRIPTS)
 $(FLOW_BUILD)/8_1_global_route.odb: $(FLOW_BUILD)/7_cts.odb flow/global_route.tcl flow/settings/global_route.tcl flow/clock.tcl $(PNR_HOOKS)
 	$(call run_logged,CORNER=slow $(PNR) flow/global_route.tcl,8_1_global_route)
 
-$(FLOW_BUILD)/8_global_route.odb: $(FLOW_BUILD)/8_1_global_route.odb $(HOLD_SCRIPTS)
-	$(call run_logged,CORNER=fast HOLD_FROM=8_1_global_route HOLD_TO=8_global_route HOLD_WIRES=global_routing $(PNR) flow/fast_hold.tcl,8_2_global_route_fast_hold)
+$(FLOW_BUILD)/8_2_recover.odb: $(FLOW_BUILD)/8_1_global_route.odb flow/recover.tcl flow/settings/recover.tcl flow/settings/global_route.tcl $(CTS_SCRIPTS)
+	$(call run_logged,CORNER=slow $(PNR) flow/recover.tcl,8_2_recover)
+
+$(FLOW_BUILD)/8_global_route.odb: $(FLOW_BUILD)/8_2_recover.odb $(HOLD_SCRIPTS)
+	$(call run_logged,CORNER=fast HOLD_FROM=8_2_recover HOLD_TO=8_global_route HOLD_WIRES=global_routing $(PNR) flow/fast_hold.tcl,8_3_global_route_fast_hold)
 
 $(FLOW_BUILD)/9_route.odb: $(FLOW_BUILD)/8_global_route.odb flow/route.tcl flow/settings/route.tcl
 	$(call run_logged,CORNER=slow $(PNR) flow/route.tcl,9_route)

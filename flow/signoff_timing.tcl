@@ -179,6 +179,10 @@ report_checks -path_delay min -group_path_count $endpoint_count -format end -dig
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 4 >> $report
 report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 4 >> $report
 
+source $flow_dir/settings/place.tcl
+write_endpoint_slacks [file rootname $report]_endpoints.txt $endpoint_bound
+write_endpoint_slacks [file rootname $report]_hold_endpoints.txt $hold_endpoint_bound min
+
 puts [format "signoff_timing: %s %s setup WNS %.4f TNS %.4f, hold WNS %.4f TNS %.4f" \
     $mode $signoff_corner $setup_wns $setup_tns $hold_wns $hold_tns]
 puts "signoff_timing: wrote $report"

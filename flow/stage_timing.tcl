@@ -36,6 +36,8 @@ foreach command {
     {*}$command >> $report
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+write_endpoint_slacks [file rootname $report]_endpoints.txt $endpoint_bound
+write_endpoint_slacks [file rootname $report]_hold_endpoints.txt $hold_endpoint_bound min
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
 puts "timing: wrote $report"

@@ -54,13 +54,15 @@ set bank_pin_sizes {
     {sg13g2_buf_4 sg13g2_buf_4}
 }
 
-# Repair after the tree. Setup is repaired 0.8 ns past 11.690 ns so that
-# the ECO revision's 11.183 ns holds too; a margin of 1.2 ns was seen to
-# end with less slack. The memories ask about 1 ns of hold at the slow
-# corner on data and address, and hold into them needs 0.1 ns in hand.
-set post_tree_setup_margin 0.8
+# Repair after the tree. The setup margin covers the most that this
+# stage's estimate read above sign-off at any endpoint of the finished
+# layout (floorplan note, section Timing margins). The memories ask about
+# 1 ns of hold at the slow corner on data and address, and hold into them
+# needs 0.1 ns in hand.
+set post_tree_setup_margin 0.10
 set post_tree_hold_margin 0.1
 
-# Hold margin at the fast corner; sign-off read the scan hops there 0.02 ns
-# worse than the flow after a margin of 0.05
-set fast_hold_margin 0.1
+# Hold margin at the fast corner. It covers the most that the global
+# routes' estimate read above sign-off at a memory input (floorplan note,
+# section Timing margins); 0.1 left a state memory input 14 ps short.
+set fast_hold_margin 0.15

@@ -17,6 +17,8 @@ set upper_gate_layers Metal3-Metal5
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 10
 
-# Repair on the global routes, with the same margins as after the tree
-set route_setup_margin 0.8
+# Repair and power recovery on the global routes. The setup margin covers
+# the most that the global routes' estimate read above sign-off at any
+# endpoint of the finished layout (floorplan note, section Timing margins).
+set route_setup_margin 0.15
 set route_hold_margin 0.1

@@ -13,3 +13,7 @@ set setup_margin 0.0
 
 # Paths of each group in the timing reports
 set report_paths 10
+
+# Slack under which the timing reports list every endpoint, setup and hold
+set endpoint_bound 3.0
+set hold_endpoint_bound 0.5
