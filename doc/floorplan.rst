@@ -60,7 +60,9 @@ The cells grew by 6.7% from placement to the routed block in that run.
 uses that growth to project the finished utilization of a placed design.
 On the finished database it measures the utilization itself, and both must
 lie within 1 point of 52%. When a change moves them further, derive the
-outline again in the same way.
+outline again in the same way. With the layout tool's aim off and power
+recovery, the finished cells take 1,035,242 um2 (run ``recovery_second``),
+which is 51.52%.
 
 Memories and channels
 ---------------------
@@ -339,6 +341,106 @@ The setup paths that bind end at the scheduler's blocked registers. The
 hold misses are the data and address pins of the memories, which ask for
 about 1 ns of hold at the slow corner. Hold is repaired after the clock
 tree is built.
+
+Timing closure
+--------------
+
+After placement the layout is built at the slow corner, with each hold
+repair at the fast corner in a session of its own, and every stage repairs
+setup for the base clock of 11.690 ns. The ECO revision's 11.183 ns is
+left to the ECO rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wires
+     - Work
+   * - ``7_1_cts``, ``7_cts``
+     - Placement estimate
+     - Clock tree, limits, setup and slow hold repair, then fast hold repair
+   * - ``8_1_global_route``
+     - Global routes
+     - Clock padding to the planned mean, limits, setup and slow hold repair, antenna diodes
+   * - ``8_2_recover``
+     - Global routes
+     - Power recovery, then limits, setup and slow hold repair
+   * - ``8_global_route``
+     - Global routes
+     - Fast hold repair
+   * - ``9_route``, ``final``
+     - Extracted
+     - Detailed route, fill, reports
+
+Every stage times by tables alone, as the sign-off command does, with 5%
+derates from the constraints. The layout tool's own aim at sign-off is
+turned off, because it read setup 0.77 ns worse than sign-off on the
+release 1.0 layout (run record ``timing_correlation``).
+
+Power recovery first takes out the buffers of setup repair whose output
+has over 1 ns of setup slack, unless they follow a memory output or a port
+or their driver would then pass the fanout limit of 8. Limits and setup
+are repaired again, cells on paths with slack are downsized, and setup and
+hold are repaired once more. ``reports/recover_changes.txt`` lists every
+cell that the stage resized, removed or added, and counts them by the
+group of each cell's worst path.
+
+Timing margins
+~~~~~~~~~~~~~~
+
+A stage's setup margin is the most that its estimate read above sign-off
+at any endpoint of the finished layout, so that a path repaired to the
+margin still meets the clock in sign-off. The residual of an endpoint is
+its slack in the stage's report less its slack on sign-off's parasitics.
+Measure it as follows, where the sign-off folder holds the parasitics of
+the same layout:
+
+.. code-block:: text
+
+   make stage-timing REPORT_STAGE=8_2_recover REPORT_WIRES=global_routing
+   make signoff-timing TIMING_SIGNOFF=build/signoff/vcat_deskew TIMING_MODES=func
+   python3 scripts/timing_residual.py build/vcat_deskew/reports/8_2_recover_timing_slow_endpoints.txt \
+       build/vcat_deskew/reports/signoff_timing_func_slow_endpoints.txt --near 1.0
+
+The tree and global route margins come from the release 1.0 layout timed
+again with the aim off (run ``aim_off`` in the run record ``recovery``),
+whose later stages changed little. The recovery's reading and the fast
+hold margin were measured on the release 1.1 flow itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, check
+     - Endpoints compared
+     - Residual, 95th percentile and largest (ns)
+     - Margin (ns)
+   * - Tree, setup
+     - 537 under 2.5 ns (``aim_off``)
+     - +0.013, +0.091
+     - 0.10
+   * - Global routes, setup
+     - 537 under 2.5 ns (``aim_off``)
+     - +0.015, +0.143
+     - 0.15
+   * - Recovery, setup
+     - 24 under 1.0 ns (``recovery_second``)
+     - +0.044, +0.044
+     - 0.15, as on the global routes
+   * - Global routes, hold at the fast corner
+     - 1,548 under 0.15 ns (``recovery_first``)
+     - +0.052, +0.149 at a memory input, +0.276 at one input register
+     - 0.15
+
+The fast hold margin covers the memory inputs, where a margin of 0.10 ns
+left ``u_read_state_0.u_macro/B_DIN[30]`` 14 ps short in run
+``recovery_first``. It does not cover the input register
+``in_member[2]``, which kept 0.111 ns of hold slack at sign-off, because a
+margin of 0.28 ns would add hold buffers at every one of the 1,548
+endpoints under 0.15 ns. The residuals move with the layout: in run
+``recovery_second`` the largest at a memory input was +0.170 ns, where
+sign-off still read +0.136 ns. The hold margins at the slow corner stay at
+0.1 ns, since the memories ask about 1 ns of hold there and sign-off reads
+at least +0.23 ns.
 
 Floorplan check
 ---------------

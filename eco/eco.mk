@@ -4,7 +4,11 @@
 ECO_BASE ?= build/$(DESIGN)
 ECO_BUILD ?= build/$(DESIGN)_eco
 ECO_CONFIG ?= signoff/$(DESIGN)_eco.toml
-ECO_ROUNDS ?= 1
+
+# Rounds, one settings file each, run in the order of their numbers. With
+# none, the ECO revision is the base layout itself.
+ECO_ROUND_LIST := $(shell ls eco/round_[0-9]*.tcl 2>/dev/null | sed 's/[^0-9]//g' | sort -n)
+ECO_ROUNDS := $(lastword $(ECO_ROUND_LIST))
 
 # Sign-off's parasitics of the base layout, which the first round reads;
 # each later round reads those that sign-off extracts from the round before
@@ -14,8 +18,7 @@ ECO_SIGNOFF_JOBS ?= 4
 ECO_SCRIPTS := eco/round.tcl eco/settings.tcl eco/setup.tcl eco/hold.tcl eco/finish.tcl \
 	constraints/func_eco.sdc $(CONSTRAINTS) $(FLOW_COMMON) flow/netlist.tcl flow/clock.tcl \
 	flow/settings/cts.tcl flow/settings/route.tcl flow/settings/global_route.tcl $(PNR_HOOKS)
-ECO_ROUND_LIST := $(shell seq 1 $(ECO_ROUNDS))
-ECO_LAST := $(ECO_BUILD)/round_$(ECO_ROUNDS)
+ECO_LAST := $(if $(ECO_ROUND_LIST),$(ECO_BUILD)/round_$(ECO_ROUNDS),$(ECO_BASE))
 ECO_LIBERTY = $(shell echo 'source flow/settings/common.tcl; puts [lindex $$slow_libs 0]' | tclsh)
 
 eco_previous = $(shell echo $$(($(1) - 1)))
@@ -38,12 +41,12 @@ eco-rounds: $(foreach round,$(ECO_ROUND_LIST),$(ECO_BUILD)/round_$(round)/final.
 
 # The ECO revision is the last round's layout
 $(ECO_BUILD)/final.%: $(ECO_LAST)/final.%
-	cp $< $@
+	mkdir -p $(ECO_BUILD) && cp $< $@
 
 # Rounds: setup at the slow corner, hold at the fast one, then placement,
 # routing and fill of what changed
 .SECONDEXPANSION:
-$(ECO_BUILD)/round_%/final.odb: $$(call eco_start,$$*) $$(call eco_parasitics,$$*)/slow_1p08V_125C.spef $(ECO_SCRIPTS)
+$(ECO_BUILD)/round_%/final.odb: $$(call eco_start,$$*) $$(call eco_parasitics,$$*)/slow_1p08V_125C.spef $(ECO_SCRIPTS) eco/round_%.tcl
 	$(call eco_stage,$*,slow,setup,$(call eco_start,$*),$(call eco_parasitics,$*))
 	$(call eco_stage,$*,fast,hold,$(call eco_start,$*),$(call eco_parasitics,$*))
 	$(call eco_stage,$*,slow,finish,$(call eco_start,$*),$(call eco_parasitics,$*))
@@ -68,16 +71,36 @@ build/signoff/$(DESIGN)_eco_round_%/parasitics/slow_1p08V_125C.spef: $(ECO_BUILD
 	signoff run $(ECO_CONFIG) -D eco=$(ECO_BUILD)/round_$* --only parasitics -j $(ECO_SIGNOFF_JOBS) \
 	    --out build/signoff/$(DESIGN)_eco_round_$*
 
+# Round 0: sign-off's timing of the routed base at the ECO clock, and the
+# worst endpoints on its parasitics, which the first round's fixes are
+# chosen from. Sign-off's verdict only informs here, since a miss is the
+# rounds' work, but a run that writes no report stops the target.
+ECO_ROUND_0 := build/signoff/$(DESIGN)_eco_round_0
+
+.PHONY: eco-round-0
+eco-round-0: $(ECO_BASE)/final.def
+	-signoff run $(ECO_CONFIG) -D eco=$(ECO_BASE) --only slack -j $(ECO_SIGNOFF_JOBS) --out $(ECO_ROUND_0)
+	test -s $(ECO_ROUND_0)/report.json
+	mkdir -p $(ECO_BUILD)/round_0/logs
+	$(foreach corner,slow fast,\
+	    CORE_PERIOD=$(ECO_PERIOD) FLOW_BUILD=$(ECO_BUILD)/round_0 CORNER=$(corner) TIMING_MODE=func TIMING_READ=def \
+	    TIMING_LAYOUT=$(ECO_BASE) TIMING_SIGNOFF=$(ECO_ROUND_0) PNR_HOOKS= \
+	    bash -o pipefail -c 'openroad -exit -no_splash -threads $(THREADS) flow/signoff_timing.tcl 2>&1 | \
+	    tee $(ECO_BUILD)/round_0/logs/signoff_timing_$(corner).log' && ) true
+
 # Bounds of every round against the frozen base
 eco_bounds = python3 -B scripts/eco_bounds.py --base $(ECO_BASE)/final.def --round $(1) \
 	--liberty $(ECO_LIBERTY) --report $(2)
 
-eco-bounds: $(foreach round,$(ECO_ROUND_LIST),$(ECO_BUILD)/round_$(round)/final.def) scripts/eco_bounds.py
+eco-bounds: $(foreach round,$(ECO_ROUND_LIST),$(ECO_BUILD)/round_$(round)/final.def) $(ECO_BUILD)/final.def scripts/eco_bounds.py
 	@for round in $(ECO_ROUND_LIST); do \
 	    folder=$(ECO_BUILD)/round_$$round; \
 	    echo "eco-bounds: round $$round"; \
 	    $(call eco_bounds,$$folder/final.def,$$folder/reports/eco_bounds.txt) || exit 1; \
 	done
+	@echo "eco-bounds: the ECO revision, $(if $(ECO_ROUND_LIST),round $(ECO_ROUNDS),no round)"
+	@mkdir -p $(ECO_BUILD)/reports
+	@$(call eco_bounds,$(ECO_BUILD)/final.def,$(ECO_BUILD)/reports/eco_bounds.txt)
 
 # The bounds must fail on a copy of the base layout with 6% of its cells
 # moved by one site and a clock buffer swapped for an inverter
@@ -97,11 +120,13 @@ eco-bounds-bad: $(ECO_BASE)/final.def scripts/eco_bounds.py eco/spoil_def.py
 	    fi; \
 	done
 
-# Equivalence of every round's netlist with the frozen RTL
-eco-equivalence: $(foreach round,$(ECO_ROUND_LIST),$(ECO_BUILD)/round_$(round)/final.v) $(ECO_BASE)/rtl.sha256 $(EQUIVALENCE_SOURCES)
-	@for round in $(ECO_ROUND_LIST); do \
-	    folder=$(ECO_BUILD)/round_$$round; \
-	    echo "eco-equivalence: round $$round"; \
+# Equivalence of every round's netlist with the frozen RTL; with no round,
+# of the ECO revision's netlist
+ECO_PROVEN := $(if $(ECO_ROUND_LIST),$(foreach round,$(ECO_ROUND_LIST),$(ECO_BUILD)/round_$(round)),$(ECO_BUILD))
+eco-equivalence: $(foreach folder,$(ECO_PROVEN),$(folder)/final.v) $(ECO_BASE)/rtl.sha256 $(EQUIVALENCE_SOURCES)
+	@for folder in $(ECO_PROVEN); do \
+	    echo "eco-equivalence: $$folder"; \
+	    mkdir -p $$folder/logs; \
 	    bash -o pipefail -c "$(call prove_equal,$$folder/final.v,$(ECO_BASE),$$folder/equivalence,all) 2>&1 | \
 	        tee $$folder/logs/equivalence.log" || exit 1; \
 	done

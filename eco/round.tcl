@@ -15,6 +15,13 @@ set round $::env(ECO_ROUND)
 set parasitics_dir $::env(ECO_PARASITICS)
 set label "eco round $round"
 
+# The round's own choice of fixes
+set round_settings [file join [file dirname [file normalize [info script]]] round_$round.tcl]
+if {![file exists $round_settings]} {
+    error "$label: $round_settings is missing"
+}
+source $round_settings
+
 # Load a database at this session's corner. Sign-off's parasitics stand on
 # every net that they cover, and placement estimates on the rest, which
 # only new nets lack. The constraints measure the tree's mean arrival as
@@ -79,6 +86,36 @@ proc report_round {title} {
     puts $handle $line
     close $handle
     return $figures
+}
+
+# Failing setup endpoints by the group of their worst path, with the
+# worst few of each group, into the round's report
+proc report_failing {title} {
+    set groups [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max 0 -sort_by_slack] {
+        set end [get_property $path endpoint]
+        dict lappend groups [path_group $end] [list [get_full_name $end] [get_property $path slack]]
+    }
+    set handle [open $::report_dir/eco_failing.txt a]
+    puts $handle "$::label, $::corner corner, $title: failing setup endpoints by group"
+    dict for {group ends} $groups {
+        set worst [lindex $ends 0 1]
+        set total 0.0
+        foreach end $ends {
+            set total [expr {$total + [lindex $end 1]}]
+        }
+        set line [format "  %-20s %5d ends, worst %.3f ns, total %.3f ns" $group [llength $ends] $worst $total]
+        puts $line
+        puts $handle $line
+        foreach end [lrange $ends 0 4] {
+            puts $handle [format "      %-60s %.3f" {*}$end]
+        }
+    }
+    if {![dict size $groups]} {
+        puts $handle "  none"
+    }
+    close $handle
 }
 
 # Master of every cell, by name

@@ -1,12 +1,19 @@
 # ECO rounds
 
+# Defaults of every round, which a round's own file may change
+
 # Slack that a repair aims to keep in hand once a report shows a miss.
 # Both are nil, so that only failing ends are repaired: a hold margin of
 # 0.05 ns took 5,334 buffers (3.7% of the cell area) for ends that already
-# met hold, and the layout tool read setup on the base layout 0.8 ns below
-# sign-off's figure with sign-off's own parasitics.
+# met hold.
 set eco_setup_margin 0.0
 set eco_hold_margin 0.0
+
+# Moves of the setup repair, resizing clock buffers where skew causes a
+# miss, and repair of slew, capacitance and fanout
+set eco_setup_moves {size buffer}
+set eco_clock_buffers 1
+set eco_limits 1
 
 # Failing paths examined for a clock that comes early at a memory or a
 # port register

@@ -7,6 +7,8 @@ if {$corner ne "slow"} {
 file delete $report_dir/eco_round.txt
 load_round $::env(ECO_FROM)
 set start [report_round "as sign-off extracted it"]
+file delete $report_dir/eco_failing.txt
+report_failing "as sign-off extracted it"
 
 # Take the fill out, which leaves the rows' gaps to new and larger cells;
 # the finish stage fills again
@@ -116,7 +118,7 @@ if {$setup_wns >= 0.0 && $electrical == 0} {
         $label $setup_wns]
 } else {
     # Buffer or resize the nets that break a limit
-    if {$electrical > 0} {
+    if {$electrical > 0 && $eco_limits} {
         with_cells_locked {
             repair_design -match_cell_footprint
         }
@@ -127,7 +129,11 @@ if {$setup_wns >= 0.0 && $electrical == 0} {
     set mean [register_mean core_clk]
     set resized 0
     set seen {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count $eco_skew_paths -endpoint_path_count 1 -slack_max 0] {
+    set skew_ends {}
+    if {$eco_clock_buffers} {
+        set skew_ends [find_timing_paths -path_delay max -group_path_count $eco_skew_paths -endpoint_path_count 1 -slack_max 0]
+    }
+    foreach path_end $skew_ends {
         lassign [clock_pins_of $path_end] launch capture
         set candidate [skew_candidate $launch $capture]
         if {![llength $candidate]} continue
@@ -144,13 +150,14 @@ if {$setup_wns >= 0.0 && $electrical == 0} {
     # buffer comes out and the clock tree is left alone
     if {[worst_slack -max] < 0.0} {
         with_cells_locked {
-            repair_timing -setup -setup_margin $eco_setup_margin -sequence {size buffer} \
+            repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves \
                 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_last_gasp \
                 -skip_cell_moves -skip_placing_again
         }
     }
 }
 report_round "after setup repair"
+report_failing "after setup repair"
 
 write_changes $before $report_dir/eco_setup_changes.txt
 save_stage eco_setup

@@ -200,6 +200,17 @@ picture-bad: $(FLOW_BUILD)/final.def
 	    echo "picture-bad: the picture stopped as it must"
 	@rm -f $(FLOW_BUILD)/picture_bad.def
 
+# Timing report of one stage after the tree, with every endpoint's slack:
+# REPORT_STAGE, REPORT_WIRES (placement, global_routing or extracted) and
+# REPORT_CORNER
+REPORT_STAGE ?= 8_2_recover
+REPORT_WIRES ?= global_routing
+REPORT_CORNER ?= slow
+.PHONY: stage-timing
+stage-timing:
+	$(call run_logged,CORNER=$(REPORT_CORNER) REPORT_STAGE=$(REPORT_STAGE) REPORT_WIRES=$(REPORT_WIRES) \
+	    $(PNR) flow/stage_timing.tcl,$(REPORT_STAGE)_timing_$(REPORT_CORNER))
+
 # Clock report of a stage before routing: CLOCK_STAGE, CLOCK_WIRES
 # (placement or global_routing), CLOCK_CORNER
 CLOCK_STAGE ?= 8_global_route

@@ -21,6 +21,9 @@ base_parasitics=build/signoff/vcat_deskew_parasitics
 step parasitics signoff_step $STEP_LOGS/parasitics_run.log signoff/vcat_deskew.toml -j $SIGNOFF_JOBS \
     --only parasitics --out $base_parasitics
 
+# Round 0: the routed base timed by sign-off at the ECO clock
+step eco_round_0 make eco-round-0
+
 # ECO rounds on the routed base, their bounds and their equivalence
 step eco make eco eco-bounds eco-bounds-bad ECO_PARASITICS=$base_parasitics/parasitics
 listed_step eco_equivalence make eco-equivalence ECO_PARASITICS=$base_parasitics/parasitics
