@@ -1,10 +1,15 @@
 # Layout tool hooks
 
-# Time by tables alone, as sign-off does. The layout tool's aim at
-# sign-off read setup 0.77 ns worse than sign-off on the base layout, so
-# that every repair spent area for slack that sign-off already gave.
+# Time by tables alone, as sign-off does, with wire estimates that foretell
+# the extraction. The layout tool's aim at sign-off read setup 0.77 ns
+# worse than sign-off on the base layout, so that every repair spent area
+# for slack that sign-off already gave. Without the extraction rules the
+# global routes' estimate gave long nets half the capacitance that
+# extraction found, and repairs left them over the slew and capacitance
+# limits.
 proc hook_after_read_timing {} {
     set_signoff_aim -off
+    set_extraction_rules_file -flow $::platform_dir/rcx_patterns.rules
 }
 
 # Bound the tree builder's skew and slew; unbounded, it spends skew on
