@@ -373,17 +373,27 @@ left to the ECO rounds.
      - Detailed route, fill, reports
 
 Every stage times by tables alone, as the sign-off command does, with 5%
-derates from the constraints. The layout tool's own aim at sign-off is
-turned off, because it read setup 0.77 ns worse than sign-off on the
-release 1.0 layout (run record ``timing_correlation``).
+derates from the constraints, and estimates wires from the platform's
+extraction rules. The layout tool's own aim at sign-off is turned off,
+because it read setup 0.77 ns worse than sign-off on the release 1.0
+layout (run record ``timing_correlation``).
+
+Sign-off extracts the slow corner with 1.12 times the nominal capacitance,
+which no estimate carries, so every repair of slew and capacitance keeps
+15% of each limit in hand, and runs again after setup repair, which keeps
+only the limits themselves. The buffer that stands alone on each port's
+net is kept from the tree stage on, since sign-off fails a port that meets
+logic directly.
 
 Power recovery first takes out the buffers of setup repair whose output
-has over 1 ns of setup slack, unless they follow a memory output or a port
-or their driver would then pass the fanout limit of 8. Limits and setup
-are repaired again, cells on paths with slack are downsized, and setup and
-hold are repaired once more. ``reports/recover_changes.txt`` lists every
-cell that the stage resized, removed or added, and counts them by the
-group of each cell's worst path.
+has over 1 ns of setup slack and whose driver feeds them alone and is at
+least as strong, so that the driver takes their load within every limit
+that they met. Buffers behind a memory output or a port stay. Limits and
+setup are repaired again, cells on paths with slack are downsized or taken
+out, and limits, setup and hold are repaired once more.
+``reports/recover_changes.txt`` lists every cell that the stage resized,
+removed or added, and counts them by the group of each cell's worst path
+(for a removed cell, the path through its driver).
 
 Timing margins
 ~~~~~~~~~~~~~~

@@ -3,11 +3,27 @@
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/settings/floorplan.tcl
 source $flow_dir/settings/cts.tcl
+source $flow_dir/settings/place.tcl
 source $flow_dir/netlist.tcl
 source $flow_dir/clock.tcl
 load_stage 6_place
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# Keep the buffer that stands alone on each port's net through every later
+# repair. Setup repair after the tree took the buffer of pp_member[2] out,
+# which sign-off's port buffer check fails.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+        lappend port_buffers [$inst getName]
+    }
+}
+set_dont_touch $port_buffers
+puts "cts: [llength $port_buffers] port buffers kept"
 
 # Clock wires are estimated as the upper layers that the router gives them
 wire_values placement
@@ -170,8 +186,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Repair
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $post_tree_setup_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $post_tree_hold_margin
 detailed_placement
 check_placement -verbose

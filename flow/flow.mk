@@ -11,7 +11,7 @@ RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 export RTL_FILES RTL_INCLUDES
 
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
-FLOW_COMMON := flow/common.tcl flow/settings/common.tcl
+FLOW_COMMON := flow/common.tcl flow/settings/common.tcl $(PNR_HOOKS)
 PLACE_PERIODS := 11.690 11.183
 
 # Run a step with its output on the screen and in its log, and fail with it
@@ -119,7 +119,7 @@ clock_report = $(call run_logged,CORNER=$(2) CLOCK_STAGE=$(1) CLOCK_WIRES=$(3) $
 # the layout tool can't scale its extraction to the sign-off corners
 final_clock_report = $(call run_logged,CORNER=$(1) CLOCK_STAGE=final CLOCK_WIRES=extracted PNR_HOOKS= openroad -exit -no_splash -threads $(THREADS) flow/report_clock.tcl,final_clock_$(1))
 
-CTS_SCRIPTS := flow/cts.tcl flow/clock.tcl flow/netlist.tcl flow/settings/cts.tcl $(FLOW_COMMON) $(PNR_HOOKS)
+CTS_SCRIPTS := flow/cts.tcl flow/clock.tcl flow/netlist.tcl flow/settings/cts.tcl flow/settings/place.tcl $(FLOW_COMMON) $(PNR_HOOKS)
 HOLD_SCRIPTS := flow/fast_hold.tcl flow/settings/cts.tcl
 
 # The clock reports of the tree and the global routes read estimated
@@ -148,7 +148,7 @@ $(FLOW_BUILD)/7_1_cts.odb: $(FLOW_BUILD)/6_place.odb $(CTS_SCRIPTS)
 $(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/7_1_cts.odb $(HOLD_SCRIPTS)
 	$(call run_logged,CORNER=fast HOLD_FROM=7_1_cts HOLD_TO=7_cts HOLD_WIRES=placement $(PNR) flow/fast_hold.tcl,7_2_cts_fast_hold)
 
-$(FLOW_BUILD)/8_1_global_route.odb: $(FLOW_BUILD)/7_cts.odb flow/global_route.tcl flow/settings/global_route.tcl flow/clock.tcl $(PNR_HOOKS)
+$(FLOW_BUILD)/8_1_global_route.odb: $(FLOW_BUILD)/7_cts.odb flow/global_route.tcl flow/settings/global_route.tcl flow/settings/place.tcl flow/clock.tcl $(PNR_HOOKS)
 	$(call run_logged,CORNER=slow $(PNR) flow/global_route.tcl,8_1_global_route)
 
 $(FLOW_BUILD)/8_2_recover.odb: $(FLOW_BUILD)/8_1_global_route.odb flow/recover.tcl flow/settings/recover.tcl flow/settings/global_route.tcl $(CTS_SCRIPTS)

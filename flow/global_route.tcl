@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/settings/cts.tcl
+source $flow_dir/settings/place.tcl
 source $flow_dir/settings/global_route.tcl
 source $flow_dir/netlist.tcl
 source $flow_dir/clock.tcl
@@ -60,8 +61,9 @@ report_worst_slack -min -digits 3
 
 # Repair on the global routes
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/settings/cts.tcl
+source $flow_dir/settings/place.tcl
 source $flow_dir/settings/global_route.tcl
 source $flow_dir/settings/recover.tcl
 source $flow_dir/netlist.tcl
@@ -42,6 +43,15 @@ proc direct_loads {net} {
     return $count
 }
 
+# Drive strength of a cell from its name's last number (sg13g2_nand2_4 is
+# 4), or 0 where the name has none
+proc drive_strength {master} {
+    if {[regexp {_(\d+)$} [$master getName] -> strength]} {
+        return $strength
+    }
+    return 0
+}
+
 # Take the master of every instance, by name
 proc instance_masters {} {
     set masters [dict create]
@@ -53,15 +63,29 @@ proc instance_masters {} {
 
 set area_before [figures "before recovery"]
 set before [instance_masters]
+
+# Note what drives each cell, so that a cell that recovery removes can be
+# put in the group of the path through its driver
+set drivers [dict create]
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [net_driver [$iterm getNet]]
+        if {$driver ne "NULL" && ![is_port $driver]} {
+            dict set drivers [$inst getName] [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
+        }
+        break
+    }
+}
 global_route -start_incremental
 
-# Take out the buffers of setup repair on timed paths with slack. Those
-# behind a memory output or a port stay, as do clock buffers, cells kept on
-# purpose and buffers whose driver would then pass the fanout limit.
-# remove_buffers without names strips every buffer, so it is only called
-# with some.
+# Take out the buffers of setup repair on timed paths with slack whose
+# driver feeds them alone and is at least as strong, since the driver then
+# takes the buffer's load within every limit that the buffer met. Buffers
+# behind a memory output or a port stay, as do clock buffers and cells kept
+# on purpose. remove_buffers without names strips every buffer, so it is
+# only called with some.
 set removable {}
-set removed_groups [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^sg13g2_buf_\d+$} $master] || [$inst isDoNotTouch]} continue
@@ -76,18 +100,16 @@ foreach inst [$block getInsts] {
     }
     if {!$repair_buffer} continue
     set input_net [[$inst findITerm A] getNet]
-    if {$input_net eq "NULL"} continue
+    if {$input_net eq "NULL" || [direct_loads $input_net] != 1} continue
     set driver [net_driver $input_net]
     if {$driver eq "NULL" || [is_port $driver] || [[[$driver getInst] getMaster] isBlock]} continue
-    set loads [expr {[direct_loads $input_net] - 1 + [direct_loads $net]}]
-    if {$loads > $recover_fanout_limit} continue
+    if {[drive_strength [[$driver getInst] getMaster]] < [drive_strength [$inst getMaster]]} continue
     set pin [sta::find_pin [$inst getName]/X]
     if {$pin eq "NULL" || $pin eq ""} continue
     set setup_slack [get_property $pin slack_max]
     set hold_slack [get_property $pin slack_min]
     if {$setup_slack > 1e20 || $setup_slack < $recover_buffer_slack || $hold_slack < $recover_hold_keep} continue
     lappend removable [$inst getName]
-    dict incr removed_groups [path_group $pin]
 }
 puts "recover: [llength $removable] buffers with over $recover_buffer_slack ns of setup slack to take out"
 if {[llength $removable]} {
@@ -96,7 +118,7 @@ if {[llength $removable]} {
 figures "after buffer removal"
 
 # Mend the limits and paths that the removal broke
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 figures "after repair of the removal"
 
@@ -105,8 +127,9 @@ repair_timing -recover_power $recover_share -setup_margin $route_setup_margin -s
 figures "after downsizing"
 
 # Limits first, then setup and hold as the global route stage repairs them
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental
@@ -117,8 +140,20 @@ set area_after [figures "after repair"]
 # What recovery changed, by the group of the worst path through each cell
 set handle [open $report_dir/recover_changes.txt w]
 set counts [dict create]
-foreach {group count} $removed_groups {
-    dict set counts $group removed $count
+dict for {name master} $before {
+    if {[$block findInst $name] ne "NULL"} continue
+    set group unconnected
+    if {[dict exists $drivers $name]} {
+        lassign [dict get $drivers $name] driver_name driver_pin
+        set group "driver also removed"
+        if {[$block findInst $driver_name] ne "NULL"} {
+            set group [path_group [sta::find_pin $driver_name/$driver_pin]]
+        }
+    }
+    dict update counts $group entry {
+        dict incr entry removed
+    }
+    puts $handle [format "%-8s %-40s %s (%s)" removed $name $master $group]
 }
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -4,10 +4,6 @@
 # Those that repair put in for slew, capacitance, fanout or hold stay.
 set recover_buffer_names {rebuffer* split*}
 
-# A buffer stays where its driver is a memory, whose outputs allow almost
-# no load, or where its driver would then take more loads than this
-set recover_fanout_limit 8
-
 # Buffers are taken out where their output has this much setup slack at
 # the slow corner on the global routes. A buffer takes 0.05 to 0.3 ns out
 # of a path, and the setup repair that follows mends any path that falls
