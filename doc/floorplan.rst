@@ -61,8 +61,8 @@ uses that growth to project the finished utilization of a placed design.
 On the finished database it measures the utilization itself, and both must
 lie within 1 point of 52%. When a change moves them further, derive the
 outline again in the same way. With the layout tool's aim off and power
-recovery, the finished cells take 1,035,242 um2 (run ``recovery_second``),
-which is 51.52%.
+recovery, the finished cells take 1,038,573 um2 (run ``recovery_sixth``),
+which is 51.55%.
 
 Memories and channels
 ---------------------
@@ -415,7 +415,8 @@ the same layout:
 The tree and global route margins come from the release 1.0 layout timed
 again with the aim off (run ``aim_off`` in the run record ``recovery``),
 whose later stages changed little. The recovery's reading and the fast
-hold margin were measured on the release 1.1 flow itself.
+hold margin were measured on the release 1.1 flow itself. The residual is
+positive where the stage reads an endpoint better than sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -433,8 +434,8 @@ hold margin were measured on the release 1.1 flow itself.
      - +0.015, +0.143
      - 0.15
    * - Recovery, setup
-     - 24 under 1.0 ns (``recovery_second``)
-     - +0.044, +0.044
+     - 24 under 1.0 ns (``recovery_sixth``)
+     - -0.118, -0.118
      - 0.15, as on the global routes
    * - Global routes, hold at the fast corner
      - 1,548 under 0.15 ns (``recovery_first``)
@@ -446,9 +447,9 @@ left ``u_read_state_0.u_macro/B_DIN[30]`` 14 ps short in run
 ``recovery_first``. It does not cover the input register
 ``in_member[2]``, which kept 0.111 ns of hold slack at sign-off, because a
 margin of 0.28 ns would add hold buffers at every one of the 1,548
-endpoints under 0.15 ns. The residuals move with the layout: in run
-``recovery_second`` the largest at a memory input was +0.170 ns, where
-sign-off still read +0.136 ns. The hold margins at the slow corner stay at
+endpoints under 0.15 ns. With wire estimates from the extraction rules
+(run ``recovery_sixth``) the largest residual of 1,033 such endpoints was
++0.113 ns, and sign-off read +0.024 ns of fast hold. The hold margins at the slow corner stay at
 0.1 ns, since the memories ask about 1 ns of hold there and sign-off reads
 at least +0.23 ns.
 
