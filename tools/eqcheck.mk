@@ -2,7 +2,13 @@
 
 EQCHECK_THREADS ?= 8
 EQCHECK_BUDGET ?= 300
-export EQCHECK EQCHECK_THREADS EQCHECK_BUDGET
+
+# Search of the register match. Since the layout tool's estimates follow
+# the extraction rules, placement rebuilds cones that the narrower search
+# (moved) leaves undecided with no point compared; the full one proves the
+# placed netlist in about 10 s.
+EQCHECK_SEARCH ?= all
+export EQCHECK EQCHECK_THREADS EQCHECK_BUDGET EQCHECK_SEARCH
 
 EQCHECK_SOURCES := tools/eqcheck.mk tools/eqcheck.sh tools/eqcheck_job.yaml tools/eqcheck_report.py tools/remove_port.py
 EQCHECK_NETLIST := $(FLOW_BUILD)/6_place.v
@@ -28,15 +34,18 @@ equivalence: $(EQCHECK_NETLIST) $(RTL_MANIFEST) $(EQCHECK_SOURCES)
 	@$(call run_logged,bash tools/eqcheck.sh $(EQCHECK_NETLIST) $(EQCHECK_STAGES) $(RTL_MANIFEST) $(FLOW_BUILD)/eqcheck,eqcheck)
 
 # The check must fail on a copy of the netlist with one gate flipped, and
-# name the memory pin that the gate drives
+# name a memory pin that the gate drives or the gate itself. Memory pins
+# that the RTL drives alike are reported by one of them, which need not be
+# the flipped gate's.
 EQCHECK_FAULT := tests/faults/flip_gate.py
 EQCHECK_BAD := $(FLOW_BUILD)/eqcheck_bad
 equivalence-bad: $(EQCHECK_NETLIST) $(RTL_MANIFEST) $(EQCHECK_SOURCES) $(EQCHECK_FAULT)
 	@mkdir -p $(EQCHECK_BAD)
 	@echo "equivalence-bad: writing a copy of $(EQCHECK_NETLIST) with one gate flipped"
 	@python3 -B $(EQCHECK_FAULT) $(EQCHECK_NETLIST) $(EQCHECK_BAD)/6_place_flipped.v --point $(EQCHECK_BAD)/point.txt \
+	    --gate $(EQCHECK_BAD)/gate.txt \
 	    || { echo "equivalence-bad: FAIL, the faulty copy could not be written"; exit 1; }
-	@point=$$(cat $(EQCHECK_BAD)/point.txt); status=0; \
+	@status=0; \
 	bash tools/eqcheck.sh $(EQCHECK_BAD)/6_place_flipped.v $(EQCHECK_STAGES) $(RTL_MANIFEST) $(EQCHECK_BAD)/check \
 	    > $(EQCHECK_BAD)/check.log 2>&1 || status=$$?; \
 	grep -E '^eqcheck: (verdict|differ|points|reason|PASS|FAIL)' $(EQCHECK_BAD)/check.log; \
@@ -44,8 +53,10 @@ equivalence-bad: $(EQCHECK_NETLIST) $(RTL_MANIFEST) $(EQCHECK_SOURCES) $(EQCHECK
 	    echo "equivalence-bad: FAIL, the check passed the flipped netlist"; exit 1; \
 	elif [ $$status -ne 1 ]; then \
 	    echo "equivalence-bad: FAIL, the check gave no counterexample (exit $$status), see $(EQCHECK_BAD)/check.log"; exit 1; \
-	elif ! grep -qF "eqcheck: differs at $$point, " $(EQCHECK_BAD)/check.log; then \
-	    echo "equivalence-bad: FAIL, the check found a difference but not at $$point"; exit 1; \
+	elif sed 's/^/eqcheck: differs at /; s/$$/, /' $(EQCHECK_BAD)/point.txt | grep -qF -f - $(EQCHECK_BAD)/check.log; then \
+	    echo "equivalence-bad: PASS, the check found a pin that the flipped gate drives"; \
+	elif grep -qF "eqcheck: suspect $$(cat $(EQCHECK_BAD)/gate.txt) (" $(EQCHECK_BAD)/check.log; then \
+	    echo "equivalence-bad: PASS, the check named the flipped gate $$(cat $(EQCHECK_BAD)/gate.txt) as the suspect"; \
 	else \
-	    echo "equivalence-bad: PASS, the check found the flipped gate's pin $$point"; \
+	    echo "equivalence-bad: FAIL, the check found a difference but neither at a pin that the flipped gate drives nor at the gate"; exit 1; \
 	fi
