@@ -1,4 +1,4 @@
-# deliberate test bug: a copy of the netlist with one gate turned into its complement
+# Netlist with one gate flipped
 
 import argparse
 import re
@@ -23,18 +23,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("output")
-    parser.add_argument("--point", help="file that gets the memory pin that the gate drives")
+    parser.add_argument("--point", help="file that gets the memory pins that the gate drives, one a line")
+    parser.add_argument("--gate", help="file that gets the flipped gate's name")
     args = parser.parse_args()
     text = open(args.netlist).read()
     cells = list(re.finditer(r"^ (\w+) (\\\S+|\S+)\s+\((.*?)\);", text, re.M | re.S))
 
-    # Single-bit input pins of the memories, by net
+    # Single-bit input pins of the memories, by net; one net can reach the
+    # same pin of several memories
     memory_pins = {}
     for cell in cells:
         if cell.group(1).startswith("RM_"):
             for pin, net in PIN.findall(cell.group(3)):
                 if "DOUT" not in pin:
-                    memory_pins.setdefault(net, f"{cell.group(2).lstrip(chr(92))}.{pin}")
+                    memory_pins.setdefault(net, []).append(f"{cell.group(2).lstrip(chr(92))}.{pin}")
 
     # Flip the first gate that drives a memory pin itself, so that the pin
     # differs in every cycle
@@ -53,15 +55,18 @@ def main():
     if not chosen:
         print("fault: no gate of the list drives a memory pin")
         return 1
-    point = memory_pins[nets[pin]]
+    points = memory_pins[nets[pin]]
     statement = chosen.group(0)
     flipped = statement.replace(master, complement, 1).replace(f".{pin}(", f".{complement_pin}(", 1)
     with open(args.output, "w") as out:
         out.write(text[:chosen.start()] + flipped + text[chosen.end():])
+    if args.gate:
+        with open(args.gate, "w") as out:
+            out.write(chosen.group(2).lstrip(chr(92)) + "\n")
     if args.point:
         with open(args.point, "w") as out:
-            out.write(point + "\n")
-    print(f"fault: {chosen.group(2)} is now a {complement} in place of a {master}, driving {point}")
+            out.write("".join(point + "\n" for point in points))
+    print(f"fault: {chosen.group(2)} is now a {complement} in place of a {master}, driving {', '.join(points)}")
     return 0
 
 
