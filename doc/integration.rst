@@ -311,8 +311,9 @@ corners of the timing views, and each mode's clocks, case values and
      - Each mode's constraints as read at the slow corner after the tree: both clocks, propagated, their uncertainties, 5% derates, port delays, drivers and loads, case analysis, the reset and crossing exceptions. ``func`` sets ``core_clk`` to the revision's period, ``shift`` both clocks to 40 ns
      - The offset of the fast corner. The port delays refer to one register's clock pin inside the block that stands for the mean arrival (``-reference_pin``), with the neighbor offset fixed at the slow corner's (0.281 ns for the base in run ``release_1_0``)
 
-The timing views also carry the factors with which the layout tool aims at
-sign-off (Tools, section Hand-off views). For flat chip timing, read
+The timing views carry no factors of the layout tool's own, since no
+stage aims at sign-off (Tools, section Hand-off views). For flat chip
+timing, read
 ``constraints/func.sdc`` (``func_eco.sdc`` for the ECO revision) and
 ``constraints/shift.sdc`` instead of the written files, since they measure
 the mean arrival and the offset afresh at each corner.
@@ -345,12 +346,15 @@ Revisions
 ---------
 
 The ECO revision is made from the routed base database by scripted timing
-ECO rounds, each proved equivalent to the frozen RTL, and its constraints
-set ``core_clk`` to 11.183 ns and keep every other constraint of the base.
-In run ``release_1_0`` the first round adds or resizes no cell, because the
-base already meets 11.183 ns in every mode and corner. The ECO revision's
-layout is therefore the base's, and only its functional constraints and the
-timing views written from them differ.
+ECO rounds, each a settings file ``eco/round_N.tcl`` proved equivalent to
+the frozen RTL, and its constraints set ``core_clk`` to 11.183 ns and keep
+every other constraint of the base. The base is closed and power-recovered
+at 11.690 ns alone, and round 0, sign-off of the routed base at 11.183 ns,
+decides whether a round is needed. In release 1.1 the recovered base meets
+11.183 ns in every mode and corner (run record ``recovery``, section
+Round 0), so no round exists. The ECO revision's layout is therefore the
+base's, and only its functional constraints and the timing views written
+from them differ.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +370,7 @@ timing views written from them differ.
      - ``vcat_deskew_eco``, ``build/vcat_deskew_eco/views``
    * - Layout, netlist, GDS, SPEF, LEF
      - Base layout
-     - Base layout with the resized cells and added buffers of the rounds (none in run ``release_1_0``). Outline, pins, memories, grid, scan chains and clock tree topology are unchanged
+     - Base layout with the resized cells and added buffers of the rounds (none in release 1.1). Outline, pins, memories, grid, scan chains and clock tree topology are unchanged
 
 You integrate the two revisions in the same place with the same straps.
 Take the neighbor offset and the timing views from the ECO revision's

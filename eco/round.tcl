@@ -25,9 +25,9 @@ source $round_settings
 # Load a database at this session's corner. Sign-off's parasitics stand on
 # every net that they cover, and placement estimates on the rest, which
 # only new nets lack. The constraints measure the tree's mean arrival as
-# they are read, so the parasitics come first. The stages' aim at sign-off
-# is turned off, since it reads setup about 0.77 ns worse than sign-off
-# on these parasitics (run timing_correlation).
+# they are read, so the parasitics come first. Any aim at sign-off that
+# the database kept is turned off, since it read setup about 0.77 ns worse
+# than sign-off on these parasitics (run timing_correlation).
 proc load_round {db} {
     read_libraries
     read_db $db

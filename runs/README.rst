@@ -161,3 +161,30 @@ All runs:
      - 1 track on 1 edge, with free tracks
      - 0 router, 0 DRC with the extra rules, LVS clean
      - 1,096,828
+   * - ``aim_off`` (:doc:`recovery`)
+     - stage timing on sign-off's parasitics, layout of ``release_1_0``
+     - 11.690
+     - +1.448
+     - 0
+     - +0.062
+     - 
+     - 
+     - 1,096,828
+   * - ``recovery_first`` to ``recovery_fifth`` (:doc:`recovery`)
+     - final, with sign-off's slack, electrical and clock checks
+     - 11.690 (11.183)
+     - +0.574 to +0.918 (+0.082 to +0.426)
+     - 0
+     - -0.014 to +0.040
+     - 
+     - each failed a check: hold, slew, capacitance, port buffer or clock window
+     - 1,028,670 to 1,041,923
+   * - ``recovery_sixth`` (:doc:`recovery`)
+     - final, with sign-off's slack, electrical and clock checks; round 0
+     - 11.690 (11.183)
+     - +0.808 (+0.316) sign-off
+     - 0
+     - +0.024
+     - 96 tracks over the adjusted capacity on 66 edges, all with free tracks
+     - 0 router
+     - 1,038,573
