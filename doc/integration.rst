@@ -2,8 +2,8 @@ Integration notes
 =================
 
 The deskew engine ``vcat_deskew`` is one flat hard block in IHP SG13G2. It
-holds about 64,000 placed cells (63,864 besides filler in run
-``release_1_0``, flow) and 14 SRAM macros: the eight 2048x64 deskew banks B0
+holds about 58,000 placed cells (58,236 besides filler in run
+``release_1_1``, flow) and 14 SRAM macros: the eight 2048x64 deskew banks B0
 to B7, four 512x32 two-port write-state memories WS0 to WS3 and two
 read-state memories RS0 and RS1. It takes the byte stream of the TU pointer
 processor at its west edge, serves the GFP demapper and the transmit-side
@@ -13,7 +13,7 @@ demapper.
 
 Two revisions are delivered, the base at 11.690 ns (85.54 MHz) and the ECO
 revision at 11.183 ns (89.42 MHz), which differ only as Revisions lists.
-Measured figures name their run. Run ``release_1_0`` is the finished layout
+Measured figures name their run. Run ``release_1_1`` is the finished layout
 of the release run, and its figures come from the flow's reports (flow).
 
 Outline
@@ -35,7 +35,7 @@ state memories and all logic. No memory is rotated by 90 degrees.
    * - Die
      - 4,290.24 x 2,683.80 um, 11,514,146 um2
    * - Cell area of the finished block
-     - 1,096,828 um2, 52% with the memories' 4,836,970 um2 (run ``release_1_0``, flow)
+     - 1,038,573 um2, 52% with the memories' 4,836,970 um2 (run ``release_1_1``, flow)
 
 Pins
 ----
@@ -59,11 +59,11 @@ in die coordinates.
    * - Edge
      - Ports, in order
      - Stretch in um
-     - Pins in run ``release_1_0`` (flow), in um
+     - Pins in run ``release_1_1`` (flow), in um
    * - West
      - ``pp_*``
      - y 1,014.03 to 1,669.77
-     - y 1,113.84 to 1,147.44
+     - y 1,105.44 to 1,139.04
    * - East
      - ``dm_*`` from the south, then ``lr_*``
      - y 1,014.03 to 1,669.77, ``dm_*`` share up to 1,265.40
@@ -71,19 +71,19 @@ in die coordinates.
    * - South
      - ``apb_*`` (``apb_clk`` and ``apb_rst_n`` included) from the west, then ``core_clk`` and ``core_rst_n``
      - x 1,966.16 to 2,323.76, ``apb_*`` share up to 2,315.44
-     - ``apb_*`` x 2,154.24 to 2,313.60, ``core_clk`` 2,319.36, ``core_rst_n`` 2,321.28
+     - ``apb_*`` x 2,154.24 to 2,313.60, ``core_clk`` 2,321.28, ``core_rst_n`` 2,323.20
    * - North
      - ``scan_*``
      - x 1,966.16 to 2,323.76
      - x 2,115.84 to 2,152.32
 
 Neighboring pins stand at least 1.68 um apart on Metal3 and 1.92 um on
-Metal4 in run ``release_1_0``.
+Metal4 in run ``release_1_1``.
 
 The supply pins ``VDD`` and ``VSS`` are the block's upright TopMetal1
 straps, 4.0 um wide, one of each net every 80.64 um. The first ``VSS``
 strap is centered 20.16 um inside the core's west edge (x 29.76 um), and
-each ``VDD`` strap 40.32 um east of a ``VSS`` strap. Run ``release_1_0``
+each ``VDD`` strap 40.32 um east of a ``VSS`` strap. Run ``release_1_1``
 has 53 straps of each net. They run to within 7.34 um of the die's lower
 and upper edges, and the 14 ``VSS`` straps over the gaps between banks to
 within 6.93 um.
@@ -104,38 +104,38 @@ to the neighbors, with a mean arrival at the registers of about 2.7 ns and
 every register between 2.4 and 3.0 ns. ``apb_clk`` has a short tree of its
 own.
 
-.. list-table:: Clock arrivals in ns, run ``release_1_0`` (flow)
+.. list-table:: Clock arrivals in ns, run ``release_1_1`` (flow)
    :header-rows: 1
 
    * - Figure
      - Slow corner
      - Fast corner
    * - ``core_clk`` mean at the registers
-     - 2.719
-     - 1.178
+     - 2.694
+     - 1.217
    * - ``core_clk`` earliest and latest clock pin, midpoint of early and late, and skew
-     - 2.516 and 2.825, skew 0.309
-     - 1.044 and 1.247, skew 0.203
+     - 2.435 and 2.824, skew 0.389
+     - 1.082 and 1.298, skew 0.216
    * - ``core_clk`` latest register, late edge with 5% OCV
-     - 2.966
-     - 1.310
+     - 2.965
+     - 1.363
    * - ``core_clk`` memory clock pins
-     - 2.516 to 2.686
-     - 1.073 to 1.168
+     - 2.435 to 2.675
+     - 1.082 to 1.236
    * - Mean at the port registers: ``pp_`` inputs, ``dm_`` inputs, ``dm_`` outputs, ``lr_`` outputs
-     - 2.669, 2.687, 2.709, 2.694
-     - 1.144, 1.174, 1.175, 1.167
+     - 2.613, 2.692, 2.666, 2.683
+     - 1.161, 1.209, 1.196, 1.215
    * - ``apb_clk`` registers
-     - 0.925 to 0.962, mean 0.951
-     - 0.369 to 0.410, mean 0.391
+     - 0.948 to 0.984, mean 0.969
+     - 0.393 to 0.414, mean 0.401
    * - ``core_clk`` tree in the base's timing views, least and most, at zero input slew
-     - 2.353 and 2.663
-     - 0.998 and 1.201
+     - 2.288 and 2.678
+     - 1.041 and 1.257
 
 The flow's arrivals include the ``sg13g2_buf_4`` that the constraints put
 at each input port. The timing views leave that driver out and give the
 tree as a function of the slew at the ``core_clk`` pin, which is why their
-figures lie about 0.16 ns lower at the slow corner.
+figures lie about 0.15 ns lower at the slow corner.
 
 Port timing and the neighbors
 -----------------------------
@@ -173,11 +173,11 @@ demapper at the same time.
 The pointer processor and the demapper clock their port registers at
 3.0 ns of insertion at the slow corner, later than this block's mean. The
 difference is the neighbor offset, ``3.0 ns`` less the block's mean at the
-slow corner (0.281 ns in run ``release_1_0``, flow). At another corner the
+slow corner (0.306 ns in run ``release_1_1``, flow). At another corner the
 constraints take the offset as the block's mean there times
 ``3.0 / 2.4 - 1``, which assumes that the neighbors' trees scale across
 corners no worse than this block's would with its earliest allowed mean of
-2.4 ns. At the fast corner of run ``release_1_0`` that is 0.29 ns.
+2.4 ns. At the fast corner of run ``release_1_1`` that is 0.30 ns.
 
 The offset lengthens the input delay of ``pp_*`` and ``dm_credit*``, so
 that the neighbor keeps its full 40% or 45% from its own register clock,
@@ -186,8 +186,8 @@ no credit for it. For the neighbors this means:
 
 - Their insertion at their port registers must lie between this block's
   mean and 3.0 ns at the slow corner, and between the mean and 1.25 times
-  the mean at the fast corner (2.719 to 3.0 ns and 1.178 to 1.47 ns in run
-  ``release_1_0``). A later clock costs setup time at the block's inputs
+  the mean at the fast corner (2.694 to 3.0 ns and 1.217 to 1.52 ns in run
+  ``release_1_1``). A later clock costs setup time at the block's inputs
   and hold time at the demapper, and an earlier one hold time at the
   block's input registers.
 - The demapper must meet its input hold with no time from the block,
@@ -206,7 +206,7 @@ every memory is on ``VDD``. The static IR drop of the sign-off run is fed
 only where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
 You must give the block TopMetal2 straps at least as dense as those assumed
 in Floorplan, section Chip supply, or the block's drop does not hold. With
-the 53 TopMetal1 straps of each net in run ``release_1_0`` they give 689
+the 53 TopMetal1 straps of each net in run ``release_1_1`` they give 689
 ``VDD`` and 689 ``VSS`` feed points. Denser straps only lower the drop. The
 drop in your TopMetal2 straps, vias and bumps up to the feed points is not
 part of the block's figure and adds to it, and the specification's limit is
@@ -236,7 +236,7 @@ into nine chains that stay within their clock domain and need no lockup
 latches (Floorplan, section Scan). Chains 0 to 7 run from ``scan_in[0]`` to
 ``[7]`` to the same bits of ``scan_out`` on ``core_clk``, with 1,183 or
 1,184 flops each, and chain 8 from ``scan_in[8]`` to ``scan_out[8]`` on
-``apb_clk``, with 135 flops (run ``release_1_0``, flow). Each chain ends at
+``apb_clk``, with 135 flops (run ``release_1_1``, flow). Each chain ends at
 its ``scan_out`` port through a buffer and does not invert.
 
 .. list-table:: Test control
@@ -299,7 +299,7 @@ corners of the timing views, and each mode's clocks, case values and
      - Size, every signal pin with its antenna figures, ``VDD`` and ``VSS`` as their TopMetal1 straps, obstructions over the whole die from Metal1 to TopMetal1
      - Anything inside the block. The chip's router sees no free track below TopMetal2
    * - ``vcat_deskew_slow.lib``, ``vcat_deskew_fast.lib``
-     - One cell at 1.08 V, 125 C and at 1.32 V, -40 C, in ``func``: setup and hold of each input, clock to output of each output, the clock tree path of each clock, a minimum period, pin capacitances. The base's clock to output of ``dm_valid`` is 4.881 ns slow and 2.067 ns fast (run ``release_1_0``, as the view check reads it)
+     - One cell at 1.08 V, 125 C and at 1.32 V, -40 C, in ``func``: setup and hold of each input, clock to output of each output, the clock tree path of each clock, a minimum period, pin capacitances. The base's clock to output of ``dm_valid`` is 4.392 ns slow and 1.910 ns fast (run ``release_1_1``, as the view check reads it)
      - The constraints' 5% derates and input drivers, the typical corner, scan shift, and exceptions with ``-through`` or ``-to`` (the crossing bounds and the hold exceptions into the synchronizers), so the views are stricter than the block on those paths
    * - ``vcat_deskew.v``
      - The routed netlist with scan chains, filler and antenna cells
@@ -309,7 +309,7 @@ corners of the timing views, and each mode's clocks, case values and
      - The typical corner. The sign-off run extracts parasitics afresh and does not read these
    * - ``vcat_deskew_func.sdc``, ``vcat_deskew_shift.sdc``
      - Each mode's constraints as read at the slow corner after the tree: both clocks, propagated, their uncertainties, 5% derates, port delays, drivers and loads, case analysis, the reset and crossing exceptions. ``func`` sets ``core_clk`` to the revision's period, ``shift`` both clocks to 40 ns
-     - The offset of the fast corner. The port delays refer to one register's clock pin inside the block that stands for the mean arrival (``-reference_pin``), with the neighbor offset fixed at the slow corner's (0.281 ns for the base in run ``release_1_0``)
+     - The offset of the fast corner. The port delays refer to one register's clock pin inside the block that stands for the mean arrival (``-reference_pin``), with the neighbor offset fixed at the slow corner's (0.306 ns for the base in run ``release_1_1``)
 
 The timing views carry no factors of the layout tool's own, since no
 stage aims at sign-off (Tools, section Hand-off views). For flat chip
