@@ -17,7 +17,7 @@ the ECO configuration:
      - Hold, slow / fast (ns)
      - Setup, shift, slow / fast (ns)
      - Area, cells moved
-   * - Start (routed base, run ``release_1_0``)
+   * - 0, routed base of release 1.0 (run ``release_1_0``)
      - 
      - +0.956 / 0, +4.100 / 0
      - +0.303, +0.062
@@ -29,6 +29,18 @@ the ECO configuration:
      - +0.303, +0.062
      - +15.203, +16.203
      - +0.000%, 0 of 63,864
+   * - 0, routed base of release 1.1 (run ``release_1_1``, :doc:`recovery`)
+     - 
+     - +0.316 / 0, +4.014 / 0
+     - +0.305, +0.024
+     - +14.938, +16.118
+     - 1,038,573 um2
+   * - none in release 1.1
+     - no round: round 0 has no failing endpoint
+     - 
+     - 
+     - 
+     - 
 
 All runs:
 
@@ -187,4 +199,13 @@ All runs:
      - +0.024
      - 96 tracks over the adjusted capacity on 66 edges, all with free tracks
      - 0 router
+     - 1,038,573
+   * - ``release_1_1`` (:doc:`release_1_1`)
+     - whole sign-off and release bars of both revisions
+     - 11.690 / 11.183
+     - +0.808 / +0.316 sign-off
+     - 0
+     - +0.024
+     - 96 tracks on 66 edges, all with free tracks
+     - 0 router, 0 DRC with the extra rules, LVS clean
      - 1,038,573
