@@ -1,13 +1,20 @@
 # Timing ECO rounds on the routed base database
 
-# Layout folders of the frozen base and of the ECO revision
+# The revision that the rounds build from the frozen base: eco, at
+# 89.42 MHz, or eco93, the 93.31 MHz speed grade. Each has its own
+# sign-off configuration, functional constraints and round files, and
+# make builds one a call (make eco ECO_NAME=eco93).
+ECO_NAME ?= eco
 ECO_BASE ?= build/$(DESIGN)
-ECO_BUILD ?= build/$(DESIGN)_eco
-ECO_CONFIG ?= signoff/$(DESIGN)_eco.toml
+ECO_BUILD ?= build/$(DESIGN)_$(ECO_NAME)
+ECO_CONFIG ?= signoff/$(DESIGN)_$(ECO_NAME).toml
+ECO_LIMITS ?= signoff/$(DESIGN)_$(ECO_NAME).limits.toml
+ECO_SDC ?= constraints/func_$(ECO_NAME).sdc
+ECO_ROUND_DIR ?= eco/$(ECO_NAME)
 
 # Rounds, one settings file each, run in the order of their numbers. With
-# none, the ECO revision is the base layout itself.
-ECO_ROUND_LIST := $(shell ls eco/round_[0-9]*.tcl 2>/dev/null | sed 's/[^0-9]//g' | sort -n)
+# none, the revision is the base layout itself.
+ECO_ROUND_LIST := $(shell ls $(ECO_ROUND_DIR)/round_[0-9]*.tcl 2>/dev/null | sed 's|.*/round_||; s|\.tcl$$||' | sort -n)
 ECO_ROUNDS := $(lastword $(ECO_ROUND_LIST))
 
 # Sign-off's parasitics of the base layout, which the first round reads;
@@ -16,18 +23,19 @@ ECO_PARASITICS ?= build/signoff/$(DESIGN)/parasitics
 ECO_SIGNOFF_JOBS ?= 4
 
 ECO_SCRIPTS := eco/round.tcl eco/settings.tcl eco/setup.tcl eco/hold.tcl eco/finish.tcl \
-	constraints/func_eco.sdc $(CONSTRAINTS) $(FLOW_COMMON) flow/netlist.tcl flow/clock.tcl \
+	$(ECO_SDC) $(CONSTRAINTS) $(FLOW_COMMON) flow/netlist.tcl flow/clock.tcl \
 	flow/settings/cts.tcl flow/settings/route.tcl flow/settings/global_route.tcl $(PNR_HOOKS)
 ECO_LAST := $(if $(ECO_ROUND_LIST),$(ECO_BUILD)/round_$(ECO_ROUNDS),$(ECO_BASE))
 ECO_LIBERTY = $(shell echo 'source flow/settings/common.tcl; puts [lindex $$slow_libs 0]' | tclsh)
 
 eco_previous = $(shell echo $$(($(1) - 1)))
 eco_start = $(if $(filter 1,$(1)),$(ECO_BASE)/final.odb,$(ECO_BUILD)/round_$(call eco_previous,$(1))/final.odb)
-eco_parasitics = $(if $(filter 1,$(1)),$(ECO_PARASITICS),build/signoff/$(DESIGN)_eco_round_$(call eco_previous,$(1))/parasitics)
+eco_parasitics = $(if $(filter 1,$(1)),$(ECO_PARASITICS),build/signoff/$(DESIGN)_$(ECO_NAME)_round_$(call eco_previous,$(1))/parasitics)
 
 # One stage of round $(1) at corner $(2): script $(3), start $(4), parasitics $(5)
 eco_stage = mkdir -p $(ECO_BUILD)/round_$(1)/logs && \
-	FLOW_BUILD=$(ECO_BUILD)/round_$(1) ECO_ROUND=$(1) ECO_FROM=$(4) ECO_PARASITICS=$(5) CORNER=$(2) \
+	FLOW_BUILD=$(ECO_BUILD)/round_$(1) ECO_ROUND=$(1) ECO_ROUND_FILE=$(ECO_ROUND_DIR)/round_$(1).tcl \
+	ECO_SDC=$(ECO_SDC) ECO_FROM=$(4) ECO_PARASITICS=$(5) CORNER=$(2) \
 	bash -o pipefail -c '$(PNR) eco/$(3).tcl 2>&1 | tee $(ECO_BUILD)/round_$(1)/logs/eco_$(3).log'
 
 .PHONY: eco eco-rounds eco-bounds eco-bounds-bad eco-equivalence
@@ -46,7 +54,7 @@ $(ECO_BUILD)/final.%: $(ECO_LAST)/final.%
 # Rounds: setup at the slow corner, hold at the fast one, then placement,
 # routing and fill of what changed
 .SECONDEXPANSION:
-$(ECO_BUILD)/round_%/final.odb: $$(call eco_start,$$*) $$(call eco_parasitics,$$*)/slow_1p08V_125C.spef $(ECO_SCRIPTS) eco/round_%.tcl
+$(ECO_BUILD)/round_%/final.odb: $$(call eco_start,$$*) $$(call eco_parasitics,$$*)/slow_1p08V_125C.spef $(ECO_SCRIPTS) $(ECO_ROUND_DIR)/round_%.tcl
 	$(call eco_stage,$*,slow,setup,$(call eco_start,$*),$(call eco_parasitics,$*))
 	$(call eco_stage,$*,fast,hold,$(call eco_start,$*),$(call eco_parasitics,$*))
 	$(call eco_stage,$*,slow,finish,$(call eco_start,$*),$(call eco_parasitics,$*))
@@ -67,15 +75,15 @@ $(ECO_PARASITICS)/%.spef:
 	@echo "eco: $@ is missing; the first round reads the parasitics of the base layout's sign-off run"; exit 1
 
 # Sign-off extracts the parasitics of a round for the next one
-build/signoff/$(DESIGN)_eco_round_%/parasitics/slow_1p08V_125C.spef: $(ECO_BUILD)/round_%/final.gds
+build/signoff/$(DESIGN)_$(ECO_NAME)_round_%/parasitics/slow_1p08V_125C.spef: $(ECO_BUILD)/round_%/final.gds
 	signoff run $(ECO_CONFIG) -D eco=$(ECO_BUILD)/round_$* --only parasitics -j $(ECO_SIGNOFF_JOBS) \
-	    --out build/signoff/$(DESIGN)_eco_round_$*
+	    --out build/signoff/$(DESIGN)_$(ECO_NAME)_round_$*
 
 # Round 0: sign-off's timing of the routed base at the ECO clock, and the
 # worst endpoints on its parasitics, which the first round's fixes are
 # chosen from. Sign-off's verdict only informs here, since a miss is the
 # rounds' work, but a run that writes no report stops the target.
-ECO_ROUND_0 := build/signoff/$(DESIGN)_eco_round_0
+ECO_ROUND_0 := build/signoff/$(DESIGN)_$(ECO_NAME)_round_0
 
 .PHONY: eco-round-0
 eco-round-0: $(ECO_BASE)/final.def
@@ -137,12 +145,12 @@ eco-equivalence: $(foreach folder,$(ECO_PROVEN),$(folder)/final.v) $(ECO_BASE)/r
 # folder at both corners, and the clock report writes the SPEF files that
 # the views copy. The ECO constraints are the functional ones with
 # CORE_PERIOD set, so the scripts read them with that variable.
-ECO_PERIOD := $(shell sed -n 's/^set ::env(CORE_PERIOD) \([0-9.]*\)$$/\1/p' constraints/func_eco.sdc)
+ECO_PERIOD := $(shell sed -n 's/^set ::env(CORE_PERIOD) \([0-9.]*\)$$/\1/p' $(ECO_SDC))
 ECO_SPEF := $(foreach corner,slow fast,$(ECO_BUILD)/final_$(corner).spef)
 ECO_FINAL_REPORTS := $(foreach corner,slow fast,\
 	$(ECO_BUILD)/reports/final_clock_$(corner).txt $(ECO_BUILD)/reports/final_timing_$(corner)_$(ECO_PERIOD).txt)
 ECO_REPORT_SCRIPTS := flow/report_clock.tcl flow/stage_timing.tcl flow/clock.tcl flow/netlist.tcl \
-	flow/settings/cts.tcl flow/settings/floorplan.tcl flow/settings/place.tcl constraints/func_eco.sdc \
+	flow/settings/cts.tcl flow/settings/floorplan.tcl flow/settings/place.tcl $(ECO_SDC) \
 	$(CONSTRAINTS) $(FLOW_COMMON) $(PNR_HOOKS)
 
 .PHONY: eco-final-reports eco-views
@@ -155,7 +163,7 @@ $(ECO_SPEF) $(ECO_FINAL_REPORTS): private FLOW_BUILD := $(ECO_BUILD)
 
 # Remove the SPEF of a failed clock report, so that no view reads it
 $(ECO_SPEF): $(ECO_BUILD)/final_%.spef: $(ECO_BUILD)/final.def $(ECO_REPORT_SCRIPTS)
-	@test -n "$(ECO_PERIOD)" || { echo "eco: no CORE_PERIOD in constraints/func_eco.sdc"; exit 1; }
+	@test -n "$(ECO_PERIOD)" || { echo "eco: no CORE_PERIOD in $(ECO_SDC)"; exit 1; }
 	export CORE_PERIOD=$(ECO_PERIOD) && $(call final_clock_report,$*) || { rm -f $@; exit 1; }
 
 $(ECO_BUILD)/reports/final_clock_%.txt: $(ECO_BUILD)/final_%.spef
@@ -165,11 +173,12 @@ $(ECO_BUILD)/reports/final_timing_%_$(ECO_PERIOD).txt: $(ECO_BUILD)/final.odb $(
 	$(call run_logged,CORNER=$* CORE_PERIOD=$(ECO_PERIOD) REPORT_STAGE=final REPORT_WIRES=extracted $(PNR) flow/stage_timing.tcl,final_timing_$*_$(ECO_PERIOD))
 
 # Hand-off views of the ECO revision, by the base revision's rules. The
-# check holds its functional constraints to the ECO period of 11.183 ns.
-ECO_VIEW_PERIOD := 11.183
+# check holds its functional constraints to the core_clk period of the
+# revision's sign-off limits.
+ECO_VIEW_PERIOD := $(shell sed -n '/^name = "core_clk"/,/^period_ns/ s/^period_ns = \([0-9.]*\)$$/\1/p' $(ECO_LIMITS))
 ECO_VIEW_FILES := $(call view_files,$(ECO_BUILD))
 
-$(eval $(call view_rules,$(ECO_BUILD),constraints/func_eco.sdc))
+$(eval $(call view_rules,$(ECO_BUILD),$(ECO_SDC)))
 
 # Make the views after the finished layout's reports
 $(ECO_VIEW_FILES): | $(ECO_FINAL_REPORTS)
@@ -179,4 +188,5 @@ views: eco-views
 views-bad: $(ECO_VIEW_FILES)
 
 eco-views: $(ECO_VIEW_FILES) $(ECO_FINAL_REPORTS)
+	@test -n "$(ECO_VIEW_PERIOD)" || { echo "eco: no core_clk period in $(ECO_LIMITS)"; exit 1; }
 	$(call run_view,$(ECO_BUILD),$(call check_views,$(ECO_BUILD)/views,$(ECO_BUILD),$(ECO_VIEW_PERIOD)),check_views)

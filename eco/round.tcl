@@ -16,7 +16,7 @@ set parasitics_dir $::env(ECO_PARASITICS)
 set label "eco round $round"
 
 # The round's own choice of fixes
-set round_settings [file join [file dirname [file normalize [info script]]] round_$round.tcl]
+set round_settings $::env(ECO_ROUND_FILE)
 if {![file exists $round_settings]} {
     error "$label: $round_settings is missing"
 }
