@@ -147,13 +147,13 @@ if {$setup_wns >= 0.0 && $electrical == 0} {
     puts "$label: $resized clock buffers resized where skew at a memory or port register is the cause"
 
     # Resize and buffer on the paths that still miss; no cell moves, no
-    # buffer comes out and the clock tree is left alone
-    if {[worst_slack -max] < 0.0} {
-        with_cells_locked {
-            repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves \
-                -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_last_gasp \
-                -skip_cell_moves -skip_placing_again
-        }
+    # buffer comes out and the clock tree is left alone. The cells stay
+    # unlocked here, because the repair resizes no locked cell, and the
+    # move options keep them where they stand.
+    if {[worst_slack -max] < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_moves \
+            -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_last_gasp \
+            -skip_cell_moves -skip_placing_again
     }
 }
 report_round "after setup repair"
