@@ -11,8 +11,9 @@ VCAT block at its east edge, and has an APB3 slave on its own clock at its
 south edge. Its core clock is shared with the pointer processor and the
 demapper.
 
-Two revisions are delivered, the base at 11.690 ns (85.54 MHz) and the ECO
-revision at 11.183 ns (89.42 MHz), which differ only as Revisions lists.
+Three revisions are delivered: the base at 11.690 ns (85.54 MHz), the ECO
+revision at 11.183 ns (89.42 MHz) and the speed grade at 10.716 ns
+(93.31 MHz). They differ only as Revisions lists.
 Measured figures name their run. Run ``release_1_1`` is the finished layout
 of the release run, and its figures come from the flow's reports (flow).
 
@@ -150,25 +151,25 @@ demapper at the same time.
 
    * - Ports
      - Budget outside the block
-     - At 11.690 ns (11.183 ns)
+     - At 11.690, 11.183 and 10.716 ns
    * - ``pp_*`` inputs
      - 40% of the period, plus the neighbor offset
-     - 4.676 ns (4.473 ns)
+     - 4.676, 4.473 and 4.286 ns
    * - ``dm_credit``, ``dm_credit_group`` inputs
      - 45%, plus the neighbor offset
-     - 5.261 ns (5.032 ns)
+     - 5.261, 5.032 and 4.822 ns
    * - ``dm_*`` outputs
      - 45%, output hold of the neighbor offset
-     - 5.261 ns (5.032 ns)
+     - 5.261, 5.032 and 4.822 ns
    * - ``lr_*`` outputs
      - 55%, no offset
-     - 6.430 ns (6.151 ns)
+     - 6.430, 6.151 and 5.894 ns
    * - ``apb_*``
      - 10 ns in and out on ``apb_clk``
      - 10 ns
    * - ``scan_in``, ``scan_out``
      - 40% of the period of the chain's clock
-     - 4.676 ns (4.473 ns), chain 8 8 ns
+     - 4.676, 4.473 and 4.286 ns, chain 8 8 ns
 
 The pointer processor and the demapper clock their port registers at
 3.0 ns of insertion at the slow corner, later than this block's mean. The
@@ -248,7 +249,7 @@ its ``scan_out`` port through a buffer and does not invert.
      - ``core_rst_n``, ``apb_rst_n``
    * - Functional
      - 0, 0
-     - 11.690 ns (11.183 ns), 20 ns
+     - 11.690, 11.183 or 10.716 ns, 20 ns
      - As in Resets
    * - Shift
      - 1, 1
@@ -279,9 +280,11 @@ off. Test them from the chip with functional patterns.
 Hand-off views
 --------------
 
-``make views`` writes the views of both revisions from their finished
-layouts, the base's to ``build/vcat_deskew/views`` and the ECO revision's
-to ``build/vcat_deskew_eco/views``, under the same file names, and checks
+``make views`` writes the views of the base and the ECO revision from
+their finished layouts, to ``build/vcat_deskew/views`` and
+``build/vcat_deskew_eco/views``, and ``make eco-views ECO_NAME=eco93``
+writes the speed grade's to ``build/vcat_deskew_eco93/views``. The file
+names are the same in each folder. Each folder is checked
 each folder against its layout (files, outline, pins and layers, the
 corners of the timing views, and each mode's clocks, case values and
 ``dm_`` output delays).
@@ -314,7 +317,8 @@ corners of the timing views, and each mode's clocks, case values and
 The timing views carry no factors of the layout tool's own, since no
 stage aims at sign-off (Tools, section Hand-off views). For flat chip
 timing, read
-``constraints/func.sdc`` (``func_eco.sdc`` for the ECO revision) and
+``constraints/func.sdc`` (``func_eco.sdc`` for the ECO revision,
+``func_eco93.sdc`` for the speed grade) and
 ``constraints/shift.sdc`` instead of the written files, since they measure
 the mean arrival and the offset afresh at each corner.
 
@@ -345,16 +349,20 @@ A figure that rests on those parts counts as an estimate.
 Revisions
 ---------
 
-The ECO revision is made from the routed base database by scripted timing
-ECO rounds, each a settings file ``eco/round_N.tcl`` proved equivalent to
-the frozen RTL, and its constraints set ``core_clk`` to 11.183 ns and keep
-every other constraint of the base. The base is closed and power-recovered
-at 11.690 ns alone, and round 0, sign-off of the routed base at 11.183 ns,
-decides whether a round is needed. In release 1.1 the recovered base meets
-11.183 ns in every mode and corner (run record ``recovery``, section
-Round 0), so no round exists. The ECO revision's layout is therefore the
-base's, and only its functional constraints and the timing views written
-from them differ.
+The ECO revision and the speed grade are made from the routed base
+database by scripted timing ECO rounds. Each round is a settings file
+``eco/NAME/round_N.tcl`` (``eco`` or ``eco93``), and its netlist is proved
+equivalent to the frozen RTL. A revision's constraints set ``core_clk`` to
+its period and keep every other constraint of the base. The base is closed
+and power-recovered at 11.690 ns alone, and round 0, sign-off of the routed
+base at the revision's period, decides which rounds are needed.
+
+At 11.183 ns round 0 finds the base meeting timing in every mode and
+corner (run record ``recovery``, section Round 0), so the ECO revision has
+no round. Its layout is the base's, and only its functional constraints
+and the timing views written from them differ. At 10.716 ns round 0 finds
+24 setup misses at the scheduler's ``blocked`` flags, and round 1 resizes
+two gates on their paths (run record ``speed_grade``).
 
 .. list-table::
    :header-rows: 1
@@ -362,18 +370,29 @@ from them differ.
    * - Item
      - Base
      - ECO revision
+     - Speed grade
    * - ``core_clk`` period and setup uncertainty
      - 11.690 ns (85.54 MHz), 0.351 ns
      - 11.183 ns (89.42 MHz), 0.336 ns
+     - 10.716 ns (93.31 MHz), 0.322 ns
    * - Sign-off configuration and views
      - ``vcat_deskew``, ``build/vcat_deskew/views``
      - ``vcat_deskew_eco``, ``build/vcat_deskew_eco/views``
+     - ``vcat_deskew_eco93``, ``build/vcat_deskew_eco93/views``
    * - Layout, netlist, GDS, SPEF, LEF
      - Base layout
-     - Base layout with the resized cells and added buffers of the rounds (none in release 1.1). Outline, pins, memories, grid, scan chains and clock tree topology are unchanged
+     - Base layout, unchanged
+     - Base layout with two gates resized (``nand2_1`` to ``nand2_2``, ``inv_1`` to ``inv_2``) and their nets routed again
+   * - Signed off
+     - Yes
+     - No. The frozen check cannot judge a layout that is its start unchanged (``signoff/pending``)
+     - Yes
 
-You integrate the two revisions in the same place with the same straps.
-Take the neighbor offset and the timing views from the ECO revision's
-folder, because its insertion and mean arrival move when a round resizes
-clock buffers. The APB clock, the resets and their lengths, scan shift and
-the neighbors' 3.0 ns are the same in both.
+Take the revision whose period matches the clock that the board gives
+``core_clk``: the base for 85.54 MHz, the ECO revision for 89.42 MHz and
+the speed grade for 93.31 MHz. A faster revision also meets a slower
+clock, since the time left to the neighbors only grows. You integrate every revision in the same place
+with the same straps. Take the neighbor offset and the timing views from
+the revision's own folder, because its insertion and mean arrival move
+when a round resizes clock buffers. The APB clock, the resets and their
+lengths, scan shift and the neighbors' 3.0 ns are the same in all three.
