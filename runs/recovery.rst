@@ -287,6 +287,41 @@ The recovered base therefore meets the ECO clock everywhere, and no round
 is written. The ECO revision is the base layout, and the ``frozen`` item
 of ``vcat_deskew_eco`` stands in ``signoff/pending`` with that cause.
 
+Static IR drop
+--------------
+
+Release 1.1 read a static drop of 0.677 mV on VDD, against 0.549 mV in
+release 1.0, although its workload power fell from 47.15 to 46.48 mW. Run
+``release_1_0_ir`` rebuilt commit 8dcbbf1 (release 1.0) and ran sign-off's
+``power`` and ``ir`` checks alone on it. It gave 47.155 mW and 0.549 mV
+again, so both figures are repeatable. Between the two releases the power
+grid, the feed points (``signoff/vcat_deskew.power.toml``), the workload
+(19,143,808 ns in both) and the memories' power (21.01 mW in both) are
+unchanged, so the difference lies in where the cells stand and what they
+draw.
+
+.. code-block:: text
+
+   release 1.0: 0.549 mV at _38284_ (766.081, 1659), 47 cells over 0.4 mV, all within 48 um of it
+   release 1.1: 0.677 mV at rebuffer7455 (681.57, 1659.25), 377 cells over 0.4 mV, x 10 to 1026 um, y 1122 to 1660 um
+
+Both worst points lie in the same row (y = 1659 um), below the
+write-state memories WS0 and WS1. The standard cells west of x = 1100 um
+between y = 1600 and 1700 um draw 1.198 mW in release 1.1 against 1.095 mW
+in release 1.0 (+9%), while the whole core's cells draw 25.47 mW against
+26.14 mW. The setup repair's buffers (``rebuffer*``) make the difference.
+In that strip there are fewer of them (236 against 269), but they draw
+0.490 mW against 0.242 mW, because the placement of release 1.1, made
+with the aim turned off and the new margins, put them on busier nets
+there. Over the whole core they fell from 14,447 to 9,970 and from 3.67
+to 3.00 mW. The drop is 0.056% of the supply, against a limit of 2%.
+
+.. code-block:: text
+
+   python3 scripts/power_window.py power/instances.tsv final.def --box 0 1600 1100 1700 --prefix rebuffer
+   release 1.0: box 0 1600 1100 1700 um, all: 5534 cells, 1.095 mW; rebuffer: 269 cells, 0.242 mW
+   release 1.1: box 0 1600 1100 1700 um, all: 5512 cells, 1.198 mW; rebuffer: 236 cells, 0.490 mW
+
 Not checked
 -----------
 
