@@ -23,9 +23,12 @@ step parasitics signoff_step $STEP_LOGS/parasitics_run.log signoff/vcat_deskew.t
 
 # Whole sign-off runs in the background while the rest is built and
 # checked. With SIGNOFF_RECORD=1 each writes its figures to
-# runs/signoff.csv, which must then be committed.
+# runs/signoff.csv, which must then be committed. At most two sign-off
+# runs go at once, because three of them together ran the machine's
+# 48 GB out of memory and lost two runs.
 record=()
 [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+release=${SIGNOFF_RELEASE:-0}
 start_step signoff signoff_step $STEP_LOGS/signoff_run.log signoff/vcat_deskew.toml -j $SIGNOFF_JOBS "${record[@]}"
 
 # Round 0 of both ECO revisions: the routed base timed by sign-off at
@@ -45,15 +48,11 @@ listed_step eco93_equivalence make eco-equivalence ECO_NAME=eco93 $eco_inputs
 step views make views views-bad $eco_inputs
 step eco93_views make eco-views ECO_NAME=eco93 $eco_inputs
 
-# The runs start minutes apart, so that they end apart and each adds its
-# row to runs/signoff.csv alone
 start_step signoff_eco93 signoff_step $STEP_LOGS/signoff_eco93_run.log signoff/vcat_deskew_eco93.toml -j $SIGNOFF_JOBS "${record[@]}"
 
 # Checks that the sign-off command does not make
 step xcheck make xcheck xcheck-bad
 step floorplan make check-floorplan check-floorplan-bad check-floorplan-final check-floorplan-final-bad
-
-start_step signoff_eco signoff_step $STEP_LOGS/signoff_eco_run.log signoff/vcat_deskew_eco.toml -j $SIGNOFF_JOBS "${record[@]}"
 step clock make clock-report-bad
 step scan_shift make scan-shift scan-shift-bad
 listed_step equivalence make equivalence
@@ -64,23 +63,27 @@ step timing_fault make signoff-timing-bad TIMING_SIGNOFF=$base_parasitics
 listed_step regression make -j 4 regression
 step regression_fault make regression-bad
 
+# Then two runs at a time: each run that ends makes room for the next.
+# The release bars, with SIGNOFF_RELEASE=1, go on the base and the speed
+# grade. The 89.42 MHz revision has an open item by design
+# (signoff/pending), and the release bars allow none, so they are not run
+# on it.
 wait_step signoff
-wait_step signoff_eco
-wait_step signoff_eco93
-if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
-    step record bash -c 'for name in vcat_deskew vcat_deskew_eco vcat_deskew_eco93; do grep -q "^$name," runs/signoff.csv || exit 1; done'
-fi
-
-# Release bars, with SIGNOFF_RELEASE=1, on the base and the speed grade.
-# The 89.42 MHz revision has an open item by design (signoff/pending),
-# and the release bars allow none, so they are not run on it.
-if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+if [ "$release" = 1 ]; then
     start_step release signoff_step $STEP_LOGS/release_run.log signoff/vcat_deskew.toml -j $SIGNOFF_JOBS \
         --release --out build/signoff/vcat_deskew_release
+fi
+wait_step signoff_eco93
+start_step signoff_eco signoff_step $STEP_LOGS/signoff_eco_run.log signoff/vcat_deskew_eco.toml -j $SIGNOFF_JOBS "${record[@]}"
+if [ "$release" = 1 ]; then
+    wait_step release
     start_step release_eco93 signoff_step $STEP_LOGS/release_eco93_run.log signoff/vcat_deskew_eco93.toml -j $SIGNOFF_JOBS \
         --release --out build/signoff/vcat_deskew_eco93_release
-    wait_step release
-    wait_step release_eco93
+fi
+wait_step signoff_eco
+[ "$release" = 1 ] && wait_step release_eco93
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+    step record bash -c 'for name in vcat_deskew vcat_deskew_eco vcat_deskew_eco93; do grep -q "^$name," runs/signoff.csv || exit 1; done'
 fi
 
 finish
