@@ -145,7 +145,9 @@ its clock pins, memories included, from 2.435 to 2.824 ns, against 2.516
 to 2.825 ns before, and every register stays within the window of 2.4 to
 3.0 ns. The static IR drop rose from 0.549
 to 0.677 mV on the same grid although the power fell; the run does not
-show why, and it stays at 0.056% against the 2% limit.
+show why, and it stays at 0.056% against the 2% limit. Run record
+``recovery``, section Static IR drop, traces it to repair buffers on busier
+nets below the write-state memories.
 
 The fast hold slack fell from +0.062 to +0.024 ns. The flow's hold repair
 now reads hold as sign-off does, with a margin of 0.15 ns at the fast
