@@ -5,8 +5,8 @@ Each row is one run that decided something. Slack figures are at the slow
 corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty; hold
 is the worse of the slow and fast corners. Figures before the clock tree use
 ideal clocks and estimated wires; after routing they use extracted wires.
-The record of each run follows the table. ECO rounds, each at 11.183 ns on
-the ECO configuration:
+The record of each run follows the table. ECO rounds, at 11.183 ns on the
+ECO configuration and at 10.716 ns on the speed grade's:
 
 .. list-table::
    :header-rows: 1
@@ -35,12 +35,24 @@ the ECO configuration:
      - +0.305, +0.024
      - +14.938, +16.118
      - 1,038,573 um2
-   * - none in release 1.1
+   * - none in release 1.1 or 1.2 at 11.183 ns
      - no round: round 0 has no failing endpoint
      - 
      - 
      - 
      - 
+   * - 0 at 10.716 ns, routed base (runs ``grade_round_0``, ``release_1_2``, :doc:`speed_grade`)
+     - 
+     - -0.137 / -2.019, +3.818 / 0
+     - +0.305, +0.024
+     - +14.938, +16.118
+     - 1,038,573 um2
+   * - 1 at 10.716 ns (runs ``grade_round_1``, ``release_1_2``, :doc:`speed_grade`)
+     - 2 cells resized
+     - +0.300 / 0, +3.818 / 0
+     - +0.305, +0.024
+     - +14.938, +16.118
+     - +0.0005%, 0 of 58,236
 
 All runs:
 
@@ -209,3 +221,39 @@ All runs:
      - 96 tracks on 66 edges, all with free tracks
      - 0 router, 0 DRC with the extra rules, LVS clean
      - 1,038,573
+   * - ``release_1_0_ir`` (:doc:`recovery`, section Static IR drop)
+     - release 1.0 rebuilt to GDS, sign-off's power and IR checks alone
+     - 11.690
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,096,828
+   * - ``grade_round_0``, ``grade_round_1`` (:doc:`speed_grade`)
+     - round 0 of the speed grade on the routed base, then round 1 routed, with sign-off's slack, electrical, frozen, placement, routing and antenna checks
+     - 10.716
+     - -0.137, then +0.300 sign-off
+     - -2.019, then 0
+     - +0.024
+     - 
+     - 0 router
+     - 1,038,573, then +0.0005%
+   * - ``release_1_2_oom`` (:doc:`release_1_2`)
+     - three whole sign-off runs side by side; two ended by the kernel out of memory
+     - 11.690 / 10.716 / 11.183
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``release_1_2`` (:doc:`release_1_2`)
+     - whole sign-off of all three revisions, release bars of the base and the speed grade
+     - 11.690 / 11.183 / 10.716
+     - +0.808 / +0.316 / +0.300 sign-off
+     - 0
+     - +0.024
+     - 96 tracks on 66 edges, all with free tracks
+     - 0 router, 0 DRC with the extra rules, LVS clean
+     - 1,038,573 (speed grade 1,038,579)

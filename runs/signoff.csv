@@ -29,3 +29,18 @@ vcat_deskew_eco,setup_slack_ns,0.316342
 vcat_deskew_eco,synth_cells,43994
 vcat_deskew_eco,timed_endpoints,50809
 vcat_deskew_eco,wire_length_um,5.10928e+06
+vcat_deskew_eco93,bench_cycles,1.63762e+06
+vcat_deskew_eco93,bench_payload_bytes_per_frame,8568
+vcat_deskew_eco93,cell_area_um2,1.03858e+06
+vcat_deskew_eco93,core_area_um2,1.1398e+07
+vcat_deskew_eco93,die_area_um2,1.15141e+07
+vcat_deskew_eco93,excepted_endpoints,11268
+vcat_deskew_eco93,exceptions,12
+vcat_deskew_eco93,hold_slack_ns,0.02427
+vcat_deskew_eco93,max_delays_ns,70.716
+vcat_deskew_eco93,period_ns,10.716
+vcat_deskew_eco93,power_mw,50.6798
+vcat_deskew_eco93,setup_slack_ns,0.300342
+vcat_deskew_eco93,synth_cells,43994
+vcat_deskew_eco93,timed_endpoints,50809
+vcat_deskew_eco93,wire_length_um,5.10928e+06
