@@ -17,15 +17,15 @@ proc hook {name args} {
     }
 }
 
-# One corner a session, slow unless CORNER names the fast one, because
+# One corner a session, slow unless CORNER names another, because
 # the constraints count port budgets from the mean clock arrival at a
 # single corner
 set corner slow
 if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
     set corner $::env(CORNER)
 }
-if {$corner ni {slow fast}} {
-    error "flow: CORNER is '$corner', want slow or fast"
+if {$corner ni {slow typ fast}} {
+    error "flow: CORNER is '$corner', want slow, typ or fast"
 }
 set ::env(SIGNOFF_ROLE) $corner
 

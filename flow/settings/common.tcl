@@ -39,10 +39,17 @@ set fast_libs [list \
     [kit_view lib ${bank_master}_fast_1p32V_m55C.lib sg13g2_sram] \
     [kit_view lib ${state_master}_fast_1p32V_m55C.lib sg13g2_sram]]
 
+# Typical corner, for power and the hand-off views
+set typ_libs [list \
+    [kit_view lib sg13g2_stdcell_typ_1p20V_25C.lib sg13g2_stdcell] \
+    [kit_view lib ${bank_master}_typ_1p20V_25C.lib sg13g2_sram] \
+    [kit_view lib ${state_master}_typ_1p20V_25C.lib sg13g2_sram]]
+
 # Sign-off's maximum and minimum RC are the nominal extraction rules'
 # capacitance times 1.12 and 0.88, with nominal resistance. The finished
-# layout's reports and hand-off SPEF scale their extraction alike.
-set corner_cap_scale {slow 1.12 fast 0.88}
+# layout's reports and hand-off SPEF scale their extraction alike, and
+# the typical corner takes the nominal rules.
+set corner_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # Cell layouts for the GDS
 set cell_gds [list \
