@@ -2,7 +2,7 @@
 """Check of the hand-off views"""
 
 import argparse
-import filecmp
+import hashlib
 import os
 import re
 import sys
@@ -11,11 +11,15 @@ parser = argparse.ArgumentParser(description="Check the hand-off views of the fi
 parser.add_argument("views", help="folder of the views")
 parser.add_argument("--layout", required=True, help="folder of final.def, final.v, final.gds and the SPEF files")
 parser.add_argument("--design", default="vcat_deskew")
-parser.add_argument("--func-period", required=True, type=float,
-                    help="core_clk period in ns that the functional constraints must set")
+parser.add_argument("--constraints", action="append", required=True, metavar="STEM=PERIOD",
+                    help="stem of a revision's constraints and the core_clk period in ns that its functional ones set")
 arguments = parser.parse_args()
 design = arguments.design
-corners = ("slow", "fast")
+corners = ("slow", "typ", "fast")
+revisions = {}
+for pair in arguments.constraints:
+    stem, _, period = pair.partition("=")
+    revisions[stem] = float(period)
 
 # Level at which each mode holds the scan enable and scan mode ports
 modes = {"func": "0", "shift": "1"}
@@ -47,6 +51,35 @@ def view(name):
 
 def source(name):
     return os.path.join(arguments.layout, name)
+
+
+def checksum(path):
+    digest = hashlib.md5()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# Label of a text view, as its header's fields and the lines below it
+comment_prefixes = {".lib": " * ", ".spef": "// ", ".v": "// ", ".lef": "# ", ".sdc": "# "}
+
+
+def label(path):
+    prefix = comment_prefixes[os.path.splitext(path)[1]]
+    with open(path, "rb") as handle:
+        content = handle.read()
+    lines = content.split(b"\n")
+    start = 1 if path.endswith(".lib") else 0
+    if lines[start].decode(errors="replace") != f"{prefix}hand-off view of {design}":
+        return None, content
+    fields = {}
+    for line in lines[start + 1:start + 4]:
+        text = line.decode(errors="replace")[len(prefix):]
+        name, _, value = text.partition(":")
+        fields[name] = value.strip()
+    end = start + 4 + (1 if path.endswith(".lib") else 0)
+    return fields, b"\n".join(lines[end:])
 
 
 # Ports of the netlist, bits of a bus by name
@@ -233,17 +266,52 @@ print(f"views: {source('final.def')} has a die of {die[0]} by {die[1]} um and su
       flush=True)
 
 # Files of the hand-off
-names = [f"{design}.lef", f"{design}.gds", f"{design}.v"] + [f"{design}_{mode}.sdc" for mode in modes]
+names = [f"{design}.lef", f"{design}.gds", f"{design}.v"]
+names += [f"{stem}_{mode}.sdc" for stem in revisions for mode in modes]
 names += [f"{design}_{corner}.lib" for corner in corners] + [f"{design}_{corner}.spef" for corner in corners]
-for name in names:
+for name in names + [f"{design}_views.txt"]:
     judge(os.path.isfile(view(name)) and os.path.getsize(view(name)) > 0, f"{name} exists")
 
-# Copies of the layout's own files
-copies = {f"{design}.gds": "final.gds", f"{design}.v": "final.v"}
+# Label of each text view: this layout, and the corner of its name
+layout_checksum = checksum(source("final.def"))
+bodies = {}
+for name in names:
+    if name.endswith(".gds") or not os.path.isfile(view(name)):
+        continue
+    fields, bodies[name] = label(view(name))
+    if not judge(fields is not None, f"{name} opens with a label"):
+        continue
+    named = fields.get("layout", "")
+    judge(named.endswith(f"final.def md5 {layout_checksum}"),
+          f"{name} header names layout '{named}', want final.def md5 {layout_checksum}")
+    corner = next((corner for corner in corners if name.endswith(f"_{corner}.lib") or name.endswith(f"_{corner}.spef")),
+                  "slow" if name.endswith(".sdc") else "none")
+    wanted = {"typ": "typical"}.get(corner, corner)
+    judge(fields.get("corner", "").split(",")[0] == wanted,
+          f"{name} header names corner '{fields.get('corner', '')}', want {wanted}")
+    judge(bool(fields.get("clock")), f"{name} header names its clock: {fields.get('clock', 'nothing')}")
+
+# Copies of the layout's own files, below their labels
+copies = {f"{design}.v": "final.v"}
 copies.update({f"{design}_{corner}.spef": f"final_{corner}.spef" for corner in corners})
+if os.path.isfile(view(f"{design}.gds")):
+    judge(checksum(view(f"{design}.gds")) == checksum(source("final.gds")), f"{design}.gds equals final.gds")
 for name, original in copies.items():
-    if os.path.isfile(view(name)):
-        judge(filecmp.cmp(view(name), source(original), shallow=False), f"{name} equals {original}")
+    if name in bodies:
+        with open(source(original), "rb") as handle:
+            judge(bodies[name] == handle.read(), f"{name} equals {original} below its label")
+
+# List of the views: each file with its checksum
+listed = {}
+if os.path.isfile(view(f"{design}_views.txt")):
+    with open(view(f"{design}_views.txt")) as handle:
+        text = handle.read()
+    judge(f"final.def md5 {layout_checksum}" in text, f"{design}_views.txt names this layout")
+    for found in re.finditer(r"^(\S+)\n(?:    .*\n)*?    md5: (\w+)$", text, flags=re.M):
+        listed[found.group(1)] = found.group(2)
+    for name in names:
+        if os.path.isfile(view(name)):
+            judge(listed.get(name) == checksum(view(name)), f"{design}_views.txt lists {name} with its checksum")
 
 # Top cell and outline of the GDS
 if os.path.isfile(view(f"{design}.gds")):
@@ -309,7 +377,7 @@ for corner in corners:
           + (f", none at {' '.join(unknown[:5])}" if unknown else ""))
 
 # Fast clock-to-output well under the slow one at every dm_ output
-if len(delays) == 2:
+if "slow" in delays and "fast" in delays:
     shares = {}
     for port, slow in delays["slow"].items():
         fast = delays["fast"].get(port)
@@ -317,12 +385,23 @@ if len(delays) == 2:
             shares[port] = fast / slow
     if judge(shares, "clock-to-output of the dm_ outputs found at both corners"):
         example = "dm_valid" if "dm_valid" in shares else sorted(shares)[0]
+        typical = delays.get("typ", {}).get(example)
         print(f"views: {example} clock-to-output {delays['slow'][example]:.3f} ns slow, "
-              f"{delays['fast'][example]:.3f} ns fast", flush=True)
+              + (f"{typical:.3f} ns typical, " if typical else "")
+              + f"{delays['fast'][example]:.3f} ns fast", flush=True)
         worst = max(shares, key=shares.get)
         judge(shares[worst] <= clock_to_output_share,
               f"fast clock-to-output at most {clock_to_output_share} of the slow one, "
               f"largest {shares[worst]:.2f} at {worst} ({delays['fast'][worst]:.3f} against {delays['slow'][worst]:.3f} ns)")
+
+# Typical clock-to-output between the fast and the slow one at every
+# dm_ output, so that no corner's view stands in for the typical one
+if len(delays) == 3:
+    outside = sorted(port for port, typical in delays["typ"].items()
+                     if not (typical and delays["fast"].get(port) and delays["slow"].get(port)
+                             and delays["fast"][port] < typical < delays["slow"][port]))
+    judge(delays["typ"] and not outside, "typical clock-to-output between the fast and the slow one at every dm_ output"
+          + (f", not at {' '.join(outside[:5])}" if outside else ""))
 
 # Clocks, mode and ports of each mode's constraints
 def clock_period(constraints, clock):
@@ -338,8 +417,9 @@ def case_value(constraints, port):
 
 
 outputs = {port for port, direction in ports.items() if direction == "output" and port.startswith("dm_")}
-for mode, level in modes.items():
-    name = f"{design}_{mode}.sdc"
+for name, mode, func_period in ((f"{stem}_{mode}.sdc", mode, period) for stem, period in revisions.items()
+                                for mode in modes):
+    level = modes[mode]
     if not os.path.isfile(view(name)):
         continue
     with open(view(name)) as handle:
@@ -348,8 +428,8 @@ for mode, level in modes.items():
     for clock, period in periods.items():
         judge(period is not None, f"{name} creates {clock}" + (f" at {period:.3f} ns" if period else ""))
     if mode == "func" and periods["core_clk"] is not None:
-        judge(abs(periods["core_clk"] - arguments.func_period) < 0.0005,
-              f"{name} sets core_clk to {periods['core_clk']:.3f} ns, want {arguments.func_period:.3f}")
+        judge(abs(periods["core_clk"] - func_period) < 0.0005,
+              f"{name} sets core_clk to {periods['core_clk']:.3f} ns, want {func_period:.3f}")
     for port in ("scan_en", "scan_mode"):
         value = case_value(constraints, port)
         judge(value == level, f"{name} holds {port} at {value}, want {level}")

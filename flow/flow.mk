@@ -140,6 +140,7 @@ final: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.png
 	$(call stage_reports,final,extracted)
 	$(call run_logged,CORNER=slow CORE_PERIOD=11.183 REPORT_STAGE=final REPORT_WIRES=extracted $(PNR) flow/stage_timing.tcl,final_timing_slow_11.183)
 	$(call final_clock_report,slow)
+	$(call final_clock_report,typ)
 	$(call final_clock_report,fast)
 
 $(FLOW_BUILD)/7_1_cts.odb: $(FLOW_BUILD)/6_place.odb $(CTS_SCRIPTS)
@@ -234,20 +235,28 @@ include tools/eqcheck.mk
 # Hand-off views of the finished layout
 #
 # Each corner's timing view is written in a session of its own, with only
-# that corner loaded, because with both loaded the fast view takes the slow
-# clock-to-output. The views read the SPEF files that the final target's
-# clock reports extract from the DEF at each corner. Every revision gets
-# its views from its own layout folder by the rules of view_rules: the
-# base here, and the ECO revision in eco/eco.mk.
+# that corner loaded, because with several loaded the fast view takes the
+# slow clock-to-output. The views read the SPEF files that the final
+# target's clock reports extract from the DEF at each corner. Every layout
+# gets its views in its own folder by the rules of view_rules, and each
+# revision of it its constraints by those of view_constraint_rules: the
+# base here, and the ECO stepping and its two revisions in eco/eco.mk.
+# Every text view opens with a header that names its layout, corner and
+# clock, and a list of the views gives the same for each file, the GDS too.
 
+VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
-VIEW_NAMES := .lef .gds .v _slow.lib _fast.lib _slow.spef _fast.spef $(foreach mode,$(VIEW_MODES),_$(mode).sdc)
-VIEW_SCRIPTS := flow/views.tcl $(CONSTRAINTS) $(FLOW_COMMON) $(PNR_HOOKS)
-view_files = $(foreach name,$(VIEW_NAMES),$(1)/views/$(DESIGN)$(name))
+VIEW_LAYOUT_NAMES := .lef .gds .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef)
+VIEW_SCRIPTS := flow/views.tcl flow/label_view.py $(CONSTRAINTS) $(FLOW_COMMON) $(PNR_HOOKS)
 
-# Check the views in $(1) against the layout in $(2), whose functional
-# constraints set core_clk to $(3) ns
-check_views = python3 flow/check_views.py $(1) --layout $(2) --design $(DESIGN) --func-period $(3)
+# Views of the layout in $(1), and the constraints of each revision stem
+# in $(2)
+view_files = $(foreach name,$(VIEW_LAYOUT_NAMES),$(1)/views/$(DESIGN)$(name)) \
+	$(foreach stem,$(2),$(foreach mode,$(VIEW_MODES),$(1)/views/$(stem)_$(mode).sdc)) $(1)/views/$(DESIGN)_views.txt
+
+# Check the views in $(1) against the layout in $(2), with the constraints
+# $(3) given as stem=period
+check_views = python3 flow/check_views.py $(1) --layout $(2) --design $(DESIGN) $(foreach pair,$(3),--constraints $(pair))
 
 # Run a view step on the layout in $(1): command $(2), log $(3)
 run_view = mkdir -p $(1)/logs && FLOW_BUILD=$(1) bash -o pipefail -c '$(2) 2>&1 | tee $(1)/logs/$(3).log'
@@ -256,72 +265,105 @@ run_view = mkdir -p $(1)/logs && FLOW_BUILD=$(1) bash -o pipefail -c '$(2) 2>&1 
 fresh_spef = test $(1)/final_$(2).spef -nt $(1)/final.def || \
 	{ echo "views: $(1)/final_$(2).spef is older than final.def, run make final first"; exit 1; }
 
-# Views of the layout in $(1) with the functional constraints $(2)
+# Label the view $(2) with its layout folder $(1), corner $(3) and clock
+# $(4); $(5) is the file to copy, if it is not the view itself
+label_view = python3 flow/label_view.py $(2) --layout $(1) --layout-name "$(VIEW_LAYOUT_NAME_$(1))" \
+	--corner $(3) --clock "$(4)" $(if $(5),--copy-from $(5))
+
+# Views of the layout in $(1) with the functional constraints $(2), for
+# the clocks named in $(3), with the note $(4) on the timing views' clock
 define view_rules
 $(1)/views/$(DESIGN)_%.lib: $(1)/final.odb $(1)/final_%.spef $(2) $(VIEW_SCRIPTS)
 	@$$(call fresh_spef,$(1),$$*)
 	$$(call run_view,$(1),CORNER=$$* VIEW=timing VIEW_SDC=$(2) $$(PNR) flow/views.tcl,11_views_$$*)
+	$$(call label_view,$(1),$$@,$$*,$(3)$(4))
 
-# Abstract and constraints at the slow corner, where the port budgets are
-# closed
+# Abstract at the slow corner, where the port budgets are closed
 $(1)/views/$(DESIGN).lef: $(1)/final.odb $(1)/final_slow.spef $(VIEW_SCRIPTS)
 	@$$(call fresh_spef,$(1),slow)
 	$$(call run_view,$(1),CORNER=slow VIEW=abstract VIEW_SDC=$(2) $$(PNR) flow/views.tcl,11_views_abstract)
-
-$(1)/views/$(DESIGN)_func.sdc: $(1)/final.odb $(1)/final_slow.spef $(2) $(VIEW_SCRIPTS)
-	@$$(call fresh_spef,$(1),slow)
-	$$(call run_view,$(1),CORNER=slow VIEW=constraints VIEW_MODE=func VIEW_SDC=$(2) $$(PNR) flow/views.tcl,11_views_func)
-
-$(1)/views/$(DESIGN)_shift.sdc: $(1)/final.odb $(1)/final_slow.spef $(VIEW_SCRIPTS)
-	@$$(call fresh_spef,$(1),slow)
-	$$(call run_view,$(1),CORNER=slow VIEW=constraints VIEW_MODE=shift VIEW_SDC=constraints/shift.sdc $$(PNR) flow/views.tcl,11_views_shift)
+	$$(call label_view,$(1),$$@,none,$(3))
 
 # Layout, netlist and parasitics as the final stage left them
 $(1)/views/$(DESIGN).gds: $(1)/final.gds
 	mkdir -p $(1)/views && cp $$< $$@
 
-$(1)/views/$(DESIGN).v: $(1)/final.v
-	mkdir -p $(1)/views && cp $$< $$@
+$(1)/views/$(DESIGN).v: $(1)/final.v flow/label_view.py
+	mkdir -p $(1)/views
+	$$(call label_view,$(1),$$@,none,$(3),$$<)
 
-$(1)/views/$(DESIGN)_%.spef: $(1)/final_%.spef
-	mkdir -p $(1)/views && cp $$< $$@
+$(1)/views/$(DESIGN)_%.spef: $(1)/final_%.spef flow/label_view.py
+	mkdir -p $(1)/views
+	$$(call label_view,$(1),$$@,$$*,$(3),$$<)
+endef
+
+# Constraints of the revision stem $(2) of the layout in $(1): functional
+# constraints $(3) at core_clk clock $(4). Both modes are written at the
+# slow corner, whose mean clock arrival sets the neighbor offset.
+define view_constraint_rules
+$(1)/views/$(2)_func.sdc: $(1)/final.odb $(1)/final_slow.spef $(3) $(VIEW_SCRIPTS)
+	@$$(call fresh_spef,$(1),slow)
+	$$(call run_view,$(1),CORNER=slow VIEW=constraints VIEW_MODE=func VIEW_STEM=$(2) VIEW_SDC=$(3) $$(PNR) flow/views.tcl,11_views_$(2)_func)
+	$$(call label_view,$(1),$$@,slow,$(4))
+
+$(1)/views/$(2)_shift.sdc: $(1)/final.odb $(1)/final_slow.spef $(VIEW_SCRIPTS)
+	@$$(call fresh_spef,$(1),slow)
+	$$(call run_view,$(1),CORNER=slow VIEW=constraints VIEW_MODE=shift VIEW_STEM=$(2) VIEW_SDC=constraints/shift.sdc $$(PNR) flow/views.tcl,11_views_$(2)_shift)
+	$$(call label_view,$(1),$$@,slow,scan shift 40 ns on both clocks; the $(4) revision)
+endef
+
+# List of the views in $(1), with its layout, corner, clock and checksum
+# for each file
+define view_list_rule
+$(1)/views/$(DESIGN)_views.txt: $(filter-out %_views.txt,$(call view_files,$(1),$(2))) flow/label_view.py
+	python3 flow/label_view.py --list $$@ --layout $(1) --layout-name "$(VIEW_LAYOUT_NAME_$(1))" \
+	    $(filter-out %_views.txt,$(call view_files,$(1),$(2)))
 endef
 
 .PHONY: views views-bad
 
 # The base revision's core_clk period, which its functional constraints set
 BASE_PERIOD := 11.690
+VIEW_LAYOUT_NAME_$(FLOW_BUILD) := base, routed at core_clk 11.690 ns
+BASE_CLOCK := core_clk 11.690 ns (85.54 MHz)
 
-$(eval $(call view_rules,$(FLOW_BUILD),constraints/func.sdc))
+$(eval $(call view_rules,$(FLOW_BUILD),constraints/func.sdc,$(BASE_CLOCK)))
+$(eval $(call view_constraint_rules,$(FLOW_BUILD),$(DESIGN),constraints/func.sdc,$(BASE_CLOCK)))
+$(eval $(call view_list_rule,$(FLOW_BUILD),$(DESIGN)))
 
-# eco/eco.mk adds the ECO revision's views and their check to both targets
-views: $(call view_files,$(FLOW_BUILD))
-	$(call run_logged,$(call check_views,$(FLOW_BUILD)/views,$(FLOW_BUILD),$(BASE_PERIOD)),check_views)
+# eco/eco.mk adds the ECO stepping's views and their check to both targets
+views: $(call view_files,$(FLOW_BUILD),$(DESIGN))
+	$(call run_logged,$(call check_views,$(FLOW_BUILD)/views,$(FLOW_BUILD),$(DESIGN)=$(BASE_PERIOD)),check_views)
 
 # The check must fail on views spoiled on purpose: a fast timing view that
 # is the slow one, an abstract without the pin dm_valid, base views without
-# the shift constraints, and ECO views whose functional constraints are the
-# base revision's
+# the shift constraints, stepping views whose 93.31 MHz functional
+# constraints are the 89.42 MHz revision's, and stepping views whose
+# typical Liberty is the base's
 VIEWS_BAD := $(FLOW_BUILD)/views_bad
-VIEW_SPOILS := corner pin mode period
-views-bad: $(call view_files,$(FLOW_BUILD))
+VIEW_SPOILS := corner pin mode period layout
+views-bad: $(call view_files,$(FLOW_BUILD),$(DESIGN)) $(ECO_VIEW_FILES)
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(foreach spoil,$(VIEW_SPOILS),$(VIEWS_BAD)/$(spoil))
-	@for spoil in corner pin mode; do ln -s $(abspath $(call view_files,$(FLOW_BUILD))) $(VIEWS_BAD)/$$spoil/; done
-	@ln -s $(abspath $(call view_files,$(ECO_BUILD))) $(VIEWS_BAD)/period/
+	@for spoil in corner pin mode; do ln -s $(abspath $(call view_files,$(FLOW_BUILD),$(DESIGN))) $(VIEWS_BAD)/$$spoil/; done
+	@for spoil in period layout; do ln -s $(abspath $(ECO_VIEW_FILES)) $(VIEWS_BAD)/$$spoil/; done
 	@rm $(VIEWS_BAD)/corner/$(DESIGN)_fast.lib && cp $(FLOW_BUILD)/views/$(DESIGN)_slow.lib $(VIEWS_BAD)/corner/$(DESIGN)_fast.lib
 	@rm $(VIEWS_BAD)/pin/$(DESIGN).lef && \
 	    awk '$$1 == "PIN" && $$2 == "dm_valid" { skip = 1 } !skip; skip && $$1 == "END" && $$2 == "dm_valid" { skip = 0 }' \
 	    $(FLOW_BUILD)/views/$(DESIGN).lef > $(VIEWS_BAD)/pin/$(DESIGN).lef
 	@rm $(VIEWS_BAD)/mode/$(DESIGN)_shift.sdc
-	@rm $(VIEWS_BAD)/period/$(DESIGN)_func.sdc && cp $(FLOW_BUILD)/views/$(DESIGN)_func.sdc $(VIEWS_BAD)/period/
-	@for spoil in "corner:$(FLOW_BUILD):$(BASE_PERIOD):FAIL fast clock-to-output" \
-	    "pin:$(FLOW_BUILD):$(BASE_PERIOD):FAIL LEF has .* lacks dm_valid" \
-	    "mode:$(FLOW_BUILD):$(BASE_PERIOD):FAIL $(DESIGN)_shift.sdc exists" \
-	    "period:$(ECO_BUILD):$(ECO_VIEW_PERIOD):FAIL $(DESIGN)_func.sdc sets core_clk to $(BASE_PERIOD) ns, want $(ECO_VIEW_PERIOD)"; do \
+	@rm $(VIEWS_BAD)/period/$(DESIGN)_eco93_func.sdc && cp $(ECO_BUILD)/views/$(DESIGN)_eco_func.sdc $(VIEWS_BAD)/period/$(DESIGN)_eco93_func.sdc
+	@rm $(VIEWS_BAD)/layout/$(DESIGN)_typ.lib && cp $(FLOW_BUILD)/views/$(DESIGN)_typ.lib $(VIEWS_BAD)/layout/$(DESIGN)_typ.lib
+	@for spoil in "corner:$(FLOW_BUILD):$(DESIGN)=$(BASE_PERIOD):FAIL fast clock-to-output" \
+	    "pin:$(FLOW_BUILD):$(DESIGN)=$(BASE_PERIOD):FAIL LEF has .* lacks dm_valid" \
+	    "mode:$(FLOW_BUILD):$(DESIGN)=$(BASE_PERIOD):FAIL $(DESIGN)_shift.sdc exists" \
+	    "period:$(ECO_BUILD):$(ECO_VIEW_CONSTRAINTS):FAIL $(DESIGN)_eco93_func.sdc sets core_clk to" \
+	    "layout:$(ECO_BUILD):$(ECO_VIEW_CONSTRAINTS):FAIL $(DESIGN)_typ.lib header names layout"; do \
 	    folder=$${spoil%%:*}; rest=$${spoil#*:}; layout=$${rest%%:*}; rest=$${rest#*:}; \
-	    period=$${rest%%:*}; fault=$${rest#*:}; \
-	    echo "views-bad: checking $(VIEWS_BAD)/$$folder against $$layout at $$period ns"; \
-	    if $(call check_views,$(VIEWS_BAD)/$$folder,$$layout,$$period) > $(VIEWS_BAD)/$$folder.log 2>&1; then \
+	    constraints=$${rest%%:*}; fault=$${rest#*:}; \
+	    echo "views-bad: checking $(VIEWS_BAD)/$$folder against $$layout with $$constraints"; \
+	    arguments=$$(for pair in $$constraints; do echo "--constraints $$pair"; done); \
+	    if python3 flow/check_views.py $(VIEWS_BAD)/$$folder --layout $$layout --design $(DESIGN) $$arguments \
+	        > $(VIEWS_BAD)/$$folder.log 2>&1; then \
 	        echo "views-bad: the check passed the spoiled views in $$folder"; exit 1; \
 	    fi; \
 	    if grep "$$fault" $(VIEWS_BAD)/$$folder.log; then \

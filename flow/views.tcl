@@ -8,7 +8,7 @@ if {$view ni {timing abstract constraints}} {
 set views_dir $build_dir/views
 file mkdir $views_dir
 
-# Constraints of the view's mode. The ECO revision names its own
+# Constraints of the view's mode. Each ECO revision names its own
 # functional constraints, and the shift view names the shift mode's.
 if {[info exists ::env(VIEW_SDC)] && $::env(VIEW_SDC) ne ""} {
     set func_sdc $::env(VIEW_SDC)
@@ -73,8 +73,12 @@ if {$view eq "timing"} {
     write_abstract_lef -bloat_occupied_layers $lef
     puts "views: wrote $lef"
 } else {
-    # Constraints of one mode
-    set sdc $views_dir/${design}_$mode.sdc
+    # Constraints of one mode, under the revision's stem
+    set stem $design
+    if {[info exists ::env(VIEW_STEM)] && $::env(VIEW_STEM) ne ""} {
+        set stem $::env(VIEW_STEM)
+    }
+    set sdc $views_dir/${stem}_$mode.sdc
     write_sdc -digits 4 $sdc
     puts "views: wrote $sdc"
 }

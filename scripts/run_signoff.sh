@@ -36,17 +36,17 @@ start_step signoff signoff_step $STEP_LOGS/signoff_run.log signoff/vcat_deskew.t
 step eco_round_0 make eco-round-0
 step eco93_round_0 make eco-round-0 ECO_NAME=eco93
 
-# ECO rounds on the routed base, their bounds and their equivalence: the
-# 89.42 MHz revision, then the 93.31 MHz speed grade
+# ECO rounds on the routed base, which make the one ECO stepping, with
+# their bounds and their equivalence, then the stepping's reports at both
+# revisions' clocks
 eco_inputs=ECO_PARASITICS=$base_parasitics/parasitics
 step eco make eco eco-bounds eco-bounds-bad $eco_inputs
 listed_step eco_equivalence make eco-equivalence $eco_inputs
-step eco93 make eco eco-bounds ECO_NAME=eco93 $eco_inputs
-listed_step eco93_equivalence make eco-equivalence ECO_NAME=eco93 $eco_inputs
+step eco_reports make eco-final-reports $eco_inputs
+step eco93_reports make eco-final-reports ECO_NAME=eco93 $eco_inputs
 
-# Hand-off views of the three revisions
+# Hand-off views of the base and of the stepping
 step views make views views-bad $eco_inputs
-step eco93_views make eco-views ECO_NAME=eco93 $eco_inputs
 
 start_step signoff_eco93 signoff_step $STEP_LOGS/signoff_eco93_run.log signoff/vcat_deskew_eco93.toml -j $SIGNOFF_JOBS "${record[@]}"
 
@@ -59,29 +59,38 @@ listed_step equivalence make equivalence
 step equivalence_fault make equivalence-bad
 step timing_fault make signoff-timing-bad TIMING_SIGNOFF=$base_parasitics
 
-# Long testbench cases, outside CI
+# Long testbench cases, outside CI, from the default seed and then from
+# every seed of the list
 listed_step regression make -j 4 regression
 step regression_fault make regression-bad
+listed_step regression_seeds make -j 4 regression-seeds
 
 # Then two runs at a time: each run that ends makes room for the next.
-# The release bars, with SIGNOFF_RELEASE=1, go on the base and the speed
-# grade. The 89.42 MHz revision has an open item by design
-# (signoff/pending), and the release bars allow none, so they are not run
-# on it.
+# With SIGNOFF_RELEASE=1 the release bars follow on every revision. The
+# stepping's worst endpoints at each revision's clock follow its
+# whole run, on that run's parasitics.
+release_run() {
+    start_step "release$1" signoff_step "$STEP_LOGS/release$1_run.log" "signoff/vcat_deskew$1.toml" -j $SIGNOFF_JOBS \
+        --release --out "build/signoff/vcat_deskew$1_release"
+}
 wait_step signoff
 if [ "$release" = 1 ]; then
-    start_step release signoff_step $STEP_LOGS/release_run.log signoff/vcat_deskew.toml -j $SIGNOFF_JOBS \
-        --release --out build/signoff/vcat_deskew_release
+    release_run ""
+    wait_step signoff_eco93
 fi
-wait_step signoff_eco93
 start_step signoff_eco signoff_step $STEP_LOGS/signoff_eco_run.log signoff/vcat_deskew_eco.toml -j $SIGNOFF_JOBS "${record[@]}"
 if [ "$release" = 1 ]; then
     wait_step release
-    start_step release_eco93 signoff_step $STEP_LOGS/release_eco93_run.log signoff/vcat_deskew_eco93.toml -j $SIGNOFF_JOBS \
-        --release --out build/signoff/vcat_deskew_eco93_release
+    release_run _eco93
+else
+    wait_step signoff_eco93
 fi
+step eco93_endpoints make eco-endpoints ECO_NAME=eco93
 wait_step signoff_eco
+step eco_endpoints make eco-endpoints
+[ "$release" = 1 ] && release_run _eco
 [ "$release" = 1 ] && wait_step release_eco93
+[ "$release" = 1 ] && wait_step release_eco
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
     step record bash -c 'for name in vcat_deskew vcat_deskew_eco vcat_deskew_eco93; do grep -q "^$name," runs/signoff.csv || exit 1; done'
 fi

@@ -1,10 +1,11 @@
 include = ["signoff/vcat_deskew_eco.limits.toml", "signoff/vcat_deskew.power.toml"]
 design = "design.json"
 
-# Layout folders of the frozen base and of the ECO revision
+# Layout folders of the frozen base and of the ECO stepping, which the
+# 89.42 MHz revision takes
 [vars]
 base = "build/vcat_deskew"
-eco = "build/vcat_deskew_eco"
+eco = "build/vcat_deskew_stepping"
 
 [files]
 synth = "$base/synth.v"

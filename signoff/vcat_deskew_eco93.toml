@@ -1,10 +1,11 @@
 include = ["signoff/vcat_deskew_eco93.limits.toml", "signoff/vcat_deskew.power.toml"]
 design = "design.json"
 
-# Layout folders of the frozen base and of the 93.31 MHz speed grade
+# Layout folders of the frozen base and of the ECO stepping, which the
+# 93.31 MHz speed grade takes
 [vars]
 base = "build/vcat_deskew"
-eco = "build/vcat_deskew_eco93"
+eco = "build/vcat_deskew_stepping"
 
 [files]
 synth = "$base/synth.v"
