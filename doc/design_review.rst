@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it by hand. A second reading added five more
-cases (R1 to R5). Each row gives the failing case, its severity, the fix now in
+cases (R1 to R5), and the change of the ECO plan to one stepping was read
+the same way (R6). Each row gives the failing case, its severity, the fix now in
 the specification, and the test or run that covers it. A row stays open until
 that test or run exists and passes.
 
@@ -113,3 +114,9 @@ that test or run exists and passes.
      - The stamp holds the member's byte index within the frame (halved); its error of one byte is inside the read margin.
      - Testbench run ``vc12``: two members start a string in one frame 30 bytes apart, the later at the delay limit; no byte error.
      - closed (from the default start state)
+   * - R6
+     - The 89.42 MHz revision was the routed base unchanged, since round 0 found nothing to repair at 11.183 ns. The sign-off ``frozen`` check stops on a layout that is its own start, so the revision could not be signed off, and its worst paths (the scheduler's ``blocked`` flags) kept their 0.316 ns.
+     - moderate
+     - One ECO stepping, the routed base after the rounds aimed at 10.716 ns, binned at 89.42 or 93.31 MHz. Each revision keeps its own limits, constraints and ``[frozen]`` table. The stepping's Liberty views serve both clocks and take the larger setup uncertainty into ``minimum_period``.
+     - Whole sign-off runs and release bars of ``vcat_deskew_eco`` and ``vcat_deskew_eco93`` on the stepping, and the view check of both revisions' constraints.
+     - open

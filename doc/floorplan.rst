@@ -347,8 +347,8 @@ Timing closure
 
 After placement the layout is built at the slow corner, with each hold
 repair at the fast corner in a session of its own, and every stage repairs
-setup for the base clock of 11.690 ns. The ECO revision's 11.183 ns is
-left to the ECO rounds.
+setup for the base clock of 11.690 ns. The ECO stepping's 11.183 and
+10.716 ns are left to the ECO rounds.
 
 .. list-table::
    :header-rows: 1

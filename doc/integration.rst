@@ -11,9 +11,10 @@ VCAT block at its east edge, and has an APB3 slave on its own clock at its
 south edge. Its core clock is shared with the pointer processor and the
 demapper.
 
-Three revisions are delivered: the base at 11.690 ns (85.54 MHz), the ECO
-revision at 11.183 ns (89.42 MHz) and the speed grade at 10.716 ns
-(93.31 MHz). They differ only as Revisions lists.
+Two layouts are delivered: the base, signed off at 11.690 ns (85.54 MHz),
+and one ECO stepping, signed off at 11.183 ns (89.42 MHz) as the ECO
+revision and at 10.716 ns (93.31 MHz) as the speed grade. They differ only
+as Revisions lists.
 Measured figures name their run. Run ``release_1_1`` is the finished layout
 of the release run, and its figures come from the flow's reports (flow).
 
@@ -280,14 +281,15 @@ off. Test them from the chip with functional patterns.
 Hand-off views
 --------------
 
-``make views`` writes the views of the base and the ECO revision from
-their finished layouts, to ``build/vcat_deskew/views`` and
-``build/vcat_deskew_eco/views``, and ``make eco-views ECO_NAME=eco93``
-writes the speed grade's to ``build/vcat_deskew_eco93/views``. The file
-names are the same in each folder. Each folder is checked
-each folder against its layout (files, outline, pins and layers, the
-corners of the timing views, and each mode's clocks, case values and
-``dm_`` output delays).
+``make views`` writes the views of both layouts from their finished
+databases: the base's to ``build/vcat_deskew/views`` and the ECO
+stepping's to ``build/vcat_deskew_stepping/views``. Each text view opens
+with a comment that names its layout (with the checksum of the layout's
+DEF), its corner and its clock, and ``vcat_deskew_views.txt`` in each
+folder lists every view, the GDS included, with the same fields and a
+checksum. Each folder is checked against its layout: files and labels,
+outline, pins and layers, the corners of the timing views, and each
+mode's clocks, case values and ``dm_`` output delays.
 
 .. list-table::
    :header-rows: 1
@@ -301,26 +303,31 @@ corners of the timing views, and each mode's clocks, case values and
    * - ``vcat_deskew.lef``
      - Size, every signal pin with its antenna figures, ``VDD`` and ``VSS`` as their TopMetal1 straps, obstructions over the whole die from Metal1 to TopMetal1
      - Anything inside the block. The chip's router sees no free track below TopMetal2
-   * - ``vcat_deskew_slow.lib``, ``vcat_deskew_fast.lib``
-     - One cell at 1.08 V, 125 C and at 1.32 V, -40 C, in ``func``: setup and hold of each input, clock to output of each output, the clock tree path of each clock, a minimum period, pin capacitances. The base's clock to output of ``dm_valid`` is 4.392 ns slow and 1.910 ns fast (run ``release_1_1``, as the view check reads it)
-     - The constraints' 5% derates and input drivers, the typical corner, scan shift, and exceptions with ``-through`` or ``-to`` (the crossing bounds and the hold exceptions into the synchronizers), so the views are stricter than the block on those paths
+   * - ``vcat_deskew_slow.lib``, ``vcat_deskew_typ.lib``, ``vcat_deskew_fast.lib``
+     - One cell at 1.08 V, 125 C, at 1.20 V, 25 C and at 1.32 V, -40 C, in ``func``: setup and hold of each input, clock to output of each output, the clock tree path of each clock, a minimum period, pin capacitances
+     - The constraints' 5% derates and input drivers, scan shift, and exceptions with ``-through`` or ``-to`` (the crossing bounds and the hold exceptions into the synchronizers), so the views are stricter than the block on those paths
    * - ``vcat_deskew.v``
      - The routed netlist with scan chains, filler and antenna cells
      - Supply connections
-   * - ``vcat_deskew_slow.spef``, ``vcat_deskew_fast.spef``
-     - Parasitics of every net, extracted by the flow at nominal resistance with the capacitance scaled by 1.12 (slow) and 0.88 (fast), as sign-off scales it
-     - The typical corner. The sign-off run extracts parasitics afresh and does not read these
-   * - ``vcat_deskew_func.sdc``, ``vcat_deskew_shift.sdc``
-     - Each mode's constraints as read at the slow corner after the tree: both clocks, propagated, their uncertainties, 5% derates, port delays, drivers and loads, case analysis, the reset and crossing exceptions. ``func`` sets ``core_clk`` to the revision's period, ``shift`` both clocks to 40 ns
-     - The offset of the fast corner. The port delays refer to one register's clock pin inside the block that stands for the mean arrival (``-reference_pin``), with the neighbor offset fixed at the slow corner's (0.306 ns for the base in run ``release_1_1``)
+   * - ``vcat_deskew_slow.spef``, ``vcat_deskew_typ.spef``, ``vcat_deskew_fast.spef``
+     - Parasitics of every net, extracted by the flow at nominal resistance with the capacitance scaled by 1.12 (slow), 1.0 (typical) and 0.88 (fast), the first and last as sign-off scales them
+     - The sign-off run extracts parasitics afresh and does not read these
+   * - ``vcat_deskew_func.sdc``, ``vcat_deskew_shift.sdc`` (base); ``vcat_deskew_eco_func.sdc``, ``vcat_deskew_eco_shift.sdc``, ``vcat_deskew_eco93_func.sdc``, ``vcat_deskew_eco93_shift.sdc`` (stepping)
+     - Each mode's constraints at one clock, as read at the slow corner after the tree: both clocks, propagated, their uncertainties, 5% derates, port delays, drivers and loads, case analysis, the reset and crossing exceptions. ``func`` sets ``core_clk`` to the revision's period, ``shift`` both clocks to 40 ns
+     - The offset of the other corners. The port delays refer to one register's clock pin inside the block that stands for the mean arrival (``-reference_pin``), with the neighbor offset fixed at the slow corner's
 
-The timing views carry no factors of the layout tool's own, since no
-stage aims at sign-off (Tools, section Hand-off views). For flat chip
-timing, read
-``constraints/func.sdc`` (``func_eco.sdc`` for the ECO revision,
-``func_eco93.sdc`` for the speed grade) and
-``constraints/shift.sdc`` instead of the written files, since they measure
-the mean arrival and the offset afresh at each corner.
+The stepping's Liberty views serve both of its clocks. Only their
+``minimum_period`` depends on the constraints, through the setup
+uncertainty, and it is written with the 89.42 MHz revision's larger
+uncertainty of 0.336 ns, so it is the longer figure of the two.
+
+Timing figures in the views are the flow's own, from its extraction and
+timing, and sign-off's figures stay those of the sign-off command. The
+timing views carry no factors of the layout tool's own, since no stage
+aims at sign-off (Tools, section Hand-off views). For flat chip timing,
+read ``constraints/func.sdc`` (``func_eco.sdc`` or ``func_eco93.sdc`` for
+the stepping) and ``constraints/shift.sdc`` instead of the written files,
+since they measure the mean arrival and the offset afresh at each corner.
 
 Figures that rest on the memory models
 --------------------------------------
@@ -349,20 +356,21 @@ A figure that rests on those parts counts as an estimate.
 Revisions
 ---------
 
-The ECO revision and the speed grade are made from the routed base
-database by scripted timing ECO rounds. Each round is a settings file
-``eco/NAME/round_N.tcl`` (``eco`` or ``eco93``), and its netlist is proved
-equivalent to the frozen RTL. A revision's constraints set ``core_clk`` to
-its period and keep every other constraint of the base. The base is closed
-and power-recovered at 11.690 ns alone, and round 0, sign-off of the routed
-base at the revision's period, decides which rounds are needed.
+The ECO stepping is made from the routed base database by scripted timing
+ECO rounds. Each round is a settings file ``eco/rounds/round_N.tcl``, and
+its netlist is proved equivalent to the frozen RTL. The rounds aim at the
+faster bin, 10.716 ns, and a chip bins the one stepping at 89.42 MHz or
+93.31 MHz. Each revision's constraints set ``core_clk`` to its period and
+keep every other constraint of the base. The base is closed and
+power-recovered at 11.690 ns alone.
 
-At 11.183 ns round 0 finds the base meeting timing in every mode and
-corner (run record ``recovery``, section Round 0), so the ECO revision has
-no round. Its layout is the base's, and only its functional constraints
-and the timing views written from them differ. At 10.716 ns round 0 finds
-24 setup misses at the scheduler's ``blocked`` flags, and round 1 resizes
-two gates on their paths (run record ``speed_grade``).
+Round 0, sign-off of the routed base at a revision's period, decides which
+rounds are needed. At 11.183 ns it finds the base meeting timing in every
+mode and corner (run record ``recovery``, section Round 0), so no round is
+aimed at that clock. At 10.716 ns it finds 24 setup misses at the
+scheduler's ``blocked`` flags, and round 1 resizes two gates on their
+paths (run record ``speed_grade``). The same round lifts those paths at
+11.183 ns too, where the base meets them by the smallest margin.
 
 .. list-table::
    :header-rows: 1
@@ -375,24 +383,32 @@ two gates on their paths (run record ``speed_grade``).
      - 11.690 ns (85.54 MHz), 0.351 ns
      - 11.183 ns (89.42 MHz), 0.336 ns
      - 10.716 ns (93.31 MHz), 0.322 ns
-   * - Sign-off configuration and views
-     - ``vcat_deskew``, ``build/vcat_deskew/views``
-     - ``vcat_deskew_eco``, ``build/vcat_deskew_eco/views``
-     - ``vcat_deskew_eco93``, ``build/vcat_deskew_eco93/views``
-   * - Layout, netlist, GDS, SPEF, LEF
-     - Base layout
-     - Base layout, unchanged
-     - Base layout with two gates resized (``nand2_1`` to ``nand2_2``, ``inv_1`` to ``inv_2``) and their nets routed again
-   * - Signed off
-     - Yes
-     - No. The frozen check cannot judge a layout that is its start unchanged (``signoff/pending``)
-     - Yes
+   * - Sign-off configuration
+     - ``vcat_deskew``
+     - ``vcat_deskew_eco``
+     - ``vcat_deskew_eco93``
+   * - Layout: netlist, GDS, SPEF, LEF and Liberty
+     - Base, ``build/vcat_deskew/views``
+     - ECO stepping, ``build/vcat_deskew_stepping/views``
+     - ECO stepping, ``build/vcat_deskew_stepping/views``
+   * - Constraints
+     - ``vcat_deskew_func.sdc``, ``vcat_deskew_shift.sdc``
+     - ``vcat_deskew_eco_func.sdc``, ``vcat_deskew_eco_shift.sdc``
+     - ``vcat_deskew_eco93_func.sdc``, ``vcat_deskew_eco93_shift.sdc``
 
-Take the revision whose period matches the clock that the board gives
-``core_clk``: the base for 85.54 MHz, the ECO revision for 89.42 MHz and
-the speed grade for 93.31 MHz. A faster revision also meets a slower
-clock, since the time left to the neighbors only grows. You integrate every revision in the same place
-with the same straps. Take the neighbor offset and the timing views from
-the revision's own folder, because its insertion and mean arrival move
-when a round resizes clock buffers. The APB clock, the resets and their
-lengths, scan shift and the neighbors' 3.0 ns are the same in all three.
+The stepping differs from the base in two cells on the paths into the
+scheduler's ``blocked`` flags, ``_43167_`` resized from ``sg13g2_nand2_1``
+to ``sg13g2_nand2_2`` and ``rebuffer15581`` from ``sg13g2_inv_1`` to
+``sg13g2_inv_2``, and in the routes of their four nets. No cell was moved,
+added or removed, and the clock tree, pins, outline and grid are the
+base's.
+
+Take the base for 85.54 MHz, and the stepping with the ECO revision's
+constraints for 89.42 MHz or with the speed grade's for 93.31 MHz. A
+faster revision also meets a slower clock, since the time left to the
+neighbors only grows. You integrate both layouts in the same place with
+the same straps. Take the neighbor offset and the timing views from the
+layout's own folder, because its insertion and mean arrival would move if
+a round resized clock buffers. The APB clock, the resets and their
+lengths, scan shift and the neighbors' 3.0 ns are the same in every
+revision.
