@@ -167,6 +167,15 @@ All runs:
      - 
      - 
      - 
+   * - ``regression_seeds`` (:doc:`regression_seeds`)
+     - RTL, long testbench cases from eight seeds
+     - 11.690
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ``eco_round1`` (:doc:`eco_round1`)
      - ECO round 1, on the routed base
      - 11.183

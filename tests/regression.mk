@@ -7,6 +7,16 @@ REGRESSION_CASES := full_vc12 full_vc11 skew_vc12 skew_vc11 late_join_vc12
 REGRESSION_TIMEOUT ?= 900
 REGRESSION_SEED ?= 1
 REGRESSION_PERIOD := 11.69
+REGRESSION_SEEDS := 1 2 3 4 5 6 7 8
+REGRESSION_SEEDS_BUILD := build/regression_seeds
+REGRESSION_SEEDS_LOGS ?= $(REGRESSION_SEEDS_BUILD)
+REGRESSION_SEEDS_ARGS ?=
+REGRESSION_SEED_RUNS := $(foreach s,$(REGRESSION_SEEDS),$(addprefix regression-seed-$(s)-,$(REGRESSION_CASES)))
+REGRESSION_PROBE_BUILD := build/regression_probe
+REGRESSION_PROBE_LOGS ?= $(REGRESSION_PROBE_BUILD)
+REGRESSION_PROBE_ARGS ?=
+REGRESSION_PROBE_SOURCES := tests/probe/catch_up_probe.sv
+REGRESSION_PROBE_RUNS := $(foreach s,$(REGRESSION_SEEDS),$(addprefix regression-probe-$(s)-,$(REGRESSION_CASES)))
 REGRESSION_SRAM = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 REGRESSION_SOURCES = $(REGRESSION_SRAM)/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
 	$(REGRESSION_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -18,29 +28,35 @@ REGRESSION_SOURCES = $(REGRESSION_SRAM)/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
 REGRESSION_BAD_CASE := full_vc11
 REGRESSION_BAD_ARGS := +expect_payload=8568
 
-.PHONY: regression regression-bad regression-build $(addprefix regression-case-,$(REGRESSION_CASES))
+.PHONY: regression regression-bad regression-build regression-seeds regression-probe \
+	$(addprefix regression-case-,$(REGRESSION_CASES)) $(REGRESSION_SEED_RUNS) $(REGRESSION_PROBE_RUNS)
 
-regression regression-bad regression-build $(addprefix regression-case-,$(REGRESSION_CASES)): SHELL := /bin/bash
+regression regression-bad regression-build regression-seeds regression-probe \
+	$(addprefix regression-case-,$(REGRESSION_CASES)) $(REGRESSION_SEED_RUNS) $(REGRESSION_PROBE_RUNS): SHELL := /bin/bash
 
 regression-build: $(REGRESSION_BUILD)/obj/bench
 
-$(REGRESSION_BUILD)/obj/bench: $(REGRESSION_SOURCES)
-	@mkdir -p $(REGRESSION_BUILD)
-	@echo "regression: building the testbench in $(REGRESSION_BUILD)/obj"
-	@$(call sim_build,$(REGRESSION_BUILD)/obj,vcat_deskew_tb,$(REGRESSION_SOURCES)) > $(REGRESSION_BUILD)/build.log 2>&1 \
-	    || { tail -n 20 $(REGRESSION_BUILD)/build.log; echo "regression: FAIL, the testbench did not build"; exit 1; }
+# Build one bench binary and keep its log: $(1) folder, $(2) sources
+build_bench = mkdir -p $(1) && \
+	echo "regression: building the testbench in $(1)/obj" && \
+	{ $(call sim_build,$(1)/obj,vcat_deskew_tb,$(2)) > $(1)/build.log 2>&1 \
+	    || { tail -n 20 $(1)/build.log; echo "regression: FAIL, the testbench did not build"; exit 1; }; }
+
+$(REGRESSION_BUILD)/obj/bench $(REGRESSION_SEEDS_BUILD)/obj/bench: $(REGRESSION_SOURCES)
+	@$(call build_bench,$(patsubst %/obj/bench,%,$@),$(REGRESSION_SOURCES))
 
 # Run one case with a time-out and keep its log and exit status: $(1) case,
-# $(2) folder, $(3) more plusargs. Progress lines go to the terminal as the
-# case runs.
+# $(2) folder, $(3) more plusargs, $(4) seed and $(5) build folder when they
+# differ from REGRESSION_SEED and REGRESSION_BUILD. Progress lines go to the
+# terminal as the case runs.
 run_case = mkdir -p $(2) && rm -f $(2)/$(1).log $(2)/$(1).status && \
-	echo "regression: $(1) started, log in $(2)/$(1).log" && \
+	echo "regression: $(1)$(if $(4), seed $(4)) started, log in $(2)/$(1).log" && \
 	started=$$SECONDS && \
-	{ timeout $(REGRESSION_TIMEOUT) $(REGRESSION_BUILD)/obj/bench $(call sim_seed,$(REGRESSION_SEED)) \
-	    +test=$(1) +seed=$(REGRESSION_SEED) $(3) +period_ns=$(REGRESSION_PERIOD) 2>&1 | tee $(2)/$(1).log | \
-	    grep --line-buffered -E 'reads|windows|payload bytes|boundary|new SQ|ERROR|BENCH' | sed -u 's/^/$(1): /'; \
+	{ timeout $(REGRESSION_TIMEOUT) $(or $(5),$(REGRESSION_BUILD))/obj/bench $(call sim_seed,$(or $(4),$(REGRESSION_SEED))) \
+	    +test=$(1) +seed=$(or $(4),$(REGRESSION_SEED)) $(3) +period_ns=$(REGRESSION_PERIOD) 2>&1 | tee $(2)/$(1).log | \
+	    grep --line-buffered -E 'reads|windows|payload bytes|boundary|new SQ|ERROR|BENCH' | sed -u 's/^/$(1)$(if $(4), seed $(4)): /'; \
 	  echo $${PIPESTATUS[0]} > $(2)/$(1).status; } && \
-	echo "regression: $(1) ended after $$((SECONDS - started)) s"
+	echo "regression: $(1)$(if $(4), seed $(4)) ended after $$((SECONDS - started)) s"
 
 # Verdict of one case: PASS only with exit 0, a last BENCH line of BENCH PASS
 # and no ERROR line; otherwise the reason
@@ -81,3 +97,46 @@ regression-bad: $(REGRESSION_BUILD)/obj/bench
 	    echo "regression-bad: FAIL, the case failed without naming the throughput window"; exit 1; \
 	fi; \
 	echo "regression-bad: PASS, the check failed on the wrong expected figure"
+
+# Run every case from every seed, each seed in its own folder
+$(REGRESSION_SEED_RUNS): regression-seed-%: $(REGRESSION_SEEDS_BUILD)/obj/bench
+	@$(call run_case,$(word 2,$(subst -, ,$*)),$(REGRESSION_SEEDS_LOGS)/seed_$(word 1,$(subst -, ,$*)),$(REGRESSION_SEEDS_ARGS),$(word 1,$(subst -, ,$*)),$(REGRESSION_SEEDS_BUILD))
+
+regression-seeds: $(REGRESSION_SEED_RUNS)
+	@failed=0; \
+	for s in $(REGRESSION_SEEDS); do \
+	    for c in $(REGRESSION_CASES); do \
+	        folder=$(REGRESSION_SEEDS_LOGS)/seed_$$s; \
+	        verdict=$$($(call case_verdict,$$c,$$folder)); \
+	        echo "regression-seeds: seed $$s $$verdict"; \
+	        grep -h '^FIGURE' $$folder/$$c.log | sed "s/^/regression-seeds: seed $$s $$c /"; \
+	        case "$$verdict" in PASS*) ;; *) failed=$$((failed + 1)); \
+	            grep -h -m 12 '^ERROR' $$folder/$$c.log | sed "s/^/regression-seeds: seed $$s $$c /";; esac; \
+	    done; \
+	done; \
+	runs=$$(( $(words $(REGRESSION_SEEDS)) * $(words $(REGRESSION_CASES)) )); \
+	if [ $$failed -gt 0 ]; then echo "regression-seeds: FAIL, $$failed of $$runs runs failed"; exit 1; fi; \
+	echo "regression-seeds: PASS, $(words $(REGRESSION_CASES)) cases from $(words $(REGRESSION_SEEDS)) seeds"
+
+# Count the catch-up branch of group_state in a separate build that binds a probe into it
+$(REGRESSION_PROBE_BUILD)/obj/bench: $(REGRESSION_SOURCES) $(REGRESSION_PROBE_SOURCES)
+	@$(call build_bench,$(REGRESSION_PROBE_BUILD),$(REGRESSION_SOURCES) $(REGRESSION_PROBE_SOURCES))
+
+$(REGRESSION_PROBE_RUNS): regression-probe-%: $(REGRESSION_PROBE_BUILD)/obj/bench
+	@$(call run_case,$(word 2,$(subst -, ,$*)),$(REGRESSION_PROBE_LOGS)/seed_$(word 1,$(subst -, ,$*)),$(REGRESSION_PROBE_ARGS),$(word 1,$(subst -, ,$*)),$(REGRESSION_PROBE_BUILD))
+
+# A run without the probe's totals cannot decide, so it fails
+regression-probe: $(REGRESSION_PROBE_RUNS)
+	@missing=0; \
+	for s in $(REGRESSION_SEEDS); do \
+	    for c in $(REGRESSION_CASES); do \
+	        folder=$(REGRESSION_PROBE_LOGS)/seed_$$s; \
+	        verdict=$$($(call case_verdict,$$c,$$folder)); \
+	        totals=$$(grep -h '^PROBE total:' $$folder/$$c.log | tail -n 1); \
+	        echo "regression-probe: seed $$s $$c $${totals:-PROBE no totals}, $${verdict%%:*}"; \
+	        grep -h '^PROBE group' $$folder/$$c.log | sed "s/^/regression-probe: seed $$s $$c /"; \
+	        [ -n "$$totals" ] || missing=$$((missing + 1)); \
+	    done; \
+	done; \
+	if [ $$missing -gt 0 ]; then echo "regression-probe: FAIL, $$missing runs gave no probe totals"; exit 1; fi; \
+	echo "regression-probe: every run gave its probe totals"
