@@ -44,12 +44,20 @@ puts "signoff_timing: $mode mode, $signoff_corner, $layout_file, $spef"
 
 # Check that sign-off ran on this very layout
 # A SPEF of another layout would annotate only the nets whose names
-# survived, so the DEF that the sign-off run hashed must be this one.
+# survived, so the DEF that the sign-off run hashed must be this one. An
+# ECO run also hashes the base's DEF, its frozen start, so the entry is
+# taken by this layout's path.
 set handle [open $signoff_report r]
 set signoff_text [read $handle]
 close $handle
-if {![regexp {"[^"]*final\.def":\s*"([0-9a-f]{64})"} $signoff_text -> signoff_hash]} {
-    error "signoff_timing: $signoff_report names no final.def among its inputs"
+set signoff_hash ""
+foreach {match path hash} [regexp -all -inline {"([^"]*final\.def)":\s*"([0-9a-f]{64})"} $signoff_text] {
+    if {[file normalize $path] eq [file normalize $layout_def]} {
+        set signoff_hash $hash
+    }
+}
+if {$signoff_hash eq ""} {
+    error "signoff_timing: $signoff_report names no $layout_def among its inputs"
 }
 set layout_hash [lindex [exec sha256sum $layout_def] 0]
 if {$layout_hash ne $signoff_hash} {

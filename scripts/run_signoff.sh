@@ -85,9 +85,9 @@ if [ "$release" = 1 ]; then
 else
     wait_step signoff_eco93
 fi
-step eco93_endpoints make eco-endpoints ECO_NAME=eco93
+step eco93_endpoints make eco-endpoints ECO_NAME=eco93 $eco_inputs
 wait_step signoff_eco
-step eco_endpoints make eco-endpoints
+step eco_endpoints make eco-endpoints $eco_inputs
 [ "$release" = 1 ] && release_run _eco
 [ "$release" = 1 ] && wait_step release_eco93
 [ "$release" = 1 ] && wait_step release_eco
