@@ -118,5 +118,5 @@ that test or run exists and passes.
      - The 89.42 MHz revision was the routed base unchanged, since round 0 found nothing to repair at 11.183 ns. The sign-off ``frozen`` check stops on a layout that is its own start, so the revision could not be signed off, and its worst paths (the scheduler's ``blocked`` flags) kept their 0.316 ns.
      - moderate
      - One ECO stepping, the routed base after the rounds aimed at 10.716 ns, binned at 89.42 or 93.31 MHz. Each revision keeps its own limits, constraints and ``[frozen]`` table. The stepping's Liberty views serve both clocks and take the larger setup uncertainty into ``minimum_period``.
-     - Whole sign-off runs and release bars of ``vcat_deskew_eco`` and ``vcat_deskew_eco93`` on the stepping, and the view check of both revisions' constraints.
-     - open
+     - Whole sign-off runs and release bars of ``vcat_deskew_eco`` and ``vcat_deskew_eco93`` on the stepping, and the view check of both revisions' constraints (run ``release_1_3``).
+     - closed

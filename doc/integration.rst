@@ -319,7 +319,10 @@ mode's clocks, case values and ``dm_`` output delays.
 The stepping's Liberty views serve both of its clocks. Only their
 ``minimum_period`` depends on the constraints, through the setup
 uncertainty, and it is written with the 89.42 MHz revision's larger
-uncertainty of 0.336 ns, so it is the longer figure of the two.
+uncertainty of 0.336 ns, so it is the longer figure of the two. In run
+``release_1_3`` the view check reads a clock to output of ``dm_valid`` of
+4.392 ns slow, 2.799 ns typical and 1.910 ns fast on both layouts (flow),
+since the rounds changed no path to an output.
 
 Timing figures in the views are the flow's own, from its extraction and
 timing, and sign-off's figures stay those of the sign-off command. The

@@ -6,7 +6,8 @@ corner (1.08 V, 125 C) with 5% OCV and the specification's uncertainty; hold
 is the worse of the slow and fast corners. Figures before the clock tree use
 ideal clocks and estimated wires; after routing they use extracted wires.
 The record of each run follows the table. ECO rounds, at 11.183 ns on the
-ECO configuration and at 10.716 ns on the speed grade's:
+ECO configuration and at 10.716 ns on the speed grade's, which since
+release 1.3 judge one stepping:
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +51,12 @@ ECO configuration and at 10.716 ns on the speed grade's:
    * - 1 at 10.716 ns (runs ``grade_round_1``, ``release_1_2``, :doc:`speed_grade`)
      - 2 cells resized
      - +0.300 / 0, +3.818 / 0
+     - +0.305, +0.024
+     - +14.938, +16.118
+     - +0.0005%, 0 of 58,236
+   * - 1, the same stepping judged at 11.183 ns (run ``release_1_3``, :doc:`release_1_3`)
+     - 2 cells resized
+     - +0.753 / 0, +4.014 / 0
      - +0.305, +0.024
      - +14.938, +16.118
      - +0.0005%, 0 of 58,236
@@ -266,3 +273,12 @@ All runs:
      - 96 tracks on 66 edges, all with free tracks
      - 0 router, 0 DRC with the extra rules, LVS clean
      - 1,038,573 (speed grade 1,038,579)
+   * - ``release_1_3`` (:doc:`release_1_3`)
+     - whole sign-off and release bars of all three revisions, the two ECO revisions on one stepping
+     - 11.690 / 11.183 / 10.716
+     - +0.808 / +0.753 / +0.300 sign-off
+     - 0
+     - +0.024
+     - 96 tracks on 66 edges, all with free tracks
+     - 0 router, 0 DRC with the extra rules, LVS clean
+     - 1,038,573 (stepping 1,038,579)

@@ -16,7 +16,7 @@ vcat_deskew,timed_endpoints,50809
 vcat_deskew,wire_length_um,5.10928e+06
 vcat_deskew_eco,bench_cycles,1.63762e+06
 vcat_deskew_eco,bench_payload_bytes_per_frame,8568
-vcat_deskew_eco,cell_area_um2,1.03857e+06
+vcat_deskew_eco,cell_area_um2,1.03858e+06
 vcat_deskew_eco,core_area_um2,1.1398e+07
 vcat_deskew_eco,die_area_um2,1.15141e+07
 vcat_deskew_eco,excepted_endpoints,11268
@@ -25,7 +25,7 @@ vcat_deskew_eco,hold_slack_ns,0.02427
 vcat_deskew_eco,max_delays_ns,71.183
 vcat_deskew_eco,period_ns,11.183
 vcat_deskew_eco,power_mw,48.5711
-vcat_deskew_eco,setup_slack_ns,0.316342
+vcat_deskew_eco,setup_slack_ns,0.753341
 vcat_deskew_eco,synth_cells,43994
 vcat_deskew_eco,timed_endpoints,50809
 vcat_deskew_eco,wire_length_um,5.10928e+06
