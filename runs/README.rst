@@ -282,3 +282,12 @@ All runs:
      - 96 tracks on 66 edges, all with free tracks
      - 0 router, 0 DRC with the extra rules, LVS clean
      - 1,038,573 (stepping 1,038,579)
+   * - ``release_1_3_final`` (:doc:`release_1_3`)
+     - release 1.3, commit 769a7f7: all 29 steps of ``make signoff`` passed, the same layouts and figures as ``release_1_3``
+     - 11.690 / 11.183 / 10.716
+     - +0.808 / +0.753 / +0.300 sign-off
+     - 0
+     - +0.024
+     - 96 tracks on 66 edges, all with free tracks
+     - 0 router, 0 DRC with the extra rules, LVS clean
+     - 1,038,573 (stepping 1,038,579)

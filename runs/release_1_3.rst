@@ -1,6 +1,106 @@
 Release 1.3
 ===========
 
+Release 1.3 is commit 769a7f7, rebuilt by run ``release_1_3_final``. A
+first run, ``release_1_3`` on commit 906a5bb, gave the same verdicts,
+layouts and figures, but two of its report steps failed on a fault of
+their script; the sections after the final run's record that follows are
+that first run's.
+
+Run release_1_3_final
+---------------------
+
+Run ``release_1_3_final`` rebuilt commit 769a7f7 from a clean clone with
+an empty HOME, by ``make signoff`` with ``THREADS=8``, ``SIGNOFF_JOBS=5``,
+``SIGNOFF_RECORD=1`` and ``SIGNOFF_RELEASE=1``, with no commit applied to
+the clone, from 19:50 to 00:13 (4 h 23 min). Every step passed:
+
+.. code-block:: text
+
+   signoff: pass layout (199 s)
+   signoff: pass power_sources (1 s)
+   signoff: pass parasitics (119 s)
+   signoff: pass eco_round_0 (236 s)
+   signoff: pass eco93_round_0 (211 s)
+   signoff: pass eco (47 s)
+   signoff: pass eco_equivalence (12 s)
+   signoff: pass eco_reports (129 s)
+   signoff: pass eco93_reports (7 s)
+   signoff: pass views (75 s)
+   signoff: pass xcheck (1 s)
+   signoff: pass floorplan (4 s)
+   signoff: pass clock (46 s)
+   signoff: pass scan_shift (140 s)
+   signoff: pass equivalence (13 s)
+   signoff: pass equivalence_fault (38 s)
+   signoff: pass timing_fault (19 s)
+   signoff: pass regression (93 s)
+   signoff: pass regression_fault (51 s)
+   signoff: pass regression_seeds (772 s)
+   signoff: pass signoff (6118 s)
+   signoff: pass signoff_eco93 (5963 s)
+   signoff: pass release (2128 s)
+   signoff: pass eco93_endpoints (85 s)
+   signoff: pass signoff_eco (6369 s)
+   signoff: pass eco_endpoints (110 s)
+   signoff: pass release_eco93 (4913 s)
+   signoff: pass release_eco (2305 s)
+   signoff: pass record (0 s)
+   signoff: failed steps: none
+   29 passed, 0 failed
+
+.. code-block:: text
+
+   SIGNOFF PASS vcat_deskew: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS vcat_deskew_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS vcat_deskew_eco93: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS vcat_deskew: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS vcat_deskew_eco93: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS vcat_deskew_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The base's ``final.def`` is again md5 c3620bba and the stepping's
+9c8bf34e. Every sign-off figure of the tables below came out the same in
+this run (setup, hold, power, IR drop, cell area, coverage, the
+``frozen`` figures of 0 changes, 2 cells resized and 4 nets rerouted),
+and ``runs/signoff.csv`` is unchanged by it. The endpoint steps gave the
+stepping's slow-corner setup WNS as +0.7533 ns at 11.183 ns and +0.3003 ns
+at 10.716 ns, and the same worst endpoint groups as the table below. The
+view check passed 104 items on the base and 127 on the stepping and
+caught all five spoiled sets. ``make regression-seeds`` passed its 40
+runs, with 8,568 bytes a frame at full VC-12 load and 8,400 at full VC-11
+load from every seed. ``make eco-equivalence`` proved round 1's netlist
+equal to the RTL, and ``make eco-bounds`` found 2 cells resized, no clock
+cell changed.
+
+The one figure that differs is the mutant count. Mutant 21 inverts bit 2
+of ``anchor_sum`` in the compare ``anchor_sum >= 384``; since 384 has its
+low seven bits at zero, that bit cannot change the compare. The command
+decides its equivalence in some runs and not in others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off run
+     - ``release_1_3``
+     - ``release_1_3_final``
+   * - ``vcat_deskew``, whole run / release bars
+     - equivalent / equivalent
+     - equivalent / survivor
+   * - ``vcat_deskew_eco``, whole run / release bars
+     - equivalent / equivalent
+     - equivalent / survivor
+   * - ``vcat_deskew_eco93``, whole run / release bars
+     - equivalent / survivor
+     - survivor / survivor
+
+Where it counts as a survivor, the check catches 26 of 30 over all modules
+(86.7%, against a bar of 85%) and still passes; in control logic it
+catches 19 of 20 in every run. The survivors besides are 24, 25 and 27
+over all modules and 90 in control logic, as before.
+
+Run release_1_3
+---------------
+
 Run ``release_1_3`` rebuilt commit 906a5bb from a clean clone with an
 empty HOME, by ``make signoff`` with ``THREADS=8``, ``SIGNOFF_JOBS=5``,
 ``SIGNOFF_RECORD=1`` and ``SIGNOFF_RELEASE=1``, with no commit applied to
@@ -64,7 +164,7 @@ check of the design passed, but these two steps of the release commit
 did not, so this run does not show every own script passing.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +201,7 @@ the stepping against the routed base:
    figures: cells_added=0 cells_removed=0 cells_resized=2 cells_moved=0 nets_rerouted=4
 
 Figures
--------
+~~~~~~~
 
 Sign-off's slack, with extracted parasitics, 5% OCV and the
 specification's uncertainty, in ns:
@@ -149,7 +249,7 @@ specification's uncertainty, in ns:
      - clean
      - clean
      - clean
-   * - Mutants, all / control
+   * - Mutants, all / control, whole run
      - 27 of 30, 19 of 20
      - 27 of 30, 19 of 20
      - 27 of 30, 19 of 20
@@ -165,7 +265,7 @@ specification's uncertainty, in ns:
 figures of all three configurations from this run.
 
 Worst endpoints at 11.183 ns
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The worst endpoint groups of the functional mode at the slow corner, on
 sign-off's parasitics: round 0 on the routed base, and the stepping on the
@@ -203,7 +303,7 @@ and the next groups, the write stage's records and the bank captures, are
 unchanged, since round 1 touched none of their paths.
 
 Views
------
+~~~~~
 
 Both layouts' views passed the view check: 104 items on the base and 127
 on the stepping, with each text view labelled with its layout, corner and
@@ -214,7 +314,7 @@ The clock to output of ``dm_valid`` reads 4.392 ns slow, 2.799 ns typical
 and 1.910 ns fast on both layouts (flow).
 
 Regression
-----------
+~~~~~~~~~~
 
 ``make regression`` passed its five cases from seed 1, and ``make
 regression-seeds`` passed all 40 runs of the five cases from seeds 1 to 8
