@@ -52,7 +52,7 @@ the thread count.
 
 The reference model runs as ``python3 model/ref_model.py CASE [--bytes N]
 [--rules written]`` and prints its result as JSON. Its self-test runs with
-``python3 -m unittest discover -s model -p 'test_*.py'`` (13 tests in under
+``python3 -m unittest discover -s model -p 'test_*.py'`` (34 tests in under
 one second).
 
 LCAS exchange model
@@ -291,10 +291,10 @@ Members that set the earliest and latest time
    IDLE member 10 is the reference), or, if it is early, put every member in
    use into excess delay. A member beyond the limit can also become the
    reference (member 1 in the 33 ms case). The reference model makes the
-   reference the latest member within the limit. The specification should also
-   decide whether earliest and latest are taken only over members that carry
-   payload or are joining (CTRL ADD, NORM or EOS, or every member without
-   LCAS). The reference model still uses every aligned member.
+   reference the latest member within the limit. The specification (section
+   Controller, In group) now takes earliest and latest only over members in
+   their group (CTRL ADD, NORM, EOS or DNU, or every member without LCAS),
+   and the reference model follows it.
 
 Decisions for the specification
 -------------------------------
@@ -427,6 +427,73 @@ CRC error count. Output byte n of a group's string comes from member
 checks for every member and string that the address read at columns 0, 1 and
 the last equals the address the member's bytes were written to.
 
+The output holds these entries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Contents
+   * - ``groups``, ``payload``
+     - One entry at each list change: ``from_string``, ``boundary_offset``,
+       the ``members`` in read order and their ``origins``. An empty list means
+       that the group has stopped
+   * - ``groups``, ``epochs``
+     - One entry a string: the next list, reference, differential delay and
+       its register field, excess-delay members, sequence alarm, RS-Ack from
+       the next boundary, boundary offset, and ``anchor``, the string on which
+       the group last aligned (null while it is stopped)
+   * - ``groups``, ``joins``
+     - One entry each time a member takes an origin: its ``start_pointer``,
+       the ``offset`` o(M), the ``origin``, the ``previous_origin`` it had
+       before it left under the same anchor, and the offset and origin under
+       the anchor as first written
+   * - ``groups``, ``anchor_errors``
+     - Each join whose origin differs under the anchor as first written, with
+       the error in bytes
+   * - ``reports``
+     - The last report of each member in each string in which one goes out
+   * - ``members``
+     - One row a member and string: ``aligned``, ``start_pointer`` (modulo
+       R), ``pointer_bits`` (bits 8 to 4), ``last_taken_pointer``,
+       ``repeats_last_taken``, ``taken_mark``, ``new``,
+       ``new_by_pointer_alone``, ``good``, ``status`` and ``sq`` at the close,
+       and whether a ``report`` went out
+
+The member rows follow the new-string rule. A complete string is new when no
+string has been taken since the member last aligned, or when bits 8 to 4 of its
+start pointer differ from those of the last string taken. Strings two apart
+start at the same pointer at VC-12 (4,352 is 256 modulo 512), and strings three
+apart at VC-11 (3,200 is 128 modulo 384). The first string after a loss of an
+odd number of strings at VC-12, or of two, five or eight at VC-11, therefore
+repeats the pointer of the last string taken, and only the taken mark, which is
+cleared at the loss, makes it new. The model marks each such string with
+``repeats_last_taken`` and prints it as it runs, so that you know which tests
+rely on the mark. It stops with an error if a complete string is not new.
+
+A member has no string in the strings listed in its ``lom``. It is FAIL from
+the first of them, and its report in that string carries the SQ, MST and base
+of its last good string. While the loss lasts no report goes out, and its row
+stays FAIL with the same SQ. Its first string after the loss is good and is
+reported OK with its own fields. The member is out of the payload list from the
+boundary after its first lost string up to the boundary after its first good
+string. In a group with LCAS it then takes its origin again, which equals the
+one it had before, because the model's write pointers never slip. RS-Ack does
+not toggle for the loss or the return, since the string before the return was
+not good, and the member without a string excuses a gap in the SQs. A group
+without LCAS stops at the boundary after the lost string and aligns again at
+the next epoch with o(M) = 0, so that each member takes its own start pointer
+as its new origin.
+
+In a group without LCAS every member is in its group, so its reports carry
+``lr_in_group`` 1. Every good string counts in the sequence alarm, which a
+repeated SQ sets, or a gap when every member has a good string, as the
+microarchitecture description gives (section Decisions). The model subtracts
+the frames and the halved indices of two ``NT`` apart before it converts the
+difference to byte times. A single 17-bit subtraction would borrow 32 halves
+for one frame, and a later member with the smaller halved index would then
+show 29 (VC-12) or 38 (VC-11) byte times too much delay.
+
 A case is a JSON file in ``tests/cases/``:
 
 .. list-table::
@@ -474,13 +541,54 @@ a string to the value that holds from that string on.
      - Member 1 arrives 264 frames (9,240 byte times) after member 0
      - Member 1 is in excess delay and FAIL at every string. Differential delay
        9,240, shown as 2,047. Modulo one string it would look like 280
+   * - ``return_vc12``
+     - Group 0 with LCAS, members 20 to 23 with SQ 0 to 3 at 0, 150, 300 and
+       70 byte times: member 22 loses alignment in string 3 and member 20 in
+       strings 6 to 8. Group 1 without LCAS, members 40 to 42 at 0, 249 and
+       41: member 41 loses string 4
+     - Group 0: all four from string 1, [20, 21, 23] from 4, all from 5,
+       [21, 22, 23] from 7 and all from 10, at boundaries 154, 922, 1,178,
+       1,690 and 2,458, with origins 112, 302, 45 and 179 throughout. The
+       reference is 21 (150) in epoch 3 and 22 (300) otherwise, with a
+       differential delay of 230 in epochs 6 to 8. FAIL reports in strings 3
+       and 6, OK in 4 and 9. No RS-Ack toggle and no alarm (five toggles and
+       alarms in epochs 3 and 6 to 8 under the rules as first written).
+       Strings 4 and 9 repeat pointers 45 and 368. Group 1: empty from 5, all
+       from 6 with anchor 5, origins 358, 179 and 422 (102, 435 and 166
+       before) and boundary 154. String 5 of member 41 repeats pointer 179
+   * - ``return_vc11``
+     - Group 2 with LCAS, members 100 to 103 at 0, 100, 300 and 50: member 100
+       loses string 2 and member 102 strings 5 and 6. Group 3 without LCAS,
+       members 200 to 202 at 26, 180 and 0: member 201 loses string 3
+     - Group 2: all from 1, [101, 102, 103] from 3, all from 4,
+       [100, 101, 103] from 6 and all from 8, at boundaries 53, 309, 437, 693
+       and 949, with origins 80, 206, 325 and 11 throughout. Differential
+       delay 250 in epoch 2, reference 101 (100) in epochs 5 and 6. String 7
+       of member 102 repeats pointer 69, and string 3 of member 100 does not
+       (208, then 80). Group 3: empty from 4, all from 5 with origins 243,
+       373 and 109 and boundary 53
+   * - ``join_35_vc11``
+     - Members 300 and 301 align on string 0. Member 302 goes ADD in string 34
+       and EOS in 35
+     - List [300, 301, 302] from string 36 at boundary 1,461. Origin of member
+       302 is 286 (start pointer 158, o(35) = 1,408). Under the anchor as
+       first written o(35) = 384 and the origin is 158, 256 bytes off. RS-Ack
+       toggles at the boundary of string 36
 
 The self-test also checks that a wrong stimulus fails a known answer. With one
 more byte of write pointer for member 10, the origin check reports ``origin
-403, expected 402``. It also checks that malformed cases are refused, and that
-the model's own address check catches the anchor as first written.
+403, expected 402``. A loss of member 22 one string longer fails the known
+lists of ``return_vc12``, and a loss of member 102 one string shorter fails
+the known pointer repeat of ``return_vc11``. It also checks that malformed
+cases are refused, that the model's own address check catches the anchor as
+first written, and that its new-string check catches a taken mark kept through
+a loss.
 
 What the reference model leaves out: byte timing, fill, overrun, credits and
-bank conflicts, the multiframe hunt (``aligned_from`` is given), slips, the
-16-frame epoch timeout, the order of reports within a string (only the last
-report of each member in each string is given), and group disable.
+bank conflicts, the multiframe hunt (``aligned_from`` and ``lom`` are given,
+and the first string after a loss is complete), slips of the write pointer, the
+16-frame epoch timeout, the limit of 139 frames on a first activation, the
+order of reports within a string (only the last report of each member in each
+string is given), and group disable. The far end does not answer the sink's
+reports, so a case must give a member that the far end marks DNU during a long
+loss as DNU.

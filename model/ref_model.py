@@ -10,6 +10,7 @@ LINE_TYPES = {
     "VC-11": {"frame_bytes": 26, "payload": 3200, "region": 384, "ahead": 75, "limit": 366},
 }
 CONTROLS = ("FIXED", "ADD", "NORM", "EOS", "IDLE", "DNU")
+IN_GROUP = ("ADD", "NORM", "EOS", "DNU")
 FRAMES_PER_STRING = 128
 DELAY_FIELD_MAX = 2047
 NT_MODULUS = 1 << 17
@@ -95,6 +96,18 @@ class Member:
         self.last_good_string = None
         self.previous_good = False
         self.crc_count = 0
+        self.last_taken_pointer = None
+        self.taken = False
+
+
+def start_pointer(member, string, line):
+    # write pointer at the string's first payload byte after its K4 of position 1
+    return (member.write_start + string * line.payload + line.ahead) % line.region
+
+
+def pointer_bits(pointer):
+    # bits 8 to 4, the part of the pointer that the new-string rule compares
+    return (pointer >> 4) & 0x1F
 
 
 def start_time(member, string, line):
@@ -112,11 +125,12 @@ def normalized_time(member, string, line):
 
 
 def nt_difference(later, earlier, line):
-    # compare two NT as 17-bit numbers and convert to byte times
-    difference = (later - earlier) % NT_MODULUS
-    if difference >= NT_MODULUS // 2:
-        difference -= NT_MODULUS
-    frames, halves = divmod(difference, 32)
+    # subtract frames and halves apart and convert to byte times
+    # A 17-bit subtraction would borrow 32 halves for a frame of 35 or 26 bytes, 29 or 38 byte times too many.
+    frames = ((later >> 5) - (earlier >> 5)) % (NT_MODULUS >> 5)
+    if frames >= NT_MODULUS >> 6:
+        frames -= NT_MODULUS >> 5
+    halves = (later & 31) - (earlier & 31)
     return frames * line.frame_bytes + 2 * halves
 
 
@@ -124,7 +138,7 @@ def sequence_key(ctrl, sq):
     return sq if ctrl in ("NORM", "EOS", "DNU") else None
 
 
-def sequence_alarm(members, proposed, next_list):
+def sequence_alarm(members, proposed, next_list, lcas=True):
     if not proposed:
         # as first written: the payload list must run 0, 1, 2 ... with EOS last
         for position, member in enumerate(next_list):
@@ -141,12 +155,13 @@ def sequence_alarm(members, proposed, next_list):
             all_good = False
             continue
         ctrl, sq = member.rx["ctrl"], member.rx["sq"]
-        if sequence_key(ctrl, sq) is None:
+        # every good string of a group without LCAS is in the sequence
+        if lcas and sequence_key(ctrl, sq) is None:
             continue
         if sq in seen:
             return True
         seen.add(sq)
-        if ctrl == "EOS":
+        if lcas and ctrl == "EOS":
             eos.append(sq)
     if len(eos) > 1:
         return True
@@ -184,7 +199,8 @@ def simulate(case):
             raise CaseError(f"member {member.number} in unknown group {member.group}")
         members[member.number] = member
 
-    result = {"line_type": line.name, "rules": rules, "strings": strings, "groups": {}, "reports": []}
+    result = {"line_type": line.name, "rules": rules, "strings": strings, "groups": {}, "reports": [],
+              "members": {str(n): [] for n in sorted(members)}}
 
     for number, group in sorted(groups.items()):
         group_members = sorted((m for m in members.values() if m.group == number), key=lambda m: m.number)
@@ -192,8 +208,11 @@ def simulate(case):
         epochs = []
         payload = []
         anchor_errors = []
+        joins = []
+        left_origin = {}
         result["groups"][str(number)] = {
             "lcas": group["lcas"], "epochs": epochs, "payload": payload, "anchor_errors": anchor_errors,
+            "joins": joins,
         }
 
         for string in range(strings):
@@ -204,12 +223,31 @@ def simulate(case):
             status_before = {m.number: m.status_ok for m in group_members}
             sq_before = {m.number: m.rx["sq"] if m.rx else None for m in group_members}
             took = set()
+            rows = {}
             for member in group_members:
                 aligned = string >= member.aligned_from and string not in member.lom
+
+                # judge the string as new by the start pointer and the taken mark
+                pointer = start_pointer(member, string, line)
+                last = member.last_taken_pointer
+                repeats = aligned and last is not None and pointer_bits(pointer) == pointer_bits(last)
+                new = aligned and (not member.taken or not repeats)
+                rows[member.number] = {
+                    "string": string, "aligned": aligned, "start_pointer": pointer,
+                    "pointer_bits": pointer_bits(pointer), "last_taken_pointer": last,
+                    "repeats_last_taken": repeats, "taken_mark": member.taken, "new": new,
+                    "new_by_pointer_alone": aligned and not repeats,
+                }
+                if aligned and not new:
+                    raise AssertionError(f"member {member.number} string {string}: complete but not new")
+
                 if not aligned:
                     member.status_ok = False
                     member.previous_good = False
+                    member.taken = False
                     continue
+                member.last_taken_pointer = pointer
+                member.taken = True
                 times[member.number] = normalized_time(member, string, line)
                 took.add(member.number)
                 good = string not in member.crc_errors
@@ -230,17 +268,22 @@ def simulate(case):
             excess = []
             reference = None
             spread = None
-            if times:
+            # only members in their group set the earliest and latest times
+            in_group = [n for n in times
+                        if not group["lcas"] or members[n].rx and members[n].rx["ctrl"] in IN_GROUP]
+            if in_group:
                 # the earliest member is the one that no other member precedes
-                earliest = min(times, key=lambda n: (-min(nt_difference(times[o], times[n], line)
-                                                         for o in times), n))
+                earliest = min(in_group, key=lambda n: (-min(nt_difference(times[o], times[n], line)
+                                                            for o in in_group), n))
                 earliest_nt = times[earliest]
                 offsets = {n: nt_difference(t, earliest_nt, line) for n, t in times.items()}
-                spread = max(offsets.values())
-                excess = sorted(n for n, value in offsets.items() if value > line.limit)
-                within = [n for n in times if n not in excess]
-                reference = max(within, key=lambda n: (offsets[n], -n))
-                for n in excess:
+                spread = max(offsets[n] for n in in_group)
+                beyond = [n for n, value in offsets.items() if value > line.limit]
+                excess = sorted(n for n in beyond if n in in_group)
+                within = [n for n in in_group if n not in beyond]
+                if within:
+                    reference = max(within, key=lambda n: (offsets[n], -n))
+                for n in beyond:
                     members[n].status_ok = False
 
             # payload list for string M + 1
@@ -253,7 +296,7 @@ def simulate(case):
                 carrying = []
             carrying.sort(key=lambda m: (m.rx["sq"], m.number))
             next_list = [m.number for m in carrying]
-            alarm = group["lcas"] and sequence_alarm(group_members, proposed, carrying)
+            alarm = sequence_alarm(group_members, proposed, carrying, group["lcas"])
 
             # alignment, joins and origins
             previous_list = state["list"]
@@ -267,19 +310,28 @@ def simulate(case):
                 for n in next_list:
                     if n not in state["origin"]:
                         member = members[n]
-                        ss_ptr = (member.write_start + string * line.payload + line.ahead) % line.region
+                        ss_ptr = start_pointer(member, string, line)
                         origin = (ss_ptr - offset) % line.region
                         state["origin"][n] = origin
-                        written = (ss_ptr - line.written_offset(since)) % line.region
+                        written_offset = line.written_offset(since)
+                        written = (ss_ptr - written_offset) % line.region
                         if written != origin:
                             anchor_errors.append({"member": n, "string": string, "origin": origin,
                                                   "written_rule_origin": written,
                                                   "error_bytes": (written - origin) % line.region})
+                        joins.append({"member": n, "string": string, "from_string": string + 1,
+                                      "anchor": state["anchor"], "start_pointer": ss_ptr, "offset": offset,
+                                      "origin": origin, "previous_origin": left_origin.get(n),
+                                      "written_rule_offset": written_offset, "written_rule_origin": written})
+                for n, origin in state["origin"].items():
+                    if n not in next_list:
+                        left_origin[n] = origin
                 state["origin"] = {n: o for n, o in state["origin"].items() if n in next_list}
             else:
                 state["active"] = False
                 state["anchor"] = None
                 state["origin"] = {}
+                left_origin = {}
             state["list"] = next_list
 
             # reports of string M carry the RS-Ack value from before this boundary
@@ -294,7 +346,7 @@ def simulate(case):
                     "status": "OK" if member.status_ok else "FAIL", "rs_ack": state["rs_ack"],
                     "rx_mst": member.rx["mst"], "rx_mst_base": member.rx["mfi"] % 8,
                     "rx_rs_ack": member.rx["rs_ack"],
-                    "in_group": member.rx["ctrl"] in ("ADD", "NORM", "EOS", "DNU"),
+                    "in_group": not group["lcas"] or member.rx["ctrl"] in ("ADD", "NORM", "EOS", "DNU"),
                     "crc_errors": member.crc_count,
                 })
 
@@ -311,11 +363,21 @@ def simulate(case):
                 "reference": reference, "differential_delay": spread,
                 "differential_delay_field": None if spread is None else min(spread, DELAY_FIELD_MAX),
                 "excess_delay": excess, "sequence_alarm": alarm, "rs_ack_from_next": state["rs_ack"],
-                "boundary_offset": boundary,
+                "boundary_offset": boundary, "anchor": state["anchor"],
             })
             if next_list != previous_list or (next_list and not payload):
                 payload.append({"from_string": string + 1, "boundary_offset": boundary, "members": next_list,
                                 "origins": {str(n): state["origin"][n] for n in next_list}})
+
+            # record each member's status and last good SQ at the close
+            reported = {r["member"] for r in result["reports"] if r["string"] == string and r["group"] == number}
+            for member in group_members:
+                row = rows[member.number]
+                row.update({"good": member.number in took and string not in member.crc_errors,
+                            "status": "OK" if member.status_ok else "FAIL",
+                            "sq": member.rx["sq"] if member.rx else None,
+                            "report": member.number in reported})
+                result["members"][str(member.number)].append(row)
 
             # read and write addresses of every byte position agree
             if next_list and string + 1 < strings:
@@ -365,6 +427,11 @@ def main():
     for group, entry in result["groups"].items():
         print(f"ref_model: group {group}: {len(entry['payload'])} list changes, "
               f"{len(entry['anchor_errors'])} anchor errors", file=sys.stderr)
+    for member, rows in result["members"].items():
+        for row in rows:
+            if row["repeats_last_taken"]:
+                print(f"ref_model: member {member} string {row['string']} starts at {row['start_pointer']}, "
+                      f"the pointer of its last taken string", file=sys.stderr)
 
 
 if __name__ == "__main__":

@@ -39,6 +39,38 @@ def expect_join_origin(case, group, member, string, origin):
     return result
 
 
+def lists_by_string(result, group):
+    return {change["from_string"]: change["members"] for change in result["groups"][str(group)]["payload"]}
+
+
+def expect_lists(result, group, expected):
+    lists = lists_by_string(result, group)
+    assert lists == expected, f"group {group} lists {lists}, expected {expected}"
+
+
+def member_row(result, member, string):
+    return result["members"][str(member)][string]
+
+
+def expect_repeat(result, member, string, pointer):
+    # the return string starts at the pointer of the last taken string, so only the cleared mark makes it new
+    row = member_row(result, member, string)
+    found = (row["start_pointer"], row["last_taken_pointer"], row["repeats_last_taken"],
+             row["taken_mark"], row["new"], row["new_by_pointer_alone"])
+    assert found == (pointer, pointer, True, False, True, False), \
+        f"member {member} string {string}: pointer row {found}, expected a repeat of {pointer}"
+
+
+def report_of(result, member, string):
+    found = [r for r in result["reports"] if r["member"] == member and r["string"] == string]
+    return found[0] if found else None
+
+
+def epoch_figures(result, group, string):
+    epoch = result["groups"][str(group)]["epochs"][string]
+    return epoch["reference"], epoch["differential_delay"]
+
+
 def late_join_case(line_type):
     # group of 40 and 41 aligned on string 0, member 42 joins 35 strings later
     return {
@@ -79,10 +111,14 @@ class JoinAtOddString(unittest.TestCase):
         self.assertEqual((idle["sq"], idle["in_group"]), (63, False))
 
     def test_vc12_differential_delay(self):
-        # member 10 starts at byte time 201: frame 5, index 26, halved 13, so 5 * 35 + 2 * 13 = 201
+        # IDLE member 10 sets no time in epoch 0: member 9 starts at byte time 101, frame 2, index 31,
+        # halved 15, so 2 * 35 + 2 * 15 = 100 after member 8 at byte time 1 (frame 0, halved 0)
         result = ref_model.simulate(load("lcas_join_odd_string_vc12"))
-        epoch = result["groups"]["0"]["epochs"][0]
-        self.assertEqual((epoch["differential_delay"], epoch["reference"]), (201, 10))
+        epochs = result["groups"]["0"]["epochs"]
+        self.assertEqual((epochs[0]["differential_delay"], epochs[0]["reference"]), (100, 9))
+        # in ADD from string 2 member 10 is in its group: byte time 201 is frame 5, index 26, halved 13,
+        # so 5 * 35 + 2 * 13 = 201
+        self.assertEqual((epochs[2]["differential_delay"], epochs[2]["reference"]), (201, 10))
 
     def test_vc11_origin_and_boundary(self):
         # ss_ptr = (300 + 9600 + 75) mod 384 = 375, o(3) = 9600 mod 3072 = 384, origin = 375
@@ -165,6 +201,224 @@ class DelayOf33Milliseconds(unittest.TestCase):
         self.assertEqual(result["groups"]["1"]["epochs"][0]["excess_delay"], [])
 
 
+class ReturnAfterLossVc12(unittest.TestCase):
+    # start pointer (write_start + 102 + 256 * M) mod 512, so strings two apart start at the same pointer
+
+    def test_lists_by_string(self):
+        # member 22 misses epoch 3 and is back after its good string 4, member 20 misses epochs 6 to 8
+        result = ref_model.simulate(load("return_vc12"))
+        everyone = [20, 21, 22, 23]
+        expect_lists(result, 0, {1: everyone, 4: [20, 21, 23], 5: everyone, 7: [21, 22, 23], 10: everyone})
+        self.assertEqual(ref_model.payload_bytes(result, 0, 4, 4), [(20, 0), (21, 0), (23, 0), (20, 1)])
+        self.assertEqual(ref_model.payload_bytes(result, 0, 8, 3), [(21, 0), (22, 0), (23, 0)])
+
+    def test_boundaries_and_origins(self):
+        # b(M + 1) = (M + 1) * 256 mod 4096 - 102, origins (write_start + 102) mod 512
+        result = ref_model.simulate(load("return_vc12"))
+        boundaries = {c["from_string"]: c["boundary_offset"] for c in result["groups"]["0"]["payload"]}
+        self.assertEqual(boundaries, {1: 154, 4: 922, 5: 1178, 7: 1690, 10: 2458})
+        self.assertEqual(payload_from(result, 0, 10)["origins"], {"20": 112, "21": 302, "22": 45, "23": 179})
+        # member 20 returns at epoch 9: start pointer 368, o(9) = 39168 mod 4096 = 2304, (368 - 2304) mod 512 = 112
+        joins = [(j["member"], j["string"], j["start_pointer"], j["offset"], j["origin"], j["previous_origin"])
+                 for j in result["groups"]["0"]["joins"] if j["string"] > 0]
+        self.assertEqual(joins, [(22, 4, 45, 1024, 45, 45), (20, 9, 368, 2304, 112, 112)])
+        self.assertEqual(result["groups"]["0"]["anchor_errors"], [])
+
+    def test_reports_of_the_loss_and_the_return(self):
+        # FAIL with the last good string's SQ and MFI base, then OK with the return string's own fields
+        result = ref_model.simulate(load("return_vc12"))
+        fields = ("sq", "status", "rs_ack", "rx_mst", "rx_mst_base", "in_group", "crc_errors")
+        self.assertEqual(tuple(report_of(result, 22, 3)[k] for k in fields), (2, "FAIL", 0, 240, 2, True, 0))
+        self.assertEqual(tuple(report_of(result, 22, 4)[k] for k in fields), (2, "OK", 0, 240, 4, True, 0))
+        self.assertEqual(tuple(report_of(result, 20, 6)[k] for k in fields), (0, "FAIL", 0, 240, 5, True, 0))
+        self.assertEqual(tuple(report_of(result, 20, 9)[k] for k in fields), (0, "OK", 0, 240, 1, True, 0))
+        # no new string and no change in strings 7 and 8, so no report, but the member stays FAIL
+        self.assertIsNone(report_of(result, 20, 7))
+        self.assertIsNone(report_of(result, 20, 8))
+        self.assertEqual([(member_row(result, 20, m)["status"], member_row(result, 20, m)["sq"]) for m in (7, 8)],
+                         [("FAIL", 0), ("FAIL", 0)])
+
+    def test_rs_ack_and_alarm(self):
+        # the sink's own removal and return toggle nothing, and each gap has a member without a string
+        result = ref_model.simulate(load("return_vc12"))
+        self.assertEqual({r["rs_ack"] for r in result["reports"] if r["group"] == 0}, {0})
+        epochs = result["groups"]["0"]["epochs"]
+        self.assertEqual([e["rs_ack_from_next"] for e in epochs], [0] * 12)
+        self.assertEqual([e["string"] for e in epochs if e["sequence_alarm"]], [])
+
+    def test_written_rules(self):
+        # lists with SQ 0, 1, 3 and 1, 2, 3 are gaps, and each of the five list changes toggles, the first list too
+        case = load("return_vc12")
+        case["rules"] = "written"
+        result = ref_model.simulate(case)
+        epochs = result["groups"]["0"]["epochs"]
+        self.assertEqual([e["string"] for e in epochs if e["sequence_alarm"]], [3, 6, 7, 8])
+        self.assertEqual([e["rs_ack_from_next"] for e in epochs], [1, 1, 1, 0, 1, 1, 0, 0, 0, 1, 1, 1])
+
+    def test_reference_moves(self):
+        # NT differences: 22 at 300, 21 at 150, 23 at 70, 20 at 0 byte times (odd byte indices, so halving is exact)
+        result = ref_model.simulate(load("return_vc12"))
+        self.assertEqual(epoch_figures(result, 0, 2), (22, 300))
+        self.assertEqual(epoch_figures(result, 0, 3), (21, 150))
+        self.assertEqual(epoch_figures(result, 0, 4), (22, 300))
+        self.assertEqual(epoch_figures(result, 0, 7), (22, 230))
+        self.assertEqual(epoch_figures(result, 0, 9), (22, 300))
+
+    def test_repeated_start_pointer(self):
+        # member 22: strings 2 and 4 start at (455 + 102) mod 512 = 45
+        # member 20: strings 5 and 9 start at (10 + 102 + 256) = 368, four strings are 0 mod 512
+        result = ref_model.simulate(load("return_vc12"))
+        expect_repeat(result, 22, 4, 45)
+        expect_repeat(result, 20, 9, 368)
+        expect_repeat(result, 41, 5, 179)
+        # consecutive strings are 256 apart, so the pointer alone would do everywhere else
+        repeats = [(n, row["string"]) for n, rows in result["members"].items() for row in rows
+                   if row["repeats_last_taken"]]
+        self.assertEqual(sorted(repeats), [("20", 9), ("22", 4), ("41", 5)])
+
+    def test_group_without_lcas_stops_and_aligns_again(self):
+        # member 41 misses epoch 4, the list for string 5 is empty, and epoch 5 is a new alignment
+        result = ref_model.simulate(load("return_vc12"))
+        expect_lists(result, 1, {1: [40, 41, 42], 5: [], 6: [40, 41, 42]})
+        self.assertEqual(ref_model.payload_bytes(result, 1, 5, 3), [])
+        # o(5) = 0, so each origin is its own start pointer (write_start + 102 + 256) mod 512
+        restart = payload_from(result, 1, 6)
+        self.assertEqual(restart["origins"], {"40": 358, "41": 179, "42": 422})
+        self.assertEqual(payload_from(result, 1, 1)["origins"], {"40": 102, "41": 435, "42": 166})
+        # b(6) = 4352 mod 4096 - 102 = 154, read (358 + 154) mod 512 = 0 = (0 + 6 * 4352) mod 512
+        self.assertEqual(restart["boundary_offset"], 154)
+        self.assertEqual([e["anchor"] for e in result["groups"]["1"]["epochs"][3:7]], [0, None, 5, 5])
+
+    def test_group_without_lcas_figures(self):
+        # 41 at 249 is the reference, 42 at 41 takes over in epoch 4, and 41 is in its group by provisioning
+        result = ref_model.simulate(load("return_vc12"))
+        self.assertEqual(epoch_figures(result, 1, 3), (41, 249))
+        self.assertEqual(epoch_figures(result, 1, 4), (42, 41))
+        self.assertEqual(epoch_figures(result, 1, 5), (41, 249))
+        fail, back = report_of(result, 41, 4), report_of(result, 41, 5)
+        self.assertEqual((fail["status"], fail["sq"], fail["rx_mst_base"], fail["in_group"]), ("FAIL", 1, 3, True))
+        self.assertEqual((back["status"], back["sq"], back["rx_mst_base"], back["in_group"]), ("OK", 1, 5, True))
+        self.assertFalse(any(e["sequence_alarm"] for e in result["groups"]["1"]["epochs"]))
+        self.assertEqual({r["rs_ack"] for r in result["reports"] if r["group"] == 1}, {0})
+
+    def test_group_without_lcas_alarm_excused_by_the_lost_member(self):
+        # with SQ 0, 1, 3 every epoch has a gap, except epoch 4 in which member 41 has no string
+        case = load("return_vc12")
+        case["members"][6]["sq"] = 3
+        result = ref_model.simulate(case)
+        alarms = [e["string"] for e in result["groups"]["1"]["epochs"] if e["sequence_alarm"]]
+        self.assertEqual(alarms, [0, 1, 2, 3, 5, 6, 7, 8, 9, 10, 11])
+
+
+class ReturnAfterLossVc11(unittest.TestCase):
+    # start pointer (write_start + 75 + 128 * M) mod 384, so strings three apart start at the same pointer
+
+    def test_lists_boundaries_and_origins(self):
+        # b(M + 1) = (M + 1) * 128 - 75 while (M + 1) * 128 stays below 3072
+        result = ref_model.simulate(load("return_vc11"))
+        everyone = [100, 101, 102, 103]
+        expect_lists(result, 2, {1: everyone, 3: [101, 102, 103], 4: everyone, 6: [100, 101, 103], 8: everyone})
+        boundaries = {c["from_string"]: c["boundary_offset"] for c in result["groups"]["2"]["payload"]}
+        self.assertEqual(boundaries, {1: 53, 3: 309, 4: 437, 6: 693, 8: 949})
+        self.assertEqual(payload_from(result, 2, 8)["origins"], {"100": 80, "101": 206, "102": 325, "103": 11})
+        # 100 returns at epoch 3: pointer 80, o(3) = 9600 mod 3072 = 384, origin 80
+        # 102 returns at epoch 7: pointer (325 + 896) mod 384 = 69, o(7) = 22400 mod 3072 = 896, origin 325
+        joins = [(j["member"], j["string"], j["start_pointer"], j["offset"], j["origin"], j["previous_origin"])
+                 for j in result["groups"]["2"]["joins"] if j["string"] > 0]
+        self.assertEqual(joins, [(100, 3, 80, 384, 80, 80), (102, 7, 69, 896, 325, 325)])
+
+    def test_reports_rs_ack_and_alarm(self):
+        result = ref_model.simulate(load("return_vc11"))
+        fields = ("sq", "status", "rs_ack", "rx_mst_base", "in_group")
+        self.assertEqual(tuple(report_of(result, 100, 2)[k] for k in fields), (0, "FAIL", 0, 1, True))
+        self.assertEqual(tuple(report_of(result, 100, 3)[k] for k in fields), (0, "OK", 0, 3, True))
+        self.assertEqual(tuple(report_of(result, 102, 5)[k] for k in fields), (2, "FAIL", 0, 4, True))
+        self.assertIsNone(report_of(result, 102, 6))
+        self.assertEqual((member_row(result, 102, 6)["status"], member_row(result, 102, 6)["sq"]), ("FAIL", 2))
+        self.assertEqual(tuple(report_of(result, 102, 7)[k] for k in fields), (2, "OK", 0, 7, True))
+        epochs = result["groups"]["2"]["epochs"]
+        self.assertEqual([e["rs_ack_from_next"] for e in epochs], [0] * 10)
+        self.assertFalse(any(e["sequence_alarm"] for e in epochs))
+
+    def test_reference_moves(self):
+        # NT differences: 102 at 300, 101 at 100, 103 at 50, 100 at 0 byte times
+        # In epoch 2, 102 (frame 11, half 7) less 103 (frame 1, half 12) is 10 * 26 - 2 * 5 = 250, where a
+        # 17-bit subtraction would read 315 as 9 frames and 27 halves, 288.
+        result = ref_model.simulate(load("return_vc11"))
+        self.assertEqual(epoch_figures(result, 2, 1), (102, 300))
+        self.assertEqual(epoch_figures(result, 2, 2), (102, 250))
+        self.assertEqual(epoch_figures(result, 2, 5), (101, 100))
+        self.assertEqual(epoch_figures(result, 2, 6), (101, 100))
+        self.assertEqual(epoch_figures(result, 2, 7), (102, 300))
+
+    def test_repeated_start_pointer(self):
+        # member 102: strings 4 and 7 start at (250 + 75 + 512) mod 384 = 69, 9600 mod 384 = 0
+        result = ref_model.simulate(load("return_vc11"))
+        expect_repeat(result, 102, 7, 69)
+        # a loss of one string leaves 6400 mod 384 = 256 between the strings: 208 then 80
+        row = member_row(result, 100, 3)
+        self.assertEqual((row["start_pointer"], row["last_taken_pointer"], row["repeats_last_taken"],
+                          row["taken_mark"], row["new"], row["new_by_pointer_alone"]),
+                         (80, 208, False, False, True, True))
+        row = member_row(result, 201, 4)
+        self.assertEqual((row["start_pointer"], row["last_taken_pointer"], row["repeats_last_taken"]),
+                         (373, 117, False))
+        repeats = [(n, row["string"]) for n, rows in result["members"].items() for row in rows
+                   if row["repeats_last_taken"]]
+        self.assertEqual(repeats, [("102", 7)])
+
+    def test_group_without_lcas_stops_and_aligns_again(self):
+        # member 201 misses epoch 3; epoch 4 aligns again with origins (write_start + 75 + 512) mod 384
+        result = ref_model.simulate(load("return_vc11"))
+        expect_lists(result, 3, {1: [200, 201, 202], 4: [], 5: [200, 201, 202]})
+        restart = payload_from(result, 3, 5)
+        self.assertEqual(restart["origins"], {"200": 243, "201": 373, "202": 109})
+        # b(5) = 3200 mod 3072 - 75 = 53, read (243 + 53) mod 384 = 296 = (40 + 5 * 3200) mod 384
+        self.assertEqual(restart["boundary_offset"], 53)
+        self.assertEqual(epoch_figures(result, 3, 2), (201, 180))
+        self.assertEqual(epoch_figures(result, 3, 3), (200, 26))
+        fail = report_of(result, 201, 3)
+        self.assertEqual((fail["status"], fail["sq"], fail["rx_mst_base"], fail["in_group"]), ("FAIL", 1, 2, True))
+        self.assertEqual(report_of(result, 201, 4)["status"], "OK")
+        self.assertFalse(any(e["sequence_alarm"] for e in result["groups"]["3"]["epochs"]))
+
+
+class JoinAfter35Strings(unittest.TestCase):
+
+    def test_origin_and_boundary(self):
+        # pointer (211 + 75 + 112000) mod 384 = 158, o(35) = 112000 mod 3072 = 1408, origin (158 - 1408) mod 384 = 286
+        result = expect_join_origin(load("join_35_vc11"), 5, 302, 36, 286)
+        change = payload_from(result, 5, 36)
+        self.assertEqual(change["members"], [300, 301, 302])
+        # b(36) = 115200 mod 3072 - 75 = 1461, read (286 + 1461) mod 384 = 211 = (211 + 36 * 3200) mod 384
+        self.assertEqual(change["boundary_offset"], 1461)
+        self.assertEqual(change["origins"], {"300": 87, "301": 175, "302": 286})
+        expect_lists(result, 5, {1: [300, 301], 36: [300, 301, 302]})
+
+    def test_written_anchor(self):
+        # written: o(35) = (35 mod 32) * 128 = 384, origin 158 - 384 = 158, (158 - 286) mod 384 = 256
+        result = ref_model.simulate(load("join_35_vc11"))
+        join = [j for j in result["groups"]["5"]["joins"] if j["member"] == 302][0]
+        self.assertEqual((join["start_pointer"], join["offset"], join["origin"]), (158, 1408, 286))
+        self.assertEqual((join["written_rule_offset"], join["written_rule_origin"]), (384, 158))
+        errors = result["groups"]["5"]["anchor_errors"]
+        self.assertEqual([(e["member"], e["string"], e["error_bytes"]) for e in errors], [(302, 35, 256)])
+        # the written origin reads (158 + 1461) mod 384 = 83, 128 bytes below the data at 211
+        self.assertEqual((158 + 1461) % 384, 83)
+
+    def test_rs_ack_reference_and_reports(self):
+        # 302 enters the sequence with EOS in string 35, so RS-Ack toggles at the boundary of string 36
+        result = ref_model.simulate(load("join_35_vc11"))
+        epochs = result["groups"]["5"]["epochs"]
+        self.assertEqual([e["string"] for e in epochs if e["rs_ack_from_next"]], [35, 36, 37])
+        self.assertEqual((report_of(result, 302, 35)["rs_ack"], report_of(result, 302, 36)["rs_ack"]), (0, 1))
+        self.assertEqual((report_of(result, 302, 33)["in_group"], report_of(result, 302, 34)["in_group"]),
+                         (False, True))
+        # 301 at 52 byte times stays the reference, IDLE 302 at 26 sits between
+        self.assertEqual({epoch_figures(result, 5, m) for m in range(38)}, {(301, 52)})
+        self.assertFalse(any(e["sequence_alarm"] for e in epochs))
+
+
 class BadInput(unittest.TestCase):
 
     def test_wrong_stimulus_fails_the_known_answer(self):
@@ -173,6 +427,41 @@ class BadInput(unittest.TestCase):
         case["members"][2]["write_start"] = 301
         with self.assertRaises(AssertionError):
             expect_join_origin(case, 0, 10, 4, 402)
+
+    def test_longer_loss_fails_the_known_lists(self):
+        # member 22 lost in strings 3 and 4 comes back only after string 5
+        case = load("return_vc12")
+        case["members"][2]["lom"] = [3, 4]
+        everyone = [20, 21, 22, 23]
+        with self.assertRaisesRegex(AssertionError, "group 0 lists"):
+            expect_lists(ref_model.simulate(case), 0,
+                         {1: everyone, 4: [20, 21, 23], 5: everyone, 7: [21, 22, 23], 10: everyone})
+
+    def test_shorter_loss_fails_the_known_repeat(self):
+        # member 102 lost in string 6 alone returns 256 bytes away from its last taken string
+        case = load("return_vc11")
+        case["members"][2]["lom"] = [6]
+        with self.assertRaisesRegex(AssertionError, "expected a repeat of 69"):
+            expect_repeat(ref_model.simulate(case), 102, 7, 69)
+
+    def test_kept_taken_mark_is_caught(self):
+        # keep the taken mark through the loss, so member 22's string 4 at the old pointer is not new
+        class KeptMark(ref_model.Member):
+            @property
+            def taken(self):
+                return self.__dict__.get("kept_taken", False)
+
+            @taken.setter
+            def taken(self, value):
+                self.__dict__["kept_taken"] = self.taken or value
+
+        original = ref_model.Member
+        ref_model.Member = KeptMark
+        try:
+            with self.assertRaisesRegex(AssertionError, "member 22 string 4: complete but not new"):
+                ref_model.simulate(load("return_vc12"))
+        finally:
+            ref_model.Member = original
 
     def test_malformed_cases_are_refused(self):
         base = load("lcas_join_odd_string_vc12")
