@@ -52,7 +52,7 @@ the thread count.
 
 The reference model runs as ``python3 model/ref_model.py CASE [--bytes N]
 [--rules written]`` and prints its result as JSON. Its self-test runs with
-``python3 -m unittest discover -s model -p 'test_*.py'`` (34 tests in under
+``python3 -m unittest discover -s model -p 'test_*.py'`` (48 tests in under
 one second).
 
 LCAS exchange model
@@ -447,7 +447,9 @@ The output holds these entries:
      - One entry each time a member takes an origin: its ``start_pointer``,
        the ``offset`` o(M), the ``origin``, the ``previous_origin`` it had
        before it left under the same anchor, and the offset and origin under
-       the anchor as first written
+       the anchor as first written. For a member with ``slip`` also the slip
+       and ``previous_origin_behind``, the bytes by which the previous origin
+       would read behind the data
    * - ``groups``, ``anchor_errors``
      - Each join whose origin differs under the anchor as first written, with
        the error in bytes
@@ -458,7 +460,8 @@ The output holds these entries:
        R), ``pointer_bits`` (bits 8 to 4), ``last_taken_pointer``,
        ``repeats_last_taken``, ``taken_mark``, ``new``,
        ``new_by_pointer_alone``, ``good``, ``status`` and ``sq`` at the close,
-       and whether a ``report`` went out
+       and whether a ``report`` went out. For a member with ``slip`` also the
+       slip of the string
 
 The member rows follow the new-string rule. A complete string is new when no
 string has been taken since the member last aligned, or when bits 8 to 4 of its
@@ -478,12 +481,34 @@ stays FAIL with the same SQ. Its first string after the loss is good and is
 reported OK with its own fields. The member is out of the payload list from the
 boundary after its first lost string up to the boundary after its first good
 string. In a group with LCAS it then takes its origin again, which equals the
-one it had before, because the model's write pointers never slip. RS-Ack does
+one it had before unless its write pointer slipped during the loss. RS-Ack does
 not toggle for the loss or the return, since the string before the return was
 not good, and the member without a string excuses a gap in the SQs. A group
 without LCAS stops at the boundary after the lost string and aligns again at
 the next epoch with o(M) = 0, so that each member takes its own start pointer
 as its new origin.
+
+A member's write pointer slips when its path changes. On a path longer by
+``d`` byte times the member receives ``d`` byte times of its stream a second
+time, and each payload byte among them advances its write pointer once more.
+From then on every string is written that many bytes further on, and a
+shorter path moves it back by the payload bytes it skips. The key ``slip``
+gives, for each string, the payload bytes that the pointer has moved so far
+(positive for a longer path). It shifts the start pointer of the string and the
+addresses that the model's address check expects. A path change that does not
+move the stream by whole strings breaks the multiframe alignment, so the model
+refuses a case whose slip changes between two strings in which the member is
+aligned. The member returns after its loss like any other, out of the list from
+the boundary after its first lost string. When it joins again, its origin is
+its start pointer less o(M), which differs from its origin before the loss by
+the slip. The previous origin would read every byte of the member that many
+bytes behind the data, which the address check reports as an error.
+
+The model has no time within a string. Each epoch closes when every member
+that owes a report has reported, and a member's status at the close is the one
+that its string of the epoch gives. A loss of alignment takes effect from the
+lost string on, even when the engine finds it before the epoch of the previous
+string closes.
 
 In a group without LCAS every member is in its group, so its reports carry
 ``lr_in_group`` 1. Every good string counts in the sequence alarm, which a
@@ -514,7 +539,11 @@ A case is a JSON file in ``tests/cases/``:
      - List of ``member``, ``group``, ``sq``, ``ctrl``, ``delay`` (byte times
        from a common start), ``write_start`` (write pointer at the first payload
        byte of string 0), ``mst``, ``rs_ack``, ``aligned_from``, ``crc_errors``
-       and ``lom`` (lists of strings)
+       and ``lom`` (lists of strings), and ``slip``
+   * - ``slip``
+     - Per-string payload bytes by which the member's write pointer has moved
+       against its strings since string 0 (default 0). It may change only in a
+       lost string or the string after one
 
 A per-string value is a constant, a list with one value a string, or a map from
 a string to the value that holds from that string on.
@@ -574,6 +603,31 @@ a string to the value that holds from that string on.
        302 is 286 (start pointer 158, o(35) = 1,408). Under the anchor as
        first written o(35) = 384 and the origin is 158, 256 bytes off. RS-Ack
        toggles at the boundary of string 36
+   * - ``miss_early_close_vc12``
+     - Group 21 of ``return_vc12`` from seed 7, strings 29 to 35 as 0 to 6.
+       Members 234, 217 and 200 (SQ 0 to 2, 200 EOS) at 271, 9 and 220 byte
+       times, start pointers 400, 145 and 350. Member 217 loses string 2
+       alone, and the far end sends it DNU in strings 3 and 4
+     - Member 234 reports string 1 OK. List [234, 217, 200] for string 2,
+       whose first byte comes from member 234. [234, 200] from string 3 and all
+       three from 6 (all three from 4 if the far end keeps NORM), at boundaries
+       154, 666 and 1,434, with origins 400, 145 and 350 throughout. Member 217
+       reports FAIL in string 2 and OK (DNU) in 3, where it repeats pointer
+       401. Reference 234 with a differential delay of 261, 51 in epoch 2. No
+       RS-Ack toggle and no alarm
+   * - ``miss_path_change_vc12``
+     - Group 5 of ``return_path_vc12`` from seed 1, strings 29 to 34 as 0 to
+       5. Members 110, 123 and 140 (SQ 0 to 2, 140 EOS) at 0, 35 and 153 byte
+       times, start pointers 136, 170 and 285. Member 140 loses string 2 alone
+       and returns on a path 117 byte times longer, with a slip of 114 and a
+       delay of 270 from string 3
+     - Start pointers of member 140 are 143 in odd strings and 399 in even
+       ones from string 3. Lists [110, 123, 140] from string 1, [110, 123]
+       from 3 and all three from 4, at boundaries 154, 666 and 922. Member
+       140 joins again with origin 399 (285 before). The old origin would read
+       183 for column 0 of string 4, which is written at 297. Member 140
+       reports FAIL in string 2 and OK in 3. Reference 140 with 154, then 123
+       with 35 in epoch 2, and 140 with 271 from epoch 3
 
 The self-test also checks that a wrong stimulus fails a known answer. With one
 more byte of write pointer for member 10, the origin check reports ``origin
@@ -582,13 +636,18 @@ lists of ``return_vc12``, and a loss of member 102 one string shorter fails
 the known pointer repeat of ``return_vc11``. It also checks that malformed
 cases are refused, that the model's own address check catches the anchor as
 first written, and that its new-string check catches a taken mark kept through
-a loss.
+a loss. A bad string 1 at member 234 of ``miss_early_close_vc12`` gives the
+engine's answer (FAIL, and a list of string 2 without member 234) and fails
+the known lists. A slip of 113, or none, fails the known origin of member 140
+in ``miss_path_change_vc12``, an origin kept from before the loss fails the
+address check at string 4, and a slip outside a loss is refused.
 
 What the reference model leaves out: byte timing, fill, overrun, credits and
 bank conflicts, the multiframe hunt (``aligned_from`` and ``lom`` are given,
-and the first string after a loss is complete), slips of the write pointer, the
-16-frame epoch timeout, the limit of 139 frames on a first activation, the
-order of reports within a string (only the last report of each member in each
-string is given), and group disable. The far end does not answer the sink's
+and the first string after a loss is complete), slips of the write pointer
+outside a loss, an epoch close before every member that owes a report has
+reported, the 16-frame epoch timeout, the limit of 139 frames on a first
+activation, the order of reports within a string (only the last report of
+each member in each string is given), and group disable. The far end does not answer the sink's
 reports, so a case must give a member that the far end marks DNU during a long
 loss as DNU.

@@ -80,6 +80,8 @@ class Member:
         self.aligned_from = int(entry.get("aligned_from", 0))
         self.crc_errors = set(entry.get("crc_errors", []))
         self.lom = set(entry.get("lom", []))
+        self.slip_given = "slip" in entry
+        self.slip = per_string(entry.get("slip", 0), strings, name + " slip")
         for control in self.ctrl:
             if control not in CONTROLS:
                 raise CaseError(f"{name}: unknown CTRL {control}")
@@ -89,6 +91,16 @@ class Member:
         for delay in self.delay:
             if delay < 0:
                 raise CaseError(f"{name}: negative delay")
+        for slip in self.slip:
+            if not isinstance(slip, int):
+                raise CaseError(f"{name}: slip {slip} is not a whole number of bytes")
+
+        # refuse a slip that no hunt covers
+        # A path change keeps the multiframe alignment only when it moves the stream by whole strings, which the
+        # model leaves out, so every slip must fall in a lost string or the string after it.
+        for string in range(1, strings):
+            if self.slip[string] != self.slip[string - 1] and self.aligned(string - 1) and self.aligned(string):
+                raise CaseError(f"{name}: slip changes in string {string}, which follows no loss of alignment")
 
         # state kept by the controller
         self.status_ok = False
@@ -99,10 +111,18 @@ class Member:
         self.last_taken_pointer = None
         self.taken = False
 
+    def aligned(self, string):
+        return string >= self.aligned_from and string not in self.lom
+
+
+def written_address(member, string, column, line):
+    # region byte that holds the member's payload column of a string
+    return (member.write_start + string * line.payload + member.slip[string] + column) % line.region
+
 
 def start_pointer(member, string, line):
     # write pointer at the string's first payload byte after its K4 of position 1
-    return (member.write_start + string * line.payload + line.ahead) % line.region
+    return written_address(member, string, line.ahead, line)
 
 
 def pointer_bits(pointer):
@@ -225,7 +245,7 @@ def simulate(case):
             took = set()
             rows = {}
             for member in group_members:
-                aligned = string >= member.aligned_from and string not in member.lom
+                aligned = member.aligned(string)
 
                 # judge the string as new by the start pointer and the taken mark
                 pointer = start_pointer(member, string, line)
@@ -238,6 +258,8 @@ def simulate(case):
                     "repeats_last_taken": repeats, "taken_mark": member.taken, "new": new,
                     "new_by_pointer_alone": aligned and not repeats,
                 }
+                if member.slip_given:
+                    rows[member.number]["slip"] = member.slip[string]
                 if aligned and not new:
                     raise AssertionError(f"member {member.number} string {string}: complete but not new")
 
@@ -319,10 +341,17 @@ def simulate(case):
                             anchor_errors.append({"member": n, "string": string, "origin": origin,
                                                   "written_rule_origin": written,
                                                   "error_bytes": (written - origin) % line.region})
-                        joins.append({"member": n, "string": string, "from_string": string + 1,
-                                      "anchor": state["anchor"], "start_pointer": ss_ptr, "offset": offset,
-                                      "origin": origin, "previous_origin": left_origin.get(n),
-                                      "written_rule_offset": written_offset, "written_rule_origin": written})
+                        join = {"member": n, "string": string, "from_string": string + 1,
+                                "anchor": state["anchor"], "start_pointer": ss_ptr, "offset": offset,
+                                "origin": origin, "previous_origin": left_origin.get(n),
+                                "written_rule_offset": written_offset, "written_rule_origin": written}
+                        if member.slip_given:
+                            # bytes by which the origin kept from before the loss would read behind the data
+                            previous = left_origin.get(n)
+                            join["slip"] = member.slip[string]
+                            join["previous_origin_behind"] = None if previous is None \
+                                else (origin - previous) % line.region
+                        joins.append(join)
                 for n, origin in state["origin"].items():
                     if n not in next_list:
                         left_origin[n] = origin
@@ -384,7 +413,7 @@ def simulate(case):
                 for n in next_list:
                     for column in (0, 1, line.payload - 1):
                         read = (state["origin"][n] + boundary + column) % line.region
-                        wrote = (members[n].write_start + (string + 1) * line.payload + column) % line.region
+                        wrote = written_address(members[n], string + 1, column, line)
                         if read != wrote:
                             raise AssertionError(f"member {n} string {string + 1} column {column}: "
                                                  f"reads {read}, data at {wrote}")
@@ -427,6 +456,12 @@ def main():
     for group, entry in result["groups"].items():
         print(f"ref_model: group {group}: {len(entry['payload'])} list changes, "
               f"{len(entry['anchor_errors'])} anchor errors", file=sys.stderr)
+    for group, entry in result["groups"].items():
+        for join in entry["joins"]:
+            if join.get("previous_origin_behind"):
+                print(f"ref_model: group {group}: member {join['member']} joins again at string {join['string']} "
+                      f"with origin {join['origin']}, so its origin from before reads "
+                      f"{join['previous_origin_behind']} bytes behind", file=sys.stderr)
     for member, rows in result["members"].items():
         for row in rows:
             if row["repeats_last_taken"]:

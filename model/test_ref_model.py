@@ -419,6 +419,134 @@ class JoinAfter35Strings(unittest.TestCase):
         self.assertFalse(any(e["sequence_alarm"] for e in epochs))
 
 
+class MissEarlyCloseVc12(unittest.TestCase):
+    # group 21 of return_vc12, seed 7: start pointers (write_start + 102 + 256 * M) mod 512, so 400, 145 and 350
+    # for members 234, 217 and 200 in even strings and 144, 401 and 94 in odd ones
+
+    def test_report_of_the_latest_member(self):
+        # every member that owes a report has reported, so member 234 is OK for string 1 where the engine gave FAIL
+        result = ref_model.simulate(load("miss_early_close_vc12"))
+        fields = ("sq", "status", "rs_ack", "rx_mst", "rx_mst_base", "in_group", "crc_errors")
+        self.assertEqual(tuple(report_of(result, 234, 1)[k] for k in fields), (0, "OK", 0, 224, 1, True, 0))
+        self.assertEqual(tuple(report_of(result, 217, 1)[k] for k in fields), (1, "OK", 0, 224, 1, True, 0))
+        self.assertEqual(tuple(report_of(result, 217, 2)[k] for k in fields), (1, "FAIL", 0, 224, 1, True, 0))
+        # the return string is good and DNU, which is in the group
+        self.assertEqual(tuple(report_of(result, 217, 3)[k] for k in fields), (1, "OK", 0, 224, 3, True, 0))
+
+    def test_lists_by_string(self):
+        # list of string 2 from epoch 1, in which 217 was OK with NORM, so 234 gives the first byte, not 217;
+        # 217 is out after its lost string 2 and while the far end sends DNU (strings 3 and 4)
+        result = ref_model.simulate(load("miss_early_close_vc12"))
+        expect_lists(result, 21, {1: [234, 217, 200], 3: [234, 200], 6: [234, 217, 200]})
+        self.assertEqual(result["groups"]["21"]["epochs"][1]["next_list"], [234, 217, 200])
+        self.assertEqual(ref_model.payload_bytes(result, 21, 2, 4), [(234, 0), (217, 0), (200, 0), (234, 1)])
+        self.assertEqual(ref_model.payload_bytes(result, 21, 3, 3), [(234, 0), (200, 0), (234, 1)])
+
+    def test_boundaries_and_origins(self):
+        # b(M + 1) = (M + 1) * 256 mod 4096 - 102: 154, 666 and 1434 at strings 1, 3 and 6
+        result = ref_model.simulate(load("miss_early_close_vc12"))
+        boundaries = {c["from_string"]: c["boundary_offset"] for c in result["groups"]["21"]["payload"]}
+        self.assertEqual(boundaries, {1: 154, 3: 666, 6: 1434})
+        self.assertEqual(payload_from(result, 21, 6)["origins"], {"234": 400, "217": 145, "200": 350})
+        # 217 joins again at epoch 5: pointer 401, o(5) = 21760 mod 4096 = 1280, (401 - 1280) mod 512 = 145
+        joins = [(j["member"], j["string"], j["start_pointer"], j["offset"], j["origin"], j["previous_origin"])
+                 for j in result["groups"]["21"]["joins"] if j["string"] > 0]
+        self.assertEqual(joins, [(217, 5, 401, 1280, 145, 145)])
+        expect_repeat(result, 217, 3, 401)
+
+    def test_reference_and_delay(self):
+        # start times 10, 221 and 272 byte times: 217 frame 0 half 5, 200 frame 6 half 5, 234 frame 7 half 13,
+        # so 234 is 7 * 35 + 2 * 8 = 261 after 217, and 35 + 16 = 51 after 200 while 217 is lost
+        result = ref_model.simulate(load("miss_early_close_vc12"))
+        self.assertEqual([epoch_figures(result, 21, m) for m in range(7)],
+                         [(234, 261), (234, 261), (234, 51), (234, 261), (234, 261), (234, 261), (234, 261)])
+        epochs = result["groups"]["21"]["epochs"]
+        self.assertEqual([e["rs_ack_from_next"] for e in epochs], [0] * 7)
+        self.assertFalse(any(e["sequence_alarm"] for e in epochs))
+
+    def test_far_end_keeping_norm(self):
+        # without the far end's DNU the member is back from the boundary after its return string 3
+        case = load("miss_early_close_vc12")
+        case["members"][1]["ctrl"] = "NORM"
+        result = ref_model.simulate(case)
+        expect_lists(result, 21, {1: [234, 217, 200], 3: [234, 200], 4: [234, 217, 200]})
+        self.assertEqual(payload_from(result, 21, 4)["boundary_offset"], 922)
+        self.assertEqual(payload_from(result, 21, 4)["origins"]["217"], 145)
+
+
+class MissPathChangeVc12(unittest.TestCase):
+    # group 5 of return_path_vc12, seed 1: start pointers (write_start + 102 + 256 * M + slip) mod 512
+
+    def test_start_pointers(self):
+        # member 140: 285 and 29 before the loss; from string 3 the 114 bytes written twice move it to
+        # (183 + 102 + 256 + 114) mod 512 = 143, then 399, where 29 would have repeated string 1
+        result = ref_model.simulate(load("miss_path_change_vc12"))
+        rows = [(row["start_pointer"], row["slip"]) for row in result["members"]["140"]]
+        self.assertEqual(rows, [(285, 0), (29, 0), (285, 0), (143, 114), (399, 114), (143, 114)])
+        self.assertFalse(member_row(result, 140, 3)["repeats_last_taken"])
+        self.assertEqual([member_row(result, 110, m)["start_pointer"] for m in (0, 1)], [136, 392])
+        self.assertEqual([member_row(result, 123, m)["start_pointer"] for m in (0, 1)], [170, 426])
+        self.assertNotIn("slip", member_row(result, 110, 0))
+
+    def test_lists_and_new_origin(self):
+        # out from the boundary after lost string 2, back from string 4 with origin (143 - 768) mod 512 = 399,
+        # since o(3) = 13056 mod 4096 = 768; the origin before the loss was 285, 114 less
+        result = expect_join_origin(load("miss_path_change_vc12"), 5, 140, 4, 399)
+        expect_lists(result, 5, {1: [110, 123, 140], 3: [110, 123], 4: [110, 123, 140]})
+        self.assertEqual(payload_from(result, 5, 1)["origins"], {"110": 136, "123": 170, "140": 285})
+        self.assertEqual(payload_from(result, 5, 4)["origins"], {"110": 136, "123": 170, "140": 399})
+        join = [j for j in result["groups"]["5"]["joins"] if j["string"] == 3][0]
+        self.assertEqual((join["start_pointer"], join["offset"], join["origin"], join["previous_origin"],
+                          join["slip"], join["previous_origin_behind"]), (143, 768, 399, 285, 114, 114))
+        self.assertEqual(ref_model.payload_bytes(result, 5, 3, 3), [(110, 0), (123, 0), (110, 1)])
+        self.assertEqual(ref_model.payload_bytes(result, 5, 4, 3), [(110, 0), (123, 0), (140, 0)])
+
+    def test_addresses_of_string_4(self):
+        # b(4) = 17408 mod 4096 - 102 = 922: column 0 of member 140 is written at (183 + 17408 + 114) mod 512 = 297
+        case = load("miss_path_change_vc12")
+        result = ref_model.simulate(case)
+        change = payload_from(result, 5, 4)
+        self.assertEqual(change["boundary_offset"], 922)
+        line = ref_model.Line("VC-12")
+        member = ref_model.Member(case["members"][2], case["strings"], line)
+        self.assertEqual(ref_model.written_address(member, 4, 0, line), 297)
+        self.assertEqual((change["origins"]["140"] + 922) % 512, 297)
+        # the origin kept from before the loss reads 183, the byte 114 columns behind
+        self.assertEqual((payload_from(result, 5, 1)["origins"]["140"] + 922) % 512, 183)
+
+    def test_reports_reference_and_delay(self):
+        # start times 1, 36 and 154 byte times: 110 frame 0 half 0, 123 frame 1 half 0, 140 frame 4 half 7;
+        # on the new path 140 starts at 271, frame 7 half 13, so 7 * 35 + 26 = 271 after 110
+        result = ref_model.simulate(load("miss_path_change_vc12"))
+        self.assertEqual([epoch_figures(result, 5, m) for m in range(6)],
+                         [(140, 154), (140, 154), (123, 35), (140, 271), (140, 271), (140, 271)])
+        fields = ("sq", "status", "rs_ack", "rx_mst_base", "in_group")
+        self.assertEqual(tuple(report_of(result, 140, 2)[k] for k in fields), (2, "FAIL", 0, 1, True))
+        self.assertEqual(tuple(report_of(result, 140, 3)[k] for k in fields), (2, "OK", 0, 3, True))
+        epochs = result["groups"]["5"]["epochs"]
+        self.assertEqual([e["rs_ack_from_next"] for e in epochs], [0] * 6)
+        self.assertFalse(any(e["sequence_alarm"] for e in epochs))
+
+    def test_old_origin_fails_the_address_check(self):
+        # take every origin from the pointer without the slip, which keeps 285 for member 140
+        def unslipped(member, string, line):
+            return (member.write_start + string * line.payload + line.ahead) % line.region
+
+        original = ref_model.start_pointer
+        ref_model.start_pointer = unslipped
+        try:
+            with self.assertRaisesRegex(AssertionError, "member 140 string 4 column 0: reads 183, data at 297"):
+                ref_model.simulate(load("miss_path_change_vc12"))
+        finally:
+            ref_model.start_pointer = original
+
+    def test_slip_without_loss_is_refused(self):
+        case = load("miss_path_change_vc12")
+        case["members"][2]["slip"] = {"0": 0, "5": 114}
+        with self.assertRaisesRegex(ref_model.CaseError, "slip changes in string 5"):
+            ref_model.simulate(case)
+
+
 class BadInput(unittest.TestCase):
 
     def test_wrong_stimulus_fails_the_known_answer(self):
@@ -462,6 +590,28 @@ class BadInput(unittest.TestCase):
                 ref_model.simulate(load("return_vc12"))
         finally:
             ref_model.Member = original
+
+    def test_engine_answer_fails_the_known_early_close(self):
+        # a bad string 1 at member 234 gives the engine's answer, FAIL and a list of string 2 headed by 217
+        case = load("miss_early_close_vc12")
+        case["members"][2]["crc_errors"] = [1]
+        result = ref_model.simulate(case)
+        self.assertEqual(report_of(result, 234, 1)["status"], "FAIL")
+        with self.assertRaisesRegex(AssertionError, "group 21 lists"):
+            expect_lists(result, 21, {1: [234, 217, 200], 3: [234, 200], 6: [234, 217, 200]})
+
+    def test_slip_of_113_fails_the_known_origin(self):
+        # four overhead bytes in the repeated stream would leave 113 payload bytes and origin 398
+        case = load("miss_path_change_vc12")
+        case["members"][2]["slip"] = {"0": 0, "3": 113}
+        with self.assertRaisesRegex(AssertionError, "origin 398, expected 399"):
+            expect_join_origin(case, 5, 140, 4, 399)
+
+    def test_missing_slip_fails_the_known_origin(self):
+        case = load("miss_path_change_vc12")
+        del case["members"][2]["slip"]
+        with self.assertRaisesRegex(AssertionError, "origin 285, expected 399"):
+            expect_join_origin(case, 5, 140, 4, 399)
 
     def test_malformed_cases_are_refused(self):
         base = load("lcas_join_odd_string_vc12")
