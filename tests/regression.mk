@@ -141,3 +141,18 @@ regression-probe: $(REGRESSION_PROBE_RUNS)
 	done; \
 	if [ $$missing -gt 0 ]; then echo "regression-probe: FAIL, $$missing runs gave no probe totals"; exit 1; fi; \
 	echo "regression-probe: every run gave its probe totals"
+
+# Coverage and mutants of the sign-off runs with the regression cases from the
+# default seed as a second bench. A case that fails on the engine is left out,
+# because the mutant check needs every run to pass with no mutant on.
+REGRESSION_COVERAGE_CONFIG := signoff/vcat_deskew_regression.toml
+REGRESSION_COVERAGE_LEFT_OUT := return_path_vc12 return_path_vc11 join_35_vc11 catch_up_pair_vc12
+
+.PHONY: regression-coverage
+regression-coverage:
+	@for c in $(filter-out $(REGRESSION_COVERAGE_LEFT_OUT),$(REGRESSION_CASES)); do \
+	    grep -q "\"+test=$$c\"" $(REGRESSION_COVERAGE_CONFIG) || \
+	        { echo "regression-coverage: FAIL, case $$c is not in $(REGRESSION_COVERAGE_CONFIG)"; exit 1; }; \
+	done
+	signoff run $(REGRESSION_COVERAGE_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/regression_coverage
