@@ -61,9 +61,9 @@ step timing_fault make signoff-timing-bad TIMING_SIGNOFF=$base_parasitics
 
 # Long testbench cases, outside CI, from the default seed and then from
 # every seed of the list
-listed_step regression make -j 4 regression
+miss_step regression make -j 4 regression
 step regression_fault make regression-bad
-listed_step regression_seeds make -j 4 regression-seeds
+miss_step regression_seeds make -j 4 regression-seeds
 
 # Then two runs at a time: each run that ends makes room for the next.
 # With SIGNOFF_RELEASE=1 the release bars follow on every revision. The

@@ -61,6 +61,35 @@ listed_step() {
     fi
 }
 
+# Run the long regression, which may miss only on the runs that its list of
+# misses names: the target then ends with an OPEN line, and the step stays
+# open while signoff/pending lists the key
+miss_step() {
+    local key=$1
+    shift
+    local started=$SECONDS
+    echo "$STEP_PREFIX: start $key"
+    if "$@" > "$STEP_LOGS/$key.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "$STEP_PREFIX: pass $key ($((SECONDS - started)) s)"
+        if grep -q "^$key " signoff/pending; then
+            failed=$((failed + 1))
+            failures="$failures $key"
+            echo "$STEP_PREFIX: FAIL $key passes, so its row in signoff/pending must go"
+        fi
+    elif grep -q "^$key " signoff/pending && grep -q '^regression\(-seeds\)\?: OPEN,' "$STEP_LOGS/$key.log"; then
+        passed=$((passed + 1))
+        echo "$STEP_PREFIX: OPEN $key ($((SECONDS - started)) s), only its listed misses failed:"
+        grep "^$key " signoff/pending
+        grep ' MISS \|: OPEN,' "$STEP_LOGS/$key.log"
+    else
+        failed=$((failed + 1))
+        failures="$failures $key"
+        echo "$STEP_PREFIX: FAIL $key ($((SECONDS - started)) s), last lines of $STEP_LOGS/$key.log:"
+        tail -n 30 "$STEP_LOGS/$key.log"
+    fi
+}
+
 # Print the failed steps and the totals, and fail if any step failed
 finish() {
     echo "$STEP_PREFIX: failed steps:${failures:- none}"

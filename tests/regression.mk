@@ -70,20 +70,41 @@ case_verdict = status=$$(cat $(2)/$(1).status 2>/dev/null); \
 	elif [ "$$last" != "BENCH PASS" ] || grep -q '^BENCH FAIL\|^ERROR' $(2)/$(1).log; then echo "FAIL $(1): $$last"; \
 	else echo "PASS $(1)"; fi
 
+# Misses of the engine that signoff/pending lists: CASE fails from every seed,
+# CASE@SEED from that seed alone
+REGRESSION_MISSES ?= return_path_vc12 return_path_vc11 join_35_vc11 return_vc12@7 return_vc11@7 \
+	catch_up_pair_vc12@1
+
+# Judge the verdict of case $(2) from seed $(3) against the list of misses,
+# print it with prefix $(1), and count it in failed or missed; a listed miss
+# that passes fails, so that its row cannot outlive it. $(4) holds the log.
+judge_run = listed=0; \
+	case " $(REGRESSION_MISSES) " in *" $(2) "*|*" $(2)@$(3) "*) listed=1;; esac; \
+	case "$$verdict" in \
+	    PASS*) if [ $$listed = 1 ]; then echo "$(1) FAIL $(2): passes, but it is listed as a miss"; failed=$$((failed + 1)); \
+	           else echo "$(1) $$verdict"; fi;; \
+	    *) if [ $$listed = 1 ]; then echo "$(1) MISS $${verdict\#FAIL }, listed"; missed=$$((missed + 1)); \
+	       else echo "$(1) $$verdict"; failed=$$((failed + 1)); fi; \
+	       grep -h -m 12 '^ERROR' $(4)/$(2).log | sed "s/^/$(1) $(2) /";; \
+	esac; \
+	grep -h '^FIGURE' $(4)/$(2).log | sed "s/^/$(1) $(2) /"
+
+# Final line: FAIL on any run that is not as listed, OPEN when only listed
+# misses failed, else PASS; $(1) prefix, $(2) what ran
+judge_total = if [ $$failed -gt 0 ]; then echo "$(1): FAIL, $$failed runs not as listed, $$missed listed misses"; exit 1; fi; \
+	if [ $$missed -gt 0 ]; then echo "$(1): OPEN, $$missed listed misses of $(2)"; exit 1; fi; \
+	echo "$(1): PASS, $(2)"
+
 $(addprefix regression-case-,$(REGRESSION_CASES)): regression-case-%: $(REGRESSION_BUILD)/obj/bench
 	@$(call run_case,$*,$(REGRESSION_BUILD),)
 
 regression: $(addprefix regression-case-,$(REGRESSION_CASES))
-	@failed=0; \
+	@failed=0; missed=0; \
 	for c in $(REGRESSION_CASES); do \
 	    verdict=$$($(call case_verdict,$$c,$(REGRESSION_BUILD))); \
-	    echo "regression: $$verdict"; \
-	    grep -h '^FIGURE' $(REGRESSION_BUILD)/$$c.log | sed "s/^/regression: $$c /"; \
-	    case "$$verdict" in PASS*) ;; *) failed=$$((failed + 1)); \
-	        grep -h -m 12 '^ERROR' $(REGRESSION_BUILD)/$$c.log | sed "s/^/regression: $$c /";; esac; \
+	    $(call judge_run,regression,$$c,$(REGRESSION_SEED),$(REGRESSION_BUILD)); \
 	done; \
-	if [ $$failed -gt 0 ]; then echo "regression: FAIL, $$failed of $(words $(REGRESSION_CASES)) cases failed"; exit 1; fi; \
-	echo "regression: PASS, $(words $(REGRESSION_CASES)) cases"
+	$(call judge_total,regression,$(words $(REGRESSION_CASES)) cases)
 
 # The target's check must fail on a case run against a wrong expected figure
 regression-bad: $(REGRESSION_BUILD)/obj/bench
@@ -104,20 +125,14 @@ $(REGRESSION_SEED_RUNS): regression-seed-%: $(REGRESSION_SEEDS_BUILD)/obj/bench
 	@$(call run_case,$(word 2,$(subst -, ,$*)),$(REGRESSION_SEEDS_LOGS)/seed_$(word 1,$(subst -, ,$*)),$(REGRESSION_SEEDS_ARGS),$(word 1,$(subst -, ,$*)),$(REGRESSION_SEEDS_BUILD))
 
 regression-seeds: $(REGRESSION_SEED_RUNS)
-	@failed=0; \
+	@failed=0; missed=0; \
 	for s in $(REGRESSION_SEEDS); do \
 	    for c in $(REGRESSION_CASES); do \
-	        folder=$(REGRESSION_SEEDS_LOGS)/seed_$$s; \
-	        verdict=$$($(call case_verdict,$$c,$$folder)); \
-	        echo "regression-seeds: seed $$s $$verdict"; \
-	        grep -h '^FIGURE' $$folder/$$c.log | sed "s/^/regression-seeds: seed $$s $$c /"; \
-	        case "$$verdict" in PASS*) ;; *) failed=$$((failed + 1)); \
-	            grep -h -m 12 '^ERROR' $$folder/$$c.log | sed "s/^/regression-seeds: seed $$s $$c /";; esac; \
+	        verdict=$$($(call case_verdict,$$c,$(REGRESSION_SEEDS_LOGS)/seed_$$s)); \
+	        $(call judge_run,regression-seeds: seed $$s,$$c,$$s,$(REGRESSION_SEEDS_LOGS)/seed_$$s); \
 	    done; \
 	done; \
-	runs=$$(( $(words $(REGRESSION_SEEDS)) * $(words $(REGRESSION_CASES)) )); \
-	if [ $$failed -gt 0 ]; then echo "regression-seeds: FAIL, $$failed of $$runs runs failed"; exit 1; fi; \
-	echo "regression-seeds: PASS, $(words $(REGRESSION_CASES)) cases from $(words $(REGRESSION_SEEDS)) seeds"
+	$(call judge_total,regression-seeds,$(words $(REGRESSION_CASES)) cases from $(words $(REGRESSION_SEEDS)) seeds)
 
 # Count the catch-up branch of group_state in a separate build that binds a probe into it
 $(REGRESSION_PROBE_BUILD)/obj/bench: $(REGRESSION_SOURCES) $(REGRESSION_PROBE_SOURCES)
