@@ -94,7 +94,7 @@ that test or run exists and passes.
      - A member added to a running group took its origin from a string other than the group's, 256 bytes (VC-11: 128) away after an odd number of strings.
      - serious
      - The group keeps an anchor (MFI and offset); a joining member's origin is its string-start pointer less the offset of that same string.
-     - Testbench runs ``vc12`` (added at an odd and an even string count) and ``vc11`` (added one string after alignment), every byte checked.
+     - Testbench runs ``vc12`` (added at an odd and an even string count) and ``vc11`` (added one string after alignment), every byte checked. Regression case ``join_35_vc11``: a VC-11 member that comes up 35 strings after its group aligned joins with every byte correct from eight seeds; it takes its origin one string late, at read offset 1,536, because of a separate fault listed in ``signoff/pending`` (run ``regression_returns``).
      - closed (from the default start state)
    * - R3
      - A one-bit string tag accepted members two strings (32 ms) apart.

@@ -410,7 +410,7 @@ assertion.
    * - Reference model
      - VC-11 member joining 35 strings after alignment
      - Every byte of the joining member is checked, as in the reference case
-       below
+       below (regression case ``join_35_vc11``)
 
 Reference model
 ---------------

@@ -526,8 +526,11 @@ rule given under Controller only through its effects, as the table shows.
      -
    * - Reader's wait at the boundary and the reference member while a member
        joins from IDLE behind the reference
-     - No
-     -
+     - In part
+     - Regression cases ``late_join_vc12`` and ``catch_up_pair_vc12``
+       check every byte and the reference member after such a wait, and
+       the return cases a wait that ends with a member's return. The wait
+       itself shows only as a gap at the boundary
    * - 16-frame close and end-of-sweep close
      - No
      - Neither is observed on its own

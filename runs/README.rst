@@ -291,3 +291,21 @@ All runs:
      - 96 tracks on 66 edges, all with free tracks
      - 0 router, 0 DRC with the extra rules, LVS clean
      - 1,038,573 (stepping 1,038,579)
+   * - ``regression_returns`` (:doc:`regression_returns`)
+     - RTL, thirteen long testbench cases from eight seeds and the catch-up probe, commit 768e52c: 35 listed misses in six cases, every other run passed
+     - 11.690
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``coverage_before``, ``coverage_after`` (:doc:`regression_returns`)
+     - RTL, coverage and mutants with the regression cases as a second bench, before and after the new cases
+     - 11.690
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
