@@ -52,7 +52,7 @@ the thread count.
 
 The reference model runs as ``python3 model/ref_model.py CASE [--bytes N]
 [--rules written]`` and prints its result as JSON. Its self-test runs with
-``python3 -m unittest discover -s model -p 'test_*.py'`` (48 tests in under
+``python3 -m unittest discover -s model -p 'test_*.py'`` (51 tests in under
 one second).
 
 LCAS exchange model
@@ -628,6 +628,14 @@ a string to the value that holds from that string on.
        183 for column 0 of string 4, which is written at 297. Member 140
        reports FAIL in string 2 and OK in 3. Reference 140 with 154, then 123
        with 35 in epoch 2, and 140 with 271 from epoch 3
+   * - ``miss_first_crc_vc12``
+     - Group 5 of ``first_crc_vc12``, strings 29 to 31 as 0 to 2. Member 150
+       (SQ 0, delay 0) has a CRC error in its first string, and member 151
+       (SQ 1, EOS) lies 75 byte times behind it
+     - List [151] from string 1 at boundary 154, with origin 209, and
+       [150, 151] from string 2 at boundary 410, with origin 136 for member
+       150. Reference 151, differential delay 76 from epoch 1. A member with
+       no good string yet gives no report row
 
 The self-test also checks that a wrong stimulus fails a known answer. With one
 more byte of write pointer for member 10, the origin check reports ``origin

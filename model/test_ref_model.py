@@ -628,5 +628,34 @@ class BadInput(unittest.TestCase):
                 ref_model.simulate(case)
 
 
+class MissFirstCrcVc12(unittest.TestCase):
+    # group 5 of first_crc_vc12: start pointers (write_start + 102 + 256 * M) mod 512, so 136 and 209 at string 0
+
+    def test_list_without_the_bad_member(self):
+        # member 150's first string is bad, so epoch 0 closes with member 151 alone and the group reads
+        # string 1 from b(1) = 256 - 102 = 154, where the engine sent no byte of that string
+        result = ref_model.simulate(load("miss_first_crc_vc12"))
+        expect_lists(result, 5, {1: [151], 2: [150, 151]})
+        self.assertEqual(payload_from(result, 5, 1)["boundary_offset"], 154)
+        self.assertEqual(payload_from(result, 5, 1)["origins"], {"151": 209})
+        # 150 joins at epoch 1: pointer (34 + 4352 + 102) mod 512 = 392, o(1) = 256, origin 136, b(2) = 410
+        self.assertEqual(payload_from(result, 5, 2)["origins"], {"150": 136, "151": 209})
+        self.assertEqual(payload_from(result, 5, 2)["boundary_offset"], 410)
+
+    def test_reference_and_delay(self):
+        # 150 at byte time 1 (frame 0, halved 0), 151 at 76 (frame 2, index 6, halved 3): 2 * 35 + 2 * 3 = 76
+        epochs = ref_model.simulate(load("miss_first_crc_vc12"))["groups"]["5"]["epochs"]
+        self.assertEqual((epochs[0]["reference"], epochs[0]["differential_delay"]), (151, 0))
+        self.assertEqual((epochs[1]["reference"], epochs[1]["differential_delay"]), (151, 76))
+
+    def test_wrong_stimulus_fails(self):
+        # without the CRC error the first list holds both members
+        case = load("miss_first_crc_vc12")
+        del case["members"][0]["crc_errors"]
+        result = ref_model.simulate(case)
+        with self.assertRaises(AssertionError):
+            expect_lists(result, 5, {1: [151], 2: [150, 151]})
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=2)

@@ -331,8 +331,8 @@ Misses
 
 Five faults of the engine show in the new cases. Each is listed in
 ``signoff/pending`` and ``REGRESSION_MISSES``. The reference cases
-``miss_early_close_vc12`` and ``miss_path_change_vc12`` give the model's
-answer for the first two at string level.
+``miss_early_close_vc12``, ``miss_path_change_vc12``, ``join_35_vc11`` and
+``miss_first_crc_vc12`` give the model's answer at string level.
 
 Epoch closed early after a loss
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -442,7 +442,9 @@ longer catches up. The group stops at cycle 940744, aligns again on string
 32 and loses bytes 488 on of that string. Seeds 2 to 8 end the catch-up at a
 fill of 16, 17 or 26 and pass.
 
-- Unit: group state, the end of a catch-up.
+- Unit: group state, the end of a catch-up. The reference model leaves out
+  fill and overrun, so it has no answer here beyond the list, which is
+  unchanged.
 - Rule: the engine follows the specification (Reading: a catch-up lasts
   until the fill next falls below 33). That leaves the reader none of the
   16 bytes of backlog that the reader lag allows for (Sizes and margins), so
@@ -481,8 +483,9 @@ an overrun alarm for at least 30 frames; it was not traced cycle by cycle.
   still counts as the member's report for the group's epoch") and Group
   epoch. The 139-frame limit on a first activation is the microarchitecture
   description's, not the specification's.
-- Expected: epoch 29 closes at member 151's report with a list of member 151
-  alone, and the group reads string 30.
+- Model (``miss_first_crc_vc12``): list [151] from string 30 of the run at
+  boundary 154, and both members from string 31. Engine: no byte of string
+  30, then both members from string 31.
 - Change: let a member whose last string was bad before the group's first
   close owe no report in the sweep's count (a gate on the count, about 5
   cells), or let that bad string open the first epoch as it opens a later
