@@ -24,6 +24,9 @@ cases), are:
        (one string at VC-12, two at VC-11), group 7 loses a member for 1 to
        4 strings, group 12 (without LCAS) stops and aligns again, and in
        group 21 the far end marks the lost member DNU
+   * - ``return_overlap_vc12``
+     - Two losses that overlap in one group, so the reference moves down
+       twice and then up to a member more than 16 bytes before the pace
    * - ``return_path_vc12``, ``return_path_vc11``
      - The same, with member 140 of group 5 moved to a path 3 to 5 frames
        longer during its loss, so that its return string completes while
@@ -48,19 +51,19 @@ cases), are:
 Runs
 ----
 
-Run ``regression_returns``: on a clean clone of commit 768e52c with an
-empty HOME, ``make -j 4 regression-seeds`` (104 runs, 32 minutes while the
+Run ``regression_returns``: on a clean clone of commit 1ea4868 with an
+empty HOME, ``make -j 4 regression-seeds`` (112 runs, 27 minutes while the
 coverage run shared the machine), then ``make -j 4 regression`` and ``make
 regression-bad``, and beside them ``make -j 4 regression-probe``. Every run
 outside the list of misses passed, every listed miss failed, and both
-targets ended with their OPEN line. A first run on commit 209f595, before
-``provision_vc12`` and ``first_crc_vc12``, gave the same verdicts, cycles and
-probe counts for the eleven cases it had.
+targets ended with their OPEN line. Earlier runs on commits 209f595 (eleven
+cases) and 768e52c (thirteen) gave the same verdicts, cycles and probe
+counts for the cases they had.
 
 .. code-block:: text
 
-   regression-seeds: OPEN, 35 listed misses of 13 cases from 8 seeds
-   regression: OPEN, 5 listed misses of 13 cases
+   regression-seeds: OPEN, 35 listed misses of 14 cases from 8 seeds
+   regression: OPEN, 5 listed misses of 14 cases
    regression-bad: PASS, the check failed on the wrong expected figure
    regression-probe: every run gave its probe totals
 
@@ -168,6 +171,15 @@ Verdict and core cycles of each case and seed (P passes, F fails):
      - P 905,863
      - P 905,822
      - P 905,822
+   * - ``return_overlap_vc12``
+     - P 1,906,209
+     - P 1,904,577
+     - P 1,904,577
+     - P 2,111,841
+     - P 2,111,841
+     - P 1,906,209
+     - P 2,115,105
+     - P 2,113,473
    * - ``first_crc_vc12``
      - **F**
      - **F**
@@ -497,9 +509,11 @@ Coverage and mutants
 ``make regression-coverage`` runs the sign-off command's coverage and mutant
 checks with the regression cases from seed 1 as a second bench. Run
 ``coverage_before`` used the same configuration on commit c33ab57 with the
-five cases of release 1.3. Run ``coverage_after`` ran on commit 768e52c with
-the eight cases that pass from seed 1 (the five, ``return_vc12``,
-``return_vc11`` and ``provision_vc12``). The cases that fail from seed 1 are
+five cases of release 1.3. Run ``coverage_after`` ran on commit 1ea4868 with
+the nine cases that pass from seed 1 (the five, ``return_vc12``,
+``return_vc11``, ``return_overlap_vc12`` and ``provision_vc12``), and gave
+the same figures and uncovered branches as a run on commit 768e52c without
+``return_overlap_vc12``. The cases that fail from seed 1 are
 left out, because the mutant check needs every run to pass. An earlier run
 on commit db7c3d4, without ``provision_vc12``, gave 95.2% of lines and 93.9%
 of branches.
@@ -734,10 +748,14 @@ Readings and doubts
   treats as wrong.
 - A reading of the count's resynchronization raised a doubt: with the hint
   that the new reference is later than the pace, a positive difference is
-  taken as a wrap. Since the count keeps the pace of the latest member it
-  followed, a later member has written less and lies behind it, so the doubt
-  needs a case that moves the reference while the pace is stale, for example
-  two overlapping losses in one group. No case does.
+  taken as a wrap, and a move up to a member earlier than the pace is a
+  jump ahead. ``return_overlap_vc12`` makes that move in group 3 from every
+  seed (72 to 135 byte times before the pace), and the engine ignores the
+  jump and keeps the pace, with every byte correct. A temporary probe, not
+  kept, showed the hint at 0 at every reference change of the group. A move
+  to a member later than the pace with a positive difference is reached by
+  no passing case, since only the path cases bring a member back later than
+  the pace.
 - The overhead extractor caps a member's byte index within a frame at 60. A
   member that sends no byte for an even number of whole frames would carry
   its old index into a new frame there, with a wrong string-start stamp. The
