@@ -292,7 +292,7 @@ All runs:
      - 0 router, 0 DRC with the extra rules, LVS clean
      - 1,038,573 (stepping 1,038,579)
    * - ``regression_returns`` (:doc:`regression_returns`)
-     - RTL, fourteen long testbench cases from eight seeds and the catch-up probe, commit 1ea4868: 35 listed misses in six cases, every other run passed
+     - RTL, fourteen long testbench cases from eight seeds and the catch-up probe, commit 1ea4868: 35 listed misses in seven cases, every other run passed
      - 11.690
      - 
      - 
