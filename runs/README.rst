@@ -309,3 +309,12 @@ All runs:
      - 
      - 
      - 
+   * - ``release_1_4`` (:doc:`release_1_4`)
+     - release 1.4, commit a02f685: every step of ``make signoff`` passed but the two regression steps, which ended OPEN on their listed misses; the layouts and figures of release 1.3
+     - 11.690 / 11.183 / 10.716
+     - +0.808 / +0.753 / +0.300 sign-off
+     - 0
+     - +0.024
+     - 96 tracks on 66 edges, all with free tracks
+     - 0 router, 0 DRC with the extra rules, LVS clean
+     - 1,038,573 (stepping 1,038,579)
