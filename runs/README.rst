@@ -318,3 +318,12 @@ All runs:
      - 96 tracks on 66 edges, all with free tracks
      - 0 router, 0 DRC with the extra rules, LVS clean
      - 1,038,573 (stepping 1,038,579)
+   * - ``regression_judgement`` (:doc:`regression_judgement`)
+     - RTL and testbench of release 1.4, the fourteen long cases from eight seeds under the rewritten judgement: the same 35 listed misses, each on the first error of its row, every other run passed
+     - 11.690
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

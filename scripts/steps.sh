@@ -3,6 +3,7 @@
 mkdir -p "$STEP_LOGS"
 
 passed=0
+open=0
 failed=0
 failures=""
 declare -A step_pid started_at
@@ -49,7 +50,7 @@ listed_step() {
             echo "$STEP_PREFIX: FAIL $key passes, so its row in signoff/pending must go"
         fi
     elif grep -q "^$key " signoff/pending; then
-        passed=$((passed + 1))
+        open=$((open + 1))
         echo "$STEP_PREFIX: OPEN $key ($((SECONDS - started)) s), listed in signoff/pending:"
         grep "^$key " signoff/pending
         tail -n 5 "$STEP_LOGS/$key.log"
@@ -61,9 +62,9 @@ listed_step() {
     fi
 }
 
-# Run the long regression, which may miss only on the runs that its list of
-# misses names: the target then ends with an OPEN line, and the step stays
-# open while signoff/pending lists the key
+# Run the long regression, which may miss only on the runs that the rows
+# of key regression in signoff/pending name, each with its first error:
+# the target then ends with an OPEN line, and the step stays open
 miss_step() {
     local key=$1
     shift
@@ -72,15 +73,9 @@ miss_step() {
     if "$@" > "$STEP_LOGS/$key.log" 2>&1; then
         passed=$((passed + 1))
         echo "$STEP_PREFIX: pass $key ($((SECONDS - started)) s)"
-        if grep -q "^$key " signoff/pending; then
-            failed=$((failed + 1))
-            failures="$failures $key"
-            echo "$STEP_PREFIX: FAIL $key passes, so its row in signoff/pending must go"
-        fi
-    elif grep -q "^$key " signoff/pending && grep -q '^regression\(-seeds\)\?: OPEN,' "$STEP_LOGS/$key.log"; then
-        passed=$((passed + 1))
+    elif grep -q '^regression\(-seeds\)\?: OPEN,' "$STEP_LOGS/$key.log"; then
+        open=$((open + 1))
         echo "$STEP_PREFIX: OPEN $key ($((SECONDS - started)) s), only its listed misses failed:"
-        grep "^$key " signoff/pending
         grep ' MISS \|: OPEN,' "$STEP_LOGS/$key.log"
     else
         failed=$((failed + 1))
@@ -93,7 +88,7 @@ miss_step() {
 # Print the failed steps and the totals, and fail if any step failed
 finish() {
     echo "$STEP_PREFIX: failed steps:${failures:- none}"
-    echo "$passed passed, $failed failed"
+    echo "$passed passed, $open open, $failed failed"
     [ "$failed" -eq 0 ]
 }
 

@@ -30,6 +30,13 @@ REGRESSION_SOURCES = $(REGRESSION_SRAM)/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
 REGRESSION_BAD_CASE := full_vc11
 REGRESSION_BAD_ARGS := +expect_payload=8568
 
+# The same case listed as a miss and killed as a crash must fail
+REGRESSION_CRASH := $(REGRESSION_BUILD)/crash
+REGRESSION_CRASH_RUNNER := timeout --preserve-status -s SEGV 20
+
+# Command in front of the bench binary, empty but for the crash check
+REGRESSION_RUNNER ?=
+
 .PHONY: regression regression-bad regression-build regression-seeds regression-probe \
 	$(addprefix regression-case-,$(REGRESSION_CASES)) $(REGRESSION_SEED_RUNS) $(REGRESSION_PROBE_RUNS)
 
@@ -54,7 +61,7 @@ $(REGRESSION_BUILD)/obj/bench $(REGRESSION_SEEDS_BUILD)/obj/bench: $(REGRESSION_
 run_case = mkdir -p $(2) && rm -f $(2)/$(1).log $(2)/$(1).status && \
 	echo "regression: $(1)$(if $(4), seed $(4)) started, log in $(2)/$(1).log" && \
 	started=$$SECONDS && \
-	{ timeout $(REGRESSION_TIMEOUT) $(or $(5),$(REGRESSION_BUILD))/obj/bench $(call sim_seed,$(or $(4),$(REGRESSION_SEED))) \
+	{ timeout $(REGRESSION_TIMEOUT) $(REGRESSION_RUNNER) $(or $(5),$(REGRESSION_BUILD))/obj/bench $(call sim_seed,$(or $(4),$(REGRESSION_SEED))) \
 	    +test=$(1) +seed=$(or $(4),$(REGRESSION_SEED)) $(3) +period_ns=$(REGRESSION_PERIOD) 2>&1 | tee $(2)/$(1).log | \
 	    grep --line-buffered -E 'reads|windows|payload bytes|boundary|new SQ|ERROR|BENCH' | sed -u 's/^/$(1)$(if $(4), seed $(4)): /'; \
 	  echo $${PIPESTATUS[0]} > $(2)/$(1).status; } && \
@@ -71,43 +78,23 @@ case_verdict = status=$$(cat $(2)/$(1).status 2>/dev/null); \
 	elif [ "$$last" != "BENCH PASS" ] || grep -q '^BENCH FAIL\|^ERROR' $(2)/$(1).log; then echo "FAIL $(1): $$last"; \
 	else echo "PASS $(1)"; fi
 
-# Misses of the engine that signoff/pending lists: CASE fails from every seed,
-# CASE@SEED from that seed alone
-REGRESSION_MISSES ?= return_path_vc12 return_path_vc11 join_35_vc11 return_vc12@7 return_vc11@7 \
-	catch_up_pair_vc12@1 first_crc_vc12
+# Misses of the engine: the rows of key regression in signoff/pending, one
+# for each case and seed, with the run's first ERROR line
+REGRESSION_MISS_LIST ?= signoff/pending
 
-# Judge the verdict of case $(2) from seed $(3) against the list of misses,
-# print it with prefix $(1), and count it in failed or missed; a listed miss
-# that passes fails, so that its row cannot outlive it. $(4) holds the log.
-judge_run = listed=0; \
-	case " $(REGRESSION_MISSES) " in *" $(2) "*|*" $(2)@$(3) "*) listed=1;; esac; \
-	case "$$verdict" in \
-	    PASS*) if [ $$listed = 1 ]; then echo "$(1) FAIL $(2): passes, but it is listed as a miss"; failed=$$((failed + 1)); \
-	           else echo "$(1) $$verdict"; fi;; \
-	    *) if [ $$listed = 1 ]; then echo "$(1) MISS $${verdict\#FAIL }, listed"; missed=$$((missed + 1)); \
-	       else echo "$(1) $$verdict"; failed=$$((failed + 1)); fi; \
-	       grep -h -m 12 '^ERROR' $(4)/$(2).log | sed "s/^/$(1) $(2) /";; \
-	esac; \
-	grep -h '^FIGURE' $(4)/$(2).log | sed "s/^/$(1) $(2) /"
-
-# Final line: FAIL on any run that is not as listed, OPEN when only listed
-# misses failed, else PASS; $(1) prefix, $(2) what ran
-judge_total = if [ $$failed -gt 0 ]; then echo "$(1): FAIL, $$failed runs not as listed, $$missed listed misses"; exit 1; fi; \
-	if [ $$missed -gt 0 ]; then echo "$(1): OPEN, $$missed listed misses of $(2)"; exit 1; fi; \
-	echo "$(1): PASS, $(2)"
+# Judge the runs against the listed misses: $(1) name, $(2) seeds, $(3) log
+# folder with {seed} where each seed has its own
+judge_runs = REGRESSION_TIMEOUT=$(REGRESSION_TIMEOUT) REGRESSION_SEEDS="$(REGRESSION_SEEDS)" \
+	bash scripts/judge_regression.sh $(1) $(REGRESSION_MISS_LIST) "$(2)" $(3) $(REGRESSION_CASES)
 
 $(addprefix regression-case-,$(REGRESSION_CASES)): regression-case-%: $(REGRESSION_BUILD)/obj/bench
 	@$(call run_case,$*,$(REGRESSION_BUILD),)
 
 regression: $(addprefix regression-case-,$(REGRESSION_CASES))
-	@failed=0; missed=0; \
-	for c in $(REGRESSION_CASES); do \
-	    verdict=$$($(call case_verdict,$$c,$(REGRESSION_BUILD))); \
-	    $(call judge_run,regression,$$c,$(REGRESSION_SEED),$(REGRESSION_BUILD)); \
-	done; \
-	$(call judge_total,regression,$(words $(REGRESSION_CASES)) cases)
+	@$(call judge_runs,regression,$(REGRESSION_SEED),$(REGRESSION_BUILD))
 
-# The target's check must fail on a case run against a wrong expected figure
+# The target's check must fail on a case run against a wrong expected figure,
+# and the judgement on a listed run that crashes
 regression-bad: $(REGRESSION_BUILD)/obj/bench
 	@echo "regression-bad: running $(REGRESSION_BAD_CASE) with $(REGRESSION_BAD_ARGS)"
 	@$(call run_case,$(REGRESSION_BAD_CASE),$(REGRESSION_BUILD)/bad,$(REGRESSION_BAD_ARGS))
@@ -119,21 +106,34 @@ regression-bad: $(REGRESSION_BUILD)/obj/bench
 	if ! grep -q 'delivered .* bytes, expected' $(REGRESSION_BUILD)/bad/$(REGRESSION_BAD_CASE).log; then \
 	    echo "regression-bad: FAIL, the case failed without naming the throughput window"; exit 1; \
 	fi; \
-	echo "regression-bad: PASS, the check failed on the wrong expected figure"
+	echo "regression-bad: the check failed on the wrong expected figure"
+	@echo "regression-bad: running $(REGRESSION_BAD_CASE), listed as a miss, killed after 20 s"
+	@mkdir -p $(REGRESSION_CRASH) && \
+	echo "regression  $(REGRESSION_BAD_CASE) seed 1: a listed run that crashes; first error: ERROR cycle 1: no such error" \
+	    > $(REGRESSION_CRASH)/misses
+	@$(MAKE) --no-print-directory REGRESSION_RUNNER="$(REGRESSION_CRASH_RUNNER)" regression-crash-run
+	@REGRESSION_SEEDS=1 bash scripts/judge_regression.sh regression-bad $(REGRESSION_CRASH)/misses 1 \
+	    $(REGRESSION_CRASH) $(REGRESSION_BAD_CASE) > $(REGRESSION_CRASH)/judge.log; \
+	status=$$?; cat $(REGRESSION_CRASH)/judge.log; \
+	if [ $$status = 0 ] || grep -q ': OPEN,' $(REGRESSION_CRASH)/judge.log; then \
+	    echo "regression-bad: FAIL, the judgement let a listed run that crashed pass"; exit 1; \
+	fi; \
+	if ! grep -q "FAIL $(REGRESSION_BAD_CASE): listed as a miss, but it ended as exit 139" $(REGRESSION_CRASH)/judge.log; then \
+	    echo "regression-bad: FAIL, the judgement failed the crashed run without naming its exit"; exit 1; \
+	fi; \
+	echo "regression-bad: PASS, the check failed on the wrong expected figure and on the listed run that crashed"
+
+.PHONY: regression-crash-run
+regression-crash-run: SHELL := /bin/bash
+regression-crash-run: $(REGRESSION_BUILD)/obj/bench
+	@$(call run_case,$(REGRESSION_BAD_CASE),$(REGRESSION_CRASH),)
 
 # Run every case from every seed, each seed in its own folder
 $(REGRESSION_SEED_RUNS): regression-seed-%: $(REGRESSION_SEEDS_BUILD)/obj/bench
 	@$(call run_case,$(word 2,$(subst -, ,$*)),$(REGRESSION_SEEDS_LOGS)/seed_$(word 1,$(subst -, ,$*)),$(REGRESSION_SEEDS_ARGS),$(word 1,$(subst -, ,$*)),$(REGRESSION_SEEDS_BUILD))
 
 regression-seeds: $(REGRESSION_SEED_RUNS)
-	@failed=0; missed=0; \
-	for s in $(REGRESSION_SEEDS); do \
-	    for c in $(REGRESSION_CASES); do \
-	        verdict=$$($(call case_verdict,$$c,$(REGRESSION_SEEDS_LOGS)/seed_$$s)); \
-	        $(call judge_run,regression-seeds: seed $$s,$$c,$$s,$(REGRESSION_SEEDS_LOGS)/seed_$$s); \
-	    done; \
-	done; \
-	$(call judge_total,regression-seeds,$(words $(REGRESSION_CASES)) cases from $(words $(REGRESSION_SEEDS)) seeds)
+	@$(call judge_runs,regression-seeds,$(REGRESSION_SEEDS),$(REGRESSION_SEEDS_LOGS)/seed_{seed})
 
 # Count the catch-up branch of group_state in a separate build that binds a probe into it
 $(REGRESSION_PROBE_BUILD)/obj/bench: $(REGRESSION_SOURCES) $(REGRESSION_PROBE_SOURCES)
