@@ -5,7 +5,9 @@ include tools/sim.mk
 REGRESSION_BUILD := build/regression
 REGRESSION_CASES := full_vc12 full_vc11 skew_vc12 skew_vc11 late_join_vc12 catch_up_pair_vc12 return_vc12 \
 	return_vc11 return_path_vc12 return_path_vc11 join_35_vc11 provision_vc12 \
-	first_crc_vc12 return_overlap_vc12
+	first_crc_vc12 return_overlap_vc12 \
+	mfi_zero_vc12 mfi_restart_vc12 lost_after_report_vc12 path_return_vc12 first_bad_string_vc12 \
+	idle_shorter_vc12 add_shorter_vc12
 REGRESSION_TIMEOUT ?= 900
 REGRESSION_SEED ?= 1
 REGRESSION_PERIOD := 11.69
@@ -162,7 +164,9 @@ regression-probe: $(REGRESSION_PROBE_RUNS)
 # default seed as a second bench. A case that fails on the engine is left out,
 # because the mutant check needs every run to pass with no mutant on.
 REGRESSION_COVERAGE_CONFIG := signoff/vcat_deskew_regression.toml
-REGRESSION_COVERAGE_LEFT_OUT := return_path_vc12 return_path_vc11 join_35_vc11 catch_up_pair_vc12 first_crc_vc12
+REGRESSION_COVERAGE_LEFT_OUT := return_path_vc12 return_path_vc11 join_35_vc11 catch_up_pair_vc12 first_crc_vc12 \
+	mfi_zero_vc12 mfi_restart_vc12 lost_after_report_vc12 path_return_vc12 first_bad_string_vc12 \
+	idle_shorter_vc12 add_shorter_vc12
 
 .PHONY: regression-coverage
 regression-coverage:
