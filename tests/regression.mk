@@ -6,7 +6,7 @@ REGRESSION_BUILD := build/regression
 REGRESSION_CASES := full_vc12 full_vc11 skew_vc12 skew_vc11 late_join_vc12 catch_up_pair_vc12 return_vc12 \
 	return_vc11 return_path_vc12 return_path_vc11 join_35_vc11 provision_vc12 \
 	first_crc_vc12 return_overlap_vc12 fixed_realign_vc12 silent_member_vc12 reprovision_vc12 \
-	alarm_status_vc12
+	alarm_status_vc12 mailbox_edges
 REGRESSION_TIMEOUT ?= 900
 REGRESSION_SEED ?= 1
 REGRESSION_PERIOD := 11.69
