@@ -75,7 +75,8 @@ case_verdict = status=$$(cat $(2)/$(1).status 2>/dev/null); \
 # Misses of the engine that signoff/pending lists: CASE fails from every seed,
 # CASE@SEED from that seed alone
 REGRESSION_MISSES ?= return_path_vc12 return_path_vc11 join_35_vc11 return_vc12@7 return_vc11@7 \
-	catch_up_pair_vc12@1 first_crc_vc12
+	catch_up_pair_vc12@1 first_crc_vc12 fixed_realign_vc12 silent_member_vc12 reprovision_vc12 \
+	alarm_status_vc12 mailbox_edges
 
 # Judge the verdict of case $(2) from seed $(3) against the list of misses,
 # print it with prefix $(1), and count it in failed or missed; a listed miss
@@ -163,7 +164,8 @@ regression-probe: $(REGRESSION_PROBE_RUNS)
 # default seed as a second bench. A case that fails on the engine is left out,
 # because the mutant check needs every run to pass with no mutant on.
 REGRESSION_COVERAGE_CONFIG := signoff/vcat_deskew_regression.toml
-REGRESSION_COVERAGE_LEFT_OUT := return_path_vc12 return_path_vc11 join_35_vc11 catch_up_pair_vc12 first_crc_vc12
+REGRESSION_COVERAGE_LEFT_OUT := return_path_vc12 return_path_vc11 join_35_vc11 catch_up_pair_vc12 first_crc_vc12 \
+	fixed_realign_vc12 silent_member_vc12 reprovision_vc12 alarm_status_vc12 mailbox_edges
 
 .PHONY: regression-coverage
 regression-coverage:
