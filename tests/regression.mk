@@ -5,7 +5,8 @@ include tools/sim.mk
 REGRESSION_BUILD := build/regression
 REGRESSION_CASES := full_vc12 full_vc11 skew_vc12 skew_vc11 late_join_vc12 catch_up_pair_vc12 return_vc12 \
 	return_vc11 return_path_vc12 return_path_vc11 join_35_vc11 provision_vc12 \
-	first_crc_vc12 return_overlap_vc12
+	first_crc_vc12 return_overlap_vc12 reference_earlier_vc12 burst_group_vc12 burst_members_vc12 \
+	first_k4_late_vc12
 REGRESSION_TIMEOUT ?= 900
 REGRESSION_SEED ?= 1
 REGRESSION_PERIOD := 11.69
@@ -74,7 +75,8 @@ case_verdict = status=$$(cat $(2)/$(1).status 2>/dev/null); \
 # Misses of the engine that signoff/pending lists: CASE fails from every seed,
 # CASE@SEED from that seed alone
 REGRESSION_MISSES ?= return_path_vc12 return_path_vc11 join_35_vc11 return_vc12@7 return_vc11@7 \
-	catch_up_pair_vc12@1 first_crc_vc12
+	catch_up_pair_vc12@1 first_crc_vc12 reference_earlier_vc12 burst_group_vc12 burst_members_vc12 \
+	first_k4_late_vc12
 
 # Judge the verdict of case $(2) from seed $(3) against the list of misses,
 # print it with prefix $(1), and count it in failed or missed; a listed miss
@@ -162,7 +164,8 @@ regression-probe: $(REGRESSION_PROBE_RUNS)
 # default seed as a second bench. A case that fails on the engine is left out,
 # because the mutant check needs every run to pass with no mutant on.
 REGRESSION_COVERAGE_CONFIG := signoff/vcat_deskew_regression.toml
-REGRESSION_COVERAGE_LEFT_OUT := return_path_vc12 return_path_vc11 join_35_vc11 catch_up_pair_vc12 first_crc_vc12
+REGRESSION_COVERAGE_LEFT_OUT := return_path_vc12 return_path_vc11 join_35_vc11 catch_up_pair_vc12 first_crc_vc12 \
+	reference_earlier_vc12 burst_group_vc12 burst_members_vc12 first_k4_late_vc12
 
 .PHONY: regression-coverage
 regression-coverage:
