@@ -259,7 +259,9 @@ Mailbox
 
 The core's configuration and status live in the core domain. You reach them
 through the mailbox: set ``MB_ADDR`` (and ``MB_WDATA``), write ``MB_CMD``, and
-wait until ``STATUS.mb_busy`` is 0 (or ``IRQ_STATUS.mb_done``). A command takes
+wait until ``STATUS.mb_busy`` is 0 (or ``IRQ_STATUS.mb_done``).
+``IRQ_STATUS.mb_done`` is set one APB cycle after ``mb_busy`` falls, so the
+next command can be written as soon as it reads 1. A command takes
 under 40 APB cycles while bytes arrive at no more than the line rate; a member
 read waits for a free cycle of the write-state port, so a burst of ``n``
 back-to-back bytes delays it by up to ``n`` cycles. Writing ``MB_ADDR``, ``MB_WDATA`` or ``MB_CMD`` while

@@ -103,7 +103,10 @@ a synchronized level that qualifies it is stable.
      - A toggle per alarm event, ``sync_2ff`` and an edge detector
 
 The mailbox is a four-phase handshake. ``STATUS.mb_busy`` is the request or
-the synchronized acknowledge. An APB reset alone drops the request, and the APB
+the synchronized acknowledge. The APB side keeps an ended command (done or
+aborted) until its synchronized acknowledge is 0 and sets
+``IRQ_STATUS.mb_done`` in the next cycle, so the interrupt comes only once
+``mb_busy`` reads 0. An APB reset alone drops the request, and the APB
 registers may then change, so the core works from its own copy of the command.
 When the request falls before the core has acknowledged, the core finishes the
 command and returns to idle without an acknowledge. It sees the fall within

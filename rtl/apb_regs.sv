@@ -50,6 +50,7 @@ module apb_regs (
   logic [2:0] irq_enable;
   logic [31:0] mb_result;
   logic mb_failed;
+  logic mb_ending;
   logic command_start;
   logic command_done;
   logic command_abort;
@@ -160,6 +161,7 @@ module apb_regs (
     if (!apb_rst_n) begin
       mb_request <= 1'b0;
       mb_failed <= 1'b0;
+      mb_ending <= 1'b0;
     end else begin
       if (command_start) begin
         mb_request <= ready_sync;
@@ -170,6 +172,13 @@ module apb_regs (
       end else if (command_done) begin
         mb_request <= 1'b0;
         mb_failed <= core_error;
+      end
+
+      // Hold an ended command until its acknowledge has fallen, so that mb_done never comes before the fall of mb_busy
+      if (command_abort || command_done) begin
+        mb_ending <= 1'b1;
+      end else if (!acknowledge_sync) begin
+        mb_ending <= 1'b0;
       end
     end
   end
@@ -210,7 +219,7 @@ module apb_regs (
       if (access_write && (word == 10'd3)) begin
         irq_enable <= apb_wdata[2:0];
       end
-      if ((command_start && !ready_sync) || command_abort || command_done) begin
+      if ((command_start && !ready_sync) || (mb_ending && !acknowledge_sync)) begin
         irq_status[0] <= 1'b1;
       end
       if (alarm_sync != alarm_seen) begin
