@@ -320,6 +320,10 @@ Reset behaviour
    free once the reset comes more than three core cycles after the command
    was written.
 
+   ``IRQ_STATUS`` keeps the bits it held. The reset adds ``core_reset``, and
+   ``mb_done`` when a command was in flight, but not ``alarm``. An alarm
+   event in the last three APB cycles before the reset may go unrecorded.
+
 ``apb_rst_n`` alone
    The APB registers go to their reset values (``IRQ_ENABLE`` 0, ``mb_busy`` 0).
    The core keeps running on its configuration, which the APB reset does not
@@ -328,8 +332,14 @@ Reset behaviour
    given; the core then finishes its handshake alone, and a new command waits
    until the old acknowledge has fallen.
 
+   ``IRQ_STATUS`` reads 0 after the release and records only the events that
+   follow. An alarm event during the reset or in the first four APB cycles
+   after ``apb_rst_n`` rises may go unrecorded.
+
 Both together
    As ``core_rst_n`` alone, and the APB side as ``apb_rst_n`` alone.
+   ``IRQ_STATUS`` reads 0 after the releases, since the APB side does not
+   see the core's ready fall, and ``core_reset`` stays 0.
 
 In scan mode the reset synchronizers are bypassed and each domain takes its port
 reset directly.

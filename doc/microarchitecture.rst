@@ -100,7 +100,7 @@ a synchronized level that qualifies it is stable.
      - ``sync_2ff``; a fall sets ``IRQ_STATUS.core_reset`` and aborts a command in flight
    * - Alarm
      - core
-     - A toggle per alarm event, ``sync_2ff`` and an edge detector
+     - A toggle per alarm event, ``sync_2ff`` and an edge detector; a change counts only while the synchronized core ready is 1, from its second cycle on
 
 The mailbox is a four-phase handshake. ``STATUS.mb_busy`` is the request or
 the synchronized acknowledge. The APB side keeps an ended command (done or
@@ -522,6 +522,8 @@ Hazards
      - A report past the limit marks the member late; late members are neither counted nor missed when an epoch closes, until a report within the limit.
    * - Mailbox command cut short by an APB reset alone
      - The core works from its copy of the command and ends without an acknowledge when the request fell first, so a new command never meets an old acknowledge.
+   * - Alarm toggle or its synchronizer moved by a reset
+     - The APB reset restarts the synchronizer at 0 while the toggle keeps its parity, and the core reset clears the toggle. The APB side takes a change only after two cycles of synchronized ready and sets ``IRQ_STATUS.alarm`` a cycle later unless ready has fallen, which covers a toggle clear that crosses one cycle ahead of the fall of ready.
 
 Assertions
 ----------

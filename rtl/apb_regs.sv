@@ -35,6 +35,7 @@ module apb_regs (
   logic ready_seen;
   logic alarm_sync;
   logic alarm_seen;
+  logic alarm_change;
   logic acknowledge_sync;
   logic busy;
   logic setup;
@@ -207,12 +208,19 @@ module apb_regs (
     if (!apb_rst_n) begin
       ready_seen <= 1'b0;
       alarm_seen <= 1'b0;
+      alarm_change <= 1'b0;
       irq_status <= '0;
       irq_enable <= '0;
       apb_irq <= 1'b0;
     end else begin
       ready_seen <= ready_sync;
       alarm_seen <= alarm_sync;
+
+      // Take a change of the alarm toggle only after two ready cycles, and set the bit a cycle later unless ready
+      // has fallen. Either reset alone moves the toggle or its synchronizer with no event, and the core reset's
+      // clear of the toggle may cross one cycle ahead of the fall of ready.
+      alarm_change <= (alarm_sync != alarm_seen) & ready_seen;
+
       if (access_write && (word == 10'd2)) begin
         irq_status <= irq_status & ~apb_wdata[2:0];
       end
@@ -222,7 +230,7 @@ module apb_regs (
       if ((command_start && !ready_sync) || (mb_ending && !acknowledge_sync)) begin
         irq_status[0] <= 1'b1;
       end
-      if (alarm_sync != alarm_seen) begin
+      if (alarm_change && ready_sync) begin
         irq_status[1] <= 1'b1;
       end
       if (ready_seen && !ready_sync) begin
