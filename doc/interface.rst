@@ -316,9 +316,10 @@ Reset behaviour
    its own registers work, ``STATUS.core_ready`` reads 0 within four APB
    cycles, ``IRQ_STATUS.core_reset`` is set, and a mailbox command in flight
    ends with ``mb_error``. A command that the core had already carried out
-   before the reset may end without ``mb_error``; which of the two happens is
-   free once the reset comes more than three core cycles after the command
-   was written.
+   before the reset may instead end with the core's own outcome, as it would
+   without the reset (for a good read, no ``mb_error`` and the value read in
+   ``MB_RDATA``). Which of the two happens is free once the reset comes more
+   than three core cycles after the command was written.
 
    ``IRQ_STATUS`` keeps the bits it held. The reset adds ``core_reset``, and
    ``mb_done`` when a command was in flight, but not ``alarm``. An alarm

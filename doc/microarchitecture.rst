@@ -94,7 +94,7 @@ a synchronized level that qualifies it is stable.
      - ``sync_2ff`` in the core; the address, data and command type are held by the APB side while the request is high, and the core copies them when it takes the command
    * - Mailbox acknowledge
      - core
-     - ``sync_2ff`` in the APB domain; read data and error are held by the core while it is high
+     - ``sync_2ff`` in the APB domain; read data and error are held by the core from the acknowledge until it decodes the next command, in registers that the core reset leaves alone
    * - Core ready
      - core
      - ``sync_2ff``; a fall sets ``IRQ_STATUS.core_reset`` and aborts a command in flight
@@ -485,6 +485,8 @@ and closes epochs.
 
 The mailbox half copies the command (space, index, the low seven bits of the
 data and the command type) as it takes the request, and works from the copy.
+It loads the read data and error in the decode (and the read data of a member
+command again when its memory reads are done) into registers without reset.
 
 Hazards
 -------
@@ -522,6 +524,8 @@ Hazards
      - A report past the limit marks the member late; late members are neither counted nor missed when an epoch closes, until a report within the limit.
    * - Mailbox command cut short by an APB reset alone
      - The core works from its copy of the command and ends without an acknowledge when the request fell first, so a new command never meets an old acknowledge.
+   * - Mailbox command cut short by a core reset
+     - The read data and error registers have no reset, so the APB side loads the core's own outcome when it sees the acknowledge before the fall of ready, and fails the command otherwise.
    * - Alarm toggle or its synchronizer moved by a reset
      - The APB reset restarts the synchronizer at 0 while the toggle keeps its parity, and the core reset clears the toggle. The APB side takes a change only after two cycles of synchronized ready and sets ``IRQ_STATUS.alarm`` a cycle later unless ready has fallen, which covers a toggle clear that crosses one cycle ahead of the fall of ready.
 

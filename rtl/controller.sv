@@ -242,6 +242,8 @@ module controller
   logic mb_group_ok;
   logic mb_member_ok;
   logic mb_dropped;
+  logic mb_decode_error;
+  logic [31:0] mb_decode_rdata;
   logic command_write;
   logic [3:0] command_space;
   logic [11:0] command_index;
@@ -1352,6 +1354,54 @@ module controller
   assign mb_write_state_addr = mb_member;
   assign mb_write_state_group = command_data[6:1];
 
+  // Find a failing command and the read data of a register command
+  always_comb begin
+    mb_decode_error = 1'b1;
+    mb_decode_rdata = '0;
+    case (command_space)
+      4'd0: begin
+        mb_decode_error = (command_index > 12'd1);
+        mb_decode_rdata = (command_index == 12'd0) ? {31'd0, vc11} : {30'd0, status_credit_overflow, status_bad_member};
+      end
+      4'd1: begin
+        mb_decode_error = ~mb_group_ok;
+        mb_decode_rdata = {30'd0, config_lcas[mb_group_safe], config_enable[mb_group_safe]};
+      end
+      4'd2: begin
+        mb_decode_error = ~mb_group_ok | command_write;
+        mb_decode_rdata = {5'd0, records[mb_group_safe].delay, 1'b0,
+                           records[mb_group_safe].ref_valid ? records[mb_group_safe].ref_member : 9'd0,
+                           rs_ack[mb_group_safe], records[mb_group_safe].excess_alarm,
+                           records[mb_group_safe].overrun_alarm, records[mb_group_safe].sequence_alarm,
+                           records[mb_group_safe].state};
+      end
+      4'd3: begin
+        mb_decode_error = ~mb_member_ok;
+      end
+      4'd4: begin
+        mb_decode_error = ~mb_member_ok | command_write;
+      end
+    endcase
+  end
+
+  // Hold the result and error from the decode to the next command with no reset, because the APB side may still
+  // load them after a core reset has begun
+  always_ff @(posedge clk) begin
+    if (mb_phase == MB_DECODE) begin
+      mb_error <= mb_decode_error;
+      mb_rdata <= mb_decode_rdata;
+    end
+    if (mb_phase == MB_FINISH) begin
+      if (command_space == 4'd3) begin
+        mb_rdata <= {25'd0, mb_member_group, (mb_member < 9'(MEMBERS_VC11)) && member_enable[mb_member]};
+      end else begin
+        mb_rdata <= {11'd0, mb_read_record.word1.error_count, mb_read_record.word1.ctrl,
+                     mb_read_record.word1.sq, (mb_read_record.word0.join_tag != 2'd0),
+                     mb_read_record.word1.status, mb_member_aligned};
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       vc11 <= 1'b0;
@@ -1360,8 +1410,6 @@ module controller
       status_credit_overflow <= 1'b0;
       mb_phase <= MB_IDLE;
       mb_acknowledge <= 1'b0;
-      mb_rdata <= '0;
-      mb_error <= 1'b0;
       mb_read_state_request <= 1'b0;
       mb_write_state_read <= 1'b0;
       mb_write_state_write <= 1'b0;
@@ -1406,16 +1454,12 @@ module controller
 
         // Run register commands at once, start memory commands
         MB_DECODE: begin
-          mb_error <= 1'b0;
-          mb_rdata <= '0;
           mb_phase <= MB_ACK;
           case (command_space)
             4'd0: begin
               if (command_index == 12'd0) begin
                 if (command_write) begin
                   vc11 <= command_data[0];
-                end else begin
-                  mb_rdata <= {31'd0, vc11};
                 end
               end else if (command_index == 12'd1) begin
                 if (command_write) begin
@@ -1425,59 +1469,33 @@ module controller
                   if (command_data[1]) begin
                     status_credit_overflow <= 1'b0;
                   end
-                end else begin
-                  mb_rdata <= {30'd0, status_credit_overflow, status_bad_member};
                 end
-              end else begin
-                mb_error <= 1'b1;
               end
             end
             4'd1: begin
-              if (!mb_group_ok) begin
-                mb_error <= 1'b1;
-              end else if (command_write) begin
+              if (mb_group_ok && command_write) begin
                 config_write <= 1'b1;
                 config_group <= mb_group;
                 config_enable_in <= command_data[0];
                 config_lcas_in <= command_data[1];
-              end else begin
-                mb_rdata <= {30'd0, config_lcas[mb_group_safe], config_enable[mb_group_safe]};
-              end
-            end
-            4'd2: begin
-              if (!mb_group_ok || command_write) begin
-                mb_error <= 1'b1;
-              end else begin
-                mb_rdata <= {5'd0, records[mb_group_safe].delay, 1'b0,
-                             records[mb_group_safe].ref_valid ? records[mb_group_safe].ref_member : 9'd0,
-                             rs_ack[mb_group_safe], records[mb_group_safe].excess_alarm,
-                             records[mb_group_safe].overrun_alarm, records[mb_group_safe].sequence_alarm,
-                             records[mb_group_safe].state};
               end
             end
             4'd3: begin
-              if (!mb_member_ok) begin
-                mb_error <= 1'b1;
-              end else if (command_write) begin
+              if (mb_member_ok && command_write) begin
                 member_enable[mb_member] <= command_data[0];
                 mb_write_state_write <= 1'b1;
                 mb_phase <= MB_STATE;
-              end else begin
+              end else if (mb_member_ok) begin
                 mb_write_state_read <= 1'b1;
                 mb_phase <= MB_STATE;
               end
             end
             4'd4: begin
-              if (!mb_member_ok || command_write) begin
-                mb_error <= 1'b1;
-              end else begin
+              if (mb_member_ok && !command_write) begin
                 mb_read_state_request <= 1'b1;
                 mb_write_state_read <= 1'b1;
                 mb_phase <= MB_STATE;
               end
-            end
-            default: begin
-              mb_error <= 1'b1;
             end
           endcase
         end
@@ -1490,15 +1508,6 @@ module controller
         end
 
         MB_FINISH: begin
-          if (!command_write) begin
-            if (command_space == 4'd3) begin
-              mb_rdata <= {25'd0, mb_member_group, (mb_member < 9'(MEMBERS_VC11)) && member_enable[mb_member]};
-            end else begin
-              mb_rdata <= {11'd0, mb_read_record.word1.error_count, mb_read_record.word1.ctrl,
-                           mb_read_record.word1.sq, (mb_read_record.word0.join_tag != 2'd0),
-                           mb_read_record.word1.status, mb_member_aligned};
-            end
-          end
           mb_phase <= MB_ACK;
         end
 
