@@ -259,7 +259,9 @@ Mailbox
 
 The core's configuration and status live in the core domain. You reach them
 through the mailbox: set ``MB_ADDR`` (and ``MB_WDATA``), write ``MB_CMD``, and
-wait until ``STATUS.mb_busy`` is 0 (or ``IRQ_STATUS.mb_done``). A command takes
+wait until ``STATUS.mb_busy`` is 0 (or ``IRQ_STATUS.mb_done``).
+``IRQ_STATUS.mb_done`` is set one APB cycle after ``mb_busy`` falls, so the
+next command can be written as soon as it reads 1. A command takes
 under 40 APB cycles while bytes arrive at no more than the line rate; a member
 read waits for a free cycle of the write-state port, so a burst of ``n``
 back-to-back bytes delays it by up to ``n`` cycles. Writing ``MB_ADDR``, ``MB_WDATA`` or ``MB_CMD`` while
@@ -314,9 +316,14 @@ Reset behaviour
    its own registers work, ``STATUS.core_ready`` reads 0 within four APB
    cycles, ``IRQ_STATUS.core_reset`` is set, and a mailbox command in flight
    ends with ``mb_error``. A command that the core had already carried out
-   before the reset may end without ``mb_error``; which of the two happens is
-   free once the reset comes more than three core cycles after the command
-   was written.
+   before the reset may instead end with the core's own outcome, as it would
+   without the reset (for a good read, no ``mb_error`` and the value read in
+   ``MB_RDATA``). Which of the two happens is free once the reset comes more
+   than three core cycles after the command was written.
+
+   ``IRQ_STATUS`` keeps the bits it held. The reset adds ``core_reset``, and
+   ``mb_done`` when a command was in flight, but not ``alarm``. An alarm
+   event in the last three APB cycles before the reset may go unrecorded.
 
 ``apb_rst_n`` alone
    The APB registers go to their reset values (``IRQ_ENABLE`` 0, ``mb_busy`` 0).
@@ -326,8 +333,14 @@ Reset behaviour
    given; the core then finishes its handshake alone, and a new command waits
    until the old acknowledge has fallen.
 
+   ``IRQ_STATUS`` reads 0 after the release and records only the events that
+   follow. An alarm event during the reset or in the first four APB cycles
+   after ``apb_rst_n`` rises may go unrecorded.
+
 Both together
    As ``core_rst_n`` alone, and the APB side as ``apb_rst_n`` alone.
+   ``IRQ_STATUS`` reads 0 after the releases, since the APB side does not
+   see the core's ready fall, and ``core_reset`` stays 0.
 
 In scan mode the reset synchronizers are bypassed and each domain takes its port
 reset directly.

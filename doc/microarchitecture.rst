@@ -94,16 +94,19 @@ a synchronized level that qualifies it is stable.
      - ``sync_2ff`` in the core; the address, data and command type are held by the APB side while the request is high, and the core copies them when it takes the command
    * - Mailbox acknowledge
      - core
-     - ``sync_2ff`` in the APB domain; read data and error are held by the core while it is high
+     - ``sync_2ff`` in the APB domain; read data and error are held by the core from the acknowledge until it decodes the next command, in registers that the core reset leaves alone
    * - Core ready
      - core
      - ``sync_2ff``; a fall sets ``IRQ_STATUS.core_reset`` and aborts a command in flight
    * - Alarm
      - core
-     - A toggle per alarm event, ``sync_2ff`` and an edge detector
+     - A toggle per alarm event, ``sync_2ff`` and an edge detector; a change counts only while the synchronized core ready is 1, from its second cycle on
 
 The mailbox is a four-phase handshake. ``STATUS.mb_busy`` is the request or
-the synchronized acknowledge. An APB reset alone drops the request, and the APB
+the synchronized acknowledge. The APB side keeps an ended command (done or
+aborted) until its synchronized acknowledge is 0 and sets
+``IRQ_STATUS.mb_done`` in the next cycle, so the interrupt comes only once
+``mb_busy`` reads 0. An APB reset alone drops the request, and the APB
 registers may then change, so the core works from its own copy of the command.
 When the request falls before the core has acknowledged, the core finishes the
 command and returns to idle without an acknowledge. It sees the fall within
@@ -482,6 +485,8 @@ and closes epochs.
 
 The mailbox half copies the command (space, index, the low seven bits of the
 data and the command type) as it takes the request, and works from the copy.
+It loads the read data and error in the decode (and the read data of a member
+command again when its memory reads are done) into registers without reset.
 
 Hazards
 -------
@@ -519,6 +524,10 @@ Hazards
      - A report past the limit marks the member late; late members are neither counted nor missed when an epoch closes, until a report within the limit.
    * - Mailbox command cut short by an APB reset alone
      - The core works from its copy of the command and ends without an acknowledge when the request fell first, so a new command never meets an old acknowledge.
+   * - Mailbox command cut short by a core reset
+     - The read data and error registers have no reset, so the APB side loads the core's own outcome when it sees the acknowledge before the fall of ready, and fails the command otherwise.
+   * - Alarm toggle or its synchronizer moved by a reset
+     - The APB reset restarts the synchronizer at 0 while the toggle keeps its parity, and the core reset clears the toggle. The APB side takes a change only after two cycles of synchronized ready and sets ``IRQ_STATUS.alarm`` a cycle later unless ready has fallen, which covers a toggle clear that crosses one cycle ahead of the fall of ready.
 
 Assertions
 ----------
