@@ -320,7 +320,7 @@ Read state, one record a member (addresses 0 to 335), 64 bits:
      - join_tag 2, taken 1, origin 9, last_b 1, next_b 9, last_a 1, next_a 9
      - 32
    * - ``u_read_state_1``
-     - previous_good 1, late 1, error_count 8, report_tag 5, last_ptr 5, string_bad 1, status 1, ctrl 4, sq 6
+     - previous_good 1, late 1, error_count 8, report_tag 5, last_ptr 5, reported 1, status 1, ctrl 4, sq 6
      - 32
 
 ``next_a`` is the member read after this one in list A, and ``last_a`` tells
@@ -331,8 +331,9 @@ member is joined while it equals the group's generation, which steps 1, 2, 3
 at each new alignment, and every visit clears a stale tag. ``last_ptr`` is bits
 8 to 4 of the string-start pointer of the last string taken, and ``taken``
 tells that ``last_ptr`` holds a string taken since the member last aligned.
-``report_tag`` is the MFI of the member's last report in an epoch, ``late``
-tells that the member's last string lay past the delay limit, and
+``report_tag`` is the MFI of the epoch of the member's last report, and
+``reported`` tells that this epoch is still open in the member's group, so
+that the member has reported in it. ``late`` tells that the member's last string lay past the delay limit, and
 ``previous_good`` that its last string was good and it has stayed aligned
 since. Whether a member is provisioned is kept in a register a member in the
 controller, so that a visit can pass over an unprovisioned member without
@@ -442,7 +443,13 @@ member, and marks the open epoch as one in which a member has no string.
 
 A sweep counts the members that owe a report: aligned, provisioned, not past
 the limit, and not IDLE in their last good string (a member with no good string
-yet counts). An epoch closes as soon as it holds as many reports from counted
+yet counts). A member that has reported in the open epoch stays counted until
+the epoch closes, also after it loses its alignment, because its report stays
+in the epoch's count. A member has reported in the open epoch when
+``reported`` is set and ``report_tag`` is the epoch's MFI. Every visit that
+finds the epoch of the tag closed, or the group not running, clears
+``reported``, so no tag from the initialization walk, from before a disable or
+from an earlier epoch of the same MFI passes for a report. An epoch closes as soon as it holds as many reports from counted
 members as the last sweep counted (a bad string counts as a report); a report
 counts only if its member counted both before and after it, so that a member
 that turns IDLE or joins during the epoch cannot close it early. The epoch
@@ -515,6 +522,8 @@ Hazards
      - The controller goes first; its accesses never take two cycles in a row, so the mailbox read waits at most one cycle.
    * - Stale join after three new alignments
      - Every visit clears a join tag that differs from the group's generation.
+   * - Report tag of an earlier epoch with the same MFI
+     - A report counts for the open epoch only while ``reported`` is set, and every visit clears ``reported`` once the tag's epoch has closed or the group has stopped.
    * - A member far past the delay limit holding every epoch open
      - A report past the limit marks the member late; late members are neither counted nor missed when an epoch closes, until a report within the limit.
    * - Mailbox command cut short by an APB reset alone
@@ -602,8 +611,8 @@ These fill gaps in the specification or depart from it.
 #. The read-state record holds no group and no enable (the group is in the
    write state, the enable in a register a member), holds the CRC error count
    (8 bits), a 5-bit ``last_ptr`` with a ``taken`` mark for the 8-bit
-   ``last_stamp``, a 2-bit join tag and a 5-bit report tag for ``joined`` and
-   ``reported``, a late mark and ``previous_good``. The epoch figures live in
+   ``last_stamp``, a 2-bit join tag for ``joined``, a 5-bit report tag with its
+   ``reported`` mark, a late mark and ``previous_good``. The epoch figures live in
    read-state addresses 336 and up.
 #. A member is judged against the earliest member so far, when it reports. An
    earlier member by more than the limit completes its string 14 frames

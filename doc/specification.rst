@@ -249,7 +249,9 @@ Group epoch
    holds as many reports as the last sweep counted. A report counts only when
    its member owed one both before and after it, so that a member that turns
    IDLE, leaves IDLE or comes back within the limit during the epoch cannot
-   close it early. The epoch also closes at the end of a full sweep during
+   close it early. A member that has reported in the epoch counts in every
+   sweep until the epoch closes, also after it loses its alignment, since its
+   report stays in the epoch's count. The epoch also closes at the end of a full sweep during
    which it was open and no member still owed a report, 16 frames after the
    first report, or when a good string of a later MFI arrives, whichever comes
    first. A member that has not reported by then is FAIL for that string.

@@ -216,6 +216,7 @@ module controller
   logic [NUM_GROUPS-1:0] epoch_open;
   logic [NUM_GROUPS-1:0][6:0] sweep_count;
   logic [NUM_GROUPS-1:0][6:0] expected_count;
+  logic reported_open;
   logic member_counts;
   logic member_missing;
   logic counted_now;
@@ -375,10 +376,12 @@ module controller
   assign reference_age = frame_count - (epoch.latest.frame + {record.epoch_mfi, 7'd0});
   assign earliest_age = frame_count - (epoch.earliest.frame + {record.epoch_mfi, 7'd0});
 
-  // Count the members that owe a report: aligned, within the limit and not IDLE (a member with no good string counts)
+  // Count the members that owe a report: aligned, within the limit and not IDLE (a member with no good string counts).
+  // A member that has reported in the open epoch stays counted until it closes, also after a loss of alignment.
+  assign reported_open = member_record.word1.reported & record.epoch_open & (member_record.word1.report_tag == record.epoch_mfi);
   assign counted_now = ~member_record.word1.late & (!group_lcas || (member_record.word1.ctrl != CTRL_IDLE));
-  assign member_counts = group_valid & group_enable & visit.aligned & counted_now;
-  assign member_missing = member_counts & record.epoch_open & (member_record.word1.report_tag != record.epoch_mfi);
+  assign member_counts = group_valid & group_enable & (visit.aligned | reported_open) & counted_now;
+  assign member_missing = member_counts & record.epoch_open & ~reported_open;
 
   always_comb begin
     missing_final = missing;
@@ -678,6 +681,13 @@ module controller
             member_dirty <= 1'b1;
           end
 
+          // Drop a report mark whose epoch is no longer open in a running group
+          if (member_record.word1.reported && !(running && reported_open)) begin
+            member_record.word1.reported <= 1'b0;
+            member_mask.word1.reported <= 1'b1;
+            member_dirty <= 1'b1;
+          end
+
           // Note a member without a string, which excuses a gap in the SQs
           if (running && record.epoch_open && !visit.aligned) begin
             record.unaligned_seen <= 1'b1;
@@ -686,7 +696,7 @@ module controller
 
           // A group without LCAS stops when any of its members fails in the open epoch
           if (running && record.epoch_open && !group_lcas && !string_new
-              && (!visit.aligned || (member_record.word1.status && (member_record.word1.report_tag == record.epoch_mfi)))) begin
+              && (!visit.aligned || (member_record.word1.status && reported_open))) begin
             record.fail_seen <= 1'b1;
             record_dirty <= 1'b1;
           end
@@ -703,12 +713,10 @@ module controller
             if (string_good) begin
               member_record.word1.sq <= sq;
               member_record.word1.ctrl <= ctrl;
-              member_record.word1.string_bad <= 1'b0;
               member_record.word1.status <= 1'b0;
               alarm_pending <= member_record.word1.status;
             end else begin
               member_record.word1.error_count <= (member_record.word1.error_count == 8'hFF) ? 8'hFF : member_record.word1.error_count + 8'd1;
-              member_record.word1.string_bad <= 1'b1;
               member_record.word1.status <= 1'b1;
               alarm_pending <= ~member_record.word1.status;
             end
@@ -739,7 +747,6 @@ module controller
             // Count a bad string that has no epoch to report to
             member_record.word1.previous_good <= 1'b0;
             member_record.word1.error_count <= (member_record.word1.error_count == 8'hFF) ? 8'hFF : member_record.word1.error_count + 8'd1;
-            member_record.word1.string_bad <= 1'b1;
             member_record.word1.status <= 1'b1;
             member_record.word1.last_ptr <= ss_ptr[8:4];
             member_record.word0.taken <= 1'b1;
@@ -883,6 +890,7 @@ module controller
           member_record.word1.last_ptr <= ss_ptr[8:4];
           member_record.word0.taken <= 1'b1;
           member_mask.word0.taken <= 1'b1;
+          member_record.word1.reported <= in_time;
           member_record.word1.report_tag <= string_good ? mfi : record.epoch_mfi;
           member_record.word1.status <= bad_report || (late_report && in_group_time) || (lead_bytes > delay_limit);
           member_mask.word1 <= '1;
@@ -895,10 +903,8 @@ module controller
           if (string_good) begin
             member_record.word1.sq <= sq;
             member_record.word1.ctrl <= ctrl;
-            member_record.word1.string_bad <= 1'b0;
           end else begin
             member_record.word1.error_count <= (member_record.word1.error_count == 8'hFF) ? 8'hFF : member_record.word1.error_count + 8'd1;
-            member_record.word1.string_bad <= 1'b1;
           end
 
           // Join with an origin at the member's first good string of this alignment

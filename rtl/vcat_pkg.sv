@@ -66,7 +66,8 @@ package vcat_pkg;
   } write_record_t;
 
   // Read state, one memory word each; last_a and last_b tell that next_a and next_b is the last member of its column,
-  // and taken that last_ptr holds a string taken since the member last aligned
+  // taken that last_ptr holds a string taken since the member last aligned, and reported that report_tag names an
+  // epoch of the member's group in which it has reported
   typedef struct packed {
     logic [1:0] join_tag;
     logic taken;
@@ -83,7 +84,7 @@ package vcat_pkg;
     logic [7:0] error_count;
     logic [4:0] report_tag;
     logic [4:0] last_ptr;
-    logic string_bad;
+    logic reported;
     logic status;
     logic [3:0] ctrl;
     logic [5:0] sq;
