@@ -414,10 +414,13 @@ group is handled as follows.
 #. While the group's pending list is ready and not yet switched in, a good
    string waits for a later visit.
 #. A good string of another MFI than the open epoch's marks the epoch for
-   closing and waits for a later visit.
+   closing and waits for a later visit. Before the group's first close, while
+   the open epoch has no pending list, it opens its own epoch in place of the
+   open one instead, because that epoch's MFI may come from a bad string.
 #. A good string opens the epoch or joins it. A bad string joins the open
    epoch with the epoch's MFI and its own stamp, or, with no epoch open, opens
-   the one after the last closed epoch. Opening moves the anchor to this MFI
+   the one after the last closed epoch, or before the group's first close the
+   one of its own MFI. Opening moves the anchor to this MFI
    (at a new alignment it also steps the generation, so that every member
    takes a new origin) and clears the pending list and the SQ map. A member in
    its group sets the earliest time if it is earlier.
@@ -437,9 +440,9 @@ group is handled as follows.
    rest, marks the epoch as changed.
 
 A bad string with no epoch to report to (while the pending list waits for its
-switch, or before the group's first close) only counts in the error count and
-fails the member. A visit that finds a loss of alignment fails and reports the
-member, and marks the open epoch as one in which a member has no string.
+switch) only counts in the error count and fails the member. A visit that finds
+a loss of alignment fails and reports the member, and marks the open epoch as
+one in which a member has no string.
 
 A sweep counts the members that owe a report: aligned, provisioned, not past
 the limit, and not IDLE in their last good string (a member with no good string
@@ -634,8 +637,11 @@ These fill gaps in the specification or depart from it.
    the close then moves the count back to the new reference.
 #. A bad string with no open epoch opens the epoch after the last closed one,
    with that epoch's MFI and its own stamp, so that it counts as the member's
-   report and excuses a gap in the SQs. Before the group's first close, or while
-   the pending list waits for its switch, it only counts as an error.
+   report and excuses a gap in the SQs. Before the group's first close it opens
+   the epoch of its own MFI, which the error may have changed. A good string of
+   another MFI then opens its own epoch in place of that one while it has no
+   pending list, and the bad string's report is lost with it. While the pending
+   list waits for its switch, a bad string only counts as an error.
 #. The delay figure is the latest member within the limit less the earliest. A
    member past the limit shows in the excess-delay alarm and its own status.
 #. A group without LCAS takes part in the sequence alarm: every good string of

@@ -214,7 +214,8 @@ New string
    member's error count and marks the member's string bad. A bad string still
    counts as the member's report for the group's epoch, timed by its stamp,
    and the member is FAIL for that string and left out of the next string's
-   payload list, because its CTRL is unknown and may have removed it.
+   payload list, because its CTRL is unknown and may have removed it. Before
+   the group's first epoch closes, the bad string's own MFI names its epoch.
 
 Member status
    A member is OK when it is aligned, its last string was good, and its delay

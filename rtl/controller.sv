@@ -316,8 +316,9 @@ module controller
   assign time_base = frame_count - 12'd122;
   assign time_back = time_base[2:0] - ss_stamp[7:5];
   assign start_frame = time_base - {9'd0, time_back};
-  // Give a bad string the open epoch, or the one after the last closed epoch
-  assign open_mfi = string_good ? mfi : (record.epoch_open ? record.epoch_mfi : record.closed_mfi + 5'd1);
+  // Give a bad string the open epoch, the one after the last closed epoch, or before the first close its own MFI
+  assign open_mfi = (string_good || !(record.epoch_open || record.closed_valid)) ? mfi
+                  : (record.epoch_open ? record.epoch_mfi : record.closed_mfi + 5'd1);
   assign epoch_time = {start_frame - {open_mfi, 7'd0}, ss_stamp[4:0]};
   assign open_time = string_good ? string_time : epoch_time;
 
@@ -733,11 +734,16 @@ module controller
           end else if (string_new && group_pending_ready && string_good) begin
             // Wait until the pending list has been switched in
             phase <= VISIT_WRITE;
-          end else if (string_new && string_good && record.epoch_open && (mfi != record.epoch_mfi)) begin
+          end else if (string_new && string_good && record.epoch_open && (mfi != record.epoch_mfi)
+                       && (record.closed_valid || pending_head_valid)) begin
             // Close the open epoch first and take this string later
             close_request[group_safe] <= 1'b1;
-          end else if (string_new && !group_pending_ready && (string_good || record.epoch_open || record.closed_valid)) begin
-            // Load the group's epoch figures, then take the string
+          end else if (string_new && !group_pending_ready) begin
+            // Load the group's epoch figures, then take the string. A good string of another MFI opens its own epoch in
+            // place of a first epoch that has no list yet, because that epoch's MFI may come from a bad string.
+            if (string_good && (mfi != record.epoch_mfi)) begin
+              record.epoch_open <= 1'b0;
+            end
             report_time <= open_time;
             in_group_time <= in_group_now;
             bad_report <= ~string_good;
