@@ -440,9 +440,9 @@ group is handled as follows.
    rest, marks the epoch as changed.
 
 A bad string with no epoch to report to (while the pending list waits for its
-switch) only counts in the error count and fails the member. A visit that finds
-a loss of alignment fails and reports the member, and marks the open epoch as
-one in which a member has no string.
+switch) only counts in the error count and
+fails the member. A visit that finds a loss of alignment fails and reports the
+member, and marks the open epoch as one in which a member has no string.
 
 A sweep counts the members that owe a report: aligned, provisioned, not past
 the limit, and not IDLE in their last good string (a member with no good string
@@ -484,6 +484,12 @@ The sequence alarm is set at the close when a good string in the sequence
 repeated an SQ, two gave EOS, a NORM member lies above the EOS member, or, when
 no string of the epoch was bad and no member went without a string, the
 highest SQ is not the number of such strings less one.
+
+Each sweep notes for each group whether a member was out of alignment. An
+epoch that opens while this holds for the current or the last sweep starts as
+one in which a member has no string, and in a group without LCAS as one with a
+failed member, so that neither needs a visit of that member while the epoch is
+open.
 
 Group service handles a group that asks for a close first, and otherwise the
 next group in turn. It restarts a group that was disabled, overran or is marked

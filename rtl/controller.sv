@@ -216,6 +216,9 @@ module controller
   logic [NUM_GROUPS-1:0] epoch_open;
   logic [NUM_GROUPS-1:0][6:0] sweep_count;
   logic [NUM_GROUPS-1:0][6:0] expected_count;
+  logic [NUM_GROUPS-1:0] unaligned_sweep;
+  logic [NUM_GROUPS-1:0] unaligned_last;
+  logic group_unaligned;
   logic reported_open;
   logic member_counts;
   logic member_missing;
@@ -383,6 +386,9 @@ module controller
   assign counted_now = ~member_record.word1.late & (!group_lcas || (member_record.word1.ctrl != CTRL_IDLE));
   assign member_counts = group_valid & group_enable & (visit.aligned | reported_open) & counted_now;
   assign member_missing = member_counts & record.epoch_open & ~reported_open;
+
+  // Tell that a member of the visited group was out of alignment in this sweep or the last one
+  assign group_unaligned = unaligned_sweep[group_safe] | unaligned_last[group_safe];
 
   always_comb begin
     missing_final = missing;
@@ -589,6 +595,8 @@ module controller
       open_at_start <= '0;
       sweep_count <= '0;
       expected_count <= '0;
+      unaligned_sweep <= '0;
+      unaligned_last <= '0;
       group_write <= 1'b0;
       group_record <= '0;
       group_activate <= 1'b0;
@@ -631,6 +639,8 @@ module controller
               missing <= '0;
               expected_count <= sweep_count;
               sweep_count <= '0;
+              unaligned_last <= unaligned_sweep;
+              unaligned_sweep <= '0;
             end
             issue <= 1'b1;
             issue_write <= 1'b0;
@@ -827,8 +837,8 @@ module controller
               record.epoch_open <= 1'b1;
               record.epoch_mfi <= open_mfi;
               record.epoch_frame <= frame_count[4:0];
-              record.fail_seen <= 1'b0;
-              record.unaligned_seen <= 1'b0;
+              record.fail_seen <= group_unaligned & ~group_lcas;
+              record.unaligned_seen <= group_unaligned;
               epoch.latest_valid <= 1'b0;
               epoch.report_count <= '0;
               epoch.good_count <= '0;
@@ -1174,6 +1184,9 @@ module controller
           missing <= missing_final;
           if (member_counts) begin
             sweep_count[group_safe] <= sweep_count[group_safe] + 7'd1;
+          end
+          if (running && !visit.aligned) begin
+            unaligned_sweep[group_safe] <= 1'b1;
           end
           if (close_any) begin
             group_index <= 6'(close_first);
