@@ -377,7 +377,7 @@ Memory ports
    * - Read state A (read)
      - R0 only; ``u_read_state_1`` port A is idle
    * - Read state B (read and write)
-     - Initialization walk, controller, mailbox read. Every controller write is announced a cycle ahead, so the scheduler can block any group whose next current member is written. The mailbox only reads here.
+     - Initialization walk, controller, mailbox read. Every controller write is announced a cycle ahead, so the scheduler can block any group whose next current member is written. The mailbox only reads here, and the controller writes the marks that a ``MEMBER_CONFIG`` write clears.
    * - Bank (single port)
      - Reserved R2 read, else the oldest queued word
 
@@ -404,7 +404,11 @@ string it also reads and writes the group's epoch record and SQ map, and may
 walk the pending list. A string is new when the member is aligned, its last K4
 was position 32, and either no string has been taken since it aligned or bits
 8 to 4 of its string-start pointer differ from ``last_ptr``. A visit that finds
-the member not aligned clears ``taken``. A new string of a member of a running
+the member not aligned clears ``taken``. A member that is not provisioned is
+not visited, so a ``MEMBER_CONFIG`` write has the controller clear the member's
+``taken``, ``reported`` and ``previous_good`` on read-state port B before it
+next visits a member. A second ``MEMBER_CONFIG`` write waits until that is
+done. A new string of a member of a running
 group is handled as follows.
 
 #. A good string whose MFI is that of the last closed epoch, or older, is
@@ -593,8 +597,9 @@ These fill gaps in the specification or depart from it.
    its stamp differs: strings are 128 frames apart, which is 0 modulo 8, so a
    member without wander has the same stamp in every string. Strings two apart
    have the same start pointer (4,352 is 256 modulo 512), so the ``taken`` mark
-   is cleared at a loss of alignment; otherwise the first string after a new
-   alignment could be taken for the last one.
+   is cleared at a loss of alignment and when the member is provisioned;
+   otherwise the first string after a new alignment could be taken for the
+   last one.
 #. The read boundary is found by a column count, not by comparing the offset
    with ``b(M + 1)``: the offset runs modulo 4,096 (3,072) and a string holds
    4,352 (3,200) columns, so the offset passes ``b(M + 2)`` once 256 (128)

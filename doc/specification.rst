@@ -206,6 +206,7 @@ stage and the scheduler leave free on those ports.
 New string
    A string is new when it is complete and bits 8 to 4 of its string-start
    pointer differ from those that the controller last took for the member.
+   A member's first complete string after it is provisioned is new.
    (The stamp cannot serve: strings are 128 frames apart, which is 0 modulo 8,
    so a member without wander has the same stamp in every string.) A complete string stays
    intact until the member's next K4, 500 us later, and every member is visited

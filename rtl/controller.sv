@@ -250,6 +250,9 @@ module controller
   logic [3:0] command_space;
   logic [11:0] command_index;
   logic [6:0] command_data;
+  logic clear_pending;
+  logic [8:0] clear_member;
+  logic clear_grant;
 
   // Fields of the member's string and its group
   logic [4:0] mfi;
@@ -453,7 +456,8 @@ module controller
   assign write_state_addr = prefetch_member;
   assign prefetch_grant = write_state_read & write_state_grant;
   assign prefetch_skip = core_ready & ~prefetch_enabled;
-  assign prefetch_pop = (phase == VISIT_START) & (stored_count != 4'd0) & ~intent & ~issue;
+  assign prefetch_pop = (phase == VISIT_START) & (stored_count != 4'd0) & ~intent & ~issue & ~clear_pending;
+  assign clear_grant = (phase == VISIT_START) & clear_pending & ~intent & ~issue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -631,7 +635,19 @@ module controller
 
         // Take the next prefetched record, or service a group while none is fetched
         VISIT_START: begin
-          if (prefetch_pop) begin
+          if (clear_grant) begin
+            // Clear the marks of a member written by MEMBER_CONFIG, whose loss of alignment no visit saw while it was not
+            // provisioned, ahead of its next visit
+            intent <= 1'b1;
+            issue_write <= 1'b1;
+            issue_memories <= 2'b11;
+            issue_addr <= clear_member;
+            issue_data <= '0;
+            issue_mask <= '0;
+            issue_mask.word0.taken <= 1'b1;
+            issue_mask.word1.reported <= 1'b1;
+            issue_mask.word1.previous_good <= 1'b1;
+          end else if (prefetch_pop) begin
             visit <= prefetch_queue[prefetch_head];
             if (prefetch_queue[prefetch_head].sweep_start) begin
               close_request <= close_request | (open_at_start & epoch_open & ~missing);
@@ -1395,6 +1411,8 @@ module controller
       config_enable_in <= 1'b0;
       config_lcas_in <= 1'b0;
       mb_dropped <= 1'b0;
+      clear_pending <= 1'b0;
+      clear_member <= '0;
     end else begin
       config_write <= 1'b0;
 
@@ -1419,6 +1437,9 @@ module controller
       end
       if (mb_write_state_write && mb_write_state_write_grant) begin
         mb_write_state_write <= 1'b0;
+      end
+      if (clear_grant) begin
+        clear_pending <= 1'b0;
       end
 
       case (mb_phase)
@@ -1483,9 +1504,14 @@ module controller
             4'd3: begin
               if (!mb_member_ok) begin
                 mb_error <= 1'b1;
+              end else if (command_write && clear_pending) begin
+                // Wait until the marks of the member written before are cleared
+                mb_phase <= MB_DECODE;
               end else if (command_write) begin
                 member_enable[mb_member] <= command_data[0];
                 mb_write_state_write <= 1'b1;
+                clear_pending <= 1'b1;
+                clear_member <= mb_member;
                 mb_phase <= MB_STATE;
               end else begin
                 mb_write_state_read <= 1'b1;
