@@ -323,7 +323,7 @@ Read state, one record a member (addresses 0 to 335), 64 bits:
      - join_tag 2, taken 1, origin 9, last_b 1, next_b 9, last_a 1, next_a 9
      - 32
    * - ``u_read_state_1``
-     - previous_good 1, late 1, error_count 8, report_tag 5, last_ptr 5, string_bad 1, status 1, ctrl 4, sq 6
+     - previous_good 1, late 1, error_count 8, report_tag 5, last_ptr 5, reported 1, status 1, ctrl 4, sq 6
      - 32
 
 ``next_a`` is the member read after this one in list A, and ``last_a`` tells
@@ -334,8 +334,9 @@ member is joined while it equals the group's generation, which steps 1, 2, 3
 at each new alignment, and every visit clears a stale tag. ``last_ptr`` is bits
 8 to 4 of the string-start pointer of the last string taken, and ``taken``
 tells that ``last_ptr`` holds a string taken since the member last aligned.
-``report_tag`` is the MFI of the member's last report in an epoch, ``late``
-tells that the member's last string lay past the delay limit, and
+``report_tag`` is the MFI of the epoch of the member's last report, and
+``reported`` tells that this epoch is still open in the member's group, so
+that the member has reported in it. ``late`` tells that the member's last string lay past the delay limit, and
 ``previous_good`` that its last string was good and it has stayed aligned
 since. Whether a member is provisioned is kept in a register a member in the
 controller, so that a visit can pass over an unprovisioned member without
@@ -379,7 +380,7 @@ Memory ports
    * - Read state A (read)
      - R0 only; ``u_read_state_1`` port A is idle
    * - Read state B (read and write)
-     - Initialization walk, controller, mailbox read. Every controller write is announced a cycle ahead, so the scheduler can block any group whose next current member is written. The mailbox only reads here.
+     - Initialization walk, controller, mailbox read. Every controller write is announced a cycle ahead, so the scheduler can block any group whose next current member is written. The mailbox only reads here, and the controller writes the marks that a ``MEMBER_CONFIG`` write clears.
    * - Bank (single port)
      - Reserved R2 read, else the oldest queued word
 
@@ -406,7 +407,11 @@ string it also reads and writes the group's epoch record and SQ map, and may
 walk the pending list. A string is new when the member is aligned, its last K4
 was position 32, and either no string has been taken since it aligned or bits
 8 to 4 of its string-start pointer differ from ``last_ptr``. A visit that finds
-the member not aligned clears ``taken``. A new string of a member of a running
+the member not aligned clears ``taken``. A member that is not provisioned is
+not visited, so a ``MEMBER_CONFIG`` write has the controller clear the member's
+``taken``, ``reported`` and ``previous_good`` on read-state port B before it
+next visits a member. A second ``MEMBER_CONFIG`` write waits until that is
+done. A new string of a member of a running
 group is handled as follows.
 
 #. A good string whose MFI is that of the last closed epoch, or older, is
@@ -416,10 +421,13 @@ group is handled as follows.
 #. While the group's pending list is ready and not yet switched in, a good
    string waits for a later visit.
 #. A good string of another MFI than the open epoch's marks the epoch for
-   closing and waits for a later visit.
+   closing and waits for a later visit. Before the group's first close, while
+   the open epoch has no pending list, it opens its own epoch in place of the
+   open one instead, because that epoch's MFI may come from a bad string.
 #. A good string opens the epoch or joins it. A bad string joins the open
    epoch with the epoch's MFI and its own stamp, or, with no epoch open, opens
-   the one after the last closed epoch. Opening moves the anchor to this MFI
+   the one after the last closed epoch, or before the group's first close the
+   one of its own MFI. Opening moves the anchor to this MFI
    (at a new alignment it also steps the generation, so that every member
    takes a new origin) and clears the pending list and the SQ map. A member in
    its group sets the earliest time if it is earlier.
@@ -439,13 +447,19 @@ group is handled as follows.
    rest, marks the epoch as changed.
 
 A bad string with no epoch to report to (while the pending list waits for its
-switch, or before the group's first close) only counts in the error count and
+switch) only counts in the error count and
 fails the member. A visit that finds a loss of alignment fails and reports the
 member, and marks the open epoch as one in which a member has no string.
 
 A sweep counts the members that owe a report: aligned, provisioned, not past
 the limit, and not IDLE in their last good string (a member with no good string
-yet counts). An epoch closes as soon as it holds as many reports from counted
+yet counts). A member that has reported in the open epoch stays counted until
+the epoch closes, also after it loses its alignment, because its report stays
+in the epoch's count. A member has reported in the open epoch when
+``reported`` is set and ``report_tag`` is the epoch's MFI. Every visit that
+finds the epoch of the tag closed, or the group not running, clears
+``reported``, so no tag from the initialization walk, from before a disable or
+from an earlier epoch of the same MFI passes for a report. An epoch closes as soon as it holds as many reports from counted
 members as the last sweep counted (a bad string counts as a report); a report
 counts only if its member counted both before and after it, so that a member
 that turns IDLE or joins during the epoch cannot close it early. The epoch
@@ -477,6 +491,12 @@ The sequence alarm is set at the close when a good string in the sequence
 repeated an SQ, two gave EOS, a NORM member lies above the EOS member, or, when
 no string of the epoch was bad and no member went without a string, the
 highest SQ is not the number of such strings less one.
+
+Each sweep notes for each group whether a member was out of alignment. An
+epoch that opens while this holds for the current or the last sweep starts as
+one in which a member has no string, and in a group without LCAS as one with a
+failed member, so that neither needs a visit of that member while the epoch is
+open.
 
 Group service handles a group that asks for a close first, and otherwise the
 next group in turn. It restarts a group that was disabled, overran or is marked
@@ -520,6 +540,8 @@ Hazards
      - The controller goes first; its accesses never take two cycles in a row, so the mailbox read waits at most one cycle.
    * - Stale join after three new alignments
      - Every visit clears a join tag that differs from the group's generation.
+   * - Report tag of an earlier epoch with the same MFI
+     - A report counts for the open epoch only while ``reported`` is set, and every visit clears ``reported`` once the tag's epoch has closed or the group has stopped.
    * - A member far past the delay limit holding every epoch open
      - A report past the limit marks the member late; late members are neither counted nor missed when an epoch closes, until a report within the limit.
    * - Mailbox command cut short by an APB reset alone
@@ -584,8 +606,9 @@ These fill gaps in the specification or depart from it.
    its stamp differs: strings are 128 frames apart, which is 0 modulo 8, so a
    member without wander has the same stamp in every string. Strings two apart
    have the same start pointer (4,352 is 256 modulo 512), so the ``taken`` mark
-   is cleared at a loss of alignment; otherwise the first string after a new
-   alignment could be taken for the last one.
+   is cleared at a loss of alignment and when the member is provisioned;
+   otherwise the first string after a new alignment could be taken for the
+   last one.
 #. The read boundary is found by a column count, not by comparing the offset
    with ``b(M + 1)``: the offset runs modulo 4,096 (3,072) and a string holds
    4,352 (3,200) columns, so the offset passes ``b(M + 2)`` once 256 (128)
@@ -611,8 +634,8 @@ These fill gaps in the specification or depart from it.
 #. The read-state record holds no group and no enable (the group is in the
    write state, the enable in a register a member), holds the CRC error count
    (8 bits), a 5-bit ``last_ptr`` with a ``taken`` mark for the 8-bit
-   ``last_stamp``, a 2-bit join tag and a 5-bit report tag for ``joined`` and
-   ``reported``, a late mark and ``previous_good``. The epoch figures live in
+   ``last_stamp``, a 2-bit join tag for ``joined``, a 5-bit report tag with its
+   ``reported`` mark, a late mark and ``previous_good``. The epoch figures live in
    read-state addresses 336 and up.
 #. A member is judged against the earliest member so far, when it reports. An
    earlier member by more than the limit completes its string 14 frames
@@ -634,8 +657,11 @@ These fill gaps in the specification or depart from it.
    the close then moves the count back to the new reference.
 #. A bad string with no open epoch opens the epoch after the last closed one,
    with that epoch's MFI and its own stamp, so that it counts as the member's
-   report and excuses a gap in the SQs. Before the group's first close, or while
-   the pending list waits for its switch, it only counts as an error.
+   report and excuses a gap in the SQs. Before the group's first close it opens
+   the epoch of its own MFI, which the error may have changed. A good string of
+   another MFI then opens its own epoch in place of that one while it has no
+   pending list, and the bad string's report is lost with it. While the pending
+   list waits for its switch, a bad string only counts as an error.
 #. The delay figure is the latest member within the limit less the earliest. A
    member past the limit shows in the excess-delay alarm and its own status.
 #. A group without LCAS takes part in the sequence alarm: every good string of

@@ -206,6 +206,7 @@ stage and the scheduler leave free on those ports.
 New string
    A string is new when it is complete and bits 8 to 4 of its string-start
    pointer differ from those that the controller last took for the member.
+   A member's first complete string after it is provisioned is new.
    (The stamp cannot serve: strings are 128 frames apart, which is 0 modulo 8,
    so a member without wander has the same stamp in every string.) A complete string stays
    intact until the member's next K4, 500 us later, and every member is visited
@@ -214,7 +215,8 @@ New string
    member's error count and marks the member's string bad. A bad string still
    counts as the member's report for the group's epoch, timed by its stamp,
    and the member is FAIL for that string and left out of the next string's
-   payload list, because its CTRL is unknown and may have removed it.
+   payload list, because its CTRL is unknown and may have removed it. Before
+   the group's first epoch closes, the bad string's own MFI names its epoch.
 
 Member status
    A member is OK when it is aligned, its last string was good, and its delay
@@ -249,7 +251,9 @@ Group epoch
    holds as many reports as the last sweep counted. A report counts only when
    its member owed one both before and after it, so that a member that turns
    IDLE, leaves IDLE or comes back within the limit during the epoch cannot
-   close it early. The epoch also closes at the end of a full sweep during
+   close it early. A member that has reported in the epoch counts in every
+   sweep until the epoch closes, also after it loses its alignment, since its
+   report stays in the epoch's count. The epoch also closes at the end of a full sweep during
    which it was open and no member still owed a report, 16 frames after the
    first report, or when a good string of a later MFI arrives, whichever comes
    first. A member that has not reported by then is FAIL for that string.

@@ -216,6 +216,10 @@ module controller
   logic [NUM_GROUPS-1:0] epoch_open;
   logic [NUM_GROUPS-1:0][6:0] sweep_count;
   logic [NUM_GROUPS-1:0][6:0] expected_count;
+  logic [NUM_GROUPS-1:0] unaligned_sweep;
+  logic [NUM_GROUPS-1:0] unaligned_last;
+  logic group_unaligned;
+  logic reported_open;
   logic member_counts;
   logic member_missing;
   logic counted_now;
@@ -248,6 +252,9 @@ module controller
   logic [3:0] command_space;
   logic [11:0] command_index;
   logic [6:0] command_data;
+  logic clear_pending;
+  logic [8:0] clear_member;
+  logic clear_grant;
 
   // Fields of the member's string and its group
   logic [4:0] mfi;
@@ -317,8 +324,9 @@ module controller
   assign time_base = frame_count - 12'd122;
   assign time_back = time_base[2:0] - ss_stamp[7:5];
   assign start_frame = time_base - {9'd0, time_back};
-  // Give a bad string the open epoch, or the one after the last closed epoch
-  assign open_mfi = string_good ? mfi : (record.epoch_open ? record.epoch_mfi : record.closed_mfi + 5'd1);
+  // Give a bad string the open epoch, the one after the last closed epoch, or before the first close its own MFI
+  assign open_mfi = (string_good || !(record.epoch_open || record.closed_valid)) ? mfi
+                  : (record.epoch_open ? record.epoch_mfi : record.closed_mfi + 5'd1);
   assign epoch_time = {start_frame - {open_mfi, 7'd0}, ss_stamp[4:0]};
   assign open_time = string_good ? string_time : epoch_time;
 
@@ -377,10 +385,15 @@ module controller
   assign reference_age = frame_count - (epoch.latest.frame + {record.epoch_mfi, 7'd0});
   assign earliest_age = frame_count - (epoch.earliest.frame + {record.epoch_mfi, 7'd0});
 
-  // Count the members that owe a report: aligned, within the limit and not IDLE (a member with no good string counts)
+  // Count the members that owe a report: aligned, within the limit and not IDLE (a member with no good string counts).
+  // A member that has reported in the open epoch stays counted until it closes, also after a loss of alignment.
+  assign reported_open = member_record.word1.reported & record.epoch_open & (member_record.word1.report_tag == record.epoch_mfi);
   assign counted_now = ~member_record.word1.late & (!group_lcas || (member_record.word1.ctrl != CTRL_IDLE));
-  assign member_counts = group_valid & group_enable & visit.aligned & counted_now;
-  assign member_missing = member_counts & record.epoch_open & (member_record.word1.report_tag != record.epoch_mfi);
+  assign member_counts = group_valid & group_enable & (visit.aligned | reported_open) & counted_now;
+  assign member_missing = member_counts & record.epoch_open & ~reported_open;
+
+  // Tell that a member of the visited group was out of alignment in this sweep or the last one
+  assign group_unaligned = unaligned_sweep[group_safe] | unaligned_last[group_safe];
 
   always_comb begin
     missing_final = missing;
@@ -445,7 +458,8 @@ module controller
   assign write_state_addr = prefetch_member;
   assign prefetch_grant = write_state_read & write_state_grant;
   assign prefetch_skip = core_ready & ~prefetch_enabled;
-  assign prefetch_pop = (phase == VISIT_START) & (stored_count != 4'd0) & ~intent & ~issue;
+  assign prefetch_pop = (phase == VISIT_START) & (stored_count != 4'd0) & ~intent & ~issue & ~clear_pending;
+  assign clear_grant = (phase == VISIT_START) & clear_pending & ~intent & ~issue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -587,6 +601,8 @@ module controller
       open_at_start <= '0;
       sweep_count <= '0;
       expected_count <= '0;
+      unaligned_sweep <= '0;
+      unaligned_last <= '0;
       group_write <= 1'b0;
       group_record <= '0;
       group_activate <= 1'b0;
@@ -621,7 +637,19 @@ module controller
 
         // Take the next prefetched record, or service a group while none is fetched
         VISIT_START: begin
-          if (prefetch_pop) begin
+          if (clear_grant) begin
+            // Clear the marks of a member written by MEMBER_CONFIG, whose loss of alignment no visit saw while it was not
+            // provisioned, ahead of its next visit
+            intent <= 1'b1;
+            issue_write <= 1'b1;
+            issue_memories <= 2'b11;
+            issue_addr <= clear_member;
+            issue_data <= '0;
+            issue_mask <= '0;
+            issue_mask.word0.taken <= 1'b1;
+            issue_mask.word1.reported <= 1'b1;
+            issue_mask.word1.previous_good <= 1'b1;
+          end else if (prefetch_pop) begin
             visit <= prefetch_queue[prefetch_head];
             if (prefetch_queue[prefetch_head].sweep_start) begin
               close_request <= close_request | (open_at_start & epoch_open & ~missing);
@@ -629,6 +657,8 @@ module controller
               missing <= '0;
               expected_count <= sweep_count;
               sweep_count <= '0;
+              unaligned_last <= unaligned_sweep;
+              unaligned_sweep <= '0;
             end
             issue <= 1'b1;
             issue_write <= 1'b0;
@@ -680,6 +710,13 @@ module controller
             member_dirty <= 1'b1;
           end
 
+          // Drop a report mark whose epoch is no longer open in a running group
+          if (member_record.word1.reported && !(running && reported_open)) begin
+            member_record.word1.reported <= 1'b0;
+            member_mask.word1.reported <= 1'b1;
+            member_dirty <= 1'b1;
+          end
+
           // Note a member without a string, which excuses a gap in the SQs
           if (running && record.epoch_open && !visit.aligned) begin
             record.unaligned_seen <= 1'b1;
@@ -688,7 +725,7 @@ module controller
 
           // A group without LCAS stops when any of its members fails in the open epoch
           if (running && record.epoch_open && !group_lcas && !string_new
-              && (!visit.aligned || (member_record.word1.status && (member_record.word1.report_tag == record.epoch_mfi)))) begin
+              && (!visit.aligned || (member_record.word1.status && reported_open))) begin
             record.fail_seen <= 1'b1;
             record_dirty <= 1'b1;
           end
@@ -705,12 +742,10 @@ module controller
             if (string_good) begin
               member_record.word1.sq <= sq;
               member_record.word1.ctrl <= ctrl;
-              member_record.word1.string_bad <= 1'b0;
               member_record.word1.status <= 1'b0;
               alarm_pending <= member_record.word1.status;
             end else begin
               member_record.word1.error_count <= (member_record.word1.error_count == 8'hFF) ? 8'hFF : member_record.word1.error_count + 8'd1;
-              member_record.word1.string_bad <= 1'b1;
               member_record.word1.status <= 1'b1;
               alarm_pending <= ~member_record.word1.status;
             end
@@ -727,11 +762,16 @@ module controller
           end else if (string_new && group_pending_ready && string_good) begin
             // Wait until the pending list has been switched in
             phase <= VISIT_WRITE;
-          end else if (string_new && string_good && record.epoch_open && (mfi != record.epoch_mfi)) begin
+          end else if (string_new && string_good && record.epoch_open && (mfi != record.epoch_mfi)
+                       && (record.closed_valid || pending_head_valid)) begin
             // Close the open epoch first and take this string later
             close_request[group_safe] <= 1'b1;
-          end else if (string_new && !group_pending_ready && (string_good || record.epoch_open || record.closed_valid)) begin
-            // Load the group's epoch figures, then take the string
+          end else if (string_new && !group_pending_ready) begin
+            // Load the group's epoch figures, then take the string. A good string of another MFI opens its own epoch in
+            // place of a first epoch that has no list yet, because that epoch's MFI may come from a bad string.
+            if (string_good && (mfi != record.epoch_mfi)) begin
+              record.epoch_open <= 1'b0;
+            end
             report_time <= open_time;
             in_group_time <= in_group_now;
             bad_report <= ~string_good;
@@ -741,7 +781,6 @@ module controller
             // Count a bad string that has no epoch to report to
             member_record.word1.previous_good <= 1'b0;
             member_record.word1.error_count <= (member_record.word1.error_count == 8'hFF) ? 8'hFF : member_record.word1.error_count + 8'd1;
-            member_record.word1.string_bad <= 1'b1;
             member_record.word1.status <= 1'b1;
             member_record.word1.last_ptr <= ss_ptr[8:4];
             member_record.word0.taken <= 1'b1;
@@ -816,8 +855,8 @@ module controller
               record.epoch_open <= 1'b1;
               record.epoch_mfi <= open_mfi;
               record.epoch_frame <= frame_count[4:0];
-              record.fail_seen <= 1'b0;
-              record.unaligned_seen <= 1'b0;
+              record.fail_seen <= group_unaligned & ~group_lcas;
+              record.unaligned_seen <= group_unaligned;
               epoch.latest_valid <= 1'b0;
               epoch.report_count <= '0;
               epoch.good_count <= '0;
@@ -885,6 +924,7 @@ module controller
           member_record.word1.last_ptr <= ss_ptr[8:4];
           member_record.word0.taken <= 1'b1;
           member_mask.word0.taken <= 1'b1;
+          member_record.word1.reported <= in_time;
           member_record.word1.report_tag <= string_good ? mfi : record.epoch_mfi;
           member_record.word1.status <= bad_report || (late_report && in_group_time) || (lead_bytes > delay_limit);
           member_mask.word1 <= '1;
@@ -897,10 +937,8 @@ module controller
           if (string_good) begin
             member_record.word1.sq <= sq;
             member_record.word1.ctrl <= ctrl;
-            member_record.word1.string_bad <= 1'b0;
           end else begin
             member_record.word1.error_count <= (member_record.word1.error_count == 8'hFF) ? 8'hFF : member_record.word1.error_count + 8'd1;
-            member_record.word1.string_bad <= 1'b1;
           end
 
           // Join with an origin at the member's first good string of this alignment
@@ -1165,6 +1203,9 @@ module controller
           if (member_counts) begin
             sweep_count[group_safe] <= sweep_count[group_safe] + 7'd1;
           end
+          if (running && !visit.aligned) begin
+            unaligned_sweep[group_safe] <= 1'b1;
+          end
           if (close_any) begin
             group_index <= 6'(close_first);
           end else begin
@@ -1418,6 +1459,8 @@ module controller
       config_enable_in <= 1'b0;
       config_lcas_in <= 1'b0;
       mb_dropped <= 1'b0;
+      clear_pending <= 1'b0;
+      clear_member <= '0;
     end else begin
       config_write <= 1'b0;
 
@@ -1442,6 +1485,9 @@ module controller
       end
       if (mb_write_state_write && mb_write_state_write_grant) begin
         mb_write_state_write <= 1'b0;
+      end
+      if (clear_grant) begin
+        clear_pending <= 1'b0;
       end
 
       case (mb_phase)
@@ -1481,9 +1527,14 @@ module controller
               end
             end
             4'd3: begin
-              if (mb_member_ok && command_write) begin
+              if (mb_member_ok && command_write && clear_pending) begin
+                // Wait until the marks of the member written before are cleared
+                mb_phase <= MB_DECODE;
+              end else if (mb_member_ok && command_write) begin
                 member_enable[mb_member] <= command_data[0];
                 mb_write_state_write <= 1'b1;
+                clear_pending <= 1'b1;
+                clear_member <= mb_member;
                 mb_phase <= MB_STATE;
               end else if (mb_member_ok) begin
                 mb_write_state_read <= 1'b1;
