@@ -306,7 +306,8 @@ Write state, one record a member, 128 bits:
 The string field holds, for positions 1 to 15, bit ``24 - p`` and, for
 positions 24 to 32, bit ``32 - p``. While hunting, bits 10 to 0 hold the bit-1
 history and bits 21 to 11 the bit-2 history, so that the string found at
-position 11 keeps its MFI and SQ and its CRC is computed from those 11 bits.
+position 11 keeps its MFI and SQ and its CRC is computed from those 11 bits,
+and the position field counts the K4s received, up to 10.
 
 Read state, one record a member (addresses 0 to 335), 64 bits:
 
@@ -592,7 +593,12 @@ These fill gaps in the specification or depart from it.
    capture at the next payload byte, so the string found at position 11 has the
    start of its position 1. An armed capture is marked by the halved index 31.
    While hunting, string bits 10 to 0 hold the bit-1 history and bits 21 to 11
-   the bit-2 history.
+   the bit-2 history, and the position field counts the K4s received since the
+   hunt began (1 after a loss of alignment, which keeps that K4). The pattern
+   is taken only when 10 K4s came before the one that completes it, because
+   the history's zeros from the initialization walk or the loss would
+   otherwise stand for the 0 of position 1, and the string would be taken
+   with the walk's start pointer and stamp.
 #. The pending list is built afresh in each epoch, by insertion at each report,
    rather than copied after the switch and edited at the close. The list and
    its order are the same.

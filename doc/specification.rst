@@ -72,12 +72,16 @@ the buffer. A byte with ``pp_k4`` set (always with ``pp_ovh``) is K4. Bit 1 of
 K4 is ``pp_data[7]`` and bit 2 is ``pp_data[6]``.
 
 Multiframe alignment uses the bit-1 sequence. A member out of alignment keeps
-its last 11 bit-1 values and its last 11 bit-2 values. When the bit-1 values
-equal ``0111 1111 110`` (oldest first), the member is aligned, the K4 just
-received is string position 11, and the kept bit-2 values are positions 1 to 11
-of the string (MFI and SQ). The CRC restarts from them, and each K4 with bit 1
-at 0 records a string start at the next payload byte while hunting, so the
-first string after alignment is already complete and has its start record. An aligned
+its last 11 bit-1 values and its last 11 bit-2 values, and counts the K4s that
+it has received since it began to hunt. When 11 have been received and the
+bit-1 values equal ``0111 1111 110`` (oldest first), the member is aligned, the
+K4 just received is string position 11, and the kept bit-2 values are positions
+1 to 11 of the string (MFI and SQ). The zeros that the initialization walk or a
+loss of alignment leaves in the history are not received values, so the K4 of
+position 1 is always one that the member received. The CRC restarts from the
+kept values, and each K4 with bit 1 at 0 records a string start at the next
+payload byte while hunting, so the first string after alignment is already
+complete and has its start record. An aligned
 member counts positions 1 to 32 at each K4 and compares bit 1 at positions 1 to
 11 with the same pattern. One mismatch declares loss of multiframe alignment
 (LOM), and the member hunts again from that K4.
@@ -172,7 +176,7 @@ Write state fields (four 512x32 memories, one record a member, 128 bits):
      - Frame count modulo 8 and halved byte index at the last string start
    * - aligned, position
      - 1 + 5
-     - Multiframe alignment and string position of the last K4 (0 for position 1)
+     - Multiframe alignment and string position of the last K4 (0 for position 1); while hunting, the number of K4s received, up to 10
    * - string
      - 24
      - MFI, SQ, CTRL, MST and RS-Ack as received; while hunting, the MFI and SQ bits hold the bit-2 history and the CTRL and MST bits the bit-1 history

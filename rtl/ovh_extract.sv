@@ -45,6 +45,7 @@ module ovh_extract
   logic [5:0] index;
   logic [10:0] history1;
   logic [10:0] history2;
+  logic history_full;
   logic found;
   logic [4:0] position_next;
   logic checked;
@@ -66,10 +67,12 @@ module ovh_extract
     end
   end
 
-  // Shift the bit-1 and bit-2 histories while hunting
+  // Shift the bit-1 and bit-2 histories while hunting. The position counts the K4s received since the hunt began, so
+  // that the zeros of the initialization walk or of a loss of alignment never complete the pattern.
   assign history1 = {word2_in.bits[9:0], bit1};
   assign history2 = {word2_in.bits[20:11], bit2};
-  assign found = (history1 == ALIGN_PATTERN);
+  assign history_full = (word2_in.position >= 5'd10);
+  assign found = history_full & (history1 == ALIGN_PATTERN);
 
   // Check bit 1 at string positions 1 to 11 while aligned
   assign position_next = word2_in.position + 5'd1;
@@ -105,12 +108,13 @@ module ovh_extract
           word2_out.bits = {history2, 13'd0};
           word2_out.crc = crc_first(history2);
         end else begin
+          word2_out.position = history_full ? 5'd10 : position_next;
           word2_out.bits = {2'b00, history2, history1};
           arm = ~bit1;
         end
       end else if (checked && (bit1 != expected)) begin
         word1_out.aligned = 1'b0;
-        word2_out.position = 5'd0;
+        word2_out.position = 5'd1;
         word2_out.crc = 3'd0;
         word2_out.bits = {2'b00, 10'd0, bit2, 10'd0, bit1};
         arm = ~bit1;
