@@ -234,7 +234,7 @@ or the priority in the table.
      - Switch, else R1
    * - Select B, ready, changed, RS-Ack
      - 4
-     - Controller restart, else switch, else controller ready
+     - Controller restart, else switch, else controller ready or change
    * - ``has_data``, ``at_boundary``
      - 2
      - R1 or switch, else activation or reference change, else count step
@@ -247,7 +247,10 @@ the R1 update of the read that reaches the boundary while the list is ready,
 the controller's write that makes the list ready while the reader waits at the
 boundary, or the activation. It loads the current member and its last mark
 from the new list's head, toggles select B, clears ready, zeroes the column
-count and toggles RS-Ack if the list changed. The controller edits the pending
+count and toggles RS-Ack if the list changed. A restart of an enabled group
+toggles RS-Ack too when a change waits, either from a close whose list has
+not been switched in or from a close that stops the group, which passes its
+change without making a list ready. The controller edits the pending
 list only while ready is 0, and the switch consumes ready, so their writes
 never meet. The scheduler judges a port conflict on the member that is current
 when it picks, so a group is held for the one cycle after its switch.
@@ -456,7 +459,8 @@ group at its first close, and marks the pending list ready, with RS-Ack to
 toggle at the switch if the epoch was marked as changed. The delay figure is
 the latest member within the limit less the earliest. An empty pending list or
 no member within the limit, or in a group without LCAS a member that failed,
-missed its report or was late, instead marks the group to stop: the reader
+missed its report or was late, instead marks the group to stop, with RS-Ack to
+toggle at the stop if the epoch was marked as changed: the reader
 finishes the string with its list, and the next service after the reader has
 reached the boundary stops the group, without the overrun alarm. A first
 alignment whose earliest member started its string more than 139 frames before

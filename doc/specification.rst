@@ -433,7 +433,10 @@ follows.
   member's good string changes its SQ, or moves its CTRL between NORM, EOS or
   DNU and IDLE or ADD, against the member's previous string, which must also
   be good. Changes among NORM, EOS and DNU do not toggle it, and neither does
-  the sink's own removal or return of a FAIL member. The value goes out on
+  the sink's own removal or return of a FAIL member. When the group stops
+  before that boundary is switched (an overrun in mid-string, or a stop at
+  the boundary because no list can follow), the value toggles at the stop
+  instead, so an epoch's change is never lost. The value goes out on
   ``lr_rs_ack``; the reports of string ``M`` carry the value from before the
   boundary of string ``M + 1``.
 - The transmit side keeps each member's last report and sets MST bit ``n`` to

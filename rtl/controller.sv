@@ -603,6 +603,7 @@ module controller
       group_activate <= 1'b0;
       group_restart <= 1'b0;
       group_ready <= 1'b0;
+      group_changed <= 1'b0;
       group_reference <= 1'b0;
       alarm_event <= 1'b0;
 
@@ -1246,6 +1247,7 @@ module controller
             // Stop the group at the boundary, after the reader has finished this string with its list
             if (record.state == GROUP_ACTIVE) begin
               record.stop_pending <= 1'b1;
+              command_changed <= epoch.change_seen;
             end
             phase <= SERVICE_WRITE;
           end else begin

@@ -368,18 +368,19 @@ module group_state
           select_b_q <= ~select_b_q;
         end
 
+        // Keep a change of a close that stops the group, which sets no ready
         if ((record_hit && restart) || switch_list) begin
           ready_q <= 1'b0;
           changed <= 1'b0;
-        end else if (record_hit && set_ready) begin
-          ready_q <= 1'b1;
+        end else if (record_hit && (set_ready || set_changed)) begin
+          ready_q <= set_ready;
           changed <= set_changed;
         end
 
-        // Hold RS-Ack at 0 while disabled, and toggle it at a switch after a change
+        // Hold RS-Ack at 0 while disabled, and toggle it at a switch or a stop after a change
         if (record_hit && restart && !enable_q) begin
           rs_ack_q <= 1'b0;
-        end else if (switch_list && (switch_read ? changed : set_changed)) begin
+        end else if ((switch_list && (switch_read ? changed : set_changed)) || (record_hit && restart && changed)) begin
           rs_ack_q <= ~rs_ack_q;
         end
 
