@@ -274,13 +274,14 @@ Jumps within 16 bytes go to the nearer side; a longer jump follows the
 controller's hint, which tells whether the new reference is later than the pace.
 
 Fill is the count less the offset, as a signed number in half of ``C``.
-``has_data`` is a fill of 16 or more and an overrun is a fill of 33 or more. A
-negative fill means the reader is ahead of the reference and simply waits.
-From activation until its fill first falls below 33, the reader catches up:
-only a fill that, with the group's differential delay, comes within a word of
-the region size counts as an overrun. A reader that waits at its boundary for
-the pending list is judged the same way, and a fill of 33 or more in that wait
-starts a catch-up that lasts until the fill falls below 33 again.
+``has_data`` is a fill of 16 or more and an overrun is a fill of 51 or more (42
+or more for VC-11). A negative fill means the reader is ahead of the reference
+and simply waits. From activation until its fill is first 16 or less, the
+reader catches up: only a fill that, with the group's differential delay,
+comes within a word of the region size counts as an overrun. A reader that
+waits at its boundary for the pending list is judged the same way, and a fill
+of 17 or more in that wait starts a catch-up that lasts until the fill is 16
+or less again.
 
 Memory packing
 --------------
@@ -616,8 +617,8 @@ These fill gaps in the specification or depart from it.
    ``reported``, a late mark and ``previous_good``. The epoch figures live in
    read-state addresses 336 and up.
 #. A member is judged against the earliest member so far, when it reports. An
-   earlier member by more than the limit completes its string 14 frames
-   sooner, so it has reported by then. A member is not reported again at the
+   earlier member by more than the limit completes its string more than 13
+   frames sooner, so it has reported by then. A member is not reported again at the
    close. A string that comes after its epoch closed fails its member as late
    only if the member is in its group: an IDLE member's timing carries no
    payload.
@@ -631,7 +632,7 @@ These fill gaps in the specification or depart from it.
    member that can carry payload. While such a member holds the
    epoch open, the reader waits at its boundary and the old reference writes
    on, so a member more than about a frame later than the reference would take
-   the fill past 33. That wait starts a catch-up rather than an overrun, and
+   the fill past the overrun limit. That wait starts a catch-up rather than an overrun, and
    the close then moves the count back to the new reference.
 #. A bad string with no open epoch opens the epoch after the last closed one,
    with that epoch's MFI and its own stamp, so that it counts as the member's
@@ -651,9 +652,9 @@ These fill gaps in the specification or depart from it.
    more than 139 frames before the close. The reader then starts at the
    boundary of the next string and may be behind the reference by up to the
    delay limit, for example when a member one frame past the limit held the
-   first epoch open; it catches up, and until its fill first falls below 33 only
-   a fill that brings the earliest member within a word of the region size
-   counts as an overrun.
+   first epoch open; it catches up, and until its fill is first 16 or less
+   only a fill that brings the earliest member within a word of the region
+   size counts as an overrun.
 #. When the reference changes to an earlier member, the count keeps the pace
    of the later member it followed, rather than jumping ahead. The old
    reference's bytes of the current string are still read, and the group keeps

@@ -272,14 +272,14 @@ Epoch close later than the reader
    complete one frame (34 payload bytes) before the next string's payload
    starts. The reader reaches that boundary once the reference member has
    written 16 more bytes, about 1.5 frames after the reference member's string
-   completes. After that, about 17 more bytes (half a frame) reach the overrun
-   limit of 33. A string with a CRC error gives no MFI, so the member does not
+   completes. After that, about 35 more bytes (a frame) reach the overrun
+   limit of 51. A string with a CRC error gives no MFI, so the member does not
    report, and the epoch waits up to 16 frames. The group then overruns and
    realigns on a single bit error. The proposed rule is that a new string with a CRC error
    counts as the member's report for the epoch (its stamp gives its time). The
    epoch closes at the latest at the previous reference member's next visit
    after its report, half a frame later. Members that have not reported by then
-   are FAIL for that string. This leaves about half a frame of margin. The
+   are FAIL for that string. This leaves about a frame and a half of margin. The
    deskew engine specification (section Controller) now states the rule that
    the RTL implements, in which the epoch closes once it holds as many
    reports as the last sweep counted members that owe one.

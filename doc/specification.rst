@@ -274,7 +274,7 @@ Group epoch
    - a member whose ``NT`` lies more than the delay limit after the earliest
      member so far, when it reports, is in excess delay and becomes FAIL, and
      its report says so (a member earlier by more than the limit completes
-     its string 14 frames sooner, so it has reported by then); a string that
+     its string more than 13 frames sooner, so it has reported by then); a string that
      comes after its epoch closed fails its member as late;
    - the payload list for the next string is decided (Sequence lists).
 
@@ -282,8 +282,8 @@ Group epoch
    of string ``M + 1`` and for the copy that follows it.
 
 Delay limit
-   494 byte times for VC-12 and 366 for VC-11, both 14.1 frames (1.76 ms). The
-   derivation is under Sizes and margins.
+   475 byte times for VC-12 (13.6 frames, 1.70 ms) and 356 for VC-11 (13.7
+   frames, 1.71 ms). The derivation is under Sizes and margins.
 
 Sequence lists
 --------------
@@ -353,7 +353,8 @@ When a group first becomes active, its read offset is set to the boundary of
 the string after the one it aligned on, and its first byte is the first payload
 byte of that string.
 
-A group whose fill reaches 33 or more has fallen behind its buffer (overrun
+A group whose fill reaches 51 or more (42 or more for VC-11), one more than
+the reader lag (Sizes and margins), has fallen behind its buffer (overrun
 alarm). It stops, clears its lists and aligns again from the next string. The
 same happens when its reference member is FAIL at an epoch close and no other
 member gives a valid list, and when the group is disabled.
@@ -361,7 +362,8 @@ member gives a valid list, and when the group is disabled.
 Two readers lag without being behind their buffer: a group that has just become
 active, and a group that waits at its boundary for its pending list while the
 reference it follows writes on (as it does while a later member holds the epoch
-open). Such a group catches up. Until its fill next falls below 33, it overruns
+open). Such a group catches up. Until its fill is next 16 or less, back at the
+read margin with the whole backlog of the reader lag before it, it overruns
 only when its fill plus the group's differential delay in byte times reaches
 ``R - 8`` (504 for VC-12, 376 for VC-11), which is when its earliest member
 comes within a word of writing over a byte not yet read.
@@ -463,15 +465,21 @@ Read margin
    within a frame, and the halved stamp's error of one byte.
 
 Reader lag
-   The reader may lag the reference member by up to 32 bytes before the
-   overrun alarm (the 16 of the read margin and 16 of backlog).
+   The reference member may send all of a frame's bytes back to back
+   (interface specification, section Pointer processor port), while a group
+   is read at most every second cycle and a column of ``k`` members at most
+   every ``2k`` cycles. The reader therefore falls behind by up to one frame
+   of the reference's payload bytes before it reads them in the rest of the
+   frame. It may lag the reference member by up to 50 bytes for VC-12 (the 16
+   of the read margin and 34 of backlog) and 41 for VC-11 (16 and 25) before
+   the overrun alarm.
 
 Usable delay
    The earliest member must not overwrite a byte before it is read, so the
-   delay in payload bytes must stay below ``R`` less the lag: 480 bytes for
-   VC-12 (14.1 frames, 1.76 ms) and 352 for VC-11 (14.1 frames, 1.76 ms). In
+   delay in payload bytes must stay below ``R`` less the lag: 462 bytes for
+   VC-12 (13.6 frames, 1.70 ms) and 343 for VC-11 (13.7 frames, 1.71 ms). In
    byte times, which count the member's overhead bytes too, that is
-   ``480 * 35 / 34 = 494`` and ``352 * 26 / 25 = 366``.
+   ``462 * 35 / 34 = 475`` and ``343 * 26 / 25 = 356``, rounded down.
 
 Throughput
    At 85.54 MHz a frame has 10,692 cycles. A full VC-12 load brings 8,820 bytes

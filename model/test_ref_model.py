@@ -182,7 +182,7 @@ class LateJoinAnchor(unittest.TestCase):
 class DelayOf33Milliseconds(unittest.TestCase):
 
     def test_excess_delay(self):
-        # 33 ms = 264 frames = 9240 byte times, far over 494
+        # 33 ms = 264 frames = 9240 byte times, far over 475
         result = ref_model.simulate(load("delay_33ms_vc12"))
         for epoch in result["groups"]["1"]["epochs"]:
             self.assertEqual(epoch["differential_delay"], 9240)

@@ -12,8 +12,8 @@ package vcat_pkg;
   localparam int STRING_VC11 = 3200;
   localparam int LEAD_VC12 = 102;
   localparam int LEAD_VC11 = 75;
-  localparam int DELAY_LIMIT_VC12 = 494;
-  localparam int DELAY_LIMIT_VC11 = 366;
+  localparam int DELAY_LIMIT_VC12 = 475;
+  localparam int DELAY_LIMIT_VC11 = 356;
 
   // Bank write queue
   localparam int WRITE_QUEUE_DEPTH = 4;

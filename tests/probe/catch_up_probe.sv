@@ -67,7 +67,7 @@ module catch_up_probe
           held[g] <= 1'b0;
         end else if (judge_onehot[g] && count_ok[g] && caught_up) begin
           if (held[g])
-            $display("PROBE [%0.3f us] group %0d: catching_q from the branch cleared, fill below the lag limit",
+            $display("PROBE [%0.3f us] group %0d: catching_q from the branch cleared, fill back at the read margin",
                      $realtime / 1000.0, g);
           held[g] <= 1'b0;
         end else if (raised[g]) begin
@@ -85,7 +85,7 @@ module catch_up_probe
     end
   end
 
-  // Judge a fill of 33 or more after the wait by the catch-up rule only because of the branch
+  // Judge a fill of 17 or more after the wait by the catch-up rule only because of the branch
   assign kept = judge_take & count_ok[judge_index] & ~caught_up & step_held & ~step_waiting;
   assign spared = kept & ~overrun_new & (records[judge_index].state == GROUP_ACTIVE)
                 & ~(record_onehot[judge_index] & (reference_change | activate));
@@ -112,7 +112,7 @@ module catch_up_probe
       for (int g = 0; g < NUM_GROUPS; g++) begin
         if (taken[g]) begin
           if (taken_count[g] == 0)
-            $display("PROBE [%0.3f us] group %0d: first wait at the boundary judged with a fill of 33 or more",
+            $display("PROBE [%0.3f us] group %0d: first wait at the boundary judged with a fill of 17 or more",
                      $realtime / 1000.0, g);
           taken_count[g]++;
         end
@@ -126,7 +126,7 @@ module catch_up_probe
       end
       if (kept) begin
         if (kept_count[judge_index] == 0)
-          $display("PROBE [%0.3f us] group %0d: first fill of 33 or more after the wait judged as catching up",
+          $display("PROBE [%0.3f us] group %0d: first fill of 17 or more after the wait judged as catching up",
                    $realtime / 1000.0, judge_index);
         kept_count[judge_index]++;
       end
