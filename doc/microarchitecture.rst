@@ -220,9 +220,9 @@ or the priority in the table.
    * - Credit count (free clock)
      - 4
      - Credit register (+1) and R0 grant (-1), both in one cycle
-   * - Count (lap and position), count valid, absolute and later marks, catching up
-     - 12 + 4
-     - Count step; a reference change by the controller clears count valid and sets the marks
+   * - Count (lap and position), count valid, absolute, later, hold and again marks, catching up
+     - 12 + 6
+     - Count step; a reference change by the controller clears count valid and sets the marks, and the switch after it turns the hold mark into the again mark
    * - Offset (lap and position)
      - 3 + 9
      - R1, else controller activation
@@ -266,12 +266,17 @@ resynchronizes the count:
   marks the close as late and the position lies in the lower half of the region;
 - a jump back (the new reference has written less) is taken, so the reader
   waits for it;
-- a jump ahead is ignored, so the reader keeps the pace of the later member and
-  the tail of the current string, which still holds the old reference's bytes,
-  is never read early.
+- a jump ahead (the new reference has written more) is held until the group's
+  next switch: the count steps on by one, because the tail of the current
+  string may still hold the old reference's bytes, and the hold mark becomes
+  the again mark at the switch, so that the first byte after it resynchronizes
+  the count once more and takes the jump. The reader then catches up.
 
 Jumps within 16 bytes go to the nearer side; a longer jump follows the
 controller's hint, which tells whether the new reference is later than the pace.
+A position above the count's own is a jump back across a lap and a position
+below it a jump ahead across one. The again mark reads as count not valid in
+the step only, so the reader goes on reading at the held count until then.
 
 Fill is the count less the offset, as a signed number in half of ``C``.
 ``has_data`` is a fill of 16 or more and an overrun is a fill of 51 or more (42
@@ -361,9 +366,9 @@ Read state, epoch record of group ``g`` at addresses ``384 + 2g`` and
 
 Only the controller uses these, and only when it takes a string or closes an
 epoch, so they live in the read state's unused addresses rather than in the
-group entries. ``pace`` is the ``NT`` of the latest member whose count the
-group's reader has followed since activation; it survives the resets of the
-other fields at each opening. Addresses from ``336 + NUM_GROUPS`` to 383, and
+group entries. ``pace`` is the ``NT`` of the reference member whose count the
+group's reader follows, taken at every close that sets the reference; it
+survives the resets of the other fields at each opening. Addresses from ``336 + NUM_GROUPS`` to 383, and
 from ``384 + 2 * NUM_GROUPS`` up, are not used.
 
 Memory ports
@@ -470,8 +475,8 @@ first byte of the next string; the group aligns again on the next string. Any
 later first close activates the group, and the reader then catches up.
 
 At every close that changes the reference the controller tells the entry
-whether the new reference is later than the pace, and moves the pace to the
-new reference when it is. At activation it tells instead whether the
+whether the new reference is later than the pace, and every close that sets the
+reference moves the pace to it. At activation it tells instead whether the
 reference's count has passed the region size (a reference 135 frames or more
 into its string at VC-12, 138 at VC-11), which gives the lap of the first
 count.
@@ -656,10 +661,12 @@ These fill gaps in the specification or depart from it.
    only a fill that brings the earliest member within a word of the region
    size counts as an overrun.
 #. When the reference changes to an earlier member, the count keeps the pace
-   of the later member it followed, rather than jumping ahead. The old
-   reference's bytes of the current string are still read, and the group keeps
-   its lag of at most the delay limit behind its earliest member, which the
-   buffer holds.
+   of the later member it followed until the group's next switch, and only
+   then jumps ahead to the new reference's count. The old reference's bytes of
+   the current string are still read in time, and from the next string the
+   reader lags the new reference by no more than the reader lag, so a member
+   that joins within the limit of the remaining members stays within the
+   buffer. The jump starts a catch-up, as an activation does.
 #. A member within the limit joins; a member past it gets no origin, so
    ``MEMBER_STATUS.joined`` stays 0 for it.
 #. RS-Ack follows every change of SQ between two good strings, also of a member

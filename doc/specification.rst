@@ -148,8 +148,14 @@ Each group has a bytes-written count, a pointer modulo ``C`` held as a lap
 reference member, the write stage sets the position to
 ``(wp - origin) mod R`` of that member after the byte, and steps the lap up when
 the position wraps past ``R - 1`` (or down when it moves back across zero,
-which happens only at a change of reference). The count is always the number of
-the reference member's bytes written since its origin, modulo ``C``.
+which happens only at a change of reference). The count is the number of the
+reference member's bytes written since its origin, modulo ``C``. After a change
+of reference, a count that falls back (the new reference has written less)
+follows at once, and the reader waits. A count that moves ahead (the new
+reference has written more) follows at the first byte after the group's next
+list switch, because until then the reader may still read the old reference's
+bytes of the current string, and the count steps on by one for each byte of
+the new reference in the meantime.
 
 Write state fields (four 512x32 memories, one record a member, 128 bits):
 
@@ -359,10 +365,11 @@ alarm). It stops, clears its lists and aligns again from the next string. The
 same happens when its reference member is FAIL at an epoch close and no other
 member gives a valid list, and when the group is disabled.
 
-Two readers lag without being behind their buffer: a group that has just become
-active, and a group that waits at its boundary for its pending list while the
+Three readers lag without being behind their buffer: a group that has just
+become active, a group that waits at its boundary for its pending list while the
 reference it follows writes on (as it does while a later member holds the epoch
-open). Such a group catches up. Until its fill is next 16 or less, back at the
+open), and a group whose count has just moved ahead to a new reference. Such a
+group catches up. Until its fill is next 16 or less, back at the
 read margin with the whole backlog of the reader lag before it, it overruns
 only when its fill plus the group's differential delay in byte times reaches
 ``R - 8`` (504 for VC-12, 376 for VC-11), which is when its earliest member

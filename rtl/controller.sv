@@ -1284,11 +1284,10 @@ module controller
             command_reference <= (record.state == GROUP_ALIGNING) || !record.ref_valid || (record.ref_member != epoch.latest_member);
 
             // Tell the entry whether the new reference is later than the pace the reader follows, or at activation
-            // whether the reference's count has passed the region size
+            // whether the reference's count has passed the region size. The count follows the new reference either
+            // way, so the pace moves to it.
             command_later <= (record.state == GROUP_ALIGNING) ? close_late : later_than(epoch.latest, epoch.pace);
-            if ((record.state == GROUP_ALIGNING) || later_than(epoch.latest, epoch.pace)) begin
-              epoch.pace <= epoch.latest;
-            end
+            epoch.pace <= epoch.latest;
             epoch_dirty <= 1'b1;
             record.delay <= close_delay;
             record.sequence_alarm <= close_fault;

@@ -102,6 +102,7 @@ module group_state
   logic [NUM_GROUPS-1:0] count_ok;
   logic [NUM_GROUPS-1:0] count_absolute;
   logic [NUM_GROUPS-1:0] count_later;
+  logic [NUM_GROUPS-1:0] count_hold;
   logic [NUM_GROUPS-1:0] catching_up;
   logic step_valid;
   logic [5:0] step_group;
@@ -110,6 +111,9 @@ module group_state
   logic step_ok;
   logic step_absolute;
   logic step_later;
+  logic step_hold;
+  logic [1:0] step_jump;
+  logic step_ahead;
   logic [NUM_GROUPS-1:0] step_onehot;
   logic [11:0] count_new;
   logic judge_valid;
@@ -148,6 +152,7 @@ module group_state
       step_ok <= count_ok[count_index];
       step_absolute <= count_absolute[count_index];
       step_later <= count_later[count_index];
+      step_hold <= count_hold[count_index];
     end
     // Take the offset with the new count. A read of the group in that cycle moves the offset, and the judgement is
     // then left to the next byte.
@@ -156,7 +161,7 @@ module group_state
       judge_count <= count_new;
       judge_offset <= offset[step_index];
       judge_delay <= records[step_index].delay;
-      judge_catching <= catching_up[step_index] | (at_boundary[step_index] & ~ready[step_index]);
+      judge_catching <= catching_up[step_index] | step_ahead | (at_boundary[step_index] & ~ready[step_index]);
       judge_stale <= r1_onehot[step_index];
     end
   end
@@ -167,9 +172,13 @@ module group_state
     end else if (step_absolute) begin
       count_new = {2'b00, step_later & (step_position < (line_vc11 ? 9'd192 : 9'd256)), step_position};
     end else begin
-      count_new = count_resync(step_count, step_position, step_later, line_vc11);
+      count_new = count_resync(step_count, step_position, step_later, ~step_hold, line_vc11);
     end
   end
+
+  // Flag a resynchronization that moves the count ahead, since the reader then lags and catches up
+  assign step_jump = resync_jump(step_count, step_position, step_later, line_vc11);
+  assign step_ahead = ~step_ok & ~step_absolute & ~step_hold & step_jump[0];
 
   assign step_onehot = NUM_GROUPS'(step_valid) << step_group;
   assign step_index = (32'(step_group) < NUM_GROUPS) ? step_group[GROUP_BITS-1:0] : '0;
@@ -225,6 +234,8 @@ module group_state
     logic catching_q;
     logic absolute_q;
     logic later_q;
+    logic hold_q;
+    logic again_q;
     logic reference_moved;
 
     assign step_hit = step_onehot[g];
@@ -308,6 +319,8 @@ module group_state
         catching_q <= 1'b0;
         absolute_q <= 1'b0;
         later_q <= 1'b0;
+        hold_q <= 1'b0;
+        again_q <= 1'b0;
         rs_ack_q <= 1'b0;
         has_data_q <= 1'b0;
         at_boundary_q <= 1'b0;
@@ -324,7 +337,19 @@ module group_state
           ok_q <= 1'b1;
         end
 
-        if (record_hit && activate) begin
+        // Hold a jump ahead until the switch after a reference change, because the current string may still hold the
+        // old reference's bytes, and resynchronize again at the first byte after that switch
+        if (reference_moved) begin
+          hold_q <= ~activate & ~restart & ~switch_list;
+          again_q <= 1'b0;
+        end else if (switch_list && hold_q) begin
+          hold_q <= 1'b0;
+          again_q <= 1'b1;
+        end else if (step_hit && !step_ok) begin
+          again_q <= 1'b0;
+        end
+
+        if ((record_hit && activate) || (step_hit && step_ahead)) begin
           catching_q <= 1'b1;
         end else if (judge_hit && ok_q && caught_up) begin
           catching_q <= 1'b0;
@@ -411,9 +436,10 @@ module group_state
     assign has_data[g] = has_data_q;
     assign at_boundary[g] = at_boundary_q;
     assign overrun_request[g] = overrun_q;
-    assign count_ok[g] = ok_q;
+    assign count_ok[g] = ok_q & ~again_q;
     assign count_absolute[g] = absolute_q;
     assign count_later[g] = later_q;
+    assign count_hold[g] = hold_q;
     assign catching_up[g] = catching_q;
   end
 

@@ -220,11 +220,11 @@ package vcat_pkg;
     add_one = {lap, position};
   endfunction
 
-  // Take the first count of a new reference member. A jump back applies, because the new member lags, and a jump ahead
-  // is ignored, so that the reader keeps the slower pace. Jumps within 16 bytes go to the nearer side, longer ones
-  // follow the controller's hint.
-  function automatic logic [11:0] count_resync(input logic [11:0] count_value, input logic [8:0] position, input logic later,
-                                               input logic line_vc11);
+  // Tell which way the first count of a new reference member moves the count: back when the new member has written
+  // less, ahead when it has written more, and neither when it continues the count. Jumps within 16 bytes go to the
+  // nearer side, longer ones follow the controller's hint.
+  function automatic logic [1:0] resync_jump(input logic [11:0] count_value, input logic [8:0] position, input logic later,
+                                             input logic line_vc11);
     logic signed [10:0] region;
     logic signed [10:0] difference;
     logic continues;
@@ -237,10 +237,26 @@ package vcat_pkg;
     near_back = (difference >= region - 11'sd15) || ((difference >= -11'sd15) && (difference <= 11'sd0));
     far = (difference >= 11'sd18) || ((difference < 11'sd0) && (difference >= 11'sd18 - region)) || (difference == 11'sd0);
     back = !continues && (near_back || (far && later));
-    if (back && (difference > 11'sd0)) begin
+    resync_jump = {back, !continues && !back};
+  endfunction
+
+  // Take the first count of a new reference member. A jump back applies at once, because the new member lags, and a
+  // jump ahead only when allowed; otherwise the count steps on. A position above the count's own is a wrap back, and a
+  // position below it a wrap ahead.
+  function automatic logic [11:0] count_resync(input logic [11:0] count_value, input logic [8:0] position, input logic later,
+                                               input logic ahead_allowed, input logic line_vc11);
+    logic [1:0] jump;
+    logic above;
+    jump = resync_jump(count_value, position, later, line_vc11);
+    above = (position > count_value[8:0]);
+    if (jump[1] && above) begin
       count_resync = {count_value[11:9] - 3'd1, position};
-    end else if (back) begin
+    end else if (jump[1]) begin
       count_resync = {count_value[11:9], position};
+    end else if (jump[0] && ahead_allowed && above) begin
+      count_resync = {count_value[11:9], position};
+    end else if (jump[0] && ahead_allowed) begin
+      count_resync = {count_value[11:9] + 3'd1, position};
     end else begin
       count_resync = add_one(count_value, line_vc11);
     end
