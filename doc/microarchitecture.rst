@@ -223,9 +223,9 @@ or the priority in the table.
    * - Credit count (free clock)
      - 4
      - Credit register (+1) and R0 grant (-1), both in one cycle
-   * - Count (lap and position), count valid, absolute and later marks, catching up
-     - 12 + 4
-     - Count step; a reference change by the controller clears count valid and sets the marks
+   * - Count (lap and position), count valid, absolute, later, hold and again marks, catching up
+     - 12 + 6
+     - Count step; a reference change by the controller clears count valid and sets the marks, and the switch after it turns the hold mark into the again mark
    * - Offset (lap and position)
      - 3 + 9
      - R1, else controller activation
@@ -237,7 +237,7 @@ or the priority in the table.
      - Switch, else R1
    * - Select B, ready, changed, RS-Ack
      - 4
-     - Controller restart, else switch, else controller ready
+     - Controller restart, else switch, else controller ready or change
    * - ``has_data``, ``at_boundary``
      - 2
      - R1 or switch, else activation or reference change, else count step
@@ -250,7 +250,10 @@ the R1 update of the read that reaches the boundary while the list is ready,
 the controller's write that makes the list ready while the reader waits at the
 boundary, or the activation. It loads the current member and its last mark
 from the new list's head, toggles select B, clears ready, zeroes the column
-count and toggles RS-Ack if the list changed. The controller edits the pending
+count and toggles RS-Ack if the list changed. A restart of an enabled group
+toggles RS-Ack too when a change waits, either from a close whose list has
+not been switched in or from a close that stops the group, which passes its
+change without making a list ready. The controller edits the pending
 list only while ready is 0, and the switch consumes ready, so their writes
 never meet. The scheduler judges a port conflict on the member that is current
 when it picks, so a group is held for the one cycle after its switch.
@@ -266,21 +269,27 @@ resynchronizes the count:
   marks the close as late and the position lies in the lower half of the region;
 - a jump back (the new reference has written less) is taken, so the reader
   waits for it;
-- a jump ahead is ignored, so the reader keeps the pace of the later member and
-  the tail of the current string, which still holds the old reference's bytes,
-  is never read early.
+- a jump ahead (the new reference has written more) is held until the group's
+  next switch: the count steps on by one, because the tail of the current
+  string may still hold the old reference's bytes, and the hold mark becomes
+  the again mark at the switch, so that the first byte after it resynchronizes
+  the count once more and takes the jump. The reader then catches up.
 
 Jumps within 16 bytes go to the nearer side; a longer jump follows the
 controller's hint, which tells whether the new reference is later than the pace.
+A position above the count's own is a jump back across a lap and a position
+below it a jump ahead across one. The again mark reads as count not valid in
+the step only, so the reader goes on reading at the held count until then.
 
 Fill is the count less the offset, as a signed number in half of ``C``.
-``has_data`` is a fill of 16 or more and an overrun is a fill of 33 or more. A
-negative fill means the reader is ahead of the reference and simply waits.
-From activation until its fill first falls below 33, the reader catches up:
-only a fill that, with the group's differential delay, comes within a word of
-the region size counts as an overrun. A reader that waits at its boundary for
-the pending list is judged the same way, and a fill of 33 or more in that wait
-starts a catch-up that lasts until the fill falls below 33 again.
+``has_data`` is a fill of 16 or more and an overrun is a fill of 51 or more (42
+or more for VC-11). A negative fill means the reader is ahead of the reference
+and simply waits. From activation until its fill is first 16 or less, the
+reader catches up: only a fill that, with the group's differential delay,
+comes within a word of the region size counts as an overrun. A reader that
+waits at its boundary for the pending list is judged the same way, and a fill
+of 17 or more in that wait starts a catch-up that lasts until the fill is 16
+or less again.
 
 Memory packing
 --------------
@@ -309,7 +318,8 @@ Write state, one record a member, 128 bits:
 The string field holds, for positions 1 to 15, bit ``24 - p`` and, for
 positions 24 to 32, bit ``32 - p``. While hunting, bits 10 to 0 hold the bit-1
 history and bits 21 to 11 the bit-2 history, so that the string found at
-position 11 keeps its MFI and SQ and its CRC is computed from those 11 bits.
+position 11 keeps its MFI and SQ and its CRC is computed from those 11 bits,
+and the position field counts the K4s received, up to 10.
 
 Read state, one record a member (addresses 0 to 335), 64 bits:
 
@@ -360,9 +370,9 @@ Read state, epoch record of group ``g`` at addresses ``384 + 2g`` and
 
 Only the controller uses these, and only when it takes a string or closes an
 epoch, so they live in the read state's unused addresses rather than in the
-group entries. ``pace`` is the ``NT`` of the latest member whose count the
-group's reader has followed since activation; it survives the resets of the
-other fields at each opening. Addresses from ``336 + NUM_GROUPS`` to 383, and
+group entries. ``pace`` is the ``NT`` of the reference member whose count the
+group's reader follows, taken at every close that sets the reference; it
+survives the resets of the other fields at each opening. Addresses from ``336 + NUM_GROUPS`` to 383, and
 from ``384 + 2 * NUM_GROUPS`` up, are not used.
 
 Memory ports
@@ -472,7 +482,8 @@ group at its first close, and marks the pending list ready, with RS-Ack to
 toggle at the switch if the epoch was marked as changed. The delay figure is
 the latest member within the limit less the earliest. An empty pending list or
 no member within the limit, or in a group without LCAS a member that failed,
-missed its report or was late, instead marks the group to stop: the reader
+missed its report or was late, instead marks the group to stop, with RS-Ack to
+toggle at the stop if the epoch was marked as changed: the reader
 finishes the string with its list, and the next service after the reader has
 reached the boundary stops the group, without the overrun alarm. A first
 alignment whose earliest member started its string more than 139 frames before
@@ -481,8 +492,8 @@ first byte of the next string; the group aligns again on the next string. Any
 later first close activates the group, and the reader then catches up.
 
 At every close that changes the reference the controller tells the entry
-whether the new reference is later than the pace, and moves the pace to the
-new reference when it is. At activation it tells instead whether the
+whether the new reference is later than the pace, and every close that sets the
+reference moves the pace to it. At activation it tells instead whether the
 reference's count has passed the region size (a reference 135 frames or more
 into its string at VC-12, 138 at VC-11), which gives the lap of the first
 count.
@@ -624,7 +635,12 @@ These fill gaps in the specification or depart from it.
    capture at the next payload byte, so the string found at position 11 has the
    start of its position 1. An armed capture is marked by the halved index 31.
    While hunting, string bits 10 to 0 hold the bit-1 history and bits 21 to 11
-   the bit-2 history.
+   the bit-2 history, and the position field counts the K4s received since the
+   hunt began (1 after a loss of alignment, which keeps that K4). The pattern
+   is taken only when 10 K4s came before the one that completes it, because
+   the history's zeros from the initialization walk or the loss would
+   otherwise stand for the 0 of position 1, and the string would be taken
+   with the walk's start pointer and stamp.
 #. The pending list is built afresh in each epoch, by insertion at each report,
    rather than copied after the switch and edited at the close. The list and
    its order are the same.
@@ -638,8 +654,8 @@ These fill gaps in the specification or depart from it.
    ``reported`` mark, a late mark and ``previous_good``. The epoch figures live in
    read-state addresses 336 and up.
 #. A member is judged against the earliest member so far, when it reports. An
-   earlier member by more than the limit completes its string 14 frames
-   sooner, so it has reported by then. A member is not reported again at the
+   earlier member by more than the limit completes its string more than 13
+   frames sooner, so it has reported by then. A member is not reported again at the
    close. A string that comes after its epoch closed fails its member as late
    only if the member is in its group: an IDLE member's timing carries no
    payload.
@@ -653,7 +669,7 @@ These fill gaps in the specification or depart from it.
    member that can carry payload. While such a member holds the
    epoch open, the reader waits at its boundary and the old reference writes
    on, so a member more than about a frame later than the reference would take
-   the fill past 33. That wait starts a catch-up rather than an overrun, and
+   the fill past the overrun limit. That wait starts a catch-up rather than an overrun, and
    the close then moves the count back to the new reference.
 #. A bad string with no open epoch opens the epoch after the last closed one,
    with that epoch's MFI and its own stamp, so that it counts as the member's
@@ -676,14 +692,16 @@ These fill gaps in the specification or depart from it.
    more than 139 frames before the close. The reader then starts at the
    boundary of the next string and may be behind the reference by up to the
    delay limit, for example when a member one frame past the limit held the
-   first epoch open; it catches up, and until its fill first falls below 33 only
-   a fill that brings the earliest member within a word of the region size
-   counts as an overrun.
+   first epoch open; it catches up, and until its fill is first 16 or less
+   only a fill that brings the earliest member within a word of the region
+   size counts as an overrun.
 #. When the reference changes to an earlier member, the count keeps the pace
-   of the later member it followed, rather than jumping ahead. The old
-   reference's bytes of the current string are still read, and the group keeps
-   its lag of at most the delay limit behind its earliest member, which the
-   buffer holds.
+   of the later member it followed until the group's next switch, and only
+   then jumps ahead to the new reference's count. The old reference's bytes of
+   the current string are still read in time, and from the next string the
+   reader lags the new reference by no more than the reader lag, so a member
+   that joins within the limit of the remaining members stays within the
+   buffer. The jump starts a catch-up, as an activation does.
 #. A member within the limit joins; a member past it gets no origin, so
    ``MEMBER_STATUS.joined`` stays 0 for it.
 #. RS-Ack follows every change of SQ between two good strings, also of a member

@@ -72,12 +72,16 @@ the buffer. A byte with ``pp_k4`` set (always with ``pp_ovh``) is K4. Bit 1 of
 K4 is ``pp_data[7]`` and bit 2 is ``pp_data[6]``.
 
 Multiframe alignment uses the bit-1 sequence. A member out of alignment keeps
-its last 11 bit-1 values and its last 11 bit-2 values. When the bit-1 values
-equal ``0111 1111 110`` (oldest first), the member is aligned, the K4 just
-received is string position 11, and the kept bit-2 values are positions 1 to 11
-of the string (MFI and SQ). The CRC restarts from them, and each K4 with bit 1
-at 0 records a string start at the next payload byte while hunting, so the
-first string after alignment is already complete and has its start record. An aligned
+its last 11 bit-1 values and its last 11 bit-2 values, and counts the K4s that
+it has received since it began to hunt. When 11 have been received and the
+bit-1 values equal ``0111 1111 110`` (oldest first), the member is aligned, the
+K4 just received is string position 11, and the kept bit-2 values are positions
+1 to 11 of the string (MFI and SQ). The zeros that the initialization walk or a
+loss of alignment leaves in the history are not received values, so the K4 of
+position 1 is always one that the member received. The CRC restarts from the
+kept values, and each K4 with bit 1 at 0 records a string start at the next
+payload byte while hunting, so the first string after alignment is already
+complete and has its start record. An aligned
 member counts positions 1 to 32 at each K4 and compares bit 1 at positions 1 to
 11 with the same pattern. One mismatch declares loss of multiframe alignment
 (LOM), and the member hunts again from that K4.
@@ -144,8 +148,14 @@ Each group has a bytes-written count, a pointer modulo ``C`` held as a lap
 reference member, the write stage sets the position to
 ``(wp - origin) mod R`` of that member after the byte, and steps the lap up when
 the position wraps past ``R - 1`` (or down when it moves back across zero,
-which happens only at a change of reference). The count is always the number of
-the reference member's bytes written since its origin, modulo ``C``.
+which happens only at a change of reference). The count is the number of the
+reference member's bytes written since its origin, modulo ``C``. After a change
+of reference, a count that falls back (the new reference has written less)
+follows at once, and the reader waits. A count that moves ahead (the new
+reference has written more) follows at the first byte after the group's next
+list switch, because until then the reader may still read the old reference's
+bytes of the current string, and the count steps on by one for each byte of
+the new reference in the meantime.
 
 Write state fields (four 512x32 memories, one record a member, 128 bits):
 
@@ -172,7 +182,7 @@ Write state fields (four 512x32 memories, one record a member, 128 bits):
      - Frame count modulo 8 and halved byte index at the last string start
    * - aligned, position
      - 1 + 5
-     - Multiframe alignment and string position of the last K4 (0 for position 1)
+     - Multiframe alignment and string position of the last K4 (0 for position 1); while hunting, the number of K4s received, up to 10
    * - string
      - 24
      - MFI, SQ, CTRL, MST and RS-Ack as received; while hunting, the MFI and SQ bits hold the bit-2 history and the CTRL and MST bits the bit-1 history
@@ -274,7 +284,7 @@ Group epoch
    - a member whose ``NT`` lies more than the delay limit after the earliest
      member so far, when it reports, is in excess delay and becomes FAIL, and
      its report says so (a member earlier by more than the limit completes
-     its string 14 frames sooner, so it has reported by then); a string that
+     its string more than 13 frames sooner, so it has reported by then); a string that
      comes after its epoch closed fails its member as late;
    - the payload list for the next string is decided (Sequence lists).
 
@@ -282,8 +292,8 @@ Group epoch
    of string ``M + 1`` and for the copy that follows it.
 
 Delay limit
-   494 byte times for VC-12 and 366 for VC-11, both 14.1 frames (1.76 ms). The
-   derivation is under Sizes and margins.
+   475 byte times for VC-12 (13.6 frames, 1.70 ms) and 356 for VC-11 (13.7
+   frames, 1.71 ms). The derivation is under Sizes and margins.
 
 Sequence lists
 --------------
@@ -353,15 +363,18 @@ When a group first becomes active, its read offset is set to the boundary of
 the string after the one it aligned on, and its first byte is the first payload
 byte of that string.
 
-A group whose fill reaches 33 or more has fallen behind its buffer (overrun
+A group whose fill reaches 51 or more (42 or more for VC-11), one more than
+the reader lag (Sizes and margins), has fallen behind its buffer (overrun
 alarm). It stops, clears its lists and aligns again from the next string. The
 same happens when its reference member is FAIL at an epoch close and no other
 member gives a valid list, and when the group is disabled.
 
-Two readers lag without being behind their buffer: a group that has just become
-active, and a group that waits at its boundary for its pending list while the
+Three readers lag without being behind their buffer: a group that has just
+become active, a group that waits at its boundary for its pending list while the
 reference it follows writes on (as it does while a later member holds the epoch
-open). Such a group catches up. Until its fill next falls below 33, it overruns
+open), and a group whose count has just moved ahead to a new reference. Such a
+group catches up. Until its fill is next 16 or less, back at the
+read margin with the whole backlog of the reader lag before it, it overruns
 only when its fill plus the group's differential delay in byte times reaches
 ``R - 8`` (504 for VC-12, 376 for VC-11), which is when its earliest member
 comes within a word of writing over a byte not yet read.
@@ -433,7 +446,10 @@ follows.
   member's good string changes its SQ, or moves its CTRL between NORM, EOS or
   DNU and IDLE or ADD, against the member's previous string, which must also
   be good. Changes among NORM, EOS and DNU do not toggle it, and neither does
-  the sink's own removal or return of a FAIL member. The value goes out on
+  the sink's own removal or return of a FAIL member. When the group stops
+  before that boundary is switched (an overrun in mid-string, or a stop at
+  the boundary because no list can follow), the value toggles at the stop
+  instead, so an epoch's change is never lost. The value goes out on
   ``lr_rs_ack``; the reports of string ``M`` carry the value from before the
   boundary of string ``M + 1``.
 - The transmit side keeps each member's last report and sets MST bit ``n`` to
@@ -460,15 +476,21 @@ Read margin
    within a frame, and the halved stamp's error of one byte.
 
 Reader lag
-   The reader may lag the reference member by up to 32 bytes before the
-   overrun alarm (the 16 of the read margin and 16 of backlog).
+   The reference member may send all of a frame's bytes back to back
+   (interface specification, section Pointer processor port), while a group
+   is read at most every second cycle and a column of ``k`` members at most
+   every ``2k`` cycles. The reader therefore falls behind by up to one frame
+   of the reference's payload bytes before it reads them in the rest of the
+   frame. It may lag the reference member by up to 50 bytes for VC-12 (the 16
+   of the read margin and 34 of backlog) and 41 for VC-11 (16 and 25) before
+   the overrun alarm.
 
 Usable delay
    The earliest member must not overwrite a byte before it is read, so the
-   delay in payload bytes must stay below ``R`` less the lag: 480 bytes for
-   VC-12 (14.1 frames, 1.76 ms) and 352 for VC-11 (14.1 frames, 1.76 ms). In
+   delay in payload bytes must stay below ``R`` less the lag: 462 bytes for
+   VC-12 (13.6 frames, 1.70 ms) and 343 for VC-11 (13.7 frames, 1.71 ms). In
    byte times, which count the member's overhead bytes too, that is
-   ``480 * 35 / 34 = 494`` and ``352 * 26 / 25 = 366``.
+   ``462 * 35 / 34 = 475`` and ``343 * 26 / 25 = 356``, rounded down.
 
 Throughput
    At 85.54 MHz a frame has 10,692 cycles. A full VC-12 load brings 8,820 bytes

@@ -621,6 +621,7 @@ module controller
       group_activate <= 1'b0;
       group_restart <= 1'b0;
       group_ready <= 1'b0;
+      group_changed <= 1'b0;
       group_reference <= 1'b0;
       alarm_event <= 1'b0;
 
@@ -1289,6 +1290,7 @@ module controller
             // Stop the group at the boundary, after the reader has finished this string with its list
             if (record.state == GROUP_ACTIVE) begin
               record.stop_pending <= 1'b1;
+              command_changed <= epoch.change_seen;
             end
             phase <= SERVICE_WRITE;
           end else begin
@@ -1325,11 +1327,10 @@ module controller
             command_reference <= (record.state == GROUP_ALIGNING) || !record.ref_valid || (record.ref_member != epoch.latest_member);
 
             // Tell the entry whether the new reference is later than the pace the reader follows, or at activation
-            // whether the reference's count has passed the region size
+            // whether the reference's count has passed the region size. The count follows the new reference either
+            // way, so the pace moves to it.
             command_later <= (record.state == GROUP_ALIGNING) ? close_late : later_than(epoch.latest, epoch.pace);
-            if ((record.state == GROUP_ALIGNING) || later_than(epoch.latest, epoch.pace)) begin
-              epoch.pace <= epoch.latest;
-            end
+            epoch.pace <= epoch.latest;
             epoch_dirty <= 1'b1;
             record.delay <= close_delay;
             record.sequence_alarm <= close_fault;
