@@ -297,7 +297,7 @@ issued while the core is in reset or initializing completes at once with
    * - 4
      - member
      - RO
-     - ``MEMBER_STATUS``: bit 0 aligned, bit 1 FAIL, bit 2 joined (the member has had a read origin written since its group last aligned; it stays 1 after the member leaves the list), bits 8:3 SQ, bits 12:9 CTRL, bits 20:13 CRC error count (saturating)
+     - ``MEMBER_STATUS``: bit 0 aligned, bit 1 FAIL, bit 2 joined (the member has had a read origin written since its group last aligned and since the member last aligned; it stays 1 after the member leaves the list while aligned), bits 8:3 SQ, bits 12:9 CTRL, bits 20:13 CRC error count (saturating)
 
 A mailbox access and the controller meet on the read-state port; the
 controller's access in that cycle goes first and the mailbox waits a cycle. A

@@ -328,7 +328,8 @@ that ``next_a`` is the last member of the column (likewise for B). The group
 entry keeps each list's head and whether the head is also its last member.
 ``join_tag`` is the group's generation when the member took its origin; the
 member is joined while it equals the group's generation, which steps 1, 2, 3
-at each new alignment, and every visit clears a stale tag. ``last_ptr`` is bits
+at each new alignment. Every visit clears a stale tag, and the visit that finds
+the member out of alignment clears its tag. ``last_ptr`` is bits
 8 to 4 of the string-start pointer of the last string taken, and ``taken``
 tells that ``last_ptr`` holds a string taken since the member last aligned.
 ``report_tag`` is the MFI of the member's last report in an epoch, ``late``
@@ -438,7 +439,8 @@ group is handled as follows.
 A bad string with no epoch to report to (while the pending list waits for its
 switch, or before the group's first close) only counts in the error count and
 fails the member. A visit that finds a loss of alignment fails and reports the
-member, and marks the open epoch as one in which a member has no string.
+member, clears its join tag, so that the member takes a new origin when it
+returns, and marks the open epoch as one in which a member has no string.
 
 A sweep counts the members that owe a report: aligned, provisioned, not past
 the limit, and not IDLE in their last good string (a member with no good string
@@ -538,7 +540,7 @@ Assertions
      - ``scheduler``
    * - Every grant reaches ``dm_valid`` and ``dm_group`` exactly at R5, and every byte had a grant
      - ``vcat_deskew``
-   * - Each read steps the offset by one after the last member of a column and otherwise keeps it; the member read belongs to its group's current alignment, so its origin has not moved since it joined. Together they give the advance of exactly one byte between a member's successive reads while it stays in the list.
+   * - Each read steps the offset by one after the last member of a column and otherwise keeps it; the member read belongs to its group's current alignment, so its origin has not moved since it joined, or has no join tag because it lost its own alignment and has not joined again. Together they give the advance of exactly one byte between a member's successive reads while it stays in the list.
      - ``scheduler``
 
 The assertions use only boolean expressions and ``$past`` at module level, the

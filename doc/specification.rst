@@ -312,7 +312,7 @@ keeps its origin until the switch that takes it out of the active list, and a
 joining member's origin is written in the same record write as its pending
 next field.
 
-A member that joins gets its read origin written once:
+A member that joins gets its read origin written:
 ``origin = ss_ptr - o(M) mod R``, where ``o(M)`` is the read offset at which
 string ``M`` starts. A group keeps that offset for its current epoch and adds
 ``S`` modulo ``C`` at each epoch close, so it is never more than one string
@@ -322,8 +322,14 @@ by 4,096, which is 1,024 modulo 3,072.) When a group first aligns at string
 ``M0``, ``o(M0) = 0``, and each member's origin is its own string-start
 pointer. The group needs an epoch at least every 32 strings to keep its anchor;
 a group that goes longer aligns again. The origin then stays fixed while the
-member stays in the group, so every member of the group reads the same payload
-position at the same offset.
+member stays in the group and aligned, so every member of the group reads the
+same payload position at the same offset.
+
+A member that loses its multiframe alignment loses its join, because its path,
+and with it the place of its bytes in the region, may have changed when it
+aligns again. It keeps its old origin until it joins again, and it takes a new
+origin from its first good string within the delay limit after it has aligned
+again, by the same rule.
 
 A string's payload starts 102 (VC-12) or 75 (VC-11) payload bytes before its
 string-start pointer, so the group's boundary for string ``M + 1`` is

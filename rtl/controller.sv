@@ -671,8 +671,8 @@ module controller
         end
 
         VISIT_DECIDE: begin
-          // Clear a join tag of an earlier alignment
-          if (!joined && (member_record.word0.join_tag != 2'd0)) begin
+          // Clear a join tag of an earlier alignment, or of a member that lost its own, whose path may have changed
+          if ((!joined || !visit.aligned) && (member_record.word0.join_tag != 2'd0)) begin
             member_record.word0.join_tag <= 2'd0;
             member_mask.word0.join_tag <= '1;
             member_dirty <= 1'b1;

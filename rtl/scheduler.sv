@@ -278,10 +278,11 @@ module scheduler
   assert property (@(posedge clk) disable iff (!rst_n) !r1_valid || (r1_offset_next == (r1_current_last ? offset_step : r1_offset)))
     else $error("scheduler: read offset moved by more than one");
 
-  // Check the member read belongs to its group's current alignment, so its origin has not moved since it joined
+  // Check the member read belongs to its group's current alignment, so its origin has not moved since it joined. A
+  // member that lost its alignment has no join tag, and keeps its origin until it joins again.
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(r1_valid && (records[r1_group[GROUP_BITS-1:0]].state == GROUP_ACTIVE))
-                   || (state_data.join_tag == records[r1_group[GROUP_BITS-1:0]].generation))
+                   || (state_data.join_tag == records[r1_group[GROUP_BITS-1:0]].generation) || (state_data.join_tag == 2'd0))
     else $error("scheduler: read of a member outside its group's alignment");
 
 endmodule
