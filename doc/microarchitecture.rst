@@ -420,7 +420,8 @@ group is handled as follows.
    the one after the last closed epoch. Opening moves the anchor to this MFI
    (at a new alignment it also steps the generation, so that every member
    takes a new origin) and clears the pending list and the SQ map. A member in
-   its group sets the earliest time if it is earlier.
+   its group sets the earliest time if it is earlier, and the first such member
+   starts the epoch's 16 frames.
 #. The member fails for a bad string or when its ``NT`` lies more than the
    delay limit after the earliest; a member in its group past the limit raises
    the excess-delay alarm. A good string of a member within the limit that is
@@ -449,8 +450,10 @@ members as the last sweep counted (a bad string counts as a report); a report
 counts only if its member counted both before and after it, so that a member
 that turns IDLE or joins during the epoch cannot close it early. The epoch
 also closes at the end of a full sweep during which it was open and no counted
-member still owed a report, 16 frames after it opened, or when a good string
-of the next MFI arrives.
+member still owed a report, 16 frames after the first report of a member in
+its group, or when a good string of the next MFI arrives. When the 16 frames
+run out while no member in its group has reported, the close keeps the epoch
+open and starts its 16 frames again.
 
 The close sets the reference, the delay figure and the alarms, activates the
 group at its first close, and marks the pending list ready, with RS-Ack to

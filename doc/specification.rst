@@ -225,8 +225,8 @@ Member status
 In group
    A member is in its group when its received CTRL is ADD, NORM, EOS or DNU
    (in a group without LCAS: whenever it is provisioned). Only members in their
-   group set a group's earliest and latest times, and the report says whether
-   the member is in its group (``lr_in_group``).
+   group set a group's earliest and latest times and start its 16-frame close,
+   and the report says whether the member is in its group (``lr_in_group``).
 
 String time
    From the stamp the controller forms the string's start frame ``F``: the
@@ -251,8 +251,10 @@ Group epoch
    IDLE, leaves IDLE or comes back within the limit during the epoch cannot
    close it early. The epoch also closes at the end of a full sweep during
    which it was open and no member still owed a report, 16 frames after the
-   first report, or when a good string of a later MFI arrives, whichever comes
-   first. A member that has not reported by then is FAIL for that string.
+   first report of a member in its group, or when a good string of a later MFI
+   arrives, whichever comes first. An epoch that only members not in their
+   group have reported to has no 16-frame close. A member that has not
+   reported by then is FAIL for that string.
 
    The epoch waits for the members that owe a report, rather than closing a
    fixed time after the reference member's report, because a member in its

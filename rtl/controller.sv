@@ -205,6 +205,7 @@ module controller
   logic close_fault;
   logic close_stale;
   logic close_late;
+  logic close_aged;
   logic [11:0] distance_frames;
   logic signed [6:0] distance_halves;
 
@@ -578,6 +579,7 @@ module controller
       close_fault <= 1'b0;
       close_stale <= 1'b0;
       close_late <= 1'b0;
+      close_aged <= 1'b0;
       distance_frames <= '0;
       distance_halves <= '0;
       close_request <= '0;
@@ -802,6 +804,12 @@ module controller
           if (capture) begin
             sq_map <= read_state_rdata;
             phase <= epoch_for_close ? CLOSE_START : VISIT_OPEN;
+
+            // Keep open past its 16 frames an epoch that no member in its group has reported to
+            if (epoch_for_close && close_aged && !epoch.earliest_valid) begin
+              record.epoch_frame <= frame_count[4:0];
+              phase <= SERVICE_WRITE;
+            end
           end
         end
 
@@ -854,6 +862,11 @@ module controller
             end
             if (!record.epoch_open) begin
               epoch.earliest_valid <= in_group_time;
+            end
+
+            // Start the 16-frame close at the first report of a member in its group
+            if (in_group_time && record.epoch_open && !epoch.earliest_valid) begin
+              record.epoch_frame <= frame_count[4:0];
             end
             epoch_dirty <= 1'b1;
           end
@@ -1228,6 +1241,7 @@ module controller
               record.fail_seen <= 1'b1;
             end
             close_request[group_safe] <= 1'b0;
+            close_aged <= !close_request[group_safe];
             epoch_for_close <= 1'b1;
             phase <= EPOCH_FIRST;
           end else begin
