@@ -421,9 +421,12 @@ group is handled as follows.
    (at a new alignment it also steps the generation, so that every member
    takes a new origin) and clears the pending list and the SQ map. A member in
    its group sets the earliest time if it is earlier, and the first such member
-   starts the epoch's 16 frames.
+   starts the epoch's 16 frames. In an active group a member that is not
+   joined does so only once it has been judged within the limit.
 #. The member fails for a bad string or when its ``NT`` lies more than the
-   delay limit after the earliest; a member in its group past the limit raises
+   delay limit after the earliest. A member that joins an active group and
+   lies ahead of the earliest is measured back from the latest instead, this
+   epoch's or the last close's. A member in its group past the limit raises
    the excess-delay alarm. A good string of a member within the limit that is
    not joined gives its origin: string-start pointer less the anchor position,
    modulo ``R``.
@@ -450,10 +453,10 @@ members as the last sweep counted (a bad string counts as a report); a report
 counts only if its member counted both before and after it, so that a member
 that turns IDLE or joins during the epoch cannot close it early. The epoch
 also closes at the end of a full sweep during which it was open and no counted
-member still owed a report, 16 frames after the first report of a member in
-its group, or when a good string of the next MFI arrives. When the 16 frames
-run out while no member in its group has reported, the close keeps the epoch
-open and starts its 16 frames again.
+member still owed a report, 16 frames after the first report of a member that
+sets the earliest time, or when a good string of the next MFI arrives. When
+the 16 frames run out while no such member has reported, the close keeps the
+epoch open and starts its 16 frames again.
 
 The close sets the reference, the delay figure and the alarms, activates the
 group at its first close, and marks the pending list ready, with RS-Ack to
@@ -612,7 +615,11 @@ These fill gaps in the specification or depart from it.
    read-state addresses 336 and up.
 #. A member is judged against the earliest member so far, when it reports. An
    earlier member by more than the limit completes its string 14 frames
-   sooner, so it has reported by then. A member is not reported again at the
+   sooner, so it has reported by then. A member that joins an active group is
+   judged against the times of the joined members, or of the last close, and
+   sets the earliest time only within the limit, so that an added member with
+   a much shorter path is refused rather than failing the members that carry
+   payload. A member is not reported again at the
    close. A string that comes after its epoch closed fails its member as late
    only if the member is in its group: an IDLE member's timing carries no
    payload.

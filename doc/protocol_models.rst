@@ -294,7 +294,9 @@ Members that set the earliest and latest time
    reference the latest member within the limit. The specification (section
    Controller, In group) now takes earliest and latest only over members in
    their group (CTRL ADD, NORM, EOS or DNU, or every member without LCAS),
-   and the reference model follows it.
+   and in an active group a member that joins sets the earliest only when it
+   lies within the limit of the joined members' times. The reference model
+   follows it.
 
 Decisions for the specification
 -------------------------------

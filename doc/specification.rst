@@ -227,6 +227,10 @@ In group
    (in a group without LCAS: whenever it is provisioned). Only members in their
    group set a group's earliest and latest times and start its 16-frame close,
    and the report says whether the member is in its group (``lr_in_group``).
+   In an active group, a member in its group that has not joined (an added
+   member, or one that returns after a loss of alignment) is first measured
+   against the group's times, and it sets the earliest time and starts the
+   close only when it lies within the delay limit (Group epoch).
 
 String time
    From the stamp the controller forms the string's start frame ``F``: the
@@ -251,9 +255,9 @@ Group epoch
    IDLE, leaves IDLE or comes back within the limit during the epoch cannot
    close it early. The epoch also closes at the end of a full sweep during
    which it was open and no member still owed a report, 16 frames after the
-   first report of a member in its group, or when a good string of a later MFI
-   arrives, whichever comes first. An epoch that only members not in their
-   group have reported to has no 16-frame close. A member that has not
+   first report of a member that sets the group's times (In group), or when a
+   good string of a later MFI arrives, whichever comes first. An epoch that no
+   such member has reported to has no 16-frame close. A member that has not
    reported by then is FAIL for that string.
 
    The epoch waits for the members that owe a report, rather than closing a
@@ -274,6 +278,14 @@ Group epoch
      its report says so (a member earlier by more than the limit completes
      its string 14 frames sooner, so it has reported by then); a string that
      comes after its epoch closed fails its member as late;
+   - in an active group, a member that joins is measured against the earliest
+     and latest times so far, or those of the last close while no member has
+     set them in the epoch. A member whose ``NT`` lies ahead of the earliest
+     time is measured back from the latest time, and a member past the delay
+     limit either way is in excess delay and becomes FAIL. An added member
+     with a much shorter path is thus refused, and the members that carry
+     payload go on. In a group that is not yet active, every member in its
+     group sets the times, so a group whose members all start in ADD forms;
    - the payload list for the next string is decided (Sequence lists).
 
    The epoch close for string ``M + 1`` waits for the switch at the boundary

@@ -154,6 +154,15 @@ def nt_difference(later, earlier, line):
     return frames * line.frame_bytes + 2 * halves
 
 
+def time_window(timing, times, line):
+    # the earliest member is the one that no other member precedes; the latest lies within the limit of it
+    earliest = min(timing, key=lambda n: (-min(nt_difference(times[o], times[n], line) for o in timing), n))
+    earliest_nt = times[earliest]
+    within = [n for n in timing if nt_difference(times[n], earliest_nt, line) <= line.limit]
+    latest = max(within, key=lambda n: (nt_difference(times[n], earliest_nt, line), -n))
+    return earliest_nt, times[latest]
+
+
 def sequence_key(ctrl, sq):
     return sq if ctrl in ("NORM", "EOS", "DNU") else None
 
@@ -224,7 +233,8 @@ def simulate(case):
 
     for number, group in sorted(groups.items()):
         group_members = sorted((m for m in members.values() if m.group == number), key=lambda m: m.number)
-        state = {"active": False, "anchor": None, "list": [], "origin": {}, "rs_ack": 0}
+        state = {"active": False, "anchor": None, "list": [], "origin": {}, "rs_ack": 0, "joined": set(),
+                 "window": None}
         epochs = []
         payload = []
         anchor_errors = []
@@ -244,6 +254,9 @@ def simulate(case):
             sq_before = {m.number: m.rx["sq"] if m.rx else None for m in group_members}
             took = set()
             rows = {}
+            # a group that aligns anew drops every join
+            if not state["active"]:
+                state["joined"] = set()
             for member in group_members:
                 aligned = member.aligned(string)
 
@@ -267,6 +280,7 @@ def simulate(case):
                     member.status_ok = False
                     member.previous_good = False
                     member.taken = False
+                    state["joined"].discard(member.number)
                     continue
                 member.last_taken_pointer = pointer
                 member.taken = True
@@ -290,23 +304,36 @@ def simulate(case):
             excess = []
             reference = None
             spread = None
-            # only members in their group set the earliest and latest times
+            # only members in their group set the earliest and latest times; in an active group a member that
+            # joins is first measured against the times of the joined members, or of the last close without them
             in_group = [n for n in times
                         if not group["lcas"] or members[n].rx and members[n].rx["ctrl"] in IN_GROUP]
-            if in_group:
-                # the earliest member is the one that no other member precedes
-                earliest = min(in_group, key=lambda n: (-min(nt_difference(times[o], times[n], line)
-                                                            for o in in_group), n))
-                earliest_nt = times[earliest]
+            timing = [n for n in in_group if not state["active"] or n in state["joined"]]
+            window = state["window"] if state["active"] else None
+            if timing:
+                window = time_window(timing, times, line)
+            if window and len(timing) < len(in_group):
+                # a joining member ahead of the earliest is measured back from the latest
+                earliest_nt, latest_nt = window
+                timing += [n for n in in_group if n not in timing
+                           and max(nt_difference(times[n], earliest_nt, line),
+                                   nt_difference(latest_nt, times[n], line)) <= line.limit]
+                window = time_window(timing, times, line) if timing else window
+            if window:
+                earliest_nt, latest_nt = window
                 offsets = {n: nt_difference(t, earliest_nt, line) for n, t in times.items()}
                 spread = max(offsets[n] for n in in_group)
                 beyond = [n for n, value in offsets.items() if value > line.limit]
+                beyond += [n for n in in_group if n not in timing and n not in beyond]
                 excess = sorted(n for n in beyond if n in in_group)
                 within = [n for n in in_group if n not in beyond]
                 if within:
                     reference = max(within, key=lambda n: (offsets[n], -n))
                 for n in beyond:
                     members[n].status_ok = False
+                # a good string within the limit joins its member
+                state["joined"] |= {n for n in times if n not in beyond and string not in members[n].crc_errors}
+                state["window"] = window
 
             # payload list for string M + 1
             ok_members = [m for m in group_members if m.status_ok]

@@ -657,5 +657,40 @@ class MissFirstCrcVc12(unittest.TestCase):
             expect_lists(result, 5, {1: [151], 2: [150, 151]})
 
 
+
+class AddedMemberWithShorterPath(unittest.TestCase):
+    # members 0 to 2 carry payload 550 to 620 byte times late, member 3 comes up in ADD 550 byte times earlier
+
+    def added_case(self, delay):
+        return {
+            "line_type": "VC-12", "strings": 6,
+            "groups": [{"group": 0, "lcas": True}],
+            "members": [
+                {"member": 0, "group": 0, "delay": 550, "sq": 0, "ctrl": "NORM"},
+                {"member": 1, "group": 0, "delay": 580, "sq": 1, "ctrl": "NORM"},
+                {"member": 2, "group": 0, "delay": 620, "sq": 2, "ctrl": "EOS"},
+                {"member": 3, "group": 0, "delay": delay, "sq": 3, "ctrl": "ADD", "aligned_from": 2},
+            ],
+        }
+
+    def test_added_member_is_refused(self):
+        # 620 - 0 = 620 byte times lies past the limit of 494, so member 3 is refused and the list stays
+        result = ref_model.simulate(self.added_case(0))
+        expect_lists(result, 0, {1: [0, 1, 2]})
+        epochs = result["groups"]["0"]["epochs"]
+        self.assertEqual([e["excess_delay"] for e in epochs], [[], [], [3], [3], [3], [3]])
+        self.assertEqual([e["reference"] for e in epochs], [2] * 6)
+        self.assertEqual({r["status"] for r in reports(result, 3)}, {"FAIL"})
+        self.assertEqual({r["status"] for r in reports(result, 0)}, {"OK"})
+
+    def test_added_member_within_the_limit_sets_the_earliest(self):
+        # at 200 byte times member 3 lies 420 before member 2, within the limit, so the delay grows to 420
+        result = ref_model.simulate(self.added_case(200))
+        epochs = result["groups"]["0"]["epochs"]
+        self.assertEqual([e["excess_delay"] for e in epochs], [[]] * 6)
+        self.assertEqual([e["differential_delay"] for e in epochs], [70, 70, 420, 420, 420, 420])
+        self.assertEqual({r["status"] for r in reports(result, 3)}, {"OK"})
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=2)

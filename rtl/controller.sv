@@ -188,6 +188,11 @@ module controller
   string_time_t string_time;
   string_time_t report_time;
   string_time_t earliest_next;
+  logic measure_back;
+  logic times_epoch;
+  logic joining;
+  string_time_t measure_later;
+  string_time_t measure_earlier;
   logic [10:0] lead_bytes;
   logic qualifies;
   logic [8:0] origin_new;
@@ -312,6 +317,10 @@ module controller
   // A member counts in its group's timing by its CTRL, the last good one for a bad string
   assign in_group_now = !group_lcas || in_group_ctrl(string_good ? ctrl : member_record.word1.ctrl);
 
+  // A member in its group times the epoch unless it joins an active group. Such a member is measured against the times
+  // of the members that carry payload, and times the epoch only when it lies within the limit.
+  assign times_epoch = in_group_time & ((record.state != GROUP_ACTIVE) | joined);
+
   // Place the string start frame 122 to 129 frames before the visit
   assign time_base = frame_count - 12'd122;
   assign time_back = time_base[2:0] - ss_stamp[7:5];
@@ -359,6 +368,10 @@ module controller
   // The latest member within the limit is the next reference, the lower number on a tie
   assign becomes_latest = !epoch.latest_valid || later_than(report_time, epoch.latest)
                         || ((report_time == epoch.latest) && (member < epoch.latest_member));
+
+  // Order the two times of a measurement
+  assign measure_later = measure_back ? earliest_next : report_time;
+  assign measure_earlier = measure_back ? report_time : earliest_next;
 
   // Flag excess delay and a string after its epoch closed
   assign excess = in_group_time & (lead_bytes > delay_limit);
@@ -562,6 +575,8 @@ module controller
       string_time <= '0;
       report_time <= '0;
       earliest_next <= '0;
+      measure_back <= 1'b0;
+      joining <= 1'b0;
       lead_bytes <= '0;
       qualifies <= 1'b0;
       origin_new <= '0;
@@ -805,7 +820,7 @@ module controller
             sq_map <= read_state_rdata;
             phase <= epoch_for_close ? CLOSE_START : VISIT_OPEN;
 
-            // Keep open past its 16 frames an epoch that no member in its group has reported to
+            // Keep open past its 16 frames an epoch that no member timing it has reported to
             if (epoch_for_close && close_aged && !epoch.earliest_valid) begin
               record.epoch_frame <= frame_count[4:0];
               phase <= SERVICE_WRITE;
@@ -815,6 +830,8 @@ module controller
 
         // Open the epoch at its first good report, and take the string's time
         VISIT_OPEN: begin
+          measure_back <= 1'b0;
+          joining <= in_group_time & ~times_epoch;
           if (late_report) begin
             earliest_next <= epoch.earliest_valid ? epoch.earliest : report_time;
           end else begin
@@ -850,22 +867,26 @@ module controller
                 epoch.anchor_position <= anchor_next;
               end
             end
-            // Only members in their group set the earliest time
-            if (in_group_time && (!record.epoch_open || !epoch.earliest_valid || later_than(epoch.earliest, report_time))) begin
+            // Only members that time the epoch set the earliest time. A joining member ahead of the earliest time is
+            // measured back from the latest, this epoch's or the last close's.
+            if (times_epoch && (!record.epoch_open || !epoch.earliest_valid || later_than(epoch.earliest, report_time))) begin
               epoch.earliest <= report_time;
               epoch.earliest_valid <= 1'b1;
               earliest_next <= report_time;
-            end else if (record.epoch_open && epoch.earliest_valid) begin
+            end else if (in_group_time && !times_epoch && later_than(epoch.earliest, report_time)) begin
+              earliest_next <= epoch.latest;
+              measure_back <= 1'b1;
+            end else if ((record.epoch_open && epoch.earliest_valid) || (in_group_time && !times_epoch)) begin
               earliest_next <= epoch.earliest;
             end else begin
               earliest_next <= report_time;
             end
             if (!record.epoch_open) begin
-              epoch.earliest_valid <= in_group_time;
+              epoch.earliest_valid <= times_epoch;
             end
 
-            // Start the 16-frame close at the first report of a member in its group
-            if (in_group_time && record.epoch_open && !epoch.earliest_valid) begin
+            // Start the 16-frame close at the first report of a member that times the epoch
+            if (times_epoch && record.epoch_open && !epoch.earliest_valid) begin
               record.epoch_frame <= frame_count[4:0];
             end
             epoch_dirty <= 1'b1;
@@ -874,16 +895,17 @@ module controller
           phase <= VISIT_MEASURE;
         end
 
-        // Measure the member against the earliest member of the epoch
+        // Measure the member against the earliest member of the epoch, or back from the latest
         VISIT_MEASURE: begin
-          distance_frames <= report_time.frame - earliest_next.frame;
-          distance_halves <= signed'({2'b00, report_time.half}) - signed'({2'b00, earliest_next.half});
+          distance_frames <= measure_later.frame - measure_earlier.frame;
+          distance_halves <= signed'({2'b00, measure_later.half}) - signed'({2'b00, measure_earlier.half});
           origin_new <= origin_sum[9] ? 9'(origin_sum + (vc11 ? 10'(REGION_VC11) : 10'(REGION_VC12))) : origin_sum[8:0];
           phase <= VISIT_LEAD;
         end
 
+        // Take a member ahead of the earliest as within the limit
         VISIT_LEAD: begin
-          lead_bytes <= delay_bytes(distance_frames, distance_halves, vc11);
+          lead_bytes <= distance_frames[11] ? 11'd0 : delay_bytes(distance_frames, distance_halves, vc11);
           phase <= VISIT_JUDGE;
         end
 
@@ -985,6 +1007,15 @@ module controller
             epoch.latest_member <= member;
             epoch.latest_origin <= member_record.word0.origin;
             epoch.latest_valid <= 1'b1;
+          end
+
+          // Let a joining member within the limit set the earliest time, and start the 16 frames as the first
+          if (in_time && joining && (lead_bytes <= delay_limit) && (measure_back || !epoch.earliest_valid)) begin
+            epoch.earliest <= report_time;
+            epoch.earliest_valid <= 1'b1;
+          end
+          if (in_time && joining && (lead_bytes <= delay_limit) && !epoch.earliest_valid) begin
+            record.epoch_frame <= frame_count[4:0];
           end
 
           if (!qualifies) begin
