@@ -465,7 +465,11 @@ the latest member within the limit less the earliest. An empty pending list or
 no member within the limit, or in a group without LCAS a member that failed,
 missed its report or was late, instead marks the group to stop: the reader
 finishes the string with its list, and the next service after the reader has
-reached the boundary stops the group, without the overrun alarm. A first
+reached the boundary stops the group, without the overrun alarm. The visit
+that fails the reference member of a group so marked for a missed report
+clears the group's reference, and the next service stops the group at once,
+because the reader follows the reference's count and cannot reach the
+boundary. A first
 alignment whose earliest member started its string more than 139 frames before
 the close is not activated, because that member is about to write over the
 first byte of the next string; the group aligns again on the next string. Any
@@ -619,10 +623,12 @@ These fill gaps in the specification or depart from it.
    judged against the times of the joined members, or of the last close, and
    sets the earliest time only within the limit, so that an added member with
    a much shorter path is refused rather than failing the members that carry
-   payload. A member is not reported again at the
-   close. A string that comes after its epoch closed fails its member as late
-   only if the member is in its group: an IDLE member's timing carries no
-   payload.
+   payload. A member is not reported again at the close itself. A member in
+   its group that owed a report, has taken a string since it aligned and has
+   none in the closed epoch or a later one is failed and reported at its first
+   visit after the close. A string that comes after its epoch closed fails its
+   member as late only if the member is in its group: an IDLE member's timing
+   carries no payload.
 #. The epoch closes on the count of reports that the last sweep expects, not
    at a fixed time after the reference member's report. A member in its group
    that is later than the reference by more than a sweep (one that returns
@@ -648,7 +654,8 @@ These fill gaps in the specification or depart from it.
 #. When no list can follow (an empty pending list, no member within the limit,
    or a failed member in a group without LCAS), the reader finishes the string
    with its list and the group stops at the boundary, so the payload list
-   changes only at a string boundary.
+   changes only at a string boundary. A group whose reference member missed
+   its report stops at once instead, since its reader stands still.
 #. A first alignment is activated unless its earliest member started its string
    more than 139 frames before the close. The reader then starts at the
    boundary of the next string and may be behind the reference by up to the

@@ -220,7 +220,10 @@ Member status
    A member is OK when it is aligned, its last string was good, and its delay
    is within the limit. Otherwise it is FAIL. The visit that finds a loss of
    alignment or a bad string reports the member FAIL at once, with the SQ of
-   its last good string, even when no new string was taken.
+   its last good string, even when no new string was taken. The first visit
+   after an epoch close reports FAIL in the same way a member in its group
+   that owed a report and has taken a string since it aligned, but has no
+   report in that epoch or a later one.
 
 In group
    A member is in its group when its received CTRL is ADD, NORM, EOS or DNU
@@ -372,7 +375,11 @@ byte of that string.
 A group whose fill reaches 33 or more has fallen behind its buffer (overrun
 alarm). It stops, clears its lists and aligns again from the next string. The
 same happens when its reference member is FAIL at an epoch close and no other
-member gives a valid list, and when the group is disabled.
+member gives a valid list, and when the group is disabled. A group that stops
+because no list can follow reads the rest of the string with its list first,
+unless its reference member has missed its report: the reader follows the
+reference's bytes and would never reach the boundary, so the group stops at
+once.
 
 Two readers lag without being behind their buffer: a group that has just become
 active, and a group that waits at its boundary for its pending list while the

@@ -224,6 +224,8 @@ module controller
   logic [NUM_GROUPS-1:0][6:0] expected_count;
   logic member_counts;
   logic member_missing;
+  logic [4:0] report_age;
+  logic report_missed;
   logic counted_now;
   logic [GROUP_BITS-1:0] close_first;
   logic close_any;
@@ -393,6 +395,11 @@ module controller
   assign counted_now = ~member_record.word1.late & (!group_lcas || (member_record.word1.ctrl != CTRL_IDLE));
   assign member_counts = group_valid & group_enable & visit.aligned & counted_now;
   assign member_missing = member_counts & record.epoch_open & (member_record.word1.report_tag != record.epoch_mfi);
+
+  // Find a member in its group that took a string since it aligned and has no report in the closed epoch or a later one
+  assign report_age = record.closed_mfi - member_record.word1.report_tag;
+  assign report_missed = running & record.closed_valid & visit.aligned & member_record.word0.taken & ~member_record.word1.late
+                       & (!group_lcas || in_group_ctrl(member_record.word1.ctrl)) & (report_age != 5'd0) & ~report_age[4];
 
   always_comb begin
     missing_final = missing;
@@ -782,6 +789,22 @@ module controller
               report_pending <= ~member_record.word1.status;
               alarm_pending <= ~member_record.word1.status;
             end
+          end
+
+          // Fail a member that missed its report to the closed epoch
+          if (!string_new && report_missed && !member_record.word1.status) begin
+            member_record.word1.status <= 1'b1;
+            member_mask.word1.status <= 1'b1;
+            member_dirty <= 1'b1;
+            report_pending <= 1'b1;
+            alarm_pending <= 1'b1;
+          end
+
+          // Stop at once a group marked to stop whose reference missed its report, because the reader follows the
+          // reference's count and never reaches the boundary
+          if (!string_new && report_missed && record.stop_pending && record.ref_valid && (member == record.ref_member)) begin
+            record.ref_valid <= 1'b0;
+            record_dirty <= 1'b1;
           end
         end
 
@@ -1243,7 +1266,8 @@ module controller
 
         SERVICE_DECIDE: begin
           if ((!group_enable && (record.state != GROUP_IDLE))
-              || ((record.state == GROUP_ACTIVE) && (group_overrun || (record.stop_pending && group_at_boundary)))) begin
+              || ((record.state == GROUP_ACTIVE)
+                  && (group_overrun || (record.stop_pending && (group_at_boundary || !record.ref_valid))))) begin
             // Stop the group and clear its lists
             record.state <= group_enable ? GROUP_ALIGNING : GROUP_IDLE;
             record.stop_pending <= 1'b0;
