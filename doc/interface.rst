@@ -289,7 +289,7 @@ issued while the core is in reset or initializing completes at once with
    * - 2
      - group
      - RO
-     - ``GROUP_STATUS``: bits 1:0 state (0 idle, 1 aligning, 2 active), bit 2 sequence alarm, bit 3 overrun alarm, bit 4 excess delay, bit 5 RS-Ack, bits 14:6 reference member, bits 26:16 differential delay in byte times (saturating)
+     - ``GROUP_STATUS``: bits 1:0 state (0 idle, 1 aligning, 2 active), bit 2 sequence alarm, bit 3 overrun alarm, bit 4 excess delay (a member in its group lies past the delay limit), bit 5 RS-Ack, bits 14:6 reference member, bits 26:16 differential delay in byte times (saturating)
    * - 3
      - member
      - RW

@@ -647,6 +647,12 @@ These fill gaps in the specification or depart from it.
    the pending list waits for its switch, it only counts as an error.
 #. The delay figure is the latest member within the limit less the earliest. A
    member past the limit shows in the excess-delay alarm and its own status.
+   Such a member owes no report, so its string comes after the close. Each
+   visit of a member in its group whose last string lay past the limit
+   therefore marks the group, and each close sets the alarm from the delay
+   figure and the marks since the last close. The alarm stays set while such
+   a member stays past the limit, clears at the first close after none is
+   left, and raises an interrupt only when it changes.
 #. A group without LCAS takes part in the sequence alarm: every good string of
    it counts as in the sequence, so a repeated SQ or a gap sets the alarm. A
    gap sets it only when every member has a good string in the epoch, and a

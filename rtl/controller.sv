@@ -708,6 +708,13 @@ module controller
             record_dirty <= 1'b1;
           end
 
+          // Hold the excess-delay alarm through the next close while a member in its group stays past the limit
+          if (running && visit.aligned && member_record.word1.late && !record.late_seen
+              && (!group_lcas || in_group_ctrl(member_record.word1.ctrl))) begin
+            record.late_seen <= 1'b1;
+            record_dirty <= 1'b1;
+          end
+
           // A group without LCAS stops when any of its members fails in the open epoch
           if (running && record.epoch_open && !group_lcas && !string_new
               && (!visit.aligned || (member_record.word1.status && (member_record.word1.report_tag == record.epoch_mfi)))) begin
