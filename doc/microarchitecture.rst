@@ -341,7 +341,8 @@ that ``next_a`` is the last member of the column (likewise for B). The group
 entry keeps each list's head and whether the head is also its last member.
 ``join_tag`` is the group's generation when the member took its origin; the
 member is joined while it equals the group's generation, which steps 1, 2, 3
-at each new alignment, and every visit clears a stale tag. ``last_ptr`` is bits
+at each new alignment. Every visit clears a stale tag, and the visit that finds
+the member out of alignment clears its tag. ``last_ptr`` is bits
 8 to 4 of the string-start pointer of the last string taken, and ``taken``
 tells that ``last_ptr`` holds a string taken since the member last aligned.
 ``report_tag`` is the MFI of the epoch of the member's last report, and
@@ -440,9 +441,13 @@ group is handled as follows.
    one of its own MFI. Opening moves the anchor to this MFI
    (at a new alignment it also steps the generation, so that every member
    takes a new origin) and clears the pending list and the SQ map. A member in
-   its group sets the earliest time if it is earlier.
+   its group sets the earliest time if it is earlier, and the first such member
+   starts the epoch's 16 frames. In an active group a member that is not
+   joined does so only once it has been judged within the limit.
 #. The member fails for a bad string or when its ``NT`` lies more than the
-   delay limit after the earliest; a member in its group past the limit raises
+   delay limit after the earliest. A member that joins an active group and
+   lies ahead of the earliest is measured back from the latest instead, this
+   epoch's or the last close's. A member in its group past the limit raises
    the excess-delay alarm. A good string of a member within the limit that is
    not joined gives its origin: string-start pointer less the anchor position,
    modulo ``R``.
@@ -459,7 +464,8 @@ group is handled as follows.
 A bad string with no epoch to report to (while the pending list waits for its
 switch) only counts in the error count and
 fails the member. A visit that finds a loss of alignment fails and reports the
-member, and marks the open epoch as one in which a member has no string.
+member, clears its join tag, so that the member takes a new origin when it
+returns, and marks the open epoch as one in which a member has no string.
 
 A sweep counts the members that owe a report: aligned, provisioned, not past
 the limit, and not IDLE in their last good string (a member with no good string
@@ -474,8 +480,10 @@ members as the last sweep counted (a bad string counts as a report); a report
 counts only if its member counted both before and after it, so that a member
 that turns IDLE or joins during the epoch cannot close it early. The epoch
 also closes at the end of a full sweep during which it was open and no counted
-member still owed a report, 16 frames after it opened, or when a good string
-of the next MFI arrives.
+member still owed a report, 16 frames after the first report of a member that
+sets the earliest time, or when a good string of the next MFI arrives. When
+the 16 frames run out while no such member has reported, the close keeps the
+epoch open and starts its 16 frames again.
 
 The close sets the reference, the delay figure and the alarms, activates the
 group at its first close, and marks the pending list ready, with RS-Ack to
@@ -485,7 +493,11 @@ no member within the limit, or in a group without LCAS a member that failed,
 missed its report or was late, instead marks the group to stop, with RS-Ack to
 toggle at the stop if the epoch was marked as changed: the reader
 finishes the string with its list, and the next service after the reader has
-reached the boundary stops the group, without the overrun alarm. A first
+reached the boundary stops the group, without the overrun alarm. The visit
+that fails the reference member of a group so marked for a missed report
+clears the group's reference, and the next service stops the group at once,
+because the reader follows the reference's count and cannot reach the
+boundary. A first
 alignment whose earliest member started its string more than 139 frames before
 the close is not activated, because that member is about to write over the
 first byte of the next string; the group aligns again on the next string. Any
@@ -580,7 +592,7 @@ Assertions
      - ``scheduler``
    * - Every grant reaches ``dm_valid`` and ``dm_group`` exactly at R5, and every byte had a grant
      - ``vcat_deskew``
-   * - Each read steps the offset by one after the last member of a column and otherwise keeps it; the member read belongs to its group's current alignment, so its origin has not moved since it joined. Together they give the advance of exactly one byte between a member's successive reads while it stays in the list.
+   * - Each read steps the offset by one after the last member of a column and otherwise keeps it; the member read belongs to its group's current alignment, so its origin has not moved since it joined, or has no join tag because it lost its own alignment and has not joined again. Together they give the advance of exactly one byte between a member's successive reads while it stays in the list.
      - ``scheduler``
 
 The assertions use only boolean expressions and ``$past`` at module level, the
@@ -655,10 +667,16 @@ These fill gaps in the specification or depart from it.
    read-state addresses 336 and up.
 #. A member is judged against the earliest member so far, when it reports. An
    earlier member by more than the limit completes its string more than 13
-   frames sooner, so it has reported by then. A member is not reported again at the
-   close. A string that comes after its epoch closed fails its member as late
-   only if the member is in its group: an IDLE member's timing carries no
-   payload.
+   frames sooner, so it has reported by then. A member that joins an active group is
+   judged against the times of the joined members, or of the last close, and
+   sets the earliest time only within the limit, so that an added member with
+   a much shorter path is refused rather than failing the members that carry
+   payload. A member is not reported again at the close itself. A member in
+   its group that owed a report, has taken a string since it aligned and has
+   none in the closed epoch or a later one is failed and reported at its first
+   visit after the close. A string that comes after its epoch closed fails its
+   member as late only if the member is in its group: an IDLE member's timing
+   carries no payload.
 #. The epoch closes on the count of reports that the last sweep expects, not
    at a fixed time after the reference member's report. A member in its group
    that is later than the reference by more than a sweep (one that returns
@@ -680,6 +698,12 @@ These fill gaps in the specification or depart from it.
    list waits for its switch, a bad string only counts as an error.
 #. The delay figure is the latest member within the limit less the earliest. A
    member past the limit shows in the excess-delay alarm and its own status.
+   Such a member owes no report, so its string comes after the close. Each
+   visit of a member in its group whose last string lay past the limit
+   therefore marks the group, and each close sets the alarm from the delay
+   figure and the marks since the last close. The alarm stays set while such
+   a member stays past the limit, clears at the first close after none is
+   left, and raises an interrupt only when it changes.
 #. A group without LCAS takes part in the sequence alarm: every good string of
    it counts as in the sequence, so a repeated SQ or a gap sets the alarm. A
    gap sets it only when every member has a good string in the epoch, and a
@@ -687,7 +711,8 @@ These fill gaps in the specification or depart from it.
 #. When no list can follow (an empty pending list, no member within the limit,
    or a failed member in a group without LCAS), the reader finishes the string
    with its list and the group stops at the boundary, so the payload list
-   changes only at a string boundary.
+   changes only at a string boundary. A group whose reference member missed
+   its report stops at once instead, since its reader stands still.
 #. A first alignment is activated unless its earliest member started its string
    more than 139 frames before the close. The reader then starts at the
    boundary of the next string and may be behind the reference by up to the

@@ -232,13 +232,20 @@ Member status
    A member is OK when it is aligned, its last string was good, and its delay
    is within the limit. Otherwise it is FAIL. The visit that finds a loss of
    alignment or a bad string reports the member FAIL at once, with the SQ of
-   its last good string, even when no new string was taken.
+   its last good string, even when no new string was taken. The first visit
+   after an epoch close reports FAIL in the same way a member in its group
+   that owed a report and has taken a string since it aligned, but has no
+   report in that epoch or a later one.
 
 In group
    A member is in its group when its received CTRL is ADD, NORM, EOS or DNU
    (in a group without LCAS: whenever it is provisioned). Only members in their
-   group set a group's earliest and latest times, and the report says whether
-   the member is in its group (``lr_in_group``).
+   group set a group's earliest and latest times and start its 16-frame close,
+   and the report says whether the member is in its group (``lr_in_group``).
+   In an active group, a member in its group that has not joined (an added
+   member, or one that returns after a loss of alignment) is first measured
+   against the group's times, and it sets the earliest time and starts the
+   close only when it lies within the delay limit (Group epoch).
 
 String time
    From the stamp the controller forms the string's start frame ``F``: the
@@ -265,8 +272,10 @@ Group epoch
    sweep until the epoch closes, also after it loses its alignment, since its
    report stays in the epoch's count. The epoch also closes at the end of a full sweep during
    which it was open and no member still owed a report, 16 frames after the
-   first report, or when a good string of a later MFI arrives, whichever comes
-   first. A member that has not reported by then is FAIL for that string.
+   first report of a member that sets the group's times (In group), or when a
+   good string of a later MFI arrives, whichever comes first. An epoch that no
+   such member has reported to has no 16-frame close. A member that has not
+   reported by then is FAIL for that string.
 
    The epoch waits for the members that owe a report, rather than closing a
    fixed time after the reference member's report, because a member in its
@@ -286,6 +295,14 @@ Group epoch
      its report says so (a member earlier by more than the limit completes
      its string more than 13 frames sooner, so it has reported by then); a string that
      comes after its epoch closed fails its member as late;
+   - in an active group, a member that joins is measured against the earliest
+     and latest times so far, or those of the last close while no member has
+     set them in the epoch. A member whose ``NT`` lies ahead of the earliest
+     time is measured back from the latest time, and a member past the delay
+     limit either way is in excess delay and becomes FAIL. An added member
+     with a much shorter path is thus refused, and the members that carry
+     payload go on. In a group that is not yet active, every member in its
+     group sets the times, so a group whose members all start in ADD forms;
    - the payload list for the next string is decided (Sequence lists).
 
    The epoch close for string ``M + 1`` waits for the switch at the boundary
@@ -326,7 +343,7 @@ keeps its origin until the switch that takes it out of the active list, and a
 joining member's origin is written in the same record write as its pending
 next field.
 
-A member that joins gets its read origin written once:
+A member that joins gets its read origin written:
 ``origin = ss_ptr - o(M) mod R``, where ``o(M)`` is the read offset at which
 string ``M`` starts. A group keeps that offset for its current epoch and adds
 ``S`` modulo ``C`` at each epoch close, so it is never more than one string
@@ -336,8 +353,14 @@ by 4,096, which is 1,024 modulo 3,072.) When a group first aligns at string
 ``M0``, ``o(M0) = 0``, and each member's origin is its own string-start
 pointer. The group needs an epoch at least every 32 strings to keep its anchor;
 a group that goes longer aligns again. The origin then stays fixed while the
-member stays in the group, so every member of the group reads the same payload
-position at the same offset.
+member stays in the group and aligned, so every member of the group reads the
+same payload position at the same offset.
+
+A member that loses its multiframe alignment loses its join, because its path,
+and with it the place of its bytes in the region, may have changed when it
+aligns again. It keeps its old origin until it joins again, and it takes a new
+origin from its first good string within the delay limit after it has aligned
+again, by the same rule.
 
 A string's payload starts 102 (VC-12) or 75 (VC-11) payload bytes before its
 string-start pointer, so the group's boundary for string ``M + 1`` is
@@ -367,7 +390,11 @@ A group whose fill reaches 51 or more (42 or more for VC-11), one more than
 the reader lag (Sizes and margins), has fallen behind its buffer (overrun
 alarm). It stops, clears its lists and aligns again from the next string. The
 same happens when its reference member is FAIL at an epoch close and no other
-member gives a valid list, and when the group is disabled.
+member gives a valid list, and when the group is disabled. A group that stops
+because no list can follow reads the rest of the string with its list first,
+unless its reference member has missed its report: the reader follows the
+reference's bytes and would never reach the boundary, so the group stops at
+once.
 
 Three readers lag without being behind their buffer: a group that has just
 become active, a group that waits at its boundary for its pending list while the

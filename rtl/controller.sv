@@ -188,6 +188,11 @@ module controller
   string_time_t string_time;
   string_time_t report_time;
   string_time_t earliest_next;
+  logic measure_back;
+  logic times_epoch;
+  logic joining;
+  string_time_t measure_later;
+  string_time_t measure_earlier;
   logic [10:0] lead_bytes;
   logic qualifies;
   logic [8:0] origin_new;
@@ -205,6 +210,7 @@ module controller
   logic close_fault;
   logic close_stale;
   logic close_late;
+  logic close_aged;
   logic [11:0] distance_frames;
   logic signed [6:0] distance_halves;
 
@@ -222,6 +228,8 @@ module controller
   logic reported_open;
   logic member_counts;
   logic member_missing;
+  logic [4:0] report_age;
+  logic report_missed;
   logic counted_now;
   logic [GROUP_BITS-1:0] close_first;
   logic close_any;
@@ -320,6 +328,10 @@ module controller
   // A member counts in its group's timing by its CTRL, the last good one for a bad string
   assign in_group_now = !group_lcas || in_group_ctrl(string_good ? ctrl : member_record.word1.ctrl);
 
+  // A member in its group times the epoch unless it joins an active group. Such a member is measured against the times
+  // of the members that carry payload, and times the epoch only when it lies within the limit.
+  assign times_epoch = in_group_time & ((record.state != GROUP_ACTIVE) | joined);
+
   // Place the string start frame 122 to 129 frames before the visit
   assign time_base = frame_count - 12'd122;
   assign time_back = time_base[2:0] - ss_stamp[7:5];
@@ -369,6 +381,10 @@ module controller
   assign becomes_latest = !epoch.latest_valid || later_than(report_time, epoch.latest)
                         || ((report_time == epoch.latest) && (member < epoch.latest_member));
 
+  // Order the two times of a measurement
+  assign measure_later = measure_back ? earliest_next : report_time;
+  assign measure_earlier = measure_back ? report_time : earliest_next;
+
   // Flag excess delay and a string after its epoch closed
   assign excess = in_group_time & (lead_bytes > delay_limit);
   assign in_time = ~late_report;
@@ -394,6 +410,11 @@ module controller
 
   // Tell that a member of the visited group was out of alignment in this sweep or the last one
   assign group_unaligned = unaligned_sweep[group_safe] | unaligned_last[group_safe];
+
+  // Find a member in its group that took a string since it aligned and has no report in the closed epoch or a later one
+  assign report_age = record.closed_mfi - member_record.word1.report_tag;
+  assign report_missed = running & record.closed_valid & visit.aligned & member_record.word0.taken & ~member_record.word1.late
+                       & (!group_lcas || in_group_ctrl(member_record.word1.ctrl)) & (report_age != 5'd0) & ~report_age[4];
 
   always_comb begin
     missing_final = missing;
@@ -577,6 +598,8 @@ module controller
       string_time <= '0;
       report_time <= '0;
       earliest_next <= '0;
+      measure_back <= 1'b0;
+      joining <= 1'b0;
       lead_bytes <= '0;
       qualifies <= 1'b0;
       origin_new <= '0;
@@ -594,6 +617,7 @@ module controller
       close_fault <= 1'b0;
       close_stale <= 1'b0;
       close_late <= 1'b0;
+      close_aged <= 1'b0;
       distance_frames <= '0;
       distance_halves <= '0;
       close_request <= '0;
@@ -704,8 +728,8 @@ module controller
         end
 
         VISIT_DECIDE: begin
-          // Clear a join tag of an earlier alignment
-          if (!joined && (member_record.word0.join_tag != 2'd0)) begin
+          // Clear a join tag of an earlier alignment, or of a member that lost its own, whose path may have changed
+          if ((!joined || !visit.aligned) && (member_record.word0.join_tag != 2'd0)) begin
             member_record.word0.join_tag <= 2'd0;
             member_mask.word0.join_tag <= '1;
             member_dirty <= 1'b1;
@@ -721,6 +745,13 @@ module controller
           // Note a member without a string, which excuses a gap in the SQs
           if (running && record.epoch_open && !visit.aligned) begin
             record.unaligned_seen <= 1'b1;
+            record_dirty <= 1'b1;
+          end
+
+          // Hold the excess-delay alarm through the next close while a member in its group stays past the limit
+          if (running && visit.aligned && member_record.word1.late && !record.late_seen
+              && (!group_lcas || in_group_ctrl(member_record.word1.ctrl))) begin
+            record.late_seen <= 1'b1;
             record_dirty <= 1'b1;
           end
 
@@ -808,6 +839,22 @@ module controller
               alarm_pending <= ~member_record.word1.status;
             end
           end
+
+          // Fail a member that missed its report to the closed epoch
+          if (!string_new && report_missed && !member_record.word1.status) begin
+            member_record.word1.status <= 1'b1;
+            member_mask.word1.status <= 1'b1;
+            member_dirty <= 1'b1;
+            report_pending <= 1'b1;
+            alarm_pending <= 1'b1;
+          end
+
+          // Stop at once a group marked to stop whose reference missed its report, because the reader follows the
+          // reference's count and never reaches the boundary
+          if (!string_new && report_missed && record.stop_pending && record.ref_valid && (member == record.ref_member)) begin
+            record.ref_valid <= 1'b0;
+            record_dirty <= 1'b1;
+          end
         end
 
         // Read the epoch record and the SQ map in three accesses
@@ -844,11 +891,19 @@ module controller
           if (capture) begin
             sq_map <= read_state_rdata;
             phase <= epoch_for_close ? CLOSE_START : VISIT_OPEN;
+
+            // Keep open past its 16 frames an epoch that no member timing it has reported to
+            if (epoch_for_close && close_aged && !epoch.earliest_valid) begin
+              record.epoch_frame <= frame_count[4:0];
+              phase <= SERVICE_WRITE;
+            end
           end
         end
 
         // Open the epoch at its first good report, and take the string's time
         VISIT_OPEN: begin
+          measure_back <= 1'b0;
+          joining <= in_group_time & ~times_epoch;
           if (late_report) begin
             earliest_next <= epoch.earliest_valid ? epoch.earliest : report_time;
           end else begin
@@ -884,18 +939,27 @@ module controller
                 epoch.anchor_position <= anchor_next;
               end
             end
-            // Only members in their group set the earliest time
-            if (in_group_time && (!record.epoch_open || !epoch.earliest_valid || later_than(epoch.earliest, report_time))) begin
+            // Only members that time the epoch set the earliest time. A joining member ahead of the earliest time is
+            // measured back from the latest, this epoch's or the last close's.
+            if (times_epoch && (!record.epoch_open || !epoch.earliest_valid || later_than(epoch.earliest, report_time))) begin
               epoch.earliest <= report_time;
               epoch.earliest_valid <= 1'b1;
               earliest_next <= report_time;
-            end else if (record.epoch_open && epoch.earliest_valid) begin
+            end else if (in_group_time && !times_epoch && later_than(epoch.earliest, report_time)) begin
+              earliest_next <= epoch.latest;
+              measure_back <= 1'b1;
+            end else if ((record.epoch_open && epoch.earliest_valid) || (in_group_time && !times_epoch)) begin
               earliest_next <= epoch.earliest;
             end else begin
               earliest_next <= report_time;
             end
             if (!record.epoch_open) begin
-              epoch.earliest_valid <= in_group_time;
+              epoch.earliest_valid <= times_epoch;
+            end
+
+            // Start the 16-frame close at the first report of a member that times the epoch
+            if (times_epoch && record.epoch_open && !epoch.earliest_valid) begin
+              record.epoch_frame <= frame_count[4:0];
             end
             epoch_dirty <= 1'b1;
           end
@@ -903,16 +967,17 @@ module controller
           phase <= VISIT_MEASURE;
         end
 
-        // Measure the member against the earliest member of the epoch
+        // Measure the member against the earliest member of the epoch, or back from the latest
         VISIT_MEASURE: begin
-          distance_frames <= report_time.frame - earliest_next.frame;
-          distance_halves <= signed'({2'b00, report_time.half}) - signed'({2'b00, earliest_next.half});
+          distance_frames <= measure_later.frame - measure_earlier.frame;
+          distance_halves <= signed'({2'b00, measure_later.half}) - signed'({2'b00, measure_earlier.half});
           origin_new <= origin_sum[9] ? 9'(origin_sum + (vc11 ? 10'(REGION_VC11) : 10'(REGION_VC12))) : origin_sum[8:0];
           phase <= VISIT_LEAD;
         end
 
+        // Take a member ahead of the earliest as within the limit
         VISIT_LEAD: begin
-          lead_bytes <= delay_bytes(distance_frames, distance_halves, vc11);
+          lead_bytes <= distance_frames[11] ? 11'd0 : delay_bytes(distance_frames, distance_halves, vc11);
           phase <= VISIT_JUDGE;
         end
 
@@ -1013,6 +1078,15 @@ module controller
             epoch.latest_member <= member;
             epoch.latest_origin <= member_record.word0.origin;
             epoch.latest_valid <= 1'b1;
+          end
+
+          // Let a joining member within the limit set the earliest time, and start the 16 frames as the first
+          if (in_time && joining && (lead_bytes <= delay_limit) && (measure_back || !epoch.earliest_valid)) begin
+            epoch.earliest <= report_time;
+            epoch.earliest_valid <= 1'b1;
+          end
+          if (in_time && joining && (lead_bytes <= delay_limit) && !epoch.earliest_valid) begin
+            record.epoch_frame <= frame_count[4:0];
           end
 
           if (!qualifies) begin
@@ -1243,7 +1317,8 @@ module controller
 
         SERVICE_DECIDE: begin
           if ((!group_enable && (record.state != GROUP_IDLE))
-              || ((record.state == GROUP_ACTIVE) && (group_overrun || (record.stop_pending && group_at_boundary)))) begin
+              || ((record.state == GROUP_ACTIVE)
+                  && (group_overrun || (record.stop_pending && (group_at_boundary || !record.ref_valid))))) begin
             // Stop the group and clear its lists
             record.state <= group_enable ? GROUP_ALIGNING : GROUP_IDLE;
             record.stop_pending <= 1'b0;
@@ -1272,6 +1347,7 @@ module controller
               record.fail_seen <= 1'b1;
             end
             close_request[group_safe] <= 1'b0;
+            close_aged <= !close_request[group_safe];
             epoch_for_close <= 1'b1;
             phase <= EPOCH_FIRST;
           end else begin
