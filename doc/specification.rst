@@ -477,8 +477,11 @@ follows.
   before that boundary is switched (an overrun in mid-string, or a stop at
   the boundary because no list can follow), the value toggles at the stop
   instead, so an epoch's change is never lost. The value goes out on
-  ``lr_rs_ack``; the reports of string ``M`` carry the value from before the
-  boundary of string ``M + 1``.
+  ``lr_rs_ack`` with the value that the group holds when the report leaves.
+  Epoch ``M`` closes before the boundary of string ``M + 1``, so every report
+  that it counts carries the value from before that boundary. A report of
+  string ``M`` that leaves after the boundary (from a member that is IDLE,
+  past the delay limit or late) carries the value after it.
 - The transmit side keeps each member's last report and sets MST bit ``n`` to
   OK only while at least one member reported in its group with SQ ``n`` is OK.
   It takes the MST bits and RS-Ack of one outgoing string at one time.
