@@ -79,7 +79,12 @@ One byte can arrive in every cycle, and all of a frame's bytes may come back to
 back with the frame's idle cycles at its end. The engine takes every byte from the first
 cycle after its initialization walk ends (``dm_ready`` high) and ignores the port
 while the core is in reset or initializing; bytes sent then are lost. A member
-may send bytes in consecutive cycles.
+may send bytes in consecutive cycles. Within a frame the members of one group
+must send in turn, one byte each as a TU multiplex does, or in bursts of at
+most five bytes of one member, so that no member falls more than five bytes
+behind another of its group with the same delay (specification, Sizes and
+margins, Read margin). The member of a group of one may send all of its
+frame's bytes in a row.
 
 Demapper port (east)
 --------------------
@@ -232,7 +237,7 @@ Addresses that the table does not list read 0, ignore writes and answer with
    * - 0x008
      - ``IRQ_STATUS``
      - RW1C
-     - bit 0 ``mb_done``, bit 1 ``alarm`` (a group alarm or member status changed), bit 2 ``core_reset`` (the core went into reset)
+     - bit 0 ``mb_done``, bit 1 ``alarm`` (a member turned OK or FAIL, a group stopped on an overrun, a disable or a stop at a boundary, or an epoch close raised or cleared a group's sequence or excess-delay alarm; a change of SQ, CTRL, RS-Ack or the CRC count alone does not set it), bit 2 ``core_reset`` (the core went into reset)
    * - 0x00C
      - ``IRQ_ENABLE``
      - RW
@@ -267,7 +272,10 @@ read waits for a free cycle of the write-state port, so a burst of ``n``
 back-to-back bytes delays it by up to ``n`` cycles. Writing ``MB_ADDR``, ``MB_WDATA`` or ``MB_CMD`` while
 ``mb_busy`` is 1 is refused with ``apb_slverr`` and changes nothing. A command
 issued while the core is in reset or initializing completes at once with
-``mb_error`` set and no effect.
+``mb_error`` set and no effect. A command to a space above 4, to an index past
+its space (space 0 index 2 and up, a group at or above ``NUM_GROUPS``, a
+member at or above the line type's count), or a write to space 2 or 4, ends
+with ``mb_error`` and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +299,7 @@ issued while the core is in reset or initializing completes at once with
    * - 2
      - group
      - RO
-     - ``GROUP_STATUS``: bits 1:0 state (0 idle, 1 aligning, 2 active), bit 2 sequence alarm, bit 3 overrun alarm, bit 4 excess delay (a member in its group lies past the delay limit), bit 5 RS-Ack, bits 14:6 reference member, bits 26:16 differential delay in byte times (saturating)
+     - ``GROUP_STATUS``: bits 1:0 state (0 idle, 1 aligning, 2 active), bit 2 sequence alarm, bit 3 overrun alarm (the group stopped on an overrun; cleared when it is active again or stops for another reason), bit 4 excess delay (a member in its group lies past the delay limit), bit 5 RS-Ack, bits 14:6 reference member, bits 26:16 differential delay in byte times (saturating)
    * - 3
      - member
      - RW
@@ -299,7 +307,7 @@ issued while the core is in reset or initializing completes at once with
    * - 4
      - member
      - RO
-     - ``MEMBER_STATUS``: bit 0 aligned, bit 1 FAIL, bit 2 joined (the member has had a read origin written since its group last aligned and since the member last aligned; it stays 1 after the member leaves the list while aligned), bits 8:3 SQ, bits 12:9 CTRL, bits 20:13 CRC error count (saturating)
+     - ``MEMBER_STATUS``: bit 0 aligned, bit 1 FAIL, bit 2 joined (a good string of the member lay within the delay limit since its group and the member last aligned, so it has a read origin, whatever its CTRL; it stays 1 after the member leaves the list, until the member loses its alignment), bits 8:3 SQ, bits 12:9 CTRL, bits 20:13 CRC error count (saturating)
 
 A mailbox access and the controller meet on the read-state port; the
 controller's access in that cycle goes first and the mailbox waits a cycle. A

@@ -214,9 +214,10 @@ member's write state and read state in one cycle each, on cycles that the write
 stage and the scheduler leave free on those ports.
 
 New string
-   A string is new when it is complete and bits 8 to 4 of its string-start
-   pointer differ from those that the controller last took for the member.
-   A member's first complete string after it is provisioned is new.
+   A string is new when it is complete and either no string has been taken
+   since the member last aligned or bits 8 to 4 of its string-start pointer
+   differ from those of the last string taken. A member's first complete
+   string after it is provisioned is new.
    (The stamp cannot serve: strings are 128 frames apart, which is 0 modulo 8,
    so a member without wander has the same stamp in every string.) A complete string stays
    intact until the member's next K4, 500 us later, and every member is visited
@@ -293,8 +294,9 @@ Group epoch
    - a member whose ``NT`` lies more than the delay limit after the earliest
      member so far, when it reports, is in excess delay and becomes FAIL, and
      its report says so (a member earlier by more than the limit completes
-     its string more than 13 frames sooner, so it has reported by then); a string that
-     comes after its epoch closed fails its member as late;
+     its string more than 13 frames sooner, so it has reported by then); a
+     string that comes after its epoch closed fails its member as late if the
+     member is in its group;
    - in an active group, a member that joins is measured against the earliest
      and latest times so far, or those of the last close while no member has
      set them in the epoch. A member whose ``NT`` lies ahead of the earliest
@@ -339,12 +341,12 @@ earlier, and every epoch close marks it ready, with or without a change, so
 every boundary switches. The microarchitecture description (section
 Decisions) gives how the last marks are kept so that the scheduler knows in R0
 whether a member ends its column. A member that leaves
-keeps its origin until the switch that takes it out of the active list, and a
-joining member's origin is written in the same record write as its pending
-next field.
+keeps its origin until the switch that takes it out of the active list.
 
-A member that joins gets its read origin written:
-``origin = ss_ptr - o(M) mod R``, where ``o(M)`` is the read offset at which
+A member joins its group, and its read origin is written, at its first good
+string that lies within the delay limit and comes before its epoch closes,
+after the group or the member itself last aligned. This holds whatever its
+CTRL, so an IDLE or ADD member has its origin before it enters the list: ``origin = ss_ptr - o(M) mod R``, where ``o(M)`` is the read offset at which
 string ``M`` starts. A group keeps that offset for its current epoch and adds
 ``S`` modulo ``C`` at each epoch close, so it is never more than one string
 old. (An anchor kept at the alignment string and extended by
@@ -358,9 +360,7 @@ same payload position at the same offset.
 
 A member that loses its multiframe alignment loses its join, because its path,
 and with it the place of its bytes in the region, may have changed when it
-aligns again. It keeps its old origin until it joins again, and it takes a new
-origin from its first good string within the delay limit after it has aligned
-again, by the same rule.
+aligns again. It keeps its old origin until it joins again.
 
 A string's payload starts 102 (VC-12) or 75 (VC-11) payload bytes before its
 string-start pointer, so the group's boundary for string ``M + 1`` is
@@ -476,7 +476,8 @@ follows.
   the sink's own removal or return of a FAIL member. When the group stops
   before that boundary is switched (an overrun in mid-string, or a stop at
   the boundary because no list can follow), the value toggles at the stop
-  instead, so an epoch's change is never lost. The value goes out on
+  instead, so an epoch's change is never lost. Otherwise a stop keeps the
+  group's RS-Ack value, and a disable sets it to 0. The value goes out on
   ``lr_rs_ack`` with the value that the group holds when the report leaves.
   Epoch ``M`` closes before the boundary of string ``M + 1``, so every report
   that it counts carries the value from before that boundary. A report of
@@ -502,8 +503,9 @@ Buffer depth
 Read margin
    A group reads an offset only when its fill is at least 16 bytes, two words.
    The word that holds an offset in any member is then complete and queued,
-   including the up to 8 bytes of the gather word, one byte of arrival order
-   within a frame, and the halved stamp's error of one byte.
+   including the up to 8 bytes of the gather word, up to 5 bytes of arrival
+   order within a frame between two members of the group, and the halved
+   stamp's error of one byte.
 
 Reader lag
    The reference member may send all of a frame's bytes back to back
