@@ -163,18 +163,13 @@ regression-probe: $(REGRESSION_PROBE_RUNS)
 	echo "regression-probe: every run gave its probe totals"
 
 # Coverage and mutants of the sign-off runs with the regression cases from the
-# default seed as a second bench. A case that fails on the engine is left out,
-# because the mutant check needs every run to pass with no mutant on.
+# default seed as a second bench. The mutant check needs every run to pass
+# with no mutant on.
 REGRESSION_COVERAGE_CONFIG := signoff/vcat_deskew_regression.toml
-REGRESSION_COVERAGE_LEFT_OUT := return_path_vc12 return_path_vc11 join_35_vc11 catch_up_pair_vc12 first_crc_vc12 \
-	mfi_zero_vc12 mfi_restart_vc12 lost_after_report_vc12 path_return_vc12 first_bad_string_vc12 \
-	idle_shorter_vc12 add_shorter_vc12 \
-	fixed_realign_vc12 silent_member_vc12 reprovision_vc12 alarm_status_vc12 mailbox_edges \
-	reference_earlier_vc12 burst_group_vc12 burst_members_vc12 first_k4_late_vc12
 
 .PHONY: regression-coverage
 regression-coverage:
-	@for c in $(filter-out $(REGRESSION_COVERAGE_LEFT_OUT),$(REGRESSION_CASES)); do \
+	@for c in $(REGRESSION_CASES); do \
 	    grep -q "\"+test=$$c\"" $(REGRESSION_COVERAGE_CONFIG) || \
 	        { echo "regression-coverage: FAIL, case $$c is not in $(REGRESSION_COVERAGE_CONFIG)"; exit 1; }; \
 	done
