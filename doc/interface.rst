@@ -266,10 +266,16 @@ The core's configuration and status live in the core domain. You reach them
 through the mailbox: set ``MB_ADDR`` (and ``MB_WDATA``), write ``MB_CMD``, and
 wait until ``STATUS.mb_busy`` is 0 (or ``IRQ_STATUS.mb_done``).
 ``IRQ_STATUS.mb_done`` is set one APB cycle after ``mb_busy`` falls, so the
-next command can be written as soon as it reads 1. A command takes
-under 40 APB cycles while bytes arrive at no more than the line rate; a member
-read waits for a free cycle of the write-state port, so a burst of ``n``
-back-to-back bytes delays it by up to ``n`` cycles. Writing ``MB_ADDR``, ``MB_WDATA`` or ``MB_CMD`` while
+next command can be written as soon as it reads 1. A command in spaces 0 to 2
+takes at most 9 APB cycles. A command in spaces 3 and 4 also waits for a core
+cycle in which the write stage leaves the write-state port free, so a run of
+back-to-back bytes delays it by its length. At full load with a frame's bytes
+back to back it takes up to 5,170 APB cycles at 85.54 MHz, 4,950 at
+89.42 MHz and 4,740 at 93.31 MHz, and with one byte of each member in turn
+spread over the frame a ``MEMBER_CONFIG`` write took up to 158 (run
+``controller_time``). A ``MEMBER_CONFIG`` write that follows another also
+waits until the controller has cleared the state of the first one's member,
+within one visit. Writing ``MB_ADDR``, ``MB_WDATA`` or ``MB_CMD`` while
 ``mb_busy`` is 1 is refused with ``apb_slverr`` and changes nothing. A command
 issued while the core is in reset or initializing completes at once with
 ``mb_error`` set and no effect. A command to a space above 4, to an index past
@@ -308,6 +314,16 @@ with ``mb_error`` and changes nothing.
      - member
      - RO
      - ``MEMBER_STATUS``: bit 0 aligned, bit 1 FAIL, bit 2 joined (a good string of the member lay within the delay limit since its group and the member last aligned, so it has a read origin, whatever its CTRL; it stays 1 after the member leaves the list, until the member loses its alignment), bits 8:3 SQ, bits 12:9 CTRL, bits 20:13 CRC error count (saturating)
+
+A ``GROUP_CONFIG`` write takes effect at the controller's next service of the
+group. Groups are serviced in turn after each visit, epoch closes first, so
+that service comes within ``2 * NUM_GROUPS`` visits after the command ends. A
+visit with its service takes at most 94 core cycles with groups of up to 11
+members, and 4 more for each further member that its list insertion passes,
+which gives 4,600 core cycles at ``NUM_GROUPS`` 24 (run
+``controller_time``). A disabled group sends its last byte at most 6 cycles
+after that service, and an enabled group reads aligning in ``GROUP_STATUS``
+from the next cycle.
 
 A mailbox access and the controller meet on the read-state port; the
 controller's access in that cycle goes first and the mailbox waits a cycle. A

@@ -739,11 +739,13 @@ These fill gaps in the specification or depart from it.
 #. The write-state update takes W1 to W3 and writes at W3; the count reaches
    the group entry two cycles after the word is queued, and its fill is judged
    in the cycle after that.
-#. A mailbox read of ``MEMBER_CONFIG`` or ``MEMBER_STATUS`` needs one idle
-   cycle of write-state port A. Bytes come no faster than the line, so one
-   comes within a few cycles; a burst of ``n`` back-to-back bytes delays the
-   command by up to ``n`` cycles. A ``MEMBER_CONFIG`` write goes with the
-   member's own next byte, or in the first cycle with no byte.
+#. A mailbox read of ``MEMBER_CONFIG`` or ``MEMBER_STATUS`` needs a cycle of
+   write-state port A with no byte in W1 and no byte of the same member in
+   W3. A ``MEMBER_CONFIG`` write goes with the member's own byte in W3, or in
+   a cycle with no byte in W1 or W3 and no mailbox read. A run of
+   back-to-back bytes delays either by its length, up to a whole frame's
+   bytes at full load (8,820 core cycles for VC-12), so such a command takes
+   up to 5,170 APB cycles at 85.54 MHz, against 9 for the other spaces.
 #. Each group-state entry has one clock gate for the plan's gating, because
    the simulator schedules every gated clock apart. The switch is folded into
    the writes that enable it, so that the gate's enable comes from free-clock

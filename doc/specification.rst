@@ -209,7 +209,12 @@ provisioned member takes at most 16 cycles unless it edits a sequence list
 336 members takes under 5,400 cycles, half a frame. The engine does not count
 cycles in a frame: it needs only that a frame (from one ``pp_fs`` to the next)
 lasts at least 16 cycles for each provisioned member, 4 for each other member
-number, and 512 more, for example 1,712 cycles for 16 VC-12 members. On each visit it reads the
+number, and 512 more, for example 1,712 cycles for 16 VC-12 members. A
+frame must also last two cycles for each payload byte of any one group and one
+cycle for each payload byte of the other groups (2,618 cycles for a VC-12
+group of 31 among 46 members), because a group is read at most every second
+cycle and the other groups take their turns between. Otherwise the group's
+reader falls behind by more than the reader lag. On each visit it reads the
 member's write state and read state in one cycle each, on cycles that the write
 stage and the scheduler leave free on those ports.
 
@@ -220,8 +225,17 @@ New string
    string after it is provisioned is new.
    (The stamp cannot serve: strings are 128 frames apart, which is 0 modulo 8,
    so a member without wander has the same stamp in every string.) A complete string stays
-   intact until the member's next K4, 500 us later, and every member is visited
-   within half a frame, so no string is missed. A good new string updates the
+   intact until the member's next K4, 500 us (4 frames) later. With the
+   bytes spread over the frame, as in the full-load regression cases, no
+   string was missed in any run. When a frame's bytes come back to back, the
+   write stage holds the write-state port for the whole burst, and the
+   controller reads the write state only in the idle cycles at the frame's
+   end. A sweep in which every member takes a string then lasts up to 5
+   frames at full VC-12 load and up to 6 at full VC-11 load at 85.54 MHz
+   (run ``controller_time``). That is longer than the 4 frames, so a string
+   that completes just after its member's visit can be missed, which is a
+   fault of the engine. String time below needs the visit within 5 frame
+   starts of the completion, and the worst seen was 4. A good new string updates the
    member's received SQ, CTRL, MST and RS-Ack. A CRC error counts in the
    member's error count and marks the member's string bad. A bad string still
    counts as the member's report for the group's epoch, timed by its stamp,
@@ -335,8 +349,8 @@ each, A and B. A group bit selects which field is active; the other one is
 pending. The group state holds the head of list A and of list B, and after
 the last member of a column the walk returns to the head. The pending list is
 built afresh in each epoch: each member that reports with a good string and
-qualifies is inserted at its SQ place, walking the pending list one read a
-cycle (up to 64 cycles). The close marks the pending list ready, never
+qualifies is inserted at its SQ place, walking the pending list one member
+every four cycles (up to 256 cycles for 64 members). The close marks the pending list ready, never
 earlier, and every epoch close marks it ready, with or without a change, so
 every boundary switches. The microarchitecture description (section
 Decisions) gives how the last marks are kept so that the scheduler knows in R0
@@ -532,8 +546,10 @@ Throughput
 Controller time
    336 visits of at most 16 cycles take 5,376 cycles, half a frame at
    85.54 MHz. The write stage uses the write-state ports on 82.5% of the cycles
-   at full load, which leaves about 1,870 cycles a frame, enough for the
-   controller's one read of each of 252 members.
+   at full load, which leaves about 1,870 cycles a frame for the controller's
+   reads. That is enough for one read of each of 252 members, but not for a
+   sweep in which every member takes a string while the frame's bytes come
+   back to back (New string).
 
 Scan chains
    Every flop is a scan flop in one of nine chains: eight in the core
