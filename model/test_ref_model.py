@@ -674,7 +674,7 @@ class AddedMemberWithShorterPath(unittest.TestCase):
         }
 
     def test_added_member_is_refused(self):
-        # 620 - 0 = 620 byte times lies past the limit of 494, so member 3 is refused and the list stays
+        # 620 - 0 = 620 byte times lies past the limit of 475, so member 3 is refused and the list stays
         result = ref_model.simulate(self.added_case(0))
         expect_lists(result, 0, {1: [0, 1, 2]})
         epochs = result["groups"]["0"]["epochs"]
