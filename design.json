@@ -56,7 +56,8 @@
    "+test=workload",
    "+test=vc11",
    "+test=vc12",
-   "+test=resets"
+   "+test=resets",
+   "+test=stops"
   ]
  },
  "spec": "doc/specification.rst",
