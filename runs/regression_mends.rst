@@ -170,6 +170,40 @@ added, resized or moved), so the stepping of this layout would be the base
 itself, and the ``frozen`` check of both ECO revisions would judge an
 unchanged layout, as in release 1.2.
 
+Mutants and coverage
+--------------------
+
+On the mended RTL the sign-off command's mutant check first caught 24 of
+30 mutants over all modules (80%, against a bar of 85%) with the four
+sign-off runs. A check of every ``GROUP_STATUS`` after the core resets of
+the ``resets`` run and a fifth sign-off run, ``stops`` (a group stop at its
+boundary with its RS-Ack toggle, a later reference at a waiting boundary
+with a frame's bytes back to back, and a core reset while a group reads),
+then gave, with ``signoff run ... --only lock,design,bench,coverage,mutants``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Four runs
+     - Five runs
+   * - Mutants over all modules
+     - 24 of 30 (80%)
+     - 26 of 30 (86.7%)
+   * - Mutants in control logic
+     - 17 of 20
+     - 17 of 20
+   * - Lines, branches
+     - 
+     - 94.7%, 92.7%
+
+``stops`` catches mutant 19 (a stop never taken at the boundary) and 23 (a
+count taken as valid before its resynchronization). On the RTL of release
+1.4 it fails on the RS-Ack of the stopped group and on the excess-delay bit.
+Mutant 26 (group 3's record without reset) still survives: a copy of the
+RTL with that change fails the ``stops`` run, but the command's own mutant
+binary reads 0 after the reset, for a reason not found.
+
 Not run on the mended RTL: the whole sign-off of any revision, the views,
 DRC and LVS, the power and IR drop checks, ``make regression-coverage``,
 ``make regression-probe`` and ``make signoff``.
