@@ -167,8 +167,13 @@ The ``crossings``, ``electrical`` and ``slack`` checks passed on the base
 (39 of 39 slack items). Round 1 of the ECO, run on the trial base, found no
 failing end at 10.716 ns and changed nothing (``make eco-bounds``: 0 cells
 added, resized or moved), so the stepping of this layout would be the base
-itself, and the ``frozen`` check of both ECO revisions would judge an
-unchanged layout, as in release 1.2.
+itself. The ``frozen`` check of ``vcat_deskew_eco`` on that stepping
+stopped as it did in release 1.2:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 11 s
+           error run: frozen.start is the final layout itself
 
 Mutants and coverage
 --------------------
