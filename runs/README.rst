@@ -328,14 +328,14 @@ All runs:
      - 
      - 
    * - ``regression_mends`` (:doc:`regression_mends`)
-     - mended RTL, thirty long testbench cases from eight seeds: sixteen new cases fail on the RTL of release 1.4, and all 240 runs pass; trial layout of the base
+     - mended RTL, thirty long testbench cases from eight seeds: sixteen new cases fail on the RTL of release 1.4, and all 240 runs pass; trial layout of the base, whose whole sign-off run failed only ``record``
      - 11.690 / 10.716
      - +1.068 / +0.123 sign-off
      - 0
      - +0.089
      - 
-     - 
-     - 
+     - 0 DRC with the extra rules, LVS clean
+     - 1,053,000
    * - ``controller_time`` (:doc:`controller_time`)
      - mended RTL, a probe copy of the testbench: visit time at full load with a frame's bytes back to back (strings missed), frame length for a large group, mailbox and GROUP_CONFIG times
      - 11.690 / 11.183 / 10.716

@@ -209,6 +209,28 @@ Mutant 26 (group 3's record without reset) still survives: a copy of the
 RTL with that change fails the ``stops`` run, but the command's own mutant
 binary reads 0 after the reset, for a reason not found.
 
-Not run on the mended RTL: the whole sign-off of any revision, the views,
-DRC and LVS, the power and IR drop checks, ``make regression-coverage``,
-``make regression-probe`` and ``make signoff``.
+Whole sign-off run of the trial base
+------------------------------------
+
+A whole sign-off run of ``vcat_deskew`` on the trial base (``signoff run
+signoff/vcat_deskew.toml -j 5``, 107 min, without ``--record``) passed 29
+checks, DRC with the kit's extra rules and LVS among them, and failed only
+``record``, which compares the run's figures with release 1.4's in
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   FAIL  record       13 of 17 items passed, 0 s
+           fail setup_slack_ns: 1.0683, recorded as 0.80834 (within 0.234)
+           fail synth_cells: 45034, recorded as 43994 (within 880)
+   SIGNOFF FAIL vcat_deskew (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Its figures: setup slack +1.068 ns and hold +0.089 ns (fast corner), 0 DRC
+violations, power 46.73 mW at the typical corner (release 1.4: 46.48), IR
+drop 0.776 mV (0.065%), 94.7% of lines and 92.7% of branches, mutants
+86.7% over all modules and 85% in control logic, and 8,568 bytes a frame.
+A release run records the new figures with ``SIGNOFF_RECORD=1``.
+
+Not run on the mended RTL: the whole sign-off of the two ECO revisions, the
+views, ``make regression-coverage``, ``make regression-probe`` and ``make
+signoff``.
