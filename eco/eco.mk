@@ -211,7 +211,7 @@ eco_clock = core_clk $(call limits_period,$(1)) ns ($(if $(filter eco93,$(1)),93
 ECO_VIEW_STEMS := $(foreach revision,$(ECO_REVISIONS),$(DESIGN)_$(revision))
 ECO_VIEW_CONSTRAINTS := $(foreach revision,$(ECO_REVISIONS),$(DESIGN)_$(revision)=$(call limits_period,$(revision)))
 ECO_VIEW_FILES := $(call view_files,$(ECO_BUILD),$(ECO_VIEW_STEMS))
-VIEW_LAYOUT_NAME_$(ECO_BUILD) := ECO stepping, the routed base after round $(ECO_ROUNDS)
+VIEW_LAYOUT_NAME_$(ECO_BUILD) := ECO stepping, $(if $(ECO_ROUNDS),the routed base after round $(ECO_ROUNDS),the routed base with no round)
 
 $(eval $(call view_rules,$(ECO_BUILD),$(ECO_VIEW_SDC),$(call eco_clock,eco) or $(call eco_clock,eco93),; minimum_period at the 89.42 MHz setup uncertainty))
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call view_constraint_rules,$(ECO_BUILD),$(DESIGN)_$(revision),constraints/func_$(revision).sdc,$(call eco_clock,$(revision)))))

@@ -1,5 +1,9 @@
 # Round 1: the scheduler's blocked flags
 
+# This round made the ECO stepping of release 1.4 (commit a02f685), where it
+# stood in eco/rounds. Later bases meet 10.716 ns at round 0, so make runs
+# it only when asked: make eco ECO_ROUND_DIR=eco/release_1_4.
+
 # Round 0 found 24 setup misses at 10.716 ns, all at u_scheduler.blocked,
 # worst -0.137 ns. Each path leaves a read-state memory's data output
 # (6.85 ns access at the slow corner) through drive-1 gates, one of them a
