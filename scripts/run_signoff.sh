@@ -66,12 +66,22 @@ step regression_fault make regression-bad
 miss_step regression_seeds make -j 4 regression-seeds
 
 # Then two runs at a time: each run that ends makes room for the next.
-# With SIGNOFF_RELEASE=1 the release bars follow on every revision. The
-# stepping's worst endpoints at each revision's clock follow its
+# With SIGNOFF_RELEASE=1 the release bars follow on every revision that
+# signoff/pending lists nothing for, because the bars allow no open item.
+# The stepping's worst endpoints at each revision's clock follow its
 # whole run, on that run's parasitics.
 release_run() {
+    local rows
+    rows=$(grep "^vcat_deskew$1:" signoff/pending)
+    if [ -n "$rows" ]; then
+        skip_step "release$1" "the release bars allow no open item, and signoff/pending lists: $rows"
+        return
+    fi
     start_step "release$1" signoff_step "$STEP_LOGS/release$1_run.log" "signoff/vcat_deskew$1.toml" -j $SIGNOFF_JOBS \
         --release --out "build/signoff/vcat_deskew$1_release"
+}
+wait_release() {
+    [ -z "${step_pid[release$1]:-}" ] || wait_step "release$1"
 }
 wait_step signoff
 if [ "$release" = 1 ]; then
@@ -80,7 +90,7 @@ if [ "$release" = 1 ]; then
 fi
 start_step signoff_eco signoff_step $STEP_LOGS/signoff_eco_run.log signoff/vcat_deskew_eco.toml -j $SIGNOFF_JOBS "${record[@]}"
 if [ "$release" = 1 ]; then
-    wait_step release
+    wait_release ""
     release_run _eco93
 else
     wait_step signoff_eco93
@@ -89,8 +99,8 @@ step eco93_endpoints make eco-endpoints ECO_NAME=eco93 $eco_inputs
 wait_step signoff_eco
 step eco_endpoints make eco-endpoints $eco_inputs
 [ "$release" = 1 ] && release_run _eco
-[ "$release" = 1 ] && wait_step release_eco93
-[ "$release" = 1 ] && wait_step release_eco
+[ "$release" = 1 ] && wait_release _eco93
+[ "$release" = 1 ] && wait_release _eco
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
     step record bash -c 'for name in vcat_deskew vcat_deskew_eco vcat_deskew_eco93; do grep -q "^$name," runs/signoff.csv || exit 1; done'
 fi

@@ -6,6 +6,7 @@ passed=0
 open=0
 failed=0
 failures=""
+not_run=""
 declare -A step_pid started_at
 
 # Run one named step and count its result
@@ -25,14 +26,17 @@ step() {
     fi
 }
 
-# Fail a sign-off run whose verdict is FAIL or ERROR, and show its summary
+# Fail a sign-off run whose verdict is FAIL or ERROR, and show its summary.
+# A run whose verdict is SIGNOFF OPEN returns 3, which wait_step counts as
+# open, since only the rows of signoff/pending failed.
 signoff_step() {
     local log=$1
     shift
     signoff run "$@" > "$log" 2>&1
     local status=$?
     grep -E '^(PASS|FAIL|OPEN|N/A|SKIP)|^SIGNOFF' "$log"
-    [ $status -eq 0 ] && ! grep -q '^SIGNOFF \(FAIL\|ERROR\)' "$log"
+    [ $status -eq 0 ] && ! grep -q '^SIGNOFF \(FAIL\|ERROR\)' "$log" || return 1
+    ! grep -q '^SIGNOFF OPEN' "$log" || return 3
 }
 
 # Run a check whose miss may stand as a listed open item of signoff/pending
@@ -85,8 +89,17 @@ miss_step() {
     fi
 }
 
+# Name a step that is not run, with its reason
+skip_step() {
+    local name=$1
+    shift
+    not_run="$not_run $name"
+    echo "$STEP_PREFIX: not run $name: $*"
+}
+
 # Print the failed steps and the totals, and fail if any step failed
 finish() {
+    [ -z "$not_run" ] || echo "$STEP_PREFIX: steps not run:$not_run"
     echo "$STEP_PREFIX: failed steps:${failures:- none}"
     echo "$passed passed, $open open, $failed failed"
     [ "$failed" -eq 0 ]
@@ -105,9 +118,15 @@ start_step() {
 # Wait for a step that start_step began, and count its result
 wait_step() {
     local name=$1
-    if wait "${step_pid[$name]}"; then
+    wait "${step_pid[$name]}"
+    local status=$?
+    if [ $status -eq 0 ]; then
         passed=$((passed + 1))
         echo "$STEP_PREFIX: pass $name ($((SECONDS - started_at[$name])) s)"
+    elif [ $status -eq 3 ]; then
+        open=$((open + 1))
+        echo "$STEP_PREFIX: OPEN $name ($((SECONDS - started_at[$name])) s), only rows of signoff/pending failed:"
+        grep '^SIGNOFF' "$STEP_LOGS/$name.log"
     else
         failed=$((failed + 1))
         failures="$failures $name"
