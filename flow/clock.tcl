@@ -72,14 +72,12 @@ proc first_clock_buffer {port} {
 }
 
 # Raise a whole tree by buffers between its port and its first buffer,
-# each beside the first buffer, while the registers' mean arrival lies
-# further below the target than half a buffer's step. The first step is
-# taken as the tolerance.
-proc pad_clock {port target tolerance buffer limit wires} {
+# each beside the first buffer, until the registers' mean arrival reaches
+# the target
+proc pad_clock {port target buffer limit wires} {
     set mean [register_mean $port]
-    set step $tolerance
     set count 0
-    while {$target - $mean > $step / 2 && $count < $limit} {
+    while {$mean < $target && $count < $limit} {
         set box [[first_clock_buffer $port] getBBox]
         set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
             [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -94,9 +92,7 @@ proc pad_clock {port target tolerance buffer limit wires} {
             global_route -end_incremental
         }
         wire_values $wires
-        set previous $mean
         set mean [register_mean $port]
-        set step [expr {max($mean - $previous, 0.001)}]
         puts [format "clock: %d padding buffers on %s, mean register arrival %.3f ns" $count $port $mean]
     }
     return $count

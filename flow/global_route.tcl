@@ -46,12 +46,13 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 
-# Raise the core_clk tree to its planned mean. The routed tree comes out
-# 0.01 to 0.05 ns later than on the global routes, so the padding aims at
-# the mean itself.
+# Raise the core_clk tree to its planned mean. The routed tree has come
+# out from 0.10 ns earlier to 0.05 ns later than on the global routes, and
+# a padding buffer adds about 0.10 ns, so the padding stops only once the
+# estimate reaches the mean. Stopping within half a buffer below it left
+# 169 registers under the window's 2.4 ns.
 puts [format "global route: core_clk mean register arrival %.3f ns" [register_mean core_clk]]
-pad_clock core_clk $mean_target $mean_tolerance \
-    $padding_buffer $padding_limit global_routing
+pad_clock core_clk $mean_target $padding_buffer $padding_limit global_routing
 
 # Count port budgets from the mean of the routed tree
 read_timing
