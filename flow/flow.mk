@@ -339,10 +339,12 @@ views: $(call view_files,$(FLOW_BUILD),$(DESIGN))
 # is the slow one, an abstract without the pin dm_valid, base views without
 # the shift constraints, stepping views whose 93.31 MHz functional
 # constraints are the 89.42 MHz revision's, and stepping views whose
-# typical Liberty is the base's
+# typical Liberty is the base's, labelled as written from the placed
+# layout. The label matters when the stepping is the base itself, whose
+# own views then name the same final.def.
 VIEWS_BAD := $(FLOW_BUILD)/views_bad
 VIEW_SPOILS := corner pin mode period layout
-views-bad: $(call view_files,$(FLOW_BUILD),$(DESIGN)) $(ECO_VIEW_FILES)
+views-bad: $(call view_files,$(FLOW_BUILD),$(DESIGN)) $(ECO_VIEW_FILES) $(FLOW_BUILD)/6_place.def
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(foreach spoil,$(VIEW_SPOILS),$(VIEWS_BAD)/$(spoil))
 	@for spoil in corner pin mode; do ln -s $(abspath $(call view_files,$(FLOW_BUILD),$(DESIGN))) $(VIEWS_BAD)/$$spoil/; done
 	@for spoil in period layout; do ln -s $(abspath $(ECO_VIEW_FILES)) $(VIEWS_BAD)/$$spoil/; done
@@ -352,7 +354,9 @@ views-bad: $(call view_files,$(FLOW_BUILD),$(DESIGN)) $(ECO_VIEW_FILES)
 	    $(FLOW_BUILD)/views/$(DESIGN).lef > $(VIEWS_BAD)/pin/$(DESIGN).lef
 	@rm $(VIEWS_BAD)/mode/$(DESIGN)_shift.sdc
 	@rm $(VIEWS_BAD)/period/$(DESIGN)_eco93_func.sdc && cp $(ECO_BUILD)/views/$(DESIGN)_eco_func.sdc $(VIEWS_BAD)/period/$(DESIGN)_eco93_func.sdc
-	@rm $(VIEWS_BAD)/layout/$(DESIGN)_typ.lib && cp $(FLOW_BUILD)/views/$(DESIGN)_typ.lib $(VIEWS_BAD)/layout/$(DESIGN)_typ.lib
+	@rm $(VIEWS_BAD)/layout/$(DESIGN)_typ.lib && \
+	    sed "s/final\.def md5 [0-9a-f]*/final.def md5 $$(md5sum < $(FLOW_BUILD)/6_place.def | cut -c1-32)/" \
+	    $(FLOW_BUILD)/views/$(DESIGN)_typ.lib > $(VIEWS_BAD)/layout/$(DESIGN)_typ.lib
 	@for spoil in "corner:$(FLOW_BUILD):$(DESIGN)=$(BASE_PERIOD):FAIL fast clock-to-output" \
 	    "pin:$(FLOW_BUILD):$(DESIGN)=$(BASE_PERIOD):FAIL LEF has .* lacks dm_valid" \
 	    "mode:$(FLOW_BUILD):$(DESIGN)=$(BASE_PERIOD):FAIL $(DESIGN)_shift.sdc exists" \
