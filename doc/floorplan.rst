@@ -1,7 +1,8 @@
 Floorplan
 =========
 
-The deskew engine is one flat block of about 41,600 cells and 14 memories.
+The deskew engine is one flat block of about 45,000 cells and 14 memories
+(45,034 cells after synthesis in run ``release_1_5``, flow).
 The eight deskew banks stand in two rows along the bottom and top edges of
 the core, with their pin edges facing a central band that holds all the
 logic and the six state memories. Every wire between units runs in that
@@ -61,8 +62,8 @@ uses that growth to project the finished utilization of a placed design.
 On the finished database it measures the utilization itself, and both must
 lie within 1 point of 52%. When a change moves them further, derive the
 outline again in the same way. With the layout tool's aim off and power
-recovery, the finished cells take 1,038,573 um2 (run ``recovery_sixth``),
-which is 51.55%.
+recovery, the finished cells take 1,052,679 um2 (run ``release_1_5``,
+flow), which is 51.67%, after a growth of 5.7% from placement.
 
 Memories and channels
 ---------------------
@@ -211,10 +212,11 @@ straps at least as dense as the ones assumed here:
    * - Via
      - TopVia2 at every crossing of straps of one net
 
-With the 53 VDD and 53 VSS straps on TopMetal1 of the 52% outline, that gives 689 VDD and 689
-VSS feed points. ``scripts/power_sources.py`` writes them from the routed
-DEF into ``signoff/vcat_deskew.power.toml``, and ``make signoff`` fails if
-the committed file no longer matches the layout. Denser chip straps only
+With the 53 VDD and 53 VSS straps on TopMetal1 of the 52% outline, that
+gives 689 VDD and 689 VSS feed points (run ``release_1_5``).
+``scripts/power_sources.py`` writes them from the routed DEF into
+``signoff/vcat_deskew.power.toml``, and ``make signoff`` fails if the
+committed file no longer matches the layout. Denser chip straps only
 lower the drop. The drop in the chip's own TopMetal2 straps and bumps is
 not part of the block's figure.
 
@@ -246,18 +248,19 @@ constraints hold it constant.
      - Bound
    * - 0 to 7
      - ``core_clk``
-     - 1,183 or 1,184
+     - 1,197 or 1,198
      - at most 1,250, balanced within one flop
    * - 8
      - ``apb_clk``
-     - 135
+     - 137
      - at most 1,250
 
-The bound of 1,250 flops keeps a load at 50 us with the 25 MHz shift clock.
-It is 25% above the first estimate of 1,000, which rested on a register
-count for about 31,000 cells. The design came out about 30% larger at the
-lowest accepted group count, with 9,469 core flops, and the nine chain
-ports stay. The flop counts are those of run ``signoff_first``.
+The flop counts are those of run ``release_1_5`` (flow). The bound of 1,250
+flops keeps a load at 50 us with the 25 MHz shift clock. It is 25% above
+the first estimate of 1,000, which rested on a register count for about
+31,000 cells. The design came out about 30% larger at the lowest accepted
+group count, with 9,469 core flops in run ``signoff_first``, and the nine
+chain ports stay.
 
 Building the layout
 -------------------
@@ -307,40 +310,42 @@ The settings of all stages stand in ``flow/settings/``, and
 reports timing at the slow corner, with 5% derates, ideal clocks and wires
 estimated from the placement, once at 11.690 ns and once at 11.183 ns, in
 ``reports/place_timing_PERIOD.txt``. Set ``FLOW_BUILD`` to build in
-another folder.
+another folder. ``make final`` does not ask for those timing reports, so
+the release run has none, and the timing rows below are those of the first
+placement, on the RTL of that time.
 
 .. list-table::
    :header-rows: 1
 
-   * - Latest run
+   * - Figure (flow)
      - 11.690 ns
      - 11.183 ns
-   * - Cells after synthesis
-     - 40,436, 765,004 um2
+   * - Cells after synthesis, run ``release_1_5``
+     - 45,034 and the 14 memories, 796,952 um2
      -
-   * - Registers
-     - 9,649
+   * - Registers, run ``release_1_5``
+     - 9,716
      -
-   * - Placed cells
-     - 1,013,048 um2
+   * - Placed cells, run ``release_1_5``
+     - 996,155 um2
      -
-   * - Utilization, placed and projected
-     - 49.9% and 50.8%
+   * - Utilization, placed and projected, run ``release_1_5``
+     - 51.18% and 51.76%
      -
-   * - Setup WNS
+   * - Setup WNS, run ``place_first``
      - +0.700 ns
      - +0.208 ns
-   * - Setup TNS
+   * - Setup TNS, run ``place_first``
      - 0
      - 0
-   * - Hold WNS, before the tree
+   * - Hold WNS before the tree, run ``place_first``
      - -0.699 ns
      - -0.699 ns
 
-The setup paths that bind end at the scheduler's blocked registers. The
-hold misses are the data and address pins of the memories, which ask for
-about 1 ns of hold at the slow corner. Hold is repaired after the clock
-tree is built.
+In run ``place_first`` the setup paths that bind end at the scheduler's
+blocked registers. The hold misses are the data and address pins of the
+memories, which ask for about 1 ns of hold at the slow corner. Hold is
+repaired after the clock tree is built.
 
 Timing closure
 --------------

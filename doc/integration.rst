@@ -2,8 +2,8 @@ Integration notes
 =================
 
 The deskew engine ``vcat_deskew`` is one flat hard block in IHP SG13G2. It
-holds about 58,000 placed cells (58,236 besides filler in run
-``release_1_1``, flow) and 14 SRAM macros: the eight 2048x64 deskew banks B0
+holds about 59,400 placed cells (59,441 besides filler in run
+``release_1_5``, flow) and 14 SRAM macros: the eight 2048x64 deskew banks B0
 to B7, four 512x32 two-port write-state memories WS0 to WS3 and two
 read-state memories RS0 and RS1. It takes the byte stream of the TU pointer
 processor at its west edge, serves the GFP demapper and the transmit-side
@@ -11,12 +11,14 @@ VCAT block at its east edge, and has an APB3 slave on its own clock at its
 south edge. Its core clock is shared with the pointer processor and the
 demapper.
 
-Two layouts are delivered: the base, signed off at 11.690 ns (85.54 MHz),
-and one ECO stepping, signed off at 11.183 ns (89.42 MHz) as the ECO
-revision and at 10.716 ns (93.31 MHz) as the speed grade. They differ only
-as Revisions lists.
-Measured figures name their run. Run ``release_1_1`` is the finished layout
-of the release run, and its figures come from the flow's reports (flow).
+Two layouts are delivered: the base, for a core clock of 11.690 ns
+(85.54 MHz), and one ECO stepping, for 11.183 ns (89.42 MHz) as the ECO
+revision and for 10.716 ns (93.31 MHz) as the speed grade. In this release
+the stepping is the base layout itself, as Revisions explains.
+
+Measured figures name their run. Run ``release_1_5`` is the finished layout
+of the release run, built from commit a4fed0d, and its figures come from
+the flow's reports (flow) or from the sign-off command (sign-off).
 
 Outline
 -------
@@ -37,7 +39,7 @@ state memories and all logic. No memory is rotated by 90 degrees.
    * - Die
      - 4,290.24 x 2,683.80 um, 11,514,146 um2
    * - Cell area of the finished block
-     - 1,038,573 um2, 52% with the memories' 4,836,970 um2 (run ``release_1_1``, flow)
+     - 1,052,679 um2, 52% with the memories' 4,836,970 um2 (run ``release_1_5``, flow)
 
 Pins
 ----
@@ -61,11 +63,11 @@ in die coordinates.
    * - Edge
      - Ports, in order
      - Stretch in um
-     - Pins in run ``release_1_1`` (flow), in um
+     - Pins in run ``release_1_5`` (flow), in um
    * - West
      - ``pp_*``
      - y 1,014.03 to 1,669.77
-     - y 1,105.44 to 1,139.04
+     - y 1,130.64 to 1,164.24
    * - East
      - ``dm_*`` from the south, then ``lr_*``
      - y 1,014.03 to 1,669.77, ``dm_*`` share up to 1,265.40
@@ -77,15 +79,15 @@ in die coordinates.
    * - North
      - ``scan_*``
      - x 1,966.16 to 2,323.76
-     - x 2,115.84 to 2,152.32
+     - x 2,112.00 to 2,148.48
 
 Neighboring pins stand at least 1.68 um apart on Metal3 and 1.92 um on
-Metal4 in run ``release_1_1``.
+Metal4 in run ``release_1_5``.
 
 The supply pins ``VDD`` and ``VSS`` are the block's upright TopMetal1
 straps, 4.0 um wide, one of each net every 80.64 um. The first ``VSS``
 strap is centered 20.16 um inside the core's west edge (x 29.76 um), and
-each ``VDD`` strap 40.32 um east of a ``VSS`` strap. Run ``release_1_1``
+each ``VDD`` strap 40.32 um east of a ``VSS`` strap. Run ``release_1_5``
 has 53 straps of each net. They run to within 7.34 um of the die's lower
 and upper edges, and the 14 ``VSS`` straps over the gaps between banks to
 within 6.93 um.
@@ -106,38 +108,38 @@ to the neighbors, with a mean arrival at the registers of about 2.7 ns and
 every register between 2.4 and 3.0 ns. ``apb_clk`` has a short tree of its
 own.
 
-.. list-table:: Clock arrivals in ns, run ``release_1_1`` (flow)
+.. list-table:: Clock arrivals in ns, run ``release_1_5`` (flow)
    :header-rows: 1
 
    * - Figure
      - Slow corner
      - Fast corner
    * - ``core_clk`` mean at the registers
-     - 2.694
-     - 1.217
+     - 2.656
+     - 1.128
    * - ``core_clk`` earliest and latest clock pin, midpoint of early and late, and skew
-     - 2.435 and 2.824, skew 0.389
-     - 1.082 and 1.298, skew 0.216
+     - 2.425 and 2.815, skew 0.390
+     - 1.023 and 1.208, skew 0.185
    * - ``core_clk`` latest register, late edge with 5% OCV
-     - 2.965
-     - 1.363
+     - 2.956
+     - 1.268
    * - ``core_clk`` memory clock pins
-     - 2.435 to 2.675
-     - 1.082 to 1.236
+     - 2.469 to 2.607
+     - 1.048 to 1.131
    * - Mean at the port registers: ``pp_`` inputs, ``dm_`` inputs, ``dm_`` outputs, ``lr_`` outputs
-     - 2.613, 2.692, 2.666, 2.683
-     - 1.161, 1.209, 1.196, 1.215
+     - 2.598, 2.654, 2.627, 2.570
+     - 1.096, 1.117, 1.108, 1.091
    * - ``apb_clk`` registers
-     - 0.948 to 0.984, mean 0.969
-     - 0.393 to 0.414, mean 0.401
+     - 1.008 to 1.035, mean 1.026
+     - 0.409 to 0.439, mean 0.427
    * - ``core_clk`` tree in the base's timing views, least and most, at zero input slew
-     - 2.288 and 2.678
-     - 1.041 and 1.257
+     - 2.290 and 2.680
+     - 0.985 and 1.169
 
 The flow's arrivals include the ``sg13g2_buf_4`` that the constraints put
 at each input port. The timing views leave that driver out and give the
 tree as a function of the slew at the ``core_clk`` pin, which is why their
-figures lie about 0.15 ns lower at the slow corner.
+figures lie about 0.14 ns lower at the slow corner.
 
 Port timing and the neighbors
 -----------------------------
@@ -175,11 +177,11 @@ demapper at the same time.
 The pointer processor and the demapper clock their port registers at
 3.0 ns of insertion at the slow corner, later than this block's mean. The
 difference is the neighbor offset, ``3.0 ns`` less the block's mean at the
-slow corner (0.306 ns in run ``release_1_1``, flow). At another corner the
+slow corner (0.344 ns in run ``release_1_5``, flow). At another corner the
 constraints take the offset as the block's mean there times
 ``3.0 / 2.4 - 1``, which assumes that the neighbors' trees scale across
 corners no worse than this block's would with its earliest allowed mean of
-2.4 ns. At the fast corner of run ``release_1_1`` that is 0.30 ns.
+2.4 ns. At the fast corner of run ``release_1_5`` that is 0.28 ns.
 
 The offset lengthens the input delay of ``pp_*`` and ``dm_credit*``, so
 that the neighbor keeps its full 40% or 45% from its own register clock,
@@ -188,8 +190,8 @@ no credit for it. For the neighbors this means:
 
 - Their insertion at their port registers must lie between this block's
   mean and 3.0 ns at the slow corner, and between the mean and 1.25 times
-  the mean at the fast corner (2.694 to 3.0 ns and 1.217 to 1.52 ns in run
-  ``release_1_1``). A later clock costs setup time at the block's inputs
+  the mean at the fast corner (2.656 to 3.0 ns and 1.128 to 1.41 ns in run
+  ``release_1_5``). A later clock costs setup time at the block's inputs
   and hold time at the demapper, and an earlier one hold time at the
   block's input registers.
 - The demapper must meet its input hold with no time from the block,
@@ -208,7 +210,7 @@ every memory is on ``VDD``. The static IR drop of the sign-off run is fed
 only where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
 You must give the block TopMetal2 straps at least as dense as those assumed
 in Floorplan, section Chip supply, or the block's drop does not hold. With
-the 53 TopMetal1 straps of each net in run ``release_1_1`` they give 689
+the 53 TopMetal1 straps of each net in run ``release_1_5`` they give 689
 ``VDD`` and 689 ``VSS`` feed points. Denser straps only lower the drop. The
 drop in your TopMetal2 straps, vias and bumps up to the feed points is not
 part of the block's figure and adds to it, and the specification's limit is
@@ -236,9 +238,9 @@ Scan
 Every flop is a scan flop, stitched by position after the first placement
 into nine chains that stay within their clock domain and need no lockup
 latches (Floorplan, section Scan). Chains 0 to 7 run from ``scan_in[0]`` to
-``[7]`` to the same bits of ``scan_out`` on ``core_clk``, with 1,183 or
-1,184 flops each, and chain 8 from ``scan_in[8]`` to ``scan_out[8]`` on
-``apb_clk``, with 135 flops (run ``release_1_1``, flow). Each chain ends at
+``[7]`` to the same bits of ``scan_out`` on ``core_clk``, with 1,197 or
+1,198 flops each, and chain 8 from ``scan_in[8]`` to ``scan_out[8]`` on
+``apb_clk``, with 137 flops (run ``release_1_5``, flow). Each chain ends at
 its ``scan_out`` port through a buffer and does not invert.
 
 .. list-table:: Test control
@@ -320,9 +322,9 @@ The stepping's Liberty views serve both of its clocks. Only their
 ``minimum_period`` depends on the constraints, through the setup
 uncertainty, and it is written with the 89.42 MHz revision's larger
 uncertainty of 0.336 ns, so it is the longer figure of the two. In run
-``release_1_3`` the view check reads a clock to output of ``dm_valid`` of
-4.392 ns slow, 2.799 ns typical and 1.910 ns fast on both layouts (flow),
-since the rounds changed no path to an output.
+``release_1_5`` the view check reads a clock to output of ``dm_valid`` of
+4.245 ns slow, 2.669 ns typical and 1.789 ns fast on both layouts (flow),
+since the stepping is the base.
 
 Timing figures in the views are the flow's own, from its extraction and
 timing, and sign-off's figures stay those of the sign-off command. The
@@ -365,15 +367,34 @@ its netlist is proved equivalent to the frozen RTL. The rounds aim at the
 faster bin, 10.716 ns, and a chip bins the one stepping at 89.42 MHz or
 93.31 MHz. Each revision's constraints set ``core_clk`` to its period and
 keep every other constraint of the base. The base is closed and
-power-recovered at 11.690 ns alone.
+power-recovered at 11.690 ns alone. With no round, the stepping is the
+routed base itself.
 
 Round 0, sign-off of the routed base at a revision's period, decides which
-rounds are needed. At 11.183 ns it finds the base meeting timing in every
-mode and corner (run record ``recovery``, section Round 0), so no round is
-aimed at that clock. At 10.716 ns it finds 24 setup misses at the
-scheduler's ``blocked`` flags, and round 1 resizes two gates on their
-paths (run record ``speed_grade``). The same round lifts those paths at
-11.183 ns too, where the base meets them by the smallest margin.
+rounds are needed. In run ``release_1_5`` it finds the base meeting timing
+in every mode and corner at both clocks, with all 39 slack items passed, so
+``eco/rounds`` holds no round.
+
+.. list-table:: Round 0 of run ``release_1_5`` (sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - 11.183 ns
+     - 10.716 ns
+   * - Setup slack, ``func``, slow corner
+     - +0.587 ns
+     - +0.134 ns
+   * - Hold slack, ``func``, fast corner
+     - +0.094 ns
+     - +0.094 ns
+
+The worst setup end at both clocks is one of the scheduler's ``blocked``
+flags, reached from a read-state memory's data output. The base of
+releases 1.1 to 1.4 missed 10.716 ns at 24 of those flags, and round 1 of
+release 1.4 (commit a02f685) resized two gates on their paths (run record
+``speed_grade``). That round is kept in ``eco/release_1_4/round_1.tcl``,
+and make runs it only when asked (``make eco
+ECO_ROUND_DIR=eco/release_1_4``).
 
 .. list-table::
    :header-rows: 1
@@ -399,11 +420,10 @@ paths (run record ``speed_grade``). The same round lifts those paths at
      - ``vcat_deskew_eco_func.sdc``, ``vcat_deskew_eco_shift.sdc``
      - ``vcat_deskew_eco93_func.sdc``, ``vcat_deskew_eco93_shift.sdc``
 
-The stepping differs from the base in two cells on the paths into the
-scheduler's ``blocked`` flags, ``_43167_`` resized from ``sg13g2_nand2_1``
-to ``sg13g2_nand2_2`` and ``rebuffer15581`` from ``sg13g2_inv_1`` to
-``sg13g2_inv_2``, and in the routes of their four nets. No cell was moved,
-added or removed, and the clock tree, pins, outline and grid are the
+The stepping does not differ from the base. In run ``release_1_5`` its
+DEF, database, netlist and GDS are the base's byte for byte, and ``make
+eco-bounds`` finds none of the 59,441 cells moved, added, resized or
+removed (flow). Its clock tree, pins, outline and grid are therefore the
 base's.
 
 Take the base for 85.54 MHz, and the stepping with the ECO revision's
