@@ -94,7 +94,7 @@ that test or run exists and passes.
      - A member added to a running group took its origin from a string other than the group's, 256 bytes (VC-11: 128) away after an odd number of strings.
      - serious
      - The group keeps an anchor (MFI and offset); a joining member's origin is its string-start pointer less the offset of that same string.
-     - Testbench runs ``vc12`` (added at an odd and an even string count) and ``vc11`` (added one string after alignment), every byte checked. Regression case ``join_35_vc11``: a VC-11 member that comes up 35 strings after its group aligned joins with every byte correct from eight seeds; it takes its origin one string late, at read offset 1,536, because of a separate fault listed in ``signoff/pending`` (run ``regression_returns``).
+     - Testbench runs ``vc12`` (added at an odd and an even string count) and ``vc11`` (added one string after alignment), every byte checked. Regression case ``join_35_vc11``: a VC-11 member that comes up 35 strings after its group aligned joins with every byte correct from eight seeds; it takes its origin at read offset 1,408 from its ADD in string 64 and is read from string 66 (run ``release_1_5``).
      - closed (from the default start state)
    * - R3
      - A one-bit string tag accepted members two strings (32 ms) apart.
@@ -118,5 +118,5 @@ that test or run exists and passes.
      - The 89.42 MHz revision was the routed base unchanged, since round 0 found nothing to repair at 11.183 ns. The sign-off ``frozen`` check stops on a layout that is its own start, so the revision could not be signed off, and its worst paths (the scheduler's ``blocked`` flags) kept their 0.316 ns.
      - moderate
      - One ECO stepping, the routed base after the rounds aimed at 10.716 ns, binned at 89.42 or 93.31 MHz. Each revision keeps its own limits, constraints and ``[frozen]`` table. The stepping's Liberty views serve both clocks and take the larger setup uncertainty into ``minimum_period``.
-     - Whole sign-off runs and release bars of ``vcat_deskew_eco`` and ``vcat_deskew_eco93`` on the stepping, and the view check of both revisions' constraints (run ``release_1_3``).
-     - closed
+     - Whole sign-off runs and release bars of ``vcat_deskew_eco`` and ``vcat_deskew_eco93`` on the stepping, and the view check of both revisions' constraints (run ``release_1_3``). The base of the mended RTL meets 10.716 ns at round 0, so no round has work, the stepping is the base unchanged, and the ``frozen`` check stops on both revisions again (run ``release_1_5``).
+     - open

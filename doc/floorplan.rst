@@ -377,6 +377,16 @@ setup for the base clock of 11.690 ns. The ECO stepping's 11.183 and
      - Extracted
      - Detailed route, fill, reports
 
+Buffers between the ``core_clk`` port and the tree's first buffer raise
+the whole tree until its mean arrival on the global routes reaches 2.7 ns,
+about 0.1 ns a buffer. The routed tree has come out from 0.10 ns earlier
+than that estimate (run ``release_1_5_first``) to 0.05 ns later. Its
+spread of about 0.39 ns fits the window of 2.4 to 3.0 ns for a routed
+mean from about 2.64 to 2.85 ns, so the padding stops only at or above
+2.7 ns. In run ``release_1_5`` three buffers gave an estimate of 2.760 ns
+and a routed mean of 2.656 ns, with the registers from 2.425 to 2.815 ns
+(flow), 0.025 ns inside the window at its lower end.
+
 Every stage times by tables alone, as the sign-off command does, with 5%
 derates from the constraints, and estimates wires from the platform's
 extraction rules. The layout tool's own aim at sign-off is turned off,

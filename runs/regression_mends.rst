@@ -164,7 +164,10 @@ parasitics:
      - +0.089 ns
 
 The ``crossings``, ``electrical`` and ``slack`` checks passed on the base
-(39 of 39 slack items). Round 1 of the ECO, run on the trial base, found no
+(39 of 39 slack items). The flow's own final clock report of this trial
+failed, with 169 registers below the window of 2.4 to 3.0 ns (mean
+2.559 ns), which this record at first left out; run record ``release_1_5``
+gives its cause and fix. Round 1 of the ECO, run on the trial base, found no
 failing end at 10.716 ns and changed nothing (``make eco-bounds``: 0 cells
 added, resized or moved), so the stepping of this layout would be the base
 itself. The ``frozen`` check of ``vcat_deskew_eco`` on that stepping
