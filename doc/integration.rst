@@ -14,7 +14,11 @@ demapper.
 Two layouts are delivered: the base, for a core clock of 11.690 ns
 (85.54 MHz), and one ECO stepping, for 11.183 ns (89.42 MHz) as the ECO
 revision and for 10.716 ns (93.31 MHz) as the speed grade. In this release
-the stepping is the base layout itself, as Revisions explains.
+the stepping is the base layout itself, as Revisions explains. The base is
+signed off in run ``release_1_5``. The ECO revision and the speed grade
+passed every check of their sign-off runs but ``frozen``, which the
+sign-off command cannot judge on a stepping that is its own start, so
+they are not signed off.
 
 Measured figures name their run. Run ``release_1_5`` is the finished layout
 of the release run, built from commit a4fed0d, and its figures come from

@@ -60,6 +60,24 @@ release 1.3 judge one stepping:
      - +0.305, +0.024
      - +14.938, +16.118
      - +0.0005%, 0 of 58,236
+   * - 0 at 11.183 ns, routed base of release 1.5 (run ``release_1_5``, :doc:`release_1_5`)
+     - 
+     - +0.587 / 0, +3.986 / 0
+     - +0.320, +0.094
+     - +14.915, +16.090
+     - 1,052,679 um2
+   * - 0 at 10.716 ns, the same base (run ``release_1_5``)
+     - 
+     - +0.134 / 0, +3.790 / 0
+     - +0.320, +0.094
+     - +14.915, +16.090
+     - 1,052,679 um2
+   * - none in release 1.5 at either clock
+     - no round: round 0 has no failing endpoint, so the stepping is the base
+     - 
+     - 
+     - 
+     - 
 
 All runs:
 
@@ -328,7 +346,7 @@ All runs:
      - 
      - 
    * - ``regression_mends`` (:doc:`regression_mends`)
-     - mended RTL, thirty long testbench cases from eight seeds: sixteen new cases fail on the RTL of release 1.4, and all 240 runs pass; trial layout of the base, whose whole sign-off run failed only ``record``
+     - mended RTL, thirty long testbench cases from eight seeds: sixteen new cases fail on the RTL of release 1.4, and all 240 runs pass; trial layout of the base, whose whole sign-off run failed only ``record`` and whose flow clock report failed the register window
      - 11.690 / 10.716
      - +1.068 / +0.123 sign-off
      - 0
@@ -345,3 +363,21 @@ All runs:
      - 
      - 
      - 
+   * - ``release_1_5_first`` (:doc:`release_1_5`)
+     - release run of commit f8b05c0, stopped after its layout step: the flow's final clock report found 169 registers under 2.4 ns
+     - 11.690
+     - 
+     - 
+     - 
+     - 
+     - 0 router
+     - 1,053,000
+   * - ``release_1_5`` (:doc:`release_1_5`)
+     - release 1.5, commit a4fed0d: the base signed off; both ECO revisions open on ``frozen``, since the stepping is the base; ``views-bad`` failed on one spoiled set until commit 2210a0c
+     - 11.690 / 11.183 / 10.716
+     - +1.079 / +0.587 / +0.134 sign-off
+     - 0
+     - +0.094
+     - 31 tracks on 31 edges, all with free tracks
+     - 0 router, 0 DRC with the extra rules, LVS clean
+     - 1,052,679
