@@ -13,11 +13,11 @@ Run release_1_5
 
 Run ``release_1_5`` rebuilt commit a4fed0d from a clean clone with an
 empty HOME, by ``make signoff`` with ``THREADS=8``, ``SIGNOFF_JOBS=5``,
-``SIGNOFF_RECORD=1`` and ``SIGNOFF_RELEASE=1``, from 02:23. When this record was written the whole run of
-``vcat_deskew_eco`` had not ended. Every step before it passed but
-``views``, whose check of spoiled views failed, and the speed grade's
-whole run, which ended open on its ``signoff/pending`` row. The release
-bars of the speed grade were not run, because they allow no open item:
+``SIGNOFF_RECORD=1`` and ``SIGNOFF_RELEASE=1``, from 02:23 to 07:36. Every
+step passed but ``views``, whose check of spoiled views failed, and the
+two ECO whole runs, which ended open on their ``signoff/pending`` rows.
+The release bars of the two ECO revisions were not run, because they allow
+no open item:
 
 .. code-block:: text
 
@@ -44,15 +44,25 @@ bars of the speed grade were not run, because they allow no open item:
    signoff: pass signoff (7906 s)
    signoff: OPEN signoff_eco93 (8208 s)
    signoff: pass release (2823 s)
-   signoff: not run release_eco93 (a row of signoff/pending names vcat_deskew_eco93)
+   signoff: not run release_eco93 (a row of signoff/pending names its configuration)
    signoff: pass eco93_endpoints (122 s)
-   (the run goes on: signoff_eco, eco_endpoints, release_eco, record)
+   signoff: OPEN signoff_eco (9036 s)
+   signoff: pass eco_endpoints (102 s)
+   signoff: not run release_eco (a row of signoff/pending names its configuration)
+   signoff: pass record (0 s)
+   signoff: steps not run: release_eco93 release_eco
+   signoff: failed steps: views
+   24 passed, 2 open, 1 failed
 
 .. code-block:: text
 
    SIGNOFF PASS vcat_deskew: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF OPEN vcat_deskew_eco93 (not signed off): 29 passed; open: frozen; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN vcat_deskew_eco (not signed off): 29 passed; open: frozen; not applicable: rebuilt, levels, faults, record
    SIGNOFF PASS vcat_deskew: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The run wrote ``runs/signoff.csv``, which is committed with this record,
+and ``make signoff`` exited with an error because of the ``views`` step.
 
 Verdicts
 ~~~~~~~~
@@ -67,13 +77,13 @@ Verdicts
      - SIGNOFF PASS, 29 passed
      - SIGNOFF PASS, 30 passed
    * - ``vcat_deskew_eco`` (ECO stepping at 11.183 ns)
-     - not ended when this record was written
+     - SIGNOFF OPEN, 29 passed, ``frozen`` open (``tool:`` row)
      - not run, since the bars allow no open item
    * - ``vcat_deskew_eco93`` (ECO stepping at 10.716 ns)
      - SIGNOFF OPEN, 29 passed, ``frozen`` open (``tool:`` row)
      - not run, since the bars allow no open item
 
-The speed grade's run stops in ``frozen`` as ``signoff/pending`` says:
+Both ECO runs stop in ``frozen`` as ``signoff/pending`` says:
 
 .. code-block:: text
 
