@@ -25,6 +25,7 @@ module controller
   output logic [5:0] mb_write_state_group,
   input  logic mb_write_state_write_grant,
   input  write_record_t write_state_data,
+  input  write_record_t write_state_visit,
 
   // Read-state port B
   output logic read_state_read,
@@ -100,6 +101,9 @@ module controller
     INSERT_WAIT,
     INSERT_COMPARE,
     INSERT_FIX,
+    REMOVE_START,
+    REMOVE_WAIT,
+    REMOVE_STEP,
     VISIT_WRITE,
     STORE_FIRST,
     STORE_SECOND,
@@ -190,6 +194,15 @@ module controller
   string_time_t earliest_next;
   logic measure_back;
   logic times_epoch;
+  logic starts_close;
+  logic aligning;
+  logic payload_time;
+  logic payload_now;
+  logic takeover;
+  logic bad_untimed;
+  logic removing;
+  logic removed_last;
+  logic [8:0] removed_next;
   logic joining;
   string_time_t measure_later;
   string_time_t measure_earlier;
@@ -207,6 +220,7 @@ module controller
   logic command_reference;
   logic command_later;
   logic [10:0] close_delay;
+  logic [3:0] close_frames;
   logic close_fault;
   logic close_stale;
   logic close_late;
@@ -328,9 +342,21 @@ module controller
   // A member counts in its group's timing by its CTRL, the last good one for a bad string
   assign in_group_now = !group_lcas || in_group_ctrl(string_good ? ctrl : member_record.word1.ctrl);
 
-  // A member in its group times the epoch unless it joins an active group. Such a member is measured against the times
-  // of the members that carry payload, and times the epoch only when it lies within the limit.
-  assign times_epoch = in_group_time & ((record.state != GROUP_ACTIVE) | joined);
+  // In an active group a joined member in its group times the epoch, and a joining one is measured against the times
+  // and times the epoch only when it lies within the limit. In a group that is not yet active the members that carry
+  // payload time it, and the others only while none of those has, so that a group whose members all start in ADD forms.
+  assign aligning = (record.state != GROUP_ACTIVE);
+  assign payload_now = !group_lcas || carries_payload(string_good ? ctrl : member_record.word1.ctrl);
+  assign times_epoch = in_group_time & ~bad_untimed
+                     & (aligning ? (payload_time | ~(record.epoch_open & epoch.close_started)) : joined);
+  assign starts_close = times_epoch & (~aligning | payload_time);
+
+  // Let the first member that carries payload take over times that only other members set in a group not yet active
+  assign takeover = aligning & payload_time & times_epoch & record.epoch_open & epoch.earliest_valid & ~epoch.close_started;
+
+  // Fields of a member that leaves the pending list
+  assign removed_next = group_select_b ? member_record.word0.next_a : member_record.word0.next_b;
+  assign removed_last = group_select_b ? member_record.word0.last_a : member_record.word0.last_b;
 
   // Place the string start frame 122 to 129 frames before the visit
   assign time_base = frame_count - 12'd122;
@@ -521,9 +547,9 @@ module controller
 
   always_ff @(posedge clk) begin
     if (write_capture) begin
-      prefetch_queue[prefetch_tail] <= {capture_member, capture_start, write_state_data.word1.aligned, write_state_data.word2.position,
-                                        write_state_data.word2.crc, write_state_data.word2.bits, write_state_data.word3.ss_stamp,
-                                        write_state_data.word3.ss_ptr, write_state_data.word3.group};
+      prefetch_queue[prefetch_tail] <= {capture_member, capture_start, write_state_visit.word1.aligned, write_state_visit.word2.position,
+                                        write_state_visit.word2.crc, write_state_visit.word2.bits, write_state_visit.word3.ss_stamp,
+                                        write_state_visit.word3.ss_ptr, write_state_visit.word3.group};
     end
   end
 
@@ -595,6 +621,9 @@ module controller
       late_report <= 1'b0;
       counted_report <= 1'b0;
       in_group_time <= 1'b0;
+      payload_time <= 1'b0;
+      bad_untimed <= 1'b0;
+      removing <= 1'b0;
       string_time <= '0;
       report_time <= '0;
       earliest_next <= '0;
@@ -614,6 +643,7 @@ module controller
       command_reference <= 1'b0;
       command_later <= 1'b0;
       close_delay <= '0;
+      close_frames <= '0;
       close_fault <= 1'b0;
       close_stale <= 1'b0;
       close_late <= 1'b0;
@@ -723,7 +753,9 @@ module controller
           epoch_dirty <= 1'b0;
           report_pending <= 1'b0;
           bad_report <= 1'b0;
+          bad_untimed <= 1'b0;
           late_report <= 1'b0;
+          removing <= 1'b0;
           phase <= VISIT_DECIDE;
         end
 
@@ -788,6 +820,7 @@ module controller
             // Measure a late member against its closed epoch
             report_time <= string_time;
             in_group_time <= in_group_now;
+            payload_time <= payload_now;
             late_report <= 1'b1;
             epoch_for_close <= 1'b0;
             phase <= EPOCH_FIRST;
@@ -800,13 +833,19 @@ module controller
             close_request[group_safe] <= 1'b1;
           end else if (string_new && !group_pending_ready) begin
             // Load the group's epoch figures, then take the string. A good string of another MFI opens its own epoch in
-            // place of a first epoch that has no list yet, because that epoch's MFI may come from a bad string.
-            if (string_good && (mfi != record.epoch_mfi)) begin
+            // place of a first epoch that has no list yet. A first epoch that a bad string opened keeps its reports, and
+            // the good string names it.
+            if (string_good && (mfi != record.epoch_mfi) && (!record.epoch_open || record.epoch_named)) begin
               record.epoch_open <= 1'b0;
             end
             report_time <= open_time;
             in_group_time <= in_group_now;
+            payload_time <= payload_now;
             bad_report <= ~string_good;
+
+            // Give no time to a bad string before the first close whose epoch no good string has named, because its MFI
+            // bits may be wrong
+            bad_untimed <= ~string_good & ~record.closed_valid & (~record.epoch_open | ~record.epoch_named);
             epoch_for_close <= 1'b0;
             phase <= EPOCH_FIRST;
           end else if (string_new) begin
@@ -837,6 +876,14 @@ module controller
               member_dirty <= 1'b1;
               report_pending <= ~member_record.word1.status;
               alarm_pending <= ~member_record.word1.status;
+            end
+
+            // Take a member out of the pending list when it lost its alignment after its report to the open epoch
+            if (!visit.aligned && running && reported_open && !member_record.word1.status
+                && (!group_lcas || carries_payload(member_record.word1.ctrl))) begin
+              removing <= 1'b1;
+              epoch_for_close <= 1'b0;
+              phase <= EPOCH_FIRST;
             end
           end
 
@@ -890,10 +937,10 @@ module controller
         EPOCH_DONE: begin
           if (capture) begin
             sq_map <= read_state_rdata;
-            phase <= epoch_for_close ? CLOSE_START : VISIT_OPEN;
+            phase <= epoch_for_close ? CLOSE_START : (removing ? REMOVE_START : VISIT_OPEN);
 
-            // Keep open past its 16 frames an epoch that no member timing it has reported to
-            if (epoch_for_close && close_aged && !epoch.earliest_valid) begin
+            // Keep open past its 16 frames an epoch that no member starting the close has reported to
+            if (epoch_for_close && close_aged && !epoch.close_started) begin
               record.epoch_frame <= frame_count[4:0];
               phase <= SERVICE_WRITE;
             end
@@ -903,13 +950,14 @@ module controller
         // Open the epoch at its first good report, and take the string's time
         VISIT_OPEN: begin
           measure_back <= 1'b0;
-          joining <= in_group_time & ~times_epoch;
+          joining <= in_group_time & ~times_epoch & ~bad_untimed;
           if (late_report) begin
             earliest_next <= epoch.earliest_valid ? epoch.earliest : report_time;
           end else begin
             if (!record.epoch_open) begin
               record.epoch_open <= 1'b1;
               record.epoch_mfi <= open_mfi;
+              record.epoch_named <= string_good | record.closed_valid;
               record.epoch_frame <= frame_count[4:0];
               record.fail_seen <= group_unaligned & ~group_lcas;
               record.unaligned_seen <= group_unaligned;
@@ -924,6 +972,7 @@ module controller
               epoch.max_norm_sq <= '0;
               epoch.bad_seen <= 1'b0;
               epoch.change_seen <= 1'b0;
+              epoch.latest_lost <= 1'b0;
               sq_map <= '0;
               if (group_select_b) begin
                 record.head_a_valid <= 1'b0;
@@ -938,10 +987,22 @@ module controller
               end else begin
                 epoch.anchor_position <= anchor_next;
               end
+            end else if (string_good && !record.epoch_named) begin
+              // Name the first epoch that a bad string opened
+              record.epoch_mfi <= mfi;
+              record.epoch_named <= 1'b1;
+              epoch.anchor_mfi <= mfi;
             end
+
+            // Drop the times and joins of members that do not carry payload when the first one that does reports
+            if (takeover) begin
+              epoch.latest_valid <= 1'b0;
+              record.generation <= generation_next;
+            end
+
             // Only members that time the epoch set the earliest time. A joining member ahead of the earliest time is
             // measured back from the latest, this epoch's or the last close's.
-            if (times_epoch && (!record.epoch_open || !epoch.earliest_valid || later_than(epoch.earliest, report_time))) begin
+            if (times_epoch && (!record.epoch_open || !epoch.earliest_valid || takeover || later_than(epoch.earliest, report_time))) begin
               epoch.earliest <= report_time;
               epoch.earliest_valid <= 1'b1;
               earliest_next <= report_time;
@@ -955,11 +1016,13 @@ module controller
             end
             if (!record.epoch_open) begin
               epoch.earliest_valid <= times_epoch;
+              epoch.close_started <= starts_close;
             end
 
-            // Start the 16-frame close at the first report of a member that times the epoch
-            if (times_epoch && record.epoch_open && !epoch.earliest_valid) begin
+            // Start the 16-frame close at the first report of a member that may start it
+            if (starts_close && record.epoch_open && !epoch.close_started) begin
               record.epoch_frame <= frame_count[4:0];
+              epoch.close_started <= 1'b1;
             end
             epoch_dirty <= 1'b1;
           end
@@ -977,7 +1040,7 @@ module controller
 
         // Take a member ahead of the earliest as within the limit
         VISIT_LEAD: begin
-          lead_bytes <= distance_frames[11] ? 11'd0 : delay_bytes(distance_frames, distance_halves, vc11);
+          lead_bytes <= (distance_frames[11] || bad_untimed) ? 11'd0 : delay_bytes(distance_frames, distance_halves, vc11);
           phase <= VISIT_JUDGE;
         end
 
@@ -1078,6 +1141,7 @@ module controller
             epoch.latest_member <= member;
             epoch.latest_origin <= member_record.word0.origin;
             epoch.latest_valid <= 1'b1;
+            epoch.latest_lost <= 1'b0;
           end
 
           // Let a joining member within the limit set the earliest time, and start the 16 frames as the first
@@ -1085,8 +1149,9 @@ module controller
             epoch.earliest <= report_time;
             epoch.earliest_valid <= 1'b1;
           end
-          if (in_time && joining && (lead_bytes <= delay_limit) && !epoch.earliest_valid) begin
+          if (in_time && joining && !aligning && (lead_bytes <= delay_limit) && !epoch.close_started) begin
             record.epoch_frame <= frame_count[4:0];
+            epoch.close_started <= 1'b1;
           end
 
           if (!qualifies) begin
@@ -1216,6 +1281,99 @@ module controller
           end
         end
 
+        // Take a member that lost its alignment out of the pending list. When it was the latest member so far, the times
+        // of the members before it are not kept, so its time stays as a bound and the close stops the group unless a
+        // later member reports.
+        REMOVE_START: begin
+          if (epoch.latest_valid && (epoch.latest_member == member)) begin
+            epoch.latest_lost <= 1'b1;
+            epoch_dirty <= 1'b1;
+          end
+          record_dirty <= 1'b1;
+          if (!pending_head_valid) begin
+            phase <= VISIT_WRITE;
+          end else if (pending_head == member) begin
+            if (group_select_b) begin
+              record.head_a <= removed_next;
+              record.head_a_last <= removed_last;
+              record.head_a_valid <= ~record.head_a_last;
+            end else begin
+              record.head_b <= removed_next;
+              record.head_b_last <= removed_last;
+              record.head_b_valid <= ~record.head_b_last;
+            end
+            phase <= VISIT_WRITE;
+          end else begin
+            issue <= 1'b1;
+            issue_write <= 1'b0;
+            issue_addr <= pending_head;
+            at_head <= 1'b1;
+            phase <= REMOVE_WAIT;
+          end
+        end
+
+        REMOVE_WAIT: begin
+          if (!issue && !capture) begin
+            phase <= REMOVE_STEP;
+          end
+        end
+
+        // Find the member's predecessor and link it past the member
+        REMOVE_STEP: begin
+          if ((node_next == member) && !node_last) begin
+            intent <= 1'b1;
+            issue_write <= 1'b1;
+            issue_memories <= 2'b01;
+            issue_data <= '0;
+            issue_mask <= '0;
+            if (group_select_b) begin
+              issue_data.word0.next_a <= removed_next;
+              issue_data.word0.last_a <= removed_last;
+              issue_mask.word0.next_a <= '1;
+              issue_mask.word0.last_a <= 1'b1;
+            end else begin
+              issue_data.word0.next_b <= removed_next;
+              issue_data.word0.last_b <= removed_last;
+              issue_mask.word0.next_b <= '1;
+              issue_mask.word0.last_b <= 1'b1;
+            end
+            phase <= VISIT_WRITE;
+          end else if ((node_next == member) && at_head) begin
+            // The head ends the list now
+            if (group_select_b) begin
+              record.head_a_last <= 1'b1;
+            end else begin
+              record.head_b_last <= 1'b1;
+            end
+            phase <= VISIT_WRITE;
+          end else if (node_next == member) begin
+            // The predecessor ends the list now, which its own predecessor marks
+            intent <= 1'b1;
+            issue_write <= 1'b1;
+            issue_memories <= 2'b01;
+            issue_addr <= previous;
+            issue_data <= '0;
+            issue_mask <= '0;
+            if (group_select_b) begin
+              issue_data.word0.last_a <= 1'b1;
+              issue_mask.word0.last_a <= 1'b1;
+            end else begin
+              issue_data.word0.last_b <= 1'b1;
+              issue_mask.word0.last_b <= 1'b1;
+            end
+            phase <= VISIT_WRITE;
+          end else if (node_last) begin
+            phase <= VISIT_WRITE;
+          end else begin
+            previous <= issue_addr;
+            at_head <= 1'b0;
+            issue <= 1'b1;
+            issue_write <= 1'b0;
+            issue_addr <= node_next;
+            phase <= REMOVE_WAIT;
+          end
+        end
+
         // Write the member's record and the group entry, and report
         VISIT_WRITE: begin
           if (!issue && !intent) begin
@@ -1341,7 +1499,7 @@ module controller
             record.generation <= generation_next;
             close_request[group_safe] <= 1'b0;
             phase <= SERVICE_WRITE;
-          end else if (record.epoch_open && (close_request[group_safe] || epoch_age >= 5'd16)) begin
+          end else if (record.epoch_open && record.epoch_named && (close_request[group_safe] || epoch_age >= 5'd16)) begin
             // A group without LCAS whose epoch ran out has a member that did not report
             if (!close_request[group_safe] && !group_lcas) begin
               record.fail_seen <= 1'b1;
@@ -1361,7 +1519,7 @@ module controller
           record.epoch_open <= 1'b0;
           record.closed_valid <= 1'b1;
           record.closed_mfi <= record.epoch_mfi;
-          if (!pending_head_valid || !epoch.latest_valid
+          if (!pending_head_valid || !epoch.latest_valid || epoch.latest_lost
               || (!group_lcas && (record.fail_seen || (epoch.report_count < expected_count[group_safe])))) begin
             // Stop the group at the boundary, after the reader has finished this string with its list
             if (record.state == GROUP_ACTIVE) begin
@@ -1384,8 +1542,10 @@ module controller
           phase <= CLOSE_DELAY;
         end
 
+        // Keep the whole frames of the delay too, which the group state takes off for its payload bytes
         CLOSE_DELAY: begin
           close_delay <= epoch.earliest_valid ? delay_bytes(distance_frames, distance_halves, vc11) : 11'd0;
+          close_frames <= !epoch.earliest_valid ? 4'd0 : ((distance_frames > 12'd15) ? 4'd15 : distance_frames[3:0]);
           phase <= CLOSE_FINISH;
         end
 
@@ -1409,6 +1569,7 @@ module controller
             epoch.pace <= epoch.latest;
             epoch_dirty <= 1'b1;
             record.delay <= close_delay;
+            record.delay_frames <= close_frames;
             record.sequence_alarm <= close_fault;
             record.excess_alarm <= (close_delay > delay_limit) | record.late_seen;
             if ((close_fault != record.sequence_alarm) || (((close_delay > delay_limit) | record.late_seen) != record.excess_alarm)) begin

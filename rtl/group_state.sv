@@ -130,6 +130,7 @@ module group_state
   logic overrun_new;
   logic caught_up;
   logic lagging;
+  logic overfilled;
 
   // Clamp the indices to the entries, for a defined read beyond them
   assign count_index = (32'(count_group) < NUM_GROUPS) ? count_group[GROUP_BITS-1:0] : '0;
@@ -160,7 +161,7 @@ module group_state
       judge_group <= step_group;
       judge_count <= count_new;
       judge_offset <= offset[step_index];
-      judge_delay <= records[step_index].delay;
+      judge_delay <= records[step_index].delay - {7'd0, records[step_index].delay_frames};
       judge_catching <= catching_up[step_index] | step_ahead | (at_boundary[step_index] & ~ready[step_index]);
       judge_stale <= r1_onehot[step_index];
     end
@@ -183,18 +184,17 @@ module group_state
   assign step_onehot = NUM_GROUPS'(step_valid) << step_group;
   assign step_index = (32'(step_group) < NUM_GROUPS) ? step_group[GROUP_BITS-1:0] : '0;
 
-  // Judge the fill. The lag limit is the read margin and one frame of the reference's payload bytes, which may come
-  // back to back while the group is read at most every second cycle. A reader that started behind at activation, or
-  // that waited at its boundary for a list held open by a later member, catches up, and until its fill is back at the
-  // read margin only a fill that brings the earliest member within a word of the region size is an overrun.
+  // Judge the fill. A reader overruns when its fill brings the group's earliest member within a word of the region
+  // size, with the delay in payload bytes, and also when it lags by more than the read margin and a frame of the
+  // reference's payload bytes. A reader that started behind at activation, or that waited at its boundary for a list
+  // held open by a later member, catches up, and until its fill is back at the read margin only the first limit holds.
   assign judge_take = judge_valid & ~judge_stale;
   assign judge_onehot = NUM_GROUPS'(judge_take) << judge_group;
   assign ready_new = fill_reaches(judge_count, judge_offset, 11'd0, 10'd16, line_vc11);
   assign caught_up = ~fill_reaches(judge_count, judge_offset, 11'd0, 10'd17, line_vc11);
   assign lagging = fill_reaches(judge_count, judge_offset, 11'd0, line_vc11 ? 10'd42 : 10'd51, line_vc11);
-  assign overrun_new = judge_catching
-                     ? fill_reaches(judge_count, judge_offset, judge_delay, line_vc11 ? 10'd376 : 10'd504, line_vc11)
-                     : lagging;
+  assign overfilled = fill_reaches(judge_count, judge_offset, judge_delay, line_vc11 ? 10'd376 : 10'd504, line_vc11);
+  assign overrun_new = overfilled | (lagging & ~judge_catching);
 
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : entry
     logic step_hit;

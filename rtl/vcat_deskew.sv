@@ -90,6 +90,7 @@ module vcat_deskew
   logic [5:0] mb_write_state_group;
   logic mb_write_state_write_grant;
   write_record_t write_state_data;
+  write_record_t write_state_visit;
   logic write_state_a_read;
   logic [8:0] write_state_a_addr;
   write_record_t write_state_a_rdata;
@@ -282,6 +283,7 @@ module vcat_deskew
     .mb_addr(mb_write_state_addr),
     .mb_read_grant(mb_write_state_read_grant),
     .read_data(write_state_data),
+    .controller_data(write_state_visit),
     .mb_write(mb_write_state_write),
     .mb_group(mb_write_state_group),
     .mb_write_grant(mb_write_state_write_grant),
@@ -470,6 +472,7 @@ module vcat_deskew
     .mb_write_state_group(mb_write_state_group),
     .mb_write_state_write_grant(mb_write_state_write_grant),
     .write_state_data(write_state_data),
+    .write_state_visit(write_state_visit),
     .read_state_read(read_state_b_read),
     .read_state_write(read_state_b_write),
     .read_state_addr(read_state_b_addr),
@@ -751,5 +754,55 @@ module vcat_deskew
     else $error("vcat_deskew: grant did not reach dm_data at R5");
   assert property (@(posedge core_clk) disable iff (!core_reset_n) !dm_valid || $past(grant_valid, 5))
     else $error("vcat_deskew: byte without a grant");
+
+`ifdef VERILATOR
+  // Check a member without a join tag is read only in a list that was closed before it lost the tag, so that a member
+  // that loses its alignment leaves at the boundary after the next close. Simulation only, since it keeps a time for
+  // every member.
+  localparam int GROUP_SLOTS = (NUM_GROUPS < 64) ? NUM_GROUPS : 64;
+  longint unsigned check_cycle;
+  longint unsigned join_lost_at [512];
+  longint unsigned last_close_at [GROUP_SLOTS];
+  longint unsigned list_closed_at [GROUP_SLOTS];
+  logic [8:0] r1_member_check;
+  logic join_read_ok;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      check_cycle <= 0;
+      for (int m = 0; m < 512; m++) begin
+        join_lost_at[m] <= 0;
+      end
+      for (int g = 0; g < GROUP_SLOTS; g++) begin
+        last_close_at[g] <= 0;
+        list_closed_at[g] <= 0;
+      end
+    end else begin
+      check_cycle <= check_cycle + 1;
+      if (read_state_b_write[0] && (read_state_b_mask.word0.join_tag != 2'd0) && (read_state_b_wdata.word0.join_tag == 2'd0)) begin
+        join_lost_at[read_state_b_addr] <= check_cycle;
+      end
+      if (group_write && group_ready && (32'(group_index) < GROUP_SLOTS)) begin
+        last_close_at[group_index] <= check_cycle;
+      end
+      for (int g = 0; g < GROUP_SLOTS; g++) begin
+        if (switched[g]) begin
+          list_closed_at[g] <= last_close_at[g];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    r1_member_check <= state_read_addr;
+  end
+
+  assign join_read_ok = !r1_valid || (32'(r1_group) >= GROUP_SLOTS) || (records[r1_group].state != GROUP_ACTIVE)
+                      || (read_state_a_rdata.join_tag != 2'd0) || (list_closed_at[r1_group] <= join_lost_at[r1_member_check]);
+
+  assert property (@(posedge core_clk) disable iff (!core_reset_n) join_read_ok)
+    else $error("vcat_deskew: read of member %0d of group %0d without a join tag after the boundary it should leave at",
+                r1_member_check, r1_group);
+`endif
 
 endmodule

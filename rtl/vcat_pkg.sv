@@ -12,8 +12,8 @@ package vcat_pkg;
   localparam int STRING_VC11 = 3200;
   localparam int LEAD_VC12 = 102;
   localparam int LEAD_VC11 = 75;
-  localparam int DELAY_LIMIT_VC12 = 475;
-  localparam int DELAY_LIMIT_VC11 = 356;
+  localparam int DELAY_LIMIT_VC12 = 494;
+  localparam int DELAY_LIMIT_VC11 = 366;
 
   // Bank write queue
   localparam int WRITE_QUEUE_DEPTH = 4;
@@ -140,7 +140,9 @@ package vcat_pkg;
     logic overrun_alarm;
     logic excess_alarm;
     logic stop_pending;
+    logic epoch_named;
     logic [10:0] delay;
+    logic [3:0] delay_frames;
   } group_record_t;
 
   // Controller's epoch figures of a group, kept in read-state addresses above the members
@@ -165,6 +167,8 @@ package vcat_pkg;
     logic bad_seen;
     logic change_seen;
     string_time_t pace;
+    logic close_started;
+    logic latest_lost;
   } epoch_record_t;
 
   // Read-state addresses of the epoch records (two a group) and of their SQ maps (one a group)
@@ -266,6 +270,11 @@ package vcat_pkg;
   // Tell whether a CTRL places the member in the sequence (NORM, EOS or DNU)
   function automatic logic in_sequence(input logic [3:0] ctrl);
     in_sequence = (ctrl == CTRL_NORM) || (ctrl == CTRL_EOS) || (ctrl == CTRL_DNU);
+  endfunction
+
+  // Tell whether a CTRL carries payload (NORM or EOS)
+  function automatic logic carries_payload(input logic [3:0] ctrl);
+    carries_payload = (ctrl == CTRL_NORM) || (ctrl == CTRL_EOS);
   endfunction
 
   // Tell whether a CTRL places the member in its group (ADD, NORM, EOS or DNU)

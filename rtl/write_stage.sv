@@ -46,6 +46,7 @@ module write_stage
   input  logic [8:0] mb_addr,
   output logic mb_read_grant,
   output write_record_t read_data,
+  output write_record_t controller_data,
 
   // Mailbox group writes on port B
   input  logic mb_write,
@@ -114,6 +115,14 @@ module write_stage
 
   logic group_write;
   logic group_piggyback;
+  logic controller_snoop;
+  logic controller_port;
+  logic snoop_taken;
+  logic snoop_aligned;
+  write_word2_t snoop_word2;
+  logic [7:0] snoop_stamp;
+  logic [8:0] snoop_ptr;
+  logic [5:0] snoop_group;
   localparam int GROUP_BITS = $clog2(NUM_GROUPS);
   logic [GROUP_BITS-1:0] group_safe;
 
@@ -131,10 +140,13 @@ module write_stage
   // Region base word of the member
   assign w1_base = line_vc11 ? (11'(in_member[8:3]) * 11'd48) : {in_member[7:3], 6'd0};
 
-  // Port A: bytes first, then the mailbox, then the controller's prefetch
+  // Port A: bytes first, then the mailbox, then the controller's prefetch. The prefetch also takes the record that W3
+  // writes when it is the member asked for, because a run of back-to-back bytes holds the port.
   assign mb_read_grant = mb_read & ~w1_valid & ~(w3_valid & (w3_member == mb_addr));
-  assign controller_grant = controller_read & ~w1_valid & ~mb_read & ~mb_write & ~(w3_valid & (w3_member == controller_addr));
-  assign a_read = w1_read | controller_grant | mb_read_grant;
+  assign controller_snoop = controller_read & w3_valid & (w3_member == controller_addr);
+  assign controller_port = controller_read & ~w1_valid & ~mb_read & ~mb_write & ~(w3_valid & (w3_member == controller_addr));
+  assign controller_grant = controller_port | controller_snoop;
+  assign a_read = w1_read | controller_port | mb_read_grant;
   always_comb begin
     if (w1_valid) begin
       a_addr = in_member;
@@ -285,6 +297,36 @@ module write_stage
     end
     if (group_piggyback) begin
       w3_next.word3.group = mb_group;
+    end
+  end
+
+  // Keep the fields of the record that the prefetch took from W3
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snoop_taken <= 1'b0;
+    end else begin
+      snoop_taken <= controller_snoop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (controller_snoop) begin
+      snoop_aligned <= w3_next.word1.aligned;
+      snoop_word2 <= w3_next.word2;
+      snoop_stamp <= w3_next.word3.ss_stamp;
+      snoop_ptr <= w3_next.word3.ss_ptr;
+      snoop_group <= w3_next.word3.group;
+    end
+  end
+
+  always_comb begin
+    controller_data = a_rdata;
+    if (snoop_taken) begin
+      controller_data.word1.aligned = snoop_aligned;
+      controller_data.word2 = snoop_word2;
+      controller_data.word3.ss_stamp = snoop_stamp;
+      controller_data.word3.ss_ptr = snoop_ptr;
+      controller_data.word3.group = snoop_group;
     end
   end
 
