@@ -267,8 +267,9 @@ through the mailbox: set ``MB_ADDR`` (and ``MB_WDATA``), write ``MB_CMD``, and
 wait until ``STATUS.mb_busy`` is 0 (or ``IRQ_STATUS.mb_done``).
 ``IRQ_STATUS.mb_done`` is set one APB cycle after ``mb_busy`` falls, so the
 next command can be written as soon as it reads 1. A command in spaces 0 to 2
-takes at most 9 APB cycles. A command in spaces 3 and 4 also waits for a core
-cycle in which the write stage leaves the write-state port free, so a run of
+takes at most 9 APB cycles. A command in spaces 3 and 4 takes up to 14 core
+cycles more, and it also waits for a core cycle in which the write stage
+leaves the write-state port free, so a run of
 back-to-back bytes delays it by its length. At full load with a frame's bytes
 back to back it takes up to 5,170 APB cycles at 85.54 MHz, 4,950 at
 89.42 MHz and 4,740 at 93.31 MHz, and with one byte of each member in turn

@@ -214,7 +214,7 @@ or the priority in the table.
    * - Field
      - Bits
      - Written by
-   * - Controller record (``group_record_t``): state, generation, reference member and origin, list heads with their last marks, epoch open, MFI and start frame, MFI of the last closed epoch, excess, fail, unaligned and stop marks, alarms, delay
+   * - Controller record (``group_record_t``): state, generation, reference member and origin, list heads with their last marks, epoch open, MFI and start frame, MFI of the last closed epoch, excess, fail, unaligned and stop marks, alarms, whether a good string has named the open epoch, delay and its whole frames
      - 80
      - Controller, as a whole word
    * - ``enable``, ``lcas``
@@ -282,11 +282,13 @@ below it a jump ahead across one. The again mark reads as count not valid in
 the step only, so the reader goes on reading at the held count until then.
 
 Fill is the count less the offset, as a signed number in half of ``C``.
-``has_data`` is a fill of 16 or more and an overrun is a fill of 51 or more (42
-or more for VC-11). A negative fill means the reader is ahead of the reference
-and simply waits. From activation until its fill is first 16 or less, the
-reader catches up: only a fill that, with the group's differential delay,
-comes within a word of the region size counts as an overrun. A reader that
+``has_data`` is a fill of 16 or more. An overrun is a fill that, with the
+group's differential delay in payload bytes (the delay figure less its whole
+frames, which the close keeps beside it), comes within a word of the region
+size, or a fill of 51 or more (42 or more for VC-11). A negative fill means
+the reader is ahead of the reference and simply waits. From activation until
+its fill is first 16 or less, the reader catches up, and only the first of
+the two counts as an overrun. A reader that
 waits at its boundary for the pending list is judged the same way, and a fill
 of 17 or more in that wait starts a catch-up that lasts until the fill is 16
 or less again.
@@ -363,8 +365,8 @@ Read state, epoch record of group ``g`` at addresses ``384 + 2g`` and
      - Fields (high to low)
      - Bits
    * - ``384 + 2g`` and ``385 + 2g``, both memories
-     - anchor_mfi 5, anchor_position 9, earliest_valid 1, earliest 17, latest 17, latest_valid 1, latest_member 9, latest_origin 9, report_count 7, good_count 7, max_sq 6, repeat_sq 1, eos_seen 1, eos_twice 1, eos_sq 6, norm_seen 1, max_norm_sq 6, bad_seen 1, change_seen 1, pace 17; the low 64 bits at the first address
-     - 123
+     - anchor_mfi 5, anchor_position 9, earliest_valid 1, earliest 17, latest 17, latest_valid 1, latest_member 9, latest_origin 9, report_count 7, good_count 7, max_sq 6, repeat_sq 1, eos_seen 1, eos_twice 1, eos_sq 6, norm_seen 1, max_norm_sq 6, bad_seen 1, change_seen 1, pace 17, close_started 1, latest_lost 1; the low 64 bits at the first address
+     - 125
    * - ``336 + g``, both memories
      - one bit for each SQ that a good string in the sequence gave in the epoch
      - 64
@@ -373,7 +375,10 @@ Only the controller uses these, and only when it takes a string or closes an
 epoch, so they live in the read state's unused addresses rather than in the
 group entries. ``pace`` is the ``NT`` of the reference member whose count the
 group's reader follows, taken at every close that sets the reference; it
-survives the resets of the other fields at each opening. Addresses from ``336 + NUM_GROUPS`` to 383, and
+survives the resets of the other fields at each opening. ``close_started``
+tells that a member that may start the 16-frame close has reported, and
+``latest_lost`` that the latest member so far lost its alignment after its
+report. Addresses from ``336 + NUM_GROUPS`` to 383, and
 from ``384 + 2 * NUM_GROUPS`` up, are not used.
 
 Memory ports
@@ -385,7 +390,7 @@ Memory ports
    * - Port
      - Users, highest priority first
    * - Write state A (read)
-     - W1 byte, mailbox read, controller prefetch. A read is not granted in a cycle in which port B writes the same member.
+     - W1 byte, mailbox read, controller prefetch. A read is not granted in a cycle in which port B writes the same member; the prefetch then takes the record that W3 writes.
    * - Write state B (write)
      - Initialization walk, W3, mailbox group write. The mailbox write goes with W3's write of the same member, or else in a cycle with no byte in W1 or W3, and the prefetch on port A waits for it. W3 writes the group field only for the mailbox.
    * - Read state A (read)
@@ -406,11 +411,14 @@ Controller
 The controller visits the provisioned members in member order and services one
 group after each visit. Because bytes take port A of the write state in most
 cycles, the fields that a visit needs (66 bits) are fetched ahead into an
-eight-entry queue in idle port A cycles. The fetch passes an unprovisioned
+eight-entry queue, in idle port A cycles or from W3 in a cycle in which W3
+writes the record of the member to be fetched. W3's record is the newest, and
+the write stage keeps the 56 bits of it that the visit uses for the next
+cycle. A frame's bytes back to back therefore pass every member's record
+through W3 and do not stop the fetch. The fetch passes an unprovisioned
 member number in one cycle and gives it no entry, and it marks the first
 record after it wraps, which ends the sweep. While the queue is empty the
-controller services groups. This keeps a full sweep within a frame even when a
-frame's bytes come back to back and port A is free only in the idle tail.
+controller services groups.
 
 A visit reads the member's read-state record, loads its group's entry and
 judges the string, in about 9 cycles with its group service. When it takes a
@@ -434,16 +442,24 @@ group is handled as follows.
 #. A good string of another MFI than the open epoch's marks the epoch for
    closing and waits for a later visit. Before the group's first close, while
    the open epoch has no pending list, it opens its own epoch in place of the
-   open one instead, because that epoch's MFI may come from a bad string.
-#. A good string opens the epoch or joins it. A bad string joins the open
+   open one instead, unless a bad string opened that epoch and no good string
+   has named it yet.
+#. A good string opens the epoch or joins it, and it names an epoch that a
+   bad string opened, with its MFI and anchor. A bad string joins the open
    epoch with the epoch's MFI and its own stamp, or, with no epoch open, opens
-   the one after the last closed epoch, or before the group's first close the
-   one of its own MFI. Opening moves the anchor to this MFI
+   the one after the last closed epoch. Before the group's first close it
+   opens an epoch that is not named, and until a good string names it the
+   bad string is given no time and no measurement, and the epoch is not
+   closed. Opening moves the anchor to this MFI
    (at a new alignment it also steps the generation, so that every member
-   takes a new origin) and clears the pending list and the SQ map. A member in
-   its group sets the earliest time if it is earlier, and the first such member
-   starts the epoch's 16 frames. In an active group a member that is not
-   joined does so only once it has been judged within the limit.
+   takes a new origin) and clears the pending list and the SQ map. A member
+   that times the epoch sets the earliest time if it is earlier, and the first
+   one that may start the 16 frames starts them (specification, section In
+   group). In an active group a member that is not joined does so only once
+   it has been judged within the limit. In a group that is not yet active,
+   the first member that carries payload after times that only ADD or DNU
+   members set takes the times over, clears the latest and steps the
+   generation, which drops those members' joins.
 #. The member fails for a bad string or when its ``NT`` lies more than the
    delay limit after the earliest. A member that joins an active group and
    lies ahead of the earliest is measured back from the latest instead, this
@@ -465,7 +481,13 @@ A bad string with no epoch to report to (while the pending list waits for its
 switch) only counts in the error count and
 fails the member. A visit that finds a loss of alignment fails and reports the
 member, clears its join tag, so that the member takes a new origin when it
-returns, and marks the open epoch as one in which a member has no string.
+returns, and marks the open epoch as one in which a member has no string. When
+the member reported OK to the open epoch with NORM or EOS (any CTRL without
+LCAS), the visit also reads the epoch record and walks the pending list to the
+member's predecessor, one read every three cycles, and links it past the
+member; a predecessor that becomes the last member has its own predecessor,
+or the head, marked. If the member was the latest so far, the epoch marks the
+latest as lost and keeps its time, and a later report clears the mark.
 
 A sweep counts the members that owe a report: aligned, provisioned, not past
 the limit, and not IDLE in their last good string (a member with no good string
@@ -481,15 +503,16 @@ counts only if its member counted both before and after it, so that a member
 that turns IDLE or joins during the epoch cannot close it early. The epoch
 also closes at the end of a full sweep during which it was open and no counted
 member still owed a report, 16 frames after the first report of a member that
-sets the earliest time, or when a good string of the next MFI arrives. When
-the 16 frames run out while no such member has reported, the close keeps the
-epoch open and starts its 16 frames again.
+may start them, or when a good string of the next MFI arrives. When the 16
+frames run out while no such member has reported, the close keeps the epoch
+open and starts its 16 frames again. An epoch that no good string has named
+is not closed.
 
 The close sets the reference, the delay figure and the alarms, activates the
 group at its first close, and marks the pending list ready, with RS-Ack to
 toggle at the switch if the epoch was marked as changed. The delay figure is
-the latest member within the limit less the earliest. An empty pending list or
-no member within the limit, or in a group without LCAS a member that failed,
+the latest member within the limit less the earliest. An empty pending list,
+no member within the limit, a latest member marked lost, or in a group without LCAS a member that failed,
 missed its report or was late, instead marks the group to stop, with RS-Ack to
 toggle at the stop if the epoch was marked as changed: the reader
 finishes the string with its list, and the next service after the reader has
@@ -691,11 +714,17 @@ These fill gaps in the specification or depart from it.
    the close then moves the count back to the new reference.
 #. A bad string with no open epoch opens the epoch after the last closed one,
    with that epoch's MFI and its own stamp, so that it counts as the member's
-   report and excuses a gap in the SQs. Before the group's first close it opens
-   the epoch of its own MFI, which the error may have changed. A good string of
-   another MFI then opens its own epoch in place of that one while it has no
-   pending list, and the bad string's report is lost with it. While the pending
-   list waits for its switch, a bad string only counts as an error.
+   report and excuses a gap in the SQs. Before the group's first close its MFI
+   bits, which the error may have changed, are kept only until the first good
+   string names the epoch, and the bad string's report stays counted. While
+   the pending list waits for its switch, a bad string only counts as an
+   error.
+#. A member that loses its alignment after its report leaves the pending list
+   at the visit that finds the loss, so the list holds only members that are
+   OK at the close. The epoch keeps the time of its latest member only, so
+   when that member leaves, the close cannot tell which of the members that
+   reported before it is the latest. The group then stops at the boundary and
+   aligns again, unless a later member reports before the close.
 #. The delay figure is the latest member within the limit less the earliest. A
    member past the limit shows in the excess-delay alarm and its own status.
    Such a member owes no report, so its string comes after the close. Each

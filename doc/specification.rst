@@ -209,14 +209,19 @@ provisioned member takes at most 16 cycles unless it edits a sequence list
 336 members takes under 5,400 cycles, half a frame. The engine does not count
 cycles in a frame: it needs only that a frame (from one ``pp_fs`` to the next)
 lasts at least 16 cycles for each provisioned member, 4 for each other member
-number, and 512 more, for example 1,712 cycles for 16 VC-12 members. A
-frame must also last two cycles for each payload byte of any one group and one
-cycle for each payload byte of the other groups (2,618 cycles for a VC-12
-group of 31 among 46 members), because a group is read at most every second
-cycle and the other groups take their turns between. Otherwise the group's
-reader falls behind by more than the reader lag. On each visit it reads the
-member's write state and read state in one cycle each, on cycles that the write
-stage and the scheduler leave free on those ports.
+number, and 512 more, for example 1,712 cycles for 16 VC-12 members. A frame
+shorter than 125 us must also last two cycles for each payload byte of any one
+group and one cycle for each payload byte of the other groups (2,618 cycles
+for a VC-12 group of 31 among 46 members), because a group is read at most
+every second cycle and the other groups take their turns between. Otherwise
+the group's reader falls behind by more than the reader lag. A 125 us frame
+at the rated clocks (10,692 cycles or more) carries the full load, also with
+a group of 63 members (testbench run ``workload``). On each visit the
+controller reads the member's read state in one cycle, on a cycle that the
+scheduler leaves free. It takes the member's write state in a cycle that the
+write stage leaves free on that port, or from the write stage itself as the
+stage writes the member's record for a byte, so that a run of back-to-back
+bytes does not hold the visits.
 
 New string
    A string is new when it is complete and either no string has been taken
@@ -225,23 +230,21 @@ New string
    string after it is provisioned is new.
    (The stamp cannot serve: strings are 128 frames apart, which is 0 modulo 8,
    so a member without wander has the same stamp in every string.) A complete string stays
-   intact until the member's next K4, 500 us (4 frames) later. With the
-   bytes spread over the frame, as in the full-load regression cases, no
-   string was missed in any run. When a frame's bytes come back to back, the
-   write stage holds the write-state port for the whole burst, and the
-   controller reads the write state only in the idle cycles at the frame's
-   end. A sweep in which every member takes a string then lasts up to 5
-   frames at full VC-12 load and up to 6 at full VC-11 load at 85.54 MHz
-   (run ``controller_time``). That is longer than the 4 frames, so a string
-   that completes just after its member's visit can be missed, which is a
-   fault of the engine. String time below needs the visit within 5 frame
-   starts of the completion, and the worst seen was 4. A good new string updates the
+   intact until the member's next K4, 500 us (4 frames) later, and every
+   member is visited within that time, also at full load with every frame's
+   bytes back to back (Controller time). String time below needs the visit
+   within 5 frame starts of the completion. A good new string updates the
    member's received SQ, CTRL, MST and RS-Ack. A CRC error counts in the
    member's error count and marks the member's string bad. A bad string still
    counts as the member's report for the group's epoch, timed by its stamp,
    and the member is FAIL for that string and left out of the next string's
-   payload list, because its CTRL is unknown and may have removed it. Before
-   the group's first epoch closes, the bad string's own MFI names its epoch.
+   payload list, because its CTRL is unknown and may have removed it. Its MFI
+   bits are unknown too, so they never name an epoch. Before the group's
+   first epoch closes, a bad string that finds no epoch open opens one whose
+   MFI is not yet known. Its report counts in that epoch but gives the epoch
+   no times and is not measured against the delay limit, and the epoch
+   cannot close until a good string names it with its own MFI, after which
+   the reports counted so far stay.
 
 Member status
    A member is OK when it is aligned, its last string was good, and its delay
@@ -260,7 +263,14 @@ In group
    In an active group, a member in its group that has not joined (an added
    member, or one that returns after a loss of alignment) is first measured
    against the group's times, and it sets the earliest time and starts the
-   close only when it lies within the delay limit (Group epoch).
+   close only when it lies within the delay limit (Group epoch). In a group
+   that is not yet active, the members that carry payload (NORM or EOS, or
+   every member of a group without LCAS) set the times and start the close.
+   The other members in their group (ADD, DNU) set the times only while no
+   member that carries payload has set them in the epoch, and they never
+   start the close. The first member that carries payload and finds times
+   that only such members set takes the times over, and those members lose
+   their join, so that they are measured again with their next string.
 
 String time
    From the stamp the controller forms the string's start frame ``F``: the
@@ -310,23 +320,26 @@ Group epoch
      its report says so (a member earlier by more than the limit completes
      its string more than 13 frames sooner, so it has reported by then); a
      string that comes after its epoch closed fails its member as late if the
-     member is in its group;
+     member is in its group. A late string is measured against its closed
+     epoch, and a member that it finds within the limit owes reports again;
    - in an active group, a member that joins is measured against the earliest
      and latest times so far, or those of the last close while no member has
      set them in the epoch. A member whose ``NT`` lies ahead of the earliest
      time is measured back from the latest time, and a member past the delay
      limit either way is in excess delay and becomes FAIL. An added member
      with a much shorter path is thus refused, and the members that carry
-     payload go on. In a group that is not yet active, every member in its
-     group sets the times, so a group whose members all start in ADD forms;
+     payload go on. In a group that is not yet active, the members that carry
+     payload set the times (In group), so such a member with a much shorter
+     path is refused there too, and a group whose members all start in ADD
+     still forms;
    - the payload list for the next string is decided (Sequence lists).
 
    The epoch close for string ``M + 1`` waits for the switch at the boundary
    of string ``M + 1`` and for the copy that follows it.
 
 Delay limit
-   475 byte times for VC-12 (13.6 frames, 1.70 ms) and 356 for VC-11 (13.7
-   frames, 1.71 ms). The derivation is under Sizes and margins.
+   494 byte times for VC-12 (14.1 frames, 1.76 ms) and 366 for VC-11 (14.1
+   frames, 1.76 ms). The derivation is under Sizes and margins.
 
 Sequence lists
 --------------
@@ -336,7 +349,7 @@ at the close of epoch ``M`` and whose CTRL in string ``M`` is NORM or EOS (in a
 group provisioned without LCAS: every provisioned member, and the group stops
 if any of them is FAIL). The list is ordered by SQ, then by member number where
 two members give the same SQ. The list differs from the far end's only by
-members whose string ``M`` was bad.
+members that are FAIL at the close of epoch ``M``.
 
 The sequence alarm looks at the members whose string in the epoch is good and
 whose CTRL is NORM, EOS or DNU. A repeated SQ, more than one EOS, or a NORM
@@ -350,7 +363,14 @@ pending. The group state holds the head of list A and of list B, and after
 the last member of a column the walk returns to the head. The pending list is
 built afresh in each epoch: each member that reports with a good string and
 qualifies is inserted at its SQ place, walking the pending list one member
-every four cycles (up to 256 cycles for 64 members). The close marks the pending list ready, never
+every four cycles (up to 256 cycles for 64 members). A member that loses its
+multiframe alignment after its report, while the epoch is still open, is
+taken out of the pending list again by the visit that finds the loss. If it
+was the latest member so far, the times of the members that reported before
+it are not kept, so the close stops the group at the boundary (it aligns
+again from the next string) unless a later member reports before the close.
+A member that loses its alignment after the close stays in the list for
+string ``M + 1`` and leaves at the next boundary. The close marks the pending list ready, never
 earlier, and every epoch close marks it ready, with or without a change, so
 every boundary switches. The microarchitecture description (section
 Decisions) gives how the last marks are kept so that the scheduler knows in R0
@@ -400,9 +420,13 @@ When a group first becomes active, its read offset is set to the boundary of
 the string after the one it aligned on, and its first byte is the first payload
 byte of that string.
 
-A group whose fill reaches 51 or more (42 or more for VC-11), one more than
-the reader lag (Sizes and margins), has fallen behind its buffer (overrun
-alarm). It stops, clears its lists and aligns again from the next string. The
+A group has fallen behind its buffer (overrun alarm) when its fill plus its
+differential delay in payload bytes reaches ``R - 8`` (504 for VC-12, 376
+for VC-11), since its earliest member then comes within a word of writing
+over a byte not yet read, or when its fill reaches 51 or more (42 or more for
+VC-11), one more than the reader lag (Sizes and margins). The delay in
+payload bytes is the delay in byte times less its whole frames. The group
+stops, clears its lists and aligns again from the next string. The
 same happens when its reference member is FAIL at an epoch close and no other
 member gives a valid list, and when the group is disabled. A group that stops
 because no list can follow reads the rest of the string with its list first,
@@ -415,10 +439,8 @@ become active, a group that waits at its boundary for its pending list while the
 reference it follows writes on (as it does while a later member holds the epoch
 open), and a group whose count has just moved ahead to a new reference. Such a
 group catches up. Until its fill is next 16 or less, back at the
-read margin with the whole backlog of the reader lag before it, it overruns
-only when its fill plus the group's differential delay in byte times reaches
-``R - 8`` (504 for VC-12, 376 for VC-11), which is when its earliest member
-comes within a word of writing over a byte not yet read.
+read margin with the whole backlog of the reader lag before it, only the
+first of the two overrun limits holds.
 
 Each output byte takes one credit of its group. The demapper holds eight
 credits a group. A credit received at the port makes its group eligible in the
@@ -522,21 +544,30 @@ Read margin
    stamp's error of one byte.
 
 Reader lag
-   The reference member may send all of a frame's bytes back to back
-   (interface specification, section Pointer processor port), while a group
-   is read at most every second cycle and a column of ``k`` members at most
-   every ``2k`` cycles. The reader therefore falls behind by up to one frame
-   of the reference's payload bytes before it reads them in the rest of the
-   frame. It may lag the reference member by up to 50 bytes for VC-12 (the 16
-   of the read margin and 34 of backlog) and 41 for VC-11 (16 and 25) before
-   the overrun alarm.
+   A group is read at most every second cycle, so a column of ``k`` members
+   at most every ``2k`` cycles. With the members' bytes spread over the
+   frame, or in bursts of at most five bytes of one member, the reference's
+   bytes come no faster than the reader takes them but for a burst, and the
+   fill stays below 24, the 16 of the read margin and a word for a burst of
+   five. When a frame's bytes come back to back (interface
+   specification, section Pointer processor port), the members of a group
+   send in turn at most one byte each in ``k`` cycles, or the member of a
+   group of one in every cycle, and the reader falls behind by up to half of
+   the frame's payload bytes, 17 for VC-12 and 13 for VC-11, before it reads
+   them in the rest of the frame. The second overrun limit (Reading) allows
+   50 bytes for VC-12 and 41 for VC-11, a whole frame's payload bytes above
+   the read margin.
 
 Usable delay
-   The earliest member must not overwrite a byte before it is read, so the
-   delay in payload bytes must stay below ``R`` less the lag: 462 bytes for
-   VC-12 (13.6 frames, 1.70 ms) and 343 for VC-11 (13.7 frames, 1.71 ms). In
-   byte times, which count the member's overhead bytes too, that is
-   ``462 * 35 / 34 = 475`` and ``343 * 26 / 25 = 356``, rounded down.
+   The earliest member must not overwrite a byte before it is read, which
+   the first overrun limit holds (Reading). With the fill below 24 the delay
+   in payload bytes may reach ``R - 8 - 24``: 480 bytes for VC-12 (14.1
+   frames, 1.76 ms) and 352 for VC-11 (14.1 frames, 1.76 ms). In byte
+   times, which count the member's overhead bytes too, that is
+   ``480 * 35 / 34 = 494`` and ``352 * 26 / 25 = 366``, rounded down. With a
+   frame's bytes back to back the fill may reach 33 (VC-12) or 29 (VC-11),
+   so a group whose delay lies within 10 byte times (VC-12) or 6 (VC-11) of
+   the limit can then overrun.
 
 Throughput
    At 85.54 MHz a frame has 10,692 cycles. A full VC-12 load brings 8,820 bytes
@@ -545,11 +576,13 @@ Throughput
 
 Controller time
    336 visits of at most 16 cycles take 5,376 cycles, half a frame at
-   85.54 MHz. The write stage uses the write-state ports on 82.5% of the cycles
-   at full load, which leaves about 1,870 cycles a frame for the controller's
-   reads. That is enough for one read of each of 252 members, but not for a
-   sweep in which every member takes a string while the frame's bytes come
-   back to back (New string).
+   85.54 MHz. A visit that takes a string costs 42 to 94 cycles, so a sweep
+   in which every member takes one lasts at most 252 * 94 = 23,688 cycles
+   at VC-12 and 336 * 94 = 31,584 at VC-11, under 3 frames at 85.54 MHz. The
+   controller takes a member's write state in a cycle with no byte on the
+   port, or as the write stage writes that member's record. At full load
+   every member's record is written for each of its bytes, so a burst of
+   bytes no longer stops the visits.
 
 Scan chains
    Every flop is a scan flop in one of nine chains: eight in the core
