@@ -6,8 +6,8 @@ import json
 import sys
 
 LINE_TYPES = {
-    "VC-12": {"frame_bytes": 35, "payload": 4352, "region": 512, "ahead": 102, "limit": 475},
-    "VC-11": {"frame_bytes": 26, "payload": 3200, "region": 384, "ahead": 75, "limit": 356},
+    "VC-12": {"frame_bytes": 35, "payload": 4352, "region": 512, "ahead": 102, "limit": 494},
+    "VC-11": {"frame_bytes": 26, "payload": 3200, "region": 384, "ahead": 75, "limit": 366},
 }
 CONTROLS = ("FIXED", "ADD", "NORM", "EOS", "IDLE", "DNU")
 IN_GROUP = ("ADD", "NORM", "EOS", "DNU")

@@ -182,7 +182,7 @@ class LateJoinAnchor(unittest.TestCase):
 class DelayOf33Milliseconds(unittest.TestCase):
 
     def test_excess_delay(self):
-        # 33 ms = 264 frames = 9240 byte times, far over 475
+        # 33 ms = 264 frames = 9240 byte times, far over 494
         result = ref_model.simulate(load("delay_33ms_vc12"))
         for epoch in result["groups"]["1"]["epochs"]:
             self.assertEqual(epoch["differential_delay"], 9240)
@@ -199,6 +199,43 @@ class DelayOf33Milliseconds(unittest.TestCase):
         case["members"][1]["delay"] = 280
         result = ref_model.simulate(case)
         self.assertEqual(result["groups"]["1"]["epochs"][0]["excess_delay"], [])
+
+
+class DelayLimit(unittest.TestCase):
+    # the earliest member starts its strings at byte index 1, so a member at an even delay has an odd index and
+    # its halved stamp measures the delay exactly, and one a byte time later measures one more
+
+    def limit_case(self, line_type, delays):
+        return {
+            "line_type": line_type, "strings": 4,
+            "groups": [{"group": 0, "lcas": True}],
+            "members": [{"member": 10 + k, "group": 0, "delay": delay, "sq": k,
+                         "ctrl": "EOS" if k == len(delays) - 1 else "NORM"}
+                        for k, delay in enumerate(delays)],
+        }
+
+    def expect_limit(self, line_type, delays):
+        # the member at the limit is the reference, the one past it is refused in every epoch
+        result = ref_model.simulate(self.limit_case(line_type, delays))
+        epochs = result["groups"]["0"]["epochs"]
+        self.assertEqual([e["excess_delay"] for e in epochs], [[13]] * 4)
+        self.assertEqual([e["reference"] for e in epochs], [12] * 4)
+        expect_lists(result, 0, {1: [10, 11, 12]})
+        for member in (10, 11, 12):
+            self.assertEqual({r["status"] for r in reports(result, member)}, {"OK"})
+        self.assertEqual({r["status"] for r in reports(result, 13)}, {"FAIL"})
+
+    def test_vc12_at_494(self):
+        self.expect_limit("VC-12", [0, 250, 494, 495])
+
+    def test_vc11_at_366(self):
+        self.expect_limit("VC-11", [0, 360, 366, 367])
+
+    def test_vc11_at_360(self):
+        result = ref_model.simulate(self.limit_case("VC-11", [0, 360]))
+        epochs = result["groups"]["0"]["epochs"]
+        self.assertEqual([(e["excess_delay"], e["reference"], e["differential_delay"]) for e in epochs],
+                         [([], 11, 360)] * 4)
 
 
 class ReturnAfterLossVc12(unittest.TestCase):
@@ -674,7 +711,7 @@ class AddedMemberWithShorterPath(unittest.TestCase):
         }
 
     def test_added_member_is_refused(self):
-        # 620 - 0 = 620 byte times lies past the limit of 475, so member 3 is refused and the list stays
+        # 620 - 0 = 620 byte times lies past the limit of 494, so member 3 is refused and the list stays
         result = ref_model.simulate(self.added_case(0))
         expect_lists(result, 0, {1: [0, 1, 2]})
         epochs = result["groups"]["0"]["epochs"]
