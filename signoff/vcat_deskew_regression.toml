@@ -11,7 +11,9 @@ plusargs = ["+test=full_vc12", "+test=full_vc11", "+test=skew_vc12", "+test=skew
             "+test=return_path_vc11", "+test=join_35_vc11", "+test=provision_vc12", "+test=first_crc_vc12",
             "+test=return_overlap_vc12", "+test=mfi_zero_vc12", "+test=mfi_restart_vc12",
             "+test=lost_after_report_vc12", "+test=path_return_vc12", "+test=first_bad_string_vc12",
-            "+test=idle_shorter_vc12", "+test=add_shorter_vc12", "+test=fixed_realign_vc12",
+            "+test=idle_shorter_vc12", "+test=add_shorter_vc12", "+test=lost_in_epoch_vc12",
+            "+test=aligning_add_vc12", "+test=first_mfi_error_vc12", "+test=first_mfi_error_vc11",
+            "+test=fixed_realign_vc12",
             "+test=silent_member_vc12", "+test=reprovision_vc12", "+test=alarm_status_vc12", "+test=mailbox_edges",
             "+test=reference_earlier_vc12", "+test=burst_group_vc12", "+test=burst_members_vc12",
             "+test=first_k4_late_vc12"]

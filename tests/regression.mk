@@ -7,7 +7,7 @@ REGRESSION_CASES := full_vc12 full_vc11 skew_vc12 skew_vc11 late_join_vc12 catch
 	return_vc11 return_path_vc12 return_path_vc11 join_35_vc11 provision_vc12 \
 	first_crc_vc12 return_overlap_vc12 \
 	mfi_zero_vc12 mfi_restart_vc12 lost_after_report_vc12 path_return_vc12 first_bad_string_vc12 \
-	idle_shorter_vc12 add_shorter_vc12 \
+	idle_shorter_vc12 add_shorter_vc12 lost_in_epoch_vc12 aligning_add_vc12 first_mfi_error_vc12 first_mfi_error_vc11 \
 	fixed_realign_vc12 silent_member_vc12 reprovision_vc12 alarm_status_vc12 mailbox_edges \
 	reference_earlier_vc12 burst_group_vc12 burst_members_vc12 first_k4_late_vc12
 REGRESSION_TIMEOUT ?= 900
