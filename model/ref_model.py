@@ -309,6 +309,14 @@ def simulate(case):
             in_group = [n for n in times
                         if not group["lcas"] or members[n].rx and members[n].rx["ctrl"] in IN_GROUP]
             timing = [n for n in in_group if not state["active"] or n in state["joined"]]
+            # in a group that aligns, members that carry payload take the times over from the others, which
+            # are not judged and do not join in that epoch
+            carrying_times = [n for n in timing if not group["lcas"] or members[n].rx["ctrl"] in ("NORM", "EOS")]
+            waiting = []
+            if not state["active"] and carrying_times:
+                waiting = [n for n in timing if n not in carrying_times]
+                timing = carrying_times
+                in_group = [n for n in in_group if n not in waiting]
             window = state["window"] if state["active"] else None
             if timing:
                 window = time_window(timing, times, line)
@@ -332,7 +340,8 @@ def simulate(case):
                 for n in beyond:
                     members[n].status_ok = False
                 # a good string within the limit joins its member
-                state["joined"] |= {n for n in times if n not in beyond and string not in members[n].crc_errors}
+                state["joined"] |= {n for n in times if n not in beyond and n not in waiting
+                                    and string not in members[n].crc_errors}
                 state["window"] = window
 
             # payload list for string M + 1

@@ -691,6 +691,19 @@ class AddedMemberWithShorterPath(unittest.TestCase):
         self.assertEqual([e["differential_delay"] for e in epochs], [70, 70, 420, 420, 420, 420])
         self.assertEqual({r["status"] for r in reports(result, 3)}, {"OK"})
 
+    def test_group_that_aligns_with_the_added_member(self):
+        # member 3 is aligned and in ADD from string 0, but members 0 to 2 carry payload and take the times over,
+        # so member 3 is OK for string 0 and refused from string 1 on
+        case = self.added_case(0)
+        del case["members"][3]["aligned_from"]
+        result = ref_model.simulate(case)
+        expect_lists(result, 0, {1: [0, 1, 2]})
+        epochs = result["groups"]["0"]["epochs"]
+        self.assertEqual([e["excess_delay"] for e in epochs], [[]] + [[3]] * 5)
+        self.assertEqual([e["reference"] for e in epochs], [2] * 6)
+        self.assertEqual([r["status"] for r in reports(result, 3)], ["OK"] + ["FAIL"] * 5)
+        self.assertEqual({r["status"] for r in reports(result, 0)}, {"OK"})
+
 
 if __name__ == "__main__":
     unittest.main(verbosity=2)
