@@ -12,6 +12,8 @@ LINE_TYPES = {
 CONTROLS = ("FIXED", "ADD", "NORM", "EOS", "IDLE", "DNU")
 IN_GROUP = ("ADD", "NORM", "EOS", "DNU")
 FRAMES_PER_STRING = 128
+EPOCH_TIMEOUT_FRAMES = 16
+MFAS_POSITIONS = 11
 DELAY_FIELD_MAX = 2047
 NT_MODULUS = 1 << 17
 
@@ -80,6 +82,7 @@ class Member:
         self.aligned_from = int(entry.get("aligned_from", 0))
         self.crc_errors = set(entry.get("crc_errors", []))
         self.lom = set(entry.get("lom", []))
+        self.lom_position = per_string(entry.get("lom_position", MFAS_POSITIONS), strings, name + " lom_position")
         self.slip_given = "slip" in entry
         self.slip = per_string(entry.get("slip", 0), strings, name + " slip")
         for control in self.ctrl:
@@ -94,6 +97,9 @@ class Member:
         for slip in self.slip:
             if not isinstance(slip, int):
                 raise CaseError(f"{name}: slip {slip} is not a whole number of bytes")
+        for position in self.lom_position:
+            if not isinstance(position, int) or not 1 <= position <= MFAS_POSITIONS:
+                raise CaseError(f"{name}: lom_position {position} is not an MFAS position 1 to {MFAS_POSITIONS}")
 
         # refuse a slip that no hunt covers
         # A path change keeps the multiframe alignment only when it moves the stream by whole strings, which the
@@ -161,6 +167,34 @@ def time_window(timing, times, line):
     within = [n for n in timing if nt_difference(times[n], earliest_nt, line) <= line.limit]
     latest = max(within, key=lambda n: (nt_difference(times[n], earliest_nt, line), -n))
     return earliest_nt, times[latest]
+
+
+def close_times(owing, held, line):
+    # the close comes at the last report that counts
+    # A member set to IDLE stays counted until its IDLE report, which does not count, so when that report comes
+    # last the epoch closes 16 frames after the first report. Within a frame of the last counted report either
+    # close may come.
+    close = max(owing)
+    timeout = min(owing) + EPOCH_TIMEOUT_FRAMES * line.frame_bytes
+    last_held = max(held, default=None)
+    if last_held is None or last_held < close - line.frame_bytes or timeout <= close:
+        return [close]
+    if last_held > close + line.frame_bytes:
+        return [timeout]
+    return [close, timeout]
+
+
+def loss_before_close(loss, closes, line, name):
+    # refuse a loss within a frame of a close
+    # Which of the two comes first then depends on the order of the controller's visits, which the model lacks.
+    sides = set()
+    for close in closes:
+        if abs(loss - close) <= line.frame_bytes:
+            raise CaseError(f"{name}: loss at {loss} byte times lies within a frame of the close at {close}")
+        sides.add(loss < close)
+    if len(sides) > 1:
+        raise CaseError(f"{name}: loss at {loss} byte times lies between the possible closes {closes}")
+    return sides.pop()
 
 
 def sequence_key(ctrl, sq):
@@ -239,10 +273,11 @@ def simulate(case):
         payload = []
         anchor_errors = []
         joins = []
+        losses = []
         left_origin = {}
         result["groups"][str(number)] = {
             "lcas": group["lcas"], "epochs": epochs, "payload": payload, "anchor_errors": anchor_errors,
-            "joins": joins,
+            "joins": joins, "losses": losses,
         }
 
         for string in range(strings):
@@ -251,6 +286,7 @@ def simulate(case):
 
             # take each member's string M
             status_before = {m.number: m.status_ok for m in group_members}
+            ctrl_before = {m.number: m.rx["ctrl"] if m.rx else m.ctrl[string] for m in group_members}
             sq_before = {m.number: m.rx["sq"] if m.rx else None for m in group_members}
             took = set()
             rows = {}
@@ -318,6 +354,7 @@ def simulate(case):
                 timing = carrying_times
                 in_group = [n for n in in_group if n not in waiting]
             window = state["window"] if state["active"] else None
+            beyond = []
             if timing:
                 window = time_window(timing, times, line)
             if window and len(timing) < len(in_group):
@@ -344,6 +381,36 @@ def simulate(case):
                                     and string not in members[n].crc_errors}
                 state["window"] = window
 
+            # place each loss of alignment in string M + 1 against this close
+            stop = False
+            if string + 1 < strings:
+                counted = [m for m in group_members if m.number in times and m.number not in beyond
+                           and (not group["lcas"] or ctrl_before[m.number] != "IDLE")]
+                owing = [m.delay[string] for m in counted
+                         if not group["lcas"] or string in m.crc_errors or m.ctrl[string] != "IDLE"]
+                held = [m.delay[string] for m in counted
+                        if group["lcas"] and string not in m.crc_errors and m.ctrl[string] == "IDLE"]
+                candidates = [n for n in in_group if n not in beyond and n in state["joined"]]
+                latest = max(candidates, key=lambda n: (offsets[n], -n)) if candidates else None
+                for member in group_members:
+                    if not member.status_ok or member.aligned(string + 1):
+                        continue
+                    if not owing:
+                        raise CaseError(f"member {member.number} string {string + 1}: no report counts in epoch "
+                                        f"{string}, so the loss has no close to be placed against")
+                    position = member.lom_position[string + 1]
+                    loss = member.delay[string] + 4 * position * line.frame_bytes
+                    closes = close_times(owing, held, line)
+                    before = loss_before_close(loss, closes, line, f"member {member.number} string {string + 1}")
+                    is_latest = member.number == latest
+                    losses.append({"member": member.number, "string": string + 1, "position": position,
+                                   "loss_time": loss, "close_times": closes, "before_close": before,
+                                   "latest": is_latest, "stops": before and is_latest})
+                    # take out a member lost before the close, and stop the group if it was the latest
+                    if before:
+                        member.status_ok = False
+                        stop = stop or is_latest
+
             # payload list for string M + 1
             ok_members = [m for m in group_members if m.status_ok]
             if group["lcas"]:
@@ -351,6 +418,8 @@ def simulate(case):
             elif len(ok_members) == len(group_members):
                 carrying = list(group_members)
             else:
+                carrying = []
+            if stop:
                 carrying = []
             carrying.sort(key=lambda m: (m.rx["sq"], m.number))
             next_list = [m.number for m in carrying]
@@ -498,6 +567,14 @@ def main():
                 print(f"ref_model: group {group}: member {join['member']} joins again at string {join['string']} "
                       f"with origin {join['origin']}, so its origin from before reads "
                       f"{join['previous_origin_behind']} bytes behind", file=sys.stderr)
+    for group, entry in result["groups"].items():
+        for loss in entry["losses"]:
+            side = "before" if loss["before_close"] else "after"
+            closes = " or ".join(str(close) for close in loss["close_times"])
+            stops = ", the latest member, so the group stops" if loss["stops"] else ""
+            print(f"ref_model: group {group}: member {loss['member']} loses its alignment at K4 position "
+                  f"{loss['position']} of string {loss['string']}, {loss['loss_time']} byte times, {side} the close "
+                  f"of epoch {loss['string'] - 1} at {closes}{stops}", file=sys.stderr)
     for member, rows in result["members"].items():
         for row in rows:
             if row["repeats_last_taken"]:
