@@ -66,6 +66,12 @@ def report_of(result, member, string):
     return found[0] if found else None
 
 
+def loss_rows(result, group):
+    # member, string, position, loss time, close times, before the close, latest, stops
+    keys = ("member", "string", "position", "loss_time", "close_times", "before_close", "latest", "stops")
+    return [tuple(loss[k] for k in keys) for loss in result["groups"][str(group)].get("losses", [])]
+
+
 def epoch_figures(result, group, string):
     epoch = result["groups"][str(group)]["epochs"][string]
     return epoch["reference"], epoch["differential_delay"]
@@ -465,25 +471,36 @@ class MissEarlyCloseVc12(unittest.TestCase):
         result = ref_model.simulate(load("miss_early_close_vc12"))
         fields = ("sq", "status", "rs_ack", "rx_mst", "rx_mst_base", "in_group", "crc_errors")
         self.assertEqual(tuple(report_of(result, 234, 1)[k] for k in fields), (0, "OK", 0, 224, 1, True, 0))
-        self.assertEqual(tuple(report_of(result, 217, 1)[k] for k in fields), (1, "OK", 0, 224, 1, True, 0))
-        self.assertEqual(tuple(report_of(result, 217, 2)[k] for k in fields), (1, "FAIL", 0, 224, 1, True, 0))
+        # 217 is found lost before epoch 1 closes, so its last report of that epoch is FAIL, and none follows
+        # in its lost string 2
+        self.assertEqual(tuple(report_of(result, 217, 1)[k] for k in fields), (1, "FAIL", 0, 224, 1, True, 0))
+        self.assertIsNone(report_of(result, 217, 2))
+        self.assertEqual([(member_row(result, 217, m)["status"], member_row(result, 217, m)["sq"]) for m in (1, 2)],
+                         [("FAIL", 1), ("FAIL", 1)])
         # the return string is good and DNU, which is in the group
         self.assertEqual(tuple(report_of(result, 217, 3)[k] for k in fields), (1, "OK", 0, 224, 3, True, 0))
 
-    def test_lists_by_string(self):
-        # list of string 2 from epoch 1, in which 217 was OK with NORM, so 234 gives the first byte, not 217;
-        # 217 is out after its lost string 2 and while the far end sends DNU (strings 3 and 4)
+    def test_loss_before_the_close(self):
+        # K4 position 1 of string 2 comes 9 + 4 * 35 = 149 byte times after string 1 starts, and epoch 1 closes
+        # at the report of member 234 at 271; 234 is the latest, so the group goes on
         result = ref_model.simulate(load("miss_early_close_vc12"))
-        expect_lists(result, 21, {1: [234, 217, 200], 3: [234, 200], 6: [234, 217, 200]})
-        self.assertEqual(result["groups"]["21"]["epochs"][1]["next_list"], [234, 217, 200])
-        self.assertEqual(ref_model.payload_bytes(result, 21, 2, 4), [(234, 0), (217, 0), (200, 0), (234, 1)])
-        self.assertEqual(ref_model.payload_bytes(result, 21, 3, 3), [(234, 0), (200, 0), (234, 1)])
+        self.assertEqual(loss_rows(result, 21), [(217, 2, 1, 149, [271], True, False, False)])
+
+    def test_lists_by_string(self):
+        # 217 leaves the list of string 2, so the list of epoch 1 holds 234 and 200 alone;
+        # 217 stays out while the far end sends DNU (strings 3 and 4)
+        result = ref_model.simulate(load("miss_early_close_vc12"))
+        expect_lists(result, 21, {1: [234, 217, 200], 2: [234, 200], 6: [234, 217, 200]})
+        self.assertEqual(result["groups"]["21"]["epochs"][1]["next_list"], [234, 200])
+        self.assertEqual(ref_model.payload_bytes(result, 21, 1, 4), [(234, 0), (217, 0), (200, 0), (234, 1)])
+        self.assertEqual(ref_model.payload_bytes(result, 21, 2, 3), [(234, 0), (200, 0), (234, 1)])
 
     def test_boundaries_and_origins(self):
-        # b(M + 1) = (M + 1) * 256 mod 4096 - 102: 154, 666 and 1434 at strings 1, 3 and 6
+        # b(M + 1) = (M + 1) * 256 mod 4096 - 102: 154, 410 and 1434 at strings 1, 2 and 6
         result = ref_model.simulate(load("miss_early_close_vc12"))
         boundaries = {c["from_string"]: c["boundary_offset"] for c in result["groups"]["21"]["payload"]}
-        self.assertEqual(boundaries, {1: 154, 3: 666, 6: 1434})
+        self.assertEqual(boundaries, {1: 154, 2: 410, 6: 1434})
+        self.assertEqual(payload_from(result, 21, 2)["origins"], {"234": 400, "200": 350})
         self.assertEqual(payload_from(result, 21, 6)["origins"], {"234": 400, "217": 145, "200": 350})
         # 217 joins again at epoch 5: pointer 401, o(5) = 21760 mod 4096 = 1280, (401 - 1280) mod 512 = 145
         joins = [(j["member"], j["string"], j["start_pointer"], j["offset"], j["origin"], j["previous_origin"])
@@ -493,7 +510,8 @@ class MissEarlyCloseVc12(unittest.TestCase):
 
     def test_reference_and_delay(self):
         # start times 10, 221 and 272 byte times: 217 frame 0 half 5, 200 frame 6 half 5, 234 frame 7 half 13,
-        # so 234 is 7 * 35 + 2 * 8 = 261 after 217, and 35 + 16 = 51 after 200 while 217 is lost
+        # so 234 is 7 * 35 + 2 * 8 = 261 after 217, and 35 + 16 = 51 after 200 while 217 is lost; the time of
+        # 217's string 1 stays in epoch 1 after its loss
         result = ref_model.simulate(load("miss_early_close_vc12"))
         self.assertEqual([epoch_figures(result, 21, m) for m in range(7)],
                          [(234, 261), (234, 261), (234, 51), (234, 261), (234, 261), (234, 261), (234, 261)])
@@ -506,7 +524,7 @@ class MissEarlyCloseVc12(unittest.TestCase):
         case = load("miss_early_close_vc12")
         case["members"][1]["ctrl"] = "NORM"
         result = ref_model.simulate(case)
-        expect_lists(result, 21, {1: [234, 217, 200], 3: [234, 200], 4: [234, 217, 200]})
+        expect_lists(result, 21, {1: [234, 217, 200], 2: [234, 200], 4: [234, 217, 200]})
         self.assertEqual(payload_from(result, 21, 4)["boundary_offset"], 922)
         self.assertEqual(payload_from(result, 21, 4)["origins"]["217"], 145)
 
@@ -629,13 +647,16 @@ class BadInput(unittest.TestCase):
             ref_model.Member = original
 
     def test_engine_answer_fails_the_known_early_close(self):
-        # a bad string 1 at member 234 gives the engine's answer, FAIL and a list of string 2 headed by 217
+        # a bad string 1 at member 234 and a loss of 217 after the close give the answer of the engine that
+        # closed the epoch early and kept its lost members: FAIL, and a list of string 2 headed by 217
         case = load("miss_early_close_vc12")
         case["members"][2]["crc_errors"] = [1]
+        del case["members"][1]["lom_position"]
         result = ref_model.simulate(case)
         self.assertEqual(report_of(result, 234, 1)["status"], "FAIL")
+        self.assertEqual(payload_from(result, 21, 2)["members"], [217, 200])
         with self.assertRaisesRegex(AssertionError, "group 21 lists"):
-            expect_lists(result, 21, {1: [234, 217, 200], 3: [234, 200], 6: [234, 217, 200]})
+            expect_lists(result, 21, {1: [234, 217, 200], 2: [234, 200], 6: [234, 217, 200]})
 
     def test_slip_of_113_fails_the_known_origin(self):
         # four overhead bytes in the repeated stream would leave 113 payload bytes and origin 398
