@@ -529,6 +529,116 @@ class MissEarlyCloseVc12(unittest.TestCase):
         self.assertEqual(payload_from(result, 21, 4)["origins"]["217"], 145)
 
 
+class LostAfterCloseVc11(unittest.TestCase):
+    # start pointers (write_start + 75 + 128 * M) mod 384, so 85, 175 and 275 for members 60, 61 and 62 at string 0
+
+    def test_loss_after_the_close(self):
+        # K4 position 2 of string 2 comes 0 + 4 * 2 * 26 = 208 byte times into epoch 1, which member 62's report
+        # closes at 150, more than a frame before
+        result = ref_model.simulate(load("lost_after_close_vc11"))
+        self.assertEqual(loss_rows(result, 4), [(60, 2, 2, 208, [150], False, False, False)])
+
+    def test_lists_boundaries_and_origins(self):
+        # 60 is OK at the close, so it stays in the list of its lost string 2 and leaves at the boundary of 3;
+        # b(M + 1) = (M + 1) * 128 - 75 gives 53, 309 and 437
+        result = ref_model.simulate(load("lost_after_close_vc11"))
+        everyone = [60, 61, 62]
+        expect_lists(result, 4, {1: everyone, 3: [61, 62], 4: everyone})
+        boundaries = {c["from_string"]: c["boundary_offset"] for c in result["groups"]["4"]["payload"]}
+        self.assertEqual(boundaries, {1: 53, 3: 309, 4: 437})
+        self.assertEqual(ref_model.payload_bytes(result, 4, 2, 3), [(60, 0), (61, 0), (62, 0)])
+        self.assertEqual(payload_from(result, 4, 4)["origins"], {"60": 85, "61": 175, "62": 275})
+        # 60 returns at epoch 3: pointer (85 + 384) mod 384 = 85, o(3) = 9600 mod 3072 = 384, origin 85
+        joins = [(j["member"], j["string"], j["start_pointer"], j["offset"], j["origin"], j["previous_origin"])
+                 for j in result["groups"]["4"]["joins"] if j["string"] > 0]
+        self.assertEqual(joins, [(60, 3, 85, 384, 85, 85)])
+
+    def test_reports_and_figures(self):
+        # 61 starts at 61 (frame 2, half 4) and 62 at 151 (frame 5, half 10), so 3 * 26 + 2 * 6 = 90 in epoch 2
+        result = ref_model.simulate(load("lost_after_close_vc11"))
+        fields = ("sq", "status", "rs_ack", "rx_mst_base", "in_group")
+        self.assertEqual(tuple(report_of(result, 60, 1)[k] for k in fields), (0, "OK", 0, 1, True))
+        self.assertEqual(tuple(report_of(result, 60, 2)[k] for k in fields), (0, "FAIL", 0, 1, True))
+        self.assertEqual(tuple(report_of(result, 60, 3)[k] for k in fields), (0, "OK", 0, 3, True))
+        self.assertEqual([epoch_figures(result, 4, m) for m in range(6)],
+                         [(62, 150), (62, 150), (62, 90), (62, 150), (62, 150), (62, 150)])
+        epochs = result["groups"]["4"]["epochs"]
+        self.assertEqual([e["rs_ack_from_next"] for e in epochs], [0] * 6)
+        self.assertFalse(any(e["sequence_alarm"] for e in epochs))
+
+    def test_position_one_comes_before_the_close(self):
+        # at position 1 the loss comes at 104, before the close at 150, and 60 leaves one string earlier
+        case = load("lost_after_close_vc11")
+        case["members"][0]["lom_position"] = 1
+        result = ref_model.simulate(case)
+        self.assertEqual(loss_rows(result, 4), [(60, 2, 1, 104, [150], True, False, False)])
+        expect_lists(result, 4, {1: [60, 61, 62], 2: [61, 62], 4: [60, 61, 62]})
+        self.assertEqual(report_of(result, 60, 1)["status"], "FAIL")
+
+    def test_loss_within_a_frame_is_refused(self):
+        # with 62 at 120 the loss at 104 lies 16 byte times before the close
+        case = load("lost_after_close_vc11")
+        case["members"][0]["lom_position"] = 1
+        case["members"][2]["delay"] = 120
+        with self.assertRaisesRegex(ref_model.CaseError, "within a frame of the close at 120"):
+            ref_model.simulate(case)
+
+
+class LostLatestStopVc12(unittest.TestCase):
+    # start pointers (write_start + 102 + 256 * M) mod 512, so 122, 252 and 402 for members 130, 131 and 132
+    # at string 0, and 378 for 130 at string 3
+
+    def test_loss_before_the_timeout(self):
+        # 132's IDLE report of string 2 at 300 comes last and does not count, so epoch 2 closes 16 frames after
+        # 130's report, at 0 + 16 * 35 = 560; K4 position 1 of string 3 comes at 70 + 4 * 35 = 210
+        result = ref_model.simulate(load("lost_latest_stop_vc12"))
+        self.assertEqual(loss_rows(result, 13), [(131, 3, 1, 210, [560], True, True, True)])
+
+    def test_group_stops_and_aligns_again(self):
+        # 131 is the latest member in the group, so the group stops at the boundary of string 3 and aligns
+        # again at epoch 3 with o(3) = 0, origin 378 for 130, and b(4) = 4352 mod 4096 - 102 = 154
+        result = ref_model.simulate(load("lost_latest_stop_vc12"))
+        expect_lists(result, 13, {1: [130, 131, 132], 3: [], 4: [130]})
+        self.assertEqual(ref_model.payload_bytes(result, 13, 3, 3), [])
+        boundaries = {c["from_string"]: c["boundary_offset"] for c in result["groups"]["13"]["payload"]}
+        self.assertEqual(boundaries, {1: 154, 3: None, 4: 154})
+        self.assertEqual(payload_from(result, 13, 4)["origins"], {"130": 378})
+        self.assertEqual([e["anchor"] for e in result["groups"]["13"]["epochs"]], [0, 0, None, 3, 3, 3])
+        joins = [(j["member"], j["string"], j["start_pointer"], j["offset"], j["origin"], j["previous_origin"])
+                 for j in result["groups"]["13"]["joins"] if j["string"] > 0]
+        self.assertEqual(joins, [(130, 3, 378, 0, 378, None)])
+
+    def test_reports_and_figures(self):
+        # 131 starts at 71 (frame 2, half 0) and 132 at 301 (frame 8, half 10), 70 and 300 after 130
+        result = ref_model.simulate(load("lost_latest_stop_vc12"))
+        fields = ("sq", "status", "rs_ack", "rx_mst_base", "in_group")
+        self.assertEqual(tuple(report_of(result, 131, 2)[k] for k in fields), (1, "FAIL", 0, 2, True))
+        self.assertIsNone(report_of(result, 131, 3))
+        self.assertEqual(tuple(report_of(result, 132, 2)[k] for k in fields), (2, "OK", 0, 2, False))
+        self.assertEqual([epoch_figures(result, 13, m) for m in range(6)],
+                         [(132, 300), (132, 300), (131, 70), (130, 0), (130, 0), (130, 0)])
+        # 132 leaves the sequence in string 2, so RS-Ack toggles at the boundary of string 3
+        epochs = result["groups"]["13"]["epochs"]
+        self.assertEqual([e["rs_ack_from_next"] for e in epochs], [0, 0, 1, 1, 1, 1])
+        self.assertFalse(any(e["sequence_alarm"] for e in epochs))
+
+    def test_later_member_keeps_the_group(self):
+        # with 132 kept as EOS its report at 300 closes the epoch after the loss and makes it the latest
+        case = load("lost_latest_stop_vc12")
+        case["members"][1]["ctrl"] = "NORM"
+        case["members"][2]["ctrl"] = "EOS"
+        result = ref_model.simulate(case)
+        self.assertEqual(loss_rows(result, 13), [(131, 3, 1, 210, [300], True, False, False)])
+        expect_lists(result, 13, {1: [130, 131, 132], 3: [130, 132]})
+
+    def test_idle_report_within_a_frame_is_refused(self):
+        # 132's IDLE report at 90 lies within a frame of 131's at 70, so the epoch closes at 70 or at 560
+        case = load("lost_latest_stop_vc12")
+        case["members"][2]["delay"] = 90
+        with self.assertRaisesRegex(ref_model.CaseError, r"between the possible closes \[70, 560\]"):
+            ref_model.simulate(case)
+
+
 class MissPathChangeVc12(unittest.TestCase):
     # group 5 of return_path_vc12, seed 1: start pointers (write_start + 102 + 256 * M + slip) mod 512
 
