@@ -353,6 +353,25 @@ class ReturnAfterLossVc12(unittest.TestCase):
         self.assertEqual(alarms, [0, 1, 2, 3, 5, 6, 7, 8, 9, 10, 11])
 
 
+    def test_losses_at_position_one(self):
+        # at K4 position 1 member 22 (300) is lost at 440, after its own report closes epoch 2, and stays; member
+        # 20 (0) is lost at 140, before 22's report at 300, and leaves one string earlier; in group 1, member 42
+        # lost at 41 + 140 = 181, before 41's report at 249, stops the group one string earlier
+        case = load("return_vc12")
+        for index in (0, 2):
+            case["members"][index]["lom_position"] = 1
+        del case["members"][5]["lom"]
+        case["members"][6].update({"lom": [4], "lom_position": 1})
+        result = ref_model.simulate(case)
+        everyone = [20, 21, 22, 23]
+        expect_lists(result, 0, {1: everyone, 4: [20, 21, 23], 5: everyone, 6: [21, 22, 23], 10: everyone})
+        self.assertEqual(loss_rows(result, 0), [(22, 3, 1, 440, [300], False, True, False),
+                                                (20, 6, 1, 140, [300], True, False, False)])
+        expect_lists(result, 1, {1: [40, 41, 42], 4: [], 6: [40, 41, 42]})
+        self.assertEqual(loss_rows(result, 1), [(42, 4, 1, 181, [249], True, False, False)])
+        self.assertEqual((report_of(result, 20, 5)["status"], report_of(result, 42, 3)["status"]), ("FAIL", "FAIL"))
+
+
 class ReturnAfterLossVc11(unittest.TestCase):
     # start pointer (write_start + 75 + 128 * M) mod 384, so strings three apart start at the same pointer
 
