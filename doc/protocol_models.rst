@@ -52,7 +52,7 @@ the thread count.
 
 The reference model runs as ``python3 model/ref_model.py CASE [--bytes N]
 [--rules written]`` and prints its result as JSON. Its self-test runs with
-``python3 -m unittest discover -s model -p 'test_*.py'`` (51 tests in under
+``python3 -m unittest discover -s model -p 'test_*.py'`` (69 tests in under
 one second).
 
 LCAS exchange model
@@ -455,6 +455,11 @@ The output holds these entries:
    * - ``groups``, ``anchor_errors``
      - Each join whose origin differs under the anchor as first written, with
        the error in bytes
+   * - ``groups``, ``losses``
+     - One entry for each member that is OK at a close and loses its
+       alignment in the next string: the lost ``string``, the ``position``,
+       the ``loss_time`` and the ``close_times`` in byte times on the scale
+       of ``delay``, ``before_close``, ``latest`` and ``stops``
    * - ``reports``
      - The last report of each member in each string in which one goes out
    * - ``members``
@@ -490,6 +495,26 @@ without LCAS stops at the boundary after the lost string and aligns again at
 the next epoch with o(M) = 0, so that each member takes its own start pointer
 as its new origin.
 
+This holds when the member's loss comes after the close of the epoch before.
+The loss is found at the K4 of the first inverted MFAS bit, at position p
+(``lom_position``) of the first lost string, so it comes 4p frames (140p byte
+times at VC-12, 104p at VC-11) after the member's previous string completes at
+the member's delay. That epoch closes at the last report that counts, which is
+the report of the latest member that owes one (aligned, within the limit and,
+with LCAS, IDLE neither in its last good string before nor in a good string of
+that epoch). A member set to IDLE stays counted until its IDLE report, which
+does not count, so when that report comes last the epoch closes 16 frames after
+the first report. A loss before the close makes the member FAIL at the close.
+Its FAIL report is then the last one of that epoch, no report goes out in the
+lost string, and the member is out of the payload list from the boundary of its
+first lost string. Its time still counts for the epoch's reference and
+differential delay. If it was the latest of the members in their group, joined
+and within the limit, the group stops at that boundary and aligns again at the
+next epoch. A group without LCAS stops at that boundary in any case. The model
+refuses a case in which a loss lies within a frame of a possible close, because
+the order of the controller's visits then decides. Position 11, the default,
+comes 44 frames after the completion, later than any close.
+
 A member's write pointer slips when its path changes. On a path longer by
 ``d`` byte times the member receives ``d`` byte times of its stream a second
 time, and each payload byte among them advances its write pointer once more.
@@ -506,11 +531,10 @@ its start pointer less o(M), which differs from its origin before the loss by
 the slip. The previous origin would read every byte of the member that many
 bytes behind the data, which the address check reports as an error.
 
-The model has no time within a string. Each epoch closes when every member
-that owes a report has reported, and a member's status at the close is the one
-that its string of the epoch gives. A loss of alignment takes effect from the
-lost string on, even when the engine finds it before the epoch of the previous
-string closes.
+Apart from placing a loss against a close, the model has no time within a
+string. Each epoch closes when every member that owes a report has reported,
+and a member's status at the close is the one that its string of the epoch
+gives, unless a loss before the close makes it FAIL.
 
 In a group without LCAS every member is in its group, so its reports carry
 ``lr_in_group`` 1. Every good string counts in the sequence alarm, which a
@@ -541,7 +565,10 @@ A case is a JSON file in ``tests/cases/``:
      - List of ``member``, ``group``, ``sq``, ``ctrl``, ``delay`` (byte times
        from a common start), ``write_start`` (write pointer at the first payload
        byte of string 0), ``mst``, ``rs_ack``, ``aligned_from``, ``crc_errors``
-       and ``lom`` (lists of strings), and ``slip``
+       and ``lom`` (lists of strings), ``lom_position`` and ``slip``
+   * - ``lom_position``
+     - Per-string K4 position (1 to 11) of the first inverted MFAS bit in a
+       lost string (default 11)
    * - ``slip``
      - Per-string payload bytes by which the member's write pointer has moved
        against its strings since string 0 (default 0). It may change only in a
@@ -609,14 +636,40 @@ a string to the value that holds from that string on.
      - Group 21 of ``return_vc12`` from seed 7, strings 29 to 35 as 0 to 6.
        Members 234, 217 and 200 (SQ 0 to 2, 200 EOS) at 271, 9 and 220 byte
        times, start pointers 400, 145 and 350. Member 217 loses string 2
-       alone, and the far end sends it DNU in strings 3 and 4
-     - Member 234 reports string 1 OK. List [234, 217, 200] for string 2,
-       whose first byte comes from member 234. [234, 200] from string 3 and all
-       three from 6 (all three from 4 if the far end keeps NORM), at boundaries
-       154, 666 and 1,434, with origins 400, 145 and 350 throughout. Member 217
-       reports FAIL in string 2 and OK (DNU) in 3, where it repeats pointer
-       401. Reference 234 with a differential delay of 261, 51 in epoch 2. No
-       RS-Ack toggle and no alarm
+       alone at K4 position 1, and the far end sends it DNU in strings 3
+       and 4
+     - Member 234 reports string 1 OK. The loss comes at 149 byte times,
+       before member 234's report closes epoch 1 at 271, so member 217's last
+       report of epoch 1 is FAIL and none follows in string 2. All three from
+       string 1, [234, 200] from 2 and all three from 6 (from 4 if the far end
+       keeps NORM), at boundaries 154, 410 and 1,434, with origins 400, 145
+       and 350 throughout. Member 217 reports OK (DNU) in string 3, where it
+       repeats pointer 401. Reference 234 with a differential delay of 261,
+       51 in epoch 2. No RS-Ack toggle and no alarm
+   * - ``lost_after_close_vc11``
+     - Group 4 with LCAS, members 60, 61 and 62 (SQ 0 to 2, 62 EOS) at 0, 60
+       and 150 byte times. Member 60 loses string 2 alone at K4 position 2
+     - The loss comes at 208 byte times, after member 62's report closes
+       epoch 1 at 150. All three from string 1, [61, 62] from 3 and all three
+       from 4, at boundaries 53, 309 and 437, with origins 85, 175 and 275
+       throughout. Member 60 reports FAIL in string 2 and OK in 3. Reference
+       62 with 150, and 90 in epoch 2. At position 1 the loss comes at 104,
+       before the close, and the member is out from string 2
+   * - ``lost_latest_stop_vc12``
+     - Group 13 after group 13 of the testbench's ``lost_in_epoch_vc12``,
+       members 130, 131 and 132 (SQ 0 to 2, 132 EOS) at 0, 70 and 300 byte
+       times. The far end sets 132 to IDLE and 131 to EOS in string 2.
+       Member 131 loses its alignment for good at K4 position 1 of string 3
+     - Member 132's IDLE report comes last and does not count, so epoch 2
+       closes at 560 byte times, 16 frames after member 130's report. The
+       loss comes at 210, before it, with member 131 the latest member in the
+       group. All three from string 1, no list from 3 (the group stops) and
+       [130] from 4 with anchor 3, origin 378 and boundary 154. Member 131
+       reports FAIL in string 2 and nothing after. Reference 132 with 300,
+       131 with 70 in epoch 2 and 130 with 0 from epoch 3. RS-Ack toggles at
+       the boundary of string 3. With member 132 kept as EOS its report
+       closes the epoch at 300 and the group goes on with [130, 132] from
+       string 3
    * - ``miss_path_change_vc12``
      - Group 5 of ``return_path_vc12`` from seed 1, strings 29 to 34 as 0 to
        5. Members 110, 123 and 140 (SQ 0 to 2, 140 EOS) at 0, 35 and 153 byte
@@ -646,18 +699,22 @@ lists of ``return_vc12``, and a loss of member 102 one string shorter fails
 the known pointer repeat of ``return_vc11``. It also checks that malformed
 cases are refused, that the model's own address check catches the anchor as
 first written, and that its new-string check catches a taken mark kept through
-a loss. A bad string 1 at member 234 of ``miss_early_close_vc12`` gives the
-engine's answer (FAIL, and a list of string 2 without member 234) and fails
-the known lists. A slip of 113, or none, fails the known origin of member 140
+a loss. A bad string 1 at member 234 of ``miss_early_close_vc12``, with
+member 217 lost after the close, gives FAIL and list [217, 200] for string 2,
+and fails the known lists. A loss within a frame of the close, or between
+the two possible closes after an IDLE report, is refused. A slip of 113, or none, fails the known origin of member 140
 in ``miss_path_change_vc12``, an origin kept from before the loss fails the
 address check at string 4, and a slip outside a loss is refused.
 
-What the reference model leaves out: byte timing, fill, overrun, credits and
-bank conflicts, the multiframe hunt (``aligned_from`` and ``lom`` are given,
+What the reference model leaves out: byte timing other than the place of a
+loss against a close, fill, overrun, credits and bank conflicts, the
+multiframe hunt (``aligned_from``, ``lom`` and ``lom_position`` are given,
 and the first string after a loss is complete), slips of the write pointer
 outside a loss, an epoch close before every member that owes a report has
-reported, the 16-frame epoch timeout, the limit of 139 frames on a first
-activation, the order of reports within a string (only the last report of
-each member in each string is given), and group disable. The far end does not answer the sink's
+reported, the 16-frame epoch timeout other than after an IDLE report that
+comes last (and then only to place a loss), a loss within a frame of a close
+(refused), the limit of 139 frames on a first activation, the order of
+reports within a string (only the last report of each member in each string
+is given), and group disable. The far end does not answer the sink's
 reports, so a case must give a member that the far end marks DNU during a long
 loss as DNU.
