@@ -279,8 +279,7 @@ module scheduler
     else $error("scheduler: read offset moved by more than one");
 
   // Check the member read belongs to its group's current alignment, so its origin has not moved since it joined. A
-  // member that lost its alignment has no join tag, and keeps its origin until it joins again. The top level checks
-  // that such a member is not read after the boundary at which it leaves.
+  // member that lost its alignment has no join tag, and keeps its origin until it joins again.
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(r1_valid && (records[r1_group[GROUP_BITS-1:0]].state == GROUP_ACTIVE))
                    || (state_data.join_tag == records[r1_group[GROUP_BITS-1:0]].generation) || (state_data.join_tag == 2'd0))
