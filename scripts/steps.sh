@@ -9,15 +9,22 @@ failures=""
 not_run=""
 declare -A step_pid started_at
 
-# Run one named step and count its result
+# Run one named step and count its result; a sign-off run that ends OPEN
+# counts as open
 step() {
     local name=$1
     shift
     local started=$SECONDS
     echo "$STEP_PREFIX: start $name"
-    if "$@" > "$STEP_LOGS/$name.log" 2>&1; then
+    "$@" > "$STEP_LOGS/$name.log" 2>&1
+    local status=$?
+    if [ $status -eq 0 ]; then
         passed=$((passed + 1))
         echo "$STEP_PREFIX: pass $name ($((SECONDS - started)) s)"
+    elif [ $status -eq 3 ]; then
+        open=$((open + 1))
+        echo "$STEP_PREFIX: OPEN $name ($((SECONDS - started)) s), only rows of signoff/pending failed:"
+        grep '^SIGNOFF' "$STEP_LOGS/$name.log"
     else
         failed=$((failed + 1))
         failures="$failures $name"
