@@ -78,6 +78,18 @@ release 1.3 judge one stepping:
      - 
      - 
      - 
+   * - 0 at 11.183 ns, trial base of main's RTL (run ``trial_1_6``, :doc:`regression_1_6`)
+     - 
+     - +0.954 / 0, +4.107 / 0
+     - +0.316, +0.064
+     - 
+     - 1,072,147 um2
+   * - 0 at 10.716 ns, the same base (run ``trial_1_6``)
+     - 
+     - +0.501 / 0, +3.911 / 0
+     - +0.316, +0.064
+     - 
+     - 1,072,147 um2
 
 All runs:
 
@@ -381,3 +393,21 @@ All runs:
      - 31 tracks on 31 edges, all with free tracks
      - 0 router, 0 DRC with the extra rules, LVS clean
      - 1,052,679
+   * - ``regression_1_6`` (:doc:`regression_1_6`)
+     - main's RTL, thirty-eight long testbench cases from eight seeds: eight new cases fail on the RTL of release 1.5, and all 304 runs pass; sign-off bench with coverage and mutants, whose mutant bar misses by one
+     - 11.690
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``trial_1_6`` (:doc:`regression_1_6`)
+     - trial layout of main's RTL: the flow to GDS, sign-off slack, electrical and round 0 at both ECO clocks, and a whole sign-off run of the base
+     - 11.690 / 11.183 / 10.716
+     - +1.446 / +0.954 / +0.501 sign-off
+     - 0
+     - +0.064
+     - 70 tracks on 39 edges, all with free tracks
+     - 0 router
+     - 1,072,147

@@ -1,0 +1,152 @@
+Regression and trial layout of release 1.6's RTL
+================================================
+
+Run ``regression_1_6`` checked the mends of five faults that cases at the
+ports of release 1.5 showed. Eight regression cases were added for them,
+from the specification and the interface specification. Each was first run
+on the RTL of release 1.5 (commit a4fed0d) with the final testbench, where
+it must fail, and then every case was run from seeds 1 to 8 on the mended
+RTL, where every run must pass. Run ``trial_1_6`` laid out the mended RTL
+once and timed it with the sign-off command.
+
+Mends
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Fault and cause
+     - Change
+   * - Controller
+     - A member that lost its alignment after its report stayed in the pending list, since only the visit that finds the loss sets FAIL
+     - That visit takes the member out of the pending list; a lost latest member keeps its time as a bound, and the close stops the group unless a later member reports
+   * - Controller
+     - In a group not yet active, every member in its group set the times, so a much earlier ADD member started the 16-frame close and failed the NORM members
+     - The members that carry payload set the times and start the close; ADD and DNU members set them only while none of those has, and lose their join when one takes them over
+   * - Controller
+     - A bad first string named the first epoch by its MFI bits, so a wrong bit closed an epoch eight strings ahead
+     - A bad first string opens an epoch whose MFI a good string names; the bad report gets no time and the epoch waits for that string
+   * - Write stage, controller
+     - The prefetch read the write state only in cycles without a byte, so a frame of back-to-back bytes held the visits
+     - The prefetch also takes the record that W3 writes for the member to be fetched
+   * - Group state, controller
+     - The overrun limit of 51 (42) was the only one, so the delay limit had to leave a frame of backlog
+     - An overrun is also a fill that, with the group's delay in payload bytes, comes within a word of the region; the delay limit is back at 494 (366) byte times
+
+The specification, the interface specification, the microarchitecture, the
+testbench and the reference model changed with these rules. A first
+reading of the loss rule, under which a group stopped whenever its latest
+member so far was lost, was in the bench for a while; the RTL and the
+specification keep the group going when a later member reports, and the
+bench and the reference model now do too.
+
+New cases on release 1.5
+------------------------
+
+Each new case from seed 1, with the final testbench, on the RTL of release
+1.5 (commit a4fed0d), with its first error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - First error on release 1.5
+   * - ``lost_in_epoch_vc12``
+     - cycle 430,036: group 4: byte 2a does not follow string 31 at byte 1 (string 31 members 57 74 expects f8)
+   * - ``aligning_add_vc12``
+     - cycle 229,063: member 57: lr_status 1, expected 0 (report of string 29)
+   * - ``first_mfi_error_vc12``
+     - cycle 221,325: group 13: no byte within four frames of cycle 213405, in which member 154 completed string 35, the last report of the group's first epoch (first byte none)
+   * - ``first_mfi_error_vc11``
+     - cycle 272,017: group 13: no byte within four frames of cycle 262417, in which member 154 completed string 35, the last report of the group's first epoch (first byte none)
+   * - ``full_burst_vc12``
+     - cycle 1,433,676: member 172: no report for the completion of string 29 (SQ 0 MST dc)
+   * - ``full_burst_vc11``
+     - cycle 1,436,694: member 61: no report for the completion of string 29 (SQ 4 MST f5)
+   * - ``delay_limit_vc12``
+     - cycle 226,307: member 74: lr_status 1, expected 0 (report of string 29)
+   * - ``delay_limit_vc11``
+     - cycle 277,174: member 125: lr_status 1, expected 0 (report of string 29)
+
+``lost_after_report_vc12``, whose expected lists follow the new loss rule,
+also fails there (cycle 420,723: group 4: byte f8 does not follow string 31
+at byte 2). In ``full_burst_vc12`` release 1.5 reported 420 of the 504
+strings of strings 29 and 30 from seed 1 and 423 from seed 2. The short run
+``vc11`` gained four groups (losses after a report at the head, the middle
+and the end of both pending lists, an early ADD member in a forming group,
+and a bad first string with a wrong MFI bit), and it too fails on release
+1.5 at each of them.
+
+Mended RTL
+----------
+
+``make -j 6 regression-seeds`` ran the thirty-eight cases from each of the
+seeds 1 to 8 on the mended RTL, 304 runs, each 1 to 157 s. Every run passed,
+and the full-load cases gave 8,568 bytes a frame at VC-12 and 8,400 at VC-11
+from every seed:
+
+.. code-block:: text
+
+   regression-seeds: seed 8 PASS full_burst_vc11
+   regression-seeds: PASS, 304 runs
+
+The five runs of the sign-off bench passed, and so did the reference
+model's 69 unit tests.
+
+The sign-off bench's build
+--------------------------
+
+With the new cases the sign-off command's bench compiled for about 45
+minutes instead of about 3. A forked call with an expression as its
+argument made the simulator keep the bench module apart from its root, so
+the one long coroutine of the bench was compiled at full optimization.
+Commit 39f8f95 passes that call plain variables, and the bench check
+then ended 176 s into the sign-off run, as before.
+
+Mutants and coverage
+--------------------
+
+``signoff run signoff/vcat_deskew.toml -j 8 --only
+lock,design,bench,coverage,mutants`` on the final bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Before the new ``vc11`` groups
+     - Final
+   * - Lines, branches
+     - 94.7%, 92.7%
+     - 89.99%, 89.10% (bar 90%)
+     - 94.3%, 92.8% (bar 90%)
+   * - Mutants over all modules
+     - 26 of 30
+     - 24 of 30
+     - 25 of 30 (bar 26)
+   * - Mutants in control logic
+     - 17 of 20
+     - 16 of 20
+     - 16 of 20 (bar 14)
+
+The mended RTL moved the draw, and two of its new mutants fell in the code
+that takes a lost member off the pending list. The new groups of ``vc11``
+catch one of them (29, the list field of the leaving member). The five
+survivors over all modules change nothing at the ports: 18 makes the visit
+that takes a lost member off the head of the list issue a spare read of the
+SQ map, whose data nothing uses, and end two cycles later; 22 inverts bit 2
+of an anchor sum whose terms are multiples of 128; 25 saturates a lead past
+the delay limit at 1,023 instead of 2,047; 26 leaves one bit of group 3's
+record (``head_b_last``) without reset, which the enable that starts every
+group clears before a list is built; 28 leaves the one-cycle restart pulse
+without reset, which the first edge after the reset clears while the group
+entries still ignore it. ``signoff/pending`` lists the miss with these
+figures.
+
+The first version of the mend also held a check, under an ifdef on the
+simulator, that a member without a join tag is read only in a list closed
+before its loss. The sign-off command's rules allow no ifdef on a tool in
+the RTL outside assertions, so commit 45ced39 took it out; the bench's
+payload check shows such a read as a wrong byte. The netlist is the same
+with and without it (synthesis output md5 f560a40f).
