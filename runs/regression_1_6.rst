@@ -150,3 +150,77 @@ before its loss. The sign-off command's rules allow no ifdef on a tool in
 the RTL outside assertions, so commit 45ced39 took it out; the bench's
 payload check shows such a read as a wrong byte. The netlist is the same
 with and without it (synthesis output md5 f560a40f).
+
+Trial layout
+------------
+
+Run ``trial_1_6`` built the base of main's RTL once with the flow of
+release 1.5 (``make final`` with ``THREADS=8``, 15 min on a shared
+machine) and timed it with the sign-off command. The synthesized netlist of
+the final commit is the same file (md5 f560a40f), so this is main's
+layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (``release_1_5``)
+     - Trial (``trial_1_6``)
+   * - Cells after synthesis, logic cells, registers
+     - 45,034, 41,030, 9,716
+     - 46,107, 41,949, 9,912
+   * - Placed cells, cell area (memories and fill aside)
+     - 59,441, 1,052,679 um2
+     - 60,400, 1,072,394 um2
+   * - Utilization, finished; scan chains
+     - 51.67%; 1,197 or 1,198 flops
+     - 51.85%; 1,221 or 1,222 flops
+   * - Global route overflow, router violations
+     - 31 tracks on 31 edges; 0
+     - 70 tracks on 39 edges, 12 after the hold repair; 0
+   * - Setup, func, slow, at 11.690 / 11.183 / 10.716 ns (sign-off)
+     - +1.079 / +0.587 / +0.134 ns
+     - +1.446 / +0.954 / +0.501 ns
+   * - Hold, func, slow / fast (sign-off)
+     - +0.320 / +0.094 ns
+     - +0.316 / +0.064 ns
+   * - Mean insertion, clock skew, port skew (sign-off)
+     - 2.656, 0.390, 0.203 ns
+     - 2.625, 0.203, 0.090 ns
+   * - Registers in the window of 2.4 to 3.0 ns (flow)
+     - 2.425 to 2.815 ns
+     - 2.478 to 2.706 ns
+   * - Power, workload at 11.690 ns; static IR drop
+     - 46.72 mW; 0.776 mV
+     - 47.04 mW; 0.470 mV
+
+Round 0 at 11.183 and 10.716 ns found no failing end, so no round has work
+and the stepping would again be the base itself (``make eco-bounds``: none
+of the 60,400 cells moved, added or resized). The ``frozen`` check of
+``vcat_deskew_eco`` on that stepping still stops:
+
+.. code-block:: text
+
+   OPEN  frozen       0 of 1 items passed, 12 s
+           error run: frozen.start is the final layout itself
+
+A whole sign-off run of ``vcat_deskew`` on the trial base (``signoff run
+signoff/vcat_deskew.toml -j 5``, 101 min, without ``--record``) ran with
+the bench as it stood before the new groups of the ``vc11`` run:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 1222 s
+   PASS  ir           2 of 2 items passed, 2762 s
+   PASS  drc          3 of 3 items passed, 6041 s
+   FAIL  record       13 of 17 items passed, 0 s
+           fail setup_slack_ns: 1.4457, recorded as 1.0793 (within 0.234)
+           fail synth_cells: 46107, recorded as 45034 (within 901)
+   SIGNOFF FAIL vcat_deskew (not signed off): 27 passed; failed: coverage, mutants, record; not applicable: frozen, rebuilt, levels, faults
+
+Coverage (89.99% of lines, 89.10% of branches) and mutants (24 of 30)
+failed with that bench; the final bench's figures are above. ``record``
+compares with release 1.5's row of ``runs/signoff.csv``. The views, the
+ECO revisions' whole runs, the release bars, ``make scan-shift`` on this
+layout and ``make regression-coverage`` were not run. The release run of
+release 1.6, a clean rebuild of every revision, has not been made.
