@@ -34,8 +34,9 @@ step() {
 }
 
 # Fail a sign-off run whose verdict is FAIL or ERROR, and show its summary.
-# A run whose verdict is SIGNOFF OPEN returns 3, which wait_step counts as
-# open, since only the rows of signoff/pending failed.
+# A run that ends OPEN, or PARTIAL with an open item, returns 3, which
+# step and wait_step count as open, since only the rows of signoff/pending
+# failed.
 signoff_step() {
     local log=$1
     shift
@@ -43,7 +44,7 @@ signoff_step() {
     local status=$?
     grep -E '^(PASS|FAIL|OPEN|N/A|SKIP)|^SIGNOFF' "$log"
     [ $status -eq 0 ] && ! grep -q '^SIGNOFF \(FAIL\|ERROR\)' "$log" || return 1
-    ! grep -q '^SIGNOFF OPEN' "$log" || return 3
+    ! grep -q '^SIGNOFF OPEN\|^SIGNOFF .*; open: ' "$log" || return 3
 }
 
 # Run a check whose miss may stand as a listed open item of signoff/pending
