@@ -82,9 +82,11 @@ Mended RTL
 ----------
 
 ``make -j 6 regression-seeds`` ran the thirty-eight cases from each of the
-seeds 1 to 8 on the mended RTL, 304 runs, each 1 to 157 s. Every run passed,
-and the full-load cases gave 8,568 bytes a frame at VC-12 and 8,400 at VC-11
-from every seed:
+seeds 1 to 8 on the mended RTL and the final testbench (commit 45ced39),
+304 runs in 27 minutes, each 1 to 139 s. Every run passed, and the
+full-load cases gave 8,568 bytes a frame at VC-12 and 8,400 at VC-11 from
+every seed. An earlier run of the same cases, before the new groups of the
+``vc11`` run, had passed all 304 runs too.
 
 .. code-block:: text
 
