@@ -83,13 +83,13 @@ release 1.3 judge one stepping:
      - +0.954 / 0, +4.107 / 0
      - +0.316, +0.064
      - 
-     - 1,072,147 um2
+     - 1,072,394 um2
    * - 0 at 10.716 ns, the same base (run ``trial_1_6``)
      - 
      - +0.501 / 0, +3.911 / 0
      - +0.316, +0.064
      - 
-     - 1,072,147 um2
+     - 1,072,394 um2
 
 All runs:
 
@@ -410,4 +410,4 @@ All runs:
      - +0.064
      - 70 tracks on 39 edges, all with free tracks
      - 0 router
-     - 1,072,147
+     - 1,072,394

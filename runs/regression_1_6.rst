@@ -222,7 +222,9 @@ the bench as it stood before the new groups of the ``vc11`` run:
 
 Coverage (89.99% of lines, 89.10% of branches) and mutants (24 of 30)
 failed with that bench; the final bench's figures are above. ``record``
-compares with release 1.5's row of ``runs/signoff.csv``. The views, the
-ECO revisions' whole runs, the release bars, ``make scan-shift`` on this
-layout and ``make regression-coverage`` were not run. The release run of
+compares with release 1.5's row of ``runs/signoff.csv``. ``make views
+views-bad`` on this layout and its stepping passed (127 and 104 checks, and
+each spoiled set was caught). The ECO revisions' whole runs, the release
+bars, ``make scan-shift`` on this layout and ``make regression-coverage``
+were not run. The release run of
 release 1.6, a clean rebuild of every revision, has not been made.
