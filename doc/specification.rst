@@ -582,7 +582,7 @@ Controller time
    controller takes a member's write state in a cycle with no byte on the
    port, or as the write stage writes that member's record. At full load
    every member's record is written for each of its bytes, so a burst of
-   bytes no longer stops the visits.
+   bytes does not stop the visits.
 
 Scan chains
    Every flop is a scan flop in one of nine chains: eight in the core
