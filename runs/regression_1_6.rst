@@ -160,7 +160,7 @@ Run ``trial_1_6`` built the base of main's RTL once with the flow of
 release 1.5 (``make final`` with ``THREADS=8``, 15 min on a shared
 machine) and timed it with the sign-off command. The synthesized netlist of
 the final commit is the same file (md5 f560a40f), so this is main's
-layout.
+layout (``final.def`` md5 1cf9290a).
 
 .. list-table::
    :header-rows: 1
