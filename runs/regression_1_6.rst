@@ -146,6 +146,21 @@ without reset, which the first edge after the reset clears while the group
 entries still ignore it. ``signoff/pending`` lists the miss with these
 figures.
 
+``make regression-coverage`` ran the same check with the thirty-eight
+regression cases as a second bench (31 min with ``SIGNOFF_JOBS=12``). The
+same five mutants survived every case, which supports the reading above:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 355 s
+   FAIL  mutants      1 of 2 items passed, 1862 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+
+With both benches 97.2% of lines and 95.8% of branches were covered, and 18
+of 20 mutants in control logic were caught (90%); 90 and 100 survive there.
+The configuration of that target has no row in ``signoff/pending``, so it
+fails on the miss.
+
 The first version of the mend also held a check, under an ifdef on the
 simulator, that a member without a join tag is read only in a list closed
 before its loss. The sign-off command's rules allow no ifdef on a tool in
@@ -225,6 +240,6 @@ failed with that bench; the final bench's figures are above. ``record``
 compares with release 1.5's row of ``runs/signoff.csv``. ``make views
 views-bad`` on this layout and its stepping passed (127 and 104 checks, and
 each spoiled set was caught). The ECO revisions' whole runs, the release
-bars, ``make scan-shift`` on this layout and ``make regression-coverage``
+bars, ``make scan-shift`` on this layout and ``make regression-probe``
 were not run. The release run of
 release 1.6, a clean rebuild of every revision, has not been made.
