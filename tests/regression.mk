@@ -29,7 +29,11 @@ REGRESSION_SOURCES = $(REGRESSION_SRAM)/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
 	$(REGRESSION_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(REGRESSION_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 	$(REGRESSION_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	tests/scan/sg13g2_slgcp_1.v $(shell cat rtl/files.f tb/files.f)
+	tests/scan/sg13g2_slgcp_1.v $(shell cat rtl/files.f tb/files.f) $(REGRESSION_CHECKS)
+
+# Checkers bound into the design in every regression build, outside the
+# sign-off bench, which does not reach inside the design
+REGRESSION_CHECKS := tests/checks/lost_read_check.sv
 
 # The VC-11 full load checked against the VC-12 figure must fail
 REGRESSION_BAD_CASE := full_vc11
@@ -42,10 +46,10 @@ REGRESSION_CRASH_RUNNER := timeout --preserve-status -s SEGV 20
 # Command in front of the bench binary, empty but for the crash check
 REGRESSION_RUNNER ?=
 
-.PHONY: regression regression-bad regression-build regression-seeds regression-probe \
+.PHONY: regression regression-bad regression-check-bad regression-build regression-seeds regression-probe \
 	$(addprefix regression-case-,$(REGRESSION_CASES)) $(REGRESSION_SEED_RUNS) $(REGRESSION_PROBE_RUNS)
 
-regression regression-bad regression-build regression-seeds regression-probe \
+regression regression-bad regression-check-bad regression-build regression-seeds regression-probe \
 	$(addprefix regression-case-,$(REGRESSION_CASES)) $(REGRESSION_SEED_RUNS) $(REGRESSION_PROBE_RUNS): SHELL := /bin/bash
 
 regression-build: $(REGRESSION_BUILD)/obj/bench
@@ -132,6 +136,31 @@ regression-bad: $(REGRESSION_BUILD)/obj/bench
 regression-crash-run: SHELL := /bin/bash
 regression-crash-run: $(REGRESSION_BUILD)/obj/bench
 	@$(call run_case,$(REGRESSION_BAD_CASE),$(REGRESSION_CRASH),)
+
+# The lost-read checker must fail on a copy of the RTL whose controller keeps a
+# member that lost its alignment after its report in the pending list
+CHECK_BAD_BUILD := build/regression_check_bad
+CHECK_BAD_FAULT := tests/faults/lost_member_kept.patch
+CHECK_BAD_CASE := lost_in_epoch_vc12
+CHECK_BAD_SOURCES = $(subst rtl/,$(CHECK_BAD_BUILD)/rtl/,$(REGRESSION_SOURCES))
+
+regression-check-bad: $(REGRESSION_SOURCES) $(CHECK_BAD_FAULT)
+	@echo "regression-check-bad: applying $(CHECK_BAD_FAULT) to a copy of rtl/ in $(CHECK_BAD_BUILD)"
+	@rm -rf $(CHECK_BAD_BUILD) && mkdir -p $(CHECK_BAD_BUILD) && cp -r rtl $(CHECK_BAD_BUILD)/rtl
+	@patch -p1 -s -d $(CHECK_BAD_BUILD) < $(CHECK_BAD_FAULT) || { echo "regression-check-bad: FAIL, the patch does not apply"; exit 1; }
+	@$(call build_bench,$(CHECK_BAD_BUILD),$(CHECK_BAD_SOURCES))
+	@$(call run_case,$(CHECK_BAD_CASE),$(CHECK_BAD_BUILD),,,$(CHECK_BAD_BUILD))
+	@verdict=$$($(call case_verdict,$(CHECK_BAD_CASE),$(CHECK_BAD_BUILD))); \
+	echo "regression-check-bad: the case gives $$verdict"; \
+	case "$$verdict" in \
+	    PASS*) echo "regression-check-bad: FAIL, the case passed the patched RTL"; exit 1;; \
+	esac; \
+	first=$$(grep -m 1 -E 'lost_read_check: read of member|^ERROR|BENCH FAIL' $(CHECK_BAD_BUILD)/$(CHECK_BAD_CASE).log); \
+	echo "regression-check-bad: first error: $$first"; \
+	case "$$first" in \
+	    *"lost_read_check: read of member"*) echo "regression-check-bad: PASS, the checker failed the patched RTL first";; \
+	    *) echo "regression-check-bad: FAIL, the checker did not report the read before the bench's own checks"; exit 1;; \
+	esac
 
 # Run every case from every seed, each seed in its own folder
 $(REGRESSION_SEED_RUNS): regression-seed-%: $(REGRESSION_SEEDS_BUILD)/obj/bench
