@@ -622,7 +622,10 @@ The assertions use only boolean expressions and ``$past`` at module level, the
 subset that Verilator and the synthesis readers take. ``$past`` inside a
 generate loop is avoided, because Verilator 5.046 shares its sampled value
 between the loop's instances. A direct check of each member's successive read
-addresses needs a table a member, which belongs in the testbench.
+addresses needs a table a member, which belongs in the testbench. The
+regression builds bind one such table for the members without a join tag:
+it keeps the time of each loss and rejects a read of that member from a list
+closed after it (Testbench, section Lost-read checker).
 
 RTL coding
 ----------
