@@ -88,7 +88,7 @@ module lost_read_check
   end
 
   final begin
-    $display("LOST_READ_CHECK: %0d losses of a join tag, %0d reads of a member without one", losses, checked_reads);
+    $display("LOST_READ_CHECK: %0d join tags cleared, %0d reads of a member without one", losses, checked_reads);
   end
 
 endmodule
