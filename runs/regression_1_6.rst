@@ -164,9 +164,39 @@ fails on the miss.
 The first version of the mend also held a check, under an ifdef on the
 simulator, that a member without a join tag is read only in a list closed
 before its loss. The sign-off command's rules allow no ifdef on a tool in
-the RTL outside assertions, so commit 45ced39 took it out; the bench's
-payload check shows such a read as a wrong byte. The netlist is the same
-with and without it (synthesis output md5 f560a40f).
+the RTL outside assertions, so commit 45ced39 took it out. The netlist is
+the same with and without it (synthesis output md5 f560a40f).
+
+Lost-read checker
+-----------------
+
+Commit 2bae1f3 binds the same check into every regression build as
+``tests/checks/lost_read_check.sv``, outside the RTL and the sign-off
+bench. ``make regression-check-bad`` applied
+``tests/faults/lost_member_kept.patch``, which leaves a member that lost
+its alignment after its report in the pending list, and the checker
+stopped ``lost_in_epoch_vc12`` at the first such read, before any check of
+the bench:
+
+.. code-block:: text
+
+   regression-check-bad: first error: [5027068235] %Error: lost_read_check.sv:85: Assertion failed in vcat_deskew_tb.dut.u_lost_read_check: lost_read_check: read of member 40 of group 4 without a join tag, lost at cycle 419513, from the list closed at cycle 427933
+   regression-check-bad: PASS, the checker failed the patched RTL first
+
+A first fault, which dropped the removal but still sent the visit through
+the epoch's reads, broke the member's reports instead, and the bench failed
+that run on 25 errors before any such read; the fault of the commit takes
+the removal out alone.
+
+On commit 2bae1f3, ``make -j 4 regression-seeds`` ran the thirty-eight
+cases from seeds 1 to 8 with the checker, 304 runs in 55 minutes beside the
+release run. Every run passed. The checker saw 242,940 join tags cleared,
+and 695,555 reads of a member without one in 80 of the runs, none of them
+from a list closed after the tag was cleared.
+
+.. code-block:: text
+
+   regression-seeds: PASS, 304 runs
 
 Trial layout
 ------------
