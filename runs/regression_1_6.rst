@@ -180,13 +180,13 @@ the bench:
 
 .. code-block:: text
 
-   regression-check-bad: first error: [5027068235] %Error: lost_read_check.sv:85: Assertion failed in vcat_deskew_tb.dut.u_lost_read_check: lost_read_check: read of member 40 of group 4 without a join tag, lost at cycle 419513, from the list closed at cycle 427933
+   lost_read_check: read of member 40 of group 4 without a join tag, lost at cycle 419513, from the list closed at cycle 427933
    regression-check-bad: PASS, the checker failed the patched RTL first
 
 A first fault, which dropped the removal but still sent the visit through
-the epoch's reads, broke the member's reports instead, and the bench failed
-that run on 25 errors before any such read; the fault of the commit takes
-the removal out alone.
+the epoch's reads, broke the member's reports instead: the bench failed that run on 25
+errors, and the checker found no such read in it. The fault of the commit
+takes the removal out alone.
 
 On commit 2bae1f3, ``make -j 4 regression-seeds`` ran the thirty-eight
 cases from seeds 1 to 8 with the checker, 304 runs in 55 minutes beside the
