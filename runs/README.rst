@@ -411,3 +411,21 @@ All runs:
      - 70 tracks on 39 edges, all with free tracks
      - 0 router
      - 1,072,394
+   * - ``checker_1_6`` (:doc:`regression_1_6`)
+     - main's RTL with the lost-read checker bound into the regression build: the checker fails a copy whose controller keeps a lost member in the pending list, and all 304 runs of the thirty-eight cases pass with it
+     - 11.690
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``probe_1_6`` (:doc:`regression_1_6`)
+     - main's RTL, the catch-up probe over the thirty-eight cases from eight seeds: every run passed and gave its totals; the branch is reached in ``late_join_vc12``, ``catch_up_pair_vc12`` and ``full_burst_vc11``
+     - 11.690
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

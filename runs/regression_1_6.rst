@@ -170,7 +170,7 @@ the same with and without it (synthesis output md5 f560a40f).
 Lost-read checker
 -----------------
 
-Commit 2bae1f3 binds the same check into every regression build as
+In run ``checker_1_6``, commit 2bae1f3 binds the same check into every regression build as
 ``tests/checks/lost_read_check.sv``, outside the RTL and the sign-off
 bench. ``make regression-check-bad`` applied
 ``tests/faults/lost_member_kept.patch``, which leaves a member that lost
@@ -197,6 +197,30 @@ from a list closed after the tag was cleared.
 .. code-block:: text
 
    regression-seeds: PASS, 304 runs
+
+Catch-up probe
+--------------
+
+Run ``probe_1_6`` ran ``make -j 4 regression-probe`` on commit 89a62d1:
+the thirty-eight cases from seeds 1 to 8 with the catch-up probe and the
+lost-read checker bound in, 304 runs in 51 minutes beside the release run.
+Every run passed and gave its totals, and the probe's mirror found no
+error. ``kept`` judgements of the branch that keeps a reader catching up
+after a wait at its boundary, seeds 1 to 8, each of them also ``spared``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``kept``, seeds 1 to 8
+   * - ``late_join_vc12``
+     - 17, 15, 17, 13, 15, 16, 14, 12 (groups 21 and 22)
+   * - ``catch_up_pair_vc12``
+     - 22, 17, 14, 18, 17, 19, 19, 20 (groups 21 and 22)
+   * - ``full_burst_vc11``
+     - 31, 21, 31, 38, 39, 31, 27, 33 (4 to 7 groups a seed)
+   * - every other case
+     - 0
 
 Trial layout
 ------------
