@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The deskew engine is one flat block of about 45,000 cells and 14 memories
-(45,034 cells after synthesis in run ``release_1_5``, flow).
+The deskew engine is one flat block of about 46,000 cells and 14 memories
+(46,107 cells after synthesis in run ``release_1_6``, flow).
 The eight deskew banks stand in two rows along the bottom and top edges of
 the core, with their pin edges facing a central band that holds all the
 logic and the six state memories. Every wire between units runs in that
@@ -62,8 +62,8 @@ uses that growth to project the finished utilization of a placed design.
 On the finished database it measures the utilization itself, and both must
 lie within 1 point of 52%. When a change moves them further, derive the
 outline again in the same way. With the layout tool's aim off and power
-recovery, the finished cells take 1,052,679 um2 (run ``release_1_5``,
-flow), which is 51.67%, after a growth of 5.7% from placement.
+recovery, the finished cells take 1,072,394 um2 (run ``release_1_6``,
+flow), which is 51.85%, after a growth of 5.4% from placement.
 
 Memories and channels
 ---------------------
@@ -213,7 +213,7 @@ straps at least as dense as the ones assumed here:
      - TopVia2 at every crossing of straps of one net
 
 With the 53 VDD and 53 VSS straps on TopMetal1 of the 52% outline, that
-gives 689 VDD and 689 VSS feed points (run ``release_1_5``).
+gives 689 VDD and 689 VSS feed points (run ``release_1_6``).
 ``scripts/power_sources.py`` writes them from the routed DEF into
 ``signoff/vcat_deskew.power.toml``, and ``make signoff`` fails if the
 committed file no longer matches the layout. Denser chip straps only
@@ -248,14 +248,14 @@ constraints hold it constant.
      - Bound
    * - 0 to 7
      - ``core_clk``
-     - 1,197 or 1,198
+     - 1,221 or 1,222
      - at most 1,250, balanced within one flop
    * - 8
      - ``apb_clk``
      - 137
      - at most 1,250
 
-The flop counts are those of run ``release_1_5`` (flow). The bound of 1,250
+The flop counts are those of run ``release_1_6`` (flow). The bound of 1,250
 flops keeps a load at 50 us with the 25 MHz shift clock. It is 25% above
 the first estimate of 1,000, which rested on a register count for about
 31,000 cells. The design came out about 30% larger at the lowest accepted
@@ -320,17 +320,17 @@ placement, on the RTL of that time.
    * - Figure (flow)
      - 11.690 ns
      - 11.183 ns
-   * - Cells after synthesis, run ``release_1_5``
-     - 45,034 and the 14 memories, 796,952 um2
+   * - Cells after synthesis, run ``release_1_6``
+     - 46,107 and the 14 memories, 814,671 um2
      -
-   * - Registers, run ``release_1_5``
-     - 9,716
+   * - Registers, run ``release_1_6``
+     - 9,912
      -
-   * - Placed cells, run ``release_1_5``
-     - 996,155 um2
+   * - Placed cells, run ``release_1_6``
+     - 1,017,641 um2
      -
-   * - Utilization, placed and projected, run ``release_1_5``
-     - 51.18% and 51.76%
+   * - Utilization, placed and projected, run ``release_1_6``
+     - 51.37% and 51.96%
      -
    * - Setup WNS, run ``place_first``
      - +0.700 ns
@@ -379,13 +379,13 @@ setup for the base clock of 11.690 ns. The ECO stepping's 11.183 and
 
 Buffers between the ``core_clk`` port and the tree's first buffer raise
 the whole tree until its mean arrival on the global routes reaches 2.7 ns,
-about 0.1 ns a buffer. The routed tree has come out from 0.10 ns earlier
-than that estimate (run ``release_1_5_first``) to 0.05 ns later. Its
-spread of about 0.39 ns fits the window of 2.4 to 3.0 ns for a routed
-mean from about 2.64 to 2.85 ns, so the padding stops only at or above
-2.7 ns. In run ``release_1_5`` three buffers gave an estimate of 2.760 ns
-and a routed mean of 2.656 ns, with the registers from 2.425 to 2.815 ns
-(flow), 0.025 ns inside the window at its lower end.
+about 0.1 ns a buffer. The routed tree has come out from 0.13 ns earlier
+than that estimate (run ``release_1_6``) to 0.05 ns later. Its spread of
+0.228 ns in run ``release_1_6`` fits the window of 2.4 to 3.0 ns for a
+routed mean from about 2.55 to 2.92 ns, so the padding stops only at or
+above 2.7 ns. In run ``release_1_6`` eight buffers gave an estimate of
+2.753 ns and a routed mean of 2.625 ns, with the clock pins from 2.478 to
+2.706 ns (flow), 0.078 ns inside the window at its lower end.
 
 Every stage times by tables alone, as the sign-off command does, with 5%
 derates from the constraints, and estimates wires from the platform's

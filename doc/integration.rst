@@ -2,26 +2,28 @@ Integration notes
 =================
 
 The deskew engine ``vcat_deskew`` is one flat hard block in IHP SG13G2. It
-holds about 59,400 placed cells (59,441 besides filler in run
-``release_1_5``, flow) and 14 SRAM macros: the eight 2048x64 deskew banks B0
-to B7, four 512x32 two-port write-state memories WS0 to WS3 and two
-read-state memories RS0 and RS1. It takes the byte stream of the TU pointer
-processor at its west edge, serves the GFP demapper and the transmit-side
-VCAT block at its east edge, and has an APB3 slave on its own clock at its
-south edge. Its core clock is shared with the pointer processor and the
-demapper.
+holds 60,400 placed cells besides filler (run ``release_1_6``, flow) and
+14 SRAM macros: the eight 2048x64 deskew banks B0 to B7, four 512x32
+two-port write-state memories WS0 to WS3 and two read-state memories RS0
+and RS1. It takes the byte stream of the TU pointer processor at its west
+edge, serves the GFP demapper and the transmit-side VCAT block at its east
+edge, and has an APB3 slave on its own clock at its south edge. Its core
+clock is shared with the pointer processor and the demapper.
 
 Two layouts are delivered: the base, for a core clock of 11.690 ns
 (85.54 MHz), and one ECO stepping, for 11.183 ns (89.42 MHz) as the ECO
 revision and for 10.716 ns (93.31 MHz) as the speed grade. In this release
-the stepping is the base layout itself, as Revisions explains. The base is
-signed off in run ``release_1_5``. The ECO revision and the speed grade
-passed every check of their sign-off runs but ``frozen``, which the
-sign-off command cannot judge on a stepping that is its own start, so
-they are not signed off.
+the stepping is the base layout itself, as Revisions explains. No
+revision of release 1.6 is signed off. The base's sign-off run in run
+``release_1_6`` ended open on the mutant check, which caught 25 of 30
+mutants over all modules against a bar of 26. The speed grade's run is
+open on the same check and on ``frozen``, which the sign-off command
+cannot judge on a stepping that is its own start. Run ``release_1_6``
+gives no result of the ECO revision's whole sign-off run. The base of
+release 1.5 (commit a4fed0d) is the last one signed off.
 
-Measured figures name their run. Run ``release_1_5`` is the finished layout
-of the release run, built from commit a4fed0d, and its figures come from
+Measured figures name their run. Run ``release_1_6`` is the finished layout
+of the release run, built from commit 3c09fe3, and its figures come from
 the flow's reports (flow) or from the sign-off command (sign-off).
 
 Outline
@@ -43,7 +45,7 @@ state memories and all logic. No memory is rotated by 90 degrees.
    * - Die
      - 4,290.24 x 2,683.80 um, 11,514,146 um2
    * - Cell area of the finished block
-     - 1,052,679 um2, 52% with the memories' 4,836,970 um2 (run ``release_1_5``, flow)
+     - 1,072,394 um2, 52% with the memories' 4,836,970 um2 (run ``release_1_6``, flow)
 
 Pins
 ----
@@ -67,11 +69,11 @@ in die coordinates.
    * - Edge
      - Ports, in order
      - Stretch in um
-     - Pins in run ``release_1_5`` (flow), in um
+     - Pins in run ``release_1_6`` (flow), in um
    * - West
      - ``pp_*``
      - y 1,014.03 to 1,669.77
-     - y 1,130.64 to 1,164.24
+     - y 1,100.40 to 1,134.00
    * - East
      - ``dm_*`` from the south, then ``lr_*``
      - y 1,014.03 to 1,669.77, ``dm_*`` share up to 1,265.40
@@ -86,12 +88,12 @@ in die coordinates.
      - x 2,112.00 to 2,148.48
 
 Neighboring pins stand at least 1.68 um apart on Metal3 and 1.92 um on
-Metal4 in run ``release_1_5``.
+Metal4 in run ``release_1_6``.
 
 The supply pins ``VDD`` and ``VSS`` are the block's upright TopMetal1
 straps, 4.0 um wide, one of each net every 80.64 um. The first ``VSS``
 strap is centered 20.16 um inside the core's west edge (x 29.76 um), and
-each ``VDD`` strap 40.32 um east of a ``VSS`` strap. Run ``release_1_5``
+each ``VDD`` strap 40.32 um east of a ``VSS`` strap. Run ``release_1_6``
 has 53 straps of each net. They run to within 7.34 um of the die's lower
 and upper edges, and the 14 ``VSS`` straps over the gaps between banks to
 within 6.93 um.
@@ -112,38 +114,38 @@ to the neighbors, with a mean arrival at the registers of about 2.7 ns and
 every register between 2.4 and 3.0 ns. ``apb_clk`` has a short tree of its
 own.
 
-.. list-table:: Clock arrivals in ns, run ``release_1_5`` (flow)
+.. list-table:: Clock arrivals in ns, run ``release_1_6`` (flow)
    :header-rows: 1
 
    * - Figure
      - Slow corner
      - Fast corner
    * - ``core_clk`` mean at the registers
-     - 2.656
-     - 1.128
+     - 2.625
+     - 1.143
    * - ``core_clk`` earliest and latest clock pin, midpoint of early and late, and skew
-     - 2.425 and 2.815, skew 0.390
-     - 1.023 and 1.208, skew 0.185
+     - 2.478 and 2.706, skew 0.228
+     - 1.062 and 1.208, skew 0.146
    * - ``core_clk`` latest register, late edge with 5% OCV
-     - 2.956
+     - 2.841
      - 1.268
    * - ``core_clk`` memory clock pins
-     - 2.469 to 2.607
-     - 1.048 to 1.131
+     - 2.478 to 2.570
+     - 1.062 to 1.142
    * - Mean at the port registers: ``pp_`` inputs, ``dm_`` inputs, ``dm_`` outputs, ``lr_`` outputs
-     - 2.598, 2.654, 2.627, 2.570
-     - 1.096, 1.117, 1.108, 1.091
+     - 2.589, 2.604, 2.613, 2.603
+     - 1.139, 1.146, 1.114, 1.105
    * - ``apb_clk`` registers
-     - 1.008 to 1.035, mean 1.026
-     - 0.409 to 0.439, mean 0.427
+     - 0.931 to 0.979, mean 0.967
+     - 0.360 to 0.406, mean 0.389
    * - ``core_clk`` tree in the base's timing views, least and most, at zero input slew
-     - 2.290 and 2.680
-     - 0.985 and 1.169
+     - 2.332 and 2.560
+     - 1.021 and 1.166
 
 The flow's arrivals include the ``sg13g2_buf_4`` that the constraints put
 at each input port. The timing views leave that driver out and give the
 tree as a function of the slew at the ``core_clk`` pin, which is why their
-figures lie about 0.14 ns lower at the slow corner.
+figures lie about 0.15 ns lower at the slow corner.
 
 Port timing and the neighbors
 -----------------------------
@@ -181,11 +183,11 @@ demapper at the same time.
 The pointer processor and the demapper clock their port registers at
 3.0 ns of insertion at the slow corner, later than this block's mean. The
 difference is the neighbor offset, ``3.0 ns`` less the block's mean at the
-slow corner (0.344 ns in run ``release_1_5``, flow). At another corner the
+slow corner (0.375 ns in run ``release_1_6``, flow). At another corner the
 constraints take the offset as the block's mean there times
 ``3.0 / 2.4 - 1``, which assumes that the neighbors' trees scale across
 corners no worse than this block's would with its earliest allowed mean of
-2.4 ns. At the fast corner of run ``release_1_5`` that is 0.28 ns.
+2.4 ns. At the fast corner of run ``release_1_6`` that is 0.29 ns.
 
 The offset lengthens the input delay of ``pp_*`` and ``dm_credit*``, so
 that the neighbor keeps its full 40% or 45% from its own register clock,
@@ -194,8 +196,8 @@ no credit for it. For the neighbors this means:
 
 - Their insertion at their port registers must lie between this block's
   mean and 3.0 ns at the slow corner, and between the mean and 1.25 times
-  the mean at the fast corner (2.656 to 3.0 ns and 1.128 to 1.41 ns in run
-  ``release_1_5``). A later clock costs setup time at the block's inputs
+  the mean at the fast corner (2.625 to 3.0 ns and 1.143 to 1.43 ns in run
+  ``release_1_6``). A later clock costs setup time at the block's inputs
   and hold time at the demapper, and an earlier one hold time at the
   block's input registers.
 - The demapper must meet its input hold with no time from the block,
@@ -214,7 +216,7 @@ every memory is on ``VDD``. The static IR drop of the sign-off run is fed
 only where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
 You must give the block TopMetal2 straps at least as dense as those assumed
 in Floorplan, section Chip supply, or the block's drop does not hold. With
-the 53 TopMetal1 straps of each net in run ``release_1_5`` they give 689
+the 53 TopMetal1 straps of each net in run ``release_1_6`` they give 689
 ``VDD`` and 689 ``VSS`` feed points. Denser straps only lower the drop. The
 drop in your TopMetal2 straps, vias and bumps up to the feed points is not
 part of the block's figure and adds to it, and the specification's limit is
@@ -242,9 +244,9 @@ Scan
 Every flop is a scan flop, stitched by position after the first placement
 into nine chains that stay within their clock domain and need no lockup
 latches (Floorplan, section Scan). Chains 0 to 7 run from ``scan_in[0]`` to
-``[7]`` to the same bits of ``scan_out`` on ``core_clk``, with 1,197 or
-1,198 flops each, and chain 8 from ``scan_in[8]`` to ``scan_out[8]`` on
-``apb_clk``, with 137 flops (run ``release_1_5``, flow). Each chain ends at
+``[7]`` to the same bits of ``scan_out`` on ``core_clk``, with 1,221 or
+1,222 flops each, and chain 8 from ``scan_in[8]`` to ``scan_out[8]`` on
+``apb_clk``, with 137 flops (run ``release_1_6``, flow). Each chain ends at
 its ``scan_out`` port through a buffer and does not invert.
 
 .. list-table:: Test control
@@ -326,8 +328,8 @@ The stepping's Liberty views serve both of its clocks. Only their
 ``minimum_period`` depends on the constraints, through the setup
 uncertainty, and it is written with the 89.42 MHz revision's larger
 uncertainty of 0.336 ns, so it is the longer figure of the two. In run
-``release_1_5`` the view check reads a clock to output of ``dm_valid`` of
-4.245 ns slow, 2.669 ns typical and 1.789 ns fast on both layouts (flow),
+``release_1_6`` the view check reads a clock to output of ``dm_valid`` of
+4.267 ns slow, 2.708 ns typical and 1.843 ns fast on both layouts (flow),
 since the stepping is the base.
 
 Timing figures in the views are the flow's own, from its extraction and
@@ -375,30 +377,30 @@ power-recovered at 11.690 ns alone. With no round, the stepping is the
 routed base itself.
 
 Round 0, sign-off of the routed base at a revision's period, decides which
-rounds are needed. In run ``release_1_5`` it finds the base meeting timing
+rounds are needed. In run ``release_1_6`` it finds the base meeting timing
 in every mode and corner at both clocks, with all 39 slack items passed, so
 ``eco/rounds`` holds no round.
 
-.. list-table:: Round 0 of run ``release_1_5`` (sign-off)
+.. list-table:: Round 0 of run ``release_1_6`` (sign-off)
    :header-rows: 1
 
    * - Figure
      - 11.183 ns
      - 10.716 ns
    * - Setup slack, ``func``, slow corner
-     - +0.587 ns
-     - +0.134 ns
+     - +0.954 ns
+     - +0.501 ns
    * - Hold slack, ``func``, fast corner
-     - +0.094 ns
-     - +0.094 ns
+     - +0.064 ns
+     - +0.064 ns
 
-The worst setup end at both clocks is one of the scheduler's ``blocked``
-flags, reached from a read-state memory's data output. The base of
-releases 1.1 to 1.4 missed 10.716 ns at 24 of those flags, and round 1 of
-release 1.4 (commit a02f685) resized two gates on their paths (run record
-``speed_grade``). That round is kept in ``eco/release_1_4/round_1.tcl``,
-and make runs it only when asked (``make eco
-ECO_ROUND_DIR=eco/release_1_4``).
+The worst setup end at both clocks is ``u_bank_port_3.capture[51]``,
+reached from the data output of bank B3. The base of releases 1.1 to 1.4
+missed 10.716 ns at 24 of the scheduler's ``blocked`` flags, reached from
+a read-state memory's data output, and round 1 of release 1.4 (commit
+a02f685) resized two gates on their paths (run record ``speed_grade``).
+That round is kept in ``eco/release_1_4/round_1.tcl``, and make runs it
+only when asked (``make eco ECO_ROUND_DIR=eco/release_1_4``).
 
 .. list-table::
    :header-rows: 1
@@ -424,9 +426,9 @@ ECO_ROUND_DIR=eco/release_1_4``).
      - ``vcat_deskew_eco_func.sdc``, ``vcat_deskew_eco_shift.sdc``
      - ``vcat_deskew_eco93_func.sdc``, ``vcat_deskew_eco93_shift.sdc``
 
-The stepping does not differ from the base. In run ``release_1_5`` its
+The stepping does not differ from the base. In run ``release_1_6`` its
 DEF, database, netlist and GDS are the base's byte for byte, and ``make
-eco-bounds`` finds none of the 59,441 cells moved, added, resized or
+eco-bounds`` finds none of the 60,400 cells moved, added, resized or
 removed (flow). Its clock tree, pins, outline and grid are therefore the
 base's.
 
