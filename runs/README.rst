@@ -90,6 +90,24 @@ release 1.3 judge one stepping:
      - +0.316, +0.064
      - 
      - 1,072,394 um2
+   * - 0 at 11.183 ns, routed base of release 1.6 (run ``release_1_6``, :doc:`release_1_6`), the same file as the trial's
+     - 
+     - +0.954 / 0, +4.107 / 0
+     - +0.316, +0.064
+     - +15.068, +16.211
+     - 1,072,394 um2
+   * - 0 at 10.716 ns, the same base (run ``release_1_6``)
+     - 
+     - +0.501 / 0, +3.911 / 0
+     - +0.316, +0.064
+     - +15.068, +16.211
+     - 1,072,394 um2
+   * - none in release 1.6 at either clock
+     - no round: round 0 has no failing endpoint, so the stepping is the base
+     - 
+     - 
+     - 
+     - 
 
 All runs:
 
@@ -429,3 +447,12 @@ All runs:
      - 
      - 
      - 
+   * - ``release_1_6`` (:doc:`release_1_6`)
+     - release 1.6, commit 3c09fe3: every whole run open on ``mutants`` (25 of 30, bar 26), the ECO revisions also on ``frozen``, since the stepping is the base; no release bars run, so no revision is signed off
+     - 11.690 / 11.183 / 10.716
+     - +1.446 / +0.954 / +0.501 sign-off
+     - 0
+     - +0.064
+     - 70 tracks on 39 edges, all with free tracks
+     - 0 router, 0 DRC with the extra rules, LVS clean
+     - 1,072,394

@@ -1,46 +1,46 @@
 name,figure,value
 vcat_deskew,bench_cycles,1.63762e+06
 vcat_deskew,bench_payload_bytes_per_frame,8568
-vcat_deskew,cell_area_um2,1.05268e+06
+vcat_deskew,cell_area_um2,1.07239e+06
 vcat_deskew,core_area_um2,1.1398e+07
 vcat_deskew,die_area_um2,1.15141e+07
-vcat_deskew,excepted_endpoints,11424
+vcat_deskew,excepted_endpoints,11704
 vcat_deskew,exceptions,12
-vcat_deskew,hold_slack_ns,0.093557
+vcat_deskew,hold_slack_ns,0.064469
 vcat_deskew,max_delays_ns,71.69
 vcat_deskew,period_ns,11.69
-vcat_deskew,power_mw,46.7195
-vcat_deskew,setup_slack_ns,1.07932
-vcat_deskew,synth_cells,45034
-vcat_deskew,timed_endpoints,51413
-vcat_deskew,wire_length_um,5.23825e+06
+vcat_deskew,power_mw,47.0442
+vcat_deskew,setup_slack_ns,1.44572
+vcat_deskew,synth_cells,46107
+vcat_deskew,timed_endpoints,52479
+vcat_deskew,wire_length_um,5.29725e+06
 vcat_deskew_eco,bench_cycles,1.63762e+06
 vcat_deskew_eco,bench_payload_bytes_per_frame,8568
-vcat_deskew_eco,cell_area_um2,1.05268e+06
+vcat_deskew_eco,cell_area_um2,1.07239e+06
 vcat_deskew_eco,core_area_um2,1.1398e+07
 vcat_deskew_eco,die_area_um2,1.15141e+07
-vcat_deskew_eco,excepted_endpoints,11424
+vcat_deskew_eco,excepted_endpoints,11704
 vcat_deskew_eco,exceptions,12
-vcat_deskew_eco,hold_slack_ns,0.093557
+vcat_deskew_eco,hold_slack_ns,0.064469
 vcat_deskew_eco,max_delays_ns,71.183
 vcat_deskew_eco,period_ns,11.183
-vcat_deskew_eco,power_mw,48.8249
-vcat_deskew_eco,setup_slack_ns,0.587324
-vcat_deskew_eco,synth_cells,45034
-vcat_deskew_eco,timed_endpoints,51413
-vcat_deskew_eco,wire_length_um,5.23825e+06
+vcat_deskew_eco,power_mw,49.1632
+vcat_deskew_eco,setup_slack_ns,0.95372
+vcat_deskew_eco,synth_cells,46107
+vcat_deskew_eco,timed_endpoints,52479
+vcat_deskew_eco,wire_length_um,5.29725e+06
 vcat_deskew_eco93,bench_cycles,1.63762e+06
 vcat_deskew_eco93,bench_payload_bytes_per_frame,8568
-vcat_deskew_eco93,cell_area_um2,1.05268e+06
+vcat_deskew_eco93,cell_area_um2,1.07239e+06
 vcat_deskew_eco93,core_area_um2,1.1398e+07
 vcat_deskew_eco93,die_area_um2,1.15141e+07
-vcat_deskew_eco93,excepted_endpoints,11424
+vcat_deskew_eco93,excepted_endpoints,11704
 vcat_deskew_eco93,exceptions,12
-vcat_deskew_eco93,hold_slack_ns,0.093557
+vcat_deskew_eco93,hold_slack_ns,0.064469
 vcat_deskew_eco93,max_delays_ns,70.716
 vcat_deskew_eco93,period_ns,10.716
-vcat_deskew_eco93,power_mw,50.9422
-vcat_deskew_eco93,setup_slack_ns,0.134323
-vcat_deskew_eco93,synth_cells,45034
-vcat_deskew_eco93,timed_endpoints,51413
-vcat_deskew_eco93,wire_length_um,5.23825e+06
+vcat_deskew_eco93,power_mw,51.2949
+vcat_deskew_eco93,setup_slack_ns,0.500719
+vcat_deskew_eco93,synth_cells,46107
+vcat_deskew_eco93,timed_endpoints,52479
+vcat_deskew_eco93,wire_length_um,5.29725e+06
