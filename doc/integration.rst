@@ -16,10 +16,9 @@ revision and for 10.716 ns (93.31 MHz) as the speed grade. In this release
 the stepping is the base layout itself, as Revisions explains. No
 revision of release 1.6 is signed off. The base's sign-off run in run
 ``release_1_6`` ended open on the mutant check, which caught 25 of 30
-mutants over all modules against a bar of 26. The speed grade's run is
-open on the same check and on ``frozen``, which the sign-off command
-cannot judge on a stepping that is its own start. Run ``release_1_6``
-gives no result of the ECO revision's whole sign-off run. The base of
+mutants over all modules against a bar of 26. The runs of the ECO revision and
+the speed grade are open on the same check and on ``frozen``, which the
+sign-off command cannot judge on a stepping that is its own start. The base of
 release 1.5 (commit a4fed0d) is the last one signed off.
 
 Measured figures name their run. Run ``release_1_6`` is the finished layout
