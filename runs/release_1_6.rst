@@ -14,7 +14,7 @@ Run release_1_6
 
 Run ``release_1_6`` rebuilt commit 3c09fe3 from a clean clone with an
 empty HOME, by ``make signoff`` with ``THREADS=8``, ``SIGNOFF_JOBS=5``,
-``SIGNOFF_RECORD=1`` and ``SIGNOFF_RELEASE=1``, from 13:42 to 18:50.
+``SIGNOFF_RECORD=1`` and ``SIGNOFF_RELEASE=1``, from 13:42 to 18:47.
 Every step passed but the three whole runs, which ended open on their
 ``signoff/pending`` rows. No release bars were run:
 
