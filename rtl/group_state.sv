@@ -249,9 +249,9 @@ module group_state
     assign reference_moved = record_hit & reference_change;
 
     // Switch to the pending list in the read that reaches the boundary, in the write that makes the list ready while
-    // the reader waits there, or at activation
+    // the reader waits there or in the cycle of that read, or at activation
     assign switch_read = r1_hit & r1_at_boundary & active & ready_q;
-    assign switch_ready = record_hit & set_ready & active & at_boundary_q;
+    assign switch_ready = record_hit & set_ready & active & (at_boundary_q | (r1_hit & r1_at_boundary));
     assign switch_list = ~(record_hit & restart) & (switch_read | switch_ready | (record_hit & activate));
     assign switch_now[g] = switch_list;
     assign head_source = record_hit ? record_in : record_q;
