@@ -214,8 +214,8 @@ or the priority in the table.
    * - Field
      - Bits
      - Written by
-   * - Controller record (``group_record_t``): state, generation, reference member and origin, list heads with their last marks, epoch open, MFI and start frame, MFI of the last closed epoch, excess, fail, unaligned and stop marks, alarms, whether a good string has named the open epoch, delay and its whole frames
-     - 80
+   * - Controller record (``group_record_t``): state, generation, reference member and origin, list heads with their last marks, epoch open, MFI and timer frame, MFI of the last closed epoch, excess, fail, unaligned and stop marks, alarms, whether a good string has named the open epoch, delay and its whole frames, start frame of the string that opened the last epoch, pace
+     - 111
      - Controller, as a whole word
    * - ``enable``, ``lcas``
      - 2
@@ -356,7 +356,7 @@ controller, so that a visit can pass over an unprovisioned member without
 reading its records.
 
 Read state, epoch record of group ``g`` at addresses ``384 + 2g`` and
-``385 + 2g`` (123 of 128 bits), and its SQ map at address ``336 + g``:
+``385 + 2g`` (126 of 128 bits), and its SQ map at address ``336 + g``:
 
 .. list-table::
    :header-rows: 1
@@ -365,20 +365,22 @@ Read state, epoch record of group ``g`` at addresses ``384 + 2g`` and
      - Fields (high to low)
      - Bits
    * - ``384 + 2g`` and ``385 + 2g``, both memories
-     - anchor_mfi 5, anchor_position 9, earliest_valid 1, earliest 17, latest 17, latest_valid 1, latest_member 9, latest_origin 9, report_count 7, good_count 7, max_sq 6, repeat_sq 1, eos_seen 1, eos_twice 1, eos_sq 6, norm_seen 1, max_norm_sq 6, bad_seen 1, change_seen 1, pace 17, close_started 1, latest_lost 1; the low 64 bits at the first address
-     - 125
+     - anchor_mfi 5, anchor_position 9, earliest_valid 1, earliest 17, latest 17, latest_valid 1, latest_member 9, second 17, second_valid 1, second_member 9, report_count 7, good_count 7, max_sq 6, repeat_sq 1, eos_seen 1, eos_twice 1, eos_sq 6, norm_seen 1, max_norm_sq 6, bad_seen 1, change_seen 1, close_started 1, latest_lost 1; the low 64 bits at the first address
+     - 126
    * - ``336 + g``, both memories
      - one bit for each SQ that a good string in the sequence gave in the epoch
      - 64
 
 Only the controller uses these, and only when it takes a string or closes an
 epoch, so they live in the read state's unused addresses rather than in the
-group entries. ``pace`` is the ``NT`` of the reference member whose count the
-group's reader follows, taken at every close that sets the reference; it
-survives the resets of the other fields at each opening. ``close_started``
-tells that a member that may start the 16-frame close has reported, and
-``latest_lost`` that the latest member so far lost its alignment after its
-report. Addresses from ``336 + NUM_GROUPS`` to 383, and
+group entries. ``second`` is the second latest member, which takes the
+latest's place when the latest loses its alignment after its report.
+``close_started`` tells that a member that may start the close timer has
+reported, and ``latest_lost`` that the latest member so far lost its alignment
+with no second to take its place, so that its time stays as a bound. The
+group entry keeps ``pace``, the ``NT`` of the reference member whose count the
+group's reader follows, taken at every close that sets the reference, and the
+start frame modulo 512 of the string that opened the last epoch. Addresses from ``336 + NUM_GROUPS`` to 383, and
 from ``384 + 2 * NUM_GROUPS`` up, are not used.
 
 Memory ports
@@ -439,11 +441,16 @@ group is handled as follows.
    and in excess delay if it also lies past the limit.
 #. While the group's pending list is ready and not yet switched in, a good
    string waits for a later visit.
-#. A good string of another MFI than the open epoch's marks the epoch for
-   closing and waits for a later visit. Before the group's first close, while
-   the open epoch has no pending list, it opens its own epoch in place of the
-   open one instead, unless a bad string opened that epoch and no good string
-   has named it yet.
+#. A good string of another MFI than the open epoch's, or a bad string that
+   starts 64 frames or more after the string that opened the epoch, marks the
+   epoch for closing and waits for a later visit. Before the group's first
+   close, while the open epoch has no pending list, it opens its own epoch in
+   place of the open one instead, unless it is a good string of the same
+   string as a bad one that opened the epoch, which no good string has named
+   yet. A string that starts 64 frames or more later drops such an epoch too.
+#. A bad string that starts 64 frames or more before the open epoch's
+   string, or, with no epoch open, less than 64 frames after the last closed
+   epoch's, reports to no epoch.
 #. A good string opens the epoch or joins it, and it names an epoch that a
    bad string opened, with its MFI and anchor. A bad string joins the open
    epoch with the epoch's MFI and its own stamp, or, with no epoch open, opens
@@ -454,8 +461,9 @@ group is handled as follows.
    (at a new alignment it also steps the generation, so that every member
    takes a new origin) and clears the pending list and the SQ map. A member
    that times the epoch sets the earliest time if it is earlier, and the first
-   one that may start the 16 frames starts them (specification, section In
-   group). In an active group a member that is not joined does so only once
+   one that may start the close timer starts it from its own string end, 124
+   frames after its string start; an earlier one moves the timer to its own
+   (specification, section In group). In an active group a member that is not joined does so only once
    it has been judged within the limit. In a group that is not yet active,
    the first member that carries payload after times that only ADD or DNU
    members set takes the times over, clears the latest and steps the
@@ -468,7 +476,8 @@ group is handled as follows.
    not joined gives its origin: string-start pointer less the anchor position,
    modulo ``R``.
 #. A member in its group, joined and within the limit may become the latest,
-   which is the next reference (the lower member number wins a tie). A good
+   which is the next reference (the lower member number wins a tie), or else
+   the second latest. A good
    member within the limit whose CTRL is NORM or EOS (any CTRL in a group
    without LCAS) is inserted into the pending list at its SQ place, with one
    read every three cycles along the list.
@@ -482,16 +491,20 @@ switch) only counts in the error count and
 fails the member. A visit that finds a loss of alignment fails and reports the
 member, clears its join tag, so that the member takes a new origin when it
 returns, and marks the open epoch as one in which a member has no string. When
-the member reported OK to the open epoch with NORM or EOS (any CTRL without
-LCAS), the visit also reads the epoch record and walks the pending list to the
-member's predecessor, one read every three cycles, and links it past the
-member; a predecessor that becomes the last member has its own predecessor,
-or the head, marked. If the member was the latest so far, the epoch marks the
-latest as lost and keeps its time, and a later report clears the mark.
+the member has reported to the open epoch, the visit also reads the epoch
+record. If the member was the latest so far, the second latest takes its
+place, and without a second the epoch marks the latest as lost and keeps its
+time, which a later report clears; a second latest that is lost is dropped.
+When the member reported OK with NORM or EOS (any CTRL without LCAS), the visit
+walks the pending list to the member's predecessor, one read every three
+cycles, and links it past the member; a predecessor that becomes the last
+member has its own predecessor, or the head, marked.
 
 A sweep counts the members that owe a report: aligned, provisioned, not past
-the limit, and not IDLE in their last good string (a member with no good string
-yet counts). A member that has reported in the open epoch stays counted until
+the limit, not IDLE in their last good string (a member with no good string
+yet counts), and in a group with LCAS not missed in the last closed epoch. The
+visit that finds a miss sets ``report_tag`` to the MFI before the closed
+epoch's, at every close, so that the miss holds when the MFI wraps. A member that has reported in the open epoch stays counted until
 the epoch closes, also after it loses its alignment, because its report stays
 in the epoch's count. A member has reported in the open epoch when
 ``reported`` is set and ``report_tag`` is the epoch's MFI. Every visit that
@@ -502,13 +515,14 @@ members as the last sweep counted (a bad string counts as a report); a report
 counts only if its member counted both before and after it, so that a member
 that turns IDLE or joins during the epoch cannot close it early. The epoch
 also closes at the end of a full sweep during which it was open and no counted
-member still owed a report, 16 frames after the first report of a member that
-may start them, or when a good string of the next MFI arrives. When the 16
-frames run out while no such member has reported, the close keeps the epoch
-open and starts its 16 frames again. An epoch that no good string has named
-is not closed.
+member still owed a report, at its timer, 18 frames after the timer's start,
+or when a good string of the next MFI or a bad string of a later string
+arrives. When the timer runs out while no member that may start it has
+reported, the close keeps the epoch open and starts the timer again from the
+current frame. An epoch that no good string has named is not closed.
 
-The close sets the reference, the delay figure and the alarms, activates the
+The close reads the new reference's origin from its record, sets the
+reference, the delay figure and the alarms, activates the
 group at its first close, and marks the pending list ready, with RS-Ack to
 toggle at the switch if the epoch was marked as changed. The delay figure is
 the latest member within the limit less the earliest. An empty pending list,

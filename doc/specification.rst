@@ -239,12 +239,23 @@ New string
    counts as the member's report for the group's epoch, timed by its stamp,
    and the member is FAIL for that string and left out of the next string's
    payload list, because its CTRL is unknown and may have removed it. Its MFI
-   bits are unknown too, so they never name an epoch. Before the group's
-   first epoch closes, a bad string that finds no epoch open opens one whose
-   MFI is not yet known. Its report counts in that epoch but gives the epoch
-   no times and is not measured against the delay limit, and the epoch
-   cannot close until a good string names it with its own MFI, after which
-   the reports counted so far stay.
+   bits are unknown too, so they never name an epoch, and the string's start
+   places it instead. A report counts only in the epoch of its own string.
+   The group keeps the start frame of the string that opened its last epoch.
+   A string that starts within 64 frames of it is that epoch's string, and
+   one that starts 64 frames or more later belongs to a later string, since
+   strings lie 128 frames apart. A bad string counts in the open epoch of its
+   own string or, with no epoch open, opens the one after the last closed
+   epoch. A bad string of a later string than the open epoch closes that
+   epoch first, as a good string of a later MFI does, and a bad string of the
+   closed epoch's string or an earlier one counts in no epoch. Before the
+   group's first epoch closes, a bad string that finds no epoch open opens
+   one whose MFI is not yet known. Its report counts in that epoch but gives
+   the epoch no times and is not measured against the delay limit, and the
+   epoch cannot close until a good string of the same string names it with
+   its own MFI. A good or bad string of a later string drops such an epoch,
+   and any open epoch before the first close, with the reports counted in
+   it, and opens an epoch of its own.
 
 Member status
    A member is OK when it is aligned, its last string was good, and its delay
@@ -258,7 +269,7 @@ Member status
 In group
    A member is in its group when its received CTRL is ADD, NORM, EOS or DNU
    (in a group without LCAS: whenever it is provisioned). Only members in their
-   group set a group's earliest and latest times and start its 16-frame close,
+   group set a group's earliest and latest times and start its close timer,
    and the report says whether the member is in its group (``lr_in_group``).
    In an active group, a member in its group that has not joined (an added
    member, or one that returns after a loss of alignment) is first measured
@@ -288,19 +299,30 @@ Group epoch
    ``NT`` and the members that gave them, and how many reports it has counted.
    A member owes a report when it is provisioned and aligned, its last report
    lay within the delay limit, and, in a group with LCAS, its last good CTRL is
-   not IDLE. Each sweep (one round of visits over the members) counts the
+   not IDLE and it reported to the last closed epoch or a later one. Each sweep (one round of visits over the members) counts the
    members of each group that owe a report, and the epoch closes as soon as it
    holds as many reports as the last sweep counted. A report counts only when
    its member owed one both before and after it, so that a member that turns
    IDLE, leaves IDLE or comes back within the limit during the epoch cannot
    close it early. A member that has reported in the epoch counts in every
    sweep until the epoch closes, also after it loses its alignment, since its
-   report stays in the epoch's count. The epoch also closes at the end of a full sweep during
-   which it was open and no member still owed a report, 16 frames after the
-   first report of a member that sets the group's times (In group), or when a
-   good string of a later MFI arrives, whichever comes first. An epoch that no
-   such member has reported to has no 16-frame close. A member that has not
-   reported by then is FAIL for that string.
+   report stays in the epoch's count. The epoch also closes at the end of a
+   full sweep during which it was open and no member still owed a report, 142
+   frames after the string start of the earliest member that has reported and
+   sets the group's times (In group), or when a good string of a later MFI or
+   a bad string of a later string arrives, whichever comes first. An epoch
+   that no such member has reported to has no timer. A member that has not
+   reported by then is FAIL for that string, and in a group with LCAS it owes
+   no report from then on until a string of it comes again, so that a member
+   whose bytes stop holds no later epoch open.
+
+   A member within the delay limit completes its string at most 138.1 frames
+   after the earliest member's string start, so the timer needs it visited
+   within 3.9 frames after that, which a sweep at 125 us frames does (under 3
+   frames, Controller time). At 142 frames the earliest member has written
+   14 frames of the next string, 476 payload bytes (VC-12) or 350 (VC-11), so
+   a reader that waits at its boundary for the timer stays below the first
+   overrun limit (Reading).
 
    The epoch waits for the members that owe a report, rather than closing a
    fixed time after the reference member's report, because a member in its
@@ -365,10 +387,13 @@ built afresh in each epoch: each member that reports with a good string and
 qualifies is inserted at its SQ place, walking the pending list one member
 every four cycles (up to 256 cycles for 64 members). A member that loses its
 multiframe alignment after its report, while the epoch is still open, is
-taken out of the pending list again by the visit that finds the loss. If it
-was the latest member so far, the times of the members that reported before
-it are not kept, so the close stops the group at the boundary (it aligns
-again from the next string) unless a later member reports before the close.
+taken out of the pending list again by the visit that finds the loss. The
+epoch keeps its two latest members (in their group, joined and within the
+limit), so when the lost member was the latest, the second latest takes its
+place and becomes the reference at the close. The epoch keeps no third, so
+when the member that took the place is lost too, its time stays as a bound and
+the close stops the group at the boundary (it aligns again from the next
+string) unless a later member reports before the close.
 A member that loses its alignment after the close stays in the list for
 string ``M + 1`` and leaves at the next boundary. The close marks the pending list ready, never
 earlier, and every epoch close marks it ready, with or without a change, so
@@ -638,6 +663,6 @@ rule given under Controller only through its effects, as the table shows.
        check every byte and the reference member after such a wait, and
        the return cases a wait that ends with a member's return. The wait
        itself shows only as a gap at the boundary
-   * - 16-frame close and end-of-sweep close
+   * - Timer close and end-of-sweep close
      - No
      - Neither is observed on its own

@@ -190,6 +190,7 @@ module controller
   logic counted_report;
   logic in_group_time;
   string_time_t string_time;
+  logic [8:0] string_frame;
   string_time_t report_time;
   string_time_t earliest_next;
   logic measure_back;
@@ -314,6 +315,17 @@ module controller
   logic [11:0] reference_age;
   logic [11:0] earliest_age;
   logic becomes_latest;
+  logic becomes_second;
+  logic latest_candidate;
+  logic [8:0] start_distance;
+  logic string_later;
+  logic string_earlier;
+  logic epoch_dropped;
+  logic bad_outside;
+  logic missed_report;
+  logic [4:0] close_base;
+  logic [4:0] close_lead;
+  logic losing_listed;
   logic [8:0] epoch_address;
   logic [8:0] sq_map_address;
   logic excess;
@@ -403,9 +415,14 @@ module controller
   assign late_distance = record.closed_mfi - mfi;
   assign late_string = record.closed_valid && !(record.epoch_open && (mfi == record.epoch_mfi)) && (late_distance < 5'd16);
 
-  // The latest member within the limit is the next reference, the lower number on a tie
+  // The latest member within the limit is the next reference, the lower number on a tie. The second latest stands in
+  // when the latest loses its alignment before the close.
+  assign latest_candidate = in_time & in_group_time & joined & (lead_bytes <= delay_limit);
   assign becomes_latest = !epoch.latest_valid || later_than(report_time, epoch.latest)
                         || ((report_time == epoch.latest) && (member < epoch.latest_member));
+  assign becomes_second = (member != epoch.latest_member)
+                        && (!epoch.second_valid || later_than(report_time, epoch.second)
+                            || ((report_time == epoch.second) && (member < epoch.second_member)));
 
   // Order the two times of a measurement
   assign measure_later = measure_back ? earliest_next : report_time;
@@ -430,7 +447,7 @@ module controller
   // Count the members that owe a report: aligned, within the limit and not IDLE (a member with no good string counts).
   // A member that has reported in the open epoch stays counted until it closes, also after a loss of alignment.
   assign reported_open = member_record.word1.reported & record.epoch_open & (member_record.word1.report_tag == record.epoch_mfi);
-  assign counted_now = ~member_record.word1.late & (!group_lcas || (member_record.word1.ctrl != CTRL_IDLE));
+  assign counted_now = ~member_record.word1.late & (!group_lcas || (member_record.word1.ctrl != CTRL_IDLE)) & ~missed_report;
   assign member_counts = group_valid & group_enable & (visit.aligned | reported_open) & counted_now;
   assign member_missing = member_counts & record.epoch_open & ~reported_open;
 
@@ -441,6 +458,27 @@ module controller
   assign report_age = record.closed_mfi - member_record.word1.report_tag;
   assign report_missed = running & record.closed_valid & visit.aligned & member_record.word0.taken & ~member_record.word1.late
                        & (!group_lcas || in_group_ctrl(member_record.word1.ctrl)) & (report_age != 5'd0) & ~report_age[4];
+
+  // A member of a group with LCAS that missed its report owes none until a string of it comes again, so that a member
+  // whose bytes stop holds no later epoch open to its timer
+  assign missed_report = report_missed & group_lcas;
+
+  // Place a string against the start of the group's last epoch: within 64 frames it is that epoch's string, and
+  // strings lie 128 frames apart. A bad string has no MFI to tell this.
+  assign start_distance = string_frame - record.epoch_start;
+  assign string_later = ~start_distance[8] & (start_distance[7] | start_distance[6]);
+  assign string_earlier = start_distance[8] & ~(start_distance[7] & start_distance[6]);
+
+  // Drop an open epoch that has no list yet for a string of a later one: a first epoch that no good string has
+  // named, or any epoch before the first close
+  assign epoch_dropped = record.epoch_open & string_later & (~record.epoch_named | ~(record.closed_valid | pending_head_valid));
+
+  // Count a bad string of an earlier string, or of the last closed epoch's after its close, in no epoch
+  assign bad_outside = ~string_good & (record.epoch_open ? string_earlier : (record.closed_valid & ~string_later));
+
+  // Time the close from the string end of the member that starts it, 124 frames after its string start
+  assign close_base = string_frame[4:0] + 5'd28;
+  assign close_lead = close_base - record.epoch_frame;
 
   always_comb begin
     missing_final = missing;
@@ -624,7 +662,9 @@ module controller
       payload_time <= 1'b0;
       bad_untimed <= 1'b0;
       removing <= 1'b0;
+      losing_listed <= 1'b0;
       string_time <= '0;
+      string_frame <= '0;
       report_time <= '0;
       earliest_next <= '0;
       measure_back <= 1'b0;
@@ -747,6 +787,7 @@ module controller
                         && (!member_record.word0.taken || (ss_ptr[8:4] != member_record.word1.last_ptr));
           string_good <= (visit.crc == 3'd0);
           string_time <= {start_frame - {mfi, 7'd0}, ss_stamp[4:0]};
+          string_frame <= start_frame[8:0];
           member_mask <= '0;
           member_dirty <= 1'b0;
           record_dirty <= 1'b0;
@@ -831,11 +872,14 @@ module controller
                        && (record.closed_valid || pending_head_valid)) begin
             // Close the open epoch first and take this string later
             close_request[group_safe] <= 1'b1;
-          end else if (string_new && !group_pending_ready) begin
+          end else if (string_new && !string_good && record.epoch_open && string_later && !epoch_dropped) begin
+            // Close the open epoch first for a bad string of a later one, and take this string later
+            close_request[group_safe] <= 1'b1;
+          end else if (string_new && !group_pending_ready && !bad_outside) begin
             // Load the group's epoch figures, then take the string. A good string of another MFI opens its own epoch in
-            // place of a first epoch that has no list yet. A first epoch that a bad string opened keeps its reports, and
-            // the good string names it.
-            if (string_good && (mfi != record.epoch_mfi) && (!record.epoch_open || record.epoch_named)) begin
+            // place of a first epoch that has no list yet, and so does a string that starts a string later. A first
+            // epoch that a bad string opened keeps its reports when a good string of its own string names it.
+            if ((string_good && (mfi != record.epoch_mfi) && (!record.epoch_open || record.epoch_named)) || epoch_dropped) begin
               record.epoch_open <= 1'b0;
             end
             report_time <= open_time;
@@ -845,11 +889,11 @@ module controller
 
             // Give no time to a bad string before the first close whose epoch no good string has named, because its MFI
             // bits may be wrong
-            bad_untimed <= ~string_good & ~record.closed_valid & (~record.epoch_open | ~record.epoch_named);
+            bad_untimed <= ~string_good & ~record.closed_valid & (~record.epoch_open | ~record.epoch_named | epoch_dropped);
             epoch_for_close <= 1'b0;
             phase <= EPOCH_FIRST;
           end else if (string_new) begin
-            // Count a bad string that has no epoch to report to
+            // Count a bad string that has no epoch to report to, or whose epoch has closed
             member_record.word1.previous_good <= 1'b0;
             member_record.word1.error_count <= (member_record.word1.error_count == 8'hFF) ? 8'hFF : member_record.word1.error_count + 8'd1;
             member_record.word1.status <= 1'b1;
@@ -878,10 +922,11 @@ module controller
               alarm_pending <= ~member_record.word1.status;
             end
 
-            // Take a member out of the pending list when it lost its alignment after its report to the open epoch
-            if (!visit.aligned && running && reported_open && !member_record.word1.status
-                && (!group_lcas || carries_payload(member_record.word1.ctrl))) begin
+            // Take a member that lost its alignment after its report to the open epoch off the epoch's latest times,
+            // and out of the pending list when it is in it
+            if (!visit.aligned && member_record.word0.taken && running && reported_open) begin
               removing <= 1'b1;
+              losing_listed <= ~member_record.word1.status & (!group_lcas || carries_payload(member_record.word1.ctrl));
               epoch_for_close <= 1'b0;
               phase <= EPOCH_FIRST;
             end
@@ -894,6 +939,14 @@ module controller
             member_dirty <= 1'b1;
             report_pending <= 1'b1;
             alarm_pending <= 1'b1;
+          end
+
+          // Keep a silent member's last report one epoch before the closed one, so that it stays missed when the MFI
+          // wraps
+          if (!string_new && missed_report && (report_age != 5'd1)) begin
+            member_record.word1.report_tag <= record.closed_mfi - 5'd1;
+            member_mask.word1.report_tag <= '1;
+            member_dirty <= 1'b1;
           end
 
           // Stop at once a group marked to stop whose reference missed its report, because the reader follows the
@@ -958,10 +1011,12 @@ module controller
               record.epoch_open <= 1'b1;
               record.epoch_mfi <= open_mfi;
               record.epoch_named <= string_good | record.closed_valid;
-              record.epoch_frame <= frame_count[4:0];
+              record.epoch_start <= string_frame;
+              record.epoch_frame <= starts_close ? close_base : frame_count[4:0];
               record.fail_seen <= group_unaligned & ~group_lcas;
               record.unaligned_seen <= group_unaligned;
               epoch.latest_valid <= 1'b0;
+              epoch.second_valid <= 1'b0;
               epoch.report_count <= '0;
               epoch.good_count <= '0;
               epoch.max_sq <= '0;
@@ -997,6 +1052,7 @@ module controller
             // Drop the times and joins of members that do not carry payload when the first one that does reports
             if (takeover) begin
               epoch.latest_valid <= 1'b0;
+              epoch.second_valid <= 1'b0;
               record.generation <= generation_next;
             end
 
@@ -1006,6 +1062,11 @@ module controller
               epoch.earliest <= report_time;
               epoch.earliest_valid <= 1'b1;
               earliest_next <= report_time;
+
+              // Move the close timer to an earlier member that starts the close
+              if (starts_close && record.epoch_open && epoch.close_started && !takeover && close_lead[4]) begin
+                record.epoch_frame <= close_base;
+              end
             end else if (in_group_time && !times_epoch && later_than(epoch.earliest, report_time)) begin
               earliest_next <= epoch.latest;
               measure_back <= 1'b1;
@@ -1019,9 +1080,9 @@ module controller
               epoch.close_started <= starts_close;
             end
 
-            // Start the 16-frame close at the first report of a member that may start it
+            // Start the close timer at the first report of a member that may start it, from its string end
             if (starts_close && record.epoch_open && !epoch.close_started) begin
-              record.epoch_frame <= frame_count[4:0];
+              record.epoch_frame <= close_base;
               epoch.close_started <= 1'b1;
             end
             epoch_dirty <= 1'b1;
@@ -1135,22 +1196,29 @@ module controller
             end
           end
 
-          // Track the latest member in its group and within the limit as the next reference
-          if (in_time && in_group_time && joined && (lead_bytes <= delay_limit) && becomes_latest) begin
+          // Track the latest member in its group and within the limit as the next reference, and the second latest.
+          // A latest member that was lost leaves no second.
+          if (latest_candidate && becomes_latest) begin
             epoch.latest <= report_time;
             epoch.latest_member <= member;
-            epoch.latest_origin <= member_record.word0.origin;
             epoch.latest_valid <= 1'b1;
             epoch.latest_lost <= 1'b0;
+            epoch.second <= epoch.latest;
+            epoch.second_member <= epoch.latest_member;
+            epoch.second_valid <= epoch.latest_valid & ~epoch.latest_lost & (epoch.latest_member != member);
+          end else if (latest_candidate && becomes_second) begin
+            epoch.second <= report_time;
+            epoch.second_member <= member;
+            epoch.second_valid <= 1'b1;
           end
 
-          // Let a joining member within the limit set the earliest time, and start the 16 frames as the first
+          // Let a joining member within the limit set the earliest time, and start the close timer as the first
           if (in_time && joining && (lead_bytes <= delay_limit) && (measure_back || !epoch.earliest_valid)) begin
             epoch.earliest <= report_time;
             epoch.earliest_valid <= 1'b1;
           end
           if (in_time && joining && !aligning && (lead_bytes <= delay_limit) && !epoch.close_started) begin
-            record.epoch_frame <= frame_count[4:0];
+            record.epoch_frame <= close_base;
             epoch.close_started <= 1'b1;
           end
 
@@ -1281,16 +1349,25 @@ module controller
           end
         end
 
-        // Take a member that lost its alignment out of the pending list. When it was the latest member so far, the times
-        // of the members before it are not kept, so its time stays as a bound and the close stops the group unless a
-        // later member reports.
+        // Take a member that lost its alignment off the latest times and out of the pending list. The second latest
+        // takes the place of a latest member. Without a second, the lost member's time stays as a bound and the close
+        // stops the group unless a later member reports.
         REMOVE_START: begin
-          if (epoch.latest_valid && (epoch.latest_member == member)) begin
-            epoch.latest_lost <= 1'b1;
+          if (epoch.latest_valid && !epoch.latest_lost && (epoch.latest_member == member)) begin
+            if (epoch.second_valid) begin
+              epoch.latest <= epoch.second;
+              epoch.latest_member <= epoch.second_member;
+            end else begin
+              epoch.latest_lost <= 1'b1;
+            end
+            epoch.second_valid <= 1'b0;
+            epoch_dirty <= 1'b1;
+          end else if (epoch.second_valid && (epoch.second_member == member)) begin
+            epoch.second_valid <= 1'b0;
             epoch_dirty <= 1'b1;
           end
           record_dirty <= 1'b1;
-          if (!pending_head_valid) begin
+          if (!losing_listed || !pending_head_valid) begin
             phase <= VISIT_WRITE;
           end else if (pending_head == member) begin
             if (group_select_b) begin
@@ -1499,7 +1576,7 @@ module controller
             record.generation <= generation_next;
             close_request[group_safe] <= 1'b0;
             phase <= SERVICE_WRITE;
-          end else if (record.epoch_open && record.epoch_named && (close_request[group_safe] || epoch_age >= 5'd16)) begin
+          end else if (record.epoch_open && record.epoch_named && (close_request[group_safe] || epoch_age >= 5'd18)) begin
             // A group without LCAS whose epoch ran out has a member that did not report
             if (!close_request[group_safe] && !group_lcas) begin
               record.fail_seen <= 1'b1;
@@ -1528,6 +1605,10 @@ module controller
             end
             phase <= SERVICE_WRITE;
           end else begin
+            // Read the new reference's origin from its record
+            issue <= 1'b1;
+            issue_write <= 1'b0;
+            issue_addr <= epoch.latest_member;
             phase <= CLOSE_FIGURES;
           end
         end
@@ -1559,15 +1640,14 @@ module controller
             record.stop_pending <= 1'b0;
             record.ref_valid <= 1'b1;
             record.ref_member <= epoch.latest_member;
-            record.ref_origin <= epoch.latest_origin;
+            record.ref_origin <= node.word0.origin;
             command_reference <= (record.state == GROUP_ALIGNING) || !record.ref_valid || (record.ref_member != epoch.latest_member);
 
             // Tell the entry whether the new reference is later than the pace the reader follows, or at activation
             // whether the reference's count has passed the region size. The count follows the new reference either
             // way, so the pace moves to it.
-            command_later <= (record.state == GROUP_ALIGNING) ? close_late : later_than(epoch.latest, epoch.pace);
-            epoch.pace <= epoch.latest;
-            epoch_dirty <= 1'b1;
+            command_later <= (record.state == GROUP_ALIGNING) ? close_late : later_than(epoch.latest, record.pace);
+            record.pace <= epoch.latest;
             record.delay <= close_delay;
             record.delay_frames <= close_frames;
             record.sequence_alarm <= close_fault;

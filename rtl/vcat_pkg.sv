@@ -143,6 +143,8 @@ package vcat_pkg;
     logic epoch_named;
     logic [10:0] delay;
     logic [3:0] delay_frames;
+    logic [8:0] epoch_start;
+    string_time_t pace;
   } group_record_t;
 
   // Controller's epoch figures of a group, kept in read-state addresses above the members
@@ -154,7 +156,9 @@ package vcat_pkg;
     string_time_t latest;
     logic latest_valid;
     logic [8:0] latest_member;
-    logic [8:0] latest_origin;
+    string_time_t second;
+    logic second_valid;
+    logic [8:0] second_member;
     logic [6:0] report_count;
     logic [6:0] good_count;
     logic [5:0] max_sq;
@@ -166,7 +170,6 @@ package vcat_pkg;
     logic [5:0] max_norm_sq;
     logic bad_seen;
     logic change_seen;
-    string_time_t pace;
     logic close_started;
     logic latest_lost;
   } epoch_record_t;
