@@ -12,7 +12,8 @@ LINE_TYPES = {
 CONTROLS = ("FIXED", "ADD", "NORM", "EOS", "IDLE", "DNU")
 IN_GROUP = ("ADD", "NORM", "EOS", "DNU")
 FRAMES_PER_STRING = 128
-EPOCH_TIMEOUT_FRAMES = 16
+EPOCH_TIMER_FRAMES = 142
+STRING_COMPLETE_FRAMES = 124
 MFAS_POSITIONS = 11
 DELAY_FIELD_MAX = 2047
 NT_MODULUS = 1 << 17
@@ -85,6 +86,7 @@ class Member:
         self.lom_position = per_string(entry.get("lom_position", MFAS_POSITIONS), strings, name + " lom_position")
         self.slip_given = "slip" in entry
         self.slip = per_string(entry.get("slip", 0), strings, name + " slip")
+        self.silent_from = entry.get("silent_from")
         for control in self.ctrl:
             if control not in CONTROLS:
                 raise CaseError(f"{name}: unknown CTRL {control}")
@@ -101,6 +103,17 @@ class Member:
             if not isinstance(position, int) or not 1 <= position <= MFAS_POSITIONS:
                 raise CaseError(f"{name}: lom_position {position} is not an MFAS position 1 to {MFAS_POSITIONS}")
 
+        # refuse a silence that the rules do not place
+        # A member that stops before it has taken a string is never failed as missing its report, and one whose
+        # bytes have stopped sees no K4, so it can lose no alignment.
+        if self.silent_from is not None:
+            self.silent_from = int(self.silent_from)
+            taken_before = [s for s in range(self.silent_from) if self.aligned(s)]
+            if not taken_before:
+                raise CaseError(f"{name}: silent from string {self.silent_from}, before it has taken a string")
+            if any(s >= self.silent_from for s in self.lom):
+                raise CaseError(f"{name}: lom after its bytes stop in string {self.silent_from}")
+
         # refuse a slip that no hunt covers
         # A path change keeps the multiframe alignment only when it moves the stream by whole strings, which the
         # model leaves out, so every slip must fall in a lost string or the string after it.
@@ -116,9 +129,15 @@ class Member:
         self.crc_count = 0
         self.last_taken_pointer = None
         self.taken = False
+        self.silent_now = False
+        self.missed = False
+        self.last_within = True
 
     def aligned(self, string):
         return string >= self.aligned_from and string not in self.lom
+
+    def silent(self, string):
+        return self.silent_from is not None and string >= self.silent_from
 
 
 def written_address(member, string, column, line):
@@ -169,19 +188,49 @@ def time_window(timing, times, line):
     return earliest_nt, times[latest]
 
 
-def close_times(owing, held, line):
+def close_timer(starters, line):
+    # 142 frames after the string start of the earliest member that starts the close, 18 after its string completes
+    if not starters:
+        return None
+    return min(starters) + (EPOCH_TIMER_FRAMES - STRING_COMPLETE_FRAMES) * line.frame_bytes
+
+
+def close_times(owing, held, timer, line):
     # the close comes at the last report that counts
     # A member set to IDLE stays counted until its IDLE report, which does not count, so when that report comes
-    # last the epoch closes 16 frames after the first report. Within a frame of the last counted report either
-    # close may come.
+    # last the epoch closes at the timer. Within a frame of the last counted report either close may come.
     close = max(owing)
-    timeout = min(owing) + EPOCH_TIMEOUT_FRAMES * line.frame_bytes
     last_held = max(held, default=None)
-    if last_held is None or last_held < close - line.frame_bytes or timeout <= close:
+    if last_held is None or last_held < close - line.frame_bytes or timer is None or timer <= close:
         return [close]
     if last_held > close + line.frame_bytes:
-        return [timeout]
-    return [close, timeout]
+        return [timer]
+    return [close, timer]
+
+
+def track_latest(events, rank):
+    # keep the epoch's latest and second latest members through reports and losses, in time order
+    # A lost latest member hands its place to the second, and without a second its time stays as a bound that only
+    # a later report clears.
+    latest, second, bound, stopper = None, None, False, None
+    replaced = {}
+    for _, kind, number in sorted(events):
+        if kind == "report":
+            if latest is None or rank(number) > rank(latest):
+                second = latest if latest is not None and not bound and latest != number else None
+                latest, bound = number, False
+            elif number != latest and (second is None or rank(number) > rank(second)):
+                second = number
+        elif latest == number and not bound:
+            if second is None:
+                bound, stopper = True, number
+            else:
+                replaced[number] = second
+                latest = second
+            second = None
+        elif second == number:
+            second = None
+    return latest, bound, stopper, replaced
 
 
 def loss_before_close(loss, closes, line, name):
@@ -252,7 +301,7 @@ def simulate(case):
         number = int(entry["group"])
         if number in groups:
             raise CaseError(f"group {number} given twice")
-        groups[number] = {"lcas": bool(entry.get("lcas", True))}
+        groups[number] = {"lcas": bool(entry.get("lcas", True)), "disabled": set(entry.get("disabled", []))}
     members = {}
     for entry in case["members"]:
         member = Member(entry, strings, line)
@@ -268,7 +317,7 @@ def simulate(case):
     for number, group in sorted(groups.items()):
         group_members = sorted((m for m in members.values() if m.group == number), key=lambda m: m.number)
         state = {"active": False, "anchor": None, "list": [], "origin": {}, "rs_ack": 0, "joined": set(),
-                 "window": None}
+                 "window": None, "closed": False}
         epochs = []
         payload = []
         anchor_errors = []
@@ -283,6 +332,13 @@ def simulate(case):
         for string in range(strings):
             times = {}
             changed_key = False
+            disabled = string in group["disabled"]
+
+            # clear a disabled group's joins, times and RS-Ack, so that it aligns afresh when enabled
+            if disabled:
+                state.update({"rs_ack": 0, "joined": set(), "window": None, "closed": False})
+                for member in group_members:
+                    member.missed = False
 
             # take each member's string M
             status_before = {m.number: m.status_ok for m in group_members}
@@ -295,21 +351,26 @@ def simulate(case):
                 state["joined"] = set()
             for member in group_members:
                 aligned = member.aligned(string)
+                silent = member.silent(string)
+                complete = aligned and not silent
+                member.silent_now = silent
 
                 # judge the string as new by the start pointer and the taken mark
-                pointer = start_pointer(member, string, line)
+                pointer = None if silent else start_pointer(member, string, line)
                 last = member.last_taken_pointer
-                repeats = aligned and last is not None and pointer_bits(pointer) == pointer_bits(last)
-                new = aligned and (not member.taken or not repeats)
+                repeats = complete and last is not None and pointer_bits(pointer) == pointer_bits(last)
+                new = complete and (not member.taken or not repeats)
                 rows[member.number] = {
                     "string": string, "aligned": aligned, "start_pointer": pointer,
-                    "pointer_bits": pointer_bits(pointer), "last_taken_pointer": last,
+                    "pointer_bits": None if pointer is None else pointer_bits(pointer), "last_taken_pointer": last,
                     "repeats_last_taken": repeats, "taken_mark": member.taken, "new": new,
-                    "new_by_pointer_alone": aligned and not repeats,
+                    "new_by_pointer_alone": complete and not repeats,
                 }
                 if member.slip_given:
                     rows[member.number]["slip"] = member.slip[string]
-                if aligned and not new:
+                if member.silent_from is not None:
+                    rows[member.number]["silent"] = silent
+                if complete and not new:
                     raise AssertionError(f"member {member.number} string {string}: complete but not new")
 
                 if not aligned:
@@ -317,6 +378,8 @@ def simulate(case):
                     member.previous_good = False
                     member.taken = False
                     state["joined"].discard(member.number)
+                    continue
+                if silent:
                     continue
                 member.last_taken_pointer = pointer
                 member.taken = True
@@ -335,6 +398,10 @@ def simulate(case):
                     member.crc_count = min(member.crc_count + 1, 255)
                 member.previous_good = good
                 member.status_ok = good
+
+            # give a disabled group no epoch
+            if disabled:
+                times = {}
 
             # epoch close: earliest, latest, excess delay and reference
             excess = []
@@ -381,37 +448,103 @@ def simulate(case):
                                     and string not in members[n].crc_errors}
                 state["window"] = window
 
+            # find how the epoch ends
+            # Before the first close, an epoch of bad strings alone gets no MFI and is dropped by the next string.
+            starters = [n for n in (timing if state["active"] else carrying_times) if n not in beyond]
+            timer = close_timer([members[n].delay[string] for n in starters], line)
+            counted = [m for m in group_members if m.number in times and m.number not in beyond
+                       and (not group["lcas"] or ctrl_before[m.number] != "IDLE")]
+            owing = [m.delay[string] for m in counted
+                     if not group["lcas"] or string in m.crc_errors or m.ctrl[string] != "IDLE"]
+            held = [m.delay[string] for m in counted
+                    if group["lcas"] and string not in m.crc_errors and m.ctrl[string] == "IDLE"]
+            silent_owing = [m for m in group_members if m.silent_now and m.last_within and not m.missed
+                            and (not group["lcas"] or ctrl_before[m.number] != "IDLE")]
+            closes = []
+            if not times:
+                close = None
+                if not disabled and any(m.silent_now and not m.missed for m in group_members):
+                    raise CaseError(f"group {number} epoch {string}: no member reports, so no close fails the "
+                                    f"members that owe a report")
+            elif not state["closed"] and all(string in members[n].crc_errors for n in times):
+                close = "dropped"
+            elif silent_owing:
+                if timer is None:
+                    raise CaseError(f"group {number} epoch {string}: member {silent_owing[0].number} owes a report "
+                                    f"that never comes, and no member starts the timer")
+                close, closes = "timer", [timer]
+            elif owing:
+                closes = close_times(owing, held, timer, line)
+                close = "report" if closes == [max(owing)] else "timer" if len(closes) == 1 else "report_or_timer"
+            else:
+                close = "sweep"
+
+            # fail a member that missed its report
+            # With LCAS it owes none from then on, so it holds no later epoch open.
+            missed = []
+            if close in ("report", "timer", "report_or_timer", "sweep"):
+                state["closed"] = True
+                for member in silent_owing:
+                    member.status_ok = False
+                    member.missed = group["lcas"]
+                    missed.append(member.number)
+                for n in times:
+                    members[n].last_within = n not in beyond
+
             # place each loss of alignment in string M + 1 against this close
-            stop = False
-            if string + 1 < strings:
-                counted = [m for m in group_members if m.number in times and m.number not in beyond
-                           and (not group["lcas"] or ctrl_before[m.number] != "IDLE")]
-                owing = [m.delay[string] for m in counted
-                         if not group["lcas"] or string in m.crc_errors or m.ctrl[string] != "IDLE"]
-                held = [m.delay[string] for m in counted
-                        if group["lcas"] and string not in m.crc_errors and m.ctrl[string] == "IDLE"]
-                candidates = [n for n in in_group if n not in beyond and n in state["joined"]]
-                latest = max(candidates, key=lambda n: (offsets[n], -n)) if candidates else None
+            lost = []
+            if string + 1 < strings and not disabled:
                 for member in group_members:
                     if not member.status_ok or member.aligned(string + 1):
                         continue
-                    if not owing:
+                    if not closes:
                         raise CaseError(f"member {member.number} string {string + 1}: no report counts in epoch "
                                         f"{string}, so the loss has no close to be placed against")
                     position = member.lom_position[string + 1]
                     loss = member.delay[string] + 4 * position * line.frame_bytes
-                    closes = close_times(owing, held, line)
-                    before = loss_before_close(loss, closes, line, f"member {member.number} string {string + 1}")
-                    is_latest = member.number == latest
-                    losses.append({"member": member.number, "string": string + 1, "position": position,
-                                   "loss_time": loss, "close_times": closes, "before_close": before,
-                                   "latest": is_latest, "stops": before and is_latest})
-                    # take out a member lost before the close, and stop the group if it was the latest
-                    if before:
-                        member.status_ok = False
-                        stop = stop or is_latest
+                    name = f"member {member.number} string {string + 1}"
+                    before = loss_before_close(loss, closes, line, name)
+                    lost.append((member, position, loss, before))
+
+            # follow the latest and second latest members through the reports and the losses before the close
+            candidates = [n for n in in_group if n not in beyond and n in state["joined"]]
+            rank = lambda n: (offsets[n], -n)
+            reports_in_time = [(members[n].delay[string], "report", n) for n in candidates]
+            losses_in_time = [(loss, "loss", member.number) for member, _, loss, before in lost if before]
+            outcome = track_latest(reports_in_time + losses_in_time, rank)
+            for loss_time, _, lost_number in losses_in_time:
+                # refuse a loss within a frame of another report when their order decides the latest member
+                for report_time, _, reporter in reports_in_time:
+                    if reporter == lost_number or abs(report_time - loss_time) > line.frame_bytes:
+                        continue
+                    orders = []
+                    for side in (-0.5, 0.5):
+                        moved = [(report_time + side, "loss", lost_number) if event[2] == lost_number else event
+                                 for event in losses_in_time]
+                        orders.append(track_latest(reports_in_time + moved, rank)[:2])
+                    if orders[0] != orders[1]:
+                        raise CaseError(f"member {lost_number} string {string + 1}: loss at {loss_time} byte times "
+                                        f"lies within a frame of the report of member {reporter} at {report_time}")
+            final_latest, bound, stopper, replaced = outcome
+            stop = bound and group["lcas"]
+            latest = max(candidates, key=rank) if candidates else None
+            for member, position, loss, before in lost:
+                losses.append({"member": member.number, "string": string + 1, "position": position,
+                               "loss_time": loss, "close_times": closes, "before_close": before,
+                               "latest": member.number == latest, "replaced_by": replaced.get(member.number),
+                               "stops": before and stop and member.number == stopper})
+                # take out a member lost before the close
+                if before:
+                    member.status_ok = False
+
+            # give the reference to the member that took the latest place
+            if replaced:
+                reference = final_latest
+                spread = max(offsets[n] for n in in_group if n not in replaced)
+                state["window"] = (state["window"][0], times[final_latest])
 
             # payload list for string M + 1
+            # A group that aligns and closes at the timer aligns again, since its reader would start behind the data.
             ok_members = [m for m in group_members if m.status_ok]
             if group["lcas"]:
                 carrying = [m for m in ok_members if m.rx["ctrl"] in ("NORM", "EOS")]
@@ -419,11 +552,17 @@ def simulate(case):
                 carrying = list(group_members)
             else:
                 carrying = []
-            if stop:
+            if not state["active"] and close == "report_or_timer" and carrying:
+                raise CaseError(f"group {number} epoch {string}: the close at {closes[0]} or at the timer at "
+                                f"{closes[1]} byte times decides whether the group becomes active")
+            if stop or close in (None, "dropped") or string + 1 in group["disabled"]:
+                carrying = []
+            if not state["active"] and close == "timer":
                 carrying = []
             carrying.sort(key=lambda m: (m.rx["sq"], m.number))
             next_list = [m.number for m in carrying]
-            alarm = sequence_alarm(group_members, proposed, carrying, group["lcas"])
+            alarm = sequence_alarm([m for m in group_members if not m.silent_now], proposed, carrying,
+                                   group["lcas"])
 
             # alignment, joins and origins
             previous_list = state["list"]
@@ -497,7 +636,8 @@ def simulate(case):
                 "reference": reference, "differential_delay": spread,
                 "differential_delay_field": None if spread is None else min(spread, DELAY_FIELD_MAX),
                 "excess_delay": excess, "sequence_alarm": alarm, "rs_ack_from_next": state["rs_ack"],
-                "boundary_offset": boundary, "anchor": state["anchor"],
+                "boundary_offset": boundary, "anchor": state["anchor"], "close": close, "missed": missed,
+                "disabled": disabled,
             })
             if next_list != previous_list or (next_list and not payload):
                 payload.append({"from_string": string + 1, "boundary_offset": boundary, "members": next_list,
@@ -572,9 +712,21 @@ def main():
             side = "before" if loss["before_close"] else "after"
             closes = " or ".join(str(close) for close in loss["close_times"])
             stops = ", the latest member, so the group stops" if loss["stops"] else ""
+            if loss["replaced_by"] is not None:
+                stops = f", the latest member, so member {loss['replaced_by']} takes its place"
             print(f"ref_model: group {group}: member {loss['member']} loses its alignment at K4 position "
                   f"{loss['position']} of string {loss['string']}, {loss['loss_time']} byte times, {side} the close "
                   f"of epoch {loss['string'] - 1} at {closes}{stops}", file=sys.stderr)
+    for group, entry in result["groups"].items():
+        active = False
+        for epoch in entry["epochs"]:
+            for member in epoch["missed"]:
+                print(f"ref_model: group {group}: member {member} misses its report to epoch {epoch['string']}, "
+                      f"which closes at the timer", file=sys.stderr)
+            if epoch["close"] == "timer" and not active:
+                print(f"ref_model: group {group}: epoch {epoch['string']} closes at the timer before the group is "
+                      f"active, so the group aligns again", file=sys.stderr)
+            active = epoch["anchor"] is not None
     for member, rows in result["members"].items():
         for row in rows:
             if row["repeats_last_taken"]:

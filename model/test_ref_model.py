@@ -605,37 +605,41 @@ class LostAfterCloseVc11(unittest.TestCase):
 
 class LostLatestStopVc12(unittest.TestCase):
     # start pointers (write_start + 102 + 256 * M) mod 512, so 122, 252 and 402 for members 130, 131 and 132
-    # at string 0, and 378 for 130 at string 3
+    # at string 0
 
-    def test_loss_before_the_timeout(self):
-        # 132's IDLE report of string 2 at 300 comes last and does not count, so epoch 2 closes 16 frames after
-        # 130's report, at 0 + 16 * 35 = 560; K4 position 1 of string 3 comes at 70 + 4 * 35 = 210
+    def test_loss_before_the_timer(self):
+        # 132's IDLE report of string 2 at 300 comes last and does not count, so epoch 2 closes at its timer,
+        # 142 frames after 130's string start, at 0 + 18 * 35 = 630; K4 position 1 of string 3 comes at
+        # 70 + 4 * 35 = 210, when 131 is the latest and 130 the second latest
         result = ref_model.simulate(load("lost_latest_stop_vc12"))
-        self.assertEqual(loss_rows(result, 13), [(131, 3, 1, 210, [560], True, True, True)])
+        self.assertEqual(loss_rows(result, 13), [(131, 3, 1, 210, [630], True, True, False)])
+        self.assertEqual(result["groups"]["13"]["losses"][0]["replaced_by"], 130)
+        self.assertEqual([e["close"] for e in result["groups"]["13"]["epochs"]], ["report", "report", "timer",
+                                                                               "report", "report", "report"])
 
-    def test_group_stops_and_aligns_again(self):
-        # 131 is the latest member in the group, so the group stops at the boundary of string 3 and aligns
-        # again at epoch 3 with o(3) = 0, origin 378 for 130, and b(4) = 4352 mod 4096 - 102 = 154
+    def test_second_latest_carries_the_group(self):
+        # 130 takes 131's place, so the group stays active under anchor 0 and reads 130 alone from the boundary
+        # of string 3, b(3) = 13056 mod 4096 - 102 = 666, with its origin 122
         result = ref_model.simulate(load("lost_latest_stop_vc12"))
-        expect_lists(result, 13, {1: [130, 131, 132], 3: [], 4: [130]})
-        self.assertEqual(ref_model.payload_bytes(result, 13, 3, 3), [])
+        expect_lists(result, 13, {1: [130, 131, 132], 3: [130]})
+        self.assertEqual(ref_model.payload_bytes(result, 13, 3, 3), [(130, 0), (130, 1), (130, 2)])
         boundaries = {c["from_string"]: c["boundary_offset"] for c in result["groups"]["13"]["payload"]}
-        self.assertEqual(boundaries, {1: 154, 3: None, 4: 154})
-        self.assertEqual(payload_from(result, 13, 4)["origins"], {"130": 378})
-        self.assertEqual([e["anchor"] for e in result["groups"]["13"]["epochs"]], [0, 0, None, 3, 3, 3])
-        joins = [(j["member"], j["string"], j["start_pointer"], j["offset"], j["origin"], j["previous_origin"])
-                 for j in result["groups"]["13"]["joins"] if j["string"] > 0]
-        self.assertEqual(joins, [(130, 3, 378, 0, 378, None)])
+        self.assertEqual(boundaries, {1: 154, 3: 666})
+        self.assertEqual(payload_from(result, 13, 3)["origins"], {"130": 122})
+        self.assertEqual([e["anchor"] for e in result["groups"]["13"]["epochs"]], [0] * 6)
+        self.assertEqual([j for j in result["groups"]["13"]["joins"] if j["string"] > 0], [])
 
     def test_reports_and_figures(self):
-        # 131 starts at 71 (frame 2, half 0) and 132 at 301 (frame 8, half 10), 70 and 300 after 130
+        # 131 starts at 71 (frame 2, half 0) and 132 at 301 (frame 8, half 10), 70 and 300 after 130; from
+        # epoch 2 130 is both the earliest and the latest
         result = ref_model.simulate(load("lost_latest_stop_vc12"))
         fields = ("sq", "status", "rs_ack", "rx_mst_base", "in_group")
         self.assertEqual(tuple(report_of(result, 131, 2)[k] for k in fields), (1, "FAIL", 0, 2, True))
         self.assertIsNone(report_of(result, 131, 3))
         self.assertEqual(tuple(report_of(result, 132, 2)[k] for k in fields), (2, "OK", 0, 2, False))
+        self.assertEqual(tuple(report_of(result, 130, 3)[k] for k in fields), (0, "OK", 1, 3, True))
         self.assertEqual([epoch_figures(result, 13, m) for m in range(6)],
-                         [(132, 300), (132, 300), (131, 70), (130, 0), (130, 0), (130, 0)])
+                         [(132, 300), (132, 300), (130, 0), (130, 0), (130, 0), (130, 0)])
         # 132 leaves the sequence in string 2, so RS-Ack toggles at the boundary of string 3
         epochs = result["groups"]["13"]["epochs"]
         self.assertEqual([e["rs_ack_from_next"] for e in epochs], [0, 0, 1, 1, 1, 1])
@@ -649,12 +653,13 @@ class LostLatestStopVc12(unittest.TestCase):
         result = ref_model.simulate(case)
         self.assertEqual(loss_rows(result, 13), [(131, 3, 1, 210, [300], True, False, False)])
         expect_lists(result, 13, {1: [130, 131, 132], 3: [130, 132]})
+        self.assertEqual(epoch_figures(result, 13, 2), (132, 300))
 
     def test_idle_report_within_a_frame_is_refused(self):
-        # 132's IDLE report at 90 lies within a frame of 131's at 70, so the epoch closes at 70 or at 560
+        # 132's IDLE report at 90 lies within a frame of 131's at 70, so the epoch closes at 70 or at 630
         case = load("lost_latest_stop_vc12")
         case["members"][2]["delay"] = 90
-        with self.assertRaisesRegex(ref_model.CaseError, r"between the possible closes \[70, 560\]"):
+        with self.assertRaisesRegex(ref_model.CaseError, r"between the possible closes \[70, 630\]"):
             ref_model.simulate(case)
 
 
