@@ -897,5 +897,110 @@ class AddedMemberWithShorterPath(unittest.TestCase):
         self.assertEqual({r["status"] for r in reports(result, 0)}, {"OK"})
 
 
+class LostLatestSilentVc12(unittest.TestCase):
+    # start pointers (write_start + 102 + 256 * M) mod 512, so 142, 272 and 432 for members 90, 91 and 92 at
+    # string 0
+
+    def test_timer_close_and_loss(self):
+        # silent 91 owes its report of string 2, so epoch 2 closes at its timer, 142 frames after 90's string
+        # start, at 0 + 18 * 35 = 630; K4 position 1 of string 3 comes at 300 + 4 * 35 = 440, when 92 is the
+        # latest and 90 the second latest
+        result = ref_model.simulate(load("lost_latest_silent_vc12"))
+        self.assertEqual(loss_rows(result, 9), [(92, 3, 1, 440, [630], True, True, False)])
+        self.assertEqual(result["groups"]["9"]["losses"][0]["replaced_by"], 90)
+        epochs = result["groups"]["9"]["epochs"]
+        self.assertEqual([e["close"] for e in epochs], ["report", "report", "timer", "report", "report", "report"])
+        self.assertEqual([e["missed"] for e in epochs], [[], [], [91], [], [], []])
+
+    def test_earliest_member_carries_the_group(self):
+        # 90 takes 92's place and carries the group alone from b(3) = 13056 mod 4096 - 102 = 666; 92 joins again
+        # at epoch 4 with pointer 432, o(4) = 17408 mod 4096 = 1024, origin (432 - 1024) mod 512 = 432, and reads
+        # from b(5) = 21760 mod 4096 - 102 = 1178
+        result = ref_model.simulate(load("lost_latest_silent_vc12"))
+        expect_lists(result, 9, {1: [90, 92, 91], 3: [90], 5: [90, 92]})
+        boundaries = {c["from_string"]: c["boundary_offset"] for c in result["groups"]["9"]["payload"]}
+        self.assertEqual(boundaries, {1: 154, 3: 666, 5: 1178})
+        self.assertEqual(payload_from(result, 9, 1)["origins"], {"90": 142, "91": 272, "92": 432})
+        self.assertEqual(payload_from(result, 9, 3)["origins"], {"90": 142})
+        self.assertEqual(payload_from(result, 9, 5)["origins"], {"90": 142, "92": 432})
+        self.assertEqual(ref_model.payload_bytes(result, 9, 3, 3), [(90, 0), (90, 1), (90, 2)])
+        self.assertEqual([e["anchor"] for e in result["groups"]["9"]["epochs"]], [0] * 6)
+        joins = [(j["member"], j["string"], j["start_pointer"], j["offset"], j["origin"], j["previous_origin"])
+                 for j in result["groups"]["9"]["joins"] if j["string"] > 0]
+        self.assertEqual(joins, [(92, 4, 432, 1024, 432, 432)])
+
+    def test_reports_and_figures(self):
+        # 92 starts at 301 (frame 8, half 10), 300 after 90; from epoch 2 to 3 90 is both earliest and latest
+        result = ref_model.simulate(load("lost_latest_silent_vc12"))
+        fields = ("sq", "status", "rs_ack", "rx_mst_base", "in_group")
+        self.assertEqual(tuple(report_of(result, 91, 2)[k] for k in fields), (2, "FAIL", 0, 1, True))
+        self.assertEqual([report_of(result, 91, m) for m in (3, 4, 5)], [None] * 3)
+        self.assertEqual(tuple(report_of(result, 92, 2)[k] for k in fields), (1, "FAIL", 0, 2, True))
+        self.assertIsNone(report_of(result, 92, 3))
+        self.assertEqual(tuple(report_of(result, 92, 4)[k] for k in fields), (1, "OK", 0, 4, True))
+        self.assertEqual({r["status"] for r in reports(result, 90)}, {"OK"})
+        self.assertEqual([epoch_figures(result, 9, m) for m in range(6)],
+                         [(92, 300), (92, 300), (90, 0), (90, 0), (92, 300), (92, 300)])
+        epochs = result["groups"]["9"]["epochs"]
+        self.assertEqual([e["rs_ack_from_next"] for e in epochs], [0] * 6)
+        self.assertFalse(any(e["sequence_alarm"] for e in epochs))
+
+    def test_silent_member_rows(self):
+        # 91 stays aligned and takes no string from string 2, so it has no start pointer there
+        result = ref_model.simulate(load("lost_latest_silent_vc12"))
+        rows = [(row["aligned"], row["silent"], row["new"], row["start_pointer"], row["status"])
+                for row in result["members"]["91"]]
+        self.assertEqual(rows, [(True, False, True, 272, "OK"), (True, False, True, 16, "OK")]
+                         + [(True, True, False, None, "FAIL")] * 4)
+
+
+class LostTwoLatestVc12(unittest.TestCase):
+    # start pointers (write_start + 102 + 256 * M) mod 512, so 162, 252, 442 and 352 for members 160 to 163
+    # at string 0, and 418 for 160 at string 3
+
+    def test_losses_of_the_two_latest(self):
+        # epoch 2 closes at 630, the timer of 160; 161 is lost at 100 + 8 * 35 = 380 as the second latest, after
+        # 162's report at 300, and 162 at 300 + 4 * 35 = 440 as the latest with no second left
+        result = ref_model.simulate(load("lost_two_latest_vc12"))
+        self.assertEqual(loss_rows(result, 10), [(161, 3, 2, 380, [630], True, False, False),
+                                                 (162, 3, 1, 440, [630], True, True, True)])
+        self.assertEqual([loss["replaced_by"] for loss in result["groups"]["10"]["losses"]], [None, None])
+
+    def test_group_stops_though_a_member_is_ok(self):
+        # 160 is OK at the close, but the group stops at the boundary of string 3 and aligns again at epoch 3
+        # with o(3) = 0, origin 418 for 160 and b(4) = 154; 161 and 162 join at epoch 4 with pointers 252 and
+        # 442 less o(4) = 256, and read from b(5) = 8704 mod 4096 - 102 = 410
+        result = ref_model.simulate(load("lost_two_latest_vc12"))
+        expect_lists(result, 10, {1: [160, 161, 162, 163], 3: [], 4: [160], 5: [160, 161, 162]})
+        self.assertEqual(report_of(result, 160, 2)["status"], "OK")
+        self.assertEqual(ref_model.payload_bytes(result, 10, 3, 3), [])
+        boundaries = {c["from_string"]: c["boundary_offset"] for c in result["groups"]["10"]["payload"]}
+        self.assertEqual(boundaries, {1: 154, 3: None, 4: 154, 5: 410})
+        self.assertEqual(payload_from(result, 10, 5)["origins"], {"160": 418, "161": 508, "162": 186})
+        self.assertEqual([e["anchor"] for e in result["groups"]["10"]["epochs"]], [0, 0, None, 3, 3, 3])
+        # the time of 162 stays as the bound of epoch 2
+        self.assertEqual([epoch_figures(result, 10, m) for m in range(6)],
+                         [(162, 300), (162, 300), (162, 300), (160, 0), (162, 300), (162, 300)])
+
+    def test_loss_before_the_later_report_keeps_the_group(self):
+        # at position 1 161 is lost at 240 as the latest before 162 reports at 300, so 160 takes its place, becomes
+        # the second latest at 162's report and takes 162's place in turn
+        case = load("lost_two_latest_vc12")
+        case["members"][1]["lom_position"] = 1
+        result = ref_model.simulate(case)
+        self.assertEqual(loss_rows(result, 10), [(161, 3, 1, 240, [630], True, False, False),
+                                                 (162, 3, 1, 440, [630], True, True, False)])
+        self.assertEqual([loss["replaced_by"] for loss in result["groups"]["10"]["losses"]], [160, 160])
+        expect_lists(result, 10, {1: [160, 161, 162, 163], 3: [160], 5: [160, 161, 162]})
+        self.assertEqual(epoch_figures(result, 10, 2), (160, 0))
+
+    def test_loss_within_a_frame_of_a_report_is_refused(self):
+        # with 161 at 180 its loss at 320 lies 20 byte times after 162's report, and the order decides the stop
+        case = load("lost_two_latest_vc12")
+        case["members"][1].update({"delay": 180, "lom_position": 1})
+        with self.assertRaisesRegex(ref_model.CaseError, "within a frame of the report of member 162 at 300"):
+            ref_model.simulate(case)
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=2)
