@@ -409,7 +409,9 @@ def simulate(case):
             spread = None
             # only members in their group set the earliest and latest times; in an active group a member that
             # joins is first measured against the times of the joined members, or of the last close without them
-            in_group = [n for n in times
+            # Before the group's first close a bad string gives no times and is not measured.
+            timed = {n: t for n, t in times.items() if state["closed"] or string not in members[n].crc_errors}
+            in_group = [n for n in timed
                         if not group["lcas"] or members[n].rx and members[n].rx["ctrl"] in IN_GROUP]
             timing = [n for n in in_group if not state["active"] or n in state["joined"]]
             # in a group that aligns, members that carry payload take the times over from the others, which
@@ -433,7 +435,7 @@ def simulate(case):
                 window = time_window(timing, times, line) if timing else window
             if window:
                 earliest_nt, latest_nt = window
-                offsets = {n: nt_difference(t, earliest_nt, line) for n, t in times.items()}
+                offsets = {n: nt_difference(t, earliest_nt, line) for n, t in timed.items()}
                 spread = max(offsets[n] for n in in_group)
                 beyond = [n for n, value in offsets.items() if value > line.limit]
                 beyond += [n for n in in_group if n not in timing and n not in beyond]

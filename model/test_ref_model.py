@@ -1002,5 +1002,71 @@ class LostTwoLatestVc12(unittest.TestCase):
             ref_model.simulate(case)
 
 
+class FirstStringsBadVc12(unittest.TestCase):
+    # start pointers (write_start + 102 + 256 * M) mod 512, so 370, 498 and 146 for members 70, 71 and 72 at
+    # string 1
+
+    def test_first_epoch_is_dropped(self):
+        # the bad strings of string 0 open an epoch that no good string of that string names, and the good
+        # strings of string 1 drop it with its reports
+        result = ref_model.simulate(load("first_strings_bad_vc12"))
+        epochs = result["groups"]["7"]["epochs"]
+        self.assertEqual([e["close"] for e in epochs], ["dropped", "report", "report", "report"])
+        self.assertEqual((epochs[0]["next_list"], epochs[0]["reference"], epochs[0]["anchor"]), ([], None, None))
+        for member in (70, 71, 72):
+            rows = result["members"][str(member)]
+            self.assertEqual([(row["good"], row["status"]) for row in rows],
+                             [(False, "FAIL")] + [(True, "OK")] * 3)
+            self.assertIsNone(report_of(result, member, 0))
+
+    def test_group_active_from_string_2(self):
+        # epoch 1 aligns the group with o(1) = 0, so each origin is the member's start pointer of string 1,
+        # and b(2) = 4352 mod 4096 - 102 = 154
+        result = ref_model.simulate(load("first_strings_bad_vc12"))
+        expect_lists(result, 7, {2: [70, 71, 72]})
+        change = payload_from(result, 7, 2)
+        self.assertEqual((change["boundary_offset"], change["origins"]), (154, {"70": 370, "71": 498, "72": 146}))
+        self.assertEqual(ref_model.payload_bytes(result, 7, 1, 3), [])
+        self.assertEqual(ref_model.payload_bytes(result, 7, 2, 4), [(70, 0), (71, 0), (72, 0), (70, 1)])
+        self.assertEqual([e["anchor"] for e in result["groups"]["7"]["epochs"]], [None, 1, 1, 1])
+
+    def test_reports_and_figures(self):
+        # 72 starts at 281 (frame 8, half 0), 280 after 70 at 1; every report counts the one CRC error
+        result = ref_model.simulate(load("first_strings_bad_vc12"))
+        fields = ("sq", "status", "rs_ack", "rx_mst_base", "in_group", "crc_errors")
+        self.assertEqual(tuple(report_of(result, 70, 1)[k] for k in fields), (0, "OK", 0, 1, True, 1))
+        self.assertEqual(tuple(report_of(result, 71, 1)[k] for k in fields), (1, "OK", 0, 1, True, 1))
+        self.assertEqual(tuple(report_of(result, 72, 1)[k] for k in fields), (2, "OK", 0, 1, True, 1))
+        self.assertEqual([epoch_figures(result, 7, m) for m in range(4)],
+                         [(None, None), (72, 280), (72, 280), (72, 280)])
+        self.assertFalse(any(e["sequence_alarm"] for e in result["groups"]["7"]["epochs"]))
+
+    def test_enable_after_good_strings(self):
+        # disabled in strings 0 and 1, the group is enabled with every string 2 bad; the bad strings give no times
+        # before its first close, although each member has a good CTRL, and their FAIL reports carry it
+        case = load("first_strings_bad_vc12")
+        case["strings"] = 6
+        case["groups"][0]["disabled"] = [0, 1]
+        for member in case["members"]:
+            member["crc_errors"] = [2]
+        result = ref_model.simulate(case)
+        epochs = result["groups"]["7"]["epochs"]
+        self.assertEqual([e["close"] for e in epochs], [None, None, "dropped", "report", "report", "report"])
+        self.assertEqual(epoch_figures(result, 7, 2), (None, None))
+        expect_lists(result, 7, {4: [70, 71, 72]})
+        self.assertEqual(payload_from(result, 7, 4)["origins"], {"70": 370, "71": 498, "72": 146})
+        self.assertEqual([(r["member"], r["status"], r["sq"]) for r in result["reports"] if r["string"] == 2],
+                         [(70, "FAIL", 0), (71, "FAIL", 1), (72, "FAIL", 2)])
+
+    def test_later_bad_string_fails_the_known_lists(self):
+        # a bad string 1 at member 71 keeps it out of the first list, so the known lists must fail
+        case = load("first_strings_bad_vc12")
+        case["members"][1]["crc_errors"] = [0, 1]
+        result = ref_model.simulate(case)
+        self.assertEqual(payload_from(result, 7, 2)["members"], [70, 72])
+        with self.assertRaisesRegex(AssertionError, "group 7 lists"):
+            expect_lists(result, 7, {2: [70, 71, 72]})
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=2)
