@@ -1068,5 +1068,64 @@ class FirstStringsBadVc12(unittest.TestCase):
             expect_lists(result, 7, {2: [70, 71, 72]})
 
 
+class SilentReenableVc12(unittest.TestCase):
+    # start pointers (write_start + 102 + 256 * M) mod 512, so 122, 262 and 412 for members 180, 181 and 182
+    # in even strings
+
+    def test_closes_and_misses(self):
+        # silent 181 holds epoch 2 open to the timer and owes no report after it; the enable clears that, so it
+        # holds epoch 5 open to the timer too, and that close, before the group is active, aligns it again
+        result = ref_model.simulate(load("silent_reenable_vc12"))
+        epochs = result["groups"]["11"]["epochs"]
+        self.assertEqual([e["close"] for e in epochs],
+                         ["report", "report", "timer", "report", None, "timer", "report", "report", "report"])
+        self.assertEqual([e["string"] for e in epochs if e["missed"] == [181]], [2, 5])
+        self.assertEqual([e["string"] for e in epochs if e["disabled"]], [4])
+
+    def test_group_forms_again_without_the_silent_member(self):
+        # 180 and 182 carry the group from string 3, nothing is read while it is disabled in string 4, and
+        # epoch 6 aligns it with o(6) = 0 and each member's own start pointer, reading from b(7) = 154
+        result = ref_model.simulate(load("silent_reenable_vc12"))
+        expect_lists(result, 11, {1: [180, 182, 181], 3: [180, 182], 4: [], 7: [180, 182]})
+        self.assertEqual([e["anchor"] for e in result["groups"]["11"]["epochs"]],
+                         [0, 0, 0, None, None, None, 6, 6, 6])
+        change = payload_from(result, 11, 7)
+        self.assertEqual((change["boundary_offset"], change["origins"]), (154, {"180": 122, "182": 412}))
+        self.assertEqual(ref_model.payload_bytes(result, 11, 5, 2), [])
+        self.assertEqual(ref_model.payload_bytes(result, 11, 7, 3), [(180, 0), (182, 0), (180, 1)])
+
+    def test_reports_and_figures(self):
+        # 181 reports FAIL once, at the close that it misses first; 180 and 182 stay OK throughout
+        result = ref_model.simulate(load("silent_reenable_vc12"))
+        fail = report_of(result, 181, 2)
+        self.assertEqual((fail["status"], fail["sq"], fail["rx_mst_base"]), ("FAIL", 2, 1))
+        self.assertEqual([r["string"] for r in reports(result, 181)], [0, 1, 2])
+        for member in (180, 182):
+            self.assertEqual([r["status"] for r in reports(result, member)], ["OK"] * 9)
+        self.assertEqual([epoch_figures(result, 11, m) for m in range(9)],
+                         [(182, 300)] * 4 + [(None, None)] + [(182, 300)] * 4)
+        epochs = result["groups"]["11"]["epochs"]
+        self.assertEqual([e["rs_ack_from_next"] for e in epochs], [0] * 9)
+        self.assertFalse(any(e["sequence_alarm"] for e in epochs))
+
+    def test_group_without_lcas_stays_stopped(self):
+        # without LCAS the silent member owes a report in every epoch, so every epoch closes at the timer with
+        # the member FAIL, and the group stops at string 3 and never forms again
+        case = load("silent_reenable_vc12")
+        case["groups"][0]["lcas"] = False
+        for member in case["members"]:
+            member["ctrl"] = "FIXED"
+        result = ref_model.simulate(case)
+        expect_lists(result, 11, {1: [180, 182, 181], 3: []})
+        epochs = result["groups"]["11"]["epochs"]
+        self.assertEqual([e["close"] for e in epochs][2:], ["timer", "timer", None, "timer", "timer", "timer", "timer"])
+
+    def test_silence_before_a_taken_string_is_refused(self):
+        case = load("silent_reenable_vc12")
+        case["members"][1]["silent_from"] = 0
+        with self.assertRaisesRegex(ref_model.CaseError, "silent from string 0, before it has taken a string"):
+            ref_model.simulate(case)
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=2)
