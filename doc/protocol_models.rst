@@ -52,8 +52,7 @@ the thread count.
 
 The reference model runs as ``python3 model/ref_model.py CASE [--bytes N]
 [--rules written]`` and prints its result as JSON. Its self-test runs with
-``python3 -m unittest discover -s model -p 'test_*.py'`` (69 tests in under
-one second).
+``python3 -m unittest discover -s model -p 'test_*.py'`` (87 tests).
 
 LCAS exchange model
 -------------------
@@ -420,14 +419,14 @@ Reference model
 ``model/ref_model.py`` computes from a case, string by string, what the
 specification gives. For each group it gives the payload list from each string
 boundary on, with each member's origin, the boundary offset, the reference
-member, the differential delay, excess-delay members, the sequence alarm and
-the RS-Ack value. For each member and string it gives the last report: SQ,
-status, RS-Ack, received MST and base, received RS-Ack, ``lr_in_group`` and the
-CRC error count. Output byte n of a group's string comes from member
-``list[n mod L]``, column ``n div L``, where L is the list length. With
-``--bytes N`` the model lists the first N bytes of every group string. It
-checks for every member and string that the address read at columns 0, 1 and
-the last equals the address the member's bytes were written to.
+member, the differential delay, excess-delay members, the sequence alarm, the
+RS-Ack value and how each epoch ended. For each member and string it gives the
+last report: SQ, status, RS-Ack, received MST and base, received RS-Ack,
+``lr_in_group`` and the CRC error count. Output byte n of a group's string
+comes from member ``list[n mod L]``, column ``n div L``, where L is the list
+length. With ``--bytes N`` the model lists the first N bytes of every group
+string. It checks for every member and string that the address read at columns
+0, 1 and the last equals the address the member's bytes were written to.
 
 The output holds these entries:
 
@@ -443,8 +442,9 @@ The output holds these entries:
    * - ``groups``, ``epochs``
      - One entry a string: the next list, reference, differential delay and
        its register field, excess-delay members, sequence alarm, RS-Ack from
-       the next boundary, boundary offset, and ``anchor``, the string on which
-       the group last aligned (null while it is stopped)
+       the next boundary, boundary offset, ``anchor``, the string on which
+       the group last aligned (null while it is stopped), ``close``, the
+       ``missed`` members that owed a report and gave none, and ``disabled``
    * - ``groups``, ``joins``
      - One entry each time a member takes an origin: its ``start_pointer``,
        the ``offset`` o(M), the ``origin``, the ``previous_origin`` it had
@@ -459,7 +459,10 @@ The output holds these entries:
      - One entry for each member that is OK at a close and loses its
        alignment in the next string: the lost ``string``, the ``position``,
        the ``loss_time`` and the ``close_times`` in byte times on the scale
-       of ``delay``, ``before_close``, ``latest`` and ``stops``
+       of ``delay``, ``before_close``, ``latest`` (the latest of the epoch's
+       members in their group, joined and within the limit),
+       ``replaced_by`` (the member that took its place as the latest, or
+       null) and ``stops``
    * - ``reports``
      - The last report of each member in each string in which one goes out
    * - ``members``
@@ -468,7 +471,8 @@ The output holds these entries:
        ``repeats_last_taken``, ``taken_mark``, ``new``,
        ``new_by_pointer_alone``, ``good``, ``status`` and ``sq`` at the close,
        and whether a ``report`` went out. For a member with ``slip`` also the
-       slip of the string
+       slip of the string, and for a member with ``silent_from`` whether it is
+       ``silent``. A silent string has no start pointer
 
 The member rows follow the new-string rule. A complete string is new when no
 string has been taken since the member last aligned, or when bits 8 to 4 of its
@@ -502,18 +506,65 @@ times at VC-12, 104p at VC-11) after the member's previous string completes at
 the member's delay. That epoch closes at the last report that counts, which is
 the report of the latest member that owes one (aligned, within the limit and,
 with LCAS, IDLE neither in its last good string before nor in a good string of
-that epoch). A member set to IDLE stays counted until its IDLE report, which
-does not count, so when that report comes last the epoch closes 16 frames after
-the first report. A loss before the close makes the member FAIL at the close.
-Its FAIL report is then the last one of that epoch, no report goes out in the
-lost string, and the member is out of the payload list from the boundary of its
-first lost string. Its time still counts for the epoch's reference and
-differential delay. If it was the latest of the members in their group, joined
-and within the limit, the group stops at that boundary and aligns again at the
-next epoch. A group without LCAS stops at that boundary in any case. The model
-refuses a case in which a loss lies within a frame of a possible close, because
+that epoch). The epoch closes at its timer instead when the last report comes
+from a member set to IDLE, which stays counted until that report but whose
+report does not count, or when a silent member owes a report (below). The timer
+runs out 142 frames after the string start of the earliest member that starts
+the close (deskew engine specification, section In group), which is 18 frames
+(630 byte times at VC-12, 468 at VC-11) after that member's string completes. A
+loss before the close makes the member FAIL at the close. Its FAIL report is
+then the last one of that epoch, no report goes out in the lost string, and the
+member is out of the payload list from the boundary of its first lost string.
+Its time still counts for the epoch's earliest time.
+
+The model follows the epoch's latest and second latest members (in their
+group, joined and within the limit) through the reports and the losses before
+the close, in time order. A report later than the latest member takes the
+latest place, and the member that held it becomes the second latest. A report
+that is later only than the second latest takes the second place. When the
+lost member holds the latest place, the second latest takes it and gives the
+reference and the differential delay at the close. Without a second latest,
+the lost member's time stays as a bound. Unless a later report clears it, the
+group stops at that boundary and aligns again at the next epoch, and the
+epoch's reference and differential delay give the bound. The group
+therefore stops only when the latest and the second latest are both lost with
+no later report after them, even when an earlier member is OK at the close. A
+group without LCAS stops at that boundary in any case. The model refuses a case
+in which a loss lies within a frame of a possible close, or within a frame of
+another member's report when their order decides the latest member, because
 the order of the controller's visits then decides. Position 11, the default,
 comes 44 frames after the completion, later than any close.
+
+A member with ``silent_from`` stops sending in that string and never sends
+again. It sees no K4, so it stays aligned and takes no string. The first epoch
+in which it owes a report closes at the timer, and the member is FAIL at that
+close, with its FAIL report in that string. In a group with LCAS it owes no
+report from then on, and the following epochs close at the last report of the
+other members. In a group without LCAS it owes one in every epoch, so every
+epoch closes at the timer with the member FAIL and the group stays stopped. A
+silent member has neither a good nor a bad string, so it neither counts in the
+sequence alarm nor excuses a gap in the SQs. The model refuses a member that
+stops before it has taken a string.
+
+A group that is not yet active and closes at the timer aligns again instead of
+becoming active, because its reader would start behind the written data. A
+group is disabled in the strings listed in its ``disabled`` key. It then has no
+epoch and no list, and its RS-Ack value is 0. When it is enabled again it
+aligns afresh with no join and no closed epoch, so a silent member owes a
+report again in the first epoch after the enable and holds that epoch open to
+the timer.
+
+The model places every string in the epoch of its own string, so a report
+never counts in the epoch of another string. Before a group's first close, a
+bad string gives the epoch no times and is not measured against the delay
+limit. An epoch in which every string is bad before the first close gets no
+MFI, and the next string drops it with its reports. It gives no list, and its
+members are FAIL for that string alone. The epoch entry's ``close`` is
+``report`` (at the last report that counts), ``timer``, ``report_or_timer``
+(after an IDLE report within a frame of the last counted one), ``sweep`` (no
+report counts), ``dropped``, or null when the group has no epoch in that
+string. The model refuses a case in which ``report_or_timer`` decides whether a
+group becomes active.
 
 A member's write pointer slips when its path changes. On a path longer by
 ``d`` byte times the member receives ``d`` byte times of its stream a second
@@ -531,10 +582,11 @@ its start pointer less o(M), which differs from its origin before the loss by
 the slip. The previous origin would read every byte of the member that many
 bytes behind the data, which the address check reports as an error.
 
-Apart from placing a loss against a close, the model has no time within a
-string. Each epoch closes when every member that owes a report has reported,
-and a member's status at the close is the one that its string of the epoch
-gives, unless a loss before the close makes it FAIL.
+Apart from placing a loss against a close and the timer, the model has no time
+within a string. Each epoch closes when every member that owes a report has
+reported, or at its timer, and a member's status at the close is the one that
+its string of the epoch gives, unless a loss before the close or a missed
+report makes it FAIL.
 
 In a group without LCAS every member is in its group, so its reports carry
 ``lr_in_group`` 1. Every good string counts in the sequence alarm, which a
@@ -560,12 +612,14 @@ A case is a JSON file in ``tests/cases/``:
      - ``proposed`` (default) or ``written`` for RS-Ack, the sequence alarm
        and the anchor as first written
    * - ``groups``
-     - List of ``group`` and ``lcas``
+     - List of ``group``, ``lcas`` and ``disabled`` (a list of strings in
+       which the group is disabled)
    * - ``members``
      - List of ``member``, ``group``, ``sq``, ``ctrl``, ``delay`` (byte times
        from a common start), ``write_start`` (write pointer at the first payload
        byte of string 0), ``mst``, ``rs_ack``, ``aligned_from``, ``crc_errors``
-       and ``lom`` (lists of strings), ``lom_position`` and ``slip``
+       and ``lom`` (lists of strings), ``lom_position``, ``slip`` and
+       ``silent_from`` (the string in which the member stops sending for good)
    * - ``lom_position``
      - Per-string K4 position (1 to 11) of the first inverted MFAS bit in a
        lost string (default 11)
@@ -661,15 +715,56 @@ a string to the value that holds from that string on.
        times. The far end sets 132 to IDLE and 131 to EOS in string 2.
        Member 131 loses its alignment for good at K4 position 1 of string 3
      - Member 132's IDLE report comes last and does not count, so epoch 2
-       closes at 560 byte times, 16 frames after member 130's report. The
-       loss comes at 210, before it, with member 131 the latest member in the
-       group. All three from string 1, no list from 3 (the group stops) and
-       [130] from 4 with anchor 3, origin 378 and boundary 154. Member 131
-       reports FAIL in string 2 and nothing after. Reference 132 with 300,
-       131 with 70 in epoch 2 and 130 with 0 from epoch 3. RS-Ack toggles at
+       closes at its timer at 630 byte times, 142 frames after member 130's
+       string start. The loss comes at 210, before it, with member 131 the
+       latest member in the group and member 130 the second latest. Member
+       130 takes its place, so the group stays active under anchor 0, with
+       all three from string 1 and [130] from 3, at boundaries 154 and 666,
+       with origin 122. Member 131 reports FAIL in string 2 and nothing after.
+       Reference 132 with 300, and 130 with 0 from epoch 2. RS-Ack toggles at
        the boundary of string 3. With member 132 kept as EOS its report
        closes the epoch at 300 and the group goes on with [130, 132] from
        string 3
+   * - ``lost_latest_silent_vc12``
+     - Group 9 with LCAS, members 90, 91 and 92 (SQ 0, 2 and 1, 91 EOS) at 0,
+       130 and 300 byte times. Member 91 stops sending in string 2. Member 92
+       loses string 3 alone at K4 position 1
+     - Member 91 holds epoch 2 open to its timer at 630 and is FAIL at the
+       close. The loss of member 92 comes at 440, before the close, and
+       member 90 takes its place. [90, 92, 91] from string 1, [90] from 3 and
+       [90, 92] from 5, at boundaries 154, 666 and 1,178, under anchor 0 with
+       origins 142, 432 and 272. Reference 92 with 300, and 90 with 0 in
+       epochs 2 and 3. Members 91 and 92 report FAIL in string 2, and 92
+       reports OK in 4
+   * - ``lost_two_latest_vc12``
+     - Group 10 with LCAS, members 160 to 163 (SQ 0 to 3, 163 EOS) at 0,
+       100, 300 and 130 byte times. Member 163 stops sending in string 2.
+       Members 161 and 162 lose string 3 alone at K4 positions 2 and 1
+     - Epoch 2 closes at its timer at 630. Member 161 is lost at 380 as the
+       second latest, after member 162's report at 300, and member 162 at 440
+       with no second latest left, so the group stops from string 3 though
+       member 160 is OK. [160] from 4 with anchor 3 and origin 418, and
+       [160, 161, 162] from 5 at boundary 410. At position 1 member 161 is
+       lost at 240, before member 162's report, and the group goes on with
+       [160] from string 3
+   * - ``first_strings_bad_vc12``
+     - Group 7 with LCAS, members 70, 71 and 72 (SQ 0 to 2, 72 EOS) at 0, 100
+       and 280 byte times. String 0 of every member fails its CRC
+     - Epoch 0 is dropped. Every member is FAIL for string 0 and OK from 1.
+       [70, 71, 72] from string 2 at boundary 154, with anchor 1 and origins
+       370, 498 and 146. Reference 72 with 280. Enabled after two good
+       strings, the dropped epoch gives no reference and the members report
+       FAIL with their last good SQ
+   * - ``silent_reenable_vc12``
+     - Group 11 with LCAS, members 180, 181 and 182 (SQ 0, 2 and 1, 181 EOS)
+       at 0, 130 and 300 byte times. Member 181 stops sending in string 2.
+       The group is disabled in string 4
+     - Epochs 2 and 5 close at the timer with member 181 missing, and the
+       close of epoch 5 aligns the group again. [180, 182, 181] from string
+       1, [180, 182] from 3, no list from 4, and [180, 182] from 7 with
+       anchor 6, boundary 154 and origins 122 and 412. Member 181 reports
+       FAIL in string 2 alone. Without LCAS the group stops from string 3
+       for good
    * - ``miss_path_change_vc12``
      - Group 5 of ``return_path_vc12`` from seed 1, strings 29 to 34 as 0 to
        5. Members 110, 123 and 140 (SQ 0 to 2, 140 EOS) at 0, 35 and 153 byte
@@ -695,26 +790,31 @@ a string to the value that holds from that string on.
 The self-test also checks that a wrong stimulus fails a known answer. With one
 more byte of write pointer for member 10, the origin check reports ``origin
 403, expected 402``. A loss of member 22 one string longer fails the known
-lists of ``return_vc12``, and a loss of member 102 one string shorter fails
-the known pointer repeat of ``return_vc11``. It also checks that malformed
-cases are refused, that the model's own address check catches the anchor as
-first written, and that its new-string check catches a taken mark kept through
-a loss. A bad string 1 at member 234 of ``miss_early_close_vc12``, with
-member 217 lost after the close, gives FAIL and list [217, 200] for string 2,
-and fails the known lists. A loss within a frame of the close, or between
-the two possible closes after an IDLE report, is refused. A slip of 113, or none, fails the known origin of member 140
-in ``miss_path_change_vc12``, an origin kept from before the loss fails the
-address check at string 4, and a slip outside a loss is refused.
+lists of ``return_vc12``, and a loss of member 102 one string shorter fails the
+known pointer repeat of ``return_vc11``. It also checks that malformed cases
+are refused, that the model's own address check catches the anchor as first
+written, and that its new-string check catches a taken mark kept through a
+loss. A bad string 1 at member 234 of ``miss_early_close_vc12``, with member
+217 lost after the close, gives FAIL and list [217, 200] for string 2, and
+fails the known lists. A loss within a frame of the close, or between the two
+possible closes after an IDLE report, is refused. A slip of 113, or none, fails
+the known origin of member 140 in ``miss_path_change_vc12``, an origin kept
+from before the loss fails the address check at string 4, and a slip outside a
+loss is refused. A bad string 1 at member 71 fails the known lists of
+``first_strings_bad_vc12``. A loss within a frame of another member's report
+whose order decides the latest member, and a member that stops sending before
+its first string, are refused.
 
-What the reference model leaves out: byte timing other than the place of a
-loss against a close, fill, overrun, credits and bank conflicts, the
-multiframe hunt (``aligned_from``, ``lom`` and ``lom_position`` are given,
-and the first string after a loss is complete), slips of the write pointer
-outside a loss, an epoch close before every member that owes a report has
-reported, the 16-frame epoch timeout other than after an IDLE report that
-comes last (and then only to place a loss), a loss within a frame of a close
-(refused), the limit of 139 frames on a first activation, the order of
-reports within a string (only the last report of each member in each string
-is given), and group disable. The far end does not answer the sink's
-reports, so a case must give a member that the far end marks DNU during a long
-loss as DNU.
+What the reference model leaves out: byte timing other than the place of a loss
+against a close, fill, overrun, credits and bank conflicts, the multiframe hunt
+(``aligned_from``, ``lom`` and ``lom_position`` are given, and the first string
+after a loss is complete), slips of the write pointer outside a loss, an epoch
+close before every member that owes a report has reported, the epoch timer
+other than after an IDLE report that comes last or for a silent member, a loss
+within a frame of a close (refused), the limit of 139 frames on a first
+activation other than at the timer, a silent member that sends again, a string
+that comes after its epoch has closed, the order of reports within a string
+(only the last report of each member in each string is given), and the reports
+of a disabled group's members, whose strings the model takes as usual. The far
+end does not answer the sink's reports, so a case must give a member that the
+far end marks DNU during a long loss as DNU.
