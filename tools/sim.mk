@@ -10,3 +10,6 @@ sim_build = poppy verilate --binary --timing -j $(SIM_THREADS) --timescale 1ns/1
 
 # Plusargs that seed the binary's own random start values
 sim_seed = +verilator+seed+$(1)
+
+# Option that defines a macro in the build: $(1) name=value
+sim_define = -D$(1)
