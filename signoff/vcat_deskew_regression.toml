@@ -17,4 +17,5 @@ plusargs = ["+test=full_vc12", "+test=full_vc11", "+test=skew_vc12", "+test=skew
             "+test=silent_member_vc12", "+test=reprovision_vc12", "+test=alarm_status_vc12", "+test=mailbox_edges",
             "+test=reference_earlier_vc12", "+test=burst_group_vc12", "+test=burst_members_vc12",
             "+test=first_k4_late_vc12", "+test=delay_limit_vc12", "+test=delay_limit_vc11",
-            "+test=full_burst_vc12", "+test=full_burst_vc11"]
+            "+test=full_burst_vc12", "+test=full_burst_vc11", "+test=limit_burst_vc12",
+            "+test=limit_burst_vc11"]
