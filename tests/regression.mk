@@ -162,6 +162,34 @@ regression-check-bad: $(REGRESSION_SOURCES) $(CHECK_BAD_FAULT)
 	    *) echo "regression-check-bad: FAIL, the checker did not report the read before the bench's own checks"; exit 1;; \
 	esac
 
+# Cases of a bench built for 48 groups, in a folder of its own, with the
+# verdict of make regression
+REGRESSION_48_BUILD := build/regression_48
+REGRESSION_48_CASES := full_48_vc11
+
+.PHONY: regression-48 $(addprefix regression-48-case-,$(REGRESSION_48_CASES))
+
+regression-48 $(addprefix regression-48-case-,$(REGRESSION_48_CASES)): SHELL := /bin/bash
+
+$(REGRESSION_48_BUILD)/obj/bench: $(REGRESSION_SOURCES)
+	@$(call build_bench,$(REGRESSION_48_BUILD),$(call sim_define,BENCH_NUM_GROUPS=48) $(REGRESSION_SOURCES))
+
+$(addprefix regression-48-case-,$(REGRESSION_48_CASES)): regression-48-case-%: $(REGRESSION_48_BUILD)/obj/bench
+	@$(call run_case,$*,$(REGRESSION_48_BUILD),,,$(REGRESSION_48_BUILD))
+
+regression-48: $(addprefix regression-48-case-,$(REGRESSION_48_CASES))
+	@failed=0; \
+	for c in $(REGRESSION_48_CASES); do \
+	    verdict=$$($(call case_verdict,$$c,$(REGRESSION_48_BUILD))); \
+	    echo "regression-48 $$verdict"; \
+	    case "$$verdict" in \
+	        PASS*) ;; \
+	        *) failed=$$((failed + 1)); grep -h -m 12 '^ERROR' $(REGRESSION_48_BUILD)/$$c.log | sed "s/^/regression-48 $$c /";; \
+	    esac; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "regression-48: FAIL, $$failed failed"; exit 1; fi; \
+	echo "regression-48: PASS, every case passed"
+
 # Run every case from every seed, each seed in its own folder
 $(REGRESSION_SEED_RUNS): regression-seed-%: $(REGRESSION_SEEDS_BUILD)/obj/bench
 	@$(call run_case,$(word 2,$(subst -, ,$*)),$(REGRESSION_SEEDS_LOGS)/seed_$(word 1,$(subst -, ,$*)),$(REGRESSION_SEEDS_ARGS),$(word 1,$(subst -, ,$*)),$(REGRESSION_SEEDS_BUILD))
