@@ -22,6 +22,7 @@ module group_state
 
   // Walk update at R1
   input  logic r1_valid,
+  input  logic r1_consecutive,
   input  logic [5:0] r1_group,
   input  logic [8:0] r1_member_next,
   input  logic r1_next_last,
@@ -29,6 +30,7 @@ module group_state
   input  logic [12:0] r1_column_next,
   input  logic r1_has_data,
   input  logic r1_at_boundary,
+  output logic r1_continue,
 
   // Controller writes
   input  logic record_write,
@@ -80,6 +82,8 @@ module group_state
 
   logic [NUM_GROUPS-1:0] full_hit;
   logic [NUM_GROUPS-1:0] switch_now;
+  logic [NUM_GROUPS-1:0] taken;
+  logic [NUM_GROUPS-1:0] continue_entry;
   logic credit_at_full;
   logic [5:0] credit_at_full_group;
 
@@ -124,8 +128,6 @@ module group_state
   logic [11:0] judge_offset;
   logic [10:0] judge_delay;
   logic judge_catching;
-  logic judge_stale;
-  logic judge_take;
   logic ready_new;
   logic overrun_new;
   logic caught_up;
@@ -155,15 +157,13 @@ module group_state
       step_later <= count_later[count_index];
       step_hold <= count_hold[count_index];
     end
-    // Take the offset with the new count. A read of the group in that cycle moves the offset, and the judgement is
-    // then left to the next byte.
+    // Take the offset with the new count, as a read of the group in R1 leaves it in that cycle
     if (step_valid) begin
       judge_group <= step_group;
       judge_count <= count_new;
-      judge_offset <= offset[step_index];
+      judge_offset <= r1_onehot[step_index] ? r1_offset_next : offset[step_index];
       judge_delay <= records[step_index].delay - {7'd0, records[step_index].delay_frames};
       judge_catching <= catching_up[step_index] | step_ahead | (at_boundary[step_index] & ~ready[step_index]);
-      judge_stale <= r1_onehot[step_index];
     end
   end
 
@@ -188,8 +188,7 @@ module group_state
   // size, with the delay in payload bytes, and also when it lags by more than the read margin and a frame of the
   // reference's payload bytes. A reader that started behind at activation, or that waited at its boundary for a list
   // held open by a later member, catches up, and until its fill is back at the read margin only the first limit holds.
-  assign judge_take = judge_valid & ~judge_stale;
-  assign judge_onehot = NUM_GROUPS'(judge_take) << judge_group;
+  assign judge_onehot = NUM_GROUPS'(judge_valid) << judge_group;
   assign ready_new = fill_reaches(judge_count, judge_offset, 11'd0, 10'd16, line_vc11);
   assign caught_up = ~fill_reaches(judge_count, judge_offset, 11'd0, 10'd17, line_vc11);
   assign lagging = fill_reaches(judge_count, judge_offset, 11'd0, line_vc11 ? 10'd42 : 10'd51, line_vc11);
@@ -201,6 +200,8 @@ module group_state
     logic judge_hit;
     logic credit_hit;
     logic grant_hit;
+    logic take_hit;
+    logic credit_left;
     logic r1_hit;
     logic record_hit;
     logic config_hit;
@@ -257,7 +258,17 @@ module group_state
     assign head_source = record_hit ? record_in : record_q;
     assign pending_head = select_b_q ? head_source.head_a : head_source.head_b;
     assign pending_last = select_b_q ? head_source.head_a_last : head_source.head_b_last;
-    assign full_hit[g] = credit_hit & (credit_q == 4'hF);
+    assign full_hit[g] = credit_hit & (credit_q == 4'hF) & ~(r1_hit & r1_consecutive);
+
+    // Take the credit of an ordinary pick at its grant and that of a consecutive pick in its R1, where it is registered
+    assign take_hit = grant_hit | (r1_hit & r1_consecutive);
+    assign taken[g] = take_hit;
+
+    // Let the entry in R1 read again, with a credit left after the one its R1 read still takes, a valid count, and no
+    // restart, reference change or switch
+    assign credit_left = r1_consecutive ? (credit_q[3:1] != 3'd0) : (credit_q != 4'd0);
+    assign continue_entry[g] = r1_hit & active & credit_left & ok_q & ~reference_moved & ~(record_hit & restart)
+                             & ~switch_list & ~switched[g];
 
     // Gate the entry's clock with the OR of its writes, all from registers of the free clock. The credit count stays on
     // the free clock, because the grant that moves it comes late.
@@ -293,13 +304,13 @@ module group_state
       end
     end
 
-    // Credits, saturated at 15; a credit and a grant together leave the count
+    // Credits, saturated at 15; a credit and a take together leave the count
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         credit_q <= '0;
-      end else if (credit_hit && !grant_hit && (credit_q != 4'hF)) begin
+      end else if (credit_hit && !take_hit && (credit_q != 4'hF)) begin
         credit_q <= credit_q + 4'd1;
-      end else if (grant_hit && !credit_hit) begin
+      end else if (take_hit && !credit_hit) begin
         credit_q <= credit_q - 4'd1;
       end
     end
@@ -443,6 +454,8 @@ module group_state
     assign catching_up[g] = catching_q;
   end
 
+  assign r1_continue = |continue_entry;
+
   // Hold a group for the cycle after its switch, because the scheduler judges port conflicts on the old current member
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -452,7 +465,7 @@ module group_state
     end
   end
 
-  // Flag an overflow a cycle late, from the grant then in R1, to keep it off the grant path
+  // Flag an overflow a cycle late, from the ordinary grant then in R1, to keep it off the grant path
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_at_full <= 1'b0;
@@ -461,17 +474,17 @@ module group_state
     end else begin
       credit_at_full <= |full_hit;
       credit_at_full_group <= credit_group;
-      credit_overflow <= credit_at_full & ~(r1_valid & (r1_group == credit_at_full_group));
+      credit_overflow <= credit_at_full & ~(r1_valid & ~r1_consecutive & (r1_group == credit_at_full_group));
     end
   end
 
-  // Tell whether every count moved by its credit less its grant, saturating at 15
+  // Tell whether every count moved by its credit less its take, saturating at 15
   function automatic logic credits_conserved(
     input logic [NUM_GROUPS-1:0][3:0] count_before,
     input logic [NUM_GROUPS-1:0][3:0] count_after,
     input logic credit_seen,
     input logic [5:0] credit_to,
-    input logic [NUM_GROUPS-1:0] granted
+    input logic [NUM_GROUPS-1:0] took
   );
     logic [4:0] expected;
     credits_conserved = 1'b1;
@@ -480,7 +493,7 @@ module group_state
       if (credit_seen && (credit_to == 6'(g))) begin
         expected = expected + 5'd1;
       end
-      if (granted[g]) begin
+      if (took[g]) begin
         expected = expected - 5'd1;
       end
       if (expected == 5'd16) begin
@@ -494,7 +507,7 @@ module group_state
 
   // Check credit conservation for every group
   assert property (@(posedge clk) disable iff (!rst_n)
-                   credits_conserved($past(credit), credit, $past(credit_valid), $past(credit_group), $past(grant)))
+                   credits_conserved($past(credit), credit, $past(credit_valid), $past(credit_group), $past(taken)))
     else $error("group_state: a credit count broke conservation");
 
 endmodule

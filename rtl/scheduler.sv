@@ -25,6 +25,7 @@ module scheduler
   input  logic [7:0] bank_busy,
   input  logic state_write,
   input  logic [8:0] state_write_addr,
+  input  logic r1_continue,
 
   // R0 grant and read-state read
   output logic grant_valid,
@@ -36,6 +37,7 @@ module scheduler
   // R1 read state and walk update
   input  read_word0_t state_data,
   output logic r1_valid,
+  output logic r1_consecutive,
   output logic [5:0] r1_group,
   output logic [8:0] r1_member_next,
   output logic r1_next_last,
@@ -67,6 +69,7 @@ module scheduler
   logic [NUM_GROUPS-1:0] eligible;
   logic [NUM_GROUPS-1:0] blocked;
   logic next_written;
+  logic [NUM_GROUPS-1:0] r1_pick;
   logic [NUM_GROUPS-1:0] r1_onehot;
   logic [NUM_GROUPS-1:0] upper;
   logic [NUM_GROUPS-1:0] upper_eligible;
@@ -79,6 +82,13 @@ module scheduler
   logic [NUM_GROUPS-1:0] pick_upper;
   logic [NUM_GROUPS-1:0] pick_any;
   logic [NUM_GROUPS-1:0] grant_onehot;
+  logic [NUM_GROUPS-1:0] entry_onehot;
+  logic consecutive_pick;
+  logic consecutive_grant;
+  logic next_busy;
+  logic next_hit;
+  logic write_now;
+  logic [8:0] write_now_addr;
   logic [8:0] r0_member;
   logic [11:0] r0_offset;
   logic [11:0] r0_count;
@@ -133,6 +143,13 @@ module scheduler
   logic ready_step;
   logic next_last;
   logic [8:0] next_member;
+  logic [8:0] pick_member;
+  logic pick_last;
+  logic [11:0] pick_offset;
+  logic [12:0] pick_column;
+
+  // Mark the group of the read in R1
+  assign r1_onehot = r1_pick & {NUM_GROUPS{r1_valid}};
 
   // A group reads when active, with a credit, data, a free bank, no read in R1 and no switch in the cycle before
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : request
@@ -175,7 +192,30 @@ module scheduler
   assign pick_any = lowest_bit(eligible);
   assign grant_onehot = found_upper ? pick_upper : pick_any;
 
-  // Encode the winner and select its entry with AND-OR trees
+  // Let the group in R1 read its next member when no group is eligible. Its conditions are registered, so the
+  // arbitration never waits for the read state; the next member's bank and a port B write of its record, which are
+  // known only once the read state arrives, cancel the pick before it takes a credit or a bank.
+  assign consecutive_pick = ~found_any & r1_continue & r1_has_data & ~r1_at_boundary;
+  assign next_busy = bank_busy[r1_member_next[2:0]];
+  assign next_hit = write_now & (write_now_addr == r1_member_next);
+  assign consecutive_grant = consecutive_pick & ~next_busy & ~next_hit;
+
+  // Keep the port B write of this cycle, announced in the cycle before
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_now <= 1'b0;
+    end else begin
+      write_now <= state_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_now_addr <= state_write_addr;
+  end
+
+  // Encode the winner and select its entry with AND-OR trees, the entry in R1 for a consecutive pick
+  assign entry_onehot = found_any ? grant_onehot : r1_pick;
+
   always_comb begin
     winner = '0;
     r0_member = '0;
@@ -187,48 +227,58 @@ module scheduler
     r0_head = '0;
     r0_head_last = 1'b0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      winner = winner | (grant_onehot[g] ? 6'(g) : 6'd0);
-      r0_member = r0_member | (grant_onehot[g] ? current[g] : 9'd0);
-      r0_offset = r0_offset | (grant_onehot[g] ? offset[g] : 12'd0);
-      r0_count = r0_count | (grant_onehot[g] ? count[g] : 12'd0);
-      r0_column = r0_column | (grant_onehot[g] ? column[g] : 13'd0);
-      r0_select_b = r0_select_b | (grant_onehot[g] & select_b[g]);
-      r0_current_last = r0_current_last | (grant_onehot[g] & current_last[g]);
-      r0_head = r0_head | (grant_onehot[g] ? (select_b[g] ? records[g].head_b : records[g].head_a) : 9'd0);
-      r0_head_last = r0_head_last | (grant_onehot[g] & (select_b[g] ? records[g].head_b_last : records[g].head_a_last));
+      winner = winner | (entry_onehot[g] ? 6'(g) : 6'd0);
+      r0_member = r0_member | (entry_onehot[g] ? current[g] : 9'd0);
+      r0_offset = r0_offset | (entry_onehot[g] ? offset[g] : 12'd0);
+      r0_count = r0_count | (entry_onehot[g] ? count[g] : 12'd0);
+      r0_column = r0_column | (entry_onehot[g] ? column[g] : 13'd0);
+      r0_select_b = r0_select_b | (entry_onehot[g] & select_b[g]);
+      r0_current_last = r0_current_last | (entry_onehot[g] & current_last[g]);
+      r0_head = r0_head | (entry_onehot[g] ? (select_b[g] ? records[g].head_b : records[g].head_a) : 9'd0);
+      r0_head_last = r0_head_last | (entry_onehot[g] & (select_b[g] ? records[g].head_b_last : records[g].head_a_last));
     end
   end
 
-  assign grant_valid = found_any;
+  // Take the walk position of a consecutive pick from the R1 results, as the entry holds it after this cycle
+  assign pick_member = found_any ? r0_member : r1_member_next;
+  assign pick_last = found_any ? r0_current_last : r1_next_last;
+  assign pick_offset = found_any ? r0_offset : r1_offset_next;
+  assign pick_column = found_any ? r0_column : r1_column_next;
+
+  assign grant_valid = found_any | consecutive_grant;
   assign grant = grant_onehot;
   assign grant_group = winner;
-  assign state_read = found_any;
-  assign state_read_addr = r0_member;
+  assign state_read_addr = pick_member;
+
+  // Read the record of a pick cancelled for its bank too, so that the enable waits for the address compare only
+  assign state_read = found_any | (consecutive_pick & ~next_hit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_group <= '0;
       r1_valid <= 1'b0;
-      r1_onehot <= '0;
+      r1_consecutive <= 1'b0;
+      r1_pick <= '0;
     end else begin
-      r1_valid <= found_any;
-      r1_onehot <= grant_onehot;
+      r1_valid <= found_any | consecutive_grant;
+      r1_consecutive <= consecutive_grant;
       if (found_any) begin
         last_group <= winner;
+        r1_pick <= grant_onehot;
       end
     end
   end
 
   // R0 to R1
   always_ff @(posedge clk) begin
-    if (found_any) begin
+    if (found_any || consecutive_pick) begin
       r1_group <= winner;
-      r1_member <= r0_member;
-      r1_offset <= r0_offset;
+      r1_member <= pick_member;
+      r1_offset <= pick_offset;
       r1_count <= r0_count;
-      r1_column <= r0_column;
+      r1_column <= pick_column;
       r1_select_b <= r0_select_b;
-      r1_current_last <= r0_current_last;
+      r1_current_last <= pick_last;
       r1_head <= r0_head;
       r1_head_last <= r0_head_last;
     end

@@ -154,6 +154,8 @@ module vcat_deskew
   logic [5:0] grant_group;
   logic [NUM_GROUPS-1:0] grant;
   logic r1_valid;
+  logic r1_consecutive;
+  logic r1_continue;
   logic [5:0] r1_group;
   logic [8:0] r1_member_next;
   logic r1_next_last;
@@ -413,6 +415,7 @@ module vcat_deskew
     .grant(grant),
     .credit_overflow(credit_overflow),
     .r1_valid(r1_valid),
+    .r1_consecutive(r1_consecutive),
     .r1_group(r1_group),
     .r1_member_next(r1_member_next),
     .r1_next_last(r1_next_last),
@@ -420,6 +423,7 @@ module vcat_deskew
     .r1_column_next(r1_column_next),
     .r1_has_data(r1_has_data),
     .r1_at_boundary(r1_at_boundary),
+    .r1_continue(r1_continue),
     .record_write(group_write),
     .record_group(group_index),
     .record_in(group_record),
@@ -538,6 +542,7 @@ module vcat_deskew
     .bank_busy(bank_busy),
     .state_write(read_state_write_next),
     .state_write_addr(read_state_write_next_addr),
+    .r1_continue(r1_continue),
     .grant_valid(grant_valid),
     .grant_group(grant_group),
     .grant(grant),
@@ -545,6 +550,7 @@ module vcat_deskew
     .state_read_addr(state_read_addr),
     .state_data(read_state_a_rdata),
     .r1_valid(r1_valid),
+    .r1_consecutive(r1_consecutive),
     .r1_group(r1_group),
     .r1_member_next(r1_member_next),
     .r1_next_last(r1_next_last),
