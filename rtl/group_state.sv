@@ -265,10 +265,11 @@ module group_state
     assign taken[g] = take_hit;
 
     // Let the entry in R1 read again, with a credit left after the one its R1 read still takes, a valid count, and no
-    // restart, reference change or switch
+    // restart, activation or reference change. The scheduler adds that the read does not reach the boundary, which
+    // rules out a switch in this cycle.
     assign credit_left = r1_consecutive ? (credit_q[3:1] != 3'd0) : (credit_q != 4'd0);
-    assign continue_entry[g] = r1_hit & active & credit_left & ok_q & ~reference_moved & ~(record_hit & restart)
-                             & ~switch_list & ~switched[g];
+    assign continue_entry[g] = r1_hit & active & credit_left & ok_q & ~reference_moved
+                             & ~(record_hit & (restart | activate)) & ~switched[g];
 
     // Gate the entry's clock with the OR of its writes, all from registers of the free clock. The credit count stays on
     // the free clock, because the grant that moves it comes late.

@@ -133,7 +133,7 @@ module scheduler
   logic [11:0] r1_count;
   logic [12:0] r1_column;
   logic [12:0] column_step;
-  logic [12:0] string_columns;
+  logic [12:0] string_last;
   logic r1_select_b;
   logic r1_current_last;
   logic [8:0] r1_head;
@@ -269,19 +269,18 @@ module scheduler
     end
   end
 
-  // R0 to R1
+  // R0 to R1 in every cycle, as the fields count only with r1_valid; an enable would put the consecutive pick on
+  // every field's load
   always_ff @(posedge clk) begin
-    if (found_any || consecutive_pick) begin
-      r1_group <= winner;
-      r1_member <= pick_member;
-      r1_offset <= pick_offset;
-      r1_count <= r0_count;
-      r1_column <= pick_column;
-      r1_select_b <= r0_select_b;
-      r1_current_last <= pick_last;
-      r1_head <= r0_head;
-      r1_head_last <= r0_head_last;
-    end
+    r1_group <= winner;
+    r1_member <= pick_member;
+    r1_offset <= pick_offset;
+    r1_count <= r0_count;
+    r1_column <= pick_column;
+    r1_select_b <= r0_select_b;
+    r1_current_last <= pick_last;
+    r1_head <= r0_head;
+    r1_head_last <= r0_head_last;
   end
 
   // Step the offset after the last member of a column, known since R0; only the next member comes late
@@ -296,10 +295,12 @@ module scheduler
   assign r1_next_last = r1_current_last ? r1_head_last : next_last;
   assign r1_offset_next = r1_current_last ? offset_step : r1_offset;
   assign r1_has_data = r1_current_last ? ready_step : ready_hold;
-  assign string_columns = line_vc11 ? 13'(STRING_VC11) : 13'(STRING_VC12);
+  assign string_last = line_vc11 ? 13'(STRING_VC11 - 1) : 13'(STRING_VC12 - 1);
   assign column_step = r1_column + 13'd1;
   assign r1_column_next = r1_current_last ? column_step : r1_column;
-  assign r1_at_boundary = r1_current_last & (column_step == string_columns);
+
+  // Find the boundary without the increment, because a consecutive pick waits for it
+  assign r1_at_boundary = r1_current_last & (r1_column == string_last);
 
   // R1 to R2, origin taken straight from the memory
   always_ff @(posedge clk or negedge rst_n) begin
