@@ -12,6 +12,7 @@ module bank_port
   input  logic [10:0] push_addr,
   input  logic [63:0] push_data,
   output logic busy,
+  output logic single,
 
   // Reserved read at R2, byte out at R4
   input  logic read,
@@ -32,6 +33,7 @@ module bank_port
   // Serve the reserved read first, otherwise write the oldest word
   assign pop = (count != 3'd0) & ~read;
   assign busy = (count != 3'd0);
+  assign single = (count == 3'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -23,6 +23,7 @@ module scheduler
 
   // Blocking conditions
   input  logic [7:0] bank_busy,
+  input  logic [7:0] bank_single,
   input  logic state_write,
   input  logic [8:0] state_write_addr,
   input  logic r1_continue,
@@ -67,6 +68,7 @@ module scheduler
   end
 
   logic [NUM_GROUPS-1:0] eligible;
+  logic [7:0] bank_free;
   logic [NUM_GROUPS-1:0] blocked;
   logic next_written;
   logic [NUM_GROUPS-1:0] r1_pick;
@@ -151,6 +153,13 @@ module scheduler
   // Mark the group of the read in R1
   assign r1_onehot = r1_pick & {NUM_GROUPS{r1_valid}};
 
+  // Free a bank whose queue is empty, or holds a single word that it writes before this pick reaches R2, because the
+  // read in R1 goes to another bank. The word that the pick needs was queued four cycles or more before, so it is that
+  // word or one written already.
+  for (genvar b = 0; b < 8; b++) begin : bank
+    assign bank_free[b] = ~bank_busy[b] | (bank_single[b] & ~(r1_valid & (r1_member[2:0] == 3'(b))));
+  end
+
   // A group reads when active, with a credit, data, a free bank, no read in R1 and no switch in the cycle before
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : request
     assign eligible[g] = (records[g].state == GROUP_ACTIVE)
@@ -159,7 +168,7 @@ module scheduler
                        & ~at_boundary[g]
                        & ~switched[g]
                        & ~r1_onehot[g]
-                       & ~bank_busy[current[g][2:0]]
+                       & bank_free[current[g][2:0]]
                        & ~blocked[g];
     if (g == 0) begin : first
       assign upper[g] = 1'b0;
@@ -196,7 +205,7 @@ module scheduler
   // arbitration never waits for the read state; the next member's bank and a port B write of its record, which are
   // known only once the read state arrives, cancel the pick before it takes a credit or a bank.
   assign consecutive_pick = ~found_any & r1_continue & r1_has_data & ~r1_at_boundary;
-  assign next_busy = bank_busy[r1_member_next[2:0]];
+  assign next_busy = ~bank_free[r1_member_next[2:0]];
   assign next_hit = write_now & (write_now_addr == r1_member_next);
   assign consecutive_grant = consecutive_pick & ~next_busy & ~next_hit;
 

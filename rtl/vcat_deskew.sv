@@ -170,6 +170,7 @@ module vcat_deskew
   logic [8:0] r2_offset;
   logic [10:0] r2_base;
   logic [7:0] bank_busy;
+  logic [7:0] bank_single;
   logic [7:0] bank_read;
   logic [10:0] bank_addr;
   logic [2:0] lane;
@@ -540,6 +541,7 @@ module vcat_deskew
     .at_boundary(at_boundary),
     .switched(switched),
     .bank_busy(bank_busy),
+    .bank_single(bank_single),
     .state_write(read_state_write_next),
     .state_write_addr(read_state_write_next_addr),
     .r1_continue(r1_continue),
@@ -575,6 +577,7 @@ module vcat_deskew
     .push_addr(push_addr),
     .push_data(push_data),
     .busy(bank_busy[0]),
+    .single(bank_single[0]),
     .read(bank_read[0]),
     .read_addr(bank_addr),
     .lane(lane),
@@ -590,6 +593,7 @@ module vcat_deskew
     .push_addr(push_addr),
     .push_data(push_data),
     .busy(bank_busy[1]),
+    .single(bank_single[1]),
     .read(bank_read[1]),
     .read_addr(bank_addr),
     .lane(lane),
@@ -605,6 +609,7 @@ module vcat_deskew
     .push_addr(push_addr),
     .push_data(push_data),
     .busy(bank_busy[2]),
+    .single(bank_single[2]),
     .read(bank_read[2]),
     .read_addr(bank_addr),
     .lane(lane),
@@ -620,6 +625,7 @@ module vcat_deskew
     .push_addr(push_addr),
     .push_data(push_data),
     .busy(bank_busy[3]),
+    .single(bank_single[3]),
     .read(bank_read[3]),
     .read_addr(bank_addr),
     .lane(lane),
@@ -635,6 +641,7 @@ module vcat_deskew
     .push_addr(push_addr),
     .push_data(push_data),
     .busy(bank_busy[4]),
+    .single(bank_single[4]),
     .read(bank_read[4]),
     .read_addr(bank_addr),
     .lane(lane),
@@ -650,6 +657,7 @@ module vcat_deskew
     .push_addr(push_addr),
     .push_data(push_data),
     .busy(bank_busy[5]),
+    .single(bank_single[5]),
     .read(bank_read[5]),
     .read_addr(bank_addr),
     .lane(lane),
@@ -665,6 +673,7 @@ module vcat_deskew
     .push_addr(push_addr),
     .push_data(push_data),
     .busy(bank_busy[6]),
+    .single(bank_single[6]),
     .read(bank_read[6]),
     .read_addr(bank_addr),
     .lane(lane),
@@ -680,6 +689,7 @@ module vcat_deskew
     .push_addr(push_addr),
     .push_data(push_data),
     .busy(bank_busy[7]),
+    .single(bank_single[7]),
     .read(bank_read[7]),
     .read_addr(bank_addr),
     .lane(lane),
