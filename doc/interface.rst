@@ -131,7 +131,9 @@ Latency, counted in clock edges from the edge at which the demapper launches
 ``dm_credit``: for a group with data, the demapper captures the byte at edge 8,
 so ``dm_valid`` is high in the cycle after edge 7. A burst of ``k`` credits for
 one group in consecutive cycles ends with its last byte captured at edge
-``2k + 6``.
+``k + 7``. Each byte of another group sent in between moves the end by an edge,
+and so does each cycle in which the group's next read waits for its bank or for
+a write of its member's state (specification, section Reading).
 
 LCAS report port (east)
 -----------------------

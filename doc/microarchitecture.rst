@@ -167,10 +167,10 @@ Count clock edges from the one at which the demapper launches ``dm_credit``
      - Work
    * - R0
      - 2
-     - Round robin over the eligible groups, credit taken, read-state address of the group's current member on port A
+     - Round robin over the eligible groups, credit taken, read-state address of the group's current member on port A; with no group eligible, a consecutive pick of the group in R1 with the address of its next member
    * - R1
      - 3
-     - Read state arrives (6.6 ns). The next member and its last mark go back to the group entry through a 2:1 mux whose select is known since R0; the offset, column count and flags are formed from registered values. The origin is registered as it comes.
+     - Read state arrives (6.6 ns). The next member and its last mark go back to the group entry through a 2:1 mux whose select is known since R0, and to the port A address of a consecutive pick; the offset, column count and flags are formed from registered values. The origin is registered as it comes. A consecutive pick in R1 takes its credit.
    * - R2
      - 4
      - Word address ``base + ((origin + offset) mod R) div 8`` and lane, then the band crossing to the bank, which samples it at edge 5
@@ -185,8 +185,9 @@ Count clock edges from the one at which the demapper launches ``dm_credit``
      - ``dm_valid``, ``dm_data`` and ``dm_group`` are driven; the demapper captures them at edge 8
 
 A credit therefore comes back as a byte that the demapper captures eight edges
-after it launched the credit, and a group is eligible again two cycles after it
-was picked, so a burst of ``k`` credits ends ``2k + 6`` edges after the first.
+after it launched the credit, and a group that no other group competes with is
+picked again in the next cycle, so a burst of ``k`` credits ends ``k + 7`` edges
+after the first.
 The address add sits in R2 rather than R1, because the read state arrives
 6.6 ns into R1 and R2 has the slack; the latency is the same.
 
@@ -198,6 +199,23 @@ The round robin takes the lowest eligible group above the last winner, else
 the lowest eligible group, each found as the lowest set bit of each block of
 eight in the lowest block that has one. The one-hot result selects the entry's
 fields with AND-OR trees.
+
+When no group is eligible, the group in R1 is picked again for its next member
+(a consecutive pick). Its conditions are registered: the group state's
+``r1_continue`` (active, a credit left after the one that the read in R1 still
+takes, count valid, no restart, activation or reference change in this cycle,
+no switch in the cycle before) and the R1 stage's ``r1_has_data`` and
+``r1_at_boundary``. The late next member gives the port A address and the R1
+member, and it cancels the pick when its bank is not free or the port B write
+announced in the cycle before goes to its record. A cancelled pick still reads
+port A unless that record is written, so that the read enable waits for the
+address compare only; it sets no ``r1_valid`` and takes no credit. The R1
+fields of a consecutive pick are the R1 results of the read before it, and its
+count, heads and select come from the entry through the same AND-OR trees. The
+credit is taken in R1 (``r1_consecutive``) rather than at the grant, so that
+the cancel stays off the credit counts, and a consecutive pick after another
+one needs two credits left. A bank is free when its queue is empty, or holds a
+single word while the read in R1 goes to another bank.
 
 Group state
 -----------
@@ -222,7 +240,7 @@ or the priority in the table.
      - Mailbox
    * - Credit count (free clock)
      - 4
-     - Credit register (+1) and R0 grant (-1), both in one cycle
+     - Credit register (+1), and the R0 grant of an ordinary pick or the R1 stage of a consecutive pick (-1), both in one cycle
    * - Count (lap and position), count valid, absolute, later, hold and again marks, catching up
      - 12 + 6
      - Count step; a reference change by the controller clears count valid and sets the marks, and the switch after it turns the hold mark into the again mark
@@ -400,10 +418,12 @@ Memory ports
    * - Bank (single port)
      - Reserved R2 read, else the oldest queued word
 
-The scheduler grants no read to a bank whose queue holds a word, and the count
-that lets a group read reaches the entry three cycles after the word is queued,
-so a read never finds its word in the queue. With the two reads already reserved
-when a word arrives, a queue holds at most three words of its four.
+The scheduler grants a read of a bank whose queue is empty, or holds a single
+word while the read in R1 goes to another bank, so that the bank writes that
+word before the new read reaches R2. The count that lets a group read reaches
+the entry three cycles after the word is queued, so a read never finds its word
+in the queue. With the two reads already reserved when a word arrives, a queue
+holds at most three words of its four.
 
 Controller
 ----------
@@ -563,13 +583,13 @@ Hazards
    * - Hazard
      - Resolution
    * - Two-port read and write of one address in one cycle
-     - Write state: the W1 read is skipped and forwarded; the prefetch and mailbox reads wait for W3, and the prefetch waits for a mailbox write. Read state: the scheduler blocks the group whose next current member is written in that cycle.
+     - Write state: the W1 read is skipped and forwarded; the prefetch and mailbox reads wait for W3, and the prefetch waits for a mailbox write. Read state: the scheduler blocks the group whose next current member is written in that cycle, and cancels a consecutive pick whose next member is written in it.
    * - Byte of a member in flight during a config write
      - W3 writes with a mask that leaves the group field alone; a forwarded record takes the new group.
    * - Read of a word still in a bank queue
      - No read is granted to a bank with a queued word, and the count follows the word by three cycles.
    * - Group picked again before R1 has updated it
-     - A group in R1 is not eligible.
+     - A group in R1 is not eligible; its consecutive pick takes the walk fields from the R1 results.
    * - Offset compared with a boundary in the wrong lap
      - A 13-bit column count since the last switch finds the boundary after exactly 4,352 (VC-12) or 3,200 (VC-11) columns, because a string is longer than the offset's modulus.
    * - Count left over from an old reference
@@ -577,7 +597,7 @@ Hazards
    * - Bytes of one reference in consecutive cycles
      - The count step takes the count that it is writing back in the same cycle.
    * - Fill judged against an offset that a read moves
-     - The judgement takes the offset with the new count; if R1 moves the offset in that cycle, the judgement is left to the next byte, and R1 sets ``has_data`` itself.
+     - The judgement takes the offset with the new count, the one that R1 leaves when the group is in R1 in that cycle; a read in the cycle of the judgement sets ``has_data`` itself.
    * - Controller and switch on one list
      - The controller writes the pending list only while ready is 0; the switch consumes ready.
    * - Switch to a head that port B writes in the next cycle
@@ -609,7 +629,7 @@ Assertions
      - ``bank_port``
    * - No address of a two-port memory is read on port A in a cycle in which port B writes it
      - ``state_sram``
-   * - Every credit count moved by its credit less its grant, saturating at 15 (credit conservation for every group)
+   * - Every credit count moved by its credit less its take (the R0 grant of an ordinary pick, the R1 stage of a consecutive pick), saturating at 15 (credit conservation for every group)
      - ``group_state``
    * - Every grant holds a credit
      - ``scheduler``
@@ -838,4 +858,9 @@ muxes at 24 groups: the same RTL with the controller record behind a gate of
 its own gave 39,582 cells. The tightest paths are R1 (read-state data at 6.6 ns
 to the blocked flags and the entries), the controller's list insert (the
 compared address to the write mask) and the count step, which is split over
-three cycles (take, step and write back, judge) to stay within the period.
+three cycles (take, step and write back, judge) to stay within the period. The
+consecutive pick adds R1 paths from the read-state data through the next-member
+mux to the port A address, through the compare with the written address to the
+port A read enable and ``r1_valid``, and through the bank lookup to
+``r1_valid`` and ``r1_consecutive``. Its registered conditions reach only
+those three, since the R1 fields load in every cycle.

@@ -416,6 +416,15 @@ After the member with the last flag the read offset steps by one. When the
 offset reaches the next boundary, the group switches to the pending list if it
 is ready. If it is not ready the group waits at the boundary.
 
+In each cycle the scheduler picks one group, round robin among the groups that
+can read. The group whose read it picked in the cycle before is left out,
+because its next member is still on its way from the read state. When no other
+group can read, that group reads its next member in the next cycle as well (a
+consecutive read), so a group on its own reads one member a cycle. A
+consecutive read gives way for the cycle when its member's bank cannot take it
+or port B writes its member's record (Bank ports and conflicts), and the group
+then reads that member in a later cycle.
+
 When a group first becomes active, its read offset is set to the boundary of
 the string after the one it aligned on, and its first byte is the first payload
 byte of that string.
@@ -446,8 +455,10 @@ Each output byte takes one credit of its group. The demapper holds eight
 credits a group. A credit received at the port makes its group eligible in the
 next cycle, and a grant reaches ``dm_data`` six cycles later, so a credit for a
 group with data comes back as a byte eight cycles after the demapper sent it.
-A group can be picked at most every second cycle, so a burst of ``k`` credits
-for one group takes ``2k + 6`` cycles.
+A burst of ``k`` credits sent for one group in consecutive cycles takes
+``k + 7`` cycles while no other group can read. Each read of another group in
+between adds a cycle, and so does each cycle in which the group's next read
+gives way.
 
 Read pipeline
 -------------
@@ -458,9 +469,9 @@ Read pipeline
    * - Cycle
      - Work
    * - R0
-     - The scheduler picks a group, round robin among those eligible, takes a credit, reserves the member's bank for R2, and sends the read-state address
+     - The scheduler picks a group, round robin among those eligible, or else the group in R1 for its next member. It reserves the member's bank for R2 and sends the read-state address. A pick among the eligible groups takes its credit here.
    * - R1
-     - Read state arrives (6.6 ns at the slow corner); the word address is formed and registered; the next member goes back to the group state
+     - Read state arrives (6.6 ns at the slow corner); the word address is formed and registered; the next member goes back to the group state, and is the read-state address when R0 picks the same group again. A pick of the group in R1 takes its credit here.
    * - R2
      - The address crosses the band to the bank port and is sampled by the bank
    * - R3
@@ -470,13 +481,23 @@ Read pipeline
    * - R5
      - The output register drives ``dm_valid``, ``dm_data`` and ``dm_group``
 
+The pick of the group in R1 is decided on registered conditions only: a credit
+left after the one that its read in R1 still takes, data after that read, no
+boundary, and no restart, activation or change of reference in that cycle. The
+next member arrives late in R1, so it gives only the read-state address, and it
+cancels the pick when its bank cannot take the read or port B writes its record
+in the same cycle. A cancelled pick takes no credit and reserves no bank.
+
 Bank ports and conflicts
 ------------------------
 
 A bank port serves the reserved read first and otherwise writes the oldest
-queued word. The scheduler grants no read to a bank whose write queue holds a
-word, and a word is queued in the same cycle as the byte that completes it
-updates the bytes-written count. A read therefore never finds its word still in
+queued word. A word is queued in the same cycle as the byte that completes it
+updates the bytes-written count, so the word that a read needs was queued at
+least four cycles before the read is granted. The scheduler grants a read of a
+bank whose write queue is empty, or holds a single word while the read in R1
+goes to another bank, since the bank then writes that word by the next cycle,
+before the new read reaches it. A read therefore never finds its word still in
 the queue, and the queue, four words deep, never fills (an assertion checks
 this). Reads and writes together need at most 90.1% of the bank cycles at full
 load.
@@ -489,9 +510,11 @@ hold each group's epoch figures. The microarchitecture description (section
 Memory packing) gives the fields of each word and their sum.
 
 The scheduler reads the record on port A in R0. The controller reads and writes
-on port B, and never writes a member's record in the cycle in which port A reads
-it, because the two-port memories have no conflict handling. A configuration
-write uses the bit masks so that it changes only its own fields.
+on port B and announces each write a cycle ahead. Port A never reads a record
+in the cycle in which port B writes it, because the two-port memories have no
+conflict handling. The scheduler holds off a group whose current member is
+written, and a consecutive read of a member that is written gives way. A
+configuration write uses the bit masks so that it changes only its own fields.
 
 LCAS
 ----
@@ -544,19 +567,32 @@ Read margin
    stamp's error of one byte.
 
 Reader lag
-   A group is read at most every second cycle, so a column of ``k`` members
-   at most every ``2k`` cycles. With the members' bytes spread over the
-   frame, or in bursts of at most five bytes of one member, the reference's
-   bytes come no faster than the reader takes them but for a burst, and the
-   fill stays below 24, the 16 of the read margin and a word for a burst of
-   five. When a frame's bytes come back to back (interface
+   A group reads one member a cycle while no other group can read (Reading),
+   a column of ``k`` members in ``k`` cycles. With the members' bytes spread
+   over the frame, or in bursts of at most five bytes of one member, the
+   reference's bytes come no faster than the reader takes them but for a
+   burst, and the fill stays below 24, the 16 of the read margin and a word
+   for a burst of five. When a frame's bytes come back to back (interface
    specification, section Pointer processor port), the members of a group
-   send in turn at most one byte each in ``k`` cycles, or the member of a
-   group of one in every cycle, and the reader falls behind by up to half of
-   the frame's payload bytes, 17 for VC-12 and 13 for VC-11, before it reads
-   them in the rest of the frame. The second overrun limit (Reading) allows
-   50 bytes for VC-12 and 41 for VC-11, a whole frame's payload bytes above
-   the read margin.
+   send in turn one byte each in ``k`` cycles, which is the reader's own
+   pace, or the member of a group of one in every cycle. A group of one has
+   no differential delay, so only the second overrun limit applies to it.
+   The count reaches the reader four cycles after the reference's byte, so a
+   reader that keeps the pace is judged at a fill of 18 at most in a group of
+   three or more, and 19 in a group of two. It falls behind by a column for each ``k`` cycles in which
+   its read gives way (Bank ports and conflicts), and it catches up in the
+   frame's idle cycles. A port B write of a member's record costs at most one
+   read. The controller writes each member's record a few times in an epoch,
+   at the visit that takes its string and in the edits of the pending list,
+   which costs at most four columns in a frame. A queued word costs a read
+   only when its bank holds a second word or serves the read in R1 as well,
+   which needs two members of the group in one bank. With the members in
+   different banks the fill therefore stays at 22 or below, or 23 in a group
+   of two. Members that share a bank share its cycles with their words, up to
+   five for each member in a frame's 34 payload bytes (four in 25 for VC-11),
+   so such a group falls up to five columns (four) further behind. The second
+   overrun limit (Reading) allows 50 bytes for VC-12 and 41 for VC-11, a whole
+   frame's payload bytes above the read margin.
 
 Usable delay
    The earliest member must not overwrite a byte before it is read, which
@@ -565,9 +601,12 @@ Usable delay
    frames, 1.76 ms) and 352 for VC-11 (14.1 frames, 1.76 ms). In byte
    times, which count the member's overhead bytes too, that is
    ``480 * 35 / 34 = 494`` and ``352 * 26 / 25 = 366``, rounded down. With a
-   frame's bytes back to back the fill may reach 33 (VC-12) or 29 (VC-11),
-   so a group whose delay lies within 10 byte times (VC-12) or 6 (VC-11) of
-   the limit can then overrun.
+   frame's bytes back to back and the members of a group in different banks,
+   the fill stays at 23 or below (Reader lag), so at the limit fill plus
+   delay stays at 503 or below for VC-12 and 375 for VC-11, under the 504
+   and 376 of the first overrun limit. A group whose members share a bank
+   can reach a fill of 28 (27 for VC-11) with back-to-back bytes, which
+   leaves it a usable delay of 488 byte times for VC-12 and 361 for VC-11.
 
 Throughput
    At 85.54 MHz a frame has 10,692 cycles. A full VC-12 load brings 8,820 bytes
