@@ -862,5 +862,6 @@ three cycles (take, step and write back, judge) to stay within the period. The
 consecutive pick adds R1 paths from the read-state data through the next-member
 mux to the port A address, through the compare with the written address to the
 port A read enable and ``r1_valid``, and through the bank lookup to
-``r1_valid`` and ``r1_consecutive``. Its registered conditions reach only
-those three, since the R1 fields load in every cycle.
+``r1_valid`` and ``r1_consecutive``. Its data and boundary conditions reach
+only those three, since the R1 fields load on an ordinary pick and whenever
+the group in R1 may continue.

@@ -278,18 +278,20 @@ module scheduler
     end
   end
 
-  // R0 to R1 in every cycle, as the fields count only with r1_valid; an enable would put the consecutive pick on
-  // every field's load
+  // R0 to R1. The fields count only with r1_valid, so they load whenever the group in R1 may continue, and the load
+  // waits for neither its data nor its boundary.
   always_ff @(posedge clk) begin
-    r1_group <= winner;
-    r1_member <= pick_member;
-    r1_offset <= pick_offset;
-    r1_count <= r0_count;
-    r1_column <= pick_column;
-    r1_select_b <= r0_select_b;
-    r1_current_last <= pick_last;
-    r1_head <= r0_head;
-    r1_head_last <= r0_head_last;
+    if (found_any || r1_continue) begin
+      r1_group <= winner;
+      r1_member <= pick_member;
+      r1_offset <= pick_offset;
+      r1_count <= r0_count;
+      r1_column <= pick_column;
+      r1_select_b <= r0_select_b;
+      r1_current_last <= pick_last;
+      r1_head <= r0_head;
+      r1_head_last <= r0_head_last;
+    end
   end
 
   // Step the offset after the last member of a column, known since R0; only the next member comes late
