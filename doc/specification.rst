@@ -212,8 +212,9 @@ lasts at least 16 cycles for each provisioned member, 4 for each other member
 number, and 512 more, for example 1,712 cycles for 16 VC-12 members. A frame
 shorter than 125 us must also last two cycles for each payload byte of any one
 group and one cycle for each payload byte of the other groups (2,618 cycles
-for a VC-12 group of 31 among 46 members), because a group is read at most
-every second cycle and the other groups take their turns between. Otherwise
+for a VC-12 group of 31 among 46 members), because a group is read every
+second cycle while other groups have data, and they take their turns between
+(Reading). Otherwise
 the group's reader falls behind by more than the reader lag. A 125 us frame
 at the rated clocks (10,692 cycles or more) carries the full load, also with
 a group of 63 members (testbench run ``workload``). On each visit the
