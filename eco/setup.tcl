@@ -72,6 +72,9 @@ proc clock_buffers_ahead {clock_pin} {
         if {$driver eq "NULL" || [is_port $driver]} break
         set inst [$driver getInst]
         if {![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} break
+
+        # Stop at a buffer that the clock tree fixed, such as a bank's pin buffer
+        if {[$inst isDoNotTouch]} break
         lappend buffers $inst
         set net [[$inst findITerm A] getNet]
         if {$net eq "NULL" || [llength [$net getITerms]] != 2} break
