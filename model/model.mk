@@ -27,7 +27,9 @@ MODEL_VARIANTS := \
   list_switch.NO_STALL \
   list_switch.READY_AT_CLOSE \
   list_switch.NO_HEAD_COPY \
-  list_switch.NO_READY_UNCHANGED
+  list_switch.NO_READY_UNCHANGED \
+  list_switch.NO_WRITE_CANCEL \
+  list_switch.ONE_CREDIT_LEFT
 
 model_expect.lcas_exchange.SPEC_RSACK := RS-Ack toggled while no change was pending
 model_expect.lcas_exchange.SPEC_RSACK_QUIET := RS-Ack taken for a change that the sink had not seen
@@ -46,6 +48,8 @@ model_expect.list_switch.NO_STALL := port B writes the record that port A reads
 model_expect.list_switch.READY_AT_CLOSE := switch exposes a list
 model_expect.list_switch.NO_HEAD_COPY := read of undefined value in head
 model_expect.list_switch.NO_READY_UNCHANGED := deadlock
+model_expect.list_switch.NO_WRITE_CANCEL := consecutive read of the record that port B writes
+model_expect.list_switch.ONE_CREDIT_LEFT := read without a credit
 
 # A liveness failure shows only after the whole search, so those variants take more threads.
 model_threads.lcas_exchange.NO_FAIL_REPORT := $(MODEL_THREADS)
