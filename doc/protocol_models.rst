@@ -18,9 +18,10 @@ You run both Murphi models with ``make model``. The target is defined in
 ``rumur`` (version 2025.02.02 was used). Every verifier is generated into
 ``build/model/``, compiled with ``-O2 -mcx16`` and run with a limit of
 300 seconds. The two models must finish with no error. The target then builds
-17 variants of them, each with one rejected rule or one seeded fault turned on,
-and requires each variant to fail with its own message. This shows that every
-check can fail.
+19 variants of them, each with one rejected rule or one seeded fault turned on,
+and requires each variant to fail with its own message, which shows that the
+check that gives the message can fail. The figures below come from one complete ``make model`` on 4
+threads, which took 7.2 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -34,21 +35,25 @@ check can fail.
      - 4
      - 13,315,799
      - 37,362,681
-     - 117 s
+     - 126 s
    * - ``list_switch``
      - 4
-     - 18,608
-     - 33,023
-     - under 1 s
-   * - 17 variants
+     - 73,308
+     - 621,396
+     - 3 s
+   * - 13 LCAS variants
      - 1 or 4
-     - 19 to 6,068,699
+     - 39 to 6,569,572
      -
-     - 4 min in all
+     - 229 s of search in all
+   * - 6 list switch variants
+     - 1
+     - 27 to 1,700
+     -
+     - under 1 s each
 
-A complete ``make model`` took 6.5 minutes on 4 threads. The variants are
-independent, so ``make -j2 model`` shortens it. Set ``MODEL_THREADS`` to change
-the thread count.
+The variants are independent, so ``make -j2 model`` shortens the run. Set
+``MODEL_THREADS`` to change the thread count.
 
 The reference model runs as ``python3 model/ref_model.py CASE [--bytes N]
 [--rules written]`` and prints its result as JSON. Its self-test runs with
@@ -134,10 +139,14 @@ List switch model
 -----------------
 
 ``model/list_switch.m`` models one group's read-state records, group state
-registers, scheduler stages R0 and R1, and the controller's list edits. Every
-rule firing is one ``core_clk`` cycle. It has four member records with SQ 2,
-0, 3 and 1 (so SQ order differs from member order), a list of one to three
-members, one change per string and two read offsets per string. Its tables:
+registers, scheduler stages R0 and R1, the group's credits, and the
+controller's list edits. Every rule firing is one ``core_clk`` cycle. It has
+four member records with SQ 2, 0, 3 and 1 (so SQ order differs from member
+order), a list of one to three members, one change per string and two read
+offsets per string. Each member has a bank of its own. The demapper holds
+three credits of the group, and a byte gives its credit back in the cycle of
+its R1. The demapper may send that credit again from the next cycle. Its
+tables:
 
 .. list-table::
    :header-rows: 1
@@ -148,24 +157,50 @@ members, one change per string and two read offsets per string. Its tables:
      - ``next`` and ``last`` of lists A and B, origin written
    * - Group state
      - active list, head of A and of B, current member, offset, ready, waiting
-       at the boundary, switched
+       at the boundary, switched, credit count, held after a switch
+   * - R0 conflict registers
+     - port B write announced for this cycle and its member, group blocked
    * - R1 stage
-     - valid, next member and last flag read in R0
+     - valid, consecutive pick, member, next member and last flag read in R0
+   * - Demapper
+     - credits held
    * - Controller
      - state, member being edited, walk candidate, previous member, latched
        next and last
 
-In each cycle the scheduler may pick the group if it is neither in R1 nor
-waiting. In R0 it reads the current member's record on port A. In R1 the next
-member goes back to the group state. After the member with the last flag the
-offset steps and the walk returns to the head. At the string boundary the group
-switches to the pending list if it is ready, and waits otherwise. The
-controller makes one port B access a cycle. After a switch it copies the new
-active list into the pending fields, one read and one write a member. At the
-epoch close (any cycle after the copy) it inserts or removes one member by
-walking the pending list one read a cycle. It then marks the list ready. It
-holds a write for a cycle when port A reads the same record in that cycle.
-These are the only stall and the only wait in the model.
+Three inputs are free in every cycle: whether the group has data and no other
+group wins the pick, whether the demapper sends a credit, and whether the write
+queue of the bank that the pick reads is empty, holds one word, or more.
+
+The scheduler picks the group when it has a credit and is not in R1, not
+waiting at the boundary, not held after a switch and not blocked, and when the
+bank of its current member is free. A bank is free when its queue is empty, or
+holds one word while the read in R1 goes to another bank. In R0 it reads the
+current member's record on port A and takes a credit. In R1 the next member
+goes back to the group state. After the member with the last flag the offset
+steps and the walk returns to the head. At the string boundary the group
+switches to the pending list if it is ready, and waits otherwise. The group is
+held for the cycle after a switch.
+
+While the group is in R1 and no other group wins, the scheduler picks the group
+again for the next member that R1 gives (a consecutive pick). The pick is
+decided on registered conditions: a credit left after the one that the read in
+R1 still takes (so two after a consecutive read), no boundary in R1, and no
+switch in the cycle before. The next member cancels the pick when its bank is
+not free or when port B writes its record in that cycle. A pick cancelled for
+its bank still reads port A. A consecutive pick takes its credit in R1, and a
+cancelled one takes none.
+
+The controller makes one port B access a cycle. After a switch it copies the
+new active list into the pending fields, one read and one write a member. At
+the epoch close (any cycle after the copy) it inserts or removes one member by
+walking the pending list one read a cycle. It then marks the list ready, and a
+group waiting at the boundary switches in that cycle. It announces each write
+a cycle ahead, and the scheduler blocks the group for that cycle when the write
+goes to the member that will then be current. The block, the hold after a
+switch, the cancel of a consecutive pick and the wait at the boundary are the
+only stalls in the model, and the next member of a consecutive pick, taken
+from R1, is its only bypass.
 
 .. list-table:: Checks of the list switch model
    :header-rows: 1
@@ -181,20 +216,41 @@ These are the only stall and the only wait in the model.
    * - At each switch the pending list in the records, walked from its head,
        equals the list decided at the epoch close.
      - ownership
-   * - Port B never writes the record that port A reads in the same cycle.
+   * - Port B never writes the record that port A reads in the same cycle,
+       for a pick, a consecutive pick or a consecutive pick cancelled for its
+       bank.
      - conflict
+   * - Every read takes a credit that the group holds, and the credits at the
+       demapper, in the count and with an ordinary read in R1 always add up to
+       the demapper's credits.
+     - credit
    * - The reader always leaves a boundary, and the copy and the edit always
        finish. No state is a deadlock.
      - liveness, deadlock
 
 The model passes. Covers show that the reader waits at a boundary, that a
 member is inserted ahead of the head and at the tail, that the head and the
-tail are removed, and that lists of one and of three members are read.
+tail are removed, and that lists of one and of three members are read. Further
+covers show a consecutive read, a consecutive pick after a consecutive read
+and of the head after the last member, a consecutive pick cancelled for its
+bank and for a port B write, and a group blocked for a port B write. The
+controller never writes in the cycle after a switch, because the copy starts
+with a read. The model therefore does not show that the hold after a switch is
+needed, and with the hold removed it still passes.
 
 What the model leaves out: other groups on port A (their records differ, so
-they cannot conflict), R2 to R5 and the banks, credits and fill (the reader's
-pace is free), the write stage, mailbox accesses on port B, group start and
-stop, lists longer than three, and origin values (only whether one is written).
+they cannot conflict, and a pick of another group shows only as a cycle in
+which this group is not picked), R2 to R5 and the bank contents (the model
+does not check that a read finds its word written), the count and fill
+(whether the group has data is free, and so is the reader's pace), the byte
+latency and five of the demapper's eight credits, the write stage, mailbox
+accesses on port B, group start and stop, restart, activation and reference
+changes (which also stop a consecutive pick), lists longer than three, and
+origin values (only whether one is written). The controller copies and edits
+the pending list as the specification was first written. The design instead
+builds the pending list afresh at each report and keeps the last mark on the
+member before the last (microarchitecture description, section Decisions).
+Its port B writes fall in other cycles than the model's.
 
 Findings
 --------
@@ -330,11 +386,14 @@ specification should carry each of them.
    one cycle after the last write.
 #. Every epoch close marks the pending list ready, with or without a change,
    so every boundary switches (``NO_READY_UNCHANGED``).
-#. The controller holds a port B write for one cycle when port A reads the
-   same record in that cycle (``NO_STALL``). Port B reads never wait. The
-   compare uses the R0 address of the same cycle. If that path from the
-   round-robin pick is too slow, the controller can instead write a member's
-   record only in a cycle in which the member's group is in R1.
+#. The controller announces each port B write a cycle ahead, and the
+   scheduler blocks for that cycle a group whose current member is written
+   (``NO_STALL``). Port B reads never wait. A group is held for the cycle
+   after its switch, since its block was judged on the old walk.
+#. A consecutive pick is cancelled when port B writes its next member's record
+   in that cycle (``NO_WRITE_CANCEL``), or when that member's bank is not free.
+   Its credit is taken in R1, so after a consecutive read it needs two credits
+   left (``ONE_CREDIT_LEFT``).
 #. A member that leaves keeps its origin until the switch that takes it out of
    the active list. A joining member's origin is written in the same record
    write as its pending next field.
@@ -399,6 +458,15 @@ assertion.
      - Copy writes the head in the cycle in which R0 reads it
      - RTL assertion: no port B write to the address that port A reads in
        the same cycle. Directed case: edits of a group read every second cycle
+   * - ``NO_WRITE_CANCEL``
+     - Copy writes the next member in the cycle in which the group in R1 is
+       picked again for it
+     - The same RTL assertion, which also covers a consecutive pick. Directed
+       case: edits of a group read one member a cycle
+   * - ``ONE_CREDIT_LEFT``
+     - Consecutive read followed by another with one credit left
+     - RTL assertion of credit conservation in the group state. Directed case:
+       bursts of credits for a group that no other group competes with
    * - ``READY_AT_CLOSE``
      - Insert while the reader waits at the boundary
      - RTL assertion that the walk after a switch equals the decided list
