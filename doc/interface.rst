@@ -133,7 +133,8 @@ so ``dm_valid`` is high in the cycle after edge 7. A burst of ``k`` credits for
 one group in consecutive cycles ends with its last byte captured at edge
 ``k + 7``. Each byte of another group sent in between moves the end by an edge,
 and so does each cycle in which the group's next read waits for its bank or for
-a write of its member's state (specification, section Reading).
+a write of its member's state, and a string boundary within the burst moves it
+by two (specification, section Reading).
 
 LCAS report port (east)
 -----------------------

@@ -484,7 +484,9 @@ group with data comes back as a byte eight cycles after the demapper sent it.
 A burst of ``k`` credits sent for one group in consecutive cycles takes
 ``k + 7`` cycles while no other group can read. Each read of another group in
 between adds a cycle, and so does each cycle in which the group's next read
-gives way.
+gives way. A string boundary within the burst adds two, since the read that
+reaches the boundary has no consecutive read and the group waits a cycle after
+its switch.
 
 Read pipeline
 -------------
@@ -497,7 +499,7 @@ Read pipeline
    * - R0
      - The scheduler picks a group, round robin among those eligible, or else the group in R1 for its next member. It reserves the member's bank for R2 and sends the read-state address. A pick among the eligible groups takes its credit here.
    * - R1
-     - Read state arrives (6.6 ns at the slow corner); the word address is formed and registered; the next member goes back to the group state, and is the read-state address when R0 picks the same group again. A pick of the group in R1 takes its credit here.
+     - Read state arrives (6.6 ns at the slow corner, up to 7.0 ns as loaded in the layout); the word address is formed and registered; the next member goes back to the group state, and is the read-state address when R0 picks the same group again. A pick of the group in R1 takes its credit here.
    * - R2
      - The address crosses the band to the bank port and is sampled by the bank
    * - R3

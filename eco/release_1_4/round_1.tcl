@@ -1,7 +1,7 @@
 # Round 1: the scheduler's blocked flags
 
 # This round made the ECO stepping of release 1.4 (commit a02f685), where it
-# stood in eco/rounds. Later bases meet 10.716 ns at round 0, so make runs
+# stood in eco/rounds. Later bases have their own rounds there, so make runs
 # it only when asked: make eco ECO_ROUND_DIR=eco/release_1_4.
 
 # Round 0 found 24 setup misses at 10.716 ns, all at u_scheduler.blocked,
