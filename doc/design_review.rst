@@ -3,10 +3,10 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it by hand. A second reading added five more
-cases (R1 to R5), and the change of the ECO plan to one stepping was read
-the same way (R6). Each row gives the failing case, its severity, the fix now in
-the specification, and the test or run that covers it. A row stays open until
-that test or run exists and passes.
+cases (R1 to R5), and the change of the ECO plan to one stepping (R6) and the
+consecutive read (R7) were read the same way. Each row gives the failing case,
+its severity, the fix now in the specification, and the test or run that covers
+it. A row stays open until that test or run exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +39,8 @@ that test or run exists and passes.
    * - DR4
      - Grant to port took 7 cycles plus 2 for the credit, 9 against the 8 the demapper's pool is sized for.
      - serious
-     - Grant to port 6 cycles (the address add sits at the start of R2, since the read state arrives late in R1), credit to byte 8, a burst of ``k`` credits ``2k + 6``.
-     - Assertion that every grant reaches ``dm_data`` at R5; run ``resets`` checks one credit to an idle engine and bursts of 2 and 4 credits at edge 8 and ``2k + 6``; ``workload`` prints 8,568.
+     - Grant to port 6 cycles (the address add sits at the start of R2, since the read state arrives late in R1), credit to byte 8, a burst of ``k`` credits ``k + 7`` with the consecutive read of R7.
+     - Assertion that every grant reaches ``dm_data`` at R5; run ``resets`` checks one credit to an idle engine and bursts of 2 and 4 credits at edge 8 and ``k + 7``; ``workload`` prints 8,568.
      - closed (from the default start state)
    * - DR5
      - The write-state record needed 130 to 153 bits against 128.
@@ -119,4 +119,10 @@ that test or run exists and passes.
      - moderate
      - One ECO stepping, the routed base after the rounds aimed at 10.716 ns, binned at 89.42 or 93.31 MHz. Each revision keeps its own limits, constraints and ``[frozen]`` table. The stepping's Liberty views serve both clocks and take the larger setup uncertainty into ``minimum_period``.
      - Whole sign-off runs and release bars of ``vcat_deskew_eco`` and ``vcat_deskew_eco93`` on the stepping, and the view check of both revisions' constraints (run ``release_1_3``). The base of the mended RTL meets 10.716 ns at round 0, so no round has work, the stepping is the base unchanged, and the ``frozen`` check stops on both revisions again (run ``release_1_5``).
+     - open
+   * - R7
+     - With a frame's bytes back to back a group read every second cycle lagged by half a frame's payload bytes, so a group within 10 (VC-12) or 6 (VC-11) byte times of the delay limit overran. The change to a consecutive read was read the same way, by cases worked cycle by cycle and probe runs: members of one group that share a bank still overrun at the VC-12 limit, because the bank must also take their words (two members in bank 0 at 0 and 494 byte times reached a fill of 24, fill plus delay 504).
+     - serious
+     - A group that no other group competes with is read again in the cycle of its R1 for its next member, from the late read-state data; the pick gives way for a busy bank or a port B write of its record, and a bank whose queue holds one word takes the read while the read in R1 goes elsewhere. For members in different banks the fill stays at 23 or below, fill plus delay at the limit at 503 (VC-12) and 375 (VC-11). No fix yet for members that share a bank.
+     - Regression cases ``limit_burst_vc12`` and ``limit_burst_vc11`` (members in different banks) pass, and the directed bursts of run ``resets`` end at ``k + 7`` (run ``regression_1_7``); the list switch model covers the consecutive pick and its two cancels. No case runs members that share a bank near the limit.
      - open
