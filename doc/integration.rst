@@ -376,25 +376,33 @@ power-recovered at 11.690 ns alone. With no round, the stepping is the
 routed base itself.
 
 Round 0, sign-off of the routed base at a revision's period, decides which
-rounds are needed. In run ``release_1_6`` it finds the base meeting timing
-in every mode and corner at both clocks, with all 39 slack items passed, so
-``eco/rounds`` holds no round.
+rounds are needed. On the trial base of main's RTL (run ``trial_1_7``) it
+finds 11.183 ns met and 10.716 ns missed at 16 ends, 15 of them the
+scheduler's ``blocked`` flags, reached from a read-state memory's data
+output through the compare of the next member with the controller's write
+address, and one an address pin of bank B4. Round 1
+(``eco/rounds/round_1.tcl``) resizes the gates on those paths: 11 cells
+resized and 2 moved, none added, and the stepping meets 10.716 ns.
 
-.. list-table:: Round 0 of run ``release_1_6`` (sign-off)
+.. list-table:: Rounds 0 and 1 of run ``trial_1_7`` (sign-off)
    :header-rows: 1
 
    * - Figure
-     - 11.183 ns
-     - 10.716 ns
+     - Round 0, 11.183 ns
+     - Round 0, 10.716 ns
+     - Round 1, 10.716 ns
    * - Setup slack, ``func``, slow corner
-     - +0.954 ns
-     - +0.501 ns
+     - +0.337 ns
+     - -0.116 ns
+     - +0.142 ns
    * - Hold slack, ``func``, fast corner
-     - +0.064 ns
-     - +0.064 ns
+     - +0.041 ns
+     - +0.041 ns
+     - +0.041 ns
 
-The worst setup end at both clocks is ``u_bank_port_3.capture[51]``,
-reached from the data output of bank B3. The base of releases 1.1 to 1.4
+In run ``release_1_6`` round 0 found that release's base meeting both
+clocks (+0.954 ns and +0.501 ns), so its stepping was the base itself. The
+base of releases 1.1 to 1.4
 missed 10.716 ns at 24 of the scheduler's ``blocked`` flags, reached from
 a read-state memory's data output, and round 1 of release 1.4 (commit
 a02f685) resized two gates on their paths (run record ``speed_grade``).
