@@ -17,4 +17,6 @@ plusargs = ["+test=full_vc12", "+test=full_vc11", "+test=skew_vc12", "+test=skew
             "+test=silent_member_vc12", "+test=reprovision_vc12", "+test=alarm_status_vc12", "+test=mailbox_edges",
             "+test=reference_earlier_vc12", "+test=burst_group_vc12", "+test=burst_members_vc12",
             "+test=first_k4_late_vc12", "+test=delay_limit_vc12", "+test=delay_limit_vc11",
-            "+test=full_burst_vc12", "+test=full_burst_vc11"]
+            "+test=full_burst_vc12", "+test=full_burst_vc11", "+test=lost_latest_ok_vc12",
+            "+test=lost_latest_ok_vc11", "+test=first_strings_bad_vc12", "+test=first_strings_bad_vc11",
+            "+test=silent_reenable_vc12", "+test=silent_real_frame_vc11"]
