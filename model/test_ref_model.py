@@ -605,37 +605,41 @@ class LostAfterCloseVc11(unittest.TestCase):
 
 class LostLatestStopVc12(unittest.TestCase):
     # start pointers (write_start + 102 + 256 * M) mod 512, so 122, 252 and 402 for members 130, 131 and 132
-    # at string 0, and 378 for 130 at string 3
+    # at string 0
 
-    def test_loss_before_the_timeout(self):
-        # 132's IDLE report of string 2 at 300 comes last and does not count, so epoch 2 closes 16 frames after
-        # 130's report, at 0 + 16 * 35 = 560; K4 position 1 of string 3 comes at 70 + 4 * 35 = 210
+    def test_loss_before_the_timer(self):
+        # 132's IDLE report of string 2 at 300 comes last and does not count, so epoch 2 closes at its timer,
+        # 142 frames after 130's string start, at 0 + 18 * 35 = 630; K4 position 1 of string 3 comes at
+        # 70 + 4 * 35 = 210, when 131 is the latest and 130 the second latest
         result = ref_model.simulate(load("lost_latest_stop_vc12"))
-        self.assertEqual(loss_rows(result, 13), [(131, 3, 1, 210, [560], True, True, True)])
+        self.assertEqual(loss_rows(result, 13), [(131, 3, 1, 210, [630], True, True, False)])
+        self.assertEqual(result["groups"]["13"]["losses"][0]["replaced_by"], 130)
+        self.assertEqual([e["close"] for e in result["groups"]["13"]["epochs"]], ["report", "report", "timer",
+                                                                               "report", "report", "report"])
 
-    def test_group_stops_and_aligns_again(self):
-        # 131 is the latest member in the group, so the group stops at the boundary of string 3 and aligns
-        # again at epoch 3 with o(3) = 0, origin 378 for 130, and b(4) = 4352 mod 4096 - 102 = 154
+    def test_second_latest_carries_the_group(self):
+        # 130 takes 131's place, so the group stays active under anchor 0 and reads 130 alone from the boundary
+        # of string 3, b(3) = 13056 mod 4096 - 102 = 666, with its origin 122
         result = ref_model.simulate(load("lost_latest_stop_vc12"))
-        expect_lists(result, 13, {1: [130, 131, 132], 3: [], 4: [130]})
-        self.assertEqual(ref_model.payload_bytes(result, 13, 3, 3), [])
+        expect_lists(result, 13, {1: [130, 131, 132], 3: [130]})
+        self.assertEqual(ref_model.payload_bytes(result, 13, 3, 3), [(130, 0), (130, 1), (130, 2)])
         boundaries = {c["from_string"]: c["boundary_offset"] for c in result["groups"]["13"]["payload"]}
-        self.assertEqual(boundaries, {1: 154, 3: None, 4: 154})
-        self.assertEqual(payload_from(result, 13, 4)["origins"], {"130": 378})
-        self.assertEqual([e["anchor"] for e in result["groups"]["13"]["epochs"]], [0, 0, None, 3, 3, 3])
-        joins = [(j["member"], j["string"], j["start_pointer"], j["offset"], j["origin"], j["previous_origin"])
-                 for j in result["groups"]["13"]["joins"] if j["string"] > 0]
-        self.assertEqual(joins, [(130, 3, 378, 0, 378, None)])
+        self.assertEqual(boundaries, {1: 154, 3: 666})
+        self.assertEqual(payload_from(result, 13, 3)["origins"], {"130": 122})
+        self.assertEqual([e["anchor"] for e in result["groups"]["13"]["epochs"]], [0] * 6)
+        self.assertEqual([j for j in result["groups"]["13"]["joins"] if j["string"] > 0], [])
 
     def test_reports_and_figures(self):
-        # 131 starts at 71 (frame 2, half 0) and 132 at 301 (frame 8, half 10), 70 and 300 after 130
+        # 131 starts at 71 (frame 2, half 0) and 132 at 301 (frame 8, half 10), 70 and 300 after 130; from
+        # epoch 2 130 is both the earliest and the latest
         result = ref_model.simulate(load("lost_latest_stop_vc12"))
         fields = ("sq", "status", "rs_ack", "rx_mst_base", "in_group")
         self.assertEqual(tuple(report_of(result, 131, 2)[k] for k in fields), (1, "FAIL", 0, 2, True))
         self.assertIsNone(report_of(result, 131, 3))
         self.assertEqual(tuple(report_of(result, 132, 2)[k] for k in fields), (2, "OK", 0, 2, False))
+        self.assertEqual(tuple(report_of(result, 130, 3)[k] for k in fields), (0, "OK", 1, 3, True))
         self.assertEqual([epoch_figures(result, 13, m) for m in range(6)],
-                         [(132, 300), (132, 300), (131, 70), (130, 0), (130, 0), (130, 0)])
+                         [(132, 300), (132, 300), (130, 0), (130, 0), (130, 0), (130, 0)])
         # 132 leaves the sequence in string 2, so RS-Ack toggles at the boundary of string 3
         epochs = result["groups"]["13"]["epochs"]
         self.assertEqual([e["rs_ack_from_next"] for e in epochs], [0, 0, 1, 1, 1, 1])
@@ -649,12 +653,13 @@ class LostLatestStopVc12(unittest.TestCase):
         result = ref_model.simulate(case)
         self.assertEqual(loss_rows(result, 13), [(131, 3, 1, 210, [300], True, False, False)])
         expect_lists(result, 13, {1: [130, 131, 132], 3: [130, 132]})
+        self.assertEqual(epoch_figures(result, 13, 2), (132, 300))
 
     def test_idle_report_within_a_frame_is_refused(self):
-        # 132's IDLE report at 90 lies within a frame of 131's at 70, so the epoch closes at 70 or at 560
+        # 132's IDLE report at 90 lies within a frame of 131's at 70, so the epoch closes at 70 or at 630
         case = load("lost_latest_stop_vc12")
         case["members"][2]["delay"] = 90
-        with self.assertRaisesRegex(ref_model.CaseError, r"between the possible closes \[70, 560\]"):
+        with self.assertRaisesRegex(ref_model.CaseError, r"between the possible closes \[70, 630\]"):
             ref_model.simulate(case)
 
 
@@ -890,6 +895,236 @@ class AddedMemberWithShorterPath(unittest.TestCase):
         self.assertEqual([e["reference"] for e in epochs], [2] * 6)
         self.assertEqual([r["status"] for r in reports(result, 3)], ["OK"] + ["FAIL"] * 5)
         self.assertEqual({r["status"] for r in reports(result, 0)}, {"OK"})
+
+
+class LostLatestSilentVc12(unittest.TestCase):
+    # start pointers (write_start + 102 + 256 * M) mod 512, so 142, 272 and 432 for members 90, 91 and 92 at
+    # string 0
+
+    def test_timer_close_and_loss(self):
+        # silent 91 owes its report of string 2, so epoch 2 closes at its timer, 142 frames after 90's string
+        # start, at 0 + 18 * 35 = 630; K4 position 1 of string 3 comes at 300 + 4 * 35 = 440, when 92 is the
+        # latest and 90 the second latest
+        result = ref_model.simulate(load("lost_latest_silent_vc12"))
+        self.assertEqual(loss_rows(result, 9), [(92, 3, 1, 440, [630], True, True, False)])
+        self.assertEqual(result["groups"]["9"]["losses"][0]["replaced_by"], 90)
+        epochs = result["groups"]["9"]["epochs"]
+        self.assertEqual([e["close"] for e in epochs], ["report", "report", "timer", "report", "report", "report"])
+        self.assertEqual([e["missed"] for e in epochs], [[], [], [91], [], [], []])
+
+    def test_earliest_member_carries_the_group(self):
+        # 90 takes 92's place and carries the group alone from b(3) = 13056 mod 4096 - 102 = 666; 92 joins again
+        # at epoch 4 with pointer 432, o(4) = 17408 mod 4096 = 1024, origin (432 - 1024) mod 512 = 432, and reads
+        # from b(5) = 21760 mod 4096 - 102 = 1178
+        result = ref_model.simulate(load("lost_latest_silent_vc12"))
+        expect_lists(result, 9, {1: [90, 92, 91], 3: [90], 5: [90, 92]})
+        boundaries = {c["from_string"]: c["boundary_offset"] for c in result["groups"]["9"]["payload"]}
+        self.assertEqual(boundaries, {1: 154, 3: 666, 5: 1178})
+        self.assertEqual(payload_from(result, 9, 1)["origins"], {"90": 142, "91": 272, "92": 432})
+        self.assertEqual(payload_from(result, 9, 3)["origins"], {"90": 142})
+        self.assertEqual(payload_from(result, 9, 5)["origins"], {"90": 142, "92": 432})
+        self.assertEqual(ref_model.payload_bytes(result, 9, 3, 3), [(90, 0), (90, 1), (90, 2)])
+        self.assertEqual([e["anchor"] for e in result["groups"]["9"]["epochs"]], [0] * 6)
+        joins = [(j["member"], j["string"], j["start_pointer"], j["offset"], j["origin"], j["previous_origin"])
+                 for j in result["groups"]["9"]["joins"] if j["string"] > 0]
+        self.assertEqual(joins, [(92, 4, 432, 1024, 432, 432)])
+
+    def test_reports_and_figures(self):
+        # 92 starts at 301 (frame 8, half 10), 300 after 90; from epoch 2 to 3 90 is both earliest and latest
+        result = ref_model.simulate(load("lost_latest_silent_vc12"))
+        fields = ("sq", "status", "rs_ack", "rx_mst_base", "in_group")
+        self.assertEqual(tuple(report_of(result, 91, 2)[k] for k in fields), (2, "FAIL", 0, 1, True))
+        self.assertEqual([report_of(result, 91, m) for m in (3, 4, 5)], [None] * 3)
+        self.assertEqual(tuple(report_of(result, 92, 2)[k] for k in fields), (1, "FAIL", 0, 2, True))
+        self.assertIsNone(report_of(result, 92, 3))
+        self.assertEqual(tuple(report_of(result, 92, 4)[k] for k in fields), (1, "OK", 0, 4, True))
+        self.assertEqual({r["status"] for r in reports(result, 90)}, {"OK"})
+        self.assertEqual([epoch_figures(result, 9, m) for m in range(6)],
+                         [(92, 300), (92, 300), (90, 0), (90, 0), (92, 300), (92, 300)])
+        epochs = result["groups"]["9"]["epochs"]
+        self.assertEqual([e["rs_ack_from_next"] for e in epochs], [0] * 6)
+        self.assertFalse(any(e["sequence_alarm"] for e in epochs))
+
+    def test_silent_member_rows(self):
+        # 91 stays aligned and takes no string from string 2, so it has no start pointer there
+        result = ref_model.simulate(load("lost_latest_silent_vc12"))
+        rows = [(row["aligned"], row["silent"], row["new"], row["start_pointer"], row["status"])
+                for row in result["members"]["91"]]
+        self.assertEqual(rows, [(True, False, True, 272, "OK"), (True, False, True, 16, "OK")]
+                         + [(True, True, False, None, "FAIL")] * 4)
+
+
+class LostTwoLatestVc12(unittest.TestCase):
+    # start pointers (write_start + 102 + 256 * M) mod 512, so 162, 252, 442 and 352 for members 160 to 163
+    # at string 0, and 418 for 160 at string 3
+
+    def test_losses_of_the_two_latest(self):
+        # epoch 2 closes at 630, the timer of 160; 161 is lost at 100 + 8 * 35 = 380 as the second latest, after
+        # 162's report at 300, and 162 at 300 + 4 * 35 = 440 as the latest with no second left
+        result = ref_model.simulate(load("lost_two_latest_vc12"))
+        self.assertEqual(loss_rows(result, 10), [(161, 3, 2, 380, [630], True, False, False),
+                                                 (162, 3, 1, 440, [630], True, True, True)])
+        self.assertEqual([loss["replaced_by"] for loss in result["groups"]["10"]["losses"]], [None, None])
+
+    def test_group_stops_though_a_member_is_ok(self):
+        # 160 is OK at the close, but the group stops at the boundary of string 3 and aligns again at epoch 3
+        # with o(3) = 0, origin 418 for 160 and b(4) = 154; 161 and 162 join at epoch 4 with pointers 252 and
+        # 442 less o(4) = 256, and read from b(5) = 8704 mod 4096 - 102 = 410
+        result = ref_model.simulate(load("lost_two_latest_vc12"))
+        expect_lists(result, 10, {1: [160, 161, 162, 163], 3: [], 4: [160], 5: [160, 161, 162]})
+        self.assertEqual(report_of(result, 160, 2)["status"], "OK")
+        self.assertEqual(ref_model.payload_bytes(result, 10, 3, 3), [])
+        boundaries = {c["from_string"]: c["boundary_offset"] for c in result["groups"]["10"]["payload"]}
+        self.assertEqual(boundaries, {1: 154, 3: None, 4: 154, 5: 410})
+        self.assertEqual(payload_from(result, 10, 5)["origins"], {"160": 418, "161": 508, "162": 186})
+        self.assertEqual([e["anchor"] for e in result["groups"]["10"]["epochs"]], [0, 0, None, 3, 3, 3])
+        # the time of 162 stays as the bound of epoch 2
+        self.assertEqual([epoch_figures(result, 10, m) for m in range(6)],
+                         [(162, 300), (162, 300), (162, 300), (160, 0), (162, 300), (162, 300)])
+
+    def test_loss_before_the_later_report_keeps_the_group(self):
+        # at position 1 161 is lost at 240 as the latest before 162 reports at 300, so 160 takes its place, becomes
+        # the second latest at 162's report and takes 162's place in turn
+        case = load("lost_two_latest_vc12")
+        case["members"][1]["lom_position"] = 1
+        result = ref_model.simulate(case)
+        self.assertEqual(loss_rows(result, 10), [(161, 3, 1, 240, [630], True, False, False),
+                                                 (162, 3, 1, 440, [630], True, True, False)])
+        self.assertEqual([loss["replaced_by"] for loss in result["groups"]["10"]["losses"]], [160, 160])
+        expect_lists(result, 10, {1: [160, 161, 162, 163], 3: [160], 5: [160, 161, 162]})
+        self.assertEqual(epoch_figures(result, 10, 2), (160, 0))
+
+    def test_loss_within_a_frame_of_a_report_is_refused(self):
+        # with 161 at 180 its loss at 320 lies 20 byte times after 162's report, and the order decides the stop
+        case = load("lost_two_latest_vc12")
+        case["members"][1].update({"delay": 180, "lom_position": 1})
+        with self.assertRaisesRegex(ref_model.CaseError, "within a frame of the report of member 162 at 300"):
+            ref_model.simulate(case)
+
+
+class FirstStringsBadVc12(unittest.TestCase):
+    # start pointers (write_start + 102 + 256 * M) mod 512, so 370, 498 and 146 for members 70, 71 and 72 at
+    # string 1
+
+    def test_first_epoch_is_dropped(self):
+        # the bad strings of string 0 open an epoch that no good string of that string names, and the good
+        # strings of string 1 drop it with its reports
+        result = ref_model.simulate(load("first_strings_bad_vc12"))
+        epochs = result["groups"]["7"]["epochs"]
+        self.assertEqual([e["close"] for e in epochs], ["dropped", "report", "report", "report"])
+        self.assertEqual((epochs[0]["next_list"], epochs[0]["reference"], epochs[0]["anchor"]), ([], None, None))
+        for member in (70, 71, 72):
+            rows = result["members"][str(member)]
+            self.assertEqual([(row["good"], row["status"]) for row in rows],
+                             [(False, "FAIL")] + [(True, "OK")] * 3)
+            self.assertIsNone(report_of(result, member, 0))
+
+    def test_group_active_from_string_2(self):
+        # epoch 1 aligns the group with o(1) = 0, so each origin is the member's start pointer of string 1,
+        # and b(2) = 4352 mod 4096 - 102 = 154
+        result = ref_model.simulate(load("first_strings_bad_vc12"))
+        expect_lists(result, 7, {2: [70, 71, 72]})
+        change = payload_from(result, 7, 2)
+        self.assertEqual((change["boundary_offset"], change["origins"]), (154, {"70": 370, "71": 498, "72": 146}))
+        self.assertEqual(ref_model.payload_bytes(result, 7, 1, 3), [])
+        self.assertEqual(ref_model.payload_bytes(result, 7, 2, 4), [(70, 0), (71, 0), (72, 0), (70, 1)])
+        self.assertEqual([e["anchor"] for e in result["groups"]["7"]["epochs"]], [None, 1, 1, 1])
+
+    def test_reports_and_figures(self):
+        # 72 starts at 281 (frame 8, half 0), 280 after 70 at 1; every report counts the one CRC error
+        result = ref_model.simulate(load("first_strings_bad_vc12"))
+        fields = ("sq", "status", "rs_ack", "rx_mst_base", "in_group", "crc_errors")
+        self.assertEqual(tuple(report_of(result, 70, 1)[k] for k in fields), (0, "OK", 0, 1, True, 1))
+        self.assertEqual(tuple(report_of(result, 71, 1)[k] for k in fields), (1, "OK", 0, 1, True, 1))
+        self.assertEqual(tuple(report_of(result, 72, 1)[k] for k in fields), (2, "OK", 0, 1, True, 1))
+        self.assertEqual([epoch_figures(result, 7, m) for m in range(4)],
+                         [(None, None), (72, 280), (72, 280), (72, 280)])
+        self.assertFalse(any(e["sequence_alarm"] for e in result["groups"]["7"]["epochs"]))
+
+    def test_enable_after_good_strings(self):
+        # disabled in strings 0 and 1, the group is enabled with every string 2 bad; the bad strings give no times
+        # before its first close, although each member has a good CTRL, and their FAIL reports carry it
+        case = load("first_strings_bad_vc12")
+        case["strings"] = 6
+        case["groups"][0]["disabled"] = [0, 1]
+        for member in case["members"]:
+            member["crc_errors"] = [2]
+        result = ref_model.simulate(case)
+        epochs = result["groups"]["7"]["epochs"]
+        self.assertEqual([e["close"] for e in epochs], [None, None, "dropped", "report", "report", "report"])
+        self.assertEqual(epoch_figures(result, 7, 2), (None, None))
+        expect_lists(result, 7, {4: [70, 71, 72]})
+        self.assertEqual(payload_from(result, 7, 4)["origins"], {"70": 370, "71": 498, "72": 146})
+        self.assertEqual([(r["member"], r["status"], r["sq"]) for r in result["reports"] if r["string"] == 2],
+                         [(70, "FAIL", 0), (71, "FAIL", 1), (72, "FAIL", 2)])
+
+    def test_later_bad_string_fails_the_known_lists(self):
+        # a bad string 1 at member 71 keeps it out of the first list, so the known lists must fail
+        case = load("first_strings_bad_vc12")
+        case["members"][1]["crc_errors"] = [0, 1]
+        result = ref_model.simulate(case)
+        self.assertEqual(payload_from(result, 7, 2)["members"], [70, 72])
+        with self.assertRaisesRegex(AssertionError, "group 7 lists"):
+            expect_lists(result, 7, {2: [70, 71, 72]})
+
+
+class SilentReenableVc12(unittest.TestCase):
+    # start pointers (write_start + 102 + 256 * M) mod 512, so 122, 262 and 412 for members 180, 181 and 182
+    # in even strings
+
+    def test_closes_and_misses(self):
+        # silent 181 holds epoch 2 open to the timer and owes no report after it; the enable clears that, so it
+        # holds epoch 5 open to the timer too, and that close, before the group is active, aligns it again
+        result = ref_model.simulate(load("silent_reenable_vc12"))
+        epochs = result["groups"]["11"]["epochs"]
+        self.assertEqual([e["close"] for e in epochs],
+                         ["report", "report", "timer", "report", None, "timer", "report", "report", "report"])
+        self.assertEqual([e["string"] for e in epochs if e["missed"] == [181]], [2, 5])
+        self.assertEqual([e["string"] for e in epochs if e["disabled"]], [4])
+
+    def test_group_forms_again_without_the_silent_member(self):
+        # 180 and 182 carry the group from string 3, nothing is read while it is disabled in string 4, and
+        # epoch 6 aligns it with o(6) = 0 and each member's own start pointer, reading from b(7) = 154
+        result = ref_model.simulate(load("silent_reenable_vc12"))
+        expect_lists(result, 11, {1: [180, 182, 181], 3: [180, 182], 4: [], 7: [180, 182]})
+        self.assertEqual([e["anchor"] for e in result["groups"]["11"]["epochs"]],
+                         [0, 0, 0, None, None, None, 6, 6, 6])
+        change = payload_from(result, 11, 7)
+        self.assertEqual((change["boundary_offset"], change["origins"]), (154, {"180": 122, "182": 412}))
+        self.assertEqual(ref_model.payload_bytes(result, 11, 5, 2), [])
+        self.assertEqual(ref_model.payload_bytes(result, 11, 7, 3), [(180, 0), (182, 0), (180, 1)])
+
+    def test_reports_and_figures(self):
+        # 181 reports FAIL once, at the close that it misses first; 180 and 182 stay OK throughout
+        result = ref_model.simulate(load("silent_reenable_vc12"))
+        fail = report_of(result, 181, 2)
+        self.assertEqual((fail["status"], fail["sq"], fail["rx_mst_base"]), ("FAIL", 2, 1))
+        self.assertEqual([r["string"] for r in reports(result, 181)], [0, 1, 2])
+        for member in (180, 182):
+            self.assertEqual([r["status"] for r in reports(result, member)], ["OK"] * 9)
+        self.assertEqual([epoch_figures(result, 11, m) for m in range(9)],
+                         [(182, 300)] * 4 + [(None, None)] + [(182, 300)] * 4)
+        epochs = result["groups"]["11"]["epochs"]
+        self.assertEqual([e["rs_ack_from_next"] for e in epochs], [0] * 9)
+        self.assertFalse(any(e["sequence_alarm"] for e in epochs))
+
+    def test_group_without_lcas_stays_stopped(self):
+        # without LCAS the silent member owes a report in every epoch, so every epoch closes at the timer with
+        # the member FAIL, and the group stops at string 3 and never forms again
+        case = load("silent_reenable_vc12")
+        case["groups"][0]["lcas"] = False
+        for member in case["members"]:
+            member["ctrl"] = "FIXED"
+        result = ref_model.simulate(case)
+        expect_lists(result, 11, {1: [180, 182, 181], 3: []})
+        epochs = result["groups"]["11"]["epochs"]
+        self.assertEqual([e["close"] for e in epochs][2:], ["timer", "timer", None, "timer", "timer", "timer", "timer"])
+
+    def test_silence_before_a_taken_string_is_refused(self):
+        case = load("silent_reenable_vc12")
+        case["members"][1]["silent_from"] = 0
+        with self.assertRaisesRegex(ref_model.CaseError, "silent from string 0, before it has taken a string"):
+            ref_model.simulate(case)
 
 
 if __name__ == "__main__":
