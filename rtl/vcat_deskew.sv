@@ -154,6 +154,8 @@ module vcat_deskew
   logic [5:0] grant_group;
   logic [NUM_GROUPS-1:0] grant;
   logic r1_valid;
+  logic r1_consecutive;
+  logic r1_continue;
   logic [5:0] r1_group;
   logic [8:0] r1_member_next;
   logic r1_next_last;
@@ -168,6 +170,7 @@ module vcat_deskew
   logic [8:0] r2_offset;
   logic [10:0] r2_base;
   logic [7:0] bank_busy;
+  logic [7:0] bank_single;
   logic [7:0] bank_read;
   logic [10:0] bank_addr;
   logic [2:0] lane;
@@ -413,6 +416,7 @@ module vcat_deskew
     .grant(grant),
     .credit_overflow(credit_overflow),
     .r1_valid(r1_valid),
+    .r1_consecutive(r1_consecutive),
     .r1_group(r1_group),
     .r1_member_next(r1_member_next),
     .r1_next_last(r1_next_last),
@@ -420,6 +424,7 @@ module vcat_deskew
     .r1_column_next(r1_column_next),
     .r1_has_data(r1_has_data),
     .r1_at_boundary(r1_at_boundary),
+    .r1_continue(r1_continue),
     .record_write(group_write),
     .record_group(group_index),
     .record_in(group_record),
@@ -536,8 +541,10 @@ module vcat_deskew
     .at_boundary(at_boundary),
     .switched(switched),
     .bank_busy(bank_busy),
+    .bank_single(bank_single),
     .state_write(read_state_write_next),
     .state_write_addr(read_state_write_next_addr),
+    .r1_continue(r1_continue),
     .grant_valid(grant_valid),
     .grant_group(grant_group),
     .grant(grant),
@@ -545,6 +552,7 @@ module vcat_deskew
     .state_read_addr(state_read_addr),
     .state_data(read_state_a_rdata),
     .r1_valid(r1_valid),
+    .r1_consecutive(r1_consecutive),
     .r1_group(r1_group),
     .r1_member_next(r1_member_next),
     .r1_next_last(r1_next_last),
@@ -569,6 +577,7 @@ module vcat_deskew
     .push_addr(push_addr),
     .push_data(push_data),
     .busy(bank_busy[0]),
+    .single(bank_single[0]),
     .read(bank_read[0]),
     .read_addr(bank_addr),
     .lane(lane),
@@ -584,6 +593,7 @@ module vcat_deskew
     .push_addr(push_addr),
     .push_data(push_data),
     .busy(bank_busy[1]),
+    .single(bank_single[1]),
     .read(bank_read[1]),
     .read_addr(bank_addr),
     .lane(lane),
@@ -599,6 +609,7 @@ module vcat_deskew
     .push_addr(push_addr),
     .push_data(push_data),
     .busy(bank_busy[2]),
+    .single(bank_single[2]),
     .read(bank_read[2]),
     .read_addr(bank_addr),
     .lane(lane),
@@ -614,6 +625,7 @@ module vcat_deskew
     .push_addr(push_addr),
     .push_data(push_data),
     .busy(bank_busy[3]),
+    .single(bank_single[3]),
     .read(bank_read[3]),
     .read_addr(bank_addr),
     .lane(lane),
@@ -629,6 +641,7 @@ module vcat_deskew
     .push_addr(push_addr),
     .push_data(push_data),
     .busy(bank_busy[4]),
+    .single(bank_single[4]),
     .read(bank_read[4]),
     .read_addr(bank_addr),
     .lane(lane),
@@ -644,6 +657,7 @@ module vcat_deskew
     .push_addr(push_addr),
     .push_data(push_data),
     .busy(bank_busy[5]),
+    .single(bank_single[5]),
     .read(bank_read[5]),
     .read_addr(bank_addr),
     .lane(lane),
@@ -659,6 +673,7 @@ module vcat_deskew
     .push_addr(push_addr),
     .push_data(push_data),
     .busy(bank_busy[6]),
+    .single(bank_single[6]),
     .read(bank_read[6]),
     .read_addr(bank_addr),
     .lane(lane),
@@ -674,6 +689,7 @@ module vcat_deskew
     .push_addr(push_addr),
     .push_data(push_data),
     .busy(bank_busy[7]),
+    .single(bank_single[7]),
     .read(bank_read[7]),
     .read_addr(bank_addr),
     .lane(lane),

@@ -10,7 +10,7 @@ REGRESSION_CASES := full_vc12 full_vc11 skew_vc12 skew_vc11 late_join_vc12 catch
 	idle_shorter_vc12 add_shorter_vc12 lost_in_epoch_vc12 aligning_add_vc12 first_mfi_error_vc12 first_mfi_error_vc11 \
 	fixed_realign_vc12 silent_member_vc12 reprovision_vc12 alarm_status_vc12 mailbox_edges \
 	reference_earlier_vc12 burst_group_vc12 burst_members_vc12 first_k4_late_vc12 \
-	delay_limit_vc12 delay_limit_vc11 full_burst_vc12 full_burst_vc11 \
+	delay_limit_vc12 delay_limit_vc11 full_burst_vc12 full_burst_vc11 limit_burst_vc12 limit_burst_vc11 \
 	lost_latest_ok_vc12 lost_latest_ok_vc11 first_strings_bad_vc12 first_strings_bad_vc11 \
 	silent_reenable_vc12 silent_real_frame_vc11
 REGRESSION_TIMEOUT ?= 900
@@ -163,6 +163,34 @@ regression-check-bad: $(REGRESSION_SOURCES) $(CHECK_BAD_FAULT)
 	    *"lost_read_check: read of member"*) echo "regression-check-bad: PASS, the checker failed the patched RTL first";; \
 	    *) echo "regression-check-bad: FAIL, the checker did not report the read before the bench's own checks"; exit 1;; \
 	esac
+
+# Cases of a bench built for 48 groups, in a folder of its own, with the
+# verdict of make regression
+REGRESSION_48_BUILD := build/regression_48
+REGRESSION_48_CASES := full_48_vc11
+
+.PHONY: regression-48 $(addprefix regression-48-case-,$(REGRESSION_48_CASES))
+
+regression-48 $(addprefix regression-48-case-,$(REGRESSION_48_CASES)): SHELL := /bin/bash
+
+$(REGRESSION_48_BUILD)/obj/bench: $(REGRESSION_SOURCES)
+	@$(call build_bench,$(REGRESSION_48_BUILD),$(call sim_define,BENCH_NUM_GROUPS=48) $(REGRESSION_SOURCES))
+
+$(addprefix regression-48-case-,$(REGRESSION_48_CASES)): regression-48-case-%: $(REGRESSION_48_BUILD)/obj/bench
+	@$(call run_case,$*,$(REGRESSION_48_BUILD),,,$(REGRESSION_48_BUILD))
+
+regression-48: $(addprefix regression-48-case-,$(REGRESSION_48_CASES))
+	@failed=0; \
+	for c in $(REGRESSION_48_CASES); do \
+	    verdict=$$($(call case_verdict,$$c,$(REGRESSION_48_BUILD))); \
+	    echo "regression-48 $$verdict"; \
+	    case "$$verdict" in \
+	        PASS*) ;; \
+	        *) failed=$$((failed + 1)); grep -h -m 12 '^ERROR' $(REGRESSION_48_BUILD)/$$c.log | sed "s/^/regression-48 $$c /";; \
+	    esac; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "regression-48: FAIL, $$failed failed"; exit 1; fi; \
+	echo "regression-48: PASS, every case passed"
 
 # Run every case from every seed, each seed in its own folder
 $(REGRESSION_SEED_RUNS): regression-seed-%: $(REGRESSION_SEEDS_BUILD)/obj/bench
