@@ -232,8 +232,8 @@ or the priority in the table.
    * - Field
      - Bits
      - Written by
-   * - Controller record (``group_record_t``): state, generation, reference member and origin, list heads with their last marks, epoch open, MFI and timer frame, MFI of the last closed epoch, excess, fail, unaligned and stop marks, alarms, whether a good string has named the open epoch, delay and its whole frames, start frame of the string that opened the last epoch, pace
-     - 111
+   * - Controller record (``group_record_t``): state, generation, reference member and origin, list heads with their last marks, epoch open, MFI and timer frame, MFI of the last closed epoch, excess, fail, unaligned and stop marks, alarms, whether a good string has named the open epoch, delay and its whole frames, start frame of the string that opened the last epoch, pace, whether the reference has reported to the open epoch
+     - 112
      - Controller, as a whole word
    * - ``enable``, ``lcas``
      - 2
@@ -262,6 +262,9 @@ or the priority in the table.
    * - Overrun request
      - 1
      - Controller restart clears, the count step sets
+   * - Wait-full mark
+     - 1
+     - Controller restart or switch clears, the count step sets while the reader waits at its boundary
 
 The switch to the pending list is folded into the write that makes it possible:
 the R1 update of the read that reaches the boundary while the list is ready,
@@ -536,8 +539,13 @@ counts only if its member counted both before and after it, so that a member
 that turns IDLE or joins during the epoch cannot close it early. The epoch
 also closes at the end of a full sweep during which it was open and no counted
 member still owed a report, at its timer, 18 frames after the timer's start,
-or when a good string of the next MFI or a bad string of a later string
-arrives. When the timer runs out while no member that may start it has
+when a good string of the next MFI or a bad string of a later string
+arrives, or when the group entry marks that its reader waits at the boundary
+with a fill plus delay of 470 (351) or more while the reference has reported
+to the epoch (``ref_reported`` in the controller record). A close request
+goes first among the groups that the controller services, and every fresh
+opening clears the group's request and its mark of an epoch open at the
+sweep's start, which belong to the epoch before. When the timer runs out while no member that may start it has
 reported, the close keeps the epoch open and starts the timer again from the
 current frame. An epoch that no good string has named is not closed.
 

@@ -320,10 +320,16 @@ Group epoch
    A member within the delay limit completes its string at most 138.1 frames
    after the earliest member's string start, so the timer needs it visited
    within 3.9 frames after that, which a sweep at 125 us frames does (under 3
-   frames, Controller time). At 142 frames the earliest member has written
-   14 frames of the next string, 476 payload bytes (VC-12) or 350 (VC-11), so
-   a reader that waits at its boundary for the timer stays below the first
-   overrun limit (Reading).
+   frames, Controller time). The next string's payload starts three frames
+   before its string start (Sequence lists), so by the timer the earliest
+   member has written 17 frames of it, more than the buffer holds beyond a
+   reader that waits at its boundary. The epoch therefore also closes when
+   its group's reader waits at its boundary, the reference member has
+   reported to the epoch, and the fill plus the differential delay in
+   payload bytes reaches 470 (VC-12) or 351 (VC-11), a frame's payload bytes
+   below the first overrun limit (Reading). A member that has not reported
+   by then is FAIL for that string, as at the timer, since its bytes could
+   not be held.
 
    The epoch waits for the members that owe a report, rather than closing a
    fixed time after the reference member's report, because a member in its

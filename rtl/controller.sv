@@ -45,6 +45,7 @@ module controller
   input  logic [NUM_GROUPS-1:0] ready,
   input  logic [NUM_GROUPS-1:0] rs_ack,
   input  logic [NUM_GROUPS-1:0] overrun_request,
+  input  logic [NUM_GROUPS-1:0] wait_full,
   input  logic [NUM_GROUPS-1:0] at_boundary,
   output logic group_write,
   output logic [5:0] group_index,
@@ -231,6 +232,7 @@ module controller
 
   // Sweep bookkeeping
   logic [NUM_GROUPS-1:0] close_request;
+  logic [NUM_GROUPS-1:0] close_wanted;
   logic [NUM_GROUPS-1:0] missing;
   logic [NUM_GROUPS-1:0] missing_final;
   logic [NUM_GROUPS-1:0] open_at_start;
@@ -485,12 +487,19 @@ module controller
     missing_final[group_safe] = missing[group_safe] | member_missing;
   end
 
+  // Close an open epoch also when the group's reader waits at its boundary near the first overrun limit and the
+  // reference has reported, since a member that has not reported by then could not be held
+  for (genvar g = 0; g < NUM_GROUPS; g++) begin : close_flags
+    assign close_wanted[g] = close_request[g]
+                           | (wait_full[g] & records[g].epoch_open & records[g].epoch_named & records[g].ref_reported);
+  end
+
   // Pick the first group that asks for a close
   always_comb begin
     close_any = 1'b0;
     close_first = '0;
     for (int g = NUM_GROUPS - 1; g >= 0; g--) begin
-      if (close_request[g]) begin
+      if (close_wanted[g]) begin
         close_any = 1'b1;
         close_first = GROUP_BITS'(g);
       end
@@ -1012,6 +1021,9 @@ module controller
               record.epoch_mfi <= open_mfi;
               record.epoch_named <= string_good | record.closed_valid;
               record.epoch_start <= string_frame;
+              record.ref_reported <= 1'b0;
+              close_request[group_safe] <= 1'b0;
+              open_at_start[group_safe] <= 1'b0;
               record.epoch_frame <= starts_close ? close_base : frame_count[4:0];
               record.fail_seen <= group_unaligned & ~group_lcas;
               record.unaligned_seen <= group_unaligned;
@@ -1194,6 +1206,11 @@ module controller
             if ((expected_count[group_safe] != 7'd0) && (epoch.report_count + 7'd1 >= expected_count[group_safe])) begin
               close_request[group_safe] <= 1'b1;
             end
+          end
+
+          // Note the reference's own report
+          if (in_time && record.ref_valid && (member == record.ref_member)) begin
+            record.ref_reported <= 1'b1;
           end
 
           // Track the latest member in its group and within the limit as the next reference, and the second latest.
@@ -1576,13 +1593,13 @@ module controller
             record.generation <= generation_next;
             close_request[group_safe] <= 1'b0;
             phase <= SERVICE_WRITE;
-          end else if (record.epoch_open && record.epoch_named && (close_request[group_safe] || epoch_age >= 5'd18)) begin
+          end else if (record.epoch_open && record.epoch_named && (close_wanted[group_safe] || epoch_age >= 5'd18)) begin
             // A group without LCAS whose epoch ran out has a member that did not report
             if (!close_request[group_safe] && !group_lcas) begin
               record.fail_seen <= 1'b1;
             end
             close_request[group_safe] <= 1'b0;
-            close_aged <= !close_request[group_safe];
+            close_aged <= !close_wanted[group_safe];
             epoch_for_close <= 1'b1;
             phase <= EPOCH_FIRST;
           end else begin

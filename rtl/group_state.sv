@@ -66,7 +66,8 @@ module group_state
   output logic [NUM_GROUPS-1:0] has_data,
   output logic [NUM_GROUPS-1:0] at_boundary,
   output logic [NUM_GROUPS-1:0] switched,
-  output logic [NUM_GROUPS-1:0] overrun_request
+  output logic [NUM_GROUPS-1:0] overrun_request,
+  output logic [NUM_GROUPS-1:0] wait_full
 );
 
   // Keep a local copy of the line type, a static setting with a wide fan-out
@@ -133,6 +134,7 @@ module group_state
   logic caught_up;
   logic lagging;
   logic overfilled;
+  logic nearly_full;
 
   // Clamp the indices to the entries, for a defined read beyond them
   assign count_index = (32'(count_group) < NUM_GROUPS) ? count_group[GROUP_BITS-1:0] : '0;
@@ -195,6 +197,10 @@ module group_state
   assign overfilled = fill_reaches(judge_count, judge_offset, judge_delay, line_vc11 ? 10'd376 : 10'd504, line_vc11);
   assign overrun_new = overfilled | (lagging & ~judge_catching);
 
+  // Flag a reader that waits at its boundary with a frame of payload bytes left before the first limit, so that the
+  // controller closes the epoch before the earliest member writes over the next string
+  assign nearly_full = fill_reaches(judge_count, judge_offset, judge_delay, line_vc11 ? 10'd351 : 10'd470, line_vc11);
+
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : entry
     logic step_hit;
     logic judge_hit;
@@ -230,6 +236,7 @@ module group_state
     logic has_data_q;
     logic at_boundary_q;
     logic overrun_q;
+    logic wait_full_q;
     logic changed;
     logic ok_q;
     logic catching_q;
@@ -337,6 +344,7 @@ module group_state
         has_data_q <= 1'b0;
         at_boundary_q <= 1'b0;
         overrun_q <= 1'b0;
+        wait_full_q <= 1'b0;
       end else if (walk_load) begin
         if (step_hit) begin
           count_q <= count_new;
@@ -424,6 +432,12 @@ module group_state
           rs_ack_q <= ~rs_ack_q;
         end
 
+        if ((record_hit && restart) || switch_list) begin
+          wait_full_q <= 1'b0;
+        end else if (judge_hit && ok_q && at_boundary_q && !ready_q && nearly_full) begin
+          wait_full_q <= 1'b1;
+        end
+
         // Flag an overrun once the fill reaches its limit
         if (record_hit && restart) begin
           overrun_q <= 1'b0;
@@ -448,6 +462,7 @@ module group_state
     assign has_data[g] = has_data_q;
     assign at_boundary[g] = at_boundary_q;
     assign overrun_request[g] = overrun_q;
+    assign wait_full[g] = wait_full_q;
     assign count_ok[g] = ok_q & ~again_q;
     assign count_absolute[g] = absolute_q;
     assign count_later[g] = later_q;

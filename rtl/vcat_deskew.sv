@@ -131,6 +131,7 @@ module vcat_deskew
   logic [NUM_GROUPS-1:0] at_boundary;
   logic [NUM_GROUPS-1:0] switched;
   logic [NUM_GROUPS-1:0] overrun_request;
+  logic [NUM_GROUPS-1:0] wait_full;
   logic [NUM_GROUPS-1:0] ref_valid;
   logic [NUM_GROUPS-1:0][8:0] ref_member;
   logic [NUM_GROUPS-1:0][8:0] ref_origin;
@@ -454,7 +455,8 @@ module vcat_deskew
     .has_data(has_data),
     .at_boundary(at_boundary),
     .switched(switched),
-    .overrun_request(overrun_request)
+    .overrun_request(overrun_request),
+    .wait_full(wait_full)
   );
 
   controller #(
@@ -493,6 +495,7 @@ module vcat_deskew
     .ready(ready),
     .rs_ack(rs_ack),
     .overrun_request(overrun_request),
+    .wait_full(wait_full),
     .at_boundary(at_boundary),
     .group_write(group_write),
     .group_index(group_index),

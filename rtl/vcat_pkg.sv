@@ -145,6 +145,7 @@ package vcat_pkg;
     logic [3:0] delay_frames;
     logic [8:0] epoch_start;
     string_time_t pace;
+    logic ref_reported;
   } group_record_t;
 
   // Controller's epoch figures of a group, kept in read-state addresses above the members
