@@ -173,8 +173,19 @@ REGRESSION_48_CASES := full_48_vc11
 
 regression-48 $(addprefix regression-48-case-,$(REGRESSION_48_CASES)): SHELL := /bin/bash
 
-$(REGRESSION_48_BUILD)/obj/bench: $(REGRESSION_SOURCES)
-	@$(call build_bench,$(REGRESSION_48_BUILD),$(call sim_define,BENCH_NUM_GROUPS=48) $(REGRESSION_SOURCES))
+# The sign-off bench instantiates the design with its default parameters, so
+# this build compiles a copy of the bench that sets the group count
+REGRESSION_48_BENCH := $(REGRESSION_48_BUILD)/vcat_deskew_tb.sv
+
+$(REGRESSION_48_BENCH): tb/vcat_deskew_tb.sv
+	@mkdir -p $(REGRESSION_48_BUILD)
+	@sed 's/^  vcat_deskew dut (/  vcat_deskew #(.NUM_GROUPS(NUM_GROUPS)) dut (/' $< > $@
+	@grep -q 'vcat_deskew #(.NUM_GROUPS(NUM_GROUPS)) dut (' $@ || \
+	    { echo "regression-48: FAIL, the bench copy does not set the group count"; exit 1; }
+
+$(REGRESSION_48_BUILD)/obj/bench: $(REGRESSION_SOURCES) $(REGRESSION_48_BENCH)
+	@$(call build_bench,$(REGRESSION_48_BUILD),$(call sim_define,BENCH_NUM_GROUPS=48) \
+	    $(subst tb/vcat_deskew_tb.sv,$(REGRESSION_48_BENCH),$(REGRESSION_SOURCES)))
 
 $(addprefix regression-48-case-,$(REGRESSION_48_CASES)): regression-48-case-%: $(REGRESSION_48_BUILD)/obj/bench
 	@$(call run_case,$*,$(REGRESSION_48_BUILD),,,$(REGRESSION_48_BUILD))
