@@ -377,12 +377,11 @@ routed base itself.
 
 Round 0, sign-off of the routed base at a revision's period, decides which
 rounds are needed. On the trial base of main's RTL (run ``trial_1_7``) it
-finds 11.183 ns met and 10.716 ns missed at 16 ends, 15 of them the
-scheduler's ``blocked`` flags, reached from a read-state memory's data
-output through the compare of the next member with the controller's write
-address, and one an address pin of bank B4. Round 1
-(``eco/rounds/round_1.tcl``) resizes the gates on those paths: 11 cells
-resized and 2 moved, none added, and the stepping meets 10.716 ns.
+finds 11.183 ns met and 10.716 ns missed at one end, the read enable of
+read-state memory RS0, reached from that memory's data output through the
+compare that cancels a consecutive read. Round 1
+(``eco/rounds/round_1.tcl``) repairs that path: 9 buffers added and 1 cell
+resized, none moved, and the stepping meets 10.716 ns.
 
 .. list-table:: Rounds 0 and 1 of run ``trial_1_7`` (sign-off)
    :header-rows: 1
@@ -392,18 +391,17 @@ resized and 2 moved, none added, and the stepping meets 10.716 ns.
      - Round 0, 10.716 ns
      - Round 1, 10.716 ns
    * - Setup slack, ``func``, slow corner
-     - +0.337 ns
-     - -0.116 ns
-     - +0.142 ns
+     - +0.428 ns
+     - -0.025 ns
+     - +0.068 ns
    * - Hold slack, ``func``, fast corner
-     - +0.041 ns
-     - +0.041 ns
-     - +0.041 ns
+     - +0.070 ns
+     - +0.070 ns
+     - +0.073 ns
 
 In run ``release_1_6`` round 0 found that release's base meeting both
-clocks (+0.954 ns and +0.501 ns), so its stepping was the base itself. The
-base of releases 1.1 to 1.4
-missed 10.716 ns at 24 of the scheduler's ``blocked`` flags, reached from
+clocks (+0.954 ns and +0.501 ns), so its stepping was the base itself.
+The base of releases 1.1 to 1.4 missed 10.716 ns at 24 of the scheduler's ``blocked`` flags, reached from
 a read-state memory's data output, and round 1 of release 1.4 (commit
 a02f685) resized two gates on their paths (run record ``speed_grade``).
 That round is kept in ``eco/release_1_4/round_1.tcl``, and make runs it
