@@ -232,8 +232,8 @@ or the priority in the table.
    * - Field
      - Bits
      - Written by
-   * - Controller record (``group_record_t``): state, generation, reference member and origin, list heads with their last marks, epoch open, MFI and timer frame, MFI of the last closed epoch, excess, fail, unaligned and stop marks, alarms, whether a good string has named the open epoch, delay and its whole frames, start frame of the string that opened the last epoch, pace, whether the reference has reported to the open epoch
-     - 112
+   * - Controller record (``group_record_t``): state, generation, reference member and origin, list heads with their last marks, epoch open, MFI and timer frame, MFI of the last closed epoch, excess, fail, unaligned and stop marks, alarms, whether a good string has named the open epoch, delay and its whole frames, whether the reference has reported to the open epoch
+     - 86
      - Controller, as a whole word
    * - ``enable``, ``lcas``
      - 2
@@ -377,7 +377,8 @@ controller, so that a visit can pass over an unprovisioned member without
 reading its records.
 
 Read state, epoch record of group ``g`` at addresses ``384 + 2g`` and
-``385 + 2g`` (126 of 128 bits), and its SQ map at address ``336 + g``:
+``385 + 2g`` (126 of 128 bits), its SQ map at address ``336 + g``, and its
+extra word, half of an address after the epoch records:
 
 .. list-table::
    :header-rows: 1
@@ -391,6 +392,9 @@ Read state, epoch record of group ``g`` at addresses ``384 + 2g`` and
    * - ``336 + g``, both memories
      - one bit for each SQ that a good string in the sequence gave in the epoch
      - 64
+   * - ``384 + 2 * NUM_GROUPS + g / 2`` (rounded down), memory ``g mod 2``
+     - epoch_start 9, pace 17
+     - 26 of 32
 
 Only the controller uses these, and only when it takes a string or closes an
 epoch, so they live in the read state's unused addresses rather than in the
@@ -399,10 +403,13 @@ latest's place when the latest loses its alignment after its report.
 ``close_started`` tells that a member that may start the close timer has
 reported, and ``latest_lost`` that the latest member so far lost its alignment
 with no second to take its place, so that its time stays as a bound. The
-group entry keeps ``pace``, the ``NT`` of the reference member whose count the
-group's reader follows, taken at every close that sets the reference, and the
-start frame modulo 512 of the string that opened the last epoch. Addresses from ``336 + NUM_GROUPS`` to 383, and
-from ``384 + 2 * NUM_GROUPS`` up, are not used.
+extra word of each group holds ``epoch_start``, the start frame modulo 512 of
+the string that opened the last epoch, which every visit reads after the
+member's record, and ``pace``, the ``NT`` of the reference member whose count
+the group's reader follows, which every close reads and sets. They live in
+memory because every register of a group entry is a scan flop, 24 or
+more of each, against the chains' bound. Addresses from ``336 + NUM_GROUPS`` to 383, and
+from ``384 + 2 * NUM_GROUPS + NUM_GROUPS / 2`` up, are not used.
 
 Memory ports
 ------------
@@ -445,8 +452,9 @@ member number in one cycle and gives it no entry, and it marks the first
 record after it wraps, which ends the sweep. While the queue is empty the
 controller services groups.
 
-A visit reads the member's read-state record, loads its group's entry and
-judges the string, in about 9 cycles with its group service. When it takes a
+A visit reads the member's read-state record and its group's extra word,
+loads the group's entry and judges the string, in about 11 cycles with its
+group service. When it takes a
 string it also reads and writes the group's epoch record and SQ map, and may
 walk the pending list. A string is new when the member is aligned, its last K4
 was position 32, and either no string has been taken since it aligned or bits

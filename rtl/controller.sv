@@ -88,6 +88,7 @@ module controller
     INIT,
     VISIT_START,
     VISIT_FETCH,
+    VISIT_EXTRA,
     VISIT_GROUP,
     VISIT_DECIDE,
     EPOCH_FIRST,
@@ -109,10 +110,12 @@ module controller
     STORE_FIRST,
     STORE_SECOND,
     STORE_THIRD,
+    STORE_EXTRA,
     VISIT_NEXT,
     SERVICE_PICK,
     SERVICE_LOAD,
     SERVICE_DECIDE,
+    CLOSE_LOAD,
     CLOSE_START,
     CLOSE_FIGURES,
     CLOSE_DELAY,
@@ -167,6 +170,10 @@ module controller
   // Visit registers
   group_record_t record;
   epoch_record_t epoch;
+  group_extra_t extra;
+  logic extra_dirty;
+  logic [8:0] extra_address;
+  logic [8:0] visit_extra_address;
   logic [63:0] sq_map;
   logic group_enable;
   logic group_lcas;
@@ -338,6 +345,9 @@ module controller
   assign delay_limit = vc11 ? 11'(DELAY_LIMIT_VC11) : 11'(DELAY_LIMIT_VC12);
   assign group_safe = (32'(group_index) < NUM_GROUPS) ? group_index[GROUP_BITS-1:0] : '0;
   assign epoch_address = 9'(EPOCH_BASE) + {2'd0, group_index, 1'b0};
+  assign extra_address = 9'(EPOCH_BASE + 2 * NUM_GROUPS) + {4'd0, group_safe[GROUP_BITS-1:1]};
+  assign visit_extra_address = 9'(EPOCH_BASE + 2 * NUM_GROUPS)
+                             + ((32'(visit.group) < NUM_GROUPS) ? {4'd0, visit.group[5:1]} : 9'd0);
   assign sq_map_address = 9'(SQ_MAP_BASE) + {3'd0, group_index};
 
   for (genvar g = 0; g < NUM_GROUPS; g++) begin : open_flags
@@ -467,7 +477,7 @@ module controller
 
   // Place a string against the start of the group's last epoch: within 64 frames it is that epoch's string, and
   // strings lie 128 frames apart. A bad string has no MFI to tell this.
-  assign start_distance = string_frame - record.epoch_start;
+  assign start_distance = string_frame - extra.epoch_start;
   assign string_later = ~start_distance[8] & (start_distance[7] | start_distance[6]);
   assign string_earlier = start_distance[8] & ~(start_distance[7] & start_distance[6]);
 
@@ -645,6 +655,8 @@ module controller
       visit <= '0;
       record <= '0;
       epoch <= '0;
+      extra <= '0;
+      extra_dirty <= 1'b0;
       sq_map <= '0;
       group_enable <= 1'b0;
       group_lcas <= 1'b0;
@@ -779,6 +791,18 @@ module controller
           if (capture) begin
             member_record <= read_state_rdata;
             group_index <= visit.group;
+            issue <= 1'b1;
+            issue_write <= 1'b0;
+            issue_addr <= visit_extra_address;
+            phase <= VISIT_EXTRA;
+          end
+        end
+
+        // Take the group's half of its extra word
+        VISIT_EXTRA: begin
+          if (capture) begin
+            extra <= group_extra_t'(group_index[0] ? read_state_rdata[63:32] : read_state_rdata[31:0]);
+            extra_dirty <= 1'b0;
             phase <= VISIT_GROUP;
           end
         end
@@ -999,7 +1023,7 @@ module controller
         EPOCH_DONE: begin
           if (capture) begin
             sq_map <= read_state_rdata;
-            phase <= epoch_for_close ? CLOSE_START : (removing ? REMOVE_START : VISIT_OPEN);
+            phase <= epoch_for_close ? CLOSE_LOAD : (removing ? REMOVE_START : VISIT_OPEN);
 
             // Keep open past its 16 frames an epoch that no member starting the close has reported to
             if (epoch_for_close && close_aged && !epoch.close_started) begin
@@ -1020,7 +1044,8 @@ module controller
               record.epoch_open <= 1'b1;
               record.epoch_mfi <= open_mfi;
               record.epoch_named <= string_good | record.closed_valid;
-              record.epoch_start <= string_frame;
+              extra.epoch_start <= string_frame;
+              extra_dirty <= 1'b1;
               record.ref_reported <= 1'b0;
               close_request[group_safe] <= 1'b0;
               open_at_start[group_safe] <= 1'b0;
@@ -1483,7 +1508,7 @@ module controller
             group_record <= record;
             alarm_event <= alarm_pending;
             alarm_pending <= 1'b0;
-            phase <= epoch_dirty ? STORE_FIRST : VISIT_NEXT;
+            phase <= epoch_dirty ? STORE_FIRST : (extra_dirty ? STORE_EXTRA : VISIT_NEXT);
           end
         end
 
@@ -1520,6 +1545,20 @@ module controller
             issue_addr <= sq_map_address;
             issue_data <= read_record_t'(sq_map);
             issue_mask <= '1;
+            phase <= extra_dirty ? STORE_EXTRA : (in_service ? VISIT_START : VISIT_NEXT);
+          end
+        end
+
+        // Store the group's half of its extra word
+        STORE_EXTRA: begin
+          if (!issue && !intent) begin
+            intent <= 1'b1;
+            issue_write <= 1'b1;
+            issue_memories <= group_index[0] ? 2'b10 : 2'b01;
+            issue_addr <= extra_address;
+            issue_data <= read_record_t'({32'(extra), 32'(extra)});
+            issue_mask <= '1;
+            extra_dirty <= 1'b0;
             phase <= in_service ? VISIT_START : VISIT_NEXT;
           end
         end
@@ -1608,6 +1647,16 @@ module controller
           end
         end
 
+        // Read the group's extra word for the close
+        CLOSE_LOAD: begin
+          if (!issue && !intent && !capture) begin
+            issue <= 1'b1;
+            issue_write <= 1'b0;
+            issue_addr <= extra_address;
+            phase <= CLOSE_START;
+          end
+        end
+
         // Close the epoch, or stop the group when no list can follow
         CLOSE_START: begin
           record.epoch_open <= 1'b0;
@@ -1640,8 +1689,10 @@ module controller
           phase <= CLOSE_DELAY;
         end
 
-        // Keep the whole frames of the delay too, which the group state takes off for its payload bytes
+        // Keep the whole frames of the delay too, which the group state takes off for its payload bytes. The extra
+        // word read at the start of the close arrives here.
         CLOSE_DELAY: begin
+          extra <= group_extra_t'(group_index[0] ? node[63:32] : node[31:0]);
           close_delay <= epoch.earliest_valid ? delay_bytes(distance_frames, distance_halves, vc11) : 11'd0;
           close_frames <= !epoch.earliest_valid ? 4'd0 : ((distance_frames > 12'd15) ? 4'd15 : distance_frames[3:0]);
           phase <= CLOSE_FINISH;
@@ -1663,8 +1714,9 @@ module controller
             // Tell the entry whether the new reference is later than the pace the reader follows, or at activation
             // whether the reference's count has passed the region size. The count follows the new reference either
             // way, so the pace moves to it.
-            command_later <= (record.state == GROUP_ALIGNING) ? close_late : later_than(epoch.latest, record.pace);
-            record.pace <= epoch.latest;
+            command_later <= (record.state == GROUP_ALIGNING) ? close_late : later_than(epoch.latest, extra.pace);
+            extra.pace <= epoch.latest;
+            extra_dirty <= 1'b1;
             record.delay <= close_delay;
             record.delay_frames <= close_frames;
             record.sequence_alarm <= close_fault;
@@ -1701,7 +1753,7 @@ module controller
           command_later <= 1'b0;
           alarm_event <= alarm_pending;
           alarm_pending <= 1'b0;
-          phase <= epoch_dirty ? STORE_FIRST : VISIT_START;
+          phase <= epoch_dirty ? STORE_FIRST : (extra_dirty ? STORE_EXTRA : VISIT_START);
         end
 
         default: begin

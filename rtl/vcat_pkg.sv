@@ -143,10 +143,15 @@ package vcat_pkg;
     logic epoch_named;
     logic [10:0] delay;
     logic [3:0] delay_frames;
-    logic [8:0] epoch_start;
-    string_time_t pace;
     logic ref_reported;
   } group_record_t;
+
+  // Controller's figures of a group that only a visit or a close uses, kept in half a read-state word after the
+  // epoch records: the start frame of the string that opened the last epoch, and the NT that the reader follows
+  typedef struct packed {
+    logic [8:0] epoch_start;
+    string_time_t pace;
+  } group_extra_t;
 
   // Controller's epoch figures of a group, kept in read-state addresses above the members
   typedef struct packed {
