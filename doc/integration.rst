@@ -377,11 +377,12 @@ routed base itself.
 
 Round 0, sign-off of the routed base at a revision's period, decides which
 rounds are needed. On the trial base of main's RTL (run ``trial_1_7``) it
-finds 11.183 ns met and 10.716 ns missed at one end, the read enable of
-read-state memory RS0, reached from that memory's data output through the
-compare that cancels a consecutive read. Round 1
-(``eco/rounds/round_1.tcl``) repairs that path: 9 buffers added and 1 cell
-resized, none moved, and the stepping meets 10.716 ns.
+finds 11.183 ns met and 10.716 ns missed at 23 ends: 17 of the
+scheduler's ``blocked`` flags, the read enable of read-state memory RS0 and
+five of the controller's port B registers, reached from RS0's data output
+through the compare of the next member with the controller's write
+address. Round 1 (``eco/rounds/round_1.tcl``) repairs those paths: 14 cells
+resized and 5 moved, none added, and the stepping meets 10.716 ns.
 
 .. list-table:: Rounds 0 and 1 of run ``trial_1_7`` (sign-off)
    :header-rows: 1
@@ -391,13 +392,13 @@ resized, none moved, and the stepping meets 10.716 ns.
      - Round 0, 10.716 ns
      - Round 1, 10.716 ns
    * - Setup slack, ``func``, slow corner
-     - +0.428 ns
-     - -0.025 ns
-     - +0.068 ns
+     - +0.052 ns
+     - -0.401 ns
+     - +0.010 ns
    * - Hold slack, ``func``, fast corner
-     - +0.070 ns
-     - +0.070 ns
-     - +0.073 ns
+     - +0.077 ns
+     - +0.077 ns
+     - +0.078 ns
 
 In run ``release_1_6`` round 0 found that release's base meeting both
 clocks (+0.954 ns and +0.501 ns), so its stepping was the base itself.

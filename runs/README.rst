@@ -108,6 +108,24 @@ release 1.3 judge one stepping:
      - 
      - 
      - 
+   * - 0 at 11.183 ns, trial base of main's RTL (run ``trial_1_7``, :doc:`regression_1_7`)
+     - 
+     - +0.052 / 0
+     - +0.077 fast
+     - 
+     - 1,105,292 um2
+   * - 0 at 10.716 ns, the same base (run ``trial_1_7``)
+     - 
+     - -0.401 / 23 ends
+     - +0.077 fast
+     - 
+     - 1,105,292 um2
+   * - 1 at 10.716 ns (``eco/rounds/round_1.tcl``, run ``trial_1_7``)
+     - 14 cells resized, none added
+     - +0.010 / 0
+     - +0.078 fast
+     - 
+     - +0.003%, 5 of 62,680
 
 All runs:
 
@@ -456,3 +474,21 @@ All runs:
      - 70 tracks on 39 edges, all with free tracks
      - 0 router, 0 DRC with the extra rules, LVS clean
      - 1,072,394
+   * - ``regression_1_7`` (:doc:`regression_1_7`)
+     - main's RTL, nine new regression cases that fail on the RTL of release 1.6; the first mends left five of them failing, and the final RTL passes all 46 runs of the default bench from seed 1 and the 48-group case; the review of the consecutive read found members that share a bank still overrunning
+     - 11.690
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``trial_1_7`` (:doc:`regression_1_7`)
+     - trial layout of main's RTL (commit 4b9258d): the flow to GDS, sign-off slack and electrical, round 0 at both ECO clocks, round 1 and ``frozen`` on the stepping; mutants and coverage of the RTL; no whole sign-off run
+     - 11.690 / 11.183 / 10.716
+     - +0.544 / +0.052 / -0.401 sign-off at round 0; +0.010 at 10.716 after round 1
+     - 0
+     - +0.077
+     - 72 tracks on 70 edges, all with free tracks
+     - 0 router; DRC and LVS not run
+     - 1,105,292
