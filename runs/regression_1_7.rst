@@ -143,7 +143,9 @@ Trial layout
 Run ``trial_1_7`` built the base of commit 4b9258d with the flow of release
 1.6 (``make final`` with ``THREADS=6``, 7 minutes) and timed it with the
 sign-off command, then ran round 0 at both ECO clocks, round 1, and the
-``frozen`` check of both revisions on the stepping.
+``frozen`` check of both revisions on the stepping. The picture
+``runs/images/final_trial_1_7.png`` is the flow's own picture of this base
+(``make final``), before round 1.
 
 .. list-table::
    :header-rows: 1
