@@ -319,8 +319,8 @@ Group epoch
 
    A member within the delay limit completes its string at most 138.1 frames
    after the earliest member's string start, so the timer needs it visited
-   within 3.9 frames after that, which a sweep at 125 us frames does (under 3
-   frames, Controller time). The next string's payload starts three frames
+   within 3.9 frames after that, which a sweep at 125 us frames does (at
+   most 3.02 frames, Controller time). The next string's payload starts three frames
    before its string start (Sequence lists), so by the timer the earliest
    member has written 17 frames of it, more than the buffer holds beyond a
    reader that waits at its boundary. The epoch therefore also closes when
@@ -649,9 +649,10 @@ Throughput
 
 Controller time
    336 visits of at most 16 cycles take 5,376 cycles, half a frame at
-   85.54 MHz. A visit that takes a string costs 42 to 94 cycles, so a sweep
-   in which every member takes one lasts at most 252 * 94 = 23,688 cycles
-   at VC-12 and 336 * 94 = 31,584 at VC-11, under 3 frames at 85.54 MHz. The
+   85.54 MHz. A visit that takes a string costs 44 to 96 cycles, two of
+   them for the group's extra word, so a sweep in which every member takes
+   one lasts at most 252 * 96 = 24,192 cycles at VC-12 and 336 * 96 =
+   32,256 at VC-11, 3.02 frames at 85.54 MHz. The
    controller takes a member's write state in a cycle with no byte on the
    port, or as the write stage writes that member's record. At full load
    every member's record is written for each of its bytes, so a burst of
