@@ -196,8 +196,10 @@ five of the controller's port B registers missed. Round 1
    figures: period_ns=10.716 setup_slack_ns=0.010325 hold_slack_ns=0.077937
 
 The stepping meets 10.716 ns by +0.010 ns at sign-off (the round's own
-extraction had +0.084 ns), and the ``frozen`` check judges it and passes,
-so ``signoff/pending`` no longer lists ``frozen``. The floorplan check
+extraction had +0.084 ns) and 11.183 ns by +0.463 ns, the ``frozen`` check
+of both revisions judges it and passes, so ``signoff/pending`` no longer
+lists ``frozen``, and ``make eco-equivalence`` proved the stepping's
+netlist equal to the RTL. The floorplan check
 passed the placed layout, chains included:
 
 .. code-block:: text
