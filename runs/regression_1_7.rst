@@ -242,6 +242,28 @@ Not run
 
 The release run, with the whole sign-off of every revision, the views,
 ``make scan-shift`` on the layout, ``make regression-probe`` and ``make
-regression-coverage`` were not run on main's RTL. A whole sign-off run of
-the base was made on the layout of commit 9506ff7, whose RTL lacks the
-last two RTL commits, and its figures are not main's.
+regression-coverage`` were not run on main's RTL.
+
+A whole sign-off run of the base (``signoff run signoff/vcat_deskew.toml
+-j 4``, 151 minutes) was made on the layout of commit 9506ff7, whose RTL
+lacks the last two RTL commits, so its figures are not main's. Its
+testbench then set the design's group count, which commit 07f34aa took
+out again, so every check that builds the bench on a netlist could not
+run:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 2 s
+           fail bench/parameters: 1 overrides of the design's parameters: tb/vcat_deskew_tb.sv:49 vcat_deskew #
+   ERROR gatesim      0 of 2 items passed, 427 s
+   ERROR power        0 of 1 items passed, 469 s
+   ERROR ir           0 of 1 items passed, 469 s
+   PASS  lvs          11 of 11 items passed, 1378 s
+   PASS  drc          3 of 3 items passed, 9028 s
+   FAIL  record       9 of 16 items passed, 0 s
+   SIGNOFF FAIL vcat_deskew (not signed off): 24 passed; failed: design, gatesim, power, ir, record; open: mutants; not applicable: frozen, rebuilt, levels, faults
+
+DRC with the kit's extra rules, LVS, antennas, routing, equivalence,
+crossings, slack at every corner (+0.829 ns), electrical and the rest
+passed on that layout. ``record`` compares with release 1.6's row of
+``runs/signoff.csv``, which only a release run rewrites.
