@@ -492,8 +492,9 @@ group is handled as follows.
    (at a new alignment it also steps the generation, so that every member
    takes a new origin) and clears the pending list and the SQ map. A member
    that times the epoch sets the earliest time if it is earlier, and the first
-   one that may start the close timer starts it from its own string end, 124
-   frames after its string start; an earlier one moves the timer to its own
+   one that may start the close timer starts it from 122 frames after its
+   string start, since its string can complete a frame before the 124th;
+   an earlier one moves the timer to its own
    (specification, section In group). In an active group a member that is not joined does so only once
    it has been judged within the limit. In a group that is not yet active,
    the first member that carries payload after times that only ADD or DNU
@@ -546,7 +547,7 @@ members as the last sweep counted (a bad string counts as a report); a report
 counts only if its member counted both before and after it, so that a member
 that turns IDLE or joins during the epoch cannot close it early. The epoch
 also closes at the end of a full sweep during which it was open and no counted
-member still owed a report, at its timer, 18 frames after the timer's start,
+member still owed a report, at its timer, 20 frames after the timer's start,
 when a good string of the next MFI or a bad string of a later string
 arrives, or when the group entry marks that its reader waits at the boundary
 with a fill plus delay of 470 (351) or more while the reference has reported

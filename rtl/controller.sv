@@ -488,8 +488,9 @@ module controller
   // Count a bad string of an earlier string, or of the last closed epoch's after its close, in no epoch
   assign bad_outside = ~string_good & (record.epoch_open ? string_earlier : (record.closed_valid & ~string_later));
 
-  // Time the close from the string end of the member that starts it, 124 frames after its string start
-  assign close_base = string_frame[4:0] + 5'd28;
+  // Time the close from 122 frames after the string start of the member that starts it. A string can complete and
+  // be taken in frame 123 of its start frame, so a base at its end, 124 frames, would read as 31 frames old.
+  assign close_base = string_frame[4:0] + 5'd26;
   assign close_lead = close_base - record.epoch_frame;
 
   always_comb begin
@@ -1632,7 +1633,7 @@ module controller
             record.generation <= generation_next;
             close_request[group_safe] <= 1'b0;
             phase <= SERVICE_WRITE;
-          end else if (record.epoch_open && record.epoch_named && (close_wanted[group_safe] || epoch_age >= 5'd18)) begin
+          end else if (record.epoch_open && record.epoch_named && (close_wanted[group_safe] || epoch_age >= 5'd20)) begin
             // A group without LCAS whose epoch ran out has a member that did not report
             if (!close_request[group_safe] && !group_lcas) begin
               record.fail_seen <= 1'b1;
