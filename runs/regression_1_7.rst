@@ -94,6 +94,22 @@ for it survived and closed the new epoch at its first report, so
 8276276 added the close at the waiting reader's limit and the clearing of
 the request at every opening, and the five cases passed.
 
+The seeds then found a third: with the timer based at the string's end,
+124 frames after its start, a member whose string completed and was taken
+in frame 123 of its start frame read its epoch as 31 frames old, and the
+epoch closed at once with its first report. ``provision_vc12`` and
+``first_crc_vc12`` failed from seeds 6 and 7 on commit 4b9258d:
+
+.. code-block:: text
+
+   regression-seeds: seed 6 provision_vc12 ERROR cycle 226190: member 161: lr_status 1, expected 0 (report of string 29)
+   regression-seeds: seed 7 provision_vc12 ERROR cycle 227516: group 0: byte 18 starts no string; members are in strings 29 to 30; equals payload 0 of member 100 in string 30
+
+Commit 885ab3f bases the timer 122 frames after the string start and fires
+it 20 frames later, at 142 frames as before, and both cases pass from both
+seeds. The trial layout and the mutant run below are of commit 4b9258d,
+before these two constants changed.
+
 Mended RTL
 ----------
 
