@@ -129,8 +129,21 @@ with the lost member kept in the list:
    regression-check-bad: first error: ... lost_read_check: read of member 40 of group 4 without a join tag, lost at cycle 419523, from the list closed at cycle 427933
    regression-check-bad: PASS, the checker failed the patched RTL first
 
+On commit 885ab3f, ``make -j 7 regression-seeds`` ran the forty-six cases
+of the default bench from each of the seeds 1 to 8, 368 runs in 36
+minutes, and every run passed; ``make regression-48`` and ``make
+regression-check-bad`` passed again.
+
+.. code-block:: text
+
+   regression-seeds: seed 8 PASS silent_real_frame_vc11
+   regression-seeds: PASS, 368 runs
+
 The sign-off bench (``make bench``) passed its five runs with 8,568 bytes
-a frame, and the reference model's 87 unit tests passed. ``make model``
+a frame, and the reference model's 87 unit tests passed. A CI dry run of
+commit 885ab3f on a clean clone with an empty HOME ended 8 passed, 1 open
+(the listed mutant miss, 24 of 30 and 14 of 20 again, 93.4% of lines and
+91.8% of branches), 0 failed, in 25 minutes. ``make model``
 passed with all 19 variants failing as expected, on the list switch model
 of the consecutive read (73,308 states in 3 s).
 
