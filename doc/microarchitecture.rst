@@ -368,6 +368,8 @@ at each new alignment. Every visit clears a stale tag, and the visit that finds
 the member out of alignment clears its tag. ``last_ptr`` is bits
 8 to 4 of the string-start pointer of the last string taken, and ``taken``
 tells that ``last_ptr`` holds a string taken since the member last aligned.
+Without ``taken``, bit 0 of ``last_ptr`` tells that ``report_tag`` has been
+dated in an open epoch since the member aligned.
 ``report_tag`` is the MFI of the epoch of the member's last report, and
 ``reported`` tells that this epoch is still open in the member's group, so
 that the member has reported in it. ``late`` tells that the member's last string lay past the delay limit, and
@@ -536,7 +538,17 @@ A sweep counts the members that owe a report: aligned, provisioned, not past
 the limit, not IDLE in their last good string (a member with no good string
 yet counts), and in a group with LCAS not missed in the last closed epoch. The
 visit that finds a miss sets ``report_tag`` to the MFI before the closed
-epoch's, at every close, so that the miss holds when the MFI wraps. A member that has reported in the open epoch stays counted until
+epoch's, at every close, so that the miss holds when the MFI wraps. While an
+epoch is open, a visit of a member that has not reported in it and did not
+report to the closed epoch sets ``report_tag`` to the MFI before the open
+epoch's. A tag from before the member aligned, from before a disable of its
+group or from the initialization walk therefore never passes for a report
+at a close, and a member that sends no string misses the first close after
+it aligned or its group was enabled. A member that has taken no string since
+it aligned counts as missed only once its tag has been dated in this way,
+because a member that returns after a loss of alignment keeps the tag of its
+last report until its first string, which completes before the close of the
+epoch open when it aligned. A member that has reported in the open epoch stays counted until
 the epoch closes, also after it loses its alignment, because its report stays
 in the epoch's count. A member has reported in the open epoch when
 ``reported`` is set and ``report_tag`` is the epoch's MFI. Every visit that
@@ -748,10 +760,10 @@ These fill gaps in the specification or depart from it.
    judged against the times of the joined members, or of the last close, and
    sets the earliest time only within the limit, so that an added member with
    a much shorter path is refused rather than failing the members that carry
-   payload. A member is not reported again at the close itself. A member in
-   its group that owed a report, has taken a string since it aligned and has
-   none in the closed epoch or a later one is failed and reported at its first
-   visit after the close. A string that comes after its epoch closed fails its
+   payload. A member is not reported again at the close itself. A member
+   that owed a report and has none in the closed epoch or a later one is
+   failed and reported at its first visit after the close, also when it has
+   taken no string since it aligned. A string that comes after its epoch closed fails its
    member as late only if the member is in its group: an IDLE member's timing
    carries no payload.
 #. The epoch closes on the count of reports that the last sweep expects, not

@@ -263,9 +263,9 @@ Member status
    is within the limit. Otherwise it is FAIL. The visit that finds a loss of
    alignment or a bad string reports the member FAIL at once, with the SQ of
    its last good string, even when no new string was taken. The first visit
-   after an epoch close reports FAIL in the same way a member in its group
-   that owed a report and has taken a string since it aligned, but has no
-   report in that epoch or a later one.
+   after an epoch close reports FAIL in the same way a member that owed a
+   report to that epoch but has no report in it or a later one, also a
+   member that has taken no string since it aligned.
 
 In group
    A member is in its group when its received CTRL is ADD, NORM, EOS or DNU
@@ -300,7 +300,11 @@ Group epoch
    ``NT`` and the members that gave them, and how many reports it has counted.
    A member owes a report when it is provisioned and aligned, its last report
    lay within the delay limit, and, in a group with LCAS, its last good CTRL is
-   not IDLE and it reported to the last closed epoch or a later one. Each sweep (one round of visits over the members) counts the
+   not IDLE and it reported to the last closed epoch or a later one. A member
+   that has not reported since it aligned, or since its group was last
+   enabled, owes a report to the epoch open at its next visit, and it has
+   missed its report from that epoch's close on. Each sweep (one round of
+   visits over the members) counts the
    members of each group that owe a report, and the epoch closes as soon as it
    holds as many reports as the last sweep counted. A report counts only when
    its member owed one both before and after it, so that a member that turns
@@ -310,7 +314,8 @@ Group epoch
    report stays in the epoch's count. The epoch also closes at the end of a
    full sweep during which it was open and no member still owed a report, 142
    frames after the string start of the earliest member that has reported and
-   sets the group's times (In group), or when a good string of a later MFI or
+   sets the group's times (In group), or 139 frames after it in a group that
+   is not yet active (Reading), or when a good string of a later MFI or
    a bad string of a later string arrives, whichever comes first. An epoch
    that no such member has reported to has no timer. A member that has not
    reported by then is FAIL for that string, and in a group with LCAS it owes
@@ -459,7 +464,10 @@ then reads that member in a later cycle.
 
 When a group first becomes active, its read offset is set to the boundary of
 the string after the one it aligned on, and its first byte is the first payload
-byte of that string.
+byte of that string. A first close more than 139 frames after the string start
+of the epoch's earliest member does not activate the group, because that member
+has then begun to write over the first payload byte of the next string. The
+group aligns again from the next string.
 
 A group has fallen behind its buffer (overrun alarm) when its fill plus its
 differential delay in payload bytes reaches ``R - 8`` (504 for VC-12, 376

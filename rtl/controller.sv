@@ -254,6 +254,8 @@ module controller
   logic member_missing;
   logic [4:0] report_age;
   logic report_missed;
+  logic tag_stale;
+  logic tag_dated;
   logic counted_now;
   logic [GROUP_BITS-1:0] close_first;
   logic close_any;
@@ -334,6 +336,7 @@ module controller
   logic missed_report;
   logic [4:0] close_base;
   logic [4:0] close_lead;
+  logic [4:0] close_age;
   logic losing_listed;
   logic [8:0] epoch_address;
   logic [8:0] sq_map_address;
@@ -466,10 +469,21 @@ module controller
   // Tell that a member of the visited group was out of alignment in this sweep or the last one
   assign group_unaligned = unaligned_sweep[group_safe] | unaligned_last[group_safe];
 
-  // Find a member in its group that took a string since it aligned and has no report in the closed epoch or a later one
+  // Find a member that owed a report to the closed epoch and has none in it or a later one. A member that has taken
+  // no string since it aligned is judged only once its tag was dated in an open epoch (bit 0 of last_ptr, which holds
+  // no pointer then), because its tag may come from before its loss of alignment and its first string may still come.
+  assign tag_dated = member_record.word0.taken | member_record.word1.last_ptr[0];
   assign report_age = record.closed_mfi - member_record.word1.report_tag;
-  assign report_missed = running & record.closed_valid & visit.aligned & member_record.word0.taken & ~member_record.word1.late
-                       & (!group_lcas || in_group_ctrl(member_record.word1.ctrl)) & (report_age != 5'd0) & ~report_age[4];
+  assign report_missed = running & record.closed_valid & visit.aligned & ~member_record.word1.late & tag_dated
+                       & (!group_lcas || (member_record.word1.ctrl != CTRL_IDLE)) & (report_age != 5'd0) & ~report_age[4];
+
+  // Date the last report of a member that owes one to the open epoch just before that epoch, unless it reported to
+  // the closed epoch. A tag from before the member aligned, or from before a long disable, could otherwise read as a
+  // report to the closed epoch or a later one at every close, and a member silent before its first string would owe
+  // a report forever.
+  assign tag_stale = running & visit.aligned & record.epoch_open & record.epoch_named & ~reported_open & ~report_missed
+                   & ~(tag_dated & record.closed_valid & (report_age == 5'd0))
+                   & (~tag_dated | (member_record.word1.report_tag != record.epoch_mfi - 5'd1));
 
   // A member of a group with LCAS that missed its report owes none until a string of it comes again, so that a member
   // whose bytes stop holds no later epoch open to its timer
@@ -492,6 +506,11 @@ module controller
   // be taken in frame 123 of its start frame, so a base at its end, 124 frames, would read as 31 frames old.
   assign close_base = string_frame[4:0] + 5'd26;
   assign close_lead = close_base - record.epoch_frame;
+
+  // Run the timer of an active group to 142 frames after that string start. A group that is not yet active closes at
+  // 139, because its first close is refused as stale later than that, when the earliest member has begun to write
+  // over the first byte that the new reader would take.
+  assign close_age = (record.state == GROUP_ACTIVE) ? 5'd20 : 5'd17;
 
   always_comb begin
     missing_final = missing;
@@ -764,6 +783,7 @@ module controller
             issue_data <= '0;
             issue_mask <= '0;
             issue_mask.word0.taken <= 1'b1;
+            issue_mask.word1.last_ptr <= '1;
             issue_mask.word1.reported <= 1'b1;
             issue_mask.word1.previous_good <= 1'b1;
           end else if (prefetch_pop) begin
@@ -939,10 +959,12 @@ module controller
             report_pending <= 1'b1;
             alarm_pending <= ~member_record.word1.status;
           end else begin
-            // Forget the last string of a member that lost its alignment
-            if (!visit.aligned && member_record.word0.taken) begin
+            // Forget the last string and the dated tag of a member that lost its alignment
+            if (!visit.aligned && tag_dated) begin
               member_record.word0.taken <= 1'b0;
               member_mask.word0.taken <= 1'b1;
+              member_record.word1.last_ptr <= 5'd0;
+              member_mask.word1.last_ptr <= '1;
               member_dirty <= 1'b1;
             end
             // Fail a member that lost its alignment
@@ -980,6 +1002,16 @@ module controller
           if (!string_new && missed_report && (report_age != 5'd1)) begin
             member_record.word1.report_tag <= record.closed_mfi - 5'd1;
             member_mask.word1.report_tag <= '1;
+            member_dirty <= 1'b1;
+          end
+
+          if (!string_new && tag_stale) begin
+            member_record.word1.report_tag <= record.epoch_mfi - 5'd1;
+            member_mask.word1.report_tag <= '1;
+            if (!member_record.word0.taken) begin
+              member_record.word1.last_ptr <= 5'd1;
+              member_mask.word1.last_ptr <= '1;
+            end
             member_dirty <= 1'b1;
           end
 
@@ -1633,7 +1665,7 @@ module controller
             record.generation <= generation_next;
             close_request[group_safe] <= 1'b0;
             phase <= SERVICE_WRITE;
-          end else if (record.epoch_open && record.epoch_named && (close_wanted[group_safe] || epoch_age >= 5'd20)) begin
+          end else if (record.epoch_open && record.epoch_named && (close_wanted[group_safe] || (epoch_age >= close_age))) begin
             // A group without LCAS whose epoch ran out has a member that did not report
             if (!close_request[group_safe] && !group_lcas) begin
               record.fail_seen <= 1'b1;
