@@ -606,21 +606,25 @@ comes 44 frames after the completion, later than any close.
 A member with ``silent_from`` stops sending in that string and never sends
 again. It sees no K4, so it stays aligned and takes no string. The first epoch
 in which it owes a report closes at the timer, and the member is FAIL at that
-close, with its FAIL report in that string. In a group with LCAS it owes no
-report from then on, and the following epochs close at the last report of the
-other members. In a group without LCAS it owes one in every epoch, so every
-epoch closes at the timer with the member FAIL and the group stays stopped. A
-silent member has neither a good nor a bad string, so it neither counts in the
-sequence alarm nor excuses a gap in the SQs. The model refuses a member that
-stops before it has taken a string.
+close. In a group with LCAS it owes no report from then on, and the following
+epochs close at the last report of the other members. In a group without LCAS
+it owes one in every epoch, so every epoch closes at the timer with the member
+FAIL and the group stays stopped. A member that has had a good string reports
+FAIL in the string of the close that it misses. One that stops in the string
+from which it is aligned (``silent_from`` equal to ``aligned_from``) has taken
+no string. It owes a report in the epoch of that string all the same, is FAIL
+at its close and gives no report row. A silent member has neither a good nor a
+bad string, so it neither counts in the sequence alarm nor excuses a gap in the
+SQs. The model refuses a member that stops before it aligns.
 
-A group that is not yet active and closes at the timer aligns again instead of
-becoming active, because its reader would start behind the written data. A
+The timer close of a group that is not yet active activates the group like any
+other close, so a silent member delays the group's first list by no string. A
 group is disabled in the strings listed in its ``disabled`` key. It then has no
 epoch and no list, and its RS-Ack value is 0. When it is enabled again it
-aligns afresh with no join and no closed epoch, so a silent member owes a
-report again in the first epoch after the enable and holds that epoch open to
-the timer.
+aligns afresh with no join and no closed epoch, however long the disable
+lasted. A silent member therefore owes a report again in the first epoch after
+the enable, holds that epoch open to the timer and owes none after it, and the
+group forms at that close with the members that report.
 
 The model places every string in the epoch of its own string, so a report
 never counts in the epoch of another string. Before a group's first close, a
@@ -631,8 +635,7 @@ members are FAIL for that string alone. The epoch entry's ``close`` is
 ``report`` (at the last report that counts), ``timer``, ``report_or_timer``
 (after an IDLE report within a frame of the last counted one), ``sweep`` (no
 report counts), ``dropped``, or null when the group has no epoch in that
-string. The model refuses a case in which ``report_or_timer`` decides whether a
-group becomes active.
+string.
 
 A member's write pointer slips when its path changes. On a path longer by
 ``d`` byte times the member receives ``d`` byte times of its stream a second
@@ -828,11 +831,10 @@ a string to the value that holds from that string on.
        at 0, 130 and 300 byte times. Member 181 stops sending in string 2.
        The group is disabled in string 4
      - Epochs 2 and 5 close at the timer with member 181 missing, and the
-       close of epoch 5 aligns the group again. [180, 182, 181] from string
-       1, [180, 182] from 3, no list from 4, and [180, 182] from 7 with
-       anchor 6, boundary 154 and origins 122 and 412. Member 181 reports
-       FAIL in string 2 alone. Without LCAS the group stops from string 3
-       for good
+       close of epoch 5 activates the group. [180, 182, 181] from string 1,
+       [180, 182] from 3, no list from 4, and [180, 182] from 6 with anchor
+       5, boundary 154 and origins 378 and 156. Member 181 reports FAIL in
+       string 2 alone. Without LCAS the group stops from string 3 for good
    * - ``miss_path_change_vc12``
      - Group 5 of ``return_path_vc12`` from seed 1, strings 29 to 34 as 0 to
        5. Members 110, 123 and 140 (SQ 0 to 2, 140 EOS) at 0, 35 and 153 byte
@@ -871,7 +873,7 @@ from before the loss fails the address check at string 4, and a slip outside a
 loss is refused. A bad string 1 at member 71 fails the known lists of
 ``first_strings_bad_vc12``. A loss within a frame of another member's report
 whose order decides the latest member, and a member that stops sending before
-its first string, are refused.
+it aligns, are refused.
 
 What the reference model leaves out: byte timing other than the place of a loss
 against a close, fill, overrun, credits and bank conflicts, the multiframe hunt
@@ -879,8 +881,8 @@ against a close, fill, overrun, credits and bank conflicts, the multiframe hunt
 after a loss is complete), slips of the write pointer outside a loss, an epoch
 close before every member that owes a report has reported, the epoch timer
 other than after an IDLE report that comes last or for a silent member, a loss
-within a frame of a close (refused), the limit of 139 frames on a first
-activation other than at the timer, a silent member that sends again, a string
+within a frame of a close (refused), the limit of 139 frames on a group's first
+close, a silent member that sends again, a string
 that comes after its epoch has closed, the order of reports within a string
 (only the last report of each member in each string is given), and the reports
 of a disabled group's members, whose strings the model takes as usual. The far

@@ -104,13 +104,13 @@ class Member:
                 raise CaseError(f"{name}: lom_position {position} is not an MFAS position 1 to {MFAS_POSITIONS}")
 
         # refuse a silence that the rules do not place
-        # A member that stops before it has taken a string is never failed as missing its report, and one whose
-        # bytes have stopped sees no K4, so it can lose no alignment.
+        # A member whose bytes have stopped finds no multiframe and sees no K4, so it can neither align nor lose
+        # its alignment after that.
         if self.silent_from is not None:
             self.silent_from = int(self.silent_from)
-            taken_before = [s for s in range(self.silent_from) if self.aligned(s)]
-            if not taken_before:
-                raise CaseError(f"{name}: silent from string {self.silent_from}, before it has taken a string")
+            if self.silent_from < self.aligned_from:
+                raise CaseError(f"{name}: silent from string {self.silent_from}, before it aligns in string "
+                                f"{self.aligned_from}")
             if any(s >= self.silent_from for s in self.lom):
                 raise CaseError(f"{name}: lom after its bytes stop in string {self.silent_from}")
 
@@ -546,7 +546,6 @@ def simulate(case):
                 state["window"] = (state["window"][0], times[final_latest])
 
             # payload list for string M + 1
-            # A group that aligns and closes at the timer aligns again, since its reader would start behind the data.
             ok_members = [m for m in group_members if m.status_ok]
             if group["lcas"]:
                 carrying = [m for m in ok_members if m.rx["ctrl"] in ("NORM", "EOS")]
@@ -554,12 +553,7 @@ def simulate(case):
                 carrying = list(group_members)
             else:
                 carrying = []
-            if not state["active"] and close == "report_or_timer" and carrying:
-                raise CaseError(f"group {number} epoch {string}: the close at {closes[0]} or at the timer at "
-                                f"{closes[1]} byte times decides whether the group becomes active")
             if stop or close in (None, "dropped") or string + 1 in group["disabled"]:
-                carrying = []
-            if not state["active"] and close == "timer":
                 carrying = []
             carrying.sort(key=lambda m: (m.rx["sq"], m.number))
             next_list = [m.number for m in carrying]
@@ -720,15 +714,10 @@ def main():
                   f"{loss['position']} of string {loss['string']}, {loss['loss_time']} byte times, {side} the close "
                   f"of epoch {loss['string'] - 1} at {closes}{stops}", file=sys.stderr)
     for group, entry in result["groups"].items():
-        active = False
         for epoch in entry["epochs"]:
             for member in epoch["missed"]:
                 print(f"ref_model: group {group}: member {member} misses its report to epoch {epoch['string']}, "
                       f"which closes at the timer", file=sys.stderr)
-            if epoch["close"] == "timer" and not active:
-                print(f"ref_model: group {group}: epoch {epoch['string']} closes at the timer before the group is "
-                      f"active, so the group aligns again", file=sys.stderr)
-            active = epoch["anchor"] is not None
     for member, rows in result["members"].items():
         for row in rows:
             if row["repeats_last_taken"]:

@@ -1074,7 +1074,7 @@ class SilentReenableVc12(unittest.TestCase):
 
     def test_closes_and_misses(self):
         # silent 181 holds epoch 2 open to the timer and owes no report after it; the enable clears that, so it
-        # holds epoch 5 open to the timer too, and that close, before the group is active, aligns it again
+        # holds epoch 5 open to the timer too, and that close activates the group
         result = ref_model.simulate(load("silent_reenable_vc12"))
         epochs = result["groups"]["11"]["epochs"]
         self.assertEqual([e["close"] for e in epochs],
@@ -1084,15 +1084,16 @@ class SilentReenableVc12(unittest.TestCase):
 
     def test_group_forms_again_without_the_silent_member(self):
         # 180 and 182 carry the group from string 3, nothing is read while it is disabled in string 4, and
-        # epoch 6 aligns it with o(6) = 0 and each member's own start pointer, reading from b(7) = 154
+        # epoch 5 aligns it with o(5) = 0 and each member's own start pointer of the odd string, 122 + 256 = 378
+        # and 412 + 256 = 156 modulo 512, reading from b(6) = 154
         result = ref_model.simulate(load("silent_reenable_vc12"))
-        expect_lists(result, 11, {1: [180, 182, 181], 3: [180, 182], 4: [], 7: [180, 182]})
+        expect_lists(result, 11, {1: [180, 182, 181], 3: [180, 182], 4: [], 6: [180, 182]})
         self.assertEqual([e["anchor"] for e in result["groups"]["11"]["epochs"]],
-                         [0, 0, 0, None, None, None, 6, 6, 6])
-        change = payload_from(result, 11, 7)
-        self.assertEqual((change["boundary_offset"], change["origins"]), (154, {"180": 122, "182": 412}))
+                         [0, 0, 0, None, None, 5, 5, 5, 5])
+        change = payload_from(result, 11, 6)
+        self.assertEqual((change["boundary_offset"], change["origins"]), (154, {"180": 378, "182": 156}))
         self.assertEqual(ref_model.payload_bytes(result, 11, 5, 2), [])
-        self.assertEqual(ref_model.payload_bytes(result, 11, 7, 3), [(180, 0), (182, 0), (180, 1)])
+        self.assertEqual(ref_model.payload_bytes(result, 11, 6, 3), [(180, 0), (182, 0), (180, 1)])
 
     def test_reports_and_figures(self):
         # 181 reports FAIL once, at the close that it misses first; 180 and 182 stay OK throughout
@@ -1120,10 +1121,10 @@ class SilentReenableVc12(unittest.TestCase):
         epochs = result["groups"]["11"]["epochs"]
         self.assertEqual([e["close"] for e in epochs][2:], ["timer", "timer", None, "timer", "timer", "timer", "timer"])
 
-    def test_silence_before_a_taken_string_is_refused(self):
+    def test_silence_before_alignment_is_refused(self):
         case = load("silent_reenable_vc12")
-        case["members"][1]["silent_from"] = 0
-        with self.assertRaisesRegex(ref_model.CaseError, "silent from string 0, before it has taken a string"):
+        case["members"][1].update({"aligned_from": 3, "silent_from": 2})
+        with self.assertRaisesRegex(ref_model.CaseError, "silent from string 2, before it aligns in string 3"):
             ref_model.simulate(case)
 
 
