@@ -512,7 +512,10 @@ The output holds these entries:
        its register field, excess-delay members, sequence alarm, RS-Ack from
        the next boundary, boundary offset, ``anchor``, the string on which
        the group last aligned (null while it is stopped), ``close``, the
-       ``missed`` members that owed a report and gave none, and ``disabled``
+       ``missed`` members that owed a report and gave none, ``disabled``,
+       and ``reference_from_list``, true when the reference is the latest
+       listed member because the latest and every member that took its place
+       were lost
    * - ``groups``, ``joins``
      - One entry each time a member takes an origin: its ``start_pointer``,
        the ``offset`` o(M), the ``origin``, the ``previous_origin`` it had
@@ -529,7 +532,8 @@ The output holds these entries:
        the ``loss_time`` and the ``close_times`` in byte times on the scale
        of ``delay``, ``before_close``, ``latest`` (the latest of the epoch's
        members in their group, joined and within the limit),
-       ``replaced_by`` (the member that took its place as the latest, or
+       ``replaced_by`` (the member that took its place as the latest or, for
+       the last of them, the latest listed member that the close takes, or
        null) and ``stops``
    * - ``reports``
      - The last report of each member in each string in which one goes out
@@ -592,16 +596,23 @@ latest place, and the member that held it becomes the second latest. A report
 that is later only than the second latest takes the second place. When the
 lost member holds the latest place, the second latest takes it and gives the
 reference and the differential delay at the close. Without a second latest,
-the lost member's time stays as a bound. Unless a later report clears it, the
-group stops at that boundary and aligns again at the next epoch, and the
-epoch's reference and differential delay give the bound. The group
-therefore stops only when the latest and the second latest are both lost with
-no later report after them, even when an earlier member is OK at the close. A
-group without LCAS stops at that boundary in any case. The model refuses a case
-in which a loss lies within a frame of a possible close, or within a frame of
-another member's report when their order decides the latest member, because
-the order of the controller's visits then decides. Position 11, the default,
-comes 44 frames after the completion, later than any close.
+the lost member's time stays as a bound, which a later report clears. When the
+bound stands at the close, however many members were lost, the reference is
+the latest of the members that are OK at the close and listed for string
+M + 1, and the group stays active under its anchor. The differential delay of
+that epoch and the times against which the next epoch measures a joining
+member keep the bound, so they err on the long side until the next close
+measures the members again. Only when no member is OK and listed does the
+group stop at that boundary and align again at the next epoch, with the bound
+as the epoch's reference and differential delay. A group without LCAS stops at
+that boundary in any case. The model refuses a case in which a loss lies within
+a frame of a possible close, or within a frame of another member's report when
+their order decides the latest member, because the order of the controller's
+visits then decides. It also refuses a close that takes the reference from the
+listed members when the two latest of them lie within a frame of each other,
+because the engine tells them apart by the bytes that they have written.
+Position 11, the default, comes 44 frames after the completion, later than any
+close.
 
 A member with ``silent_from`` stops sending in that string and never sends
 again. It sees no K4, so it stays aligned and takes no string. The first epoch
@@ -813,11 +824,13 @@ a string to the value that holds from that string on.
        Members 161 and 162 lose string 3 alone at K4 positions 2 and 1
      - Epoch 2 closes at its timer at 630. Member 161 is lost at 380 as the
        second latest, after member 162's report at 300, and member 162 at 440
-       with no second latest left, so the group stops from string 3 though
-       member 160 is OK. [160] from 4 with anchor 3 and origin 418, and
-       [160, 161, 162] from 5 at boundary 410. At position 1 member 161 is
-       lost at 240, before member 162's report, and the group goes on with
-       [160] from string 3
+       with no second latest left. Member 160, the one listed member that is
+       OK, becomes the reference with the delay of 300 kept. [160] from
+       string 3 and [160, 161, 162] from 5 under anchor 0, at boundaries 666
+       and 1,178 with origins 162, 252 and 442. With member 160 sent DNU
+       the group stops from string 3. At position 1 member 161 is lost at 240,
+       before member 162's report, and member 160 takes the place as the
+       second latest
    * - ``first_strings_bad_vc12``
      - Group 7 with LCAS, members 70, 71 and 72 (SQ 0 to 2, 72 EOS) at 0, 100
        and 280 byte times. String 0 of every member fails its CRC

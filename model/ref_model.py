@@ -528,14 +528,10 @@ def simulate(case):
                         raise CaseError(f"member {lost_number} string {string + 1}: loss at {loss_time} byte times "
                                         f"lies within a frame of the report of member {reporter} at {report_time}")
             final_latest, bound, stopper, replaced = outcome
-            stop = bound and group["lcas"]
             latest = max(candidates, key=rank) if candidates else None
-            for member, position, loss, before in lost:
-                losses.append({"member": member.number, "string": string + 1, "position": position,
-                               "loss_time": loss, "close_times": closes, "before_close": before,
-                               "latest": member.number == latest, "replaced_by": replaced.get(member.number),
-                               "stops": before and stop and member.number == stopper})
-                # take out a member lost before the close
+
+            # take out each member lost before the close
+            for member, _, _, before in lost:
                 if before:
                     member.status_ok = False
 
@@ -544,6 +540,26 @@ def simulate(case):
                 reference = final_latest
                 spread = max(offsets[n] for n in in_group if n not in replaced)
                 state["window"] = (state["window"][0], times[final_latest])
+
+            # give it to the latest listed member that is OK when no member is left to take the place
+            # The delay figure and the times keep the lost member's time, so they stay on the safe side until the
+            # next close measures them again.
+            listed = [m.number for m in group_members if group["lcas"] and m.status_ok
+                      and m.rx["ctrl"] in ("NORM", "EOS")]
+            from_list = bound and bool(listed)
+            stop = bound and group["lcas"] and not from_list
+            if from_list:
+                listed.sort(key=rank, reverse=True)
+                if len(listed) > 1 and offsets[listed[0]] - offsets[listed[1]] <= line.frame_bytes:
+                    raise CaseError(f"group {number} epoch {string}: members {listed[0]} and {listed[1]} lie within "
+                                    f"a frame of each other, so the bytes they have written decide the reference")
+                reference = listed[0]
+            for member, position, loss, before in lost:
+                taken_over = listed[0] if from_list and member.number == stopper else replaced.get(member.number)
+                losses.append({"member": member.number, "string": string + 1, "position": position,
+                               "loss_time": loss, "close_times": closes, "before_close": before,
+                               "latest": member.number == latest, "replaced_by": taken_over,
+                               "stops": before and stop and member.number == stopper})
 
             # payload list for string M + 1
             ok_members = [m for m in group_members if m.status_ok]
@@ -633,7 +649,7 @@ def simulate(case):
                 "differential_delay_field": None if spread is None else min(spread, DELAY_FIELD_MAX),
                 "excess_delay": excess, "sequence_alarm": alarm, "rs_ack_from_next": state["rs_ack"],
                 "boundary_offset": boundary, "anchor": state["anchor"], "close": close, "missed": missed,
-                "disabled": disabled,
+                "disabled": disabled, "reference_from_list": from_list,
             })
             if next_list != previous_list or (next_list and not payload):
                 payload.append({"from_string": string + 1, "boundary_offset": boundary, "members": next_list,

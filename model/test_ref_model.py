@@ -956,31 +956,61 @@ class LostLatestSilentVc12(unittest.TestCase):
 
 class LostTwoLatestVc12(unittest.TestCase):
     # start pointers (write_start + 102 + 256 * M) mod 512, so 162, 252, 442 and 352 for members 160 to 163
-    # at string 0, and 418 for 160 at string 3
+    # in even strings
 
     def test_losses_of_the_two_latest(self):
         # epoch 2 closes at 630, the timer of 160; 161 is lost at 100 + 8 * 35 = 380 as the second latest, after
-        # 162's report at 300, and 162 at 300 + 4 * 35 = 440 as the latest with no second left
+        # 162's report at 300, and 162 at 300 + 4 * 35 = 440 as the latest with no second left, so the close
+        # takes 160, the one listed member that is OK
         result = ref_model.simulate(load("lost_two_latest_vc12"))
         self.assertEqual(loss_rows(result, 10), [(161, 3, 2, 380, [630], True, False, False),
-                                                 (162, 3, 1, 440, [630], True, True, True)])
-        self.assertEqual([loss["replaced_by"] for loss in result["groups"]["10"]["losses"]], [None, None])
+                                                 (162, 3, 1, 440, [630], True, True, False)])
+        self.assertEqual([loss["replaced_by"] for loss in result["groups"]["10"]["losses"]], [None, 160])
+        self.assertEqual([e["reference_from_list"] for e in result["groups"]["10"]["epochs"]],
+                         [False, False, True, False, False, False])
 
-    def test_group_stops_though_a_member_is_ok(self):
-        # 160 is OK at the close, but the group stops at the boundary of string 3 and aligns again at epoch 3
-        # with o(3) = 0, origin 418 for 160 and b(4) = 154; 161 and 162 join at epoch 4 with pointers 252 and
-        # 442 less o(4) = 256, and read from b(5) = 8704 mod 4096 - 102 = 410
+    def test_listed_member_carries_the_group(self):
+        # the group stays active under anchor 0 and reads 160 alone from b(3) = 13056 mod 4096 - 102 = 666;
+        # 161 and 162 join again at epoch 4 with pointers 252 and 442, o(4) = 17408 mod 4096 = 1024, so with
+        # their old origins, and read from b(5) = 21760 mod 4096 - 102 = 1178
         result = ref_model.simulate(load("lost_two_latest_vc12"))
-        expect_lists(result, 10, {1: [160, 161, 162, 163], 3: [], 4: [160], 5: [160, 161, 162]})
+        expect_lists(result, 10, {1: [160, 161, 162, 163], 3: [160], 5: [160, 161, 162]})
         self.assertEqual(report_of(result, 160, 2)["status"], "OK")
-        self.assertEqual(ref_model.payload_bytes(result, 10, 3, 3), [])
+        self.assertEqual(ref_model.payload_bytes(result, 10, 3, 3), [(160, 0), (160, 1), (160, 2)])
         boundaries = {c["from_string"]: c["boundary_offset"] for c in result["groups"]["10"]["payload"]}
-        self.assertEqual(boundaries, {1: 154, 3: None, 4: 154, 5: 410})
-        self.assertEqual(payload_from(result, 10, 5)["origins"], {"160": 418, "161": 508, "162": 186})
-        self.assertEqual([e["anchor"] for e in result["groups"]["10"]["epochs"]], [0, 0, None, 3, 3, 3])
-        # the time of 162 stays as the bound of epoch 2
+        self.assertEqual(boundaries, {1: 154, 3: 666, 5: 1178})
+        self.assertEqual(payload_from(result, 10, 3)["origins"], {"160": 162})
+        self.assertEqual(payload_from(result, 10, 5)["origins"], {"160": 162, "161": 252, "162": 442})
+        self.assertEqual([e["anchor"] for e in result["groups"]["10"]["epochs"]], [0] * 6)
+        joins = [(j["member"], j["string"], j["start_pointer"], j["offset"], j["origin"], j["previous_origin"])
+                 for j in result["groups"]["10"]["joins"] if j["string"] > 0]
+        self.assertEqual(joins, [(161, 4, 252, 1024, 252, 252), (162, 4, 442, 1024, 442, 442)])
+
+    def test_reference_and_delay(self):
+        # 160 is the reference of epoch 2, and the delay keeps the time of 162 until epoch 3 measures 160 alone
+        result = ref_model.simulate(load("lost_two_latest_vc12"))
         self.assertEqual([epoch_figures(result, 10, m) for m in range(6)],
-                         [(162, 300), (162, 300), (162, 300), (160, 0), (162, 300), (162, 300)])
+                         [(162, 300), (162, 300), (160, 300), (160, 0), (162, 300), (162, 300)])
+        fields = ("sq", "status", "rs_ack", "rx_mst_base", "in_group")
+        self.assertEqual([tuple(report_of(result, m, 2)[k] for k in fields) for m in (161, 162, 163)],
+                         [(1, "FAIL", 0, 2, True), (2, "FAIL", 0, 2, True), (3, "FAIL", 0, 1, True)])
+        self.assertEqual([report_of(result, m, 3) for m in (161, 162, 163)], [None] * 3)
+        epochs = result["groups"]["10"]["epochs"]
+        self.assertEqual([e["rs_ack_from_next"] for e in epochs], [0] * 6)
+        self.assertFalse(any(e["sequence_alarm"] for e in epochs))
+
+    def test_no_listed_member_stops_the_group(self):
+        # with 160 sent DNU from string 2 it is OK at the close but not listed, so the group stops at the boundary
+        # of string 3 and the time of 162 stays as the bound of epoch 2
+        case = load("lost_two_latest_vc12")
+        case["members"][0]["ctrl"] = {"0": "NORM", "2": "DNU"}
+        result = ref_model.simulate(case)
+        self.assertEqual(loss_rows(result, 10), [(161, 3, 2, 380, [630], True, False, False),
+                                                 (162, 3, 1, 440, [630], True, True, True)])
+        self.assertEqual(lists_by_string(result, 10)[3], [])
+        self.assertEqual(report_of(result, 160, 2)["status"], "OK")
+        self.assertEqual(epoch_figures(result, 10, 2), (162, 300))
+        self.assertEqual(result["groups"]["10"]["epochs"][2]["anchor"], None)
 
     def test_loss_before_the_later_report_keeps_the_group(self):
         # at position 1 161 is lost at 240 as the latest before 162 reports at 300, so 160 takes its place, becomes
@@ -995,7 +1025,8 @@ class LostTwoLatestVc12(unittest.TestCase):
         self.assertEqual(epoch_figures(result, 10, 2), (160, 0))
 
     def test_loss_within_a_frame_of_a_report_is_refused(self):
-        # with 161 at 180 its loss at 320 lies 20 byte times after 162's report, and the order decides the stop
+        # with 161 at 180 its loss at 320 lies 20 byte times after 162's report, and the order decides whether 160
+        # takes the place as the second latest, with its own delay, or from the list, with the delay of 162
         case = load("lost_two_latest_vc12")
         case["members"][1].update({"delay": 180, "lom_position": 1})
         with self.assertRaisesRegex(ref_model.CaseError, "within a frame of the report of member 162 at 300"):
