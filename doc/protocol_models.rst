@@ -57,7 +57,7 @@ The variants are independent, so ``make -j2 model`` shortens the run. Set
 
 The reference model runs as ``python3 model/ref_model.py CASE [--bytes N]
 [--rules written]`` and prints its result as JSON. Its self-test runs with
-``python3 -m unittest discover -s model -p 'test_*.py'`` (87 tests).
+``python3 -m unittest discover -s model -p 'test_*.py'`` (99 tests).
 
 LCAS exchange model
 -------------------
@@ -848,6 +848,25 @@ a string to the value that holds from that string on.
        [180, 182] from 3, no list from 4, and [180, 182] from 6 with anchor
        5, boundary 154 and origins 378 and 156. Member 181 reports FAIL in
        string 2 alone. Without LCAS the group stops from string 3 for good
+   * - ``silent_first_vc12``
+     - Group 15 with LCAS, members 190, 191 and 192 (SQ 0, 2 and 1, 191 EOS)
+       at 0, 130 and 300 byte times, all aligned from string 0. Member 191
+       stops sending in string 0 and completes no string
+     - Epoch 0 closes at the timer at 630 with member 191 missing, and that
+       close activates the group. [190, 192] from string 1 at boundary 154
+       with origins 132 and 502, and epochs 1 to 4 close at the report of
+       member 192. Member 191 is FAIL from string 0 and gives no report row.
+       Reference 192 with 300. The same at VC-11 with the timer at 468,
+       boundary 53 and origins 105 and 91. Without LCAS the group never forms
+   * - ``silent_long_disable_vc12``
+     - Group 16 with LCAS, members 195, 196 and 197 (SQ 0, 2 and 1, 196 EOS)
+       at 0, 130 and 300 byte times. Member 196 stops sending in string 2.
+       The group is disabled in strings 4 to 18
+     - Epochs 2 and 19 close at the timer with member 196 missing.
+       [195, 197, 196] from string 1, [195, 197] from 3, no list from 4, and
+       [195, 197] from 20 with anchor 19, boundary 154 and origins 408 and
+       226. A disable of 1, 2, 14 to 17 or 31 strings gives the list from
+       the string after the first epoch after the enable in the same way
    * - ``miss_path_change_vc12``
      - Group 5 of ``return_path_vc12`` from seed 1, strings 29 to 34 as 0 to
        5. Members 110, 123 and 140 (SQ 0 to 2, 140 EOS) at 0, 35 and 153 byte

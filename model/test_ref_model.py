@@ -1159,5 +1159,125 @@ class SilentReenableVc12(unittest.TestCase):
             ref_model.simulate(case)
 
 
+class SilentFirstVc12(unittest.TestCase):
+    # start pointers (write_start + 102 + 256 * M) mod 512, so 132 and 502 for members 190 and 192 in even
+    # strings; 191 never takes a string
+
+    def test_first_close_fails_the_silent_member(self):
+        # 191 owes a report in epoch 0, the epoch open when it aligned, so that epoch closes at the timer of 190,
+        # 0 + 18 * 35 = 630; 191 owes none after it, and every later epoch closes at the report of 192
+        result = ref_model.simulate(load("silent_first_vc12"))
+        epochs = result["groups"]["15"]["epochs"]
+        self.assertEqual([e["close"] for e in epochs], ["timer"] + ["report"] * 4)
+        self.assertEqual([e["missed"] for e in epochs], [[191], [], [], [], []])
+        rows = [(row["aligned"], row["silent"], row["new"], row["start_pointer"], row["status"], row["report"])
+                for row in result["members"]["191"]]
+        self.assertEqual(rows, [(True, True, False, None, "FAIL", False)] * 5)
+
+    def test_group_forms_from_string_1(self):
+        # the timer close of epoch 0 activates the group with o(0) = 0, so each origin is the member's own start
+        # pointer, and it reads from b(1) = 4352 mod 4096 - 102 = 154
+        result = ref_model.simulate(load("silent_first_vc12"))
+        expect_lists(result, 15, {1: [190, 192]})
+        change = payload_from(result, 15, 1)
+        self.assertEqual((change["boundary_offset"], change["origins"]), (154, {"190": 132, "192": 502}))
+        self.assertEqual([e["anchor"] for e in result["groups"]["15"]["epochs"]], [0] * 5)
+        self.assertEqual(ref_model.payload_bytes(result, 15, 0, 2), [])
+        self.assertEqual(ref_model.payload_bytes(result, 15, 1, 3), [(190, 0), (192, 0), (190, 1)])
+
+    def test_reports_and_figures(self):
+        # 192 starts at 301 (frame 8, half 10), 300 after 190; 191 has no good string, so it gives no report row
+        result = ref_model.simulate(load("silent_first_vc12"))
+        self.assertEqual(reports(result, 191), [])
+        for member in (190, 192):
+            self.assertEqual([r["status"] for r in reports(result, member)], ["OK"] * 5)
+        self.assertEqual([epoch_figures(result, 15, m) for m in range(5)], [(192, 300)] * 5)
+        epochs = result["groups"]["15"]["epochs"]
+        self.assertEqual([e["rs_ack_from_next"] for e in epochs], [0] * 5)
+        self.assertFalse(any(e["sequence_alarm"] for e in epochs))
+
+    def test_vc11(self):
+        # timer at 0 + 18 * 26 = 468; origins (write_start + 75) mod 384, 105 and 91; b(1) = 3200 mod 3072 - 75 = 53
+        case = load("silent_first_vc12")
+        case["line_type"] = "VC-11"
+        result = ref_model.simulate(case)
+        expect_lists(result, 15, {1: [190, 192]})
+        change = payload_from(result, 15, 1)
+        self.assertEqual((change["boundary_offset"], change["origins"]), (53, {"190": 105, "192": 91}))
+        self.assertEqual([e["missed"] for e in result["groups"]["15"]["epochs"]], [[191], [], [], [], []])
+
+    def test_member_that_aligns_in_an_active_group(self):
+        # aligned and silent from string 2, 191 holds epoch 2 open to the timer and leaves the list unchanged
+        case = load("silent_first_vc12")
+        case["members"][1].update({"aligned_from": 2, "silent_from": 2})
+        result = ref_model.simulate(case)
+        epochs = result["groups"]["15"]["epochs"]
+        self.assertEqual([e["close"] for e in epochs], ["report", "report", "timer", "report", "report"])
+        self.assertEqual([e["missed"] for e in epochs], [[], [], [191], [], []])
+        expect_lists(result, 15, {1: [190, 192]})
+
+    def test_group_without_lcas_never_forms(self):
+        # without LCAS 191 owes a report in every epoch and is FAIL at every close, so the group carries nothing
+        case = load("silent_first_vc12")
+        case["groups"][0]["lcas"] = False
+        for member in case["members"]:
+            member["ctrl"] = "FIXED"
+        result = ref_model.simulate(case)
+        self.assertEqual(result["groups"]["15"]["payload"], [])
+        epochs = result["groups"]["15"]["epochs"]
+        self.assertEqual([e["missed"] for e in epochs], [[191]] * 5)
+
+
+class SilentLongDisableVc12(unittest.TestCase):
+    # start pointers (write_start + 102 + 256 * M) mod 512, so 152, 322 and 482 for members 195 to 197 in even
+    # strings and 408, 66 and 226 in odd ones
+
+    def test_closes_and_misses(self):
+        # 196 misses epoch 2 and owes nothing until the group is disabled; the enable makes it owe a report in
+        # epoch 19, which closes at the timer
+        result = ref_model.simulate(load("silent_long_disable_vc12"))
+        epochs = result["groups"]["16"]["epochs"]
+        self.assertEqual([e["close"] for e in epochs],
+                         ["report", "report", "timer", "report"] + [None] * 15 + ["timer", "report", "report"])
+        self.assertEqual([e["string"] for e in epochs if e["missed"] == [196]], [2, 19])
+        self.assertEqual([e["string"] for e in epochs if e["disabled"]], list(range(4, 19)))
+
+    def test_group_forms_at_the_first_epoch_after_the_enable(self):
+        # epoch 19 aligns the group with o(19) = 0 and the start pointers of the odd string, 408 and 226, and it
+        # reads from b(20) = 154
+        result = ref_model.simulate(load("silent_long_disable_vc12"))
+        expect_lists(result, 16, {1: [195, 197, 196], 3: [195, 197], 4: [], 20: [195, 197]})
+        change = payload_from(result, 16, 20)
+        self.assertEqual((change["boundary_offset"], change["origins"]), (154, {"195": 408, "197": 226}))
+        self.assertEqual([e["anchor"] for e in result["groups"]["16"]["epochs"]],
+                         [0, 0, 0] + [None] * 16 + [19, 19, 19])
+        self.assertEqual(ref_model.payload_bytes(result, 16, 19, 2), [])
+        self.assertEqual(ref_model.payload_bytes(result, 16, 20, 3), [(195, 0), (197, 0), (195, 1)])
+
+    def test_reports_and_figures(self):
+        result = ref_model.simulate(load("silent_long_disable_vc12"))
+        fail = report_of(result, 196, 2)
+        self.assertEqual((fail["status"], fail["sq"], fail["rx_mst_base"]), ("FAIL", 2, 1))
+        self.assertEqual([r["string"] for r in reports(result, 196)], [0, 1, 2])
+        epochs = result["groups"]["16"]["epochs"]
+        self.assertEqual([epoch_figures(result, 16, m) for m in (2, 3, 19, 20, 21)], [(197, 300)] * 5)
+        self.assertEqual([e["rs_ack_from_next"] for e in epochs], [0] * 22)
+        self.assertFalse(any(e["sequence_alarm"] for e in epochs))
+
+    def test_every_disable_length(self):
+        # a short disable and one of 15, 16 or more strings all give the list from the string after the first
+        # epoch after the enable
+        for length in (1, 2, 14, 15, 16, 17, 31):
+            enable = 4 + length
+            case = load("silent_long_disable_vc12")
+            case["strings"] = enable + 3
+            case["groups"][0]["disabled"] = list(range(4, enable))
+            with self.subTest(length=length):
+                result = ref_model.simulate(case)
+                expect_lists(result, 16, {1: [195, 197, 196], 3: [195, 197], 4: [], enable + 1: [195, 197]})
+                epoch = result["groups"]["16"]["epochs"][enable]
+                self.assertEqual((epoch["close"], epoch["missed"], epoch["anchor"]), ("timer", [196], enable))
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=2)
