@@ -57,7 +57,7 @@ The variants are independent, so ``make -j2 model`` shortens the run. Set
 
 The reference model runs as ``python3 model/ref_model.py CASE [--bytes N]
 [--rules written]`` and prints its result as JSON. Its self-test runs with
-``python3 -m unittest discover -s model -p 'test_*.py'`` (99 tests).
+``python3 -m unittest discover -s model -p 'test_*.py'`` (109 tests).
 
 LCAS exchange model
 -------------------
@@ -867,6 +867,29 @@ a string to the value that holds from that string on.
        [195, 197] from 20 with anchor 19, boundary 154 and origins 408 and
        226. A disable of 1, 2, 14 to 17 or 31 strings gives the list from
        the string after the first epoch after the enable in the same way
+   * - ``lost_two_latest_ok_vc12``
+     - Group 17 with LCAS, members 170 to 173 (SQ 0, 3, 1 and 2, 171 EOS) at
+       0, 40, 100 and 150 byte times. Member 171 stops sending in string 2.
+       Members 172 and 173 lose string 3 alone at K4 position 1
+     - Epoch 2 closes at its timer at 630. Member 172 is lost at 240 as the
+       second latest and member 173 at 290 as the latest, and member 170
+       becomes the reference with the delay of 150 kept. [170] from string 3
+       at boundary 666 under anchor 0, so strings 3 and 4 carry 4,352 bytes
+       each, all of member 170, and [170, 172, 173] from 5 at boundary 1,178
+       with origins 112, 272 and 362. At VC-11 the losses come at 204 and
+       254, before the timer at 468, and [170] reads from boundary 309
+   * - ``lost_three_latest_vc12``
+     - Group 18 with LCAS, members 175 to 179 (SQ 0, 4, 1, 2 and 3, 176 EOS)
+       at 0, 40, 80, 150 and 230 byte times. Member 176 stops sending in
+       string 2. Members 179, 178 and 177 lose string 3 alone at K4
+       positions 1, 2 and 3
+     - Epoch 2 closes at its timer at 630. Member 179 is lost at 370 and
+       member 178 takes its place, member 178 at 430 with no second latest
+       left, and member 177 at 500. Member 175 becomes the reference with
+       the delay of 150 kept, [175] from string 3 and [175, 177, 178, 179]
+       from 5 under anchor 0. With member 177 kept, it becomes the reference
+       and [175, 177] is read from string 3. With member 175 lost too, at
+       560, the group stops from string 3 and aligns again at epoch 4
    * - ``miss_path_change_vc12``
      - Group 5 of ``return_path_vc12`` from seed 1, strings 29 to 34 as 0 to
        5. Members 110, 123 and 140 (SQ 0 to 2, 140 EOS) at 0, 35 and 153 byte
@@ -904,8 +927,9 @@ the known origin of member 140 in ``miss_path_change_vc12``, an origin kept
 from before the loss fails the address check at string 4, and a slip outside a
 loss is refused. A bad string 1 at member 71 fails the known lists of
 ``first_strings_bad_vc12``. A loss within a frame of another member's report
-whose order decides the latest member, and a member that stops sending before
-it aligns, are refused.
+whose order decides the latest member, a member that stops sending before it
+aligns, and a close that must take the reference from two listed members within
+a frame of each other, are refused.
 
 What the reference model leaves out: byte timing other than the place of a loss
 against a close, fill, overrun, credits and bank conflicts, the multiframe hunt

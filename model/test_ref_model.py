@@ -1279,5 +1279,135 @@ class SilentLongDisableVc12(unittest.TestCase):
                 self.assertEqual((epoch["close"], epoch["missed"], epoch["anchor"]), ("timer", [196], enable))
 
 
+class LostTwoLatestOkVc12(unittest.TestCase):
+    # start pointers (write_start + 102 + 256 * M) mod 512, so 112, 192, 272 and 362 for members 170 to 173
+    # in even strings
+
+    def test_losses_of_the_two_latest(self):
+        # epoch 2 closes at 630, the timer of 170; K4 position 1 of string 3 comes at 100 + 140 = 240 for 172, the
+        # second latest, and at 150 + 140 = 290 for 173, the latest, with no second left
+        result = ref_model.simulate(load("lost_two_latest_ok_vc12"))
+        self.assertEqual(loss_rows(result, 17), [(172, 3, 1, 240, [630], True, False, False),
+                                                 (173, 3, 1, 290, [630], True, True, False)])
+        self.assertEqual([loss["replaced_by"] for loss in result["groups"]["17"]["losses"]], [None, 170])
+        epochs = result["groups"]["17"]["epochs"]
+        self.assertEqual([e["close"] for e in epochs], ["report", "report", "timer", "report", "report", "report"])
+        self.assertEqual([e["missed"] for e in epochs], [[], [], [171], [], [], []])
+        self.assertEqual([e["reference_from_list"] for e in epochs], [False, False, True, False, False, False])
+
+    def test_listed_member_carries_the_group(self):
+        # 170 alone from b(3) = 666 under anchor 0, every byte of strings 3 and 4 from 170, 4,352 a string;
+        # 172 and 173 join again at epoch 4 with their old origins and read from b(5) = 1178
+        result = ref_model.simulate(load("lost_two_latest_ok_vc12"))
+        expect_lists(result, 17, {1: [170, 172, 173, 171], 3: [170], 5: [170, 172, 173]})
+        boundaries = {c["from_string"]: c["boundary_offset"] for c in result["groups"]["17"]["payload"]}
+        self.assertEqual(boundaries, {1: 154, 3: 666, 5: 1178})
+        self.assertEqual(payload_from(result, 17, 1)["origins"], {"170": 112, "171": 192, "172": 272, "173": 362})
+        self.assertEqual(payload_from(result, 17, 3)["origins"], {"170": 112})
+        self.assertEqual(payload_from(result, 17, 5)["origins"], {"170": 112, "172": 272, "173": 362})
+        for string in (3, 4):
+            carried = ref_model.payload_bytes(result, 17, string, 4352)
+            self.assertEqual(carried, [(170, column) for column in range(4352)])
+        self.assertEqual([e["anchor"] for e in result["groups"]["17"]["epochs"]], [0] * 6)
+        joins = [(j["member"], j["string"], j["start_pointer"], j["offset"], j["origin"], j["previous_origin"])
+                 for j in result["groups"]["17"]["joins"] if j["string"] > 0]
+        self.assertEqual(joins, [(172, 4, 272, 1024, 272, 272), (173, 4, 362, 1024, 362, 362)])
+
+    def test_reference_and_delay(self):
+        # 173 starts at 151 (frame 4, half 5), 150 after 170; the delay of epoch 2 keeps it, and epoch 3 measures
+        # 170 alone
+        result = ref_model.simulate(load("lost_two_latest_ok_vc12"))
+        self.assertEqual([epoch_figures(result, 17, m) for m in range(6)],
+                         [(173, 150), (173, 150), (170, 150), (170, 0), (173, 150), (173, 150)])
+        fields = ("sq", "status", "rs_ack", "rx_mst_base", "in_group")
+        self.assertEqual([tuple(report_of(result, m, 2)[k] for k in fields) for m in (170, 171, 172, 173)],
+                         [(0, "OK", 0, 2, True), (3, "FAIL", 0, 1, True), (1, "FAIL", 0, 2, True),
+                          (2, "FAIL", 0, 2, True)])
+        self.assertEqual([tuple(report_of(result, m, 4)[k] for k in fields) for m in (172, 173)],
+                         [(1, "OK", 0, 4, True), (2, "OK", 0, 4, True)])
+        epochs = result["groups"]["17"]["epochs"]
+        self.assertEqual([e["rs_ack_from_next"] for e in epochs], [0] * 6)
+        self.assertFalse(any(e["sequence_alarm"] for e in epochs))
+
+    def test_vc11(self):
+        # losses at 100 + 104 = 204 and 150 + 104 = 254, before the timer at 468; origins (write_start + 75)
+        # mod 384, b(3) = 9600 mod 3072 - 75 = 309
+        case = load("lost_two_latest_ok_vc12")
+        case["line_type"] = "VC-11"
+        result = ref_model.simulate(case)
+        self.assertEqual(loss_rows(result, 17), [(172, 3, 1, 204, [468], True, False, False),
+                                                 (173, 3, 1, 254, [468], True, True, False)])
+        expect_lists(result, 17, {1: [170, 172, 173, 171], 3: [170], 5: [170, 172, 173]})
+        change = payload_from(result, 17, 3)
+        self.assertEqual((change["boundary_offset"], change["origins"]), (309, {"170": 85}))
+        self.assertEqual(epoch_figures(result, 17, 2), (170, 150))
+
+
+class LostThreeLatestVc12(unittest.TestCase):
+    # start pointers (write_start + 102 + 256 * M) mod 512, so 122, 202, 252, 342 and 432 for members 175 to 179
+    # in even strings
+
+    def test_losses_of_the_three_latest(self):
+        # reports at 0, 80, 150 and 230 leave 179 the latest and 178 the second; 179 is lost at 230 + 140 = 370
+        # and 178 takes its place, 178 is lost at 150 + 280 = 430 with no second left, and 177 at 80 + 420 = 500
+        result = ref_model.simulate(load("lost_three_latest_vc12"))
+        self.assertEqual(loss_rows(result, 18), [(177, 3, 3, 500, [630], True, False, False),
+                                                 (178, 3, 2, 430, [630], True, False, False),
+                                                 (179, 3, 1, 370, [630], True, True, False)])
+        self.assertEqual([loss["replaced_by"] for loss in result["groups"]["18"]["losses"]], [None, 175, 178])
+        self.assertEqual([e["reference_from_list"] for e in result["groups"]["18"]["epochs"]],
+                         [False, False, True, False, False, False])
+
+    def test_listed_member_carries_the_group(self):
+        result = ref_model.simulate(load("lost_three_latest_vc12"))
+        expect_lists(result, 18, {1: [175, 177, 178, 179, 176], 3: [175], 5: [175, 177, 178, 179]})
+        boundaries = {c["from_string"]: c["boundary_offset"] for c in result["groups"]["18"]["payload"]}
+        self.assertEqual(boundaries, {1: 154, 3: 666, 5: 1178})
+        self.assertEqual(payload_from(result, 18, 3)["origins"], {"175": 122})
+        self.assertEqual(payload_from(result, 18, 5)["origins"], {"175": 122, "177": 252, "178": 342, "179": 432})
+        self.assertEqual(ref_model.payload_bytes(result, 18, 3, 3), [(175, 0), (175, 1), (175, 2)])
+        self.assertEqual([e["anchor"] for e in result["groups"]["18"]["epochs"]], [0] * 6)
+
+    def test_reference_and_delay(self):
+        # the delay of epoch 2 keeps 178's time, 150, which took the latest place last
+        result = ref_model.simulate(load("lost_three_latest_vc12"))
+        self.assertEqual([epoch_figures(result, 18, m) for m in range(6)],
+                         [(179, 230), (179, 230), (175, 150), (175, 0), (179, 230), (179, 230)])
+        self.assertEqual([report_of(result, m, 2)["status"] for m in range(175, 180)],
+                         ["OK", "FAIL", "FAIL", "FAIL", "FAIL"])
+        epochs = result["groups"]["18"]["epochs"]
+        self.assertEqual([e["rs_ack_from_next"] for e in epochs], [0] * 6)
+        self.assertFalse(any(e["sequence_alarm"] for e in epochs))
+
+    def test_later_listed_member_is_taken(self):
+        # with 177 kept, the close takes it, the latest listed member that is OK, over 175
+        case = load("lost_three_latest_vc12")
+        del case["members"][2]["lom"]
+        result = ref_model.simulate(case)
+        expect_lists(result, 18, {1: [175, 177, 178, 179, 176], 3: [175, 177], 5: [175, 177, 178, 179]})
+        self.assertEqual(epoch_figures(result, 18, 2), (177, 150))
+        self.assertEqual([loss["replaced_by"] for loss in result["groups"]["18"]["losses"]], [177, 178])
+
+    def test_listed_members_within_a_frame_are_refused(self):
+        # with 177 kept at 20 byte times, the two listed members lie 20 apart
+        case = load("lost_three_latest_vc12")
+        del case["members"][2]["lom"]
+        case["members"][2]["delay"] = 20
+        with self.assertRaisesRegex(ref_model.CaseError, "members 177 and 175 lie within a frame of each other"):
+            ref_model.simulate(case)
+
+    def test_no_member_left_stops_the_group(self):
+        # with 175 lost too, at 0 + 560 = 560, no listed member is OK and the group stops at the boundary of
+        # string 3, its bound 178 with 150; every member returns in string 4 and the group aligns again
+        case = load("lost_three_latest_vc12")
+        case["members"][0].update({"lom": [3], "lom_position": 4})
+        result = ref_model.simulate(case)
+        self.assertEqual(loss_rows(result, 18)[0], (175, 3, 4, 560, [630], True, False, False))
+        self.assertEqual([loss["stops"] for loss in result["groups"]["18"]["losses"]], [False, False, True, False])
+        expect_lists(result, 18, {1: [175, 177, 178, 179, 176], 3: [], 5: [175, 177, 178, 179]})
+        self.assertEqual(epoch_figures(result, 18, 2), (178, 150))
+        self.assertEqual([e["anchor"] for e in result["groups"]["18"]["epochs"]], [0, 0, None, None, 4, 4])
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=2)
