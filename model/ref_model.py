@@ -541,7 +541,7 @@ def simulate(case):
                 spread = max(offsets[n] for n in in_group if n not in replaced)
                 state["window"] = (state["window"][0], times[final_latest])
 
-            # give it to the latest listed member that is OK when no member is left to take the place
+            # give the reference to the latest listed member that is OK when no member is left to take the place
             # The delay figure and the times keep the lost member's time, so they stay on the safe side until the
             # next close measures them again.
             listed = [m.number for m in group_members if group["lcas"] and m.status_ok
