@@ -583,7 +583,9 @@ from a member set to IDLE, which stays counted until that report but whose
 report does not count, or when a silent member owes a report (below). The timer
 runs out 142 frames after the string start of the earliest member that starts
 the close (deskew engine specification, section In group), which is 18 frames
-(630 byte times at VC-12, 468 at VC-11) after that member's string completes. A
+(630 byte times at VC-12, 468 at VC-11) after that member's string completes,
+or 139 frames and 15 (525 and 390 byte times) in a group that is not yet
+active. A
 loss before the close makes the member FAIL at the close. Its FAIL report is
 then the last one of that epoch, no report goes out in the lost string, and the
 member is out of the payload list from the boundary of its first lost string.
@@ -852,11 +854,11 @@ a string to the value that holds from that string on.
      - Group 15 with LCAS, members 190, 191 and 192 (SQ 0, 2 and 1, 191 EOS)
        at 0, 130 and 300 byte times, all aligned from string 0. Member 191
        stops sending in string 0 and completes no string
-     - Epoch 0 closes at the timer at 630 with member 191 missing, and that
+     - Epoch 0 closes at the timer at 525 with member 191 missing, and that
        close activates the group. [190, 192] from string 1 at boundary 154
        with origins 132 and 502, and epochs 1 to 4 close at the report of
        member 192. Member 191 is FAIL from string 0 and gives no report row.
-       Reference 192 with 300. The same at VC-11 with the timer at 468,
+       Reference 192 with 300. The same at VC-11 with the timer at 390,
        boundary 53 and origins 105 and 91. Without LCAS the group never forms
    * - ``silent_long_disable_vc12``
      - Group 16 with LCAS, members 195, 196 and 197 (SQ 0, 2 and 1, 196 EOS)

@@ -13,6 +13,7 @@ CONTROLS = ("FIXED", "ADD", "NORM", "EOS", "IDLE", "DNU")
 IN_GROUP = ("ADD", "NORM", "EOS", "DNU")
 FRAMES_PER_STRING = 128
 EPOCH_TIMER_FRAMES = 142
+FORMING_TIMER_FRAMES = 139
 STRING_COMPLETE_FRAMES = 124
 MFAS_POSITIONS = 11
 DELAY_FIELD_MAX = 2047
@@ -188,11 +189,14 @@ def time_window(timing, times, line):
     return earliest_nt, times[latest]
 
 
-def close_timer(starters, line):
-    # 142 frames after the string start of the earliest member that starts the close, 18 after its string completes
+def close_timer(starters, line, active):
+    # 142 frames after the string start of the earliest member that starts the close, 18 after its string completes;
+    # 139 in a group that is not yet active, whose first close must come before the earliest member writes over the
+    # next string's first byte
     if not starters:
         return None
-    return min(starters) + (EPOCH_TIMER_FRAMES - STRING_COMPLETE_FRAMES) * line.frame_bytes
+    frames = EPOCH_TIMER_FRAMES if active else FORMING_TIMER_FRAMES
+    return min(starters) + (frames - STRING_COMPLETE_FRAMES) * line.frame_bytes
 
 
 def close_times(owing, held, timer, line):
@@ -453,7 +457,7 @@ def simulate(case):
             # find how the epoch ends
             # Before the first close, an epoch of bad strings alone gets no MFI and is dropped by the next string.
             starters = [n for n in (timing if state["active"] else carrying_times) if n not in beyond]
-            timer = close_timer([members[n].delay[string] for n in starters], line)
+            timer = close_timer([members[n].delay[string] for n in starters], line, state["active"])
             counted = [m for m in group_members if m.number in times and m.number not in beyond
                        and (not group["lcas"] or ctrl_before[m.number] != "IDLE")]
             owing = [m.delay[string] for m in counted
