@@ -57,7 +57,7 @@ The variants are independent, so ``make -j2 model`` shortens the run. Set
 
 The reference model runs as ``python3 model/ref_model.py CASE [--bytes N]
 [--rules written]`` and prints its result as JSON. Its self-test runs with
-``python3 -m unittest discover -s model -p 'test_*.py'`` (87 tests).
+``python3 -m unittest discover -s model -p 'test_*.py'`` (109 tests).
 
 LCAS exchange model
 -------------------
@@ -512,7 +512,10 @@ The output holds these entries:
        its register field, excess-delay members, sequence alarm, RS-Ack from
        the next boundary, boundary offset, ``anchor``, the string on which
        the group last aligned (null while it is stopped), ``close``, the
-       ``missed`` members that owed a report and gave none, and ``disabled``
+       ``missed`` members that owed a report and gave none, ``disabled``,
+       and ``reference_from_list``, true when the reference is the latest
+       listed member because the latest and every member that took its place
+       were lost
    * - ``groups``, ``joins``
      - One entry each time a member takes an origin: its ``start_pointer``,
        the ``offset`` o(M), the ``origin``, the ``previous_origin`` it had
@@ -529,7 +532,8 @@ The output holds these entries:
        the ``loss_time`` and the ``close_times`` in byte times on the scale
        of ``delay``, ``before_close``, ``latest`` (the latest of the epoch's
        members in their group, joined and within the limit),
-       ``replaced_by`` (the member that took its place as the latest, or
+       ``replaced_by`` (the member that took its place as the latest or, for
+       the last of them, the latest listed member that the close takes, or
        null) and ``stops``
    * - ``reports``
      - The last report of each member in each string in which one goes out
@@ -579,7 +583,9 @@ from a member set to IDLE, which stays counted until that report but whose
 report does not count, or when a silent member owes a report (below). The timer
 runs out 142 frames after the string start of the earliest member that starts
 the close (deskew engine specification, section In group), which is 18 frames
-(630 byte times at VC-12, 468 at VC-11) after that member's string completes. A
+(630 byte times at VC-12, 468 at VC-11) after that member's string completes,
+or 139 frames and 15 (525 and 390 byte times) in a group that is not yet
+active. A
 loss before the close makes the member FAIL at the close. Its FAIL report is
 then the last one of that epoch, no report goes out in the lost string, and the
 member is out of the payload list from the boundary of its first lost string.
@@ -592,35 +598,46 @@ latest place, and the member that held it becomes the second latest. A report
 that is later only than the second latest takes the second place. When the
 lost member holds the latest place, the second latest takes it and gives the
 reference and the differential delay at the close. Without a second latest,
-the lost member's time stays as a bound. Unless a later report clears it, the
-group stops at that boundary and aligns again at the next epoch, and the
-epoch's reference and differential delay give the bound. The group
-therefore stops only when the latest and the second latest are both lost with
-no later report after them, even when an earlier member is OK at the close. A
-group without LCAS stops at that boundary in any case. The model refuses a case
-in which a loss lies within a frame of a possible close, or within a frame of
-another member's report when their order decides the latest member, because
-the order of the controller's visits then decides. Position 11, the default,
-comes 44 frames after the completion, later than any close.
+the lost member's time stays as a bound, which a later report clears. When the
+bound stands at the close, however many members were lost, the reference is
+the latest of the members that are OK at the close and listed for string
+M + 1, and the group stays active under its anchor. The differential delay of
+that epoch and the times against which the next epoch measures a joining
+member keep the bound, so they err on the long side until the next close
+measures the members again. Only when no member is OK and listed does the
+group stop at that boundary and align again at the next epoch, with the bound
+as the epoch's reference and differential delay. A group without LCAS stops at
+that boundary in any case. The model refuses a case in which a loss lies within
+a frame of a possible close, or within a frame of another member's report when
+their order decides the latest member, because the order of the controller's
+visits then decides. It also refuses a close that takes the reference from the
+listed members when the two latest of them lie within a frame of each other,
+because the engine tells them apart by the bytes that they have written.
+Position 11, the default, comes 44 frames after the completion, later than any
+close.
 
 A member with ``silent_from`` stops sending in that string and never sends
 again. It sees no K4, so it stays aligned and takes no string. The first epoch
 in which it owes a report closes at the timer, and the member is FAIL at that
-close, with its FAIL report in that string. In a group with LCAS it owes no
-report from then on, and the following epochs close at the last report of the
-other members. In a group without LCAS it owes one in every epoch, so every
-epoch closes at the timer with the member FAIL and the group stays stopped. A
-silent member has neither a good nor a bad string, so it neither counts in the
-sequence alarm nor excuses a gap in the SQs. The model refuses a member that
-stops before it has taken a string.
+close. In a group with LCAS it owes no report from then on, and the following
+epochs close at the last report of the other members. In a group without LCAS
+it owes one in every epoch, so every epoch closes at the timer with the member
+FAIL and the group stays stopped. A member that has had a good string reports
+FAIL in the string of the close that it misses. One that stops in the string
+from which it is aligned (``silent_from`` equal to ``aligned_from``) has taken
+no string. It owes a report in the epoch of that string all the same, is FAIL
+at its close and gives no report row. A silent member has neither a good nor a
+bad string, so it neither counts in the sequence alarm nor excuses a gap in the
+SQs. The model refuses a member that stops before it aligns.
 
-A group that is not yet active and closes at the timer aligns again instead of
-becoming active, because its reader would start behind the written data. A
+The timer close of a group that is not yet active activates the group like any
+other close, so a silent member delays the group's first list by no string. A
 group is disabled in the strings listed in its ``disabled`` key. It then has no
 epoch and no list, and its RS-Ack value is 0. When it is enabled again it
-aligns afresh with no join and no closed epoch, so a silent member owes a
-report again in the first epoch after the enable and holds that epoch open to
-the timer.
+aligns afresh with no join and no closed epoch, however long the disable
+lasted. A silent member therefore owes a report again in the first epoch after
+the enable, holds that epoch open to the timer and owes none after it, and the
+group forms at that close with the members that report.
 
 The model places every string in the epoch of its own string, so a report
 never counts in the epoch of another string. Before a group's first close, a
@@ -631,8 +648,7 @@ members are FAIL for that string alone. The epoch entry's ``close`` is
 ``report`` (at the last report that counts), ``timer``, ``report_or_timer``
 (after an IDLE report within a frame of the last counted one), ``sweep`` (no
 report counts), ``dropped``, or null when the group has no epoch in that
-string. The model refuses a case in which ``report_or_timer`` decides whether a
-group becomes active.
+string.
 
 A member's write pointer slips when its path changes. On a path longer by
 ``d`` byte times the member receives ``d`` byte times of its stream a second
@@ -810,11 +826,13 @@ a string to the value that holds from that string on.
        Members 161 and 162 lose string 3 alone at K4 positions 2 and 1
      - Epoch 2 closes at its timer at 630. Member 161 is lost at 380 as the
        second latest, after member 162's report at 300, and member 162 at 440
-       with no second latest left, so the group stops from string 3 though
-       member 160 is OK. [160] from 4 with anchor 3 and origin 418, and
-       [160, 161, 162] from 5 at boundary 410. At position 1 member 161 is
-       lost at 240, before member 162's report, and the group goes on with
-       [160] from string 3
+       with no second latest left. Member 160, the one listed member that is
+       OK, becomes the reference with the delay of 300 kept. [160] from
+       string 3 and [160, 161, 162] from 5 under anchor 0, at boundaries 666
+       and 1,178 with origins 162, 252 and 442. With member 160 sent DNU
+       the group stops from string 3. At position 1 member 161 is lost at 240,
+       before member 162's report, and member 160 takes the place as the
+       second latest
    * - ``first_strings_bad_vc12``
      - Group 7 with LCAS, members 70, 71 and 72 (SQ 0 to 2, 72 EOS) at 0, 100
        and 280 byte times. String 0 of every member fails its CRC
@@ -828,11 +846,52 @@ a string to the value that holds from that string on.
        at 0, 130 and 300 byte times. Member 181 stops sending in string 2.
        The group is disabled in string 4
      - Epochs 2 and 5 close at the timer with member 181 missing, and the
-       close of epoch 5 aligns the group again. [180, 182, 181] from string
-       1, [180, 182] from 3, no list from 4, and [180, 182] from 7 with
-       anchor 6, boundary 154 and origins 122 and 412. Member 181 reports
-       FAIL in string 2 alone. Without LCAS the group stops from string 3
-       for good
+       close of epoch 5 activates the group. [180, 182, 181] from string 1,
+       [180, 182] from 3, no list from 4, and [180, 182] from 6 with anchor
+       5, boundary 154 and origins 378 and 156. Member 181 reports FAIL in
+       string 2 alone. Without LCAS the group stops from string 3 for good
+   * - ``silent_first_vc12``
+     - Group 15 with LCAS, members 190, 191 and 192 (SQ 0, 2 and 1, 191 EOS)
+       at 0, 130 and 300 byte times, all aligned from string 0. Member 191
+       stops sending in string 0 and completes no string
+     - Epoch 0 closes at the timer at 525 with member 191 missing, and that
+       close activates the group. [190, 192] from string 1 at boundary 154
+       with origins 132 and 502, and epochs 1 to 4 close at the report of
+       member 192. Member 191 is FAIL from string 0 and gives no report row.
+       Reference 192 with 300. The same at VC-11 with the timer at 390,
+       boundary 53 and origins 105 and 91. Without LCAS the group never forms
+   * - ``silent_long_disable_vc12``
+     - Group 16 with LCAS, members 195, 196 and 197 (SQ 0, 2 and 1, 196 EOS)
+       at 0, 130 and 300 byte times. Member 196 stops sending in string 2.
+       The group is disabled in strings 4 to 18
+     - Epochs 2 and 19 close at the timer with member 196 missing.
+       [195, 197, 196] from string 1, [195, 197] from 3, no list from 4, and
+       [195, 197] from 20 with anchor 19, boundary 154 and origins 408 and
+       226. A disable of 1, 2, 14 to 17 or 31 strings gives the list from
+       the string after the first epoch after the enable in the same way
+   * - ``lost_two_latest_ok_vc12``
+     - Group 17 with LCAS, members 170 to 173 (SQ 0, 3, 1 and 2, 171 EOS) at
+       0, 40, 100 and 150 byte times. Member 171 stops sending in string 2.
+       Members 172 and 173 lose string 3 alone at K4 position 1
+     - Epoch 2 closes at its timer at 630. Member 172 is lost at 240 as the
+       second latest and member 173 at 290 as the latest, and member 170
+       becomes the reference with the delay of 150 kept. [170] from string 3
+       at boundary 666 under anchor 0, so strings 3 and 4 carry 4,352 bytes
+       each, all of member 170, and [170, 172, 173] from 5 at boundary 1,178
+       with origins 112, 272 and 362. At VC-11 the losses come at 204 and
+       254, before the timer at 468, and [170] reads from boundary 309
+   * - ``lost_three_latest_vc12``
+     - Group 18 with LCAS, members 175 to 179 (SQ 0, 4, 1, 2 and 3, 176 EOS)
+       at 0, 40, 80, 150 and 230 byte times. Member 176 stops sending in
+       string 2. Members 179, 178 and 177 lose string 3 alone at K4
+       positions 1, 2 and 3
+     - Epoch 2 closes at its timer at 630. Member 179 is lost at 370 and
+       member 178 takes its place, member 178 at 430 with no second latest
+       left, and member 177 at 500. Member 175 becomes the reference with
+       the delay of 150 kept, [175] from string 3 and [175, 177, 178, 179]
+       from 5 under anchor 0. With member 177 kept, it becomes the reference
+       and [175, 177] is read from string 3. With member 175 lost too, at
+       560, the group stops from string 3 and aligns again at epoch 4
    * - ``miss_path_change_vc12``
      - Group 5 of ``return_path_vc12`` from seed 1, strings 29 to 34 as 0 to
        5. Members 110, 123 and 140 (SQ 0 to 2, 140 EOS) at 0, 35 and 153 byte
@@ -870,8 +929,9 @@ the known origin of member 140 in ``miss_path_change_vc12``, an origin kept
 from before the loss fails the address check at string 4, and a slip outside a
 loss is refused. A bad string 1 at member 71 fails the known lists of
 ``first_strings_bad_vc12``. A loss within a frame of another member's report
-whose order decides the latest member, and a member that stops sending before
-its first string, are refused.
+whose order decides the latest member, a member that stops sending before it
+aligns, and a close that must take the reference from two listed members within
+a frame of each other, are refused.
 
 What the reference model leaves out: byte timing other than the place of a loss
 against a close, fill, overrun, credits and bank conflicts, the multiframe hunt
@@ -879,8 +939,8 @@ against a close, fill, overrun, credits and bank conflicts, the multiframe hunt
 after a loss is complete), slips of the write pointer outside a loss, an epoch
 close before every member that owes a report has reported, the epoch timer
 other than after an IDLE report that comes last or for a silent member, a loss
-within a frame of a close (refused), the limit of 139 frames on a first
-activation other than at the timer, a silent member that sends again, a string
+within a frame of a close (refused), the limit of 139 frames on a group's first
+close, a silent member that sends again, a string
 that comes after its epoch has closed, the order of reports within a string
 (only the last report of each member in each string is given), and the reports
 of a disabled group's members, whose strings the model takes as usual. The far

@@ -13,6 +13,7 @@ CONTROLS = ("FIXED", "ADD", "NORM", "EOS", "IDLE", "DNU")
 IN_GROUP = ("ADD", "NORM", "EOS", "DNU")
 FRAMES_PER_STRING = 128
 EPOCH_TIMER_FRAMES = 142
+FORMING_TIMER_FRAMES = 139
 STRING_COMPLETE_FRAMES = 124
 MFAS_POSITIONS = 11
 DELAY_FIELD_MAX = 2047
@@ -104,13 +105,13 @@ class Member:
                 raise CaseError(f"{name}: lom_position {position} is not an MFAS position 1 to {MFAS_POSITIONS}")
 
         # refuse a silence that the rules do not place
-        # A member that stops before it has taken a string is never failed as missing its report, and one whose
-        # bytes have stopped sees no K4, so it can lose no alignment.
+        # A member whose bytes have stopped finds no multiframe and sees no K4, so it can neither align nor lose
+        # its alignment after that.
         if self.silent_from is not None:
             self.silent_from = int(self.silent_from)
-            taken_before = [s for s in range(self.silent_from) if self.aligned(s)]
-            if not taken_before:
-                raise CaseError(f"{name}: silent from string {self.silent_from}, before it has taken a string")
+            if self.silent_from < self.aligned_from:
+                raise CaseError(f"{name}: silent from string {self.silent_from}, before it aligns in string "
+                                f"{self.aligned_from}")
             if any(s >= self.silent_from for s in self.lom):
                 raise CaseError(f"{name}: lom after its bytes stop in string {self.silent_from}")
 
@@ -188,11 +189,14 @@ def time_window(timing, times, line):
     return earliest_nt, times[latest]
 
 
-def close_timer(starters, line):
-    # 142 frames after the string start of the earliest member that starts the close, 18 after its string completes
+def close_timer(starters, line, active):
+    # 142 frames after the string start of the earliest member that starts the close, 18 after its string completes;
+    # 139 in a group that is not yet active, whose first close must come before the earliest member writes over the
+    # next string's first byte
     if not starters:
         return None
-    return min(starters) + (EPOCH_TIMER_FRAMES - STRING_COMPLETE_FRAMES) * line.frame_bytes
+    frames = EPOCH_TIMER_FRAMES if active else FORMING_TIMER_FRAMES
+    return min(starters) + (frames - STRING_COMPLETE_FRAMES) * line.frame_bytes
 
 
 def close_times(owing, held, timer, line):
@@ -453,7 +457,7 @@ def simulate(case):
             # find how the epoch ends
             # Before the first close, an epoch of bad strings alone gets no MFI and is dropped by the next string.
             starters = [n for n in (timing if state["active"] else carrying_times) if n not in beyond]
-            timer = close_timer([members[n].delay[string] for n in starters], line)
+            timer = close_timer([members[n].delay[string] for n in starters], line, state["active"])
             counted = [m for m in group_members if m.number in times and m.number not in beyond
                        and (not group["lcas"] or ctrl_before[m.number] != "IDLE")]
             owing = [m.delay[string] for m in counted
@@ -528,14 +532,10 @@ def simulate(case):
                         raise CaseError(f"member {lost_number} string {string + 1}: loss at {loss_time} byte times "
                                         f"lies within a frame of the report of member {reporter} at {report_time}")
             final_latest, bound, stopper, replaced = outcome
-            stop = bound and group["lcas"]
             latest = max(candidates, key=rank) if candidates else None
-            for member, position, loss, before in lost:
-                losses.append({"member": member.number, "string": string + 1, "position": position,
-                               "loss_time": loss, "close_times": closes, "before_close": before,
-                               "latest": member.number == latest, "replaced_by": replaced.get(member.number),
-                               "stops": before and stop and member.number == stopper})
-                # take out a member lost before the close
+
+            # take out each member lost before the close
+            for member, _, _, before in lost:
                 if before:
                     member.status_ok = False
 
@@ -545,8 +545,27 @@ def simulate(case):
                 spread = max(offsets[n] for n in in_group if n not in replaced)
                 state["window"] = (state["window"][0], times[final_latest])
 
+            # give the reference to the latest listed member that is OK when no member is left to take the place
+            # The delay figure and the times keep the lost member's time, so they stay on the safe side until the
+            # next close measures them again.
+            listed = [m.number for m in group_members if group["lcas"] and m.status_ok
+                      and m.rx["ctrl"] in ("NORM", "EOS")]
+            from_list = bound and bool(listed)
+            stop = bound and group["lcas"] and not from_list
+            if from_list:
+                listed.sort(key=rank, reverse=True)
+                if len(listed) > 1 and offsets[listed[0]] - offsets[listed[1]] <= line.frame_bytes:
+                    raise CaseError(f"group {number} epoch {string}: members {listed[0]} and {listed[1]} lie within "
+                                    f"a frame of each other, so the bytes they have written decide the reference")
+                reference = listed[0]
+            for member, position, loss, before in lost:
+                taken_over = listed[0] if from_list and member.number == stopper else replaced.get(member.number)
+                losses.append({"member": member.number, "string": string + 1, "position": position,
+                               "loss_time": loss, "close_times": closes, "before_close": before,
+                               "latest": member.number == latest, "replaced_by": taken_over,
+                               "stops": before and stop and member.number == stopper})
+
             # payload list for string M + 1
-            # A group that aligns and closes at the timer aligns again, since its reader would start behind the data.
             ok_members = [m for m in group_members if m.status_ok]
             if group["lcas"]:
                 carrying = [m for m in ok_members if m.rx["ctrl"] in ("NORM", "EOS")]
@@ -554,12 +573,7 @@ def simulate(case):
                 carrying = list(group_members)
             else:
                 carrying = []
-            if not state["active"] and close == "report_or_timer" and carrying:
-                raise CaseError(f"group {number} epoch {string}: the close at {closes[0]} or at the timer at "
-                                f"{closes[1]} byte times decides whether the group becomes active")
             if stop or close in (None, "dropped") or string + 1 in group["disabled"]:
-                carrying = []
-            if not state["active"] and close == "timer":
                 carrying = []
             carrying.sort(key=lambda m: (m.rx["sq"], m.number))
             next_list = [m.number for m in carrying]
@@ -639,7 +653,7 @@ def simulate(case):
                 "differential_delay_field": None if spread is None else min(spread, DELAY_FIELD_MAX),
                 "excess_delay": excess, "sequence_alarm": alarm, "rs_ack_from_next": state["rs_ack"],
                 "boundary_offset": boundary, "anchor": state["anchor"], "close": close, "missed": missed,
-                "disabled": disabled,
+                "disabled": disabled, "reference_from_list": from_list,
             })
             if next_list != previous_list or (next_list and not payload):
                 payload.append({"from_string": string + 1, "boundary_offset": boundary, "members": next_list,
@@ -720,15 +734,10 @@ def main():
                   f"{loss['position']} of string {loss['string']}, {loss['loss_time']} byte times, {side} the close "
                   f"of epoch {loss['string'] - 1} at {closes}{stops}", file=sys.stderr)
     for group, entry in result["groups"].items():
-        active = False
         for epoch in entry["epochs"]:
             for member in epoch["missed"]:
                 print(f"ref_model: group {group}: member {member} misses its report to epoch {epoch['string']}, "
                       f"which closes at the timer", file=sys.stderr)
-            if epoch["close"] == "timer" and not active:
-                print(f"ref_model: group {group}: epoch {epoch['string']} closes at the timer before the group is "
-                      f"active, so the group aligns again", file=sys.stderr)
-            active = epoch["anchor"] is not None
     for member, rows in result["members"].items():
         for row in rows:
             if row["repeats_last_taken"]:

@@ -956,31 +956,61 @@ class LostLatestSilentVc12(unittest.TestCase):
 
 class LostTwoLatestVc12(unittest.TestCase):
     # start pointers (write_start + 102 + 256 * M) mod 512, so 162, 252, 442 and 352 for members 160 to 163
-    # at string 0, and 418 for 160 at string 3
+    # in even strings
 
     def test_losses_of_the_two_latest(self):
         # epoch 2 closes at 630, the timer of 160; 161 is lost at 100 + 8 * 35 = 380 as the second latest, after
-        # 162's report at 300, and 162 at 300 + 4 * 35 = 440 as the latest with no second left
+        # 162's report at 300, and 162 at 300 + 4 * 35 = 440 as the latest with no second left, so the close
+        # takes 160, the one listed member that is OK
         result = ref_model.simulate(load("lost_two_latest_vc12"))
         self.assertEqual(loss_rows(result, 10), [(161, 3, 2, 380, [630], True, False, False),
-                                                 (162, 3, 1, 440, [630], True, True, True)])
-        self.assertEqual([loss["replaced_by"] for loss in result["groups"]["10"]["losses"]], [None, None])
+                                                 (162, 3, 1, 440, [630], True, True, False)])
+        self.assertEqual([loss["replaced_by"] for loss in result["groups"]["10"]["losses"]], [None, 160])
+        self.assertEqual([e["reference_from_list"] for e in result["groups"]["10"]["epochs"]],
+                         [False, False, True, False, False, False])
 
-    def test_group_stops_though_a_member_is_ok(self):
-        # 160 is OK at the close, but the group stops at the boundary of string 3 and aligns again at epoch 3
-        # with o(3) = 0, origin 418 for 160 and b(4) = 154; 161 and 162 join at epoch 4 with pointers 252 and
-        # 442 less o(4) = 256, and read from b(5) = 8704 mod 4096 - 102 = 410
+    def test_listed_member_carries_the_group(self):
+        # the group stays active under anchor 0 and reads 160 alone from b(3) = 13056 mod 4096 - 102 = 666;
+        # 161 and 162 join again at epoch 4 with pointers 252 and 442, o(4) = 17408 mod 4096 = 1024, so with
+        # their old origins, and read from b(5) = 21760 mod 4096 - 102 = 1178
         result = ref_model.simulate(load("lost_two_latest_vc12"))
-        expect_lists(result, 10, {1: [160, 161, 162, 163], 3: [], 4: [160], 5: [160, 161, 162]})
+        expect_lists(result, 10, {1: [160, 161, 162, 163], 3: [160], 5: [160, 161, 162]})
         self.assertEqual(report_of(result, 160, 2)["status"], "OK")
-        self.assertEqual(ref_model.payload_bytes(result, 10, 3, 3), [])
+        self.assertEqual(ref_model.payload_bytes(result, 10, 3, 3), [(160, 0), (160, 1), (160, 2)])
         boundaries = {c["from_string"]: c["boundary_offset"] for c in result["groups"]["10"]["payload"]}
-        self.assertEqual(boundaries, {1: 154, 3: None, 4: 154, 5: 410})
-        self.assertEqual(payload_from(result, 10, 5)["origins"], {"160": 418, "161": 508, "162": 186})
-        self.assertEqual([e["anchor"] for e in result["groups"]["10"]["epochs"]], [0, 0, None, 3, 3, 3])
-        # the time of 162 stays as the bound of epoch 2
+        self.assertEqual(boundaries, {1: 154, 3: 666, 5: 1178})
+        self.assertEqual(payload_from(result, 10, 3)["origins"], {"160": 162})
+        self.assertEqual(payload_from(result, 10, 5)["origins"], {"160": 162, "161": 252, "162": 442})
+        self.assertEqual([e["anchor"] for e in result["groups"]["10"]["epochs"]], [0] * 6)
+        joins = [(j["member"], j["string"], j["start_pointer"], j["offset"], j["origin"], j["previous_origin"])
+                 for j in result["groups"]["10"]["joins"] if j["string"] > 0]
+        self.assertEqual(joins, [(161, 4, 252, 1024, 252, 252), (162, 4, 442, 1024, 442, 442)])
+
+    def test_reference_and_delay(self):
+        # 160 is the reference of epoch 2, and the delay keeps the time of 162 until epoch 3 measures 160 alone
+        result = ref_model.simulate(load("lost_two_latest_vc12"))
         self.assertEqual([epoch_figures(result, 10, m) for m in range(6)],
-                         [(162, 300), (162, 300), (162, 300), (160, 0), (162, 300), (162, 300)])
+                         [(162, 300), (162, 300), (160, 300), (160, 0), (162, 300), (162, 300)])
+        fields = ("sq", "status", "rs_ack", "rx_mst_base", "in_group")
+        self.assertEqual([tuple(report_of(result, m, 2)[k] for k in fields) for m in (161, 162, 163)],
+                         [(1, "FAIL", 0, 2, True), (2, "FAIL", 0, 2, True), (3, "FAIL", 0, 1, True)])
+        self.assertEqual([report_of(result, m, 3) for m in (161, 162, 163)], [None] * 3)
+        epochs = result["groups"]["10"]["epochs"]
+        self.assertEqual([e["rs_ack_from_next"] for e in epochs], [0] * 6)
+        self.assertFalse(any(e["sequence_alarm"] for e in epochs))
+
+    def test_no_listed_member_stops_the_group(self):
+        # with 160 sent DNU from string 2 it is OK at the close but not listed, so the group stops at the boundary
+        # of string 3 and the time of 162 stays as the bound of epoch 2
+        case = load("lost_two_latest_vc12")
+        case["members"][0]["ctrl"] = {"0": "NORM", "2": "DNU"}
+        result = ref_model.simulate(case)
+        self.assertEqual(loss_rows(result, 10), [(161, 3, 2, 380, [630], True, False, False),
+                                                 (162, 3, 1, 440, [630], True, True, True)])
+        self.assertEqual(lists_by_string(result, 10)[3], [])
+        self.assertEqual(report_of(result, 160, 2)["status"], "OK")
+        self.assertEqual(epoch_figures(result, 10, 2), (162, 300))
+        self.assertEqual(result["groups"]["10"]["epochs"][2]["anchor"], None)
 
     def test_loss_before_the_later_report_keeps_the_group(self):
         # at position 1 161 is lost at 240 as the latest before 162 reports at 300, so 160 takes its place, becomes
@@ -995,7 +1025,8 @@ class LostTwoLatestVc12(unittest.TestCase):
         self.assertEqual(epoch_figures(result, 10, 2), (160, 0))
 
     def test_loss_within_a_frame_of_a_report_is_refused(self):
-        # with 161 at 180 its loss at 320 lies 20 byte times after 162's report, and the order decides the stop
+        # with 161 at 180 its loss at 320 lies 20 byte times after 162's report, and the order decides whether 160
+        # takes the place as the second latest, with its own delay, or from the list, with the delay of 162
         case = load("lost_two_latest_vc12")
         case["members"][1].update({"delay": 180, "lom_position": 1})
         with self.assertRaisesRegex(ref_model.CaseError, "within a frame of the report of member 162 at 300"):
@@ -1074,7 +1105,7 @@ class SilentReenableVc12(unittest.TestCase):
 
     def test_closes_and_misses(self):
         # silent 181 holds epoch 2 open to the timer and owes no report after it; the enable clears that, so it
-        # holds epoch 5 open to the timer too, and that close, before the group is active, aligns it again
+        # holds epoch 5 open to the timer too, and that close activates the group
         result = ref_model.simulate(load("silent_reenable_vc12"))
         epochs = result["groups"]["11"]["epochs"]
         self.assertEqual([e["close"] for e in epochs],
@@ -1084,15 +1115,16 @@ class SilentReenableVc12(unittest.TestCase):
 
     def test_group_forms_again_without_the_silent_member(self):
         # 180 and 182 carry the group from string 3, nothing is read while it is disabled in string 4, and
-        # epoch 6 aligns it with o(6) = 0 and each member's own start pointer, reading from b(7) = 154
+        # epoch 5 aligns it with o(5) = 0 and each member's own start pointer of the odd string, 122 + 256 = 378
+        # and 412 + 256 = 156 modulo 512, reading from b(6) = 154
         result = ref_model.simulate(load("silent_reenable_vc12"))
-        expect_lists(result, 11, {1: [180, 182, 181], 3: [180, 182], 4: [], 7: [180, 182]})
+        expect_lists(result, 11, {1: [180, 182, 181], 3: [180, 182], 4: [], 6: [180, 182]})
         self.assertEqual([e["anchor"] for e in result["groups"]["11"]["epochs"]],
-                         [0, 0, 0, None, None, None, 6, 6, 6])
-        change = payload_from(result, 11, 7)
-        self.assertEqual((change["boundary_offset"], change["origins"]), (154, {"180": 122, "182": 412}))
+                         [0, 0, 0, None, None, 5, 5, 5, 5])
+        change = payload_from(result, 11, 6)
+        self.assertEqual((change["boundary_offset"], change["origins"]), (154, {"180": 378, "182": 156}))
         self.assertEqual(ref_model.payload_bytes(result, 11, 5, 2), [])
-        self.assertEqual(ref_model.payload_bytes(result, 11, 7, 3), [(180, 0), (182, 0), (180, 1)])
+        self.assertEqual(ref_model.payload_bytes(result, 11, 6, 3), [(180, 0), (182, 0), (180, 1)])
 
     def test_reports_and_figures(self):
         # 181 reports FAIL once, at the close that it misses first; 180 and 182 stay OK throughout
@@ -1120,11 +1152,261 @@ class SilentReenableVc12(unittest.TestCase):
         epochs = result["groups"]["11"]["epochs"]
         self.assertEqual([e["close"] for e in epochs][2:], ["timer", "timer", None, "timer", "timer", "timer", "timer"])
 
-    def test_silence_before_a_taken_string_is_refused(self):
+    def test_silence_before_alignment_is_refused(self):
         case = load("silent_reenable_vc12")
-        case["members"][1]["silent_from"] = 0
-        with self.assertRaisesRegex(ref_model.CaseError, "silent from string 0, before it has taken a string"):
+        case["members"][1].update({"aligned_from": 3, "silent_from": 2})
+        with self.assertRaisesRegex(ref_model.CaseError, "silent from string 2, before it aligns in string 3"):
             ref_model.simulate(case)
+
+
+class SilentFirstVc12(unittest.TestCase):
+    # start pointers (write_start + 102 + 256 * M) mod 512, so 132 and 502 for members 190 and 192 in even
+    # strings; 191 never takes a string
+
+    def test_first_close_fails_the_silent_member(self):
+        # 191 owes a report in epoch 0, the epoch open when it aligned, so that epoch closes at the timer of 190,
+        # 0 + 18 * 35 = 630; 191 owes none after it, and every later epoch closes at the report of 192
+        result = ref_model.simulate(load("silent_first_vc12"))
+        epochs = result["groups"]["15"]["epochs"]
+        self.assertEqual([e["close"] for e in epochs], ["timer"] + ["report"] * 4)
+        self.assertEqual([e["missed"] for e in epochs], [[191], [], [], [], []])
+        rows = [(row["aligned"], row["silent"], row["new"], row["start_pointer"], row["status"], row["report"])
+                for row in result["members"]["191"]]
+        self.assertEqual(rows, [(True, True, False, None, "FAIL", False)] * 5)
+
+    def test_group_forms_from_string_1(self):
+        # the timer close of epoch 0 activates the group with o(0) = 0, so each origin is the member's own start
+        # pointer, and it reads from b(1) = 4352 mod 4096 - 102 = 154
+        result = ref_model.simulate(load("silent_first_vc12"))
+        expect_lists(result, 15, {1: [190, 192]})
+        change = payload_from(result, 15, 1)
+        self.assertEqual((change["boundary_offset"], change["origins"]), (154, {"190": 132, "192": 502}))
+        self.assertEqual([e["anchor"] for e in result["groups"]["15"]["epochs"]], [0] * 5)
+        self.assertEqual(ref_model.payload_bytes(result, 15, 0, 2), [])
+        self.assertEqual(ref_model.payload_bytes(result, 15, 1, 3), [(190, 0), (192, 0), (190, 1)])
+
+    def test_reports_and_figures(self):
+        # 192 starts at 301 (frame 8, half 10), 300 after 190; 191 has no good string, so it gives no report row
+        result = ref_model.simulate(load("silent_first_vc12"))
+        self.assertEqual(reports(result, 191), [])
+        for member in (190, 192):
+            self.assertEqual([r["status"] for r in reports(result, member)], ["OK"] * 5)
+        self.assertEqual([epoch_figures(result, 15, m) for m in range(5)], [(192, 300)] * 5)
+        epochs = result["groups"]["15"]["epochs"]
+        self.assertEqual([e["rs_ack_from_next"] for e in epochs], [0] * 5)
+        self.assertFalse(any(e["sequence_alarm"] for e in epochs))
+
+    def test_vc11(self):
+        # timer at 0 + 18 * 26 = 468; origins (write_start + 75) mod 384, 105 and 91; b(1) = 3200 mod 3072 - 75 = 53
+        case = load("silent_first_vc12")
+        case["line_type"] = "VC-11"
+        result = ref_model.simulate(case)
+        expect_lists(result, 15, {1: [190, 192]})
+        change = payload_from(result, 15, 1)
+        self.assertEqual((change["boundary_offset"], change["origins"]), (53, {"190": 105, "192": 91}))
+        self.assertEqual([e["missed"] for e in result["groups"]["15"]["epochs"]], [[191], [], [], [], []])
+
+    def test_member_that_aligns_in_an_active_group(self):
+        # aligned and silent from string 2, 191 holds epoch 2 open to the timer and leaves the list unchanged
+        case = load("silent_first_vc12")
+        case["members"][1].update({"aligned_from": 2, "silent_from": 2})
+        result = ref_model.simulate(case)
+        epochs = result["groups"]["15"]["epochs"]
+        self.assertEqual([e["close"] for e in epochs], ["report", "report", "timer", "report", "report"])
+        self.assertEqual([e["missed"] for e in epochs], [[], [], [191], [], []])
+        expect_lists(result, 15, {1: [190, 192]})
+
+    def test_group_without_lcas_never_forms(self):
+        # without LCAS 191 owes a report in every epoch and is FAIL at every close, so the group carries nothing
+        case = load("silent_first_vc12")
+        case["groups"][0]["lcas"] = False
+        for member in case["members"]:
+            member["ctrl"] = "FIXED"
+        result = ref_model.simulate(case)
+        self.assertEqual(result["groups"]["15"]["payload"], [])
+        epochs = result["groups"]["15"]["epochs"]
+        self.assertEqual([e["missed"] for e in epochs], [[191]] * 5)
+
+
+class SilentLongDisableVc12(unittest.TestCase):
+    # start pointers (write_start + 102 + 256 * M) mod 512, so 152, 322 and 482 for members 195 to 197 in even
+    # strings and 408, 66 and 226 in odd ones
+
+    def test_closes_and_misses(self):
+        # 196 misses epoch 2 and owes nothing until the group is disabled; the enable makes it owe a report in
+        # epoch 19, which closes at the timer
+        result = ref_model.simulate(load("silent_long_disable_vc12"))
+        epochs = result["groups"]["16"]["epochs"]
+        self.assertEqual([e["close"] for e in epochs],
+                         ["report", "report", "timer", "report"] + [None] * 15 + ["timer", "report", "report"])
+        self.assertEqual([e["string"] for e in epochs if e["missed"] == [196]], [2, 19])
+        self.assertEqual([e["string"] for e in epochs if e["disabled"]], list(range(4, 19)))
+
+    def test_group_forms_at_the_first_epoch_after_the_enable(self):
+        # epoch 19 aligns the group with o(19) = 0 and the start pointers of the odd string, 408 and 226, and it
+        # reads from b(20) = 154
+        result = ref_model.simulate(load("silent_long_disable_vc12"))
+        expect_lists(result, 16, {1: [195, 197, 196], 3: [195, 197], 4: [], 20: [195, 197]})
+        change = payload_from(result, 16, 20)
+        self.assertEqual((change["boundary_offset"], change["origins"]), (154, {"195": 408, "197": 226}))
+        self.assertEqual([e["anchor"] for e in result["groups"]["16"]["epochs"]],
+                         [0, 0, 0] + [None] * 16 + [19, 19, 19])
+        self.assertEqual(ref_model.payload_bytes(result, 16, 19, 2), [])
+        self.assertEqual(ref_model.payload_bytes(result, 16, 20, 3), [(195, 0), (197, 0), (195, 1)])
+
+    def test_reports_and_figures(self):
+        result = ref_model.simulate(load("silent_long_disable_vc12"))
+        fail = report_of(result, 196, 2)
+        self.assertEqual((fail["status"], fail["sq"], fail["rx_mst_base"]), ("FAIL", 2, 1))
+        self.assertEqual([r["string"] for r in reports(result, 196)], [0, 1, 2])
+        epochs = result["groups"]["16"]["epochs"]
+        self.assertEqual([epoch_figures(result, 16, m) for m in (2, 3, 19, 20, 21)], [(197, 300)] * 5)
+        self.assertEqual([e["rs_ack_from_next"] for e in epochs], [0] * 22)
+        self.assertFalse(any(e["sequence_alarm"] for e in epochs))
+
+    def test_every_disable_length(self):
+        # a short disable and one of 15, 16 or more strings all give the list from the string after the first
+        # epoch after the enable
+        for length in (1, 2, 14, 15, 16, 17, 31):
+            enable = 4 + length
+            case = load("silent_long_disable_vc12")
+            case["strings"] = enable + 3
+            case["groups"][0]["disabled"] = list(range(4, enable))
+            with self.subTest(length=length):
+                result = ref_model.simulate(case)
+                expect_lists(result, 16, {1: [195, 197, 196], 3: [195, 197], 4: [], enable + 1: [195, 197]})
+                epoch = result["groups"]["16"]["epochs"][enable]
+                self.assertEqual((epoch["close"], epoch["missed"], epoch["anchor"]), ("timer", [196], enable))
+
+
+class LostTwoLatestOkVc12(unittest.TestCase):
+    # start pointers (write_start + 102 + 256 * M) mod 512, so 112, 192, 272 and 362 for members 170 to 173
+    # in even strings
+
+    def test_losses_of_the_two_latest(self):
+        # epoch 2 closes at 630, the timer of 170; K4 position 1 of string 3 comes at 100 + 140 = 240 for 172, the
+        # second latest, and at 150 + 140 = 290 for 173, the latest, with no second left
+        result = ref_model.simulate(load("lost_two_latest_ok_vc12"))
+        self.assertEqual(loss_rows(result, 17), [(172, 3, 1, 240, [630], True, False, False),
+                                                 (173, 3, 1, 290, [630], True, True, False)])
+        self.assertEqual([loss["replaced_by"] for loss in result["groups"]["17"]["losses"]], [None, 170])
+        epochs = result["groups"]["17"]["epochs"]
+        self.assertEqual([e["close"] for e in epochs], ["report", "report", "timer", "report", "report", "report"])
+        self.assertEqual([e["missed"] for e in epochs], [[], [], [171], [], [], []])
+        self.assertEqual([e["reference_from_list"] for e in epochs], [False, False, True, False, False, False])
+
+    def test_listed_member_carries_the_group(self):
+        # 170 alone from b(3) = 666 under anchor 0, every byte of strings 3 and 4 from 170, 4,352 a string;
+        # 172 and 173 join again at epoch 4 with their old origins and read from b(5) = 1178
+        result = ref_model.simulate(load("lost_two_latest_ok_vc12"))
+        expect_lists(result, 17, {1: [170, 172, 173, 171], 3: [170], 5: [170, 172, 173]})
+        boundaries = {c["from_string"]: c["boundary_offset"] for c in result["groups"]["17"]["payload"]}
+        self.assertEqual(boundaries, {1: 154, 3: 666, 5: 1178})
+        self.assertEqual(payload_from(result, 17, 1)["origins"], {"170": 112, "171": 192, "172": 272, "173": 362})
+        self.assertEqual(payload_from(result, 17, 3)["origins"], {"170": 112})
+        self.assertEqual(payload_from(result, 17, 5)["origins"], {"170": 112, "172": 272, "173": 362})
+        for string in (3, 4):
+            carried = ref_model.payload_bytes(result, 17, string, 4352)
+            self.assertEqual(carried, [(170, column) for column in range(4352)])
+        self.assertEqual([e["anchor"] for e in result["groups"]["17"]["epochs"]], [0] * 6)
+        joins = [(j["member"], j["string"], j["start_pointer"], j["offset"], j["origin"], j["previous_origin"])
+                 for j in result["groups"]["17"]["joins"] if j["string"] > 0]
+        self.assertEqual(joins, [(172, 4, 272, 1024, 272, 272), (173, 4, 362, 1024, 362, 362)])
+
+    def test_reference_and_delay(self):
+        # 173 starts at 151 (frame 4, half 5), 150 after 170; the delay of epoch 2 keeps it, and epoch 3 measures
+        # 170 alone
+        result = ref_model.simulate(load("lost_two_latest_ok_vc12"))
+        self.assertEqual([epoch_figures(result, 17, m) for m in range(6)],
+                         [(173, 150), (173, 150), (170, 150), (170, 0), (173, 150), (173, 150)])
+        fields = ("sq", "status", "rs_ack", "rx_mst_base", "in_group")
+        self.assertEqual([tuple(report_of(result, m, 2)[k] for k in fields) for m in (170, 171, 172, 173)],
+                         [(0, "OK", 0, 2, True), (3, "FAIL", 0, 1, True), (1, "FAIL", 0, 2, True),
+                          (2, "FAIL", 0, 2, True)])
+        self.assertEqual([tuple(report_of(result, m, 4)[k] for k in fields) for m in (172, 173)],
+                         [(1, "OK", 0, 4, True), (2, "OK", 0, 4, True)])
+        epochs = result["groups"]["17"]["epochs"]
+        self.assertEqual([e["rs_ack_from_next"] for e in epochs], [0] * 6)
+        self.assertFalse(any(e["sequence_alarm"] for e in epochs))
+
+    def test_vc11(self):
+        # losses at 100 + 104 = 204 and 150 + 104 = 254, before the timer at 468; origins (write_start + 75)
+        # mod 384, b(3) = 9600 mod 3072 - 75 = 309
+        case = load("lost_two_latest_ok_vc12")
+        case["line_type"] = "VC-11"
+        result = ref_model.simulate(case)
+        self.assertEqual(loss_rows(result, 17), [(172, 3, 1, 204, [468], True, False, False),
+                                                 (173, 3, 1, 254, [468], True, True, False)])
+        expect_lists(result, 17, {1: [170, 172, 173, 171], 3: [170], 5: [170, 172, 173]})
+        change = payload_from(result, 17, 3)
+        self.assertEqual((change["boundary_offset"], change["origins"]), (309, {"170": 85}))
+        self.assertEqual(epoch_figures(result, 17, 2), (170, 150))
+
+
+class LostThreeLatestVc12(unittest.TestCase):
+    # start pointers (write_start + 102 + 256 * M) mod 512, so 122, 202, 252, 342 and 432 for members 175 to 179
+    # in even strings
+
+    def test_losses_of_the_three_latest(self):
+        # reports at 0, 80, 150 and 230 leave 179 the latest and 178 the second; 179 is lost at 230 + 140 = 370
+        # and 178 takes its place, 178 is lost at 150 + 280 = 430 with no second left, and 177 at 80 + 420 = 500
+        result = ref_model.simulate(load("lost_three_latest_vc12"))
+        self.assertEqual(loss_rows(result, 18), [(177, 3, 3, 500, [630], True, False, False),
+                                                 (178, 3, 2, 430, [630], True, False, False),
+                                                 (179, 3, 1, 370, [630], True, True, False)])
+        self.assertEqual([loss["replaced_by"] for loss in result["groups"]["18"]["losses"]], [None, 175, 178])
+        self.assertEqual([e["reference_from_list"] for e in result["groups"]["18"]["epochs"]],
+                         [False, False, True, False, False, False])
+
+    def test_listed_member_carries_the_group(self):
+        result = ref_model.simulate(load("lost_three_latest_vc12"))
+        expect_lists(result, 18, {1: [175, 177, 178, 179, 176], 3: [175], 5: [175, 177, 178, 179]})
+        boundaries = {c["from_string"]: c["boundary_offset"] for c in result["groups"]["18"]["payload"]}
+        self.assertEqual(boundaries, {1: 154, 3: 666, 5: 1178})
+        self.assertEqual(payload_from(result, 18, 3)["origins"], {"175": 122})
+        self.assertEqual(payload_from(result, 18, 5)["origins"], {"175": 122, "177": 252, "178": 342, "179": 432})
+        self.assertEqual(ref_model.payload_bytes(result, 18, 3, 3), [(175, 0), (175, 1), (175, 2)])
+        self.assertEqual([e["anchor"] for e in result["groups"]["18"]["epochs"]], [0] * 6)
+
+    def test_reference_and_delay(self):
+        # the delay of epoch 2 keeps 178's time, 150, which took the latest place last
+        result = ref_model.simulate(load("lost_three_latest_vc12"))
+        self.assertEqual([epoch_figures(result, 18, m) for m in range(6)],
+                         [(179, 230), (179, 230), (175, 150), (175, 0), (179, 230), (179, 230)])
+        self.assertEqual([report_of(result, m, 2)["status"] for m in range(175, 180)],
+                         ["OK", "FAIL", "FAIL", "FAIL", "FAIL"])
+        epochs = result["groups"]["18"]["epochs"]
+        self.assertEqual([e["rs_ack_from_next"] for e in epochs], [0] * 6)
+        self.assertFalse(any(e["sequence_alarm"] for e in epochs))
+
+    def test_later_listed_member_is_taken(self):
+        # with 177 kept, the close takes it, the latest listed member that is OK, over 175
+        case = load("lost_three_latest_vc12")
+        del case["members"][2]["lom"]
+        result = ref_model.simulate(case)
+        expect_lists(result, 18, {1: [175, 177, 178, 179, 176], 3: [175, 177], 5: [175, 177, 178, 179]})
+        self.assertEqual(epoch_figures(result, 18, 2), (177, 150))
+        self.assertEqual([loss["replaced_by"] for loss in result["groups"]["18"]["losses"]], [177, 178])
+
+    def test_listed_members_within_a_frame_are_refused(self):
+        # with 177 kept at 20 byte times, the two listed members lie 20 apart
+        case = load("lost_three_latest_vc12")
+        del case["members"][2]["lom"]
+        case["members"][2]["delay"] = 20
+        with self.assertRaisesRegex(ref_model.CaseError, "members 177 and 175 lie within a frame of each other"):
+            ref_model.simulate(case)
+
+    def test_no_member_left_stops_the_group(self):
+        # with 175 lost too, at 0 + 560 = 560, no listed member is OK and the group stops at the boundary of
+        # string 3, its bound 178 with 150; every member returns in string 4 and the group aligns again
+        case = load("lost_three_latest_vc12")
+        case["members"][0].update({"lom": [3], "lom_position": 4})
+        result = ref_model.simulate(case)
+        self.assertEqual(loss_rows(result, 18)[0], (175, 3, 4, 560, [630], True, False, False))
+        self.assertEqual([loss["stops"] for loss in result["groups"]["18"]["losses"]], [False, False, True, False])
+        expect_lists(result, 18, {1: [175, 177, 178, 179, 176], 3: [], 5: [175, 177, 178, 179]})
+        self.assertEqual(epoch_figures(result, 18, 2), (178, 150))
+        self.assertEqual([e["anchor"] for e in result["groups"]["18"]["epochs"]], [0, 0, None, None, 4, 4])
 
 
 if __name__ == "__main__":
