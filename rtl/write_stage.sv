@@ -122,6 +122,7 @@ module write_stage
   write_word2_t snoop_word2;
   logic [7:0] snoop_stamp;
   logic [8:0] snoop_ptr;
+  logic [8:0] snoop_wp;
   logic [5:0] snoop_group;
   localparam int GROUP_BITS = $clog2(NUM_GROUPS);
   logic [GROUP_BITS-1:0] group_safe;
@@ -315,6 +316,7 @@ module write_stage
       snoop_word2 <= w3_next.word2;
       snoop_stamp <= w3_next.word3.ss_stamp;
       snoop_ptr <= w3_next.word3.ss_ptr;
+      snoop_wp <= w3_next.word3.wp;
       snoop_group <= w3_next.word3.group;
     end
   end
@@ -326,6 +328,7 @@ module write_stage
       controller_data.word2 = snoop_word2;
       controller_data.word3.ss_stamp = snoop_stamp;
       controller_data.word3.ss_ptr = snoop_ptr;
+      controller_data.word3.wp = snoop_wp;
       controller_data.word3.group = snoop_group;
     end
   end
