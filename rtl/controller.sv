@@ -39,6 +39,8 @@ module controller
 
   // Group state
   input  group_record_t [NUM_GROUPS-1:0] records,
+  input  logic [NUM_GROUPS-1:0][11:0] count,
+  input  logic [NUM_GROUPS-1:0][11:0] offset,
   input  logic [NUM_GROUPS-1:0] config_enable,
   input  logic [NUM_GROUPS-1:0] config_lcas,
   input  logic [NUM_GROUPS-1:0] select_b,
@@ -116,7 +118,11 @@ module controller
     SERVICE_LOAD,
     SERVICE_DECIDE,
     CLOSE_LOAD,
+    CLOSE_EXTRA,
     CLOSE_START,
+    CLOSE_NODE,
+    CLOSE_MEASURE,
+    CLOSE_CHOSEN,
     CLOSE_FIGURES,
     CLOSE_DELAY,
     CLOSE_FINISH,
@@ -165,6 +171,7 @@ module controller
   logic prefetch_wrapped;
   logic capture_start;
   logic prefetch_pop;
+  logic prefetch_read;
   visit_fields_t [PREFETCH_DEPTH-1:0] prefetch_queue;
 
   // Visit registers
@@ -236,6 +243,16 @@ module controller
   logic close_aged;
   logic [11:0] distance_frames;
   logic signed [6:0] distance_halves;
+
+  // Fill measured at a close
+  logic walk_list;
+  logic measure_request;
+  logic measure_capture;
+  logic [8:0] least_fill;
+  logic [8:0] most_fill;
+  logic [8:0] fill_spread;
+  logic [8:0] member_fill;
+  logic [8:0] count_fill;
 
   // Sweep bookkeeping
   logic [NUM_GROUPS-1:0] close_request;
@@ -456,6 +473,44 @@ module controller
   assign reference_age = frame_count - (epoch.latest.frame + {record.epoch_mfi, 7'd0});
   assign earliest_age = frame_count - (epoch.earliest.frame + {record.epoch_mfi, 7'd0});
 
+  // Place a write pointer or a count against the group's read offset, modulo the region. The fill is moved up by 8 so
+  // that a member up to 8 bytes behind the reader still comes out least.
+  function automatic logic [8:0] fill_of(input logic [8:0] position, input logic [8:0] origin, input logic [8:0] read_position,
+                                         input logic line_vc11);
+    logic signed [11:0] region;
+    logic signed [11:0] sum;
+    region = line_vc11 ? 12'sd384 : 12'sd512;
+    sum = signed'({3'd0, position}) - signed'({3'd0, origin}) - signed'({3'd0, read_position}) + 12'sd8;
+    if (sum < 12'sd0) begin
+      sum = sum + region;
+    end
+    if (sum < 12'sd0) begin
+      sum = sum + region;
+    end
+    if (sum >= region) begin
+      sum = sum - region;
+    end
+    fill_of = sum[8:0];
+  endfunction
+
+  // Count the whole frames in a number of payload bytes below the region size, 34 (VC-12) or 25 (VC-11) a frame,
+  // by a product that is exact in that range
+  function automatic logic [3:0] payload_frames(input logic [8:0] bytes, input logic line_vc11);
+    logic [16:0] product;
+    if (line_vc11) begin
+      product = {8'd0, bytes} * 17'd41;
+      payload_frames = product[13:10];
+    end else begin
+      product = {8'd0, bytes} * 17'd241;
+      payload_frames = product[16:13];
+    end
+  endfunction
+
+  // Measure the fill of a member at a close, and that of the group's count
+  assign member_fill = fill_of(write_state_visit.word3.wp, node.word0.origin, offset[group_safe][8:0], vc11);
+  assign count_fill = fill_of(count[group_safe][8:0], 9'd0, offset[group_safe][8:0], vc11);
+  assign fill_spread = most_fill - least_fill;
+
   // Count the members that owe a report: aligned, within the limit and not IDLE (a member with no good string counts).
   // A member that has reported in the open epoch stays counted until it closes, also after a loss of alignment.
   assign reported_open = member_record.word1.reported & record.epoch_open & (member_record.word1.report_tag == record.epoch_mfi);
@@ -558,10 +613,12 @@ module controller
 
   // Fetch the write state of provisioned members ahead of the visits. Other member numbers pass one a cycle and take
   // no entry, so that a burst of bytes, which holds port A, stops few visits.
+  // The read of a member's write pointer at a close goes first.
   assign prefetch_enabled = (prefetch_member < 9'(MEMBERS_VC11)) && member_enable[prefetch_member];
-  assign write_state_read = core_ready & (prefetch_count < 4'(PREFETCH_DEPTH)) & prefetch_enabled;
-  assign write_state_addr = prefetch_member;
-  assign prefetch_grant = write_state_read & write_state_grant;
+  assign prefetch_read = core_ready & (prefetch_count < 4'(PREFETCH_DEPTH)) & prefetch_enabled;
+  assign write_state_read = measure_request | prefetch_read;
+  assign write_state_addr = measure_request ? issue_addr : prefetch_member;
+  assign prefetch_grant = prefetch_read & ~measure_request & write_state_grant;
   assign prefetch_skip = core_ready & ~prefetch_enabled;
   assign prefetch_pop = (phase == VISIT_START) & (stored_count != 4'd0) & ~intent & ~issue & ~clear_pending;
   assign clear_grant = (phase == VISIT_START) & clear_pending & ~intent & ~issue;
@@ -617,10 +674,12 @@ module controller
       capture <= 1'b0;
       mb_read_capture <= 1'b0;
       mb_write_capture <= 1'b0;
+      measure_capture <= 1'b0;
     end else begin
       capture <= issue & ~issue_write;
       mb_read_capture <= mb_read_state_grant;
       mb_write_capture <= mb_write_state_read & mb_write_state_read_grant;
+      measure_capture <= measure_request & write_state_grant;
     end
   end
 
@@ -712,6 +771,10 @@ module controller
       close_aged <= 1'b0;
       distance_frames <= '0;
       distance_halves <= '0;
+      walk_list <= 1'b0;
+      measure_request <= 1'b0;
+      least_fill <= '0;
+      most_fill <= '0;
       close_request <= '0;
       missing <= '0;
       open_at_start <= '0;
@@ -740,6 +803,9 @@ module controller
       group_changed <= 1'b0;
       group_reference <= 1'b0;
       alarm_event <= 1'b0;
+      if (write_state_grant) begin
+        measure_request <= 1'b0;
+      end
 
       case (phase)
         // Clear every record of the state memories
@@ -1393,8 +1459,8 @@ module controller
         end
 
         // Take a member that lost its alignment off the latest times and out of the pending list. The second latest
-        // takes the place of a latest member. Without a second, the lost member's time stays as a bound and the close
-        // stops the group unless a later member reports.
+        // takes the place of a latest member. Without a second, the lost member's time stays as a bound, and unless a
+        // later member reports, the close takes the listed member with the least fill as the reference.
         REMOVE_START: begin
           if (epoch.latest_valid && !epoch.latest_lost && (epoch.latest_member == member)) begin
             if (epoch.second_valid) begin
@@ -1654,6 +1720,13 @@ module controller
             issue <= 1'b1;
             issue_write <= 1'b0;
             issue_addr <= extra_address;
+            phase <= CLOSE_EXTRA;
+          end
+        end
+
+        CLOSE_EXTRA: begin
+          if (capture) begin
+            extra <= group_extra_t'(group_index[0] ? read_state_rdata[63:32] : read_state_rdata[31:0]);
             phase <= CLOSE_START;
           end
         end
@@ -1663,7 +1736,7 @@ module controller
           record.epoch_open <= 1'b0;
           record.closed_valid <= 1'b1;
           record.closed_mfi <= record.epoch_mfi;
-          if (!pending_head_valid || !epoch.latest_valid || epoch.latest_lost
+          if (!pending_head_valid || !epoch.latest_valid || (epoch.latest_lost && (record.state != GROUP_ACTIVE))
               || (!group_lcas && (record.fail_seen || (epoch.report_count < expected_count[group_safe])))) begin
             // Stop the group at the boundary, after the reader has finished this string with its list
             if (record.state == GROUP_ACTIVE) begin
@@ -1671,6 +1744,26 @@ module controller
               command_changed <= epoch.change_seen;
             end
             phase <= SERVICE_WRITE;
+          end else if (epoch.latest_lost) begin
+            // Walk the list for the member with the least fill, since no listed member's time is known to be latest
+            issue <= 1'b1;
+            issue_write <= 1'b0;
+            issue_addr <= pending_head;
+            current_is_last <= pending_head_last;
+            walk_list <= 1'b1;
+            least_fill <= '1;
+            most_fill <= '0;
+            epoch.latest_member <= pending_head;
+            phase <= CLOSE_NODE;
+          end else if ((record.state == GROUP_ACTIVE) && extra.pace_unknown
+                       && (!record.ref_valid || (record.ref_member != epoch.latest_member))) begin
+            // Measure the new reference alone, because the pace that the reader follows has no time
+            issue <= 1'b1;
+            issue_write <= 1'b0;
+            issue_addr <= epoch.latest_member;
+            current_is_last <= 1'b1;
+            walk_list <= 1'b0;
+            phase <= CLOSE_NODE;
           end else begin
             // Read the new reference's origin from its record
             issue <= 1'b1;
@@ -1678,6 +1771,51 @@ module controller
             issue_addr <= epoch.latest_member;
             phase <= CLOSE_FIGURES;
           end
+        end
+
+        // Read the write pointer of the member whose record has arrived
+        CLOSE_NODE: begin
+          if (!issue && !capture) begin
+            measure_request <= 1'b1;
+            phase <= CLOSE_MEASURE;
+          end
+        end
+
+        // Keep the least fill and step to the next member of the list
+        CLOSE_MEASURE: begin
+          if (measure_capture) begin
+            if (!walk_list || (member_fill < least_fill)) begin
+              least_fill <= member_fill;
+              epoch.latest_member <= issue_addr;
+            end
+            if (member_fill > most_fill) begin
+              most_fill <= member_fill;
+            end
+            if (current_is_last) begin
+              phase <= CLOSE_CHOSEN;
+            end else begin
+              issue <= 1'b1;
+              issue_write <= 1'b0;
+              issue_addr <= node_next;
+              current_is_last <= node_last;
+              phase <= CLOSE_NODE;
+            end
+          end
+        end
+
+        // Hint from the fill of the new reference whether its count lies behind the group's count. Jumps within 17
+        // bytes go to the nearer side, so the split falls midway. After a walk the delay is the spread of the listed
+        // members' fill, whose times are not kept.
+        CLOSE_CHOSEN: begin
+          command_later <= ({1'b0, least_fill} < ({1'b0, count_fill} + 10'd9));
+          if (walk_list) begin
+            close_frames <= payload_frames(fill_spread, vc11);
+            close_delay <= {2'd0, fill_spread} + {7'd0, payload_frames(fill_spread, vc11)};
+          end
+          issue <= 1'b1;
+          issue_write <= 1'b0;
+          issue_addr <= epoch.latest_member;
+          phase <= CLOSE_FIGURES;
         end
 
         // Register the close figures ahead of their use
@@ -1690,12 +1828,12 @@ module controller
           phase <= CLOSE_DELAY;
         end
 
-        // Keep the whole frames of the delay too, which the group state takes off for its payload bytes. The extra
-        // word read at the start of the close arrives here.
+        // Keep the whole frames of the delay too, which the group state takes off for its payload bytes
         CLOSE_DELAY: begin
-          extra <= group_extra_t'(group_index[0] ? node[63:32] : node[31:0]);
-          close_delay <= epoch.earliest_valid ? delay_bytes(distance_frames, distance_halves, vc11) : 11'd0;
-          close_frames <= !epoch.earliest_valid ? 4'd0 : ((distance_frames > 12'd15) ? 4'd15 : distance_frames[3:0]);
+          if (!epoch.latest_lost) begin
+            close_delay <= epoch.earliest_valid ? delay_bytes(distance_frames, distance_halves, vc11) : 11'd0;
+            close_frames <= !epoch.earliest_valid ? 4'd0 : ((distance_frames > 12'd15) ? 4'd15 : distance_frames[3:0]);
+          end
           phase <= CLOSE_FINISH;
         end
 
@@ -1714,9 +1852,15 @@ module controller
 
             // Tell the entry whether the new reference is later than the pace the reader follows, or at activation
             // whether the reference's count has passed the region size. The count follows the new reference either
-            // way, so the pace moves to it.
-            command_later <= (record.state == GROUP_ALIGNING) ? close_late : later_than(epoch.latest, extra.pace);
+            // way, so the pace moves to it. A close that measured the hint keeps it, and one that took the reference
+            // by its fill leaves the pace unknown and the delay at the lost member's time.
+            if (record.state == GROUP_ALIGNING) begin
+              command_later <= close_late;
+            end else if (!epoch.latest_lost && !extra.pace_unknown) begin
+              command_later <= later_than(epoch.latest, extra.pace);
+            end
             extra.pace <= epoch.latest;
+            extra.pace_unknown <= epoch.latest_lost;
             extra_dirty <= 1'b1;
             record.delay <= close_delay;
             record.delay_frames <= close_frames;
@@ -1969,5 +2113,14 @@ module controller
       endcase
     end
   end
+
+  // Check that a member measured at a close belongs to its group's alignment, so that its origin holds, and that a
+  // read of the write pointer comes only from a close. A member that lost its alignment keeps its origin.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   ((phase == CLOSE_MEASURE) && measure_capture)
+                   |-> ((node.word0.join_tag == record.generation) || (node.word0.join_tag == 2'd0)))
+    else $error("controller: a member measured at a close is outside its group's alignment");
+  assert property (@(posedge clk) disable iff (!rst_n) !measure_request || (phase == CLOSE_MEASURE))
+    else $error("controller: a write-pointer read outside a close");
 
 endmodule

@@ -489,6 +489,8 @@ module vcat_deskew
     .read_state_write_next(read_state_write_next),
     .read_state_write_next_addr(read_state_write_next_addr),
     .records(records),
+    .count(count),
+    .offset(offset),
     .config_enable(config_enable),
     .config_lcas(config_lcas),
     .select_b(select_b),

@@ -147,8 +147,10 @@ package vcat_pkg;
   } group_record_t;
 
   // Controller's figures of a group that only a visit or a close uses, kept in half a read-state word after the
-  // epoch records: the start frame of the string that opened the last epoch, and the NT that the reader follows
+  // epoch records: the start frame of the string that opened the last epoch, and the NT that the reader follows,
+  // unknown after a close that took its reference by the members' fill
   typedef struct packed {
+    logic pace_unknown;
     logic [8:0] epoch_start;
     string_time_t pace;
   } group_extra_t;
