@@ -393,8 +393,8 @@ extra word, half of an address after the epoch records:
      - one bit for each SQ that a good string in the sequence gave in the epoch
      - 64
    * - ``384 + 2 * NUM_GROUPS + g / 2`` (rounded down), memory ``g mod 2``
-     - epoch_start 9, pace 17
-     - 26 of 32
+     - pace_unknown 1, epoch_start 9, pace 17
+     - 27 of 32
 
 Only the controller uses these, and only when it takes a string or closes an
 epoch, so they live in the read state's unused addresses rather than in the
@@ -406,7 +406,9 @@ with no second to take its place, so that its time stays as a bound. The
 extra word of each group holds ``epoch_start``, the start frame modulo 512 of
 the string that opened the last epoch, which every visit reads after the
 member's record, and ``pace``, the ``NT`` of the reference member whose count
-the group's reader follows, which every close reads and sets. They live in
+the group's reader follows, which every close reads and sets.
+``pace_unknown`` tells that the last close took its reference by fill, so
+that ``pace`` holds no time of it. They live in
 memory because every register of a group entry is a scan flop, 24 or
 more of each, against the chains' bound. Addresses from ``336 + NUM_GROUPS`` to 383, and
 from ``384 + 2 * NUM_GROUPS + NUM_GROUPS / 2`` up, are not used.
@@ -420,7 +422,7 @@ Memory ports
    * - Port
      - Users, highest priority first
    * - Write state A (read)
-     - W1 byte, mailbox read, controller prefetch. A read is not granted in a cycle in which port B writes the same member; the prefetch then takes the record that W3 writes.
+     - W1 byte, mailbox read, controller (a close's write-pointer read, then the prefetch). A read is not granted in a cycle in which port B writes the same member; the controller then takes the record that W3 writes, write pointer included.
    * - Write state B (write)
      - Initialization walk, W3, mailbox group write. The mailbox write goes with W3's write of the same member, or else in a cycle with no byte in W1 or W3, and the prefetch on port A waits for it. W3 writes the group field only for the mailbox.
    * - Read state A (read)
@@ -563,7 +565,8 @@ reference, the delay figure and the alarms, activates the
 group at its first close, and marks the pending list ready, with RS-Ack to
 toggle at the switch if the epoch was marked as changed. The delay figure is
 the latest member within the limit less the earliest. An empty pending list,
-no member within the limit, a latest member marked lost, or in a group without LCAS a member that failed,
+no member within the limit, a latest member marked lost in a group that is not
+yet active, or in a group without LCAS a member that failed,
 missed its report or was late, instead marks the group to stop, with RS-Ack to
 toggle at the stop if the epoch was marked as changed: the reader
 finishes the string with its list, and the next service after the reader has
@@ -577,7 +580,27 @@ the close is not activated, because that member is about to write over the
 first byte of the next string; the group aligns again on the next string. Any
 later first close activates the group, and the reader then catches up.
 
-At every close that changes the reference the controller tells the entry
+In an active group whose latest member is marked lost, the close takes the
+reference by fill (specification, section Sequence lists). After the extra
+word (``CLOSE_EXTRA``) it walks the pending list from its head. For each
+member it reads the record on read-state port B (``CLOSE_NODE``) and then the
+write state on port A, ahead of the prefetch (``CLOSE_MEASURE``). The fill is
+the write pointer less the origin and the low 9 bits of the group entry's
+offset, modulo ``R``, plus 8. The close keeps the least fill, whose member
+becomes ``latest_member`` for the rest of the close, and the most. In
+``CLOSE_CHOSEN`` the delay figure becomes the spread of the two in payload
+bytes plus its whole frames (``bytes * 241 / 8192`` for VC-12,
+``bytes * 41 / 1024`` for VC-11, both exact below ``R``). The hint to the entry
+is 1 when the least fill is below the fill of the entry's count, plus 9, taken
+the same way. Resynchronization goes to the nearer side for jumps of 2 to 17
+bytes, so the split of 9 is safe on either side. The walk takes about seven
+cycles a member outside a burst of bytes. In a burst, the port A read waits
+for W3's write of that member, at most one round of the burst. The close
+then stores the pace as unknown. When the pace is unknown, the next close in
+an active group that changes the reference measures the new reference alone
+in the same way for its hint.
+
+At every other close that changes the reference the controller tells the entry
 whether the new reference is later than the pace, and every close that sets the
 reference moves the pace to it. At activation it tells instead whether the
 reference's count has passed the region size (a reference 135 frames or more

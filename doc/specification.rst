@@ -343,7 +343,9 @@ Group epoch
 
    - the latest member within the delay limit becomes the reference member
      (the lower member number wins a tie), and the group's differential delay
-     is latest minus earliest;
+     is latest minus earliest. When the latest members have lost their
+     alignment, the listed member with the least fill becomes the reference
+     instead (Sequence lists);
    - a member whose ``NT`` lies more than the delay limit after the earliest
      member so far, when it reports, is in excess delay and becomes FAIL, and
      its report says so (a member earlier by more than the limit completes
@@ -397,10 +399,27 @@ multiframe alignment after its report, while the epoch is still open, is
 taken out of the pending list again by the visit that finds the loss. The
 epoch keeps its two latest members (in their group, joined and within the
 limit), so when the lost member was the latest, the second latest takes its
-place and becomes the reference at the close. The epoch keeps no third, so
-when the member that took the place is lost too, its time stays as a bound and
-the close stops the group at the boundary (it aligns again from the next
-string) unless a later member reports before the close.
+place and becomes the reference at the close.
+
+When the member that took the place is lost too, and no later member reports
+before the close, the lost member's time stays as a bound and no listed
+member's time is known to be the latest. The close of an active group then
+takes the reference by fill, however many of the later members were lost. It
+walks the pending list and measures each member's fill, its write pointer less
+its origin and the group's read offset, modulo ``R``. The member with the least
+fill is the latest and becomes the reference. A member up to 8 bytes behind
+the reader still counts as the least filled, and a member within the delay
+limit has a fill below ``R - 8``. The members are measured one after another,
+so a few bytes of each arrive during the walk. These bytes, and the up to 5
+bytes of arrival order within a frame, lie within the read margin (Sizes and
+margins). The group's differential delay at such a close is the spread of the
+members' fill in payload bytes, converted to byte times (34 payload bytes
+make 35 byte times for VC-12, 25 make 26 for VC-11). The new reference's
+first count is placed by the sign of its fill less the fill of the group's
+count. The pace then has no time, so the next close that changes the
+reference also places the count by the new reference's fill. A group that is
+not yet active closes such an epoch without a list and forms at a later
+close.
 A member that loses its alignment after the close stays in the list for
 string ``M + 1`` and leaves at the next boundary. The close marks the pending list ready, never
 earlier, and every epoch close marks it ready, with or without a change, so
