@@ -1810,7 +1810,7 @@ module controller
           command_later <= ({1'b0, least_fill} < ({1'b0, count_fill} + 10'd9));
           if (walk_list) begin
             close_frames <= payload_frames(fill_spread, vc11);
-            close_delay <= {2'd0, fill_spread} + {7'd0, payload_frames(fill_spread, vc11)};
+            close_delay <= {2'd0, fill_spread};
           end
           issue <= 1'b1;
           issue_write <= 1'b0;
@@ -1818,8 +1818,11 @@ module controller
           phase <= CLOSE_FIGURES;
         end
 
-        // Register the close figures ahead of their use
+        // Register the close figures ahead of their use, and add the whole frames of a measured delay
         CLOSE_FIGURES: begin
+          if (epoch.latest_lost) begin
+            close_delay <= close_delay + {7'd0, close_frames};
+          end
           distance_frames <= epoch.latest.frame - epoch.earliest.frame;
           distance_halves <= signed'({2'b00, epoch.latest.half}) - signed'({2'b00, epoch.earliest.half});
           close_fault <= sequence_fault;
