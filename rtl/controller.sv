@@ -246,6 +246,7 @@ module controller
 
   // Fill measured at a close
   logic walk_list;
+  logic reference_lost;
   logic measure_request;
   logic measure_capture;
   logic [8:0] least_fill;
@@ -772,6 +773,7 @@ module controller
       distance_frames <= '0;
       distance_halves <= '0;
       walk_list <= 1'b0;
+      reference_lost <= 1'b0;
       measure_request <= 1'b0;
       least_fill <= '0;
       most_fill <= '0;
@@ -1751,6 +1753,7 @@ module controller
             issue_addr <= pending_head;
             current_is_last <= pending_head_last;
             walk_list <= 1'b1;
+            reference_lost <= record.ref_valid & (record.ref_member == epoch.latest_member);
             least_fill <= '1;
             most_fill <= '0;
             epoch.latest_member <= pending_head;
@@ -1763,6 +1766,7 @@ module controller
             issue_addr <= epoch.latest_member;
             current_is_last <= 1'b1;
             walk_list <= 1'b0;
+            reference_lost <= 1'b0;
             phase <= CLOSE_NODE;
           end else begin
             // Read the new reference's origin from its record
@@ -1804,10 +1808,13 @@ module controller
         end
 
         // Hint from the fill of the new reference whether its count lies behind the group's count. Jumps within 17
-        // bytes go to the nearer side, so the split falls midway. After a walk the delay is the spread of the listed
+        // bytes go to the nearer side, so the split falls midway. When the lost latest member was the reference, every
+        // listed member is earlier than its count, so a fill well below the count's has passed the region and moves the
+        // count ahead, where the group state finds the overrun. After a walk the delay is the spread of the listed
         // members' fill, whose times are not kept.
         CLOSE_CHOSEN: begin
-          command_later <= ({1'b0, least_fill} < ({1'b0, count_fill} + 10'd9));
+          command_later <= ({1'b0, least_fill} < ({1'b0, count_fill} + 10'd9))
+                           & ~(reference_lost & ({1'b0, least_fill} + 10'd9 <= {1'b0, count_fill}));
           if (walk_list) begin
             close_frames <= payload_frames(fill_spread, vc11);
             close_delay <= {2'd0, fill_spread};
