@@ -593,7 +593,11 @@ bytes plus its whole frames (``bytes * 241 / 8192`` for VC-12,
 ``bytes * 41 / 1024`` for VC-11, both exact below ``R``). The hint to the entry
 is 1 when the least fill is below the fill of the entry's count, plus 9, taken
 the same way. Resynchronization goes to the nearer side for jumps of 2 to 17
-bytes, so the split of 9 is safe on either side. The walk takes about seven
+bytes, so the split of 9 is safe on either side. When the lost latest member
+was the reference, every listed member is earlier than the count, so a least
+fill 9 or more below the count's has passed the region (the reference's count
+stood still while the member wrote on). The hint is then 0, the count moves a
+lap ahead, and the group state flags the overrun. The walk takes about seven
 cycles a member outside a burst of bytes. In a burst, the port A read waits
 for W3's write of that member, at most one round of the burst. The close
 then stores the pace as unknown. When the pace is unknown, the next close in

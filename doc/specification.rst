@@ -416,7 +416,10 @@ margins). The group's differential delay at such a close is the spread of the
 members' fill in payload bytes, converted to byte times (34 payload bytes
 make 35 byte times for VC-12, 25 make 26 for VC-11). The new reference's
 first count is placed by the sign of its fill less the fill of the group's
-count. The pace then has no time, so the next close that changes the
+count. When the lost member was the reference, a fill more than 8 bytes below
+the count's means
+that the member has written a whole region past the reader, and the group
+stops on an overrun. The pace then has no time, so the next close that changes the
 reference also places the count by the new reference's fill. A group that is
 not yet active closes such an epoch without a list and forms at a later
 close.
