@@ -417,12 +417,12 @@ members' fill in payload bytes, converted to byte times (34 payload bytes
 make 35 byte times for VC-12, 25 make 26 for VC-11). The new reference's
 first count is placed by the sign of its fill less the fill of the group's
 count. When the lost member was the reference, a fill more than 8 bytes below
-the count's means
-that the member has written a whole region past the reader, and the group
-stops on an overrun. The pace then has no time, so the next close that changes the
-reference also places the count by the new reference's fill. A group that is
-not yet active closes such an epoch without a list and forms at a later
-close.
+the count's means that the member has written a whole region past the reader,
+and the group stops on an overrun. The pace then has no time, so the next
+close that changes the reference also places the count by the new
+reference's fill. A group that is not yet active closes such an epoch without
+a list and forms at a later close.
+
 A member that loses its alignment after the close stays in the list for
 string ``M + 1`` and leaves at the next boundary. The close marks the pending list ready, never
 earlier, and every epoch close marks it ready, with or without a change, so
