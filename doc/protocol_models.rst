@@ -602,9 +602,10 @@ the lost member's time stays as a bound, which a later report clears. When the
 bound stands at the close, however many members were lost, the reference is
 the latest of the members that are OK at the close and listed for string
 M + 1, and the group stays active under its anchor. The differential delay of
-that epoch and the times against which the next epoch measures a joining
-member keep the bound, so they err on the long side until the next close
-measures the members again. Only when no member is OK and listed does the
+that epoch is the spread of the listed members, which the engine measures by
+the bytes each has written, and the times against which the next epoch
+measures a joining member keep the bound until the next close measures the
+members again. Only when no member is OK and listed does the
 group stop at that boundary and align again at the next epoch, with the bound
 as the epoch's reference and differential delay. A group without LCAS stops at
 that boundary in any case. The model refuses a case in which a loss lies within
@@ -875,7 +876,7 @@ a string to the value that holds from that string on.
        Members 172 and 173 lose string 3 alone at K4 position 1
      - Epoch 2 closes at its timer at 630. Member 172 is lost at 240 as the
        second latest and member 173 at 290 as the latest, and member 170
-       becomes the reference with the delay of 150 kept. [170] from string 3
+       becomes the reference with a delay of 0. [170] from string 3
        at boundary 666 under anchor 0, so strings 3 and 4 carry 4,352 bytes
        each, all of member 170, and [170, 172, 173] from 5 at boundary 1,178
        with origins 112, 272 and 362. At VC-11 the losses come at 204 and
@@ -888,9 +889,9 @@ a string to the value that holds from that string on.
      - Epoch 2 closes at its timer at 630. Member 179 is lost at 370 and
        member 178 takes its place, member 178 at 430 with no second latest
        left, and member 177 at 500. Member 175 becomes the reference with
-       the delay of 150 kept, [175] from string 3 and [175, 177, 178, 179]
+       a delay of 0, [175] from string 3 and [175, 177, 178, 179]
        from 5 under anchor 0. With member 177 kept, it becomes the reference
-       and [175, 177] is read from string 3. With member 175 lost too, at
+       with a delay of 80 and [175, 177] is read from string 3. With member 175 lost too, at
        560, the group stops from string 3 and aligns again at epoch 4
    * - ``miss_path_change_vc12``
      - Group 5 of ``return_path_vc12`` from seed 1, strings 29 to 34 as 0 to

@@ -546,8 +546,8 @@ def simulate(case):
                 state["window"] = (state["window"][0], times[final_latest])
 
             # give the reference to the latest listed member that is OK when no member is left to take the place
-            # The delay figure and the times keep the lost member's time, so they stay on the safe side until the
-            # next close measures them again.
+            # The times keep the lost member's time until the next close, and the delay figure is the spread of the
+            # listed members, which the engine measures by the bytes that each has written.
             listed = [m.number for m in group_members if group["lcas"] and m.status_ok
                       and m.rx["ctrl"] in ("NORM", "EOS")]
             from_list = bound and bool(listed)
@@ -558,6 +558,7 @@ def simulate(case):
                     raise CaseError(f"group {number} epoch {string}: members {listed[0]} and {listed[1]} lie within "
                                     f"a frame of each other, so the bytes they have written decide the reference")
                 reference = listed[0]
+                spread = max(offsets[n] for n in listed) - min(offsets[n] for n in listed)
             for member, position, loss, before in lost:
                 taken_over = listed[0] if from_list and member.number == stopper else replaced.get(member.number)
                 losses.append({"member": member.number, "string": string + 1, "position": position,

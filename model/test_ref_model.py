@@ -987,10 +987,10 @@ class LostTwoLatestVc12(unittest.TestCase):
         self.assertEqual(joins, [(161, 4, 252, 1024, 252, 252), (162, 4, 442, 1024, 442, 442)])
 
     def test_reference_and_delay(self):
-        # 160 is the reference of epoch 2, and the delay keeps the time of 162 until epoch 3 measures 160 alone
+        # 160 is the reference of epoch 2, and the delay is the spread of the listed members, 160 alone
         result = ref_model.simulate(load("lost_two_latest_vc12"))
         self.assertEqual([epoch_figures(result, 10, m) for m in range(6)],
-                         [(162, 300), (162, 300), (160, 300), (160, 0), (162, 300), (162, 300)])
+                         [(162, 300), (162, 300), (160, 0), (160, 0), (162, 300), (162, 300)])
         fields = ("sq", "status", "rs_ack", "rx_mst_base", "in_group")
         self.assertEqual([tuple(report_of(result, m, 2)[k] for k in fields) for m in (161, 162, 163)],
                          [(1, "FAIL", 0, 2, True), (2, "FAIL", 0, 2, True), (3, "FAIL", 0, 1, True)])
@@ -1314,11 +1314,11 @@ class LostTwoLatestOkVc12(unittest.TestCase):
         self.assertEqual(joins, [(172, 4, 272, 1024, 272, 272), (173, 4, 362, 1024, 362, 362)])
 
     def test_reference_and_delay(self):
-        # 173 starts at 151 (frame 4, half 5), 150 after 170; the delay of epoch 2 keeps it, and epoch 3 measures
-        # 170 alone
+        # 173 starts at 151 (frame 4, half 5), 150 after 170; the delay of epoch 2 is the spread of the listed
+        # members, 170 alone
         result = ref_model.simulate(load("lost_two_latest_ok_vc12"))
         self.assertEqual([epoch_figures(result, 17, m) for m in range(6)],
-                         [(173, 150), (173, 150), (170, 150), (170, 0), (173, 150), (173, 150)])
+                         [(173, 150), (173, 150), (170, 0), (170, 0), (173, 150), (173, 150)])
         fields = ("sq", "status", "rs_ack", "rx_mst_base", "in_group")
         self.assertEqual([tuple(report_of(result, m, 2)[k] for k in fields) for m in (170, 171, 172, 173)],
                          [(0, "OK", 0, 2, True), (3, "FAIL", 0, 1, True), (1, "FAIL", 0, 2, True),
@@ -1340,7 +1340,7 @@ class LostTwoLatestOkVc12(unittest.TestCase):
         expect_lists(result, 17, {1: [170, 172, 173, 171], 3: [170], 5: [170, 172, 173]})
         change = payload_from(result, 17, 3)
         self.assertEqual((change["boundary_offset"], change["origins"]), (309, {"170": 85}))
-        self.assertEqual(epoch_figures(result, 17, 2), (170, 150))
+        self.assertEqual(epoch_figures(result, 17, 2), (170, 0))
 
 
 class LostThreeLatestVc12(unittest.TestCase):
@@ -1369,10 +1369,10 @@ class LostThreeLatestVc12(unittest.TestCase):
         self.assertEqual([e["anchor"] for e in result["groups"]["18"]["epochs"]], [0] * 6)
 
     def test_reference_and_delay(self):
-        # the delay of epoch 2 keeps 178's time, 150, which took the latest place last
+        # the delay of epoch 2 is the spread of the listed members, 175 alone
         result = ref_model.simulate(load("lost_three_latest_vc12"))
         self.assertEqual([epoch_figures(result, 18, m) for m in range(6)],
-                         [(179, 230), (179, 230), (175, 150), (175, 0), (179, 230), (179, 230)])
+                         [(179, 230), (179, 230), (175, 0), (175, 0), (179, 230), (179, 230)])
         self.assertEqual([report_of(result, m, 2)["status"] for m in range(175, 180)],
                          ["OK", "FAIL", "FAIL", "FAIL", "FAIL"])
         epochs = result["groups"]["18"]["epochs"]
@@ -1385,7 +1385,7 @@ class LostThreeLatestVc12(unittest.TestCase):
         del case["members"][2]["lom"]
         result = ref_model.simulate(case)
         expect_lists(result, 18, {1: [175, 177, 178, 179, 176], 3: [175, 177], 5: [175, 177, 178, 179]})
-        self.assertEqual(epoch_figures(result, 18, 2), (177, 150))
+        self.assertEqual(epoch_figures(result, 18, 2), (177, 80))
         self.assertEqual([loss["replaced_by"] for loss in result["groups"]["18"]["losses"]], [177, 178])
 
     def test_listed_members_within_a_frame_are_refused(self):
