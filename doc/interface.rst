@@ -327,7 +327,7 @@ members, and 4 more for each further member that its list insertion passes,
 which gives 4,600 core cycles at ``NUM_GROUPS`` 24 (run
 ``controller_time``). A close that takes its reference by fill, after the
 latest members of its epoch lost their alignment (specification, section
-Sequence lists), adds about 6 cycles for each listed member, and with a
+Sequence lists), adds about 7 cycles for each listed member, and with a
 frame's bytes back to back up to one round of the burst for each. A disabled group sends its last byte at most 6 cycles
 after that service, and an enabled group reads aligning in ``GROUP_STATUS``
 from the next cycle.

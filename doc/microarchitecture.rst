@@ -596,8 +596,9 @@ In an active group whose latest member is marked lost, the close takes the
 reference by fill (specification, section Sequence lists). After the extra
 word (``CLOSE_EXTRA``) it walks the pending list from its head. For each
 member it reads the record on read-state port B (``CLOSE_NODE``) and then the
-write state on port A, ahead of the prefetch (``CLOSE_MEASURE``). The fill is
-the write pointer less the origin and the low 9 bits of the group entry's
+write state on port A, ahead of the prefetch (``CLOSE_MEASURE``), and
+compares in the next cycle (``CLOSE_COMPARE``), because the memory's data
+arrives late in its cycle. The fill is the write pointer less the origin and the low 9 bits of the group entry's
 offset, modulo ``R``, plus 8. The close keeps the least fill, whose member
 becomes ``latest_member`` for the rest of the close, and the most. In
 ``CLOSE_CHOSEN`` the delay figure becomes the spread of the two in payload

@@ -122,6 +122,7 @@ module controller
     CLOSE_START,
     CLOSE_NODE,
     CLOSE_MEASURE,
+    CLOSE_COMPARE,
     CLOSE_CHOSEN,
     CLOSE_FIGURES,
     CLOSE_DELAY,
@@ -253,6 +254,7 @@ module controller
   logic [8:0] most_fill;
   logic [8:0] fill_spread;
   logic [8:0] member_fill;
+  logic [8:0] measured_pointer;
   logic [8:0] count_fill;
 
   // Sweep bookkeeping
@@ -511,7 +513,7 @@ module controller
   endfunction
 
   // Measure the fill of a member at a close, and that of the group's count
-  assign member_fill = fill_of(write_state_visit.word3.wp, node.word0.origin, offset[group_safe][8:0], vc11);
+  assign member_fill = fill_of(measured_pointer, node.word0.origin, offset[group_safe][8:0], vc11);
   assign count_fill = fill_of(count[group_safe][8:0], 9'd0, offset[group_safe][8:0], vc11);
   assign fill_spread = most_fill - least_fill;
 
@@ -796,6 +798,7 @@ module controller
       measure_request <= 1'b0;
       least_fill <= '0;
       most_fill <= '0;
+      measured_pointer <= '0;
       close_request <= '0;
       missing <= '0;
       open_at_start <= '0;
@@ -1817,25 +1820,31 @@ module controller
           end
         end
 
-        // Keep the least fill and step to the next member of the list
+        // Take the write pointer as it arrives
         CLOSE_MEASURE: begin
           if (measure_capture) begin
-            if (!walk_list || (member_fill < least_fill)) begin
-              least_fill <= member_fill;
-              epoch.latest_member <= issue_addr;
-            end
-            if (member_fill > most_fill) begin
-              most_fill <= member_fill;
-            end
-            if (current_is_last) begin
-              phase <= CLOSE_CHOSEN;
-            end else begin
-              issue <= 1'b1;
-              issue_write <= 1'b0;
-              issue_addr <= node_next;
-              current_is_last <= node_last;
-              phase <= CLOSE_NODE;
-            end
+            measured_pointer <= write_state_visit.word3.wp;
+            phase <= CLOSE_COMPARE;
+          end
+        end
+
+        // Compare a cycle after the pointer arrives, since the memory's data comes late in its cycle
+        CLOSE_COMPARE: begin
+          if (!walk_list || (member_fill < least_fill)) begin
+            least_fill <= member_fill;
+            epoch.latest_member <= issue_addr;
+          end
+          if (member_fill > most_fill) begin
+            most_fill <= member_fill;
+          end
+          if (current_is_last) begin
+            phase <= CLOSE_CHOSEN;
+          end else begin
+            issue <= 1'b1;
+            issue_write <= 1'b0;
+            issue_addr <= node_next;
+            current_is_last <= node_last;
+            phase <= CLOSE_NODE;
           end
         end
 
