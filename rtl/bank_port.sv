@@ -11,8 +11,7 @@ module bank_port
   input  logic push,
   input  logic [10:0] push_addr,
   input  logic [63:0] push_data,
-  output logic busy,
-  output logic single,
+  output logic [2:0] room,
 
   // Reserved read at R2, byte out at R4
   input  logic read,
@@ -32,8 +31,12 @@ module bank_port
 
   // Serve the reserved read first, otherwise write the oldest word
   assign pop = (count != 3'd0) & ~read;
-  assign busy = (count != 3'd0);
-  assign single = (count == 3'd1);
+
+  // Tell the scheduler how many of the two cycles before a read reaches the bank must be free: room[n] when the queue
+  // holds n words or fewer
+  assign room[0] = (count == 3'd0);
+  assign room[1] = (count <= 3'd1);
+  assign room[2] = (count <= 3'd2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,8 +98,24 @@ module bank_port
   // Select the byte of the read
   assign lane_data = capture[lane*8 +: 8];
 
+  // Tell whether a queued word has the given address
+  function automatic logic queued(input logic [10:0] address);
+    logic [1:0] place;
+    queued = 1'b0;
+    for (int i = 0; i < WRITE_QUEUE_DEPTH; i++) begin
+      place = 2'(i) - head;
+      if (({1'b0, place} < count) && (queue_addr[i] == address)) begin
+        queued = 1'b1;
+      end
+    end
+  endfunction
+
   // Check the queue never takes a word while full
   assert property (@(posedge clk) disable iff (!rst_n) !push || (count != 3'(WRITE_QUEUE_DEPTH)))
     else $error("bank_port: write queue overflow");
+
+  // Check a read never finds its word still in the queue
+  assert property (@(posedge clk) disable iff (!rst_n) !read || !queued(read_addr))
+    else $error("bank_port: read of a queued word");
 
 endmodule

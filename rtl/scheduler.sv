@@ -22,8 +22,7 @@ module scheduler
   input  logic [NUM_GROUPS-1:0] switched,
 
   // Blocking conditions
-  input  logic [7:0] bank_busy,
-  input  logic [7:0] bank_single,
+  input  logic [7:0][2:0] bank_room,
   input  logic state_write,
   input  logic [8:0] state_write_addr,
   input  logic r1_continue,
@@ -69,6 +68,8 @@ module scheduler
 
   logic [NUM_GROUPS-1:0] eligible;
   logic [7:0] bank_free;
+  logic [7:0] slot_now;
+  logic [7:0] slot_next;
   logic [NUM_GROUPS-1:0] blocked;
   logic next_written;
   logic [NUM_GROUPS-1:0] r1_pick;
@@ -153,11 +154,15 @@ module scheduler
   // Mark the group of the read in R1
   assign r1_onehot = r1_pick & {NUM_GROUPS{r1_valid}};
 
-  // Free a bank whose queue is empty, or holds a single word that it writes before this pick reaches R2, because the
-  // read in R1 goes to another bank. The word that the pick needs was queued four cycles or more before, so it is that
-  // word or one written already.
+  // Free a bank for this pick when it writes all its queued words in the two cycles before the pick reaches R2, which
+  // are free when the reads in R2 and R1 go to other banks. The word that the pick needs was queued four cycles or more
+  // before, so it is one of them or one written already.
   for (genvar b = 0; b < 8; b++) begin : bank
-    assign bank_free[b] = ~bank_busy[b] | (bank_single[b] & ~(r1_valid & (r1_member[2:0] == 3'(b))));
+    assign slot_now[b] = ~(r2_valid & (r2_bank == 3'(b)));
+    assign slot_next[b] = ~(r1_valid & (r1_member[2:0] == 3'(b)));
+    assign bank_free[b] = bank_room[b][0]
+                        | (bank_room[b][1] & (slot_now[b] | slot_next[b]))
+                        | (bank_room[b][2] & slot_now[b] & slot_next[b]);
   end
 
   // A group reads when active, with a credit, data, a free bank, no read in R1 and no switch in the cycle before
