@@ -193,8 +193,8 @@ The address add sits in R2 rather than R1, because the read state arrives
 
 A group is eligible in R0 when it is active, its credit count is not 0, its
 ``has_data`` flag is set, it is not at its boundary, it did not switch lists in
-the cycle before, it is not in R1, its current member's bank queue is empty,
-and its current member is not written on read-state port B in this cycle.
+the cycle before, it is not in R1, its current member's bank is free, and its
+current member is not written on read-state port B in this cycle.
 The round robin takes the lowest eligible group above the last winner, else
 the lowest eligible group, each found as the lowest set bit of each block of
 eight in the lowest block that has one. The one-hot result selects the entry's
@@ -214,8 +214,11 @@ fields of a consecutive pick are the R1 results of the read before it, and its
 count, heads and select come from the entry through the same AND-OR trees. The
 credit is taken in R1 (``r1_consecutive``) rather than at the grant, so that
 the cancel stays off the credit counts, and a consecutive pick after another
-one needs two credits left. A bank is free when its queue is empty, or holds a
-single word while the read in R1 goes to another bank.
+one needs two credits left. A bank is free when its queue holds no more words
+than the cycles among R2 and R1 whose reads go to other banks. The bank port
+gives the three levels (``room``: empty, one word or fewer, two or fewer) from
+its count register, and the scheduler combines them with the bank of the read
+in R2 and of the read in R1, all registered.
 
 Group state
 -----------
@@ -430,12 +433,14 @@ Memory ports
    * - Bank (single port)
      - Reserved R2 read, else the oldest queued word
 
-The scheduler grants a read of a bank whose queue is empty, or holds a single
-word while the read in R1 goes to another bank, so that the bank writes that
-word before the new read reaches R2. The count that lets a group read reaches
-the entry three cycles after the word is queued, so a read never finds its word
-in the queue. With the two reads already reserved when a word arrives, a queue
-holds at most three words of its four.
+The scheduler grants a read of a bank only when the bank writes all its queued
+words before the read reaches R2, in the cycles that the reads in R2 and R1
+leave free. The count that lets a group read reaches the entry three cycles
+after the word is queued, so a read never finds its word in the queue. A
+reserved read finds at most the two words queued since its grant, so a queue
+holds at most three words of its four. A pick that gives way leaves its R2
+cycle to the bank's write, and the group's next pick goes in the following
+cycle, so a word costs one read at most.
 
 Controller
 ----------
@@ -618,7 +623,7 @@ Hazards
    * - Byte of a member in flight during a config write
      - W3 writes with a mask that leaves the group field alone; a forwarded record takes the new group.
    * - Read of a word still in a bank queue
-     - No read is granted to a bank with a queued word, and the count follows the word by three cycles.
+     - No read is granted to a bank that cannot write its queued words before the read reaches it, and the count follows the word by three cycles.
    * - Group picked again before R1 has updated it
      - A group in R1 is not eligible; its consecutive pick takes the walk fields from the R1 results.
    * - Offset compared with a boundary in the wrong lap
@@ -657,6 +662,8 @@ Assertions
    * - Assertion
      - Where
    * - No write queue takes a word while full
+     - ``bank_port``
+   * - No bank read addresses a word still in its queue
      - ``bank_port``
    * - No address of a two-port memory is read on port A in a cycle in which port B writes it
      - ``state_sram``

@@ -528,13 +528,21 @@ Bank ports and conflicts
 A bank port serves the reserved read first and otherwise writes the oldest
 queued word. A word is queued in the same cycle as the byte that completes it
 updates the bytes-written count, so the word that a read needs was queued at
-least four cycles before the read is granted. The scheduler grants a read of a
-bank whose write queue is empty, or holds a single word while the read in R1
-goes to another bank, since the bank then writes that word by the next cycle,
-before the new read reaches it. A read therefore never finds its word still in
-the queue, and the queue, four words deep, never fills (an assertion checks
-this). Reads and writes together need at most 90.1% of the bank cycles at full
-load.
+least four cycles before the read is granted. A read granted in R0 reaches its
+bank two cycles later, and in each of the two cycles in between the bank writes
+a word unless the read in R2 or in R1 goes to it. The scheduler grants a read
+of a bank only when the bank's queue holds no more words than those free
+cycles: none, one with a free cycle, or two with both free. The bank has then
+written every word that the read could need before the read reaches it, so a
+read never finds its word still in the queue. A reserved read finds at most
+the two words queued since its grant, so the queue, four words deep, holds at
+most three and never fills. Assertions check both.
+
+A queued word thus takes exactly one read cycle of its bank, the one in which
+it is written, and only when the reads of its bank fill both cycles before a
+grant. That needs reads of one bank in consecutive cycles, as a group of one
+or a group with two members in one bank makes them. Reads and writes together
+need at most 90.1% of the bank cycles at full load.
 
 Read state (two 512x32 memories) holds, for each member, the next-member
 fields and last marks of lists A and B, the read origin, the received SQ and
@@ -618,15 +626,23 @@ Reader lag
    frame's idle cycles. A port B write of a member's record costs at most one
    read. The controller writes each member's record a few times in an epoch,
    at the visit that takes its string and in the edits of the pending list,
-   which costs at most four columns in a frame. A queued word costs a read
-   only when its bank holds a second word or serves the read in R1 as well,
-   which needs two members of the group in one bank. With the members in
-   different banks the fill therefore stays at 22 or below, or 23 in a group
-   of two. Members that share a bank share its cycles with their words, up to
-   five for each member in a frame's 34 payload bytes (four in 25 for VC-11),
-   so such a group falls up to five columns (four) further behind. The second
-   overrun limit (Reading) allows 50 bytes for VC-12 and 41 for VC-11, a whole
-   frame's payload bytes above the read margin.
+   which costs at most four columns in a frame. A queued word costs exactly
+   one read, and only when the reads of its bank fill both cycles before a
+   grant (Bank ports and conflicts), which needs two members of the group in
+   one bank. With the members in different banks the fill therefore stays at
+   22 or below, or 23 in a group of two.
+
+   Members that share a bank share its cycles with their words, up to five
+   for each member in a frame's 34 payload bytes (four in 25 for VC-11). With
+   the members sending in turn, a reader that has lost ``L`` reads since it
+   last waited for data is judged at a fill of at most ``16 + ceil((L + 2) /
+   k)``. The words of a group of ``k`` members in one bank cost at most
+   ``5k`` reads (``4k``), so they bring its fill to 22 at most (21 for VC-11),
+   and every further ``k`` reads that port B takes in the frame add one. With
+   bursts of five bytes of one member back to back, the reference's burst
+   raises the pace as well, and a group of two in one bank reaches 24 for
+   VC-12. The second overrun limit (Reading) allows 50 bytes for VC-12 and 41
+   for VC-11, a whole frame's payload bytes above the read margin.
 
 Usable delay
    The earliest member must not overwrite a byte before it is read, which
@@ -639,8 +655,11 @@ Usable delay
    the fill stays at 23 or below (Reader lag), so at the limit fill plus
    delay stays at 503 or below for VC-12 and 375 for VC-11, under the 504
    and 376 of the first overrun limit. A group whose members share a bank
-   can reach a fill of 28 (27 for VC-11) with back-to-back bytes, which
-   leaves it a usable delay of 488 byte times for VC-12 and 361 for VC-11.
+   and send in turn stays at 23 as well, and its usable delay is the delay
+   limit, while port B takes at most ``2k - 2`` of its reads in a frame
+   (``3k - 2`` for VC-11). With bursts of five bytes of one member back to
+   back, a group of two in one bank reaches a fill of 24 for VC-12, which
+   leaves it a usable delay of 479 payload bytes, 493 byte times.
 
 Throughput
    At 85.54 MHz a frame has 10,692 cycles. A full VC-12 load brings 8,820 bytes
