@@ -315,7 +315,9 @@ Group epoch
    full sweep during which it was open and no member still owed a report, 142
    frames after the string start of the earliest member that has reported and
    sets the group's times (In group), or 139 frames after it in a group that
-   is not yet active (Reading), or when a good string of a later MFI or
+   is not yet active (Reading) unless the last sweep or the current one found a
+   member that owes a report within four K4 bytes of its string's end, or
+   when a good string of a later MFI or
    a bad string of a later string arrives, whichever comes first. An epoch
    that no such member has reported to has no timer. A member that has not
    reported by then is FAIL for that string, and in a group with LCAS it owes

@@ -262,6 +262,8 @@ module controller
   logic [NUM_GROUPS-1:0] close_wanted;
   logic [NUM_GROUPS-1:0] missing;
   logic [NUM_GROUPS-1:0] missing_final;
+  logic [NUM_GROUPS-1:0] imminent;
+  logic [NUM_GROUPS-1:0] imminent_last;
   logic [NUM_GROUPS-1:0] open_at_start;
   logic [NUM_GROUPS-1:0] epoch_open;
   logic [NUM_GROUPS-1:0][6:0] sweep_count;
@@ -567,8 +569,10 @@ module controller
 
   // Run the timer of an active group to 142 frames after that string start. A group that is not yet active closes at
   // 139, because its first close is refused as stale later than that, when the earliest member has begun to write
-  // over the first byte that the new reader would take.
-  assign close_age = (record.state == GROUP_ACTIVE) ? 5'd20 : 5'd17;
+  // over the first byte that the new reader would take. It waits on while a member that owes its report was found
+  // within four K4 bytes of its string's end in this sweep or the last one, since that member may still report in
+  // time.
+  assign close_age = ((record.state == GROUP_ACTIVE) || imminent[group_safe] || imminent_last[group_safe]) ? 5'd20 : 5'd17;
 
   always_comb begin
     missing_final = missing;
@@ -801,6 +805,8 @@ module controller
       measured_pointer <= '0;
       close_request <= '0;
       missing <= '0;
+      imminent <= '0;
+      imminent_last <= '0;
       open_at_start <= '0;
       sweep_count <= '0;
       expected_count <= '0;
@@ -863,6 +869,8 @@ module controller
               close_request <= close_request | (open_at_start & epoch_open & ~missing);
               open_at_start <= epoch_open;
               missing <= '0;
+              imminent <= '0;
+              imminent_last <= imminent;
               expected_count <= sweep_count;
               sweep_count <= '0;
               unaligned_last <= unaligned_sweep;
@@ -1670,6 +1678,9 @@ module controller
         // Book the member for the sweep and pick the group to service
         VISIT_NEXT: begin
           missing <= missing_final;
+          if (member_missing && (visit.position >= 5'd28)) begin
+            imminent[group_safe] <= 1'b1;
+          end
           if (member_counts) begin
             sweep_count[group_safe] <= sweep_count[group_safe] + 7'd1;
           end
