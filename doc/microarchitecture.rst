@@ -306,15 +306,15 @@ below it a jump ahead across one. The again mark reads as count not valid in
 the step only, so the reader goes on reading at the held count until then.
 
 Fill is the count less the offset, as a signed number in half of ``C``.
-``has_data`` is a fill of 16 or more. An overrun is a fill that, with the
+``has_data`` is a fill of 15 or more. An overrun is a fill that, with the
 group's differential delay in payload bytes (the delay figure less its whole
 frames, which the close keeps beside it), comes within a word of the region
-size, or a fill of 51 or more (42 or more for VC-11). A negative fill means
+size, or a fill of 50 or more (41 or more for VC-11). A negative fill means
 the reader is ahead of the reference and simply waits. From activation until
-its fill is first 16 or less, the reader catches up, and only the first of
+its fill is first 15 or less, the reader catches up, and only the first of
 the two counts as an overrun. A reader that
 waits at its boundary for the pending list is judged the same way, and a fill
-of 17 or more in that wait starts a catch-up that lasts until the fill is 16
+of 16 or more in that wait starts a catch-up that lasts until the fill is 15
 or less again.
 
 Memory packing
@@ -847,7 +847,7 @@ These fill gaps in the specification or depart from it.
    more than 139 frames before the close. The reader then starts at the
    boundary of the next string and may be behind the reference by up to the
    delay limit, for example when a member one frame past the limit held the
-   first epoch open; it catches up, and until its fill is first 16 or less
+   first epoch open; it catches up, and until its fill is first 15 or less
    only a fill that brings the earliest member within a word of the region
    size counts as an overrun.
 #. When the reference changes to an earlier member, the count keeps the pace

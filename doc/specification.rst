@@ -469,7 +469,7 @@ Reading
 
 A group reads when it is active, holds a credit, and its fill, the
 bytes-written count less the read offset, taken as a signed number within half
-a region, is at least 16. (At activation the reader may start ahead of the
+a region, is at least 15. (At activation the reader may start ahead of the
 reference member, which an unsigned fill would read as an overrun.) The
 scheduler walks the active list: it reads the current member at region byte
 ``(origin + offset) mod R``, and the member's next field gives the next member.
@@ -496,7 +496,7 @@ group aligns again from the next string.
 A group has fallen behind its buffer (overrun alarm) when its fill plus its
 differential delay in payload bytes reaches ``R - 8`` (504 for VC-12, 376
 for VC-11), since its earliest member then comes within a word of writing
-over a byte not yet read, or when its fill reaches 51 or more (42 or more for
+over a byte not yet read, or when its fill reaches 50 or more (41 or more for
 VC-11), one more than the reader lag (Sizes and margins). The delay in
 payload bytes is the delay in byte times less its whole frames. The group
 stops, clears its lists and aligns again from the next string. The
@@ -511,7 +511,7 @@ Three readers lag without being behind their buffer: a group that has just
 become active, a group that waits at its boundary for its pending list while the
 reference it follows writes on (as it does while a later member holds the epoch
 open), and a group whose count has just moved ahead to a new reference. Such a
-group catches up. Until its fill is next 16 or less, back at the
+group catches up. Until its fill is next 15 or less, back at the
 read margin with the whole backlog of the reader lag before it, only the
 first of the two overrun limits holds.
 
@@ -634,26 +634,28 @@ Buffer depth
    or 384 VC-11 bytes, 15.36 frames of 25 (1.92 ms).
 
 Read margin
-   A group reads an offset only when its fill is at least 16 bytes, two words.
-   The word that holds an offset in any member is then complete and queued,
-   including the up to 8 bytes of the gather word, up to 5 bytes of arrival
+   A group reads an offset only when its fill is at least 15 bytes. The word
+   that holds an offset in any member is then complete and queued, since
+   that needs 14: up to 8 bytes of the gather word, up to 5 bytes of arrival
    order within a frame between two members of the group, and the halved
-   stamp's error of one byte.
+   stamp's error of one byte. The byte above 14 keeps the word that a read
+   needs queued at least four cycles before the read is granted, the time
+   that the count takes to reach the reader.
 
 Reader lag
    A group reads one member a cycle while no other group can read (Reading),
    a column of ``k`` members in ``k`` cycles. With the members' bytes spread
    over the frame, or in bursts of at most five bytes of one member, the
    reference's bytes come no faster than the reader takes them but for a
-   burst, and the fill stays below 24, the 16 of the read margin and a word
+   burst, and the fill stays below 23, the 15 of the read margin and a word
    for a burst of five. When a frame's bytes come back to back (interface
    specification, section Pointer processor port), the members of a group
    send in turn one byte each in ``k`` cycles, which is the reader's own
    pace, or the member of a group of one in every cycle. A group of one has
    no differential delay, so only the second overrun limit applies to it.
    The count reaches the reader four cycles after the reference's byte, so a
-   reader that keeps the pace is judged at a fill of 18 at most in a group of
-   three or more, and 19 in a group of two. It falls behind by a column for each ``k`` cycles in which
+   reader that keeps the pace is judged at a fill of 17 at most in a group of
+   three or more, and 18 in a group of two. It falls behind by a column for each ``k`` cycles in which
    its read gives way (Bank ports and conflicts), and it catches up in the
    frame's idle cycles. A port B write of a member's record costs at most one
    read. The controller writes each member's record a few times in an epoch,
@@ -662,18 +664,18 @@ Reader lag
    one read, and only when the reads of its bank fill both cycles before a
    grant (Bank ports and conflicts), which needs two members of the group in
    one bank. With the members in different banks the fill therefore stays at
-   22 or below, or 23 in a group of two.
+   21 or below, or 22 in a group of two.
 
    Members that share a bank share its cycles with their words, up to five
    for each member in a frame's 34 payload bytes (four in 25 for VC-11). With
    the members sending in turn, a reader that has lost ``L`` reads since it
-   last waited for data is judged at a fill of at most ``16 + ceil((L + 2) /
+   last waited for data is judged at a fill of at most ``15 + ceil((L + 2) /
    k)``. The words of a group of ``k`` members in one bank cost at most
-   ``5k`` reads (``4k``), so they bring its fill to 22 at most (21 for VC-11),
+   ``5k`` reads (``4k``), so they bring its fill to 21 at most (20 for VC-11),
    and every further ``k`` reads that port B takes in the frame add one. With
    bursts of five bytes of one member back to back, the reference's burst
-   raises the pace as well, and a group of two in one bank reaches 24 for
-   VC-12. The second overrun limit (Reading) allows 50 bytes for VC-12 and 41
+   raises the pace as well, and a group of two in one bank reaches 23 for
+   VC-12. The second overrun limit (Reading) allows 49 bytes for VC-12 and 40
    for VC-11, a whole frame's payload bytes above the read margin.
 
 Usable delay
@@ -684,14 +686,18 @@ Usable delay
    times, which count the member's overhead bytes too, that is
    ``480 * 35 / 34 = 494`` and ``352 * 26 / 25 = 366``, rounded down. With a
    frame's bytes back to back and the members of a group in different banks,
-   the fill stays at 23 or below (Reader lag), so at the limit fill plus
-   delay stays at 503 or below for VC-12 and 375 for VC-11, under the 504
+   the fill stays at 22 or below (Reader lag), so at the limit fill plus
+   delay stays at 502 or below for VC-12 and 374 for VC-11, under the 504
    and 376 of the first overrun limit. A group whose members share a bank
-   and send in turn stays at 23 as well, and its usable delay is the delay
-   limit, while port B takes at most ``2k - 2`` of its reads in a frame
-   (``3k - 2`` for VC-11). With bursts of five bytes of one member back to
-   back, a group of two in one bank reaches a fill of 24 for VC-12, which
-   leaves it a usable delay of 479 payload bytes, 493 byte times.
+   stays at 21 when they send in turn, and at 23 with bursts of five bytes
+   of one member, so its usable delay is the delay limit too. Port B
+   writes add one byte of fill for every ``k`` reads that they take from the
+   group in a frame. Members in turn allow ``3k - 2`` of them (``4k - 2`` for
+   VC-11), and the controller writes at most three records of a group at
+   one visit. A group of two in one bank that sends bursts of five has no
+   such allowance at the VC-12 limit, so a port B write of its record during
+   the burst that raises its fill to 23 brings it to the first overrun
+   limit.
 
 Throughput
    At 85.54 MHz a frame has 10,692 cycles. A full VC-12 load brings 8,820 bytes

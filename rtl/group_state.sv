@@ -191,9 +191,9 @@ module group_state
   // reference's payload bytes. A reader that started behind at activation, or that waited at its boundary for a list
   // held open by a later member, catches up, and until its fill is back at the read margin only the first limit holds.
   assign judge_onehot = NUM_GROUPS'(judge_valid) << judge_group;
-  assign ready_new = fill_reaches(judge_count, judge_offset, 11'd0, 10'd16, line_vc11);
-  assign caught_up = ~fill_reaches(judge_count, judge_offset, 11'd0, 10'd17, line_vc11);
-  assign lagging = fill_reaches(judge_count, judge_offset, 11'd0, line_vc11 ? 10'd42 : 10'd51, line_vc11);
+  assign ready_new = fill_reaches(judge_count, judge_offset, 11'd0, 10'd15, line_vc11);
+  assign caught_up = ~fill_reaches(judge_count, judge_offset, 11'd0, 10'd16, line_vc11);
+  assign lagging = fill_reaches(judge_count, judge_offset, 11'd0, line_vc11 ? 10'd41 : 10'd50, line_vc11);
   assign overfilled = fill_reaches(judge_count, judge_offset, judge_delay, line_vc11 ? 10'd376 : 10'd504, line_vc11);
   assign overrun_new = overfilled | (lagging & ~judge_catching);
 

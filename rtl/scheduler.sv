@@ -301,8 +301,8 @@ module scheduler
 
   // Step the offset after the last member of a column, known since R0; only the next member comes late
   assign offset_step = add_one(r1_offset, line_vc11);
-  assign ready_hold = fill_reaches(r1_count, r1_offset, 11'd0, 10'd16, line_vc11);
-  assign ready_step = fill_reaches(r1_count, offset_step, 11'd0, 10'd16, line_vc11);
+  assign ready_hold = fill_reaches(r1_count, r1_offset, 11'd0, 10'd15, line_vc11);
+  assign ready_step = fill_reaches(r1_count, offset_step, 11'd0, 10'd15, line_vc11);
 
   assign next_last = r1_select_b ? state_data.last_b : state_data.last_a;
   assign next_member = r1_select_b ? state_data.next_b : state_data.next_a;
