@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it by hand. A second reading added five more
-cases (R1 to R5), and the change of the ECO plan to one stepping (R6) and the
-consecutive read (R7) were read the same way. Each row gives the failing case,
+cases (R1 to R5), and the change of the ECO plan to one stepping (R6), the
+consecutive read and the bank grant (R7) and the close that takes its
+reference by fill (R8) were read the same way. Each row gives the failing case,
 its severity, the fix now in the specification, and the test or run that covers
 it. A row stays open until that test or run exists and passes.
 
@@ -121,8 +122,14 @@ it. A row stays open until that test or run exists and passes.
      - Whole sign-off runs and release bars of ``vcat_deskew_eco`` and ``vcat_deskew_eco93`` on the stepping, and the view check of both revisions' constraints (run ``release_1_3``). The base of the mended RTL meets 10.716 ns at round 0, so no round has work, the stepping is the base unchanged, and the ``frozen`` check stops on both revisions again (run ``release_1_5``).
      - open
    * - R7
-     - With a frame's bytes back to back a group read every second cycle lagged by half a frame's payload bytes, so a group within 10 (VC-12) or 6 (VC-11) byte times of the delay limit overran. The change to a consecutive read was read the same way, by cases worked cycle by cycle and probe runs: members of one group that share a bank still overrun at the VC-12 limit, because the bank must also take their words (two members in bank 0 at 0 and 494 byte times reached a fill of 24, fill plus delay 504).
+     - With a frame's bytes back to back a group read every second cycle lagged by half a frame's payload bytes, so a group within 10 (VC-12) or 6 (VC-11) byte times of the delay limit overran. The change to a consecutive read was read the same way, by cases worked cycle by cycle and probe runs: members of one group that share a bank still overran at the VC-12 limit, because each pair of their words cost three reads (two members in bank 0 at 0 and 494 byte times reached a fill of 24, fill plus delay 504), and with bursts of five bytes of one member the pace alone brought such a group to 24.
      - serious
-     - A group that no other group competes with is read again in the cycle of its R1 for its next member, from the late read-state data; the pick gives way for a busy bank or a port B write of its record, and a bank whose queue holds one word takes the read while the read in R1 goes elsewhere. For members in different banks the fill stays at 23 or below, fill plus delay at the limit at 503 (VC-12) and 375 (VC-11). No fix yet for members that share a bank.
-     - Regression cases ``limit_burst_vc12`` and ``limit_burst_vc11`` (members in different banks) pass, and the directed bursts of run ``resets`` end at ``k + 7`` (run ``regression_1_7``); the list switch model covers the consecutive pick and its two cancels. No case runs members that share a bank near the limit.
-     - open
+     - A group that no other group competes with is read again in the cycle of its R1 for its next member, from the late read-state data. A bank is granted when its queued words fit into the cycles before the read that the reads in R2 and R1 leave free, so each word costs its bank one read. The read margin is 15, the 14 that words, arrival order and stamp need and one for the count's four cycles, and the second overrun limit follows it to 50 (41). A group whose members share a bank then stays at a fill of 21 with its members in turn and 23 with bursts of five, within the first limit at the delay limit, while port B takes few of its reads (specification, Usable delay).
+     - Regression cases ``limit_burst_vc12`` and ``limit_burst_vc11`` (members in different banks) and ``shared_bank_limit_vc12`` and ``shared_bank_limit_vc11`` (two members of one bank at 0 and the delay limit, in both orders) pass; a bank probe with the final margin read fills of 21 (VC-12) and 20 (VC-11) in 8 draws each with the members in turn and 23 in 8 draws of VC-12 bursts of five (run ``regression_1_8``). No case runs a port B write during such a group's burst at the limit.
+     - closed (from the default start state)
+   * - R8
+     - The epoch kept the times of its two latest members only. When both lost their alignment after their reports, the close found no reference among the members left in the list and stopped the group, though a member was OK at the close. A third slot only moves the case to three losses.
+     - serious
+     - A close that finds the latest member and its stand-in lost walks the pending list and reads each member's write pointer; the member with the least fill against the reader is the latest and becomes the reference. The hint for the count's jump comes from the same measurement, the pace is marked unknown so that the next close measures its hint too, and the delay is the spread of the listed members' fill.
+     - Regression cases ``lost_two_latest_vc12`` and ``lost_two_latest_vc11``; probes of three losses and of a second member left in the list (run ``regression_1_8``). A lost latest member that stops sending altogether still ends in an overrun stop (README, Status).
+     - closed (from the default start state)
