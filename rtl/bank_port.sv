@@ -104,9 +104,7 @@ module bank_port
     queued = 1'b0;
     for (int i = 0; i < WRITE_QUEUE_DEPTH; i++) begin
       place = 2'(i) - head;
-      if (({1'b0, place} < count) && (queue_addr[i] == address)) begin
-        queued = 1'b1;
-      end
+      queued = queued | (({1'b0, place} < count) & (queue_addr[i] == address));
     end
   endfunction
 
