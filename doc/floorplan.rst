@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The deskew engine is one flat block of about 46,000 cells and 14 memories
-(46,107 cells after synthesis in run ``release_1_6``, flow).
+The deskew engine is one flat block of about 49,000 cells and 14 memories
+(48,844 cells after synthesis in run ``release_1_8``, flow).
 The eight deskew banks stand in two rows along the bottom and top edges of
 the core, with their pin edges facing a central band that holds all the
 logic and the six state memories. Every wire between units runs in that
@@ -248,14 +248,15 @@ constraints hold it constant.
      - Bound
    * - 0 to 7
      - ``core_clk``
-     - 1,221 or 1,222
+     - 1,246 or 1,247
      - at most 1,250, balanced within one flop
    * - 8
      - ``apb_clk``
      - 137
      - at most 1,250
 
-The flop counts are those of run ``release_1_6`` (flow). The bound of 1,250
+The flop counts are those of run ``release_1_8`` (flow), three flops below
+the bound in the longest chains. The bound of 1,250
 flops keeps a load at 50 us with the 25 MHz shift clock. It is 25% above
 the first estimate of 1,000, which rested on a register count for about
 31,000 cells. The design came out about 30% larger at the lowest accepted
@@ -320,17 +321,17 @@ placement, on the RTL of that time.
    * - Figure (flow)
      - 11.690 ns
      - 11.183 ns
-   * - Cells after synthesis, run ``release_1_6``
-     - 46,107 and the 14 memories, 814,671 um2
+   * - Cells after synthesis, run ``release_1_8``
+     - 48,844 and the 14 memories, 847,518 um2
      -
-   * - Registers, run ``release_1_6``
-     - 9,912
+   * - Registers, run ``release_1_8``
+     - 10,108
      -
-   * - Placed cells, run ``release_1_6``
-     - 1,017,641 um2
+   * - Placed cells, run ``release_1_8``
+     - 1,056,028 um2
      -
-   * - Utilization, placed and projected, run ``release_1_6``
-     - 51.37% and 51.96%
+   * - Utilization, placed and projected, run ``release_1_8``
+     - 51.70% and 52.32%
      -
    * - Setup WNS, run ``place_first``
      - +0.700 ns

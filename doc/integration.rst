@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The deskew engine ``vcat_deskew`` is one flat hard block in IHP SG13G2. It
-holds 60,400 placed cells besides filler (run ``release_1_6``, flow) and
+holds 63,799 placed cells besides filler (run ``release_1_8``, flow) and
 14 SRAM macros: the eight 2048x64 deskew banks B0 to B7, four 512x32
 two-port write-state memories WS0 to WS3 and two read-state memories RS0
 and RS1. It takes the byte stream of the TU pointer processor at its west
@@ -12,17 +12,19 @@ clock is shared with the pointer processor and the demapper.
 
 Two layouts are delivered: the base, for a core clock of 11.690 ns
 (85.54 MHz), and one ECO stepping, for 11.183 ns (89.42 MHz) as the ECO
-revision and for 10.716 ns (93.31 MHz) as the speed grade. In this release
-the stepping is the base layout itself, as Revisions explains. No
-revision of release 1.6 is signed off. The base's sign-off run in run
-``release_1_6`` ended open on the mutant check, which caught 25 of 30
-mutants over all modules against a bar of 26. The runs of the ECO revision and
-the speed grade are open on the same check and on ``frozen``, which the
-sign-off command cannot judge on a stepping that is its own start. The base of
-release 1.5 (commit a4fed0d) is the last one signed off.
+revision and for 10.716 ns (93.31 MHz) as the speed grade. In release 1.8
+the stepping is the routed base with three cells resized by ECO round 1,
+as Revisions explains. No revision of release 1.8 is signed off. The
+sign-off runs in run ``release_1_8`` caught 24 of 30 mutants over all
+modules against a bar of 26, and failed the coverage check at 89.2% of
+branches against 90%, which the sign-off bench has met since without a
+change of layout. The base of release 1.5 (commit a4fed0d) is the last one
+signed off.
 
-Measured figures name their run. Run ``release_1_6`` is the finished layout
-of the release run, built from commit 3c09fe3, and its figures come from
+Measured figures name their run. Run ``release_1_8`` is the finished layout
+of the release run, built from commit beb4424. Figures of run
+``release_1_6`` are of the layout of release 1.6, commit 3c09fe3, and are
+given where this release has not measured them again. Figures come from
 the flow's reports (flow) or from the sign-off command (sign-off).
 
 Outline
@@ -376,15 +378,15 @@ power-recovered at 11.690 ns alone. With no round, the stepping is the
 routed base itself.
 
 Round 0, sign-off of the routed base at a revision's period, decides which
-rounds are needed. On the trial base of main's RTL (run ``trial_1_7``) it
-finds 11.183 ns met and 10.716 ns missed at 23 ends: 17 of the
-scheduler's ``blocked`` flags, the read enable of read-state memory RS0 and
-five of the controller's port B registers, reached from RS0's data output
-through the compare of the next member with the controller's write
-address. Round 1 (``eco/rounds/round_1.tcl``) repairs those paths: 14 cells
-resized and 5 moved, none added, and the stepping meets 10.716 ns.
+rounds are needed. On the base of release 1.8 (run ``release_1_8``) it
+finds 11.183 ns met and 10.716 ns missed at 6 ends, the read stage's
+output register ``dm_data`` behind the byte lanes from the banks. Round 1
+(``eco/rounds/round_1.tcl``) repairs those paths by resizing three cells,
+none moved or added, and the stepping meets 10.716 ns. On the trial base
+of release 1.7 (run ``trial_1_7``) the same round resized 14 cells and
+moved 5 behind read-state memory RS0.
 
-.. list-table:: Rounds 0 and 1 of run ``trial_1_7`` (sign-off)
+.. list-table:: Rounds 0 and 1 of run ``release_1_8`` (sign-off)
    :header-rows: 1
 
    * - Figure
@@ -392,13 +394,13 @@ resized and 5 moved, none added, and the stepping meets 10.716 ns.
      - Round 0, 10.716 ns
      - Round 1, 10.716 ns
    * - Setup slack, ``func``, slow corner
-     - +0.052 ns
-     - -0.401 ns
-     - +0.010 ns
+     - +0.066 ns
+     - -0.387 ns
+     - +0.110 ns
    * - Hold slack, ``func``, fast corner
-     - +0.077 ns
-     - +0.077 ns
-     - +0.078 ns
+     - +0.055 ns
+     - +0.055 ns
+     - +0.055 ns
 
 In run ``release_1_6`` round 0 found that release's base meeting both
 clocks (+0.954 ns and +0.501 ns), so its stepping was the base itself.
@@ -432,10 +434,11 @@ only when asked (``make eco ECO_ROUND_DIR=eco/release_1_4``).
      - ``vcat_deskew_eco_func.sdc``, ``vcat_deskew_eco_shift.sdc``
      - ``vcat_deskew_eco93_func.sdc``, ``vcat_deskew_eco93_shift.sdc``
 
-The stepping does not differ from the base. In run ``release_1_6`` its
-DEF, database, netlist and GDS are the base's byte for byte, and ``make
-eco-bounds`` finds none of the 60,400 cells moved, added, resized or
-removed (flow). Its clock tree, pins, outline and grid are therefore the
+The stepping differs from the base by three resized logic cells. In run
+``release_1_8`` ``make eco-bounds`` finds none of the 63,799 cells moved,
+added or removed and no clock cell changed (flow), and ``frozen`` finds no
+change of ports, pins, pin order, outline, logic or clock tree
+(sign-off). Its clock tree, pins, outline and grid are therefore the
 base's.
 
 Take the base for 85.54 MHz, and the stepping with the ECO revision's

@@ -132,8 +132,34 @@ case uses):
    regression: PASS, 53 runs
 
 ``make bench`` passed all nine items of the sign-off bench on the same
-commit. The seeds, ``regression-check-bad`` and the mutant check ran in
-run ``release_1_8``.
+commit. The seeds, ``regression-check-bad`` and the whole sign-off runs ran
+in run ``release_1_8``.
+
+Sign-off bench
+--------------
+
+The whole runs of run ``release_1_8`` failed the coverage check at 89.2%
+of branches: the sign-off bench then ran the close by fill in no run. The
+``stops`` run now adds three groups (commit c5d1264). In group 8 a silent
+member holds epoch 30 open while the two latest members lose their
+alignment after their reports, so the close walks a list of three. A third
+loss in string 31 makes the next close change the reference while the pace
+is unknown, so that close measures its hint, and the members come back in
+string 32. In groups 19 and 20, with and without LCAS, a member falls
+silent in its first string. The ``stops`` run grew from 2.0 to 5.0 s. A
+CI run of main at commit 9399671 from a clean clone with an empty HOME
+gave:
+
+.. code-block:: text
+
+   coverage pass, lines 94.839 % (at least 90), 1764 of 1860 covered
+   coverage pass, branches 93.056 % (at least 90), 737 of 792 covered
+   mutants open, all 80 % (at least 85), 24 of 30 caught
+   mutants open, control 70 % (at least 70), 14 of 20 caught
+
+The new groups killed no mutant. Copies of the RTL with survivors 31, 100
+and 106 made by hand still passed the ``stops`` run and, for 31, the
+regression case ``shared_bank_limit_vc12`` with two members of bank 7.
 
 Weaknesses found
 ----------------
