@@ -125,7 +125,7 @@ it. A row stays open until that test or run exists and passes.
      - With a frame's bytes back to back a group read every second cycle lagged by half a frame's payload bytes, so a group within 10 (VC-12) or 6 (VC-11) byte times of the delay limit overran. The change to a consecutive read was read the same way, by cases worked cycle by cycle and probe runs: members of one group that share a bank still overran at the VC-12 limit, because each pair of their words cost three reads (two members in bank 0 at 0 and 494 byte times reached a fill of 24, fill plus delay 504), and with bursts of five bytes of one member the pace alone brought such a group to 24.
      - serious
      - A group that no other group competes with is read again in the cycle of its R1 for its next member, from the late read-state data. A bank is granted when its queued words fit into the cycles before the read that the reads in R2 and R1 leave free, so each word costs its bank one read. The read margin is 15, the 14 that words, arrival order and stamp need and one for the count's four cycles, and the second overrun limit follows it to 50 (41). A group whose members share a bank then stays at a fill of 21 with its members in turn and 23 with bursts of five, within the first limit at the delay limit, while port B takes few of its reads (specification, Usable delay).
-     - Regression cases ``limit_burst_vc12`` and ``limit_burst_vc11`` (members in different banks) and ``shared_bank_limit_vc12`` and ``shared_bank_limit_vc11`` (two members of one bank at 0 and the delay limit, in both orders) pass; a bank probe with the final margin read fills of 21 (VC-12) and 20 (VC-11) in 8 draws each with the members in turn and 23 in 8 draws of VC-12 bursts of five (run ``regression_1_8``). No case runs a port B write during such a group's burst at the limit.
+     - Regression cases ``limit_burst_vc12`` and ``limit_burst_vc11`` (members in different banks) and ``shared_bank_limit_vc12`` and ``shared_bank_limit_vc11`` (two members of one bank at 0 and the delay limit, in both orders) pass; a bank probe with the final margin read fills of 21 (VC-12) and 20 (VC-11) in 8 draws each with the members in turn and 23 in 8 draws of VC-12 bursts of five (run ``regression_1_8``). No case runs a port B write during such a group's burst at the limit, and a group near the limit that shares the read cycles with another group's catch-up is left open (README, Weaknesses).
      - closed (from the default start state)
    * - R8
      - The epoch kept the times of its two latest members only. When both lost their alignment after their reports, the close found no reference among the members left in the list and stopped the group, though a member was OK at the close. A third slot only moves the case to three losses.
