@@ -126,6 +126,24 @@ release 1.3 judge one stepping:
      - +0.078 fast
      - 
      - +0.003%, 5 of 62,680
+   * - 0 at 11.183 ns, routed base of release 1.8 (run ``release_1_8``, :doc:`release_1_8`)
+     - 
+     - +0.066 / 0
+     - +0.055 fast
+     - 
+     - 1,115,357 um2
+   * - 0 at 10.716 ns, the same base (run ``release_1_8``)
+     - 
+     - -0.387 / -1.056, 6 ends
+     - +0.055 fast
+     - 
+     - 1,115,357 um2
+   * - 1 at 10.716 ns (``eco/rounds/round_1.tcl``, run ``release_1_8``)
+     - 3 cells resized, none added
+     - +0.110 / 0 (whole run of the speed grade)
+     - +0.055 fast
+     - +14.385, +15.964
+     - +0.000%, 0 of 63,799
 
 All runs:
 
@@ -492,3 +510,21 @@ All runs:
      - 72 tracks on 70 edges, all with free tracks
      - 0 router; DRC and LVS not run
      - 1,105,292
+   * - ``regression_1_8`` (:doc:`regression_1_8`)
+     - release 1.8's RTL, seven new regression cases of which six fail on commit 4dcb3b4; a bank probe of shared-bank groups; the first forming timer failed the bench's ``vc12`` run and the first close by fill missed 11.183 ns in a trial; the final RTL passes all 53 runs from seed 1, and the sign-off bench with the ``stops`` run's new groups covers 93.1% of branches
+     - 11.690
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``release_1_8`` (:doc:`release_1_8`)
+     - release 1.8, commit beb4424: whole runs of the base and the speed grade failed ``coverage`` (89.2% of branches, since met by the new bench) with ``mutants`` open (24 of 30, bar 26); the ECO revision's whole run had not ended at the landing, and a partial run passed its timing, power and IR drop; no release bars run, so no revision is signed off
+     - 11.690 / 11.183 / 10.716
+     - +0.558 at 11.690 sign-off; round 0 +0.066 / -0.387; +0.110 at 10.716 after round 1
+     - 0
+     - +0.055
+     - 1,607 tracks on 1,030 edges, none short of tracks
+     - 0 router, 0 DRC with the extra rules, LVS clean
+     - 1,115,357
