@@ -165,6 +165,44 @@ regression-check-bad: $(REGRESSION_SOURCES) $(CHECK_BAD_FAULT)
 	    *) echo "regression-check-bad: FAIL, the checker did not report the read before the bench's own checks"; exit 1;; \
 	esac
 
+# The GROUP_CONFIG check of the sign-off run vc12 must be the first to fail on
+# a copy of the RTL whose controller writes a group's configuration on a read
+# and on a write to an index past NUM_GROUPS. The run must end with its own
+# BENCH FAIL line (the watchdog's included), so a crash or a time-out fails the
+# target.
+BENCH_BAD_BUILD := build/bench_check_bad
+BENCH_BAD_FAULT := tests/faults/group_config_any_command.patch
+BENCH_BAD_CASE := vc12
+BENCH_BAD_SOURCES = $(subst rtl/,$(BENCH_BAD_BUILD)/rtl/,$(REGRESSION_SOURCES))
+BENCH_BAD_ERROR := ^ERROR cycle [0-9]+: GROUP_CONFIG of group [0-9]+(, read [12] of 2 with MB_WDATA| after a write of)
+
+.PHONY: bench-check-bad
+bench-check-bad: SHELL := /bin/bash
+bench-check-bad: $(REGRESSION_SOURCES) $(BENCH_BAD_FAULT)
+	@echo "bench-check-bad: applying $(BENCH_BAD_FAULT) to a copy of rtl/ in $(BENCH_BAD_BUILD)"
+	@rm -rf $(BENCH_BAD_BUILD) && mkdir -p $(BENCH_BAD_BUILD) && cp -r rtl $(BENCH_BAD_BUILD)/rtl
+	@patch -p1 -s -d $(BENCH_BAD_BUILD) < $(BENCH_BAD_FAULT) || { echo "bench-check-bad: FAIL, the patch does not apply"; exit 1; }
+	@$(call build_bench,$(BENCH_BAD_BUILD),$(BENCH_BAD_SOURCES))
+	@$(call run_case,$(BENCH_BAD_CASE),$(BENCH_BAD_BUILD),,,$(BENCH_BAD_BUILD))
+	@verdict=$$($(call case_verdict,$(BENCH_BAD_CASE),$(BENCH_BAD_BUILD))); \
+	echo "bench-check-bad: the run gives $$verdict"; \
+	case "$$verdict" in \
+	    PASS*) echo "bench-check-bad: FAIL, the run passed the patched RTL"; exit 1;; \
+	    *"no exit status"*|*"timed out"*|*": exit "*|*"no pass line"*) echo "bench-check-bad: FAIL, the run did not end with its own verdict"; exit 1;; \
+	esac; \
+	last=$$(grep '^BENCH ' $(BENCH_BAD_BUILD)/$(BENCH_BAD_CASE).log | tail -n 1); \
+	case "$$last" in \
+	    "BENCH FAIL "*) ;; \
+	    *) echo "bench-check-bad: FAIL, the run ended with $${last:-no BENCH line}"; exit 1;; \
+	esac; \
+	first=$$(grep -m 1 '^ERROR' $(BENCH_BAD_BUILD)/$(BENCH_BAD_CASE).log); \
+	echo "bench-check-bad: first error: $$first"; \
+	if grep -qE '$(BENCH_BAD_ERROR)' <<< "$$first"; then \
+	    echo "bench-check-bad: PASS, the GROUP_CONFIG check failed the patched RTL first"; \
+	else \
+	    echo "bench-check-bad: FAIL, the GROUP_CONFIG check was not the first to fail"; exit 1; \
+	fi
+
 # Cases of a bench built for 48 groups, in a folder of its own, with the
 # verdict of make regression
 REGRESSION_48_BUILD := build/regression_48
