@@ -528,3 +528,12 @@ All runs:
      - 1,607 tracks on 1,030 edges, none short of tracks
      - 0 router, 0 DRC with the extra rules, LVS clean
      - 1,115,357
+   * - ``mutant_group_config`` (:doc:`mutant_group_config`)
+     - RTL and testbench, commit 47ff9e7: a fault that lets ``GROUP_CONFIG`` reads and refused writes past the groups change a group passed the five sign-off runs; the new check in ``vc12`` fails first on it in ``make bench-check-bad``, and the sign-off bench passes
+     - 11.690
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
