@@ -18,10 +18,19 @@ read/write field):
   groups this changes group ``g`` at index ``64 * k + g``, while indexes 24
   to 63 change nothing.
 
-The five runs of the sign-off bench passed with the fault (regression build
-of the testbench of commit 2cb7d9a). No run read
-``GROUP_CONFIG``, and the only commands past the groups, the regression's
-unlisted commands, go to index ``NUM_GROUPS``.
+The five runs of the sign-off bench passed with the fault, both in the
+regression build and through the sign-off command (``signoff run
+signoff/vcat_deskew.toml -j 4 --only lock,design,bench`` on commit 2cb7d9a
+with the fault applied: ``PASS bench 9 of 9 items passed, 212 s``). No run
+of it read ``GROUP_CONFIG``. Outside CI, the regression case
+``provision_vc12`` reads every group's configuration once it is written.
+With the fault, ``MB_WDATA`` then still holds the last enable, so the reads
+enable the groups that the case keeps disabled, and the case fails with the
+first error
+``ERROR cycle 227668: byte for group 3, which is not enabled``, while
+``mailbox_edges`` passes. The only commands past the groups, the
+regression's unlisted commands, go to index ``NUM_GROUPS``, so no case
+showed the second effect.
 
 Check
 -----
@@ -86,7 +95,8 @@ Run ``mutant_group_config``: ``signoff run signoff/vcat_deskew.toml -j 4
    * - Commit 47ff9e7, with the check (10b8215 for the fault)
      - five runs pass; ``vc12`` 968,143 cycles, 236 mailbox commands, 6.7 s
      - ``vc12`` fails first at the check in cycle 661,340; the other four
-       runs pass (regression build)
+       runs pass (regression build, and the sign-off command on commit
+       82f933b)
 
 The wall times come from the sign-off bench with 4 jobs, before and after
 the check, and vary with the load on the machine.
@@ -97,6 +107,8 @@ Not checked
 - Indexes 2048 and 4032 failed only after index 64 had already changed the
   same group, so no run shows one of them failing alone.
 - Indexes 24 to 63 are not written by the check.
-- The fault target and the runs of the fault build use the regression's
-  simulator build with the lost-read checker bound in, not the sign-off
-  command's own build. The check runs from seed 1 alone.
+- The fault target uses the regression's simulator build with the
+  lost-read checker bound in. The sign-off command's own build of commit
+  82f933b with the fault applied gave the same first error
+  (``FAIL bench 8 of 9 items passed``, ``run/test=vc12`` at the watchdog).
+  The check runs from the default seed alone.

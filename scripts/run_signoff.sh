@@ -64,6 +64,7 @@ step timing_fault make signoff-timing-bad TIMING_SIGNOFF=$base_parasitics
 miss_step regression make -j 4 regression
 step regression_fault make regression-bad
 step regression_check_fault make regression-check-bad
+step bench_check_fault make bench-check-bad
 miss_step regression_seeds make -j 4 regression-seeds
 
 # Then two runs at a time: each run that ends makes room for the next.
