@@ -11,8 +11,10 @@ module group_state
 
   // Bytes written by each reference member
   input  logic count_valid,
+  input  logic count_quiet,
   input  logic [5:0] count_group,
   input  logic [8:0] count_position,
+  input  logic [8:0] count_extra,
 
   // Credits in and grants at R0
   input  logic credit_valid,
@@ -110,6 +112,8 @@ module group_state
   logic [NUM_GROUPS-1:0] count_hold;
   logic [NUM_GROUPS-1:0] catching_up;
   logic step_valid;
+  logic step_quiet;
+  logic [8:0] step_extra;
   logic [5:0] step_group;
   logic [8:0] step_position;
   logic [11:0] step_count;
@@ -152,6 +156,8 @@ module group_state
   always_ff @(posedge clk) begin
     if (count_valid) begin
       step_group <= count_group;
+      step_quiet <= count_quiet;
+      step_extra <= count_extra;
       step_position <= count_position;
       step_count <= (step_valid && (step_group == count_group)) ? count_new : count[count_index];
       step_ok <= count_ok[count_index];
@@ -164,13 +170,17 @@ module group_state
       judge_group <= step_group;
       judge_count <= count_new;
       judge_offset <= r1_onehot[step_index] ? r1_offset_next : offset[step_index];
-      judge_delay <= records[step_index].delay - {7'd0, records[step_index].delay_frames};
+      judge_delay <= records[step_index].delay - {7'd0, records[step_index].delay_frames}
+                   + (step_quiet ? {2'd0, step_extra} : 11'd0);
       judge_catching <= catching_up[step_index] | step_ahead | (at_boundary[step_index] & ~ready[step_index]);
     end
   end
 
+  // Keep the count at a byte of another member, which only judges the fill
   always_comb begin
-    if (step_ok) begin
+    if (step_quiet) begin
+      count_new = step_count;
+    end else if (step_ok) begin
       count_new = add_one(step_count, line_vc11);
     end else if (step_absolute) begin
       count_new = {2'b00, step_later & (step_position < (line_vc11 ? 9'd192 : 9'd256)), step_position};
@@ -181,7 +191,7 @@ module group_state
 
   // Flag a resynchronization that moves the count ahead, since the reader then lags and catches up
   assign step_jump = resync_jump(step_count, step_position, step_later, line_vc11);
-  assign step_ahead = ~step_ok & ~step_absolute & ~step_hold & step_jump[0];
+  assign step_ahead = ~step_quiet & ~step_ok & ~step_absolute & ~step_hold & step_jump[0];
 
   assign step_onehot = NUM_GROUPS'(step_valid) << step_group;
   assign step_index = (32'(step_group) < NUM_GROUPS) ? step_group[GROUP_BITS-1:0] : '0;
@@ -353,7 +363,7 @@ module group_state
           ok_q <= 1'b0;
           absolute_q <= activate | restart;
           later_q <= reference_later;
-        end else if (step_hit && !step_ok) begin
+        end else if (step_hit && !step_ok && !step_quiet) begin
           ok_q <= 1'b1;
         end
 
@@ -365,7 +375,7 @@ module group_state
         end else if (switch_list && hold_q) begin
           hold_q <= 1'b0;
           again_q <= 1'b1;
-        end else if (step_hit && !step_ok) begin
+        end else if (step_hit && !step_ok && !step_quiet) begin
           again_q <= 1'b0;
         end
 

@@ -26,6 +26,8 @@ module scheduler
   input  logic state_write,
   input  logic [8:0] state_write_addr,
   input  logic r1_continue,
+  input  logic paced_valid,
+  input  logic [5:0] paced_group,
 
   // R0 grant and read-state read
   output logic grant_valid,
@@ -86,7 +88,9 @@ module scheduler
   logic [NUM_GROUPS-1:0] pick_any;
   logic [NUM_GROUPS-1:0] grant_onehot;
   logic [NUM_GROUPS-1:0] entry_onehot;
+  logic r1_paced;
   logic consecutive_pick;
+  logic ordinary_pick;
   logic consecutive_grant;
   logic next_busy;
   logic next_hit;
@@ -206,10 +210,14 @@ module scheduler
   assign pick_any = lowest_bit(eligible);
   assign grant_onehot = found_upper ? pick_upper : pick_any;
 
-  // Let the group in R1 read its next member when no group is eligible. Its conditions are registered, so the
-  // arbitration never waits for the read state; the next member's bank and a port B write of its record, which are
-  // known only once the read state arrives, cancel the pick before it takes a credit or a bank.
-  assign consecutive_pick = ~found_any & r1_continue & r1_has_data & ~r1_at_boundary;
+  // Let the group in R1 read its next member when no group is eligible, and ahead of the round robin while the latest
+  // payload byte came from one of its members, so that a group whose bytes come back to back is read at their pace.
+  // Its conditions are registered, so the arbitration never waits for the read state; the next member's bank and a
+  // port B write of its record, which are known only once the read state arrives, cancel the pick before it takes a
+  // credit or a bank, and the cycle then has no read.
+  assign r1_paced = paced_valid & (r1_group == paced_group);
+  assign consecutive_pick = (~found_any | r1_paced) & r1_continue & r1_has_data & ~r1_at_boundary;
+  assign ordinary_pick = found_any & ~consecutive_pick;
   assign next_busy = ~bank_free[r1_member_next[2:0]];
   assign next_hit = write_now & (write_now_addr == r1_member_next);
   assign consecutive_grant = consecutive_pick & ~next_busy & ~next_hit;
@@ -228,7 +236,7 @@ module scheduler
   end
 
   // Encode the winner and select its entry with AND-OR trees, the entry in R1 for a consecutive pick
-  assign entry_onehot = found_any ? grant_onehot : r1_pick;
+  assign entry_onehot = consecutive_pick ? r1_pick : grant_onehot;
 
   always_comb begin
     winner = '0;
@@ -254,18 +262,18 @@ module scheduler
   end
 
   // Take the walk position of a consecutive pick from the R1 results, as the entry holds it after this cycle
-  assign pick_member = found_any ? r0_member : r1_member_next;
-  assign pick_last = found_any ? r0_current_last : r1_next_last;
-  assign pick_offset = found_any ? r0_offset : r1_offset_next;
-  assign pick_column = found_any ? r0_column : r1_column_next;
+  assign pick_member = consecutive_pick ? r1_member_next : r0_member;
+  assign pick_last = consecutive_pick ? r1_next_last : r0_current_last;
+  assign pick_offset = consecutive_pick ? r1_offset_next : r0_offset;
+  assign pick_column = consecutive_pick ? r1_column_next : r0_column;
 
-  assign grant_valid = found_any | consecutive_grant;
-  assign grant = grant_onehot;
+  assign grant_valid = ordinary_pick | consecutive_grant;
+  assign grant = grant_onehot & {NUM_GROUPS{~consecutive_pick}};
   assign grant_group = winner;
   assign state_read_addr = pick_member;
 
   // Read the record of a pick cancelled for its bank too, so that the enable waits for the address compare only
-  assign state_read = found_any | (consecutive_pick & ~next_hit);
+  assign state_read = ordinary_pick | (consecutive_pick & ~next_hit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -274,9 +282,9 @@ module scheduler
       r1_consecutive <= 1'b0;
       r1_pick <= '0;
     end else begin
-      r1_valid <= found_any | consecutive_grant;
+      r1_valid <= ordinary_pick | consecutive_grant;
       r1_consecutive <= consecutive_grant;
-      if (found_any) begin
+      if (ordinary_pick) begin
         last_group <= winner;
         r1_pick <= grant_onehot;
       end
