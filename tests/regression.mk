@@ -13,7 +13,8 @@ REGRESSION_CASES := full_vc12 full_vc11 skew_vc12 skew_vc11 late_join_vc12 catch
 	delay_limit_vc12 delay_limit_vc11 full_burst_vc12 full_burst_vc11 limit_burst_vc12 limit_burst_vc11 \
 	lost_latest_ok_vc12 lost_latest_ok_vc11 first_strings_bad_vc12 first_strings_bad_vc11 \
 	silent_reenable_vc12 silent_real_frame_vc11 silent_first_vc12 silent_first_vc11 silent_long_disable_vc12 \
-	lost_two_latest_vc12 lost_two_latest_vc11 shared_bank_limit_vc12 shared_bank_limit_vc11
+	lost_two_latest_vc12 lost_two_latest_vc11 shared_bank_limit_vc12 shared_bank_limit_vc11 \
+	limit_catch_up_vc12 limit_catch_up_vc11 lost_reference_silent_vc12
 REGRESSION_TIMEOUT ?= 900
 REGRESSION_SEED ?= 1
 REGRESSION_PERIOD := 11.69
