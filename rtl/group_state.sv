@@ -11,10 +11,9 @@ module group_state
 
   // Bytes written by each reference member
   input  logic count_valid,
-  input  logic count_quiet,
   input  logic [5:0] count_group,
   input  logic [8:0] count_position,
-  input  logic [8:0] count_extra,
+  input  logic frame_start,
 
   // Credits in and grants at R0
   input  logic credit_valid,
@@ -84,6 +83,7 @@ module group_state
   end
 
   logic [NUM_GROUPS-1:0] full_hit;
+  logic [NUM_GROUPS-1:0] reference_sent;
   logic [NUM_GROUPS-1:0] switch_now;
   logic [NUM_GROUPS-1:0] taken;
   logic [NUM_GROUPS-1:0] continue_entry;
@@ -112,8 +112,6 @@ module group_state
   logic [NUM_GROUPS-1:0] count_hold;
   logic [NUM_GROUPS-1:0] catching_up;
   logic step_valid;
-  logic step_quiet;
-  logic [8:0] step_extra;
   logic [5:0] step_group;
   logic [8:0] step_position;
   logic [11:0] step_count;
@@ -156,8 +154,6 @@ module group_state
   always_ff @(posedge clk) begin
     if (count_valid) begin
       step_group <= count_group;
-      step_quiet <= count_quiet;
-      step_extra <= count_extra;
       step_position <= count_position;
       step_count <= (step_valid && (step_group == count_group)) ? count_new : count[count_index];
       step_ok <= count_ok[count_index];
@@ -170,17 +166,13 @@ module group_state
       judge_group <= step_group;
       judge_count <= count_new;
       judge_offset <= r1_onehot[step_index] ? r1_offset_next : offset[step_index];
-      judge_delay <= records[step_index].delay - {7'd0, records[step_index].delay_frames}
-                   + (step_quiet ? {2'd0, step_extra} : 11'd0);
+      judge_delay <= records[step_index].delay - {7'd0, records[step_index].delay_frames};
       judge_catching <= catching_up[step_index] | step_ahead | (at_boundary[step_index] & ~ready[step_index]);
     end
   end
 
-  // Keep the count at a byte of another member, which only judges the fill
   always_comb begin
-    if (step_quiet) begin
-      count_new = step_count;
-    end else if (step_ok) begin
+    if (step_ok) begin
       count_new = add_one(step_count, line_vc11);
     end else if (step_absolute) begin
       count_new = {2'b00, step_later & (step_position < (line_vc11 ? 9'd192 : 9'd256)), step_position};
@@ -191,7 +183,7 @@ module group_state
 
   // Flag a resynchronization that moves the count ahead, since the reader then lags and catches up
   assign step_jump = resync_jump(step_count, step_position, step_later, line_vc11);
-  assign step_ahead = ~step_quiet & ~step_ok & ~step_absolute & ~step_hold & step_jump[0];
+  assign step_ahead = ~step_ok & ~step_absolute & ~step_hold & step_jump[0];
 
   assign step_onehot = NUM_GROUPS'(step_valid) << step_group;
   assign step_index = (32'(step_group) < NUM_GROUPS) ? step_group[GROUP_BITS-1:0] : '0;
@@ -255,6 +247,9 @@ module group_state
     logic hold_q;
     logic again_q;
     logic reference_moved;
+    logic count_hit;
+    logic sent_in_frame;
+    logic reference_quiet;
 
     assign step_hit = step_onehot[g];
     assign judge_hit = judge_onehot[g];
@@ -265,6 +260,20 @@ module group_state
     assign config_hit = config_onehot[g];
     assign active = (record_q.state == GROUP_ACTIVE);
     assign reference_moved = record_hit & reference_change;
+
+    // Mark a reference that sent no payload byte from one frame start to the next. Its count then stands while the
+    // earliest member writes on, so a reader that waits at its boundary asks for the close that its fill would give.
+    assign count_hit = count_valid & (count_group == 6'(g));
+    assign sent_in_frame = reference_sent[g] | count_hit;
+    assign reference_quiet = frame_start & ~sent_in_frame & active & ok_q & at_boundary_q & ~ready_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        reference_sent[g] <= 1'b0;
+      end else begin
+        reference_sent[g] <= sent_in_frame & ~frame_start;
+      end
+    end
 
     // Switch to the pending list in the read that reaches the boundary, in the write that makes the list ready while
     // the reader waits there or in the cycle of that read, or at activation
@@ -290,7 +299,7 @@ module group_state
 
     // Gate the entry's clock with the OR of its writes, all from registers of the free clock. The credit count stays on
     // the free clock, because the grant that moves it comes late.
-    assign walk_load = step_hit | judge_hit | r1_hit | record_hit;
+    assign walk_load = step_hit | judge_hit | r1_hit | record_hit | reference_quiet;
 
     // Open the gate in reset too, so the entry takes its reset value even when the reset never falls in simulation
     assign entry_load = walk_load | config_hit | ~rst_n;
@@ -363,7 +372,7 @@ module group_state
           ok_q <= 1'b0;
           absolute_q <= activate | restart;
           later_q <= reference_later;
-        end else if (step_hit && !step_ok && !step_quiet) begin
+        end else if (step_hit && !step_ok) begin
           ok_q <= 1'b1;
         end
 
@@ -375,7 +384,7 @@ module group_state
         end else if (switch_list && hold_q) begin
           hold_q <= 1'b0;
           again_q <= 1'b1;
-        end else if (step_hit && !step_ok && !step_quiet) begin
+        end else if (step_hit && !step_ok) begin
           again_q <= 1'b0;
         end
 
@@ -444,7 +453,7 @@ module group_state
 
         if ((record_hit && restart) || switch_list) begin
           wait_full_q <= 1'b0;
-        end else if (judge_hit && ok_q && at_boundary_q && !ready_q && nearly_full) begin
+        end else if ((judge_hit && ok_q && at_boundary_q && !ready_q && nearly_full) || reference_quiet) begin
           wait_full_q <= 1'b1;
         end
 

@@ -26,7 +26,6 @@ module scheduler
   input  logic state_write,
   input  logic [8:0] state_write_addr,
   input  logic r1_continue,
-  input  logic paced_valid,
   input  logic [5:0] paced_group,
 
   // R0 grant and read-state read
@@ -211,11 +210,12 @@ module scheduler
   assign grant_onehot = found_upper ? pick_upper : pick_any;
 
   // Let the group in R1 read its next member when no group is eligible, and ahead of the round robin while the latest
-  // payload byte came from one of its members, so that a group whose bytes come back to back is read at their pace.
+  // payload byte of a reference member came from its own, so that a group whose bytes come back to back is read at
+  // their pace.
   // Its conditions are registered, so the arbitration never waits for the read state; the next member's bank and a
   // port B write of its record, which are known only once the read state arrives, cancel the pick before it takes a
   // credit or a bank, and the cycle then has no read.
-  assign r1_paced = paced_valid & (r1_group == paced_group);
+  assign r1_paced = (r1_group == paced_group);
   assign consecutive_pick = (~found_any | r1_paced) & r1_continue & r1_has_data & ~r1_at_boundary;
   assign ordinary_pick = found_any & ~consecutive_pick;
   assign next_busy = ~bank_free[r1_member_next[2:0]];

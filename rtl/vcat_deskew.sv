@@ -74,12 +74,9 @@ module vcat_deskew
 
   // Write path
   logic count_valid;
-  logic count_quiet;
   logic [5:0] count_group;
   logic [8:0] count_position;
-  logic [8:0] count_extra;
-  logic paced_valid;
-  logic [5:0] paced_group;
+  logic frame_start;
   logic push_valid;
   logic [2:0] push_bank;
   logic [10:0] push_addr;
@@ -275,12 +272,9 @@ module vcat_deskew
     .reference_write(group_write & group_reference),
     .reference_group(group_index),
     .count_valid(count_valid),
-    .count_quiet(count_quiet),
     .count_group(count_group),
     .count_position(count_position),
-    .count_extra(count_extra),
-    .paced_valid(paced_valid),
-    .paced_group(paced_group),
+    .frame_start(frame_start),
     .push_valid(push_valid),
     .push_bank(push_bank),
     .push_addr(push_addr),
@@ -417,10 +411,9 @@ module vcat_deskew
     .scan_en(scan_en),
     .vc11(vc11),
     .count_valid(count_valid),
-    .count_quiet(count_quiet),
     .count_group(count_group),
     .count_position(count_position),
-    .count_extra(count_extra),
+    .frame_start(frame_start),
     .credit_valid(credit_in & (32'(credit_group_in) < NUM_GROUPS)),
     .credit_group(credit_group_in),
     .grant(grant),
@@ -558,8 +551,7 @@ module vcat_deskew
     .state_write(read_state_write_next),
     .state_write_addr(read_state_write_next_addr),
     .r1_continue(r1_continue),
-    .paced_valid(paced_valid),
-    .paced_group(paced_group),
+    .paced_group(count_group),
     .grant_valid(grant_valid),
     .grant_group(grant_group),
     .grant(grant),

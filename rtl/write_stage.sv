@@ -25,12 +25,9 @@ module write_stage
   input  logic reference_write,
   input  logic [5:0] reference_group,
   output logic count_valid,
-  output logic count_quiet,
   output logic [5:0] count_group,
   output logic [8:0] count_position,
-  output logic [8:0] count_extra,
-  output logic paced_valid,
-  output logic [5:0] paced_group,
+  output logic frame_start,
 
   // Full words towards the bank ports
   output logic push_valid,
@@ -116,13 +113,6 @@ module write_stage
   logic group_ok;
   logic is_reference;
   logic [9:0] distance;
-  logic payload_byte;
-  logic reference_moving;
-  logic quiet_hit;
-  logic quiet_judged;
-  logic [NUM_GROUPS-1:0] quiet_valid;
-  logic [NUM_GROUPS-1:0][8:0] quiet_member;
-  logic [NUM_GROUPS-1:0][8:0] quiet_bytes;
 
   logic group_write;
   logic group_piggyback;
@@ -270,6 +260,7 @@ module write_stage
     end
   end
   assign frame_now = frame_count[2:0] + {2'b00, w3_fs};
+  assign frame_start = w3_valid & w3_fs;
 
   ovh_extract u_ovh_extract (
     .word1_in(w3_record.word1),
@@ -357,65 +348,19 @@ module write_stage
   assign is_reference = group_ok && ref_valid[group_safe] && (ref_member[group_safe] == w3_member);
   assign distance = {1'b0, wp_next} - {1'b0, ref_origin[group_safe]};
 
-  assign payload_byte = w3_valid & ~w3_ovh & group_ok;
-  assign reference_moving = reference_write & (reference_group == group);
-
-  // Count the payload bytes of one other member of each group since the reference's last payload byte. Members of a
-  // group send in turn or in bursts of five, so that member sends at most ten between two bytes of a reference that
-  // still sends. From the sixteenth on, each of its bytes has the group judged on the reference's count with those
-  // bytes added, since the earliest member has written about as many, and so the fill is judged also while the
-  // reference sends nothing.
-  assign quiet_hit = quiet_valid[group_safe] & (quiet_member[group_safe] == w3_member);
-  assign quiet_judged = payload_byte & ~is_reference & quiet_hit & (quiet_bytes[group_safe] >= 9'd15) & ~reference_moving;
-
-  for (genvar g = 0; g < NUM_GROUPS; g++) begin : quiet
-    logic byte_hit;
-    logic reference_hit;
-    assign byte_hit = payload_byte & (group_safe == GROUP_BITS'(g));
-    assign reference_hit = reference_write & (reference_group == 6'(g));
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        quiet_valid[g] <= 1'b0;
-        quiet_member[g] <= '0;
-        quiet_bytes[g] <= '0;
-      end else if (reference_hit || (byte_hit && is_reference)) begin
-        quiet_valid[g] <= 1'b0;
-      end else if (byte_hit && !quiet_valid[g]) begin
-        quiet_valid[g] <= 1'b1;
-        quiet_member[g] <= w3_member;
-        quiet_bytes[g] <= 9'd1;
-      end else if (byte_hit && quiet_hit && (quiet_bytes[g] != 9'h1FF)) begin
-        quiet_bytes[g] <= quiet_bytes[g] + 9'd1;
-      end
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_valid <= 1'b0;
-      count_quiet <= 1'b0;
-      paced_valid <= 1'b0;
     end else begin
       // Drop the count of a group whose reference changes in this cycle, because it still follows the old member
-      count_valid <= (payload_byte & is_reference & ~reference_moving) | quiet_judged;
-      count_quiet <= quiet_judged;
-      paced_valid <= paced_valid | payload_byte;
+      count_valid <= w3_valid & ~w3_ovh & is_reference & ~(reference_write & (reference_group == group));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (payload_byte && (is_reference || quiet_hit)) begin
+    if (w3_valid && !w3_ovh && is_reference) begin
       count_group <= group;
       count_position <= distance[9] ? 9'(distance + region_size) : distance[8:0];
-      count_extra <= quiet_bytes[group_safe] + 9'd1;
-    end
-  end
-
-  // Name the group of the latest payload byte, whose reader keeps its pace
-  always_ff @(posedge clk) begin
-    if (payload_byte) begin
-      paced_group <= group;
     end
   end
 
