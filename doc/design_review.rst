@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it by hand. A second reading added five more
 cases (R1 to R5), and the change of the ECO plan to one stepping (R6), the
-consecutive read and the bank grant (R7) and the close that takes its
-reference by fill (R8) were read the same way. Each row gives the failing case,
+consecutive read and the bank grant (R7), the close that takes its
+reference by fill (R8) and the fill judged while the reference is quiet (R9)
+were read the same way. Each row gives the failing case,
 its severity, the fix now in the specification, and the test or run that covers
 it. A row stays open until that test or run exists and passes.
 
@@ -124,12 +125,18 @@ it. A row stays open until that test or run exists and passes.
    * - R7
      - With a frame's bytes back to back a group read every second cycle lagged by half a frame's payload bytes, so a group within 10 (VC-12) or 6 (VC-11) byte times of the delay limit overran. The change to a consecutive read was read the same way, by cases worked cycle by cycle and probe runs: members of one group that share a bank still overran at the VC-12 limit, because each pair of their words cost three reads (two members in bank 0 at 0 and 494 byte times reached a fill of 24, fill plus delay 504), and with bursts of five bytes of one member the pace alone brought such a group to 24.
      - serious
-     - A group that no other group competes with is read again in the cycle of its R1 for its next member, from the late read-state data. A bank is granted when its queued words fit into the cycles before the read that the reads in R2 and R1 leave free, so each word costs its bank one read. The read margin is 15, the 14 that words, arrival order and stamp need and one for the count's four cycles, and the second overrun limit follows it to 50 (41). A group whose members share a bank then stays at a fill of 21 with its members in turn and 23 with bursts of five, within the first limit at the delay limit, while port B takes few of its reads (specification, Usable delay).
-     - Regression cases ``limit_burst_vc12`` and ``limit_burst_vc11`` (members in different banks) and ``shared_bank_limit_vc12`` and ``shared_bank_limit_vc11`` (two members of one bank at 0 and the delay limit, in both orders) pass; a bank probe with the final margin read fills of 21 (VC-12) and 20 (VC-11) in 8 draws each with the members in turn and 23 in 8 draws of VC-12 bursts of five (run ``regression_1_8``). No case runs a port B write during such a group's burst at the limit, and a group near the limit that shares the read cycles with another group's catch-up is left open (README, Weaknesses).
+     - A group that no other group competes with, or whose reference sent the latest reference byte, is read again in the cycle of its R1 for its next member, from the late read-state data, so a group whose bytes come back to back keeps their pace while another group catches up after waiting at its boundary. A bank is granted when its queued words fit into the cycles before the read that the reads in R2 and R1 leave free, so each word costs its bank one read. The read margin is 15, the 14 that words, arrival order and stamp need and one for the count's four cycles, and the second overrun limit follows it to 50 (41). A group whose members share a bank then stays at a fill of 21 with its members in turn and 23 with bursts of five, within the first limit at the delay limit, while port B takes few of its reads (specification, Usable delay).
+     - Regression cases ``limit_burst_vc12`` and ``limit_burst_vc11`` (members in different banks) and ``shared_bank_limit_vc12`` and ``shared_bank_limit_vc11`` (two members of one bank at 0 and the delay limit, in both orders) pass; a bank probe with the final margin read fills of 21 (VC-12) and 20 (VC-11) in 8 draws each with the members in turn and 23 in 8 draws of VC-12 bursts of five (run ``regression_1_8``). No case runs a port B write during such a group's burst at the limit (README, Weaknesses). A group at the limit whose bytes come group by group while another group's reader catches up, which overran while it was read every second cycle, is run by regression cases ``limit_catch_up_vc12`` and ``limit_catch_up_vc11`` (run ``regression_1_9``).
      - closed (from the default start state)
    * - R8
      - The epoch kept the times of its two latest members only. When both lost their alignment after their reports, the close found no reference among the members left in the list and stopped the group, though a member was OK at the close. A third slot only moves the case to three losses.
      - serious
      - A close that finds the latest member and its stand-in lost walks the pending list and reads each member's write pointer; the member with the least fill against the reader is the latest and becomes the reference. The hint for the count's jump comes from the same measurement, the pace is marked unknown so that the next close measures its hint too, and the delay is the spread of the listed members' fill.
-     - Regression cases ``lost_two_latest_vc12`` and ``lost_two_latest_vc11``; probes of three losses and of a second member left in the list (run ``regression_1_8``). A lost latest member that stops sending altogether still ends in an overrun stop (README, Status).
+     - Regression cases ``lost_two_latest_vc12`` and ``lost_two_latest_vc11``; probes of three losses and of a second member left in the list (run ``regression_1_8``). A lost latest member that stops sending altogether is row R9.
+     - closed (from the default start state)
+   * - R9
+     - The fill was judged only at the reference member's payload bytes. A reference that lost its alignment after its report and stopped sending, while a silent member held the epoch open, left the waiting reader's close unjudged: the epoch ran to its timer, by which the earliest member had written a region past the reader, and the group read a region late.
+     - serious
+     - Each group entry flags a reference that sent no payload byte from one frame start to the next. An aligned reference sends in every frame, so the flag means that the count stands. A reader that waits at its boundary then asks for the close as at a fill plus delay of 470 (351), and the close, within two frames of the reference's last byte, takes the second latest member as the reference.
+     - Regression case ``lost_reference_silent_vc12`` (run ``regression_1_9``). A reference that stops within about two frames' payload of the 470 (351) limit, one that stops in mid-string, and one that falls silent before its report are not mended (README, Weaknesses).
      - closed (from the default start state)

@@ -133,7 +133,7 @@ Write pipeline
    * - W2
      - The record arrives (6.6 ns) and is registered through one 3:1 forwarding mux.
    * - W3
-     - ``ovh_extract`` and the gather update form the new record, which is written on port B in the same cycle. A full word is pushed to its bank queue, and a payload byte of the group's reference member registers the group's count position.
+     - ``ovh_extract`` and the gather update form the new record, which is written on port B in the same cycle. A full word is pushed to its bank queue, and a payload byte of the group's reference member registers the group's count position and its group, which is also the scheduler's paced group.
    * - W4
      - The count position reaches the group state, one cycle after the word was queued. The count step takes the entry's count in this cycle, writes the stepped count back in the next, and judges its fill in the one after.
 
@@ -167,7 +167,7 @@ Count clock edges from the one at which the demapper launches ``dm_credit``
      - Work
    * - R0
      - 2
-     - Round robin over the eligible groups, credit taken, read-state address of the group's current member on port A; with no group eligible, a consecutive pick of the group in R1 with the address of its next member
+     - Round robin over the eligible groups, credit taken, read-state address of the group's current member on port A; with no group eligible, or when the latest reference byte came from the group in R1, a consecutive pick of that group with the address of its next member
    * - R1
      - 3
      - Read state arrives (6.6 ns). The next member and its last mark go back to the group entry through a 2:1 mux whose select is known since R0, and to the port A address of a consecutive pick; the offset, column count and flags are formed from registered values. The origin is registered as it comes. A consecutive pick in R1 takes its credit.
@@ -200,8 +200,12 @@ the lowest eligible group, each found as the lowest set bit of each block of
 eight in the lowest block that has one. The one-hot result selects the entry's
 fields with AND-OR trees.
 
-When no group is eligible, the group in R1 is picked again for its next member
-(a consecutive pick). Its conditions are registered: the group state's
+When no group is eligible, or when the write stage's latest reference byte
+came from the group in R1 (``paced_group``, the count's group register), the
+group in R1 is picked
+again for its next member (a consecutive pick). A group whose bytes come back
+to back thus keeps their pace while other groups have data. Its conditions are
+registered: the group state's
 ``r1_continue`` (active, a credit left after the one that the read in R1 still
 takes, count valid, no restart, activation or reference change in this cycle,
 no switch in the cycle before) and the R1 stage's ``r1_has_data`` and
@@ -209,7 +213,8 @@ no switch in the cycle before) and the R1 stage's ``r1_has_data`` and
 member, and it cancels the pick when its bank is not free or the port B write
 announced in the cycle before goes to its record. A cancelled pick still reads
 port A unless that record is written, so that the read enable waits for the
-address compare only; it sets no ``r1_valid`` and takes no credit. The R1
+address compare only; it sets no ``r1_valid`` and takes no credit, and the
+cycle has no read, since the round robin was already passed over. The R1
 fields of a consecutive pick are the R1 results of the read before it, and its
 count, heads and select come from the entry through the same AND-OR trees. The
 credit is taken in R1 (``r1_consecutive``) rather than at the grant, so that
@@ -286,7 +291,11 @@ The count is the reference member's bytes since its origin, modulo ``C``, held
 as lap and position. The write stage sends the reference's position after each
 of its payload bytes. A common step takes the one entry that the byte belongs
 to, steps its count by one and judges its fill, so the entries hold no adders
-of their own. After a reference change the first byte of the new reference
+of their own. Each entry also keeps a flag, on the free clock, that its
+reference sent a byte since the last frame start. At a frame start (``pp_fs``
+in W3) an entry whose flag is clear, and whose reader waits at its boundary
+with a valid count, sets its ``wait_full`` mark as a fill plus delay of 470
+(351) would. After a reference change the first byte of the new reference
 resynchronizes the count:
 
 - at activation the count takes the position, with lap 1 when the controller
@@ -569,8 +578,9 @@ also closes at the end of a full sweep during which it was open and no counted
 member still owed a report, at its timer, 20 frames after the timer's start,
 when a good string of the next MFI or a bad string of a later string
 arrives, or when the group entry marks that its reader waits at the boundary
-with a fill plus delay of 470 (351) or more while the reference has reported
-to the epoch (``ref_reported`` in the controller record). A close request
+with a fill plus delay of 470 (351) or more, or with a reference that sent
+nothing for a frame, while the reference has reported to the epoch
+(``ref_reported`` in the controller record). A close request
 goes first among the groups that the controller services, and every fresh
 opening clears the group's request and its mark of an epoch open at the
 sweep's start, which belong to the epoch before. When the timer runs out while no member that may start it has
@@ -665,7 +675,7 @@ Hazards
    * - Read of a word still in a bank queue
      - No read is granted to a bank that cannot write its queued words before the read reaches it, and the count follows the word by three cycles.
    * - Group picked again before R1 has updated it
-     - A group in R1 is not eligible; its consecutive pick takes the walk fields from the R1 results.
+     - A group in R1 is not eligible; its consecutive pick takes the walk fields from the R1 results, and the grant one-hot of the round robin is masked off for it.
    * - Offset compared with a boundary in the wrong lap
      - A 13-bit column count since the last switch finds the boundary after exactly 4,352 (VC-12) or 3,200 (VC-11) columns, because a string is longer than the offset's modulus.
    * - Count left over from an old reference

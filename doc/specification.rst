@@ -148,7 +148,8 @@ Each group has a bytes-written count, a pointer modulo ``C`` held as a lap
 reference member, the write stage sets the position to
 ``(wp - origin) mod R`` of that member after the byte, and steps the lap up when
 the position wraps past ``R - 1`` (or down when it moves back across zero,
-which happens only at a change of reference). The count is the number of the
+which happens only at a change of reference). Each such byte has the group's
+fill judged (Reading). The count is the number of the
 reference member's bytes written since its origin, modulo ``C``. After a change
 of reference, a count that falls back (the new reference has written less)
 follows at once, and the reader waits. A count that moves ahead (the new
@@ -156,6 +157,11 @@ reference has written more) follows at the first byte after the group's next
 list switch, because until then the reader may still read the old reference's
 bytes of the current string, and the count steps on by one for each byte of
 the new reference in the meantime.
+
+A reference member that is aligned sends payload bytes in every frame. The
+group state marks a group whose reference sent no payload byte from one
+frame start (``pp_fs``) to the next, because its count then stands while
+the earliest member writes on (Group epoch).
 
 Write state fields (four 512x32 memories, one record a member, 128 bits):
 
@@ -212,9 +218,9 @@ lasts at least 16 cycles for each provisioned member, 4 for each other member
 number, and 512 more, for example 1,712 cycles for 16 VC-12 members. A frame
 shorter than 125 us must also last two cycles for each payload byte of any one
 group and one cycle for each payload byte of the other groups (2,618 cycles
-for a VC-12 group of 31 among 46 members), because a group is read every
-second cycle while other groups have data, and they take their turns between
-(Reading). Otherwise
+for a VC-12 group of 31 among 46 members), because a group whose bytes are
+not arriving is read every second cycle while other groups have data, and
+they take their turns between (Reading). Otherwise
 the group's reader falls behind by more than the reader lag. A 125 us frame
 at the rated clocks (10,692 cycles or more) carries the full load, also with
 a group of 63 members (testbench run ``workload``). On each visit the
@@ -334,9 +340,15 @@ Group epoch
    its group's reader waits at its boundary, the reference member has
    reported to the epoch, and the fill plus the differential delay in
    payload bytes reaches 470 (VC-12) or 351 (VC-11), a frame's payload bytes
-   below the first overrun limit (Reading). A member that has not reported
-   by then is FAIL for that string, as at the timer, since its bytes could
-   not be held.
+   below the first overrun limit (Reading). It closes in the same way when
+   the reader waits at its boundary, the reference has reported, and the
+   reference sent no payload byte from one frame start to the next (Write
+   stage), since the count that the fill is judged on then stands while
+   the earliest member writes on. A reference that loses its alignment after
+   its report and sends nothing more thus lets the epoch close within two
+   frames, and its place is taken at that close. A member that has not
+   reported by then is FAIL for that string, as at the timer, since its
+   bytes could not be held.
 
    The epoch waits for the members that owe a report, rather than closing a
    fixed time after the reference member's report, because a member in its
@@ -481,10 +493,15 @@ In each cycle the scheduler picks one group, round robin among the groups that
 can read. The group whose read it picked in the cycle before is left out,
 because its next member is still on its way from the read state. When no other
 group can read, that group reads its next member in the next cycle as well (a
-consecutive read), so a group on its own reads one member a cycle. A
-consecutive read gives way for the cycle when its member's bank cannot take it
-or port B writes its member's record (Bank ports and conflicts), and the group
-then reads that member in a later cycle.
+consecutive read), so a group on its own reads one member a cycle. It also
+reads its next member so, ahead of the round robin, while the latest reference
+byte (a payload byte of any group's reference member) that the write stage
+took came from its own reference. A group whose bytes come back to back is
+thus read at their pace, one member a cycle, also while other groups have
+data, as a reader that catches up after waiting at its boundary has. A consecutive read gives way for the cycle when its member's
+bank cannot take it or port B writes its member's record (Bank ports and
+conflicts). No group reads in that cycle, and the group then reads that member
+in a later cycle.
 
 When a group first becomes active, its read offset is set to the boundary of
 the string after the one it aligned on, and its first byte is the first payload
@@ -497,7 +514,8 @@ A group has fallen behind its buffer (overrun alarm) when its fill plus its
 differential delay in payload bytes reaches ``R - 8`` (504 for VC-12, 376
 for VC-11), since its earliest member then comes within a word of writing
 over a byte not yet read, or when its fill reaches 50 or more (41 or more for
-VC-11), one more than the reader lag (Sizes and margins). The delay in
+VC-11), one more than the reader lag (Sizes and margins). The fill is judged
+at each payload byte of the reference member. The delay in
 payload bytes is the delay in byte times less its whole frames. The group
 stops, clears its lists and aligns again from the next string. The
 same happens when its reference member is FAIL at an epoch close and no other
@@ -535,7 +553,7 @@ Read pipeline
    * - Cycle
      - Work
    * - R0
-     - The scheduler picks a group, round robin among those eligible, or else the group in R1 for its next member. It reserves the member's bank for R2 and sends the read-state address. A pick among the eligible groups takes its credit here.
+     - The scheduler picks the group in R1 for its next member when no group is eligible or when the latest reference byte came from that group, or else a group round robin among those eligible. It reserves the member's bank for R2 and sends the read-state address. A pick among the eligible groups takes its credit here.
    * - R1
      - Read state arrives (6.6 ns at the slow corner, up to 7.0 ns as loaded in the layout); the word address is formed and registered; the next member goes back to the group state, and is the read-state address when R0 picks the same group again. A pick of the group in R1 takes its credit here.
    * - R2
@@ -549,7 +567,8 @@ Read pipeline
 
 The pick of the group in R1 is decided on registered conditions only: a credit
 left after the one that its read in R1 still takes, data after that read, no
-boundary, and no restart, activation or change of reference in that cycle. The
+boundary, no restart, activation or change of reference in that cycle, and
+either no eligible group or the group of the latest reference byte. The
 next member arrives late in R1, so it gives only the read-state address, and it
 cancels the pick when its bank cannot take the read or port B writes its record
 in the same cycle. A cancelled pick takes no credit and reserves no bank.
@@ -643,15 +662,18 @@ Read margin
    that the count takes to reach the reader.
 
 Reader lag
-   A group reads one member a cycle while no other group can read (Reading),
-   a column of ``k`` members in ``k`` cycles. With the members' bytes spread
+   A group reads one member a cycle while no other group can read, and while
+   the bytes of its own members arrive (Reading), a column of ``k`` members
+   in ``k`` cycles. With the members' bytes spread
    over the frame, or in bursts of at most five bytes of one member, the
    reference's bytes come no faster than the reader takes them but for a
    burst, and the fill stays below 23, the 15 of the read margin and a word
    for a burst of five. When a frame's bytes come back to back (interface
    specification, section Pointer processor port), the members of a group
    send in turn one byte each in ``k`` cycles, which is the reader's own
-   pace, or the member of a group of one in every cycle. A group of one has
+   pace, or the member of a group of one in every cycle. The reader keeps
+   that pace while another group catches up, because the latest reference
+   byte is then its own group's. A group of one has
    no differential delay, so only the second overrun limit applies to it.
    The count reaches the reader four cycles after the reference's byte, so a
    reader that keeps the pace is judged at a fill of 17 at most in a group of
@@ -686,7 +708,8 @@ Usable delay
    times, which count the member's overhead bytes too, that is
    ``480 * 35 / 34 = 494`` and ``352 * 26 / 25 = 366``, rounded down. With a
    frame's bytes back to back and the members of a group in different banks,
-   the fill stays at 22 or below (Reader lag), so at the limit fill plus
+   the fill stays at 22 or below (Reader lag), also while another group's
+   reader catches up, so at the limit fill plus
    delay stays at 502 or below for VC-12 and 374 for VC-11, under the 504
    and 376 of the first overrun limit. A group whose members share a bank
    stays at 21 when they send in turn, and at 23 with bursts of five bytes
