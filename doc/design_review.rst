@@ -138,5 +138,5 @@ it. A row stays open until that test or run exists and passes.
      - The fill was judged only at the reference member's payload bytes. A reference that lost its alignment after its report and stopped sending, while a silent member held the epoch open, left the waiting reader's close unjudged: the epoch ran to its timer, by which the earliest member had written a region past the reader, and the group read a region late.
      - serious
      - Each group entry flags a reference that sent no payload byte from one frame start to the next. An aligned reference sends in every frame, so the flag means that the count stands. A reader that waits at its boundary then asks for the close as at a fill plus delay of 470 (351), and the close, within two frames of the reference's last byte, takes the second latest member as the reference.
-     - Regression case ``lost_reference_silent_vc12`` (run ``regression_1_9``). A reference that stops within about two frames' payload of the 470 (351) limit, one that stops in mid-string, and one that falls silent before its report are not mended (README, Weaknesses).
+     - Regression case ``lost_reference_silent_vc12`` (run ``regression_1_9``), and groups 10 and 11 of the sign-off bench's ``stops`` run, a reader that waits for a later member while its reference sends and a reference lost after its report. A reference that stops within about two frames' payload of the 470 (351) limit, one that stops in mid-string, and one that falls silent before its report are not mended (README, Weaknesses).
      - closed (from the default start state)
