@@ -144,6 +144,30 @@ release 1.3 judge one stepping:
      - +0.055 fast
      - +14.385, +15.964
      - +0.000%, 0 of 63,799
+   * - 0 at 11.183 ns, routed base of release 1.9 (run ``release_1_9``, :doc:`release_1_9`)
+     - 
+     - -0.144 / -1.700, 23 ends
+     - +0.058 fast
+     - 
+     - 1,118,474 um2
+   * - 0 at 10.716 ns, the same base (run ``release_1_9``)
+     - 
+     - -0.597 / -13.68, 41 ends
+     - +0.058 fast
+     - 
+     - 1,118,474 um2
+   * - 1 at 10.716 ns (``eco/rounds/round_1.tcl``, run ``release_1_9``)
+     - 51 cells resized, none added
+     - -0.003 / -0.003, 1 end (whole run of the speed grade)
+     - +0.058 fast
+     - 
+     - +0.019%, 17 of 64,103
+   * - 2 at 10.716 ns (``eco/rounds/round_2.tcl``, run ``release_1_9_eco``)
+     - 4 more cells resized, none added
+     - +0.082 / 0 (whole run of the speed grade)
+     - +0.059 fast
+     - +14.914, +16.067
+     - +0.021%, 17 of 64,103
 
 All runs:
 
@@ -537,3 +561,30 @@ All runs:
      - 
      - 
      - 
+   * - ``regression_1_9`` (:doc:`regression_1_9`)
+     - release 1.9's RTL, three new regression cases that fail on commit c1f0384 from every seed; the first form of the quiet-reference judgement passed them but broke the scan chain bound, and its replacement passes all 56 runs from seed 1 and the new cases from seeds 2 to 8
+     - 11.690
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ``release_1_9`` (:doc:`release_1_9`)
+     - release 1.9, base of commit 1233218: whole run SIGNOFF OPEN, 28 passed, ``mutants`` open (24 of 30 with that commit's bench); 448 seed runs passed; round 1's stepping missed 10.716 ns by 0.003 ns at one end
+     - 11.690 / 11.183 / 10.716
+     - +0.348 at 11.690 sign-off; round 0 -0.144 / -0.597
+     - 0
+     - +0.058
+     - 1,509 tracks on 937 edges, none short of tracks
+     - 0 router, 0 DRC with the extra rules, LVS clean
+     - 1,118,474
+   * - ``release_1_9_eco`` (:doc:`release_1_9`)
+     - ECO stepping of commit 079047c, rounds 1 and 2: speed grade's whole run passed 26 checks, DRC and mutants not ended at the landing; the ECO revision's whole run was ended for memory and a partial run passed 15 checks
+     - 11.183 / 10.716
+     - +0.535 at 11.183, +0.082 at 10.716
+     - 0
+     - +0.059
+     - 
+     - 0 router, LVS clean, DRC not ended
+     - +0.021%

@@ -1,19 +1,19 @@
 name,figure,value
 vcat_deskew,bench_cycles,1.63763e+06
 vcat_deskew,bench_payload_bytes_per_frame,8568
-vcat_deskew,cell_area_um2,1.11536e+06
+vcat_deskew,cell_area_um2,1.11847e+06
 vcat_deskew,core_area_um2,1.1398e+07
 vcat_deskew,die_area_um2,1.15141e+07
-vcat_deskew,excepted_endpoints,12048
+vcat_deskew,excepted_endpoints,12092
 vcat_deskew,exceptions,12
-vcat_deskew,hold_slack_ns,0.05528
+vcat_deskew,hold_slack_ns,0.058267
 vcat_deskew,max_delays_ns,71.69
 vcat_deskew,period_ns,11.69
-vcat_deskew,power_mw,47.4546
-vcat_deskew,setup_slack_ns,0.557963
-vcat_deskew,synth_cells,48830
-vcat_deskew,timed_endpoints,53605
-vcat_deskew,wire_length_um,5.57733e+06
+vcat_deskew,power_mw,47.7607
+vcat_deskew,setup_slack_ns,0.348433
+vcat_deskew,synth_cells,49234
+vcat_deskew,timed_endpoints,53747
+vcat_deskew,wire_length_um,5.62267e+06
 vcat_deskew_eco,bench_cycles,1.63762e+06
 vcat_deskew_eco,bench_payload_bytes_per_frame,8568
 vcat_deskew_eco,cell_area_um2,1.07239e+06
